@@ -1,0 +1,1020 @@
+Evreux-CSIRX design plan
+========================
+
+Evreux-CSIRX is the capture front end of a radar processor. It receives the
+CSI-2 links of four radar transceivers over D-PHY, four lanes each, computes a
+256-point range FFT of every chirp and holds the range bins in on-block SRAM,
+where the DSP subsystem reads them. It is built on IHP SG13G2 with a 150 MHz
+core clock, in two sign-off levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - partition
+     - ``csirx_port``
+     - ``u_port0`` to ``u_port3``, one hardened view placed four times
+     - 27,000 each
+     - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (chirp buffers),
+       2 x ``RM_IHPSG13_2P_64x32_c2`` (FFT stage-2 delay)
+   * - top
+     - ``evreux_csirx``
+     - 1
+     - 18,000 of its own
+     - 16 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (bank sets)
+
+The sizing parameter is ``FFT_DATAPATHS`` in ``csirx_pkg``, planned 2 and
+accepted 1 or 2. It is fixed once from the first synthesis count. At 1 both
+virtual channels share one datapath, so a port sustains half the rate and
+lanes are limited to 450 Mb/s. The two stage-2 delay RAMs of a partition are in
+addition to the two SRAMs that the block implementation specification counts
+per port. They replace about 3,300 flip-flops, without which the outline does
+not fit (see `Area budget`_).
+
+The port-level view (pins, timing, packet formats, the DSP and AXI protocols
+and the outcome wherever two requests meet) is in the interface
+specification.
+
+
+Data flow
+---------
+
+Partition
+~~~~~~~~~
+
+A partition carries one transceiver. Its units, from the south edge to the
+north edge, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Instance (module)
+     - Function
+   * - ``u_lane_rx0`` to ``u_lane_rx3`` (``csirx_lane_rx``)
+     - Captures the 8-bit PPI on the lane's own byte clock, finds the sync
+       byte 0xB8 after ``rx_active`` rises, and in the same byte clock writes
+       the byte with start and end marks into its ``csirx_elastic_buffer``
+       (16 entries of 10 bits). The write and read pointers cross in Gray code
+       through ``csirx_sync_cell``. A full buffer drops bytes and pulses
+       ``sts_lane_overflow``.
+   * - ``u_deskew_merge`` (``csirx_deskew_merge``)
+     - Registers each lane's read data in the core domain, holds every lane
+       until all four show a start mark, then pops them together into 32-bit
+       words with byte enables. A lane whose end mark has been popped takes no
+       part in later words of the packet. A lane that stays empty past the
+       skew window while others hold data, a lane enable that changes, or a
+       start mark in mid-packet aborts the packet, flushes every lane to its
+       next start mark and pulses ``sts_deskew_error``.
+   * - ``u_packet`` (``csirx_packet``, ``csirx_header_ecc``, ``csirx_crc16``)
+     - Header ECC (corrects one bit, flags two), virtual channel and data
+       type decode, word count, CRC-16 for each of the two channels, and the
+       chirp numbering and slots of `Chirp numbering and slots`_. The CRC
+       folds one 32-bit word with its byte enables into 16 bits of state in
+       one cycle.
+   * - ``u_unpack`` (``csirx_unpack``)
+     - A byte rotator from 32-bit words to 24-bit RAW12 samples, up to one
+       sample per cycle.
+   * - ``u_fft_array`` (``csirx_fft_array``)
+     - ``u_chirp_buffer0`` and ``u_chirp_buffer1`` (one per channel, each a
+       ``csirx_chirp_ram``), the first-stage schedule and admission,
+       ``u_fft0`` and ``u_fft1`` (``csirx_fft``, stages 2 to 8, each with its
+       ``u_stage2_ram``), and the result registers ``res0_*`` and ``res1_*``
+       at the north edge.
+
+The FFT is radix-2^2 single-path delay feedback, decimation in frequency,
+natural order in and bit-reversed order out, one sample every two cycles.
+Stage 1's delay is the chirp buffer. Stage 2's 64-word delay is a
+``RM_IHPSG13_2P_64x32_c2``, read and written in the two cycles of a sample.
+Stages 3 to 8 keep their delay lines (32, 16, 8, 4, 2 and 1 words) in
+flip-flops as shift registers behind one clock gate (``csirx_delay_line``).
+Three twiddle multipliers, each with a ``csirx_twiddle_rom``, spread one
+complex product over the two cycles of a sample. After the last chirp of a
+frame, or whenever input stops, a datapath steps on zero input until every bin
+of its last chirp is out, and realigns its counters before the next chirp.
+
+Every partition port is registered inside the partition.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Instance (module)
+     - Function
+   * - ``u_port0`` to ``u_port3`` (``csirx_port``)
+     - The four partitions, port ``p`` above PHY ``p``.
+   * - ``u_bank_set0`` to ``u_bank_set7`` (``csirx_bank_set``)
+     - Bank set ``b = 2p + v`` takes channel ``v`` of port ``p``. Write
+       combining, the write phase and the slot status, with two
+       ``csirx_bank_ram`` (``u_ram0``, ``u_ram1``).
+   * - ``u_read_port`` (``csirx_read_port``)
+     - The DSP request queue, the read pipeline and the skid buffer of the
+       256-bit response.
+   * - ``u_core_regs`` (``csirx_core_regs``)
+     - The core side of the registers: configuration copies, sticky flags and
+       counters, on ``core_clk``.
+   * - ``u_axi_regs`` (``csirx_axi_regs``)
+     - The AXI4-Lite slave and ``irq``, on ``axi_clk``.
+   * - (top level)
+     - Clock muxes, reset synchronizers, the reset register at each
+       partition's edge and the phase counter of the bank writes.
+
+Data enters on the south edge, goes north through each partition as bytes,
+words, samples and range bins, crosses into the top strip as ``res0_*`` and
+``res1_*`` and leaves on the north edge as DSP beats.
+
+
+Rates
+-----
+
+At 900 Mb/s a lane delivers one byte per 8.888 ns byte clock (112.5 MHz). Four
+lanes carry 450 MB/s, which is 3 bytes per 6.666 ns core cycle, so a port takes
+exactly one RAW12 sample (3 bytes) per core cycle while payload lasts. The
+merge delivers 0.75 words per core cycle on average.
+
+A chirp is one long packet of 4 header bytes, 768 payload bytes (256 samples)
+and 2 CRC bytes, 774 bytes in all. Lanes 0 and 1 carry 194 bytes and lanes 2
+and 3 carry 193, so the packet lasts about 258 core cycles. Every packet is its
+own HS burst. The D-PHY minimum timings from the end of one burst to the first
+data byte of the next (HS trail, HS exit, LP-11, HS prepare and zero, sync
+byte) come to about 380 ns, or 57 core cycles, at 900 Mb/s. We design for an
+LP gap of at least 50 core cycles, which leaves margin on the side of a faster
+transmitter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 900 Mb/s lanes
+     - 450 Mb/s lanes
+   * - bytes per core cycle, port
+     - 3.0
+     - 1.5
+   * - samples per core cycle, port
+     - 1.0
+     - 0.5
+   * - chirp packet time (cycles)
+     - 258
+     - 516
+   * - chirp packet start to next packet start, ``P`` (cycles)
+     - 308
+     - 566
+   * - chirp start to the next chirp of one channel, ``2P`` (cycles)
+     - 616
+     - 1,132
+   * - short packet start to next packet start, ``Q`` (cycles)
+     - 52
+     - 53
+   * - FFT datapath work per chirp (cycles)
+     - 512
+     - 512
+
+The transceiver sends its two channels as alternating chirps, so each
+datapath sees one chirp per 616 cycles and is busy for 512 of them. At one
+datapath per port the shared datapath needs 1,024 cycles per chirp pair, which
+fits the 1,132 cycles of 450 Mb/s lanes but not the 616 of 900 Mb/s lanes.
+
+The sustained-throughput figure is the least, over the four ports, of 1000
+times the samples whose range bins came back correct divided by the core
+cycles in which that port's lanes carried payload at 900 Mb/s. A port that
+keeps up gives 1000, and the goal is at least 995.
+
+
+Front-end latency
+-----------------
+
+The specification limits the time from a byte at the last-arriving lane's pin
+to its merged word to 10 core cycles. The sync search runs on the capture
+register and the elastic buffer is written in the same byte clock, and the
+lane read data is registered once in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step to the merged word (core cycles)
+     - 900 Mb/s
+     - 450 Mb/s
+   * - pin to capture register, sync search and buffer write, one byte clock
+     - 1.33
+     - 2.67
+   * - Gray write pointer through two synchronizer stages, worst phase
+       (3.0 ns path, up to one cycle of phase, two stages)
+     - 3.45
+     - 3.45
+   * - lane read data registered in the core domain
+     - 1.0
+     - 1.0
+   * - deskew select and merge register
+     - 1.0
+     - 1.0
+   * - total, last-arriving lane
+     - 6.8
+     - 8.1
+   * - margin to the limit of 10
+     - 3.2
+     - 1.9
+
+The elastic buffer must hold the tolerated skew of four byte times, the
+pointer latency above (about three byte times) and two byte times of read
+pipeline, ten entries in all. We use 16, the next power of two for the Gray
+pointers. The core reads a lane at up to one byte per core cycle, faster than
+any byte clock, so the fill never grows past the skew and latency during a
+burst.
+
+
+Chirp buffer schedule
+---------------------
+
+Each channel has its own chirp buffer, a two-port 256x32 RAM that holds one
+chirp and is the FFT's first-stage delay. Port A takes the unpacker's sample
+writes and the difference write-backs. Port B takes the FFT's reads. The RAM
+has no conflict handling, so the two ports never access one address in one
+cycle, and an assertion in ``csirx_chirp_buffer`` checks it.
+
+For chirp ``N`` of one channel, let ``S`` be the cycle of its first sample
+write. At the full lane rate sample ``i`` is written to address ``i`` at
+``S + i``. The schedule is:
+
+- The sum phase starts at ``T = S + 255 + d + L_s``, after the last sample and
+  a good CRC. It reads ``x[n]`` at ``T + 2n`` and ``x[n+128]`` at
+  ``T + 2n + 1`` (``n`` = 0 to 127), passes ``x[n] + x[n+128]`` to stage 2 and
+  writes ``x[n] - x[n+128]`` back to address ``n+128`` at
+  ``T + 2n + 1 + L_w``.
+- The difference phase reads address ``n+128`` at ``T + 256 + 2n`` and passes
+  it to stage 2. It ends at ``T + 512``.
+- The next chirp of the channel writes address ``i`` at ``S' + i + d'`` or
+  later, where ``S'`` is its first sample cycle and ``d'`` its holding delay.
+
+Here ``L_s`` is the latency from the last sample write to the first sum-phase
+read, ``L_w`` the latency from the read of ``x[n+128]`` to its write-back, and
+``d`` the number of cycles by which the holding FIFO delays the chirp's writes.
+
+The hazards and how they are closed:
+
+- **Write-backs against new samples on port A.** Write-backs have priority. A
+  new sample that meets one waits in a holding FIFO in front of port A. With
+  the next chirp starting at ``T + 256`` at the earliest, the write-backs
+  that fall on or after ``S'`` are those with ``2n + 1 + L_w >= 256``, which
+  are ``ceil(L_w / 2)`` of them. Samples keep arriving at one per cycle until
+  the payload ends, so the FIFO drains only then. Its depth must be at least
+  ``ceil(L_w / 2)``, and the delay of the chirp's later writes is
+  ``d <= ceil(L_w / 2)``.
+- **New samples against difference reads.** Address ``128 + n`` is read in
+  the difference phase at ``T + 256 + 2n`` and rewritten by the next chirp at
+  ``S' + 128 + n + d'`` or later. The writer gains one address every two
+  cycles, so the last address is the tight one. It is read at ``T + 510`` and
+  rewritten at ``S' + 255 + d'`` or later, which is later whenever
+  ``S' >= T + 256``.
+- **New samples against sum reads.** Addresses 0 to 127 are read by
+  ``T + 254`` and rewritten from ``T + 256``.
+- **Write-backs against difference reads.** The write-back of ``n+128`` at
+  ``T + 2n + 1 + L_w`` comes before its difference read at ``T + 256 + 2n``
+  for any ``L_w`` under 255.
+
+The condition for chirp ``N+1`` is therefore ``S' >= T + 256``. The array
+raises ``admit[v]`` at ``T + 256 - L_h``, where ``L_h`` is the least latency
+from the cycle in which the packet layer samples ``admit[v]`` (header decode)
+to the chirp's first sample write. A chirp whose header is decoded earlier is
+refused, counted as an overrun and reported lost.
+
+Measured between chirp starts of one channel, and with chirps following each
+other at the threshold so that every chirp carries the largest holding delay,
+the admission threshold is
+
+.. code-block:: text
+
+   THETA = 511 + L_s + ceil(L_w / 2)   core cycles
+
+At 900 Mb/s the chirps of one channel start 616 cycles apart, so the margin is
+``105 - L_s - ceil(L_w / 2)`` cycles. The values of ``L_h``, ``L_s`` and
+``L_w`` are those of the RTL and are entered here from its first version. The
+testbench runs chirps of one channel at ``THETA`` (every chirp admitted) and at
+``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted), at
+both settings of ``FFT_DATAPATHS``. That needs LP gaps shorter than D-PHY
+allows, which the receiver accepts.
+
+At ``FFT_DATAPATHS`` = 1 the two chirp buffers share ``u_fft0``. A chirp's sum
+phase may then start only when the shared datapath has finished the
+difference phase of the previous chirp of either channel, that is
+``T_new >= T_prev + 512``. ``admit[v]`` is the conjunction of this condition
+(with ``T_new = S + 255 + L_s``) and the chirp buffer's own condition above.
+At 450 Mb/s, consecutive chirps start 566 cycles apart against the 512 that
+the datapath needs.
+
+
+FFT arithmetic
+--------------
+
+This section is the bit-exact definition that the reference model
+(``model/``) and the RTL share. It is written on arrays of 256 complex
+integers in stream (time) order. Position ``p`` after the last stage holds
+bin ``bitrev8(p)``.
+
+Stages come in four pairs ``t`` = 1 to 4 (stages ``2t-1`` and ``2t``) with
+block size ``M = 256 / 4^(t-1)`` (256, 64, 16 and 4). For every block of ``M``
+consecutive positions:
+
+1. BF2I (stage ``2t-1``). For ``i`` = 0 to ``M/2 - 1``, with ``a = x[i]`` and
+   ``b = x[i + M/2]``, ``y[i] = R(a + b)`` and ``y[i + M/2] = R(a - b)``.
+2. BF2II (stage ``2t``). Within each half-block of ``M/2`` positions (``h`` = 0
+   for the first half, 1 for the second), for ``i`` = 0 to ``M/4 - 1``, with
+   ``a = y[i]`` and ``b = y[i + M/4]``, let ``b' = b`` if ``h`` = 0 and
+   ``b' = -j*b = (b.im, -b.re)`` if ``h`` = 1. Then ``z[i] = R(a + b')`` and
+   ``z[i + M/4] = R(a - b')``. The ``-j`` is exact and part of the
+   full-precision sum, ahead of ``R``.
+3. Twiddle (after pairs ``t`` = 1, 2 and 3 only). For position ``q`` in the
+   block (0 to ``M - 1``), let ``g = q div (M/4)``, ``m = q mod (M/4)`` and
+   ``r = [0, 2, 1, 3][g]``. Then ``z[q] = TW(z[q], W[(m * r * (256/M)) mod 256])``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Pair distance
+     - Output width per component
+     - Rule
+   * - input (RAW12)
+     -
+     - 12
+     -
+   * - stage 1, BF2I, ``M`` = 256
+     - 128
+     - 13
+     - full precision
+   * - stage 2, BF2II
+     - 64
+     - 14
+     - full precision
+   * - TW1, index ``m * r``
+     -
+     - 14
+     - ``TW``, saturate to 14 bits
+   * - stage 3, BF2I, ``M`` = 64
+     - 32
+     - 15
+     - full precision
+   * - stage 4, BF2II
+     - 16
+     - 16
+     - full precision
+   * - TW2, index ``4 * m * r``
+     -
+     - 16
+     - ``TW``, saturate to 16 bits
+   * - stage 5, BF2I, ``M`` = 16
+     - 8
+     - 16
+     - ``R``, keep 16 bits
+   * - stage 6, BF2II
+     - 4
+     - 16
+     - ``R``, keep 16 bits
+   * - TW3, index ``16 * m * r``
+     -
+     - 16
+     - ``TW``, saturate to 16 bits
+   * - stage 7, BF2I, ``M`` = 4
+     - 2
+     - 16
+     - ``R``, keep 16 bits
+   * - stage 8, BF2II
+     - 1
+     - 16
+     - ``R``, keep 16 bits
+
+All values are two's complement, and every rule acts on each component.
+
+- **Full precision** (stages 1 to 4). ``R(v) = v``. The output widths above
+  hold every sum exactly.
+- **Rounding** (stages 5 to 8). ``R(v) = (v + 1) >> 1`` with an arithmetic
+  shift (floor), on the 17-bit sum. The result is the low 16 bits, bits
+  [16:1] of ``v + 1``. The one value ``v = 65535`` gives 32768, which wraps to
+  -32768. There is no saturation here.
+- **Twiddle table.** ``W[k] = (c, d)`` with
+  ``c = floor(16384 * cos(2*pi*k/256) + 0.5)`` and
+  ``d = floor(-16384 * sin(2*pi*k/256) + 0.5)``, both 16-bit signed.
+  ``model/gen_twiddle.py`` generates ``rtl/csirx_twiddle_rom.sv`` from it.
+- **Twiddle product.** ``TW((a, b), (c, d)) = (sat(floor((a*c - b*d + 8192) / 16384)),
+  sat(floor((a*d + b*c + 8192) / 16384)))``, with ``sat`` clamping to the
+  output width (14 bits at TW1, 16 at TW2 and TW3).
+
+The chirp buffer stores input samples as {I, Q} of 12 + 12 bits and
+first-stage differences as 13 + 13 bits. The stage-2 delay RAM stores stage-2
+inputs of 13 + 13 bits. ``res<v>_data`` is {I[15:0], Q[15:0]} of the stage-8
+output.
+
+
+Bank sets and DSP beats
+-----------------------
+
+Bank set ``b = 2p + v`` holds channel ``v`` of port ``p`` in two 256x64
+single-port SRAMs, four slots of one chirp each. The FFT delivers bins ``j``
+and ``j+128`` as consecutive outputs (positions ``2m`` and ``2m+1`` carry
+bins ``j`` and ``j+128`` with ``j = bitrev8(2m)``, 0 to 127), so the bank set
+combines them into one 64-bit word and writes one word every four cycles.
+
+- Slot ``c`` (0 to 3), bin pair ``j`` (0 to 127) is stored in SRAM
+  ``(c + j) mod 2`` (``u_ram0`` or ``u_ram1``) at address ``{c[1], j[6:0]}``.
+- The word is {bin ``j+128`` [63:32], bin ``j`` [31:0]}, each bin
+  {I[15:0], Q[15:0]}.
+- Bin pair ``j`` of slots ``2k`` and ``2k+1`` therefore lies in different
+  SRAMs at one address and is read in one cycle.
+
+A phase counter in the top counts 0 to 3 from the core reset. Port ``p``'s two
+bank sets write only in cycles of phase ``p``, and DSP reads of port ``p`` use
+the other three phases, so a bank SRAM never sees a read and a write in one
+cycle. Write combining holds the first bin of a pair and queues the word to
+the next write phase of its port.
+
+A DSP beat is 256 bits. The request address ``dsp_req_addr = {p[1:0], k, j[6:0]}``
+reads slot pair ``k`` (slots ``2k`` and ``2k+1``), bin pair ``j``, of both
+channels of port ``p`` from the four SRAMs of bank sets ``2p`` and ``2p+1`` at
+address ``{k, j}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dsp_rsp_data`` bits
+     - Channel
+     - Slot
+     - Field
+   * - [63:0]
+     - 0
+     - ``2k``
+     - {bin ``j+128``, bin ``j``}
+   * - [127:64]
+     - 0
+     - ``2k+1``
+     - {bin ``j+128``, bin ``j``}
+   * - [191:128]
+     - 1
+     - ``2k``
+     - {bin ``j+128``, bin ``j``}
+   * - [255:192]
+     - 1
+     - ``2k+1``
+     - {bin ``j+128``, bin ``j``}
+
+Requests go into a register queue, so ``dsp_req_ready`` depends only on the
+queue and skid-buffer occupancy. Responses return in request order, and the
+skid buffer covers the read pipeline, so ``dsp_rsp_ready`` may fall in any
+cycle without loss.
+
+Each bank set keeps a full and a lost flag for each slot. The full flag is set
+when the chirp's last output (``res<v>_last``) has been written. A full flag
+that is still set at that moment marks a slot overrun. A lost position sets
+the slot's lost flag and clears its full flag. Software clears both (write one
+to clear).
+
+
+Chirp numbering and slots
+-------------------------
+
+Chirps are numbered per port from one position count, so that a burst that
+cannot be read still moves the count and later chirps keep their numbers.
+
+- A frame begins at a frame-start packet on channel 0's virtual channel. The
+  position count ``k`` then restarts at 0.
+- Every burst that is not a readable short packet or a readable non-RAW12
+  long packet takes the next position, whether it is a readable chirp or an
+  unreadable or aborted burst.
+- Position ``k`` belongs to channel ``k[0]`` and chirp number ``n = k >> 1``.
+- A readable chirp on the other channel's virtual channel skips one position,
+  which is reported lost, and pulses ``sts_sequence_error``.
+- A frame start on channel 1's virtual channel and every other short packet
+  leave ``k`` unchanged.
+- A position that does not end as a good chirp (unreadable burst, header
+  error, deskew abort, CRC error, length error, admission overrun, sequence
+  skip) pulses ``sts_chirp_lost[ch]`` with its slot.
+
+The slot is ``(frame_base + n) mod 4``, shared by both channels. The ring of
+four slots continues across frames. ``frame_base`` is 0 after the core reset,
+and each frame that follows a frame with at least one position starts at the
+slot pair after the last slot used, ``frame_base = {~last_slot[1], 1'b0}``.
+After an empty frame it is unchanged. ``sts_frame_start`` reports it, and
+FRAME_STATUS shows it. ``frame_base`` is always even, so a slot pair always
+holds chirps ``n`` and ``n+1`` of one frame with ``n`` even, and a DSP beat
+never pairs chirps of different numbers or frames.
+
+DSP drain deadline
+~~~~~~~~~~~~~~~~~~
+
+A slot pair is complete when the last of its four chirps (channel 1 of chirp
+``n+1``) has its last bin pair written. It is overwritten, one bin pair at a
+time, by the next chirp that maps to slot ``2k`` on channel 0. Both chirps go
+through the same pipeline, so output position ``2m+1`` of each is written a
+fixed time after its packet starts. The last bin pair of the completing chirp
+is written 508 cycles (127 bin pairs of four cycles) after its first, so the
+time from completion to the first overwrite is ``D = Delta - 508``, where
+``Delta`` is the time from the start of the completing packet to the start of
+the overwriting one. Bin pair 0 is overwritten first, and bin pair
+``bitrev8(2m)`` has ``4m`` cycles more.
+
+Within a frame the overwriting packet is five positions after the completing
+one. Across frames, the frame end and frame start packets add ``2Q``, and the
+new frame's first pair is the pair used before the old frame's last pair. If
+that last pair holds ``u`` positions (1 to 4), the older pair is overwritten
+by the new frame's position 0 after ``Delta = (u + 1) P + 2Q``. The last pair
+itself is overwritten by the new frame's position 4, after ``5P + 2Q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 12 12
+
+   * - Traffic at 900 Mb/s, ``P`` = 308, ``Q`` = 52
+     - ``Delta``
+     - cycles
+     - ``D``
+   * - within a frame
+     - ``5P``
+     - 1,540
+     - 1,032
+   * - across frames, ``u`` = 4 (an even number of chirps per channel, six
+       for example)
+     - ``5P + 2Q``
+     - 1,644
+     - 1,136
+   * - across frames, ``u`` = 3 (the frame ends on channel 0 of an odd chirp
+       number)
+     - ``4P + 2Q``
+     - 1,336
+     - 828
+   * - across frames, ``u`` = 2 (an odd number of chirps per channel, three
+       for example)
+     - ``3P + 2Q``
+     - 1,028
+     - 520
+   * - across frames, ``u`` = 1 (the frame ends on channel 0 of an even
+       chirp number)
+     - ``2P + 2Q``
+     - 720
+     - 212
+   * - for comparison, slots restarting at 0 in every frame, six chirps per
+       channel
+     - ``P + 2Q``
+     - 412
+     - none
+
+The DSP must therefore read a completed slot pair within 1,032 cycles (6.9 us)
+when every frame holds an even number of chirps per channel, and otherwise
+within the ``D`` of the frame's ``u``, down to 212 cycles. A pair needs 128
+beats, which take at least 171 cycles in the three read phases of its port. A
+sequence error can advance the position count without a packet and shorten
+``Delta``. That case is reported by the sequence error flag and, where data is
+lost, by the slot overrun flag. A read that misses the deadline returns the
+newer chirp's bins, and the full flags tell software which slots to trust.
+
+
+Register map
+------------
+
+The registers are 32 bits on a 12-bit byte address. Port ``p`` (0 to 3) has
+its block at ``0x100 * (p + 1)``. Unmapped addresses read 0 and ignore
+writes, and reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4353_5201
+   * - 0x004
+     - CONFIG
+     - RO
+     - [3:0] ``FFT_DATAPATHS``, [7:4] ports (4), [11:8] lanes per port (4)
+   * - 0x008
+     - IRQ_STATUS
+     - RO
+     - [3:0] port ``p`` has a full flag set, [7:4] port ``p`` has an error
+       flag set
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - same bits as IRQ_STATUS, reset 0
+   * - base + 0x00
+     - PORT_CTRL
+     - RW
+     - [3:0] lane enables (reset 0), [5:4] virtual channel of channel 0
+       (reset 0), [9:8] virtual channel of channel 1 (reset 1)
+   * - base + 0x04
+     - SLOT_STATUS
+     - RW1C
+     - [3:0] channel 0 full, slots 0 to 3; [7:4] channel 1 full; [11:8]
+       channel 0 lost; [15:12] channel 1 lost
+   * - base + 0x08
+     - FRAME_STATUS
+     - RO
+     - [1:0] first slot of the current frame, [31:16] frames started (wraps)
+   * - base + 0x0C
+     - ERROR_FLAGS
+     - RW1C
+     - [0] ECC corrected, [1] header error, [2] CRC error, [3] deskew abort,
+       [7:4] lane overflow per lane, [8] chirp overrun (admission), [9] slot
+       overrun, [10] sequence error, [11] length error
+   * - base + 0x10
+     - ECC_CORRECTED
+     - RO, write clears
+     - [15:0] saturating count
+   * - base + 0x14
+     - HEADER_ERRORS
+     - RO, write clears
+     - [15:0] saturating count
+   * - base + 0x18
+     - CRC_ERRORS
+     - RO, write clears
+     - [15:0] saturating count
+   * - base + 0x1C
+     - DESKEW_ERRORS
+     - RO, write clears
+     - [15:0] saturating count
+   * - base + 0x20
+     - OVERRUNS
+     - RO, write clears
+     - [15:0] saturating count of chirp overruns plus slot overruns
+   * - base + 0x24
+     - CHIRPS
+     - RO, write clears
+     - [15:0] saturating count of good chirps, both channels
+
+``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered on ``axi_clk``.
+The flags and counters are held on ``core_clk`` in ``csirx_core_regs`` and
+read as levels on ``axi_clk``. The access rules (write strobes, clears, and a
+set meeting a clear) are part of the interface specification.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Relation
+     - Reaches
+   * - ``core_clk``
+     - west
+     - 6.666 ns (150 MHz)
+     - reference
+     - every partition and the top
+   * - ``axi_clk``
+     - west
+     - 13.332 ns (75 MHz)
+     - ``core_clk`` divided by 2, rising edges aligned, timed as synchronous
+     - ``u_axi_regs``
+   * - ``phy<p>_lane<l>_byte_clk`` (partition ``lane<l>_byte_clk``)
+     - south
+     - 8.888 ns at 900 Mb/s
+     - asynchronous to every other clock
+     - one lane receiver and the write side of its elastic buffer
+   * - ``scan_clk``
+     - west
+     - 40 ns (25 MHz)
+     - scan shift only
+     - every register, through the clock muxes
+
+The block has two modes, ``func`` and ``shift`` (scan shift with full scan).
+Every clock root goes through a ``csirx_clock_mux``, which selects
+``scan_clk`` while ``scan_mode`` is high. A partition has five roots (core and
+four lanes) with the core mux inside the partition. The top has two (core and
+AXI).
+
+- ``axi_clk`` to ``core_clk`` paths are timed as synchronous. The ``axi_clk``
+  tree is balanced to the ``core_clk`` insertion of the registers it
+  exchanges data with, which are placed together at the west end of the strip.
+- Byte-clock crossings are Gray pointers and two-stage synchronizers only,
+  bounded by ``set_max_delay -ignore_clock_latency 3.0`` with the hold check
+  cut.
+- Core events reach the register file as sticky flags and counters on
+  ``core_clk`` and are read as levels on ``axi_clk``. An AXI write that clears
+  one acts in exactly one core cycle.
+- In ``shift`` every output has an output delay on ``scan_clk``, and the SRAMs
+  are disabled (``MEN`` = 0).
+
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low, asserted asynchronously and
+released synchronously. Every register either has an asynchronous reset or
+none (the delay lines).
+
+- ``core_rst_n`` goes through a ``csirx_reset_sync`` (two flops, cleared by
+  the pin, D = 1) on ``core_clk``, then through one register at each
+  partition's edge in the top and one more register inside the partition.
+  Both are cleared by their input and take D = 1. Every partition leaves reset
+  on the same edge, four core edges after the pin rises, and the top's own
+  core logic two edges after it.
+- ``axi_rst_n`` goes through a ``csirx_reset_sync`` on ``axi_clk`` to the AXI
+  slave.
+- A lane's reset (``lane_rst_n``, a core register) is the released core reset
+  and the lane's enable bit. It clears the core side of the elastic buffer and,
+  through a ``csirx_reset_sync`` on the byte clock, the byte side.
+- In ``scan_mode`` each synchronizer and reset register passes its input pin,
+  which the tester holds inactive, and the byte-side lane resets are forced
+  off, so shifting never resets a domain.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Every core register of the top and the partitions takes its reset
+       value. The configuration copies return to lanes disabled and virtual
+       channels 0 and 1, flags and counters clear, every slot's full and lost
+       flags clear, ``frame_base`` and the write phase return to 0, and the DSP
+       queue and skid buffer empty. Every lane reset is asserted, so the byte
+       sides reset too and the ``enable`` outputs go low. ``dsp_req_ready`` is
+       low. The AXI slave keeps its state, holds its ready outputs low while the
+       core is in reset and answers SLVERR to a write that the core reset
+       interrupts. SRAM contents are kept but no longer flagged full.
+   * - ``axi_rst_n``
+     - The AXI slave and ``irq`` return to reset, and an outstanding
+       transaction is dropped without a response. The core keeps receiving,
+       and its configuration, flags, counters and slots are kept.
+   * - lane enable bit cleared
+     - That lane's receiver and elastic buffer reset on both sides, its
+       ``enable`` output goes low and its bytes are ignored. A packet in
+       progress on the port is aborted as a deskew error, and the port
+       receives nothing while any lane is disabled.
+
+Minimum lengths:
+
+- ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles.
+- ``axi_rst_n`` must be low for at least 4 ``axi_clk`` cycles.
+
+Assertion needs no clock, because every stage is cleared asynchronously by
+the stage before it. The lengths come from the synchronizers that sample a
+reset rather than being cleared by it, and from the release pipelines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Chain
+     - Depth
+     - Consequence
+   * - core reset synchronizer, partition edge register, partition register
+     - 4 core edges
+     - the partitions leave reset four edges after the pin, the top's core
+       logic after two
+   * - core reset as seen on ``axi_clk`` (two-stage synchronizer)
+     - 2 axi edges
+     - the released core reset must be low across two ``axi_clk`` edges,
+       which is 4 core cycles. A pin low for 4 core cycles keeps it low for at
+       least 5, so the AXI side sees every core reset settled.
+   * - lane byte-side synchronizer
+     - 2 byte-clock edges after ``lane_rst_n`` rises
+     - a byte side leaves reset at least one core edge after its partition.
+       It is cleared asynchronously, so a stopped byte clock needs no length.
+   * - AXI reset synchronizer
+     - 2 axi edges
+     - 4 ``axi_clk`` cycles cover the synchronizer and the two-stage view of
+       the core reset, which the AXI reset also clears. Ready stays low until
+       both have left reset.
+
+The testbench applies each reset at exactly these lengths, alone and
+together, from a random start state, in mid-traffic and in each cycle of a
+transfer between clocks, and makes an access in the first cycle after each
+reset ends.
+
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north: DSP read port pins                                    3,260 um
+    +------------------------------------------------------------------+
+    | C2  read-port registers and read mux         (S4 pins face north) |
+    | S4        | S4        | S4        | S4        4 x 4 SRAMs,         |
+    | S3        | S3        | S3        | S3        784 x 119 um         |  strip
+    | C1  bank-set logic              (S3 pins face south, S2 north)    |  680 um
+    | S2        | S2        | S2        | S2                            |
+    | S1        | S1        | S1        | S1                            |
+    | C0  result inputs, bank-set logic            (S1 pins face south) |
+    +--------------+--+--------------+--+--------------+--+--------------+
+    | port 0       |40| port 1       |  | port 2       |  | port 3       |
+    |  FFT 1       |  |              |  |              |  |              |
+    |  4 RAMs      |  |  777 um      |  |              |  |              |  1,440 um
+    |  FFT 0       |  |              |  |              |  |              |
+    |  lane rx 0-3 |  |              |  |              |  |              |
+    +--------------+--+--------------+--+--------------+--+--------------+
+    south: PHY 0 to 3 pins in lane order; west: AXI, clocks, resets, scan
+
+- The partitions sit in a row on the south edge, each abutting its PHY. The
+  lane receivers and the packet logic line the south edge under their pins.
+- A partition's four macros are 703 um wide and stack across its middle.
+  Chirp RAM 0 faces south onto FFT 0 and its delay RAM sits behind it facing
+  south into a pin channel. Delay RAM 1 and chirp RAM 1 are mirrored and face
+  north onto FFT 1, whose result registers sit at the north edge. Signals pass
+  the stack in the two 27 um side gaps and on Metal4 between the macros'
+  supply stripes.
+- The top strip has one column of four bank SRAMs above each partition, for
+  that port's two bank sets, in back-to-back pairs so that every SRAM faces
+  one of the channels C0, C1 and C2. The bank-set logic sits at the SRAM
+  pins, the read-port registers in C2 under the north pins and the register
+  file at the west end beside the west pins.
+- Read data is registered at each SRAM and selected by port within its own
+  channel, so only 192 bits cross SRAM rows, on TopMetal1.
+- Partitions route signals on Metal1 to Metal5. The top routes signals up to
+  TopMetal1.
+
+Area budget
+~~~~~~~~~~~
+
+Utilization is standard-cell area over the core area outside the macros and
+their 10 um halos. The starting utilization of a partition is 62%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition item
+     - Area (mm^2)
+   * - outline 777 x 1,440 um
+     - 1.119
+   * - 2 chirp RAMs, 703 x 137 um, with halos
+     - 0.227
+   * - 2 delay RAMs, 703 x 75 um, with halos
+     - 0.137
+   * - area for standard cells
+     - 0.755
+   * - standard cells at 62%
+     - 0.47
+   * - estimate: 3,700 delay-line flops at 49 um^2
+     - 0.18
+   * - estimate: 1,900 scan flops at 63.5 um^2
+     - 0.12
+   * - estimate: 15,000 other cells
+     - 0.15
+   * - estimate, total
+     - 0.45
+
+The delay-line flops are stages 3 to 8 of two datapaths,
+``2 * 2 * (32*14 + 16*15 + 8*16 + 4*16 + 2*16 + 1*16)`` = 3,712 bits.
+
+Four partitions and three 40 um channels take 3,228 um of width, and the die is
+3,260 um wide. The top strip is 680 um high, which makes the die 3,260 x 2,120
+um (6.91 mm^2 against the specification's 7). The strip then has no margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top strip item
+     - 680 um strip, 40 um channels
+     - 745 um strip, 20 um channels
+   * - strip outline
+     - 3,260 x 680 um, 2.22 mm^2
+     - 3,200 x 745 um, 2.38 mm^2
+   * - 16 bank SRAMs, 784 x 119 um, with 10 um halos
+     - 1.79 mm^2
+     - 1.79 mm^2
+   * - area for standard cells
+     - 0.43 mm^2
+     - 0.60 mm^2
+   * - 18,000 cells at 21.8 um^2 (0.39 mm^2), utilization
+     - 91%
+     - 65%
+   * - height left for C0, C1 and C2 beside four SRAM rows with halos
+     - 125 um
+     - 190 um
+   * - die
+     - 3,260 x 2,120 um, 6.91 mm^2
+     - 3,200 x 2,185 um, 6.99 mm^2
+
+The 680 um strip would be about 90% full, which does not place or route. The
+745 um strip with 20 um partition channels keeps the die within 7 mm^2 at
+about 65%. The choice between them is pending. It is made from the top's
+first synthesis area, and the run record of that decision carries the
+figures. Both outlines leave well under 2% of margin on the die, so word
+widths and buffer depths are area decisions, and the first synthesis confirms
+or corrects this budget before the outline is frozen.
+
+
+Power
+-----
+
+- Partitions carry their grid on Metal5 (horizontal, across the SRAMs'
+  Metal4 supply pins) and TopMetal1 (vertical), with supply pins on
+  TopMetal1.
+- The top distributes power on TopMetal2, joined to the partitions'
+  TopMetal1 pins, and has vertical straps of its own over its channels.
+- TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside
+  them for more than 50 um, straps and rings included. We measure this on the
+  final layout.
+- Static IR drop is limited to 3% per rail. The drops of the two levels add,
+  so each level gets 1.5% (18 mV of 1.2 V), measured at the typical corner
+  with the activity of the sustained workload.
+
+
+Clock trees and timing budgets
+------------------------------
+
+Every setup target is at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
+is checked at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 0.2 ns
+     - 50 ps
+   * - byte clocks
+     - 0.3 ns
+     - 50 ps
+   * - ``axi_clk``
+     - 0.4 ns
+     - 50 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Budget
+     - Limit
+     - Split
+   * - ``core_clk`` insertion, west pin to any flop or SRAM
+     - 5.1 ns
+     - 2.6 ns from the west pin to a partition's ``core_clk`` pin, 2.0 ns
+       inside a partition, 0.5 ns margin
+   * - ``core_clk`` skew, block-wide
+     - 0.7 ns
+     - 0.35 ns inside a partition, 0.2 ns between the partitions' registers
+       and the top's own registers and SRAMs, 0.15 ns margin
+   * - byte-clock insertion
+     - 2.7 ns
+     - aim 1.0 ns
+   * - byte-clock skew within a lane
+     - 0.5 ns
+     -
+   * - each of the 32 Gray buses (16 lanes, write and read pointer), datapath
+       delay at both corners
+     - 3.0 ns
+     -
+   * - the same, bit-to-bit skew
+     - 0.5 ns
+     -
+   * - pin to merged word, last-arriving lane
+     - 10 core cycles
+     - see `Front-end latency`_
+
+- The DSP subsystem balances its read port to the ``core_clk`` latency, and
+  the top's tree starts from the partitions' latency in their timing views.
+  There is no planned clock lead on the SRAMs.
+- The PPI changes 1.0 to 3.5 ns after its byte clock's rising edge at the pin.
+  The 1.0 ns minimum must exceed insertion plus hold at the capture flops, so
+  we aim at 1.0 ns of byte-clock insertion. Each extra 0.1 ns costs hold
+  buffers on 40 inputs per partition (four lanes of eight data bits,
+  ``rx_valid`` and ``rx_active``).
+- Pointer registers and their first synchronizer stages are placed together
+  in the lane's region to hold the Gray bus delay and skew.
+- At the slow corner the SRAMs give read data 5.2 to 5.3 ns after the clock
+  (5.6 ns with the derate), which leaves about 0.5 ns of the 6.666 ns cycle.
+  Read data is therefore registered at the macro pins with nothing in
+  between.
+
+
+Scan
+----
+
+Every register is on a scan chain, in the ``shift`` mode on ``scan_clk``.
+
+- A partition has eight chains. The top has eight, ``scan_in[i]`` to
+  ``scan_out[i]``, each running through the top's own registers and then
+  through chain ``i`` of ``u_port0``, ``u_port1``, ``u_port2`` and
+  ``u_port3`` in that order.
+- Chains are ordered by clock tree, with a lockup latch wherever a chain
+  changes tree.
+- Delay-line flops stay plain cells. Each bit line is scanned through its
+  own shift path, with one scan flop at its head (element 0 of ``line_q``)
+  and the delay line's clock gate opened by its test enable (``scan_mode``).
+- The reset synchronizers and reset registers are on the chains and are
+  bypassed by their pins in ``scan_mode``, so no shifted value resets a
+  domain.
+- In the RTL the partition drives ``scan_out`` to 0 and the top wires the
+  partitions in series. The flow inserts the scan flops and stitches the
+  chains.
+
+A scan shift simulation through every chain, at both levels and with the
+reset registers on the chains, checks the order and the lockup latches.
