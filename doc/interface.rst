@@ -1,0 +1,502 @@
+Evreux-CSIRX interface specification
+====================================
+
+Evreux-CSIRX has four PHY ports on its south edge (four lanes each, in PHY lane
+order), the DSP read port on its north edge, and AXI4-Lite, clocks, resets and
+scan on its west edge. This document gives what is seen at every port and
+register of both levels. The register fields are in the register map of the
+design plan, and the FFT's arithmetic is in its FFT section.
+
+
+Top-level ports
+---------------
+
+Every budget is at the block pin. ``p`` is the port (0 to 3) and ``l`` the lane
+(0 to 3). Every input is driven by a ``sg13g2_buf_4`` and every output
+drives 20 fF. In ``shift`` every input and output has 10 ns of delay on
+``scan_clk``.
+
+South edge, one group per lane in lane order above partition ``p``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget
+   * - ``phy<p>_lane<l>_byte_clk``
+     - in
+     - (clock, up to 112.5 MHz)
+     - insertion at most 2.7 ns, skew within the lane 0.5 ns
+   * - ``phy<p>_lane<l>_rx_data[7:0]``
+     - in
+     - own byte clock
+     - changes 1.0 to 3.5 ns after the byte clock's rising edge at the pin
+   * - ``phy<p>_lane<l>_rx_valid``
+     - in
+     - own byte clock
+     - as ``rx_data``
+   * - ``phy<p>_lane<l>_rx_active``
+     - in
+     - own byte clock
+     - as ``rx_data``
+   * - ``phy<p>_lane<l>_enable``
+     - out
+     - ``core_clk``
+     - output delay 3.0 ns
+
+North edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget
+   * - ``dsp_req_valid``, ``dsp_req_addr[9:0]``, ``dsp_rsp_ready``
+     - in
+     - ``core_clk``
+     - input delay 3.0 ns
+   * - ``dsp_req_ready``, ``dsp_rsp_valid``, ``dsp_rsp_data[255:0]``
+     - out
+     - ``core_clk``
+     - output delay 3.3 ns
+
+The DSP subsystem balances its side to the block's ``core_clk`` insertion,
+which is at most 5.1 ns.
+
+West edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget
+   * - ``s_axi_awvalid``, ``s_axi_awaddr[11:0]``, ``s_axi_wvalid``,
+       ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bready``,
+       ``s_axi_arvalid``, ``s_axi_araddr[11:0]``, ``s_axi_rready``
+     - in
+     - ``axi_clk``
+     - input delay 5.3 ns
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_bresp[1:0]``, ``s_axi_arready``, ``s_axi_rvalid``,
+       ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``irq``
+     - out
+     - ``axi_clk``
+     - output delay 5.3 ns
+   * - ``core_clk``
+     - in
+     - (clock, 150 MHz)
+     - insertion at most 5.1 ns, skew 0.7 ns block-wide
+   * - ``axi_clk``
+     - in
+     - (clock, 75 MHz, rising edges aligned with ``core_clk``)
+     - balanced to the ``core_clk`` registers it exchanges data with
+   * - ``core_rst_n``, ``axi_rst_n``
+     - in
+     - asynchronous
+     - see `Resets`_
+   * - ``scan_clk``
+     - in
+     - (clock, 25 MHz)
+     -
+   * - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``
+     - in
+     - ``scan_clk``
+     - 10 ns in ``shift``; ``scan_mode`` is static
+   * - ``scan_out[7:0]``
+     - out
+     - ``scan_clk``
+     - 10 ns in ``shift``
+
+
+Partition ports
+---------------
+
+``csirx_port`` has the lane groups on its south edge under the same names
+without the ``phy<p>_`` prefix, with the same budgets. Every other port is on
+its north edge and on ``core_clk``, and every port is registered inside the
+partition, so a boundary path runs from a top register to a partition register
+or back within one core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - clock, and the reset from the top's edge register
+   * - ``cfg_lane_enable[3:0]``
+     - in
+     - lane enables
+   * - ``cfg_vc0_id[1:0]``, ``cfg_vc1_id[1:0]``
+     - in
+     - virtual channel received as channel 0 and as channel 1
+   * - ``sts_ecc_corrected``
+     - out
+     - pulse, a header had one bit corrected
+   * - ``sts_header_error``
+     - out
+     - pulse, a header had an uncorrectable error and its burst was lost
+   * - ``sts_crc_error[1:0]``
+     - out
+     - pulse per channel
+   * - ``sts_deskew_error``
+     - out
+     - pulse, a burst was aborted by the merge
+   * - ``sts_lane_overflow[3:0]``
+     - out
+     - pulse per lane, bytes were dropped at a full elastic buffer
+   * - ``sts_chirp_overrun[1:0]``
+     - out
+     - pulse per channel, a chirp was refused by admission
+   * - ``sts_sequence_error``
+     - out
+     - pulse, a chirp's virtual channel disagrees with its position
+   * - ``sts_length_error``
+     - out
+     - pulse, a RAW12 packet of a channel has a word count other than 768
+   * - ``sts_chirp_good[1:0]``
+     - out
+     - pulse per channel, a chirp was accepted for the FFT
+   * - ``sts_chirp_lost[1:0]``, ``sts_lost_slot0[1:0]``, ``sts_lost_slot1[1:0]``
+     - out
+     - pulse per channel, a chirp position was lost, with its slot valid in
+       the same cycle
+   * - ``sts_frame_start``, ``sts_frame_slot[1:0]``
+     - out
+     - pulse, a frame started at the slot given
+   * - ``sts_frame_end``
+     - out
+     - pulse
+   * - ``res<v>_valid``
+     - out
+     - one range bin of channel ``v``, at most one every two cycles
+   * - ``res<v>_bin[7:0]``
+     - out
+     - the bin's natural index
+   * - ``res<v>_data[31:0]``
+     - out
+     - {I[15:0], Q[15:0]}, two's complement
+   * - ``res<v>_slot[1:0]``
+     - out
+     - slot of the chirp
+   * - ``res<v>_first``, ``res<v>_last``
+     - out
+     - first and last output of the chirp (output positions 0 and 255)
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``
+     - in
+     -
+   * - ``scan_out[7:0]``
+     - out
+     - 0 in the RTL, the chains after scan insertion
+
+Results leave in bit-reversed order. Output position ``p`` (0 to 255) carries
+bin ``bitrev8(p)``, so positions ``2m`` and ``2m+1`` carry bins ``j`` and
+``j+128`` with ``j = bitrev8(2m)``.
+
+
+PHY interface
+-------------
+
+Each lane is an 8-bit PPI on its own byte clock. The block samples
+``rx_data``, ``rx_valid`` and ``rx_active`` on the rising edge of the lane's
+byte clock.
+
+- A burst is the time that ``rx_active`` is high. Bytes with ``rx_valid`` low
+  are ignored.
+- The first valid byte of every burst must be the sync byte 0xB8. A burst
+  whose first valid byte is anything else is ignored until ``rx_active``
+  falls.
+- A lane that leaves reset or is enabled while ``rx_active`` is high waits
+  for ``rx_active`` to fall before it looks for a sync byte.
+- Byte ``i`` of a packet travels on lane ``i mod 4``, and every packet is its
+  own burst, starting on all four lanes with their sync bytes. The lanes may
+  be skewed by up to four byte times against each other, each on its own
+  clock phase.
+- A port receives only while all four of its lanes are enabled. Disabling a
+  lane in mid-packet aborts the packet.
+- ``phy<p>_lane<l>_enable`` is high while the lane is enabled and out of
+  reset. Bytes arriving while it is low are ignored.
+
+
+Packets
+-------
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - data identifier, {VC[1:0], DT[5:0]}
+   * - 1
+     - WC[7:0]
+   * - 2
+     - WC[15:8]
+   * - 3
+     - {2'b00, ECC[5:0]}; bits 7:6 are ignored
+
+The ECC covers ``D[23:0] = {byte2, byte1, byte0}``. Each parity bit is the XOR
+of the data bits whose column has a 1 in that bit. The syndrome is the
+received ECC XOR the computed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data bit
+     - Column {P5..P0}
+     - Data bit
+     - Column {P5..P0}
+     - Data bit
+     - Column {P5..P0}
+   * - D0
+     - 0x07
+     - D8
+     - 0x1A
+     - D16
+     - 0x31
+   * - D1
+     - 0x0B
+     - D9
+     - 0x1C
+     - D17
+     - 0x32
+   * - D2
+     - 0x0D
+     - D10
+     - 0x23
+     - D18
+     - 0x34
+   * - D3
+     - 0x0E
+     - D11
+     - 0x25
+     - D19
+     - 0x38
+   * - D4
+     - 0x13
+     - D12
+     - 0x26
+     - D20
+     - 0x1F
+   * - D5
+     - 0x15
+     - D13
+     - 0x29
+     - D21
+     - 0x2F
+   * - D6
+     - 0x16
+     - D14
+     - 0x2A
+     - D22
+     - 0x37
+   * - D7
+     - 0x19
+     - D15
+     - 0x2C
+     - D23
+     - 0x3B
+
+- A zero syndrome is a good header.
+- A syndrome equal to one data bit's column, or to one parity bit alone
+  (0x01, 0x02, 0x04, 0x08, 0x10, 0x20), is one error. The header is corrected
+  and ``sts_ecc_corrected`` pulses.
+- Any other syndrome is uncorrectable. ``sts_header_error`` pulses and the
+  burst is dropped.
+
+Data types
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - DT
+     - Packet
+     - Handling
+   * - 0x00
+     - frame start
+     - on channel 0's virtual channel starts a frame; on any other it is
+       ignored
+   * - 0x01
+     - frame end
+     - on channel 0's virtual channel pulses ``sts_frame_end``
+   * - 0x02 to 0x0F
+     - other short packets
+     - ignored
+   * - 0x2C
+     - RAW12, on channel 0's or channel 1's virtual channel
+     - a chirp
+   * - other values from 0x10
+     - other long packets, and RAW12 on other virtual channels
+     - received, CRC-checked and dropped
+
+If both channels are set to one virtual channel, channel 0 takes it.
+
+Long packets
+~~~~~~~~~~~~
+
+A long packet is the header, ``WC`` payload bytes and a CRC-16 of two bytes,
+low byte first. The packet ends on its word count, and any bytes after the
+CRC up to the end of the burst are ignored.
+
+- CRC-16 polynomial x^16 + x^12 + x^5 + 1, processed LSB first (reflected
+  0x8408), initial value 0xFFFF, no final XOR. The check value of the ASCII
+  string "123456789" is 0x6F91.
+- The CRC covers the payload only.
+- A chirp is a RAW12 packet with ``WC`` = 768 (256 samples). A RAW12 packet of
+  a channel with any other word count pulses ``sts_length_error``, and its
+  position is lost.
+- A RAW12 sample is three bytes ``b0``, ``b1``, ``b2`` with
+  ``I[11:0] = {b0, b2[3:0]}`` and ``Q[11:0] = {b1, b2[7:4]}``, two's
+  complement.
+
+A 774-byte chirp puts 194 bytes on lanes 0 and 1 and 193 on lanes 2 and 3, so
+its last merged word holds two bytes.
+
+Chirp numbering, slots and frames follow the rules in the design plan
+(chirp numbering and slots). A chirp whose header is decoded while its
+channel is not admitted is received and CRC-checked, pulses
+``sts_chirp_overrun`` and is reported lost.
+
+
+DSP read port
+-------------
+
+The DSP reads range bins from the bank sets with 256-bit beats. The request
+and the response are valid/ready channels on ``core_clk``, and a transfer
+takes place at a rising edge where both valid and ready are high.
+
+- ``dsp_req_addr = {p[1:0], k, j[6:0]}`` selects port ``p``, slot pair ``k``
+  (slots ``2k`` and ``2k+1``) and bin pair ``j``. The beat holds bin pair
+  ``j`` of both slots of both channels of that port, in the layout of the
+  design plan (bank sets and DSP beats).
+- ``dsp_req_ready`` depends only on the request queue and the skid buffer,
+  never on the address offered.
+- Responses return in request order, one per request.
+- ``dsp_rsp_ready`` may fall in any cycle. No beat is lost and none is
+  repeated.
+- While ``dsp_rsp_ready`` stays high the port returns one beat per cycle,
+  except that reads of port ``p`` skip the cycles of its write phase, so one
+  port alone gives three beats in four cycles.
+- With an empty queue and ``dsp_rsp_ready`` high, ``dsp_rsp_valid`` rises
+  six cycles after the edge that accepts the request, or seven when the read
+  meets the port's write phase. Later requests queue behind it, and at most
+  six reads are outstanding, which the skid buffer and the output register
+  can hold.
+- ``dsp_req_ready`` is low while the core is in reset, and the queue and skid
+  buffer are emptied by the reset. A request that was accepted before the
+  reset gets no response.
+
+A beat carries whatever the four SRAMs hold at the moment of the read. The DSP
+learns from the full flags in SLOT_STATUS which slots hold a complete chirp,
+and must read a completed slot pair within the drain deadline of the design
+plan.
+
+
+AXI4-Lite
+---------
+
+The register file is an AXI4-Lite slave with 12-bit byte addresses and 32-bit
+data on ``axi_clk``.
+
+- Write address and write data are accepted independently. The write takes
+  place when both have been accepted, and its response follows.
+- Every access to a mapped or unmapped address is answered OKAY, except the
+  write that a core reset interrupts (below). Unmapped addresses read 0 and
+  ignore writes. Reserved bits read 0.
+- ``wstrb`` is honoured per byte for RW fields. For W1C fields and counters
+  a write with at least one strobe set acts on the whole register. A write
+  with no strobe set changes nothing.
+- A W1C field clears where the written data has a 1. A write to a counter
+  clears it, whatever the data.
+- A clear from an AXI write acts in exactly one core cycle.
+- ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while
+  ``axi_rst_n`` is active, while the core reset is active as seen on
+  ``axi_clk``, and until both have left reset.
+- A write accepted before a core reset and not yet taken by the core
+  registers when the reset arrives is answered SLVERR. It has no effect.
+- ``irq`` is high while any bit of IRQ_STATUS is set together with its bit in
+  IRQ_ENABLE. It is registered on ``axi_clk`` and stays high until software
+  clears the flags that cause it or their enable.
+
+
+Resets
+------
+
+``core_rst_n`` must be low for at least 4 ``core_clk`` cycles and ``axi_rst_n``
+for at least 4 ``axi_clk`` cycles. Both are asynchronous inputs, asserted at
+any time and released at any time, and they may overlap. What each does alone
+and why these lengths suffice are in the design plan (resets).
+
+At the ports:
+
+- During the core reset and until the partitions leave it, every lane
+  ``enable`` is low, ``dsp_req_ready`` and ``dsp_rsp_valid`` are low, and the
+  AXI ready outputs are low.
+- During the AXI reset the AXI ready outputs, ``s_axi_bvalid``,
+  ``s_axi_rvalid`` and ``irq`` are low. The lanes and the DSP port keep
+  working.
+- After the core reset every register reads its reset value. The lanes are
+  disabled until software writes PORT_CTRL again.
+- An access offered in the first cycle after a reset ends waits for ready,
+  which rises only when the AXI slave and the core registers have both left
+  reset, and is then accepted and performed normally.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - DSP read and bank write on one bank SRAM
+     - Never in one cycle. Port ``p``'s bank sets write only in phase ``p``
+       of the write phase counter and its reads use the other three phases.
+       A read that would fall in the write phase waits one cycle.
+   * - DSP read of a slot that is being written
+     - Returns whatever the SRAM holds, older or newer bin pairs as the
+       write has progressed. The full flag tells software when the slot is
+       complete.
+   * - DSP read of a slot after the drain deadline
+     - Returns the newer chirp's bins where they have been written.
+   * - Chirp-RAM port A and port B on one address in one cycle
+     - Never happens by the schedule. An assertion checks it.
+   * - A flag set by hardware and a clear by AXI in one core cycle
+     - The set wins and the flag stays 1.
+   * - A count and a clear of one counter in one core cycle
+     - The counter reads 1.
+   * - A count at 0xFFFF
+     - The counter stays at 0xFFFF.
+   * - A full flag set on a slot that is still full
+     - The data is overwritten, and the slot overrun flag (ERROR_FLAGS bit 9)
+       and the OVERRUNS counter record it.
+   * - A lost position on a slot
+     - Sets the slot's lost flag and clears its full flag in one cycle.
+   * - AXI read and write of one register in one cycle
+     - The order is free. The read returns the value before or after the
+       write.
+   * - AXI read of a flag in the cycle that hardware sets it
+     - The order is free. The read returns 0 or 1, and a later read
+       returns 1.
+   * - AXI access during a core reset
+     - Not accepted, because ready is low. A write in flight is answered
+       SLVERR.
+   * - AXI access during an AXI reset
+     - Not accepted. A transaction in flight is dropped without a response.
+   * - Two DSP requests to one address
+     - Each returns the SRAM contents at its own read.
