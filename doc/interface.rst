@@ -121,7 +121,12 @@ Partition ports
 without the ``phy<p>_`` prefix, with the same budgets. Every other port is on
 its north edge and on ``core_clk``, and every port is registered inside the
 partition, so a boundary path runs from a top register to a partition register
-or back within one core cycle.
+or back within one core cycle. The cycle is shared 40% outside and 60% inside
+for the inputs (input delay 2.67 ns), and 60% outside and 40% inside for the
+outputs (output delay 4.0 ns), both measured from the mean clock arrival at the
+partition's registers. ``core_rst_n`` is among these inputs, because the top
+drives it from a ``core_clk`` register and every partition must leave reset on
+the same edge.
 
 .. list-table::
    :header-rows: 1
