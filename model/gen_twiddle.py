@@ -41,10 +41,10 @@ def render():
     return "\n".join(lines) + "\n"
 
 
-def main():
-    with open(OUTPUT, "w", newline="\n") as handle:
+def main(output=OUTPUT):
+    with open(output, "w", newline="\n") as handle:
         handle.write(render())
 
 
 if __name__ == "__main__":
-    main()
+    main(*sys.argv[1:])
