@@ -347,7 +347,9 @@ Data types
      - other long packets, and RAW12 on other virtual channels
      - received, CRC-checked and dropped
 
-If both channels are set to one virtual channel, channel 0 takes it.
+If both channels are set to one virtual channel, its chirps take the
+positions in turn and so alternate between the two channels, and its other
+packets count as channel 0's.
 
 Long packets
 ~~~~~~~~~~~~

@@ -481,24 +481,34 @@ Chirps are numbered per port from one position count, so that a burst that
 cannot be read still moves the count and later chirps keep their numbers.
 
 - A frame begins at a frame-start packet on channel 0's virtual channel. The
-  position count ``k`` then restarts at 0.
-- Every burst that is not a readable short packet or a readable non-RAW12
-  long packet takes the next position, whether it is a readable chirp or an
-  unreadable or aborted burst.
+  position count ``k`` then restarts at 0. From the core reset to the first
+  frame start, positions count from 0 with ``frame_base`` 0, as if a frame had
+  begun at the reset.
+- A burst whose header is readable (good or corrected) is classified by its
+  header. A chirp (RAW12 on a channel's virtual channel) takes the next
+  position, also when it is aborted, fails its CRC or is refused. A readable
+  short packet, or a readable long packet that is not a chirp, takes none,
+  even when it is aborted. A RAW12 packet on a virtual channel of neither
+  channel is such a long packet.
+- A burst with an uncorrectable header, or one aborted before its four header
+  bytes, takes the next position and is lost.
 - Position ``k`` belongs to channel ``k[0]`` and chirp number ``n = k >> 1``.
-- A readable chirp on the other channel's virtual channel skips one position,
-  which is reported lost, and pulses ``sts_sequence_error``.
-- A frame start on channel 1's virtual channel and every other short packet
-  leave ``k`` unchanged.
+- A chirp on the other channel's virtual channel skips one position, which is
+  reported lost, and pulses ``sts_sequence_error``. If both channels are set
+  to one virtual channel, a chirp on it takes the next position whatever its
+  parity.
+- A frame end, a frame start on channel 1's virtual channel and every other
+  short packet leave ``k`` unchanged.
 - A position that does not end as a good chirp (unreadable burst, header
   error, deskew abort, CRC error, length error, admission overrun, sequence
   skip) pulses ``sts_chirp_lost[ch]`` with its slot.
 
 The slot is ``(frame_base + n) mod 4``, shared by both channels. The ring of
 four slots continues across frames. ``frame_base`` is 0 after the core reset,
-and each frame that follows a frame with at least one position starts at the
-slot pair after the last slot used, ``frame_base = {~last_slot[1], 1'b0}``.
-After an empty frame it is unchanged. ``sts_frame_start`` reports it, and
+and each frame that follows a frame with at least one position (skipped
+positions included) starts at the slot pair after the last slot used,
+``frame_base = {~last_slot[1], 1'b0}``. After an empty frame it is
+unchanged. ``sts_frame_start`` reports it, and
 FRAME_STATUS shows it. ``frame_base`` is always even, so a slot pair always
 holds chirps ``n`` and ``n+1`` of one frame with ``n`` even, and a DSP beat
 never pairs chirps of different numbers or frames.
