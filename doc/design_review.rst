@@ -88,8 +88,9 @@ later stage, the row says so until the run exists.
        3,700 delay flops. Utilization counts the core outside macros and
        halos. The budget is 0.47 mm^2 per partition and 6.91 mm^2 for the
        die.
-     - First synthesis: each partition's standard-cell area, and the
-       outline at 62% against 7 mm^2, in the run table.
+     - First synthesis: at two datapaths 0.62 mm^2 before scan, 84% of the
+       partition's free core, and the first placement at 95%. The fix alone
+       does not hold, and the sizing decision (R12) follows from it.
    * - R8
      - A bank column is 239 TopMetal1 tracks wide, but read data registered
        at each SRAM and selected in C2 needs at least 276 wires across the
@@ -135,7 +136,8 @@ later stage, the row says so until the run exists.
      - low
      - None. The goal states the specification's rate at the planned two
        datapaths, and the sizing is decided from the first synthesis.
-     - First synthesis cell count, and the sustained-workload figure.
+     - First synthesis: 35,550 cells per partition at two datapaths and
+       22,189 at one. The sustained-workload figure is open.
 
 Lower-severity points are also fixed in the plan. A DSP beat never pairs
 chirps of different numbers, because the slot is shared by the channels of a
@@ -193,4 +195,5 @@ A second review of the plan found four more cases that held:
      - 20 um partition channels, a 3,200 um die and a 745 um strip (6.99
        mm^2, about 65% full). The outline is decided from the top's first
        synthesis area.
-     - First synthesis of the top and its floorplan run record.
+     - First synthesis of the top: 0.31 mm^2 before scan, 72% of the 680 um
+       strip and 52% of the 745 um strip. The floorplan run record decides.

@@ -226,8 +226,18 @@ byte clock.
   own burst, starting on all four lanes with their sync bytes. The lanes may
   be skewed by up to four byte times against each other, each on its own
   clock phase.
-- A port receives only while all four of its lanes are enabled. Disabling a
-  lane in mid-packet aborts the packet.
+- A port receives only while all four of its lanes are enabled. Until then
+  every byte is discarded without an error or a chirp position.
+- A packet is aborted, with one ``sts_deskew_error`` pulse, when a lane of
+  the burst stays empty for 16 core cycles while another holds data, when an
+  enabled lane's buffer reaches 10 entries while the merge waits, when a lane
+  still in the packet shows a new start, or when a lane is disabled while the
+  merge waits for start marks or is in a packet. Every lane is then flushed to
+  its next start.
+- A burst in which some lanes lack the sync byte is aborted in this way. One
+  in which every lane lacks it is never seen.
+- A lane that receives a byte while its buffer is full drops it, and
+  ``sts_lane_overflow`` pulses once per dropped byte.
 - ``phy<p>_lane<l>_enable`` is high while the lane is enabled and out of
   reset. Bytes arriving while it is low are ignored.
 
@@ -347,9 +357,7 @@ Data types
      - other long packets, and RAW12 on other virtual channels
      - received, CRC-checked and dropped
 
-If both channels are set to one virtual channel, its chirps take the
-positions in turn and so alternate between the two channels, and its other
-packets count as channel 0's.
+If both channels are set to one virtual channel, channel 0 takes it.
 
 Long packets
 ~~~~~~~~~~~~
@@ -361,7 +369,14 @@ CRC up to the end of the burst are ignored.
 - CRC-16 polynomial x^16 + x^12 + x^5 + 1, processed LSB first (reflected
   0x8408), initial value 0xFFFF, no final XOR. The check value of the ASCII
   string "123456789" is 0x6F91.
-- The CRC covers the payload only.
+- The CRC covers the payload only. Every readable long packet is checked,
+  refused chirps and length errors included. A mismatch pulses
+  ``sts_crc_error`` of the channel whose virtual channel the packet has, and
+  of channel 0 for any other.
+- A burst that ends before the packet's last CRC byte, or a word that lacks a
+  byte the packet still needs, is a CRC error. A packet aborted by the merge
+  before it is complete gives the deskew error only, and an abort after a
+  packet is complete leaves its outcome unchanged.
 - A chirp is a RAW12 packet with ``WC`` = 768 (256 samples). A RAW12 packet of
   a channel with any other word count pulses ``sts_length_error``, and its
   position is lost.

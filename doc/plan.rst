@@ -201,32 +201,45 @@ lane read data is registered once in the core domain.
    * - Step to the merged word (core cycles)
      - 900 Mb/s
      - 450 Mb/s
-   * - pin to capture register, sync search and buffer write, one byte clock
+   * - capture register to buffer write, one byte clock
      - 1.33
      - 2.67
-   * - Gray write pointer through two synchronizer stages, worst phase
-       (3.0 ns path, up to one cycle of phase, two stages)
-     - 3.45
-     - 3.45
-   * - lane read data registered in the core domain
+   * - Gray write pointer to the first synchronizer stage, 3.0 ns path and
+       phase included
      - 1.0
      - 1.0
-   * - deskew select and merge register
+   * - second synchronizer stage
+     - 1.0
+     - 1.0
+   * - lane head register in the core domain
+     - 1.0
+     - 1.0
+   * - merge output register
      - 1.0
      - 1.0
    * - total, last-arriving lane
-     - 6.8
-     - 8.1
+     - 5.3
+     - 6.7
+   * - total when the first stage resolves late
+     - 6.3
+     - 7.7
    * - margin to the limit of 10
-     - 3.2
-     - 1.9
+     - 3.7
+     - 2.3
 
-The elastic buffer must hold the tolerated skew of four byte times, the
-pointer latency above (about three byte times) and two byte times of read
-pipeline, ten entries in all. We use 16, the next power of two for the Gray
-pointers. The core reads a lane at up to one byte per core cycle, faster than
-any byte clock, so the fill never grows past the skew and latency during a
-burst.
+The elastic buffer must hold the tolerated skew of four bytes, the write
+pointer's latency (about three byte times), two entries of read pipeline and
+two byte clocks for the read pointer's return to the write side, eleven
+entries in all. We use 16, the next power of two for the Gray pointers. The
+end of a burst is an entry of its own, so a burst of ``b`` bytes takes
+``b + 1`` entries. The core reads a lane at up to one entry per core cycle,
+faster than any byte clock, so the fill does not grow past skew and latency
+during a burst.
+
+The merge waits for a missing lane for a skew window of 16 core cycles, which
+covers four byte times and the synchronizer phase down to about 340 Mb/s. An
+enabled lane's buffer reaching 10 entries ends the window early, so a stopped
+lane does not overflow the others at the full rate.
 
 
 Chirp buffer schedule
@@ -238,75 +251,108 @@ writes and the difference write-backs. Port B takes the FFT's reads. The RAM
 has no conflict handling, so the two ports never access one address in one
 cycle, and an assertion in ``csirx_chirp_buffer`` checks it.
 
-For chirp ``N`` of one channel, let ``S`` be the cycle of its first sample
-write. At the full lane rate sample ``i`` is written to address ``i`` at
-``S + i``. The schedule is:
+A chirp is written at up to one sample per cycle. When it is complete and its
+CRC is good, the buffer reads it out in 512 cycles, counted from its first
+read (count 0):
 
-- The sum phase starts at ``T = S + 255 + d + L_s``, after the last sample and
-  a good CRC. It reads ``x[n]`` at ``T + 2n`` and ``x[n+128]`` at
-  ``T + 2n + 1`` (``n`` = 0 to 127), passes ``x[n] + x[n+128]`` to stage 2 and
-  writes ``x[n] - x[n+128]`` back to address ``n+128`` at
-  ``T + 2n + 1 + L_w``.
-- The difference phase reads address ``n+128`` at ``T + 256 + 2n`` and passes
-  it to stage 2. It ends at ``T + 512``.
-- The next chirp of the channel writes address ``i`` at ``S' + i + d'`` or
-  later, where ``S'`` is its first sample cycle and ``d'`` its holding delay.
+.. list-table::
+   :header-rows: 1
 
-Here ``L_s`` is the latency from the last sample write to the first sum-phase
-read, ``L_w`` the latency from the read of ``x[n+128]`` to its write-back, and
-``d`` the number of cycles by which the holding FIFO delays the chirp's writes.
+   * - Count
+     - Port B
+     - Port A
+     - To stage 2
+   * - ``2n`` (``n`` = 0 to 127)
+     - read ``x[n]``
+     -
+     -
+   * - ``2n + 1``
+     - read ``x[n+128]``
+     -
+     -
+   * - ``2n + 3``
+     -
+     - write ``x[n] - x[n+128]`` to ``n+128``
+     - ``x[n] + x[n+128]``
+   * - ``257 + 2n``
+     - read ``n+128``
+     -
+     -
+   * - ``259 + 2n``
+     -
+     -
+     - the difference at ``n+128``
+   * - 255
+     - ``admit[v]`` rises for the next chirp
+     -
+     -
+   * - 514
+     - the next chirp may start reading, its count 0 at 515
+     -
+     -
 
-The hazards and how they are closed:
+A stage-1 output stays in its register for the two cycles of the datapath's
+step. The next chirp's ``chirp_start`` comes at count 255 at the earliest, so
+its sample ``i`` is written at count ``256 + i`` or later. The hazards, and
+how they are closed:
 
-- **Write-backs against new samples on port A.** Write-backs have priority. A
-  new sample that meets one waits in a holding FIFO in front of port A. With
-  the next chirp starting at ``T + 256`` at the earliest, the write-backs
-  that fall on or after ``S'`` are those with ``2n + 1 + L_w >= 256``, which
-  are ``ceil(L_w / 2)`` of them. Samples keep arriving at one per cycle until
-  the payload ends, so the FIFO drains only then. Its depth must be at least
-  ``ceil(L_w / 2)``, and the delay of the chirp's later writes is
-  ``d <= ceil(L_w / 2)``.
-- **New samples against difference reads.** Address ``128 + n`` is read in
-  the difference phase at ``T + 256 + 2n`` and rewritten by the next chirp at
-  ``S' + 128 + n + d'`` or later. The writer gains one address every two
-  cycles, so the last address is the tight one. It is read at ``T + 510`` and
-  rewritten at ``S' + 255 + d'`` or later, which is later whenever
-  ``S' >= T + 256``.
-- **New samples against sum reads.** Addresses 0 to 127 are read by
-  ``T + 254`` and rewritten from ``T + 256``.
-- **Write-backs against difference reads.** The write-back of ``n+128`` at
-  ``T + 2n + 1 + L_w`` comes before its difference read at ``T + 256 + 2n``
-  for any ``L_w`` under 255.
+- **Write-backs against new samples on port A.** Write-backs have priority,
+  and a sample that meets one waits in a one-word holding register in front
+  of port A. The last write-back is at count 257, so it can meet only sample
+  1. Samples keep arriving at one per cycle until the payload ends, so the
+  held word then stays one cycle behind, and every later sample of the chirp
+  is written one cycle late. ``sample_ready`` stays high.
+- **New samples against difference reads.** Address ``128 + n`` is read at
+  ``257 + 2n`` and rewritten by the next chirp at ``385 + n`` or later. The
+  writer gains one address every two cycles, so the last address is the
+  tight one. It is read at count 511 and rewritten at 512 or later.
+- **New samples against sum reads.** Addresses 0 to 127 are read by count 254
+  and rewritten from count 256.
+- **Write-backs against reads.** The write-back of ``n+128`` at ``2n + 3``
+  comes after its sum read at ``2n + 1`` and before its difference read at
+  ``257 + 2n``.
 
-The condition for chirp ``N+1`` is therefore ``S' >= T + 256``. The array
-raises ``admit[v]`` at ``T + 256 - L_h``, where ``L_h`` is the least latency
-from the cycle in which the packet layer samples ``admit[v]`` (header decode)
-to the chirp's first sample write. A chirp whose header is decoded earlier is
-refused, counted as an overrun and reported lost.
+No count puts one address on both ports, which is what the assertion checks.
+The packet layer takes the first sample five cycles after ``chirp_start``, so
+at the earliest start the first sample arrives at count 260, after the last
+write-back. The holding register covers any faster source.
+In the general form, a write-back latency ``L_w`` after the read of
+``x[n+128]`` leaves ``ceil(L_w / 2)`` write-backs inside the next chirp's
+writes, and the holding register must be that deep. Here ``L_w`` = 2.
 
-Measured between chirp starts of one channel, and with chirps following each
-other at the threshold so that every chirp carries the largest holding delay,
-the admission threshold is
+Admission threshold
+~~~~~~~~~~~~~~~~~~~
+
+The packet layer samples ``admit[v]`` in the cycle in which it decides a chirp
+header, and raises ``chirp_start`` in that cycle if the chirp is admitted. The
+chirp buffer raises ``admit[v]`` when it is empty and its previous chirp has
+reached count 255. At two datapaths the read starts as soon as the chirp is
+complete, with count 0 two cycles after ``chirp_end``. Measured between the
+``chirp_start`` of two chirps of one channel, the threshold is therefore
 
 .. code-block:: text
 
-   THETA = 511 + L_s + ceil(L_w / 2)   core cycles
+   THETA = E + 2 + 255   core cycles
 
-At 900 Mb/s the chirps of one channel start 616 cycles apart, so the margin is
-``105 - L_s - ceil(L_w / 2)`` cycles. The values of ``L_h``, ``L_s`` and
-``L_w`` are those of the RTL and are entered here from its first version. The
-testbench runs chirps of one channel at ``THETA`` (every chirp admitted) and at
-``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted), at
-both settings of ``FFT_DATAPATHS``. That needs LP gaps shorter than D-PHY
+where ``E`` is the time from ``chirp_start`` to ``chirp_end`` at the full lane
+rate. The first sample is taken five cycles after ``chirp_start``, 256 samples
+follow at one per cycle, and ``chirp_end`` comes after the CRC check of the
+word that follows the last sample. The value of ``E`` is that of the RTL and is
+entered here from its measurement. At 900 Mb/s the chirps of one channel start
+616 cycles apart, so the margin is ``359 - E`` cycles. A chirp whose header is
+decided before the threshold is refused, counted as an overrun and reported
+lost.
+
+At ``FFT_DATAPATHS`` = 1 both chirp buffers feed ``u_fft0``. A complete chirp
+waits in its buffer until the other buffer has passed count 511, so the shared
+datapath takes one chirp every 512 cycles at most, and a buffer whose chirp
+waits is not empty and does not admit. At 450 Mb/s consecutive chirps start
+566 cycles apart against those 512 cycles.
+
+The testbench runs chirps of one channel at ``THETA`` (every chirp admitted)
+and at ``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted),
+at both settings of ``FFT_DATAPATHS``. That needs LP gaps shorter than D-PHY
 allows, which the receiver accepts.
-
-At ``FFT_DATAPATHS`` = 1 the two chirp buffers share ``u_fft0``. A chirp's sum
-phase may then start only when the shared datapath has finished the
-difference phase of the previous chirp of either channel, that is
-``T_new >= T_prev + 512``. ``admit[v]`` is the conjunction of this condition
-(with ``T_new = S + 255 + L_s``) and the chirp buffer's own condition above.
-At 450 Mb/s, consecutive chirps start 566 cycles apart against the 512 that
-the datapath needs.
 
 
 FFT arithmetic
@@ -491,12 +537,14 @@ cannot be read still moves the count and later chirps keep their numbers.
   even when it is aborted. A RAW12 packet on a virtual channel of neither
   channel is such a long packet.
 - A burst with an uncorrectable header, or one aborted before its four header
-  bytes, takes the next position and is lost.
+  bytes, takes the next position and is lost. A burst in which no lane shows
+  the sync byte is never seen and takes none.
 - Position ``k`` belongs to channel ``k[0]`` and chirp number ``n = k >> 1``.
 - A chirp on the other channel's virtual channel skips one position, which is
-  reported lost, and pulses ``sts_sequence_error``. If both channels are set
-  to one virtual channel, a chirp on it takes the next position whatever its
-  parity.
+  reported lost, and pulses ``sts_sequence_error``. The rule holds for every
+  RAW12 packet of a channel, length errors included, so the packet's own loss
+  is reported on its own channel. If both channels are set to one virtual
+  channel, channel 0 takes it, and chirps at odd positions are skips.
 - A frame end, a frame start on channel 1's virtual channel and every other
   short packet leave ``k`` unchanged.
 - A position that does not end as a good chirp (unreadable burst, header
@@ -731,12 +779,12 @@ none (the delay lines).
   core logic two edges after it.
 - ``axi_rst_n`` goes through a ``csirx_reset_sync`` on ``axi_clk`` to the AXI
   slave.
-- A lane's reset (``lane_rst_n``, a core register) is the released core reset
-  and the lane's enable bit. It clears the core side of the elastic buffer and,
-  through a ``csirx_reset_sync`` on the byte clock, the byte side.
+- A lane's reset is a core register that follows the lane's enable bit and
+  is cleared by the partition reset. It clears the core side of the elastic
+  buffer and, through a ``csirx_reset_sync`` on the byte clock, the byte side.
 - In ``scan_mode`` each synchronizer and reset register passes its input pin,
-  which the tester holds inactive, and the byte-side lane resets are forced
-  off, so shifting never resets a domain.
+  which the tester holds inactive, and the lane resets are forced off on both
+  sides of the buffer, so shifting never resets a domain.
 
 What each reset does alone:
 
@@ -861,25 +909,61 @@ their 10 um halos. The starting utilization of a partition is 62%.
      - Area (mm^2)
    * - outline 777 x 1,440 um
      - 1.119
+   * - core inside the outline, 772 x 1,433 um
+     - 1.106
    * - 2 chirp RAMs, 703 x 137 um, with halos
      - 0.227
    * - 2 delay RAMs, 703 x 75 um, with halos
      - 0.137
-   * - area for standard cells
-     - 0.755
+   * - core for standard cells
+     - 0.742
    * - standard cells at 62%
-     - 0.47
-   * - estimate: 3,700 delay-line flops at 49 um^2
+     - 0.46
+   * - plan estimate: 3,700 delay-line flops at 49 um^2
      - 0.18
-   * - estimate: 1,900 scan flops at 63.5 um^2
+   * - plan estimate: 1,900 scan flops at 63.5 um^2
      - 0.12
-   * - estimate: 15,000 other cells
+   * - plan estimate: 15,000 other cells
      - 0.15
-   * - estimate, total
+   * - plan estimate, total
      - 0.45
 
 The delay-line flops are stages 3 to 8 of two datapaths,
 ``2 * 2 * (32*14 + 16*15 + 8*16 + 4*16 + 2*16 + 1*16)`` = 3,712 bits.
+
+The first synthesis of the partition (slow-corner library, before scan)
+corrects this estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, first synthesis
+     - 2 datapaths
+     - 1 datapath (trial)
+   * - cells
+     - 35,550
+     - 22,189
+   * - registers
+     - 7,045 (3,904 in delay lines)
+     - 4,397
+   * - standard-cell area before scan
+     - 0.620 mm^2
+     - 0.385 mm^2
+   * - share of the 0.742 mm^2 core, before scan
+     - 84%
+     - 52%
+   * - with scan flops, tree and repair (estimate)
+     - about 0.78 mm^2, 105%
+     - about 65%
+
+At two datapaths the first placement in the 777 x 1,440 um outline, after scan
+replacement (3,521 scan flops, 380 of them delay-line heads), reaches 95%
+utilization, which is about 48% over the 62% start. A taller partition would
+need about 1,900 um, which the 7 mm^2 outline does not allow. The logic other
+than flops came out at 0.28 mm^2 against the 0.15 mm^2 estimated. The sizing
+parameter is therefore decided from these figures before the outline is
+frozen. At one datapath the partition fits near 62%, and the lanes are limited
+to 450 Mb/s (finding R12).
 
 Four partitions and three 40 um channels take 3,228 um of width, and the die is
 3,260 um wide. The top strip is 680 um high, which makes the die 3,260 x 2,120
@@ -903,6 +987,9 @@ um (6.91 mm^2 against the specification's 7). The strip then has no margin:
    * - 18,000 cells at 21.8 um^2 (0.39 mm^2), utilization
      - 91%
      - 65%
+   * - first synthesis, 11,865 cells (0.31 mm^2 before scan), utilization
+     - 72%
+     - 52%
    * - height left for C0, C1 and C2 beside four SRAM rows with halos
      - 125 um
      - 190 um
@@ -910,9 +997,11 @@ um (6.91 mm^2 against the specification's 7). The strip then has no margin:
      - 3,260 x 2,120 um, 6.91 mm^2
      - 3,200 x 2,185 um, 6.99 mm^2
 
-The 680 um strip would be about 90% full, which does not place or route. The
-745 um strip with 20 um partition channels keeps the die within 7 mm^2 at
-about 65%. The choice between them is pending. It is made from the top's
+At the plan's estimate the 680 um strip would be about 90% full, which does
+not place or route. The 745 um strip with 20 um partition channels keeps the
+die within 7 mm^2 at about 65%. The top's first synthesis gives 0.31 mm^2
+before scan and the clock tree, 72% of the 680 um strip and 52% of the 745 um
+strip. The choice between them is pending. It is made from the top's
 first synthesis area, and the run record of that decision carries the
 figures. Both outlines leave well under 2% of margin on the die, so word
 widths and buffer depths are area decisions, and the first synthesis confirms
