@@ -1,0 +1,61 @@
+include = "signoff/evreux_csirx.limits.toml"
+design = "designs/evreux_csirx.json"
+related_clocks = [["core_clk", "axi_clk"]]   # axi_clk is core_clk divided by 2 at the generator, edges aligned
+
+[files]
+synth = "build/evreux_csirx/synth/evreux_csirx.v"
+def = "build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base/6_final.def"
+gds = "build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"     # bank sets
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"     # inside csirx_port
+
+[[macro]]
+name = "RM_IHPSG13_2P_64x32_c2"              # inside csirx_port
+
+[[macro]]
+name = "csirx_port"
+lef = "build/csirx_port/views/csirx_port.lef"
+gds = "build/csirx_port/views/csirx_port.gds"
+lib = { slow = "build/csirx_port/views/csirx_port_slow.lib", typical = "build/csirx_port/views/csirx_port_typ.lib", fast = "build/csirx_port/views/csirx_port_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/evreux_csirx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evreux_csirx.shift.sdc"]
+
+# PORT BUDGETS
+# The scan data ports carry nothing in functional mode and get a core_clk budget there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronizers pass the reset pins, which the tester holds inactive while shifting"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow replaces the top's flops by scan flops and chains them ahead of the partitions"
