@@ -63,9 +63,9 @@ set_false_path -hold -to $sync_inputs
 set buffer_storage [get_cells u_lane_rx*.u_buffer.storage_q*]
 # The core domain reads the elastic buffer storage directly. An entry is written two core edges
 # before the synchronized write pointer admits it, so the bound keeps it settled at the read.
-set_max_delay 3.0 -ignore_clock_latency -from $buffer_storage
+set_max_delay 3.0 -ignore_clock_latency -from $buffer_storage -to [get_clocks core_clk]
 # The storage read has no hold relation to the core clock.
-set_false_path -hold -from $buffer_storage
+set_false_path -hold -from $buffer_storage -to [get_clocks core_clk]
 
 set lane_reset_pins [get_pins u_lane_rx*.u_reset_sync.stage_q*/RESET_B]
 # The lane reset leaves the core domain for the byte clock's reset synchronizer, whose flops it
