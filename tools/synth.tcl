@@ -101,6 +101,9 @@ set totals [dict create cells 0 macros 0 buffers 0 ties 0 logic 0 macro_area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set cell_area [get_property $cell area]
+    if {$cell_area eq ""} {
+        set cell_area 0.0
+    }
     if {![info exists count($master)]} {
         set count($master) 0
         set area($master) 0.0

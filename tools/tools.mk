@@ -1,4 +1,6 @@
 # KIT
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_VERILOG := $(KIT_REF)/sg13g2_sram/verilog
 
@@ -35,3 +37,7 @@ LAYOUT_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS)
 EQUIV_THREADS := 2
 REFERENCE := gatesyn ref --threads $(EQUIV_THREADS)
 EQUIVALENCE := eqcheck
+
+# INSTALLED TOOLS
+# Every command above must be on the path; CI checks them first.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
