@@ -1,0 +1,159 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PORT := csirx_port
+TOP := evreux_csirx
+SIGNOFF_CORES := 2
+
+# STAGE STAMPS
+# A stage is redone only when the content of its inputs changes. The checkout is laid anew each
+# session while build/ is kept, so file dates say nothing and each stamp is named by a hash.
+content_hash = $(firstword $(shell cat $(1) 2>/dev/null | sha256sum))
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' $(1))
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+
+PORT_RTL := $(call design_files,designs/$(PORT).json,files)
+PORT_MACROS := $(call design_files,designs/$(PORT).json,macros)
+TOP_RTL := $(call design_files,designs/$(TOP).json,files)
+TOP_MACROS := $(filter RM_%,$(call design_files,designs/$(TOP).json,macros))
+BENCH_FILES := $(call bench_files,designs/$(TOP).json)
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/$(TOP).json"))["bench"]["plusargs"]))')
+
+# SYNTHESIS
+PORT_SYNTH := build/$(PORT)/synth
+PORT_NETLIST := $(PORT_SYNTH)/$(PORT).v
+PORT_SYNTH_INPUTS := Makefile $(SYNTH_TOOL_FILES) designs/$(PORT).json $(PORT_RTL) constraints/$(PORT).func.sdc
+PORT_SYNTH_STAMP := $(PORT_SYNTH)/done.$(call content_hash,$(PORT_SYNTH_INPUTS))
+
+.PHONY: synth-port
+synth-port: $(PORT_SYNTH_STAMP)
+
+$(PORT_SYNTH_STAMP):
+	mkdir -p $(PORT_SYNTH)
+	rm -f $(PORT_SYNTH)/done.*
+	$(SYNTHESIZE) design=designs/$(PORT).json sdc=constraints/$(PORT).func.sdc out=$(PORT_SYNTH) \
+		> $(PORT_SYNTH)/synth.log 2>&1 || { tail -20 $(PORT_SYNTH)/synth.log; exit 1; }
+	tail -7 $(PORT_SYNTH)/cells.txt
+	touch $@
+
+# The top takes the partition's timing view and abstract once the partition's flow has written them.
+PORT_VIEWS := build/$(PORT)/views
+PORT_VIEW_FILES := $(wildcard $(PORT_VIEWS)/$(PORT)_slow.lib $(PORT_VIEWS)/$(PORT).lef)
+TOP_SYNTH := build/$(TOP)/synth
+TOP_NETLIST := $(TOP_SYNTH)/$(TOP).v
+TOP_SYNTH_INPUTS := Makefile $(SYNTH_TOOL_FILES) designs/$(TOP).json $(TOP_RTL) constraints/$(TOP).func.sdc $(PORT_VIEW_FILES)
+TOP_SYNTH_STAMP := $(TOP_SYNTH)/done.$(call content_hash,$(TOP_SYNTH_INPUTS))
+TOP_SYNTH_VIEWS := $(if $(PORT_VIEW_FILES),libs=$(PORT_VIEWS)/$(PORT)_slow.lib lefs=$(PORT_VIEWS)/$(PORT).lef)
+
+.PHONY: synth-top
+synth-top: $(TOP_SYNTH_STAMP)
+
+$(TOP_SYNTH_STAMP):
+	mkdir -p $(TOP_SYNTH)
+	rm -f $(TOP_SYNTH)/done.*
+	$(SYNTHESIZE) design=designs/$(TOP).json sdc=constraints/$(TOP).func.sdc out=$(TOP_SYNTH) \
+		blackbox=$(PORT) $(TOP_SYNTH_VIEWS) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	tail -7 $(TOP_SYNTH)/cells.txt
+	touch $@
+
+# LINT
+.PHONY: lint
+lint:
+	$(LINT) $(call lint_macros,$(TOP_MACROS)) --top $(TOP) $(TOP_RTL)
+
+# BENCH
+# Every run of the top-level testbench in the simulator, as the design JSON lists them.
+BENCH_LOGS := build/bench
+
+.PHONY: bench
+bench:
+	mkdir -p $(BENCH_LOGS)
+	status=0; for run in $(BENCH_RUNS); do \
+		log=$(BENCH_LOGS)/$${run//[+=,]/_}.log; \
+		result=pass; \
+		$(SIMULATE) $(SIM_MODELS) $(call sim_macros,$(TOP_MACROS)) $(TOP_RTL) $(BENCH_FILES) \
+			--top $(TOP)_tb $${run//,/ } > $$log 2>&1 || result=FAIL; \
+		grep -q "BENCH FAIL" $$log && result=FAIL; \
+		grep -qx "BENCH PASS" $$log || result=FAIL; \
+		echo "$$result $$run ($$log)"; \
+		[ $$result = pass ] || status=1; \
+	done; exit $$status
+
+# PLACE AND ROUTE
+# The flow scripts run from the synthesized netlists, each level as far as its layout goes, and
+# keep their own content stamps.
+LAYOUT_MAKE := $(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk
+
+.PHONY: place-port
+place-port: synth-port
+	$(LAYOUT_MAKE) place-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
+
+.PHONY: place-top
+place-top: place-port
+	$(MAKE) --no-print-directory synth-top
+	$(LAYOUT_MAKE) place-top TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/$(TOP).func.sdc
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level, on its placed DEF where the flow wrote one, else on its netlist.
+placed_def = build/$(1)/pnr/results/ihp-sg13g2/$(1)/base/3_place.def
+early_input = $(firstword $(wildcard $(call placed_def,$(1))) build/$(1)/synth/$(1).v)
+
+.PHONY: early-port early-top
+early-port: synth-port
+	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES) --early $(call early_input,$(PORT)) --out build/ci/$(PORT).early
+
+early-top: synth-top
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early $(call early_input,$(TOP)) --out build/ci/$(TOP).early
+
+# CONTINUOUS INTEGRATION
+.PHONY: tools-check
+tools-check:
+	for command in $(TOOL_COMMANDS) signoff openroad klayout verilator python3 sha256sum; do \
+		command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
+
+.PHONY: function-port function-top model-tests unit-tests floorplan-check
+function-port:
+	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/$(PORT).function
+
+function-top:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/$(TOP).function
+
+model-tests:
+	python3 model/test_model.py
+
+# Unit scripts of the project, tests/test_*.py and tests/*.sh, each on its own.
+UNIT_SCRIPTS := $(wildcard tests/test_*.py tests/*.sh)
+unit-tests:
+	$(if $(UNIT_SCRIPTS),,@echo "no unit scripts under tests/"; exit 1)
+	for script in $(UNIT_SCRIPTS); do \
+		case $$script in *.py) python3 $$script ;; *.sh) bash $$script ;; esac || exit 1; \
+	done
+
+floorplan-check:
+	$(LAYOUT_MAKE) floorplan-check
+
+CI_STEPS := tools-check function-port function-top model-tests $(if $(UNIT_SCRIPTS),unit-tests) synth-port synth-top \
+	place-port place-top early-port early-top floorplan-check
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# SIGN-OFF
+# Both levels from their sources to GDS, then the whole sign-off run of each, the partition first.
+.PHONY: signoff
+signoff: place-top
+	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
