@@ -49,7 +49,7 @@ module csirx_butterfly #(
   assign minus_im = a_im - b_im + SUM_WIDTH'(ROUND);
 
   // The rounded result is bits [OUT_WIDTH:1] of v + 1, so the one sum that rounds past the
-  // range wraps, as the arithmetic definition states.
+  // range (65535) wraps to the most negative value; there is no saturation here.
   assign top_re    = OUT_WIDTH'(plus_re >>> ROUND);
   assign bottom_re = OUT_WIDTH'(minus_re >>> ROUND);
   assign top_im    = rotate ? OUT_WIDTH'(minus_im >>> ROUND) : OUT_WIDTH'(plus_im >>> ROUND);
