@@ -89,7 +89,7 @@ LAYOUT_MAKE := $(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk
 
 .PHONY: place-port
 place-port: synth-port
-	$(LAYOUT_MAKE) place-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
+	$(LAYOUT_MAKE) place-port abstract-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
 
 .PHONY: place-top
 place-top: place-port
@@ -136,8 +136,8 @@ unit-tests:
 floorplan-check:
 	$(LAYOUT_MAKE) floorplan-check
 
-CI_STEPS := tools-check function-port function-top model-tests $(if $(UNIT_SCRIPTS),unit-tests) synth-port synth-top \
-	place-port place-top early-port early-top floorplan-check
+CI_STEPS := tools-check function-port function-top model-tests $(if $(UNIT_SCRIPTS),unit-tests) synth-port place-port \
+	synth-top place-top early-port early-top floorplan-check
 
 .PHONY: ci
 ci:
