@@ -136,7 +136,7 @@ unit-tests:
 floorplan-check:
 	$(LAYOUT_MAKE) floorplan-check
 
-CI_STEPS := tools-check function-port function-top model-tests $(if $(UNIT_SCRIPTS),unit-tests) synth-port place-port \
+CI_STEPS := tools-check function-port function-top bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) synth-port place-port \
 	synth-top place-top early-port early-top floorplan-check
 
 .PHONY: ci
