@@ -404,8 +404,9 @@ takes place at a rising edge where both valid and ready are high.
   (slots ``2k`` and ``2k+1``) and bin pair ``j``. The beat holds bin pair
   ``j`` of both slots of both channels of that port, in the layout of the
   design plan (bank sets and DSP beats).
-- ``dsp_req_ready`` depends only on the request queue and the skid buffer,
-  never on the address offered.
+- ``dsp_req_ready`` depends only on the request queue (4 entries) and the
+  skid buffer, never on the address offered. ``dsp_req_valid``,
+  ``dsp_req_addr`` and ``dsp_rsp_ready`` are registered at the port.
 - Responses return in request order, one per request.
 - ``dsp_rsp_ready`` may fall in any cycle. No beat is lost and none is
   repeated.
@@ -431,27 +432,67 @@ AXI4-Lite
 ---------
 
 The register file is an AXI4-Lite slave with 12-bit byte addresses and 32-bit
-data on ``axi_clk``.
+data on ``axi_clk``. Address bits [1:0] are ignored.
 
-- Write address and write data are accepted independently. The write takes
-  place when both have been accepted, and its response follows.
-- Every access to a mapped or unmapped address is answered OKAY, except the
-  write that a core reset interrupts (below). Unmapped addresses read 0 and
-  ignore writes. Reserved bits read 0.
-- ``wstrb`` is honoured per byte for RW fields. For W1C fields and counters
-  a write with at least one strobe set acts on the whole register. A write
-  with no strobe set changes nothing.
-- A W1C field clears where the written data has a 1. A write to a counter
-  clears it, whatever the data.
-- A clear from an AXI write acts in exactly one core cycle.
-- ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while
-  ``axi_rst_n`` is active, while the core reset is active as seen on
-  ``axi_clk``, and until both have left reset.
-- A write accepted before a core reset and not yet taken by the core
-  registers when the reset arrives is answered SLVERR. It has no effect.
-- ``irq`` is high while any bit of IRQ_STATUS is set together with its bit in
-  IRQ_ENABLE. It is registered on ``axi_clk`` and stays high until software
-  clears the flags that cause it or their enable.
+Writes:
+
+- The slave takes one write at a time. Write address and write data are
+  accepted independently, and each ready falls at the edge that accepts its
+  channel and rises again at the edge after the B handshake.
+- The write takes effect at the ``axi_clk`` edge at which ``s_axi_bvalid``
+  rises, one ``axi_clk`` cycle after the edge that accepts its second
+  channel. A clear that it makes acts in the core cycle that ends at that
+  edge, exactly one core cycle.
+- ``wstrb`` is honoured per byte for RW fields. PORT_CTRL byte 0 holds the
+  lane enables and channel 0's virtual channel, byte 1 channel 1's virtual
+  channel, and IRQ_ENABLE is in byte 0.
+- For W1C registers and counters a write with at least one strobe set acts on
+  the whole register, and a write with ``wstrb`` = 0 does nothing. A W1C field
+  clears where the written data has a 1. A write to a counter clears it,
+  whatever the data.
+
+Reads:
+
+- The slave takes one read at a time. ``s_axi_arready`` falls at acceptance,
+  the registers are sampled at the next ``axi_clk`` edge, where
+  ``s_axi_rvalid`` rises, and ``s_axi_arready`` rises again at the edge after
+  the R handshake.
+- Core flags and counters are read as levels. ``s_axi_rresp`` is always
+  OKAY.
+
+Responses and resets:
+
+- Every access to a mapped or unmapped address is answered OKAY, except a
+  write that a core reset interrupts. Unmapped addresses read 0 and ignore
+  writes. Reserved bits read 0.
+- A write is answered SLVERR, and changes no register, if ``core_rst_n``
+  falls after the ``axi_clk`` edge that accepts its first channel (address or
+  data, whichever comes first) and before the edge at which its response is
+  given. This includes a write whose address was accepted before a core reset
+  and whose data could only be accepted after it. A write answered OKAY has
+  taken effect, and a later core reset returns its registers to their reset
+  values.
+- ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at once when
+  either reset asserts and stay low until both the AXI slave and the core's
+  registers have left reset, at the release times in the design plan
+  (resets).
+- During a core reset the slave keeps its state (a held channel, a pending
+  ``s_axi_bvalid`` or ``s_axi_rvalid``). A read whose data is sampled during a
+  core reset returns the reset values, OKAY.
+- An AXI reset drops every transaction without a response. A write whose
+  second channel was accepted before ``axi_rst_n`` fell still takes effect in
+  the core registers, and one that was not complete has none. Every register
+  of the map, IRQ_ENABLE included, is kept.
+
+Events and ``irq``:
+
+- An ``sts_*`` pulse sets its flag and counts three core edges after it leaves
+  the partition's register. The slot overrun (ERROR_FLAGS bit 9 and OVERRUNS)
+  comes one edge later.
+- FRAME_STATUS takes ``sts_frame_slot`` and counts ``sts_frame_start``.
+- ``irq`` is a register on ``axi_clk``, high while any bit of IRQ_STATUS is
+  set together with its bit in IRQ_ENABLE. It is low during the AXI reset and
+  stays high until software clears the flags that cause it or their enable.
 
 
 Resets
@@ -459,14 +500,16 @@ Resets
 
 ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles and ``axi_rst_n``
 for at least 4 ``axi_clk`` cycles. Both are asynchronous inputs, asserted at
-any time and released at any time, and they may overlap. What each does alone
-and why these lengths suffice are in the design plan (resets).
+any time and released at any time, and they may overlap. What each does alone,
+its release times and why these lengths suffice are in the design plan
+(resets).
 
 At the ports:
 
-- During the core reset and until the partitions leave it, every lane
-  ``enable`` is low, ``dsp_req_ready`` and ``dsp_rsp_valid`` are low, and the
-  AXI ready outputs are low.
+- During the core reset every lane ``enable``, ``dsp_req_ready``,
+  ``dsp_rsp_valid`` and the AXI ready outputs are low. ``dsp_req_ready`` rises
+  at the 3rd core edge after ``core_rst_n`` rises, and the lane enables stay
+  low until software enables the lanes.
 - During the AXI reset the AXI ready outputs, ``s_axi_bvalid``,
   ``s_axi_rvalid`` and ``irq`` are low. The lanes and the DSP port keep
   working.
@@ -488,30 +531,42 @@ Where requests meet
      - Outcome
    * - DSP read and bank write on one bank SRAM
      - Never in one cycle. Port ``p``'s bank sets write only in phase ``p``
-       of the write phase counter and its reads use the other three phases.
-       A read that would fall in the write phase waits one cycle.
+       of the write phase and its reads use the other three phases. A read
+       that would fall in the write phase waits one cycle.
    * - DSP read of a slot that is being written
      - Returns whatever the SRAM holds, older or newer bin pairs as the
        write has progressed. The full flag tells software when the slot is
        complete.
+   * - DSP read right after the full flag is set
+     - The flag can be set up to three cycles before the last bin pair is
+       written, but a read that follows the flag through ``irq`` or an AXI
+       read reaches the SRAM later.
    * - DSP read of a slot after the drain deadline
      - Returns the newer chirp's bins where they have been written.
-   * - Chirp-RAM port A and port B on one address in one cycle
-     - Never happens by the schedule. An assertion checks it.
+   * - Chirp-RAM port A and port B on one address in one cycle, and the same
+       on the stage-2 RAM
+     - Never happens by the schedule. Assertions in the RAM wrappers check
+       it.
    * - A flag set by hardware and a clear by AXI in one core cycle
      - The set wins and the flag stays 1.
    * - A count and a clear of one counter in one core cycle
-     - The counter reads 1.
+     - The counter holds that cycle's events, 1 for a single event. CRC_ERRORS
+       and CHIRPS can take two in one cycle (one per channel) and OVERRUNS up
+       to four.
    * - A count at 0xFFFF
      - The counter stays at 0xFFFF.
-   * - A full flag set on a slot that is still full
+   * - A full flag set on a slot that is still full and not cleared in that
+       cycle
      - The data is overwritten, and the slot overrun flag (ERROR_FLAGS bit 9)
        and the OVERRUNS counter record it.
-   * - A lost position on a slot
-     - Sets the slot's lost flag and clears its full flag in one cycle.
-   * - AXI read and write of one register in one cycle
-     - The order is free. The read returns the value before or after the
-       write.
+   * - A lost position and a full set on one slot in one cycle
+     - The full set wins. Otherwise a lost position sets the lost flag and
+       clears the full flag.
+   * - A full set on a slot whose lost flag is set
+     - The lost flag stays set, and both read 1 until software clears them.
+   * - AXI read sampled at the edge at which a write to the same register
+       takes effect
+     - The read returns the value before the write.
    * - AXI read of a flag in the cycle that hardware sets it
      - The order is free. The read returns 0 or 1, and a later read
        returns 1.

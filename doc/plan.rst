@@ -82,9 +82,12 @@ north edge, are:
    * - ``u_fft_array`` (``csirx_fft_array``)
      - ``u_chirp_buffer0`` and ``u_chirp_buffer1`` (one per channel, each a
        ``csirx_chirp_ram``), the first-stage schedule and admission,
-       ``u_fft0`` and ``u_fft1`` (``csirx_fft``, stages 2 to 8, each with its
-       ``u_stage2_ram``), and the result registers ``res0_*`` and ``res1_*``
-       at the north edge.
+       ``u_fft0`` and, at two datapaths, ``u_fft1`` in the generate block
+       ``g_fft1`` (``csirx_fft``, stages 2 to 8, each with its
+       ``u_stage2_ram``, delay lines ``u_delay3`` to ``u_delay8`` and twiddle
+       multipliers ``u_multiplier1`` to ``u_multiplier3``), the scheduler, and
+       the result outputs ``res0_*`` and ``res1_*``, which the partition
+       registers at its north edge.
 
 The FFT is radix-2^2 single-path delay feedback, decimation in frequency,
 natural order in and bit-reversed order out, one sample every two cycles.
@@ -92,10 +95,14 @@ Stage 1's delay is the chirp buffer. Stage 2's 64-word delay is a
 ``RM_IHPSG13_2P_64x32_c2``, read and written in the two cycles of a sample.
 Stages 3 to 8 keep their delay lines (32, 16, 8, 4, 2 and 1 words) in
 flip-flops as shift registers behind one clock gate (``csirx_delay_line``).
-Three twiddle multipliers, each with a ``csirx_twiddle_rom``, spread one
-complex product over the two cycles of a sample. After the last chirp of a
-frame, or whenever input stops, a datapath steps on zero input until every bin
-of its last chirp is out, and realigns its counters before the next chirp.
+Each of the three twiddle multipliers forms one complex product in the two
+cycles of a sample, with two Booth multipliers sharing one carry-save tree.
+It reads only the first quarter of its ``csirx_twiddle_rom``, because the
+generated table satisfies ``W[k + 64n] = W[k] * (-j)^n`` exactly, and turns the
+quarter by exchanging operands and signs. After the last chirp, or whenever
+input stops, a datapath steps on zero input for 392 steps after that chirp's
+position 0 entered stage 2, until every bin is out. Its position counters
+restart from each chirp start, so chirps may follow each other with any gap.
 
 Every partition port is registered inside the partition.
 
@@ -110,21 +117,32 @@ Top
      - Function
    * - ``u_port0`` to ``u_port3`` (``csirx_port``)
      - The four partitions, port ``p`` above PHY ``p``.
+   * - ``u_port_edge0`` to ``u_port_edge3`` (``csirx_port_edge``)
+     - At each partition's north edge, the partition's reset register and one
+       register stage for ``cfg_*`` out and for the ``sts_*`` and ``res<v>_*``
+       that the top uses.
    * - ``u_bank_set0`` to ``u_bank_set7`` (``csirx_bank_set``)
      - Bank set ``b = 2p + v`` takes channel ``v`` of port ``p``. Write
-       combining, the write phase and the slot status, with two
-       ``csirx_bank_ram`` (``u_ram0``, ``u_ram1``).
+       combining and the write phase, with two ``csirx_bank_ram`` (``u_ram0``,
+       ``u_ram1``) and the registers at their read data.
+   * - ``u_read_select0`` to ``u_read_select3`` (``csirx_read_select``)
+     - For one SRAM position (index ``2 * channel + SRAM``), the OR of the
+       four ports' read data. A bank set drives zero except in the cycle after
+       its own read, so only these 4 x 64 bits cross SRAM rows.
    * - ``u_read_port`` (``csirx_read_port``)
-     - The DSP request queue, the read pipeline and the skid buffer of the
-       256-bit response.
+     - The DSP request queue (4 entries), the read pipeline and the skid
+       buffer (5 entries and the output register) of the 256-bit response.
    * - ``u_core_regs`` (``csirx_core_regs``)
-     - The core side of the registers: configuration copies, sticky flags and
-       counters, on ``core_clk``.
+     - The register map on ``core_clk``: configuration, IRQ_ENABLE, and for
+       each port a ``csirx_port_status`` (``u_port_status0`` to
+       ``u_port_status3``) with the slot flags, the error flags and six
+       ``csirx_event_counter``.
    * - ``u_axi_regs`` (``csirx_axi_regs``)
-     - The AXI4-Lite slave and ``irq``, on ``axi_clk``.
+     - The AXI4-Lite slave and the ``irq`` register, on ``axi_clk``. It holds
+       no register of the map.
    * - (top level)
-     - Clock muxes, reset synchronizers, the reset register at each
-       partition's edge and the phase counter of the bank writes.
+     - Clock muxes, the reset synchronizers, and ``u_core_reset_axi_sync``,
+       the AXI slave's view of the core reset.
 
 Data enters on the south edge, goes north through each partition as bytes,
 words, samples and range bins, crosses into the top strip as ``res0_*`` and
@@ -249,7 +267,9 @@ Each channel has its own chirp buffer, a two-port 256x32 RAM that holds one
 chirp and is the FFT's first-stage delay. Port A takes the unpacker's sample
 writes and the difference write-backs. Port B takes the FFT's reads. The RAM
 has no conflict handling, so the two ports never access one address in one
-cycle, and an assertion in ``csirx_chirp_buffer`` checks it.
+cycle. An assertion (``one_address``) in ``csirx_chirp_ram`` checks it at
+every clock edge out of reset and scan mode, and ``csirx_delay_ram`` has the
+same check for the stage-2 RAM.
 
 A chirp is written at up to one sample per cycle. When it is complete and its
 CRC is good, the buffer reads it out in 512 cycles, counted from its first
@@ -325,33 +345,62 @@ Admission threshold
 
 The packet layer samples ``admit[v]`` in the cycle in which it decides a chirp
 header, and raises ``chirp_start`` in that cycle if the chirp is admitted. The
-chirp buffer raises ``admit[v]`` when it is empty and its previous chirp has
-reached count 255. At two datapaths the read starts as soon as the chirp is
-complete, with count 0 two cycles after ``chirp_end``. Measured between the
-``chirp_start`` of two chirps of one channel, the threshold is therefore
+chirp buffer raises ``admit[v]`` from registers when it is empty and its
+previous chirp has reached count 255, and keeps it high until the channel's
+next ``chirp_start``. A chirp starting at count 254 would need
+``sample_ready`` to fall for one cycle, and one at 253 would write address 255
+in the cycle of its read (the assertion fires, which was seen with a lowered
+threshold), so the buffer refuses from 254 down and the unpacker is never
+stalled.
+
+The buffer is full in the cycle after ``chirp_end`` (good CRC) and starts
+(``go``) when its holding register is empty, its own previous read has reached
+count 514, and at one datapath the shared datapath is free. Count 0 follows
+``go`` by one cycle. With ``E`` the cycle of ``chirp_end`` and ``T`` that of
+count 0:
 
 .. code-block:: text
 
-   THETA = E + 2 + 255   core cycles
+   two datapaths   T = max(E + 2, T_same + 515)
+   one datapath    T = max(E + 2, T_same + 515, T_other + 512)
 
-where ``E`` is the time from ``chirp_start`` to ``chirp_end`` at the full lane
-rate. The first sample is taken five cycles after ``chirp_start``, 256 samples
-follow at one per cycle, and ``chirp_end`` comes after the CRC check of the
-word that follows the last sample. The value of ``E`` is that of the RTL and is
-entered here from its measurement. At 900 Mb/s the chirps of one channel start
-616 cycles apart, so the margin is ``359 - E`` cycles. A chirp whose header is
-decided before the threshold is refused, counted as an overrun and reported
-lost.
+where ``T_same`` is the previous chirp of the same buffer and ``T_other`` the
+last chirp of the other buffer. At one datapath a buffer may go once the other
+has reached count 511 (its last output is at 513), and when both are ready the
+one that did not go last goes first. A buffer whose chirp waits is not empty
+and does not admit.
 
-At ``FFT_DATAPATHS`` = 1 both chirp buffers feed ``u_fft0``. A complete chirp
-waits in its buffer until the other buffer has passed count 511, so the shared
-datapath takes one chirp every 512 cycles at most, and a buffer whose chirp
-waits is not empty and does not admit. At 450 Mb/s consecutive chirps start
-566 cycles apart against those 512 cycles.
+Measured between the ``chirp_start`` of two chirps of one channel, the
+admission threshold at two datapaths is therefore
 
-The testbench runs chirps of one channel at ``THETA`` (every chirp admitted)
-and at ``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted),
-at both settings of ``FFT_DATAPATHS``. That needs LP gaps shorter than D-PHY
+.. code-block:: text
+
+   THETA = max(L + 257, 515)   core cycles
+
+where ``L`` is the time from the previous chirp's ``chirp_start`` to its
+``chirp_end``. At the array boundary ``L`` is at least 257 (the first sample in
+the cycle after ``chirp_start``, 256 samples, ``chirp_end`` in the cycle after
+the last), which gives 514, and 515 when chirps follow each other at the
+threshold. The packet layer takes the first sample five cycles after
+``chirp_start`` and ends the chirp after the CRC check of the word that
+follows the last sample. At the full lane rate the packet lasts 258 cycles
+from its header to its CRC, so ``L`` lies between 261 and about 270 and
+``THETA`` between 518 and about 527. The chirps of one channel start 616
+cycles apart at 900 Mb/s, which leaves ``359 - L``, about 90 to 98 cycles, of
+margin. At slower lanes ``L`` and the spacing grow together by the packet
+time, so the margin grows. A chirp whose header is decided before
+the threshold is refused, counted as an overrun and reported lost.
+
+At one datapath the shared datapath takes one chirp every 512 cycles at most.
+At 450 Mb/s consecutive chirps start 566 cycles apart, 54 cycles more than
+that.
+
+The first result (output position 0) leaves the array at ``T + 277`` or
+``T + 278`` (the datapath's step phase), 279 or 280 cycles after
+``chirp_end`` when the datapath is free, and the last 510 cycles later. The
+testbench runs chirps of one channel at ``THETA`` (every chirp admitted) and at
+``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted), at
+both settings of ``FFT_DATAPATHS``. That needs LP gaps shorter than D-PHY
 allows, which the receiver accepts.
 
 
@@ -452,9 +501,11 @@ All values are two's complement, and every rule acts on each component.
   output width (14 bits at TW1, 16 at TW2 and TW3).
 
 The chirp buffer stores input samples as {I, Q} of 12 + 12 bits and
-first-stage differences as 13 + 13 bits. The stage-2 delay RAM stores stage-2
-inputs of 13 + 13 bits. ``res<v>_data`` is {I[15:0], Q[15:0]} of the stage-8
-output.
+first-stage differences as 13 + 13 bits. The stage-2 delay RAM stores words of
+14 + 14 bits, because in the second half of each 128-position block it holds
+the stage-2 differences ``a - b'``. Each delay line likewise holds words of its
+stage's output width. ``res<v>_data`` is {I[15:0], Q[15:0]} of the stage-8
+output, the DFT divided by 16.
 
 
 Bank sets and DSP beats
@@ -473,10 +524,12 @@ combines them into one 64-bit word and writes one word every four cycles.
 - Bin pair ``j`` of slots ``2k`` and ``2k+1`` therefore lies in different
   SRAMs at one address and is read in one cycle.
 
-A phase counter in the top counts 0 to 3 from the core reset. Port ``p``'s two
-bank sets write only in cycles of phase ``p``, and DSP reads of port ``p`` use
-the other three phases, so a bank SRAM never sees a read and a write in one
-cycle. Write combining holds the first bin of a pair and queues the word to
+A 2-bit write phase counts 0 to 3, and it is 0 in the first cycle after the
+top's core logic leaves reset. Each bank set and the read port keep their own
+copy, cleared by the same reset, so the copies are always equal. Port ``p``'s
+two bank sets write only in cycles of phase ``p``, and DSP reads of port ``p``
+use the other three phases, so a bank SRAM never sees a read and a write in
+one cycle. Write combining holds the first bin of a pair and queues the word to
 the next write phase of its port.
 
 A DSP beat is 256 bits. The request address ``dsp_req_addr = {p[1:0], k, j[6:0]}``
@@ -513,11 +566,15 @@ queue and skid-buffer occupancy. Responses return in request order, and the
 skid buffer covers the read pipeline, so ``dsp_rsp_ready`` may fall in any
 cycle without loss.
 
-Each bank set keeps a full and a lost flag for each slot. The full flag is set
-when the chirp's last output (``res<v>_last``) has been written. A full flag
-that is still set at that moment marks a slot overrun. A lost position sets
-the slot's lost flag and clears its full flag. Software clears both (write one
-to clear).
+``csirx_core_regs`` keeps a full and a lost flag for each slot of each
+channel. The full flag is set three cycles after ``res<v>_last`` leaves the
+partition's register, and the chirp's last bin pair reaches the SRAM at most
+three cycles after that. Any DSP read that follows the flag through ``irq`` or
+an AXI read reaches the SRAM later. A full set on a slot whose full flag is
+still set (and not cleared in that cycle) is a slot overrun. A lost position
+sets the slot's lost flag and clears its full flag, unless a full set on that
+slot comes in the same cycle, which wins. A later full set does not clear the
+lost flag. Software clears both (write one to clear).
 
 
 Chirp numbering and slots
@@ -749,7 +806,8 @@ The block has two modes, ``func`` and ``shift`` (scan shift with full scan).
 Every clock root goes through a ``csirx_clock_mux``, which selects
 ``scan_clk`` while ``scan_mode`` is high. A partition has five roots (core and
 four lanes) with the core mux inside the partition. The top has two (core and
-AXI).
+AXI), and its core mux also drives the partitions' ``core_clk`` pins, so
+``core_clk`` has one root.
 
 - ``axi_clk`` to ``core_clk`` paths are timed as synchronous. The ``axi_clk``
   tree is balanced to the ``core_clk`` insertion of the registers it
@@ -772,19 +830,47 @@ released synchronously. Every register either has an asynchronous reset or
 none (the delay lines).
 
 - ``core_rst_n`` goes through a ``csirx_reset_sync`` (two flops, cleared by
-  the pin, D = 1) on ``core_clk``, then through one register at each
-  partition's edge in the top and one more register inside the partition.
-  Both are cleared by their input and take D = 1. Every partition leaves reset
-  on the same edge, four core edges after the pin rises, and the top's own
-  core logic two edges after it.
+  the pin, D = 1) on ``core_clk`` to the top's core logic, then through the
+  reset register in each ``u_port_edge`` and one more register inside the
+  partition. Both registers are cleared by their input and take D = 1, so
+  every partition leaves reset on the same edge.
 - ``axi_rst_n`` goes through a ``csirx_reset_sync`` on ``axi_clk`` to the AXI
-  slave.
+  slave and the ``irq`` register.
+- ``u_core_reset_axi_sync`` is a ``csirx_reset_sync`` on ``axi_clk`` whose
+  input is the AND of both synchronizer outputs, so either reset clears the
+  AXI slave's view of the core reset at once. The AXI ready outputs are held
+  low by it.
 - A lane's reset is a core register that follows the lane's enable bit and
   is cleared by the partition reset. It clears the core side of the elastic
   buffer and, through a ``csirx_reset_sync`` on the byte clock, the byte side.
 - In ``scan_mode`` each synchronizer and reset register passes its input pin,
   which the tester holds inactive, and the lane resets are forced off on both
   sides of the buffer, so shifting never resets a domain.
+
+Release, counted in edges after the edge at which the pin is seen high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Logic
+     - Leaves reset
+   * - top's core logic (bank sets, read port, core registers)
+     - after the 2nd core edge
+   * - partition ``core_rst_n`` pins, from the edge registers
+     - at the 3rd core edge
+   * - ``dsp_req_ready``
+     - rises at the 3rd core edge
+   * - partition logic
+     - after the 4th core edge
+   * - AXI ready outputs after the core reset
+     - at the 3rd ``axi_clk`` edge after the top's core logic, which is the
+       7th or 8th core edge depending on the ``axi_clk`` phase
+   * - AXI ready outputs after the AXI reset
+     - at the 5th ``axi_clk`` edge
+   * - a lane's byte side
+     - 2 byte-clock edges after its lane reset register rises, which needs
+       its enable bit
 
 What each reset does alone:
 
@@ -795,19 +881,21 @@ What each reset does alone:
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every core register of the top and the partitions takes its reset
-       value. The configuration copies return to lanes disabled and virtual
-       channels 0 and 1, flags and counters clear, every slot's full and lost
-       flags clear, ``frame_base`` and the write phase return to 0, and the DSP
-       queue and skid buffer empty. Every lane reset is asserted, so the byte
-       sides reset too and the ``enable`` outputs go low. ``dsp_req_ready`` is
-       low. The AXI slave keeps its state, holds its ready outputs low while the
-       core is in reset and answers SLVERR to a write that the core reset
-       interrupts. SRAM contents are kept but no longer flagged full.
+     - Every register of the map takes its reset value, IRQ_ENABLE included.
+       Lanes are disabled and the virtual channels return to 0 and 1, flags,
+       counters and every slot's full and lost flags clear, ``frame_base``
+       and the write phase return to 0, and the DSP queue and skid buffer
+       empty, so accepted requests get no response. Every lane reset is
+       asserted, so the byte sides reset too and the ``enable`` outputs go
+       low. ``dsp_req_ready`` is low. The AXI slave keeps its state (a held
+       channel, a pending response), holds its ready outputs low and answers
+       SLVERR to a write that the core reset interrupts. SRAM contents are
+       kept but no longer flagged full.
    * - ``axi_rst_n``
-     - The AXI slave and ``irq`` return to reset, and an outstanding
-       transaction is dropped without a response. The core keeps receiving,
-       and its configuration, flags, counters and slots are kept.
+     - The AXI slave returns to reset and drops every transaction without a
+       response. ``irq`` is low during the reset and follows IRQ_STATUS and
+       IRQ_ENABLE again from the first ``axi_clk`` edge after it. The core
+       keeps receiving, and every register of the map is kept.
    * - lane enable bit cleared
      - That lane's receiver and elastic buffer reset on both sides, its
        ``enable`` output goes low and its bytes are ignored. A packet in
@@ -819,38 +907,24 @@ Minimum lengths:
 - ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles.
 - ``axi_rst_n`` must be low for at least 4 ``axi_clk`` cycles.
 
-Assertion needs no clock, because every stage is cleared asynchronously by
-the stage before it. The lengths come from the synchronizers that sample a
-reset rather than being cleared by it, and from the release pipelines:
+Assertion needs no clock. Each stage is cleared asynchronously by the one
+before it and stays cleared until a clock edge after its clear input rises,
+so the clear reaches every register, a stopped byte clock included, and the
+release takes the depths above. The minimum of each reset is the depth of its
+longest release chain in its own clock:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
+- core reset, 4 core edges: the two synchronizer stages, the partition edge
+  register and the partition register. The lane byte-side synchronizers
+  follow from the lane reset registers and add no core edge to it.
+- AXI reset, 4 ``axi_clk`` edges: the two synchronizer stages and the two
+  stages of the core reset's view on ``axi_clk``, which the AXI reset also
+  clears.
 
-   * - Chain
-     - Depth
-     - Consequence
-   * - core reset synchronizer, partition edge register, partition register
-     - 4 core edges
-     - the partitions leave reset four edges after the pin, the top's core
-       logic after two
-   * - core reset as seen on ``axi_clk`` (two-stage synchronizer)
-     - 2 axi edges
-     - the released core reset must be low across two ``axi_clk`` edges,
-       which is 4 core cycles. A pin low for 4 core cycles keeps it low for at
-       least 5, so the AXI side sees every core reset settled.
-   * - lane byte-side synchronizer
-     - 2 byte-clock edges after ``lane_rst_n`` rises
-     - a byte side leaves reset at least one core edge after its partition.
-       It is cleared asynchronously, so a stopped byte clock needs no length.
-   * - AXI reset synchronizer
-     - 2 axi edges
-     - 4 ``axi_clk`` cycles cover the synchronizer and the two-stage view of
-       the core reset, which the AXI reset also clears. Ready stays low until
-       both have left reset.
-
-The testbench applies each reset at exactly these lengths, alone and
-together, from a random start state, in mid-traffic and in each cycle of a
+A pulse of that length holds every stage of the chain in reset for at least
+as long as the chain is deep, and a core reset of 4 cycles spans two
+``axi_clk`` edges, so the AXI side's view of it is cleared and released like
+an AXI reset. The testbench applies each reset at exactly these lengths, alone
+and together, from a random start state, in mid-traffic and in each cycle of a
 transfer between clocks, and makes an access in the first cycle after each
 reset ends.
 
@@ -928,8 +1002,9 @@ their 10 um halos. The starting utilization of a partition is 62%.
    * - plan estimate, total
      - 0.45
 
-The delay-line flops are stages 3 to 8 of two datapaths,
-``2 * 2 * (32*14 + 16*15 + 8*16 + 4*16 + 2*16 + 1*16)`` = 3,712 bits.
+A delay line holds words of its stage's output width, so stages 3 to 8 of two
+datapaths hold ``2 * 2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 3,904
+bits, of which 190 per datapath are bit-line heads with scan flops.
 
 The first synthesis of the partition (slow-corner library, before scan)
 corrects this estimate:
@@ -987,9 +1062,12 @@ um (6.91 mm^2 against the specification's 7). The strip then has no margin:
    * - 18,000 cells at 21.8 um^2 (0.39 mm^2), utilization
      - 91%
      - 65%
-   * - first synthesis, 11,865 cells (0.31 mm^2 before scan), utilization
+   * - first synthesis, 11,976 cells, 0.31 mm^2 before scan
      - 72%
      - 52%
+   * - the same with scan flops, 0.38 mm^2, before the clock tree
+     - 89%
+     - 64%
    * - height left for C0, C1 and C2 beside four SRAM rows with halos
      - 125 um
      - 190 um
@@ -1000,8 +1078,8 @@ um (6.91 mm^2 against the specification's 7). The strip then has no margin:
 At the plan's estimate the 680 um strip would be about 90% full, which does
 not place or route. The 745 um strip with 20 um partition channels keeps the
 die within 7 mm^2 at about 65%. The top's first synthesis gives 0.31 mm^2
-before scan and the clock tree, 72% of the 680 um strip and 52% of the 745 um
-strip. The choice between them is pending. It is made from the top's
+before scan and 0.38 mm^2 with scan flops, 89% of the 680 um strip before its
+clock tree and repair, and 64% of the 745 um strip. The choice between them is pending. It is made from the top's
 first synthesis area, and the run record of that decision carries the
 figures. Both outlines leave well under 2% of margin on the die, so word
 widths and buffer depths are area decisions, and the first synthesis confirms
