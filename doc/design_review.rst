@@ -49,8 +49,8 @@ later stage, the row says so until the run exists.
        one datapath admission also follows the shared datapath.
      - Testbench: chirps at the threshold and one cycle under it at both
        ``FFT_DATAPATHS`` settings (overrun counted, no bin corrupted), and the
-       chirp buffer's assertion that no address is accessed from both ports
-       in one cycle.
+       ``one_address`` assertions of the chirp and stage-2 RAM wrappers, which
+       were seen to fire with the threshold lowered.
    * - R4
      - Stages 2 to 8 step only on new samples, so the last 127 bins of a
        frame's last chirp stay in the FFT and its slot never completes.
