@@ -2,7 +2,7 @@
 package csirx_pkg;
 
   // SIZING
-  localparam int FFT_DATAPATHS = 2;            // per port, 1 or 2
+  localparam int FFT_DATAPATHS = 1;            // per port, 1 or 2
   localparam int PORTS         = 4;
   localparam int LANES         = 4;
   localparam int CHANNELS      = 2;            // virtual channels per port
