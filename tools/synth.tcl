@@ -86,7 +86,9 @@ if {[llength $clock_cells] > 0} {
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # BUILD
-synthesize
+# The inner stages guide the equivalence checker.
+file mkdir $option(out)/stages
+synthesize -stages $option(out)/stages
 report_results
 
 # RESULTS

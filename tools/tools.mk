@@ -34,9 +34,42 @@ PNR_EXE := /usr/local/bin/laypnr
 LAYOUT_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
 # EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so each proof runs in
+# the real build folder with its inputs one folder below. Several clocks need control_rule off,
+# which leaves glitches and crossings to the crossing check.
 EQUIV_THREADS := 2
-REFERENCE := gatesyn ref --threads $(EQUIV_THREADS)
-EQUIVALENCE := eqcheck
+EQUIV_WALL_S := 1200
+SRAM_SLOW_LIBS = $(foreach macro,$(1),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+STDCELL_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# $(call prove_equivalence,TOP,NETLIST,STAGES,LIBS,RTL,CLOCKS,FOLDER,BLACKBOXES)
+define prove_equivalence
+	rm -rf $(7) && mkdir -p $(7)/in
+	gatesyn ref --threads $(EQUIV_THREADS) --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(8)) \
+		-o $(7)/in/ref.v --findings $(7)/in/ref.found $(5) > $(7)/ref.log 2>&1 || { tail -5 $(7)/ref.log; exit 1; }
+	cp $(2) $(7)/in/net.v
+	cp -r $(3) $(7)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; } > $(7)/job.yaml
+	cd $$(realpath $(7)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
+	tail -1 $(7)/run.log
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
 
 # INSTALLED TOOLS
 # Every command above must be on the path; CI checks them first.
