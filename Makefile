@@ -96,6 +96,18 @@ place-top: place-port
 	$(MAKE) --no-print-directory synth-top
 	$(LAYOUT_MAKE) place-top TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/$(TOP).func.sdc
 
+# EQUIVALENCE
+# The synthesized netlist of each level against its RTL, the partition a black box at the top.
+PORT_CLOCKS := core_clk $(foreach lane,0 1 2 3,lane$(lane)_byte_clk) scan_clk
+TOP_CLOCKS := core_clk axi_clk $(foreach port,0 1 2 3,$(foreach lane,0 1 2 3,phy$(port)_lane$(lane)_byte_clk)) scan_clk
+
+.PHONY: equiv-port equiv-top
+equiv-port: synth-port
+	$(call prove_equivalence,$(PORT),$(PORT_NETLIST),$(PORT_SYNTH)/stages,$(STDCELL_SLOW_LIB) $(call SRAM_SLOW_LIBS,$(PORT_MACROS)),$(PORT_RTL),$(PORT_CLOCKS),build/$(PORT)/equiv)
+
+equiv-top: synth-top
+	$(call prove_equivalence,$(TOP),$(TOP_NETLIST),$(TOP_SYNTH)/stages,$(STDCELL_SLOW_LIB) $(call SRAM_SLOW_LIBS,$(TOP_MACROS)),$(TOP_RTL),$(TOP_CLOCKS),build/$(TOP)/equiv,$(PORT))
+
 # EARLY SIGN-OFF
 # Constraints and taps of each level, on its placed DEF where the flow wrote one, else on its netlist.
 placed_def = build/$(1)/pnr/results/ihp-sg13g2/$(1)/base/3_place.def
@@ -136,8 +148,8 @@ unit-tests:
 floorplan-check:
 	$(LAYOUT_MAKE) floorplan-check
 
-CI_STEPS := tools-check function-port function-top bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) synth-port place-port \
-	synth-top place-top early-port early-top floorplan-check
+CI_STEPS := tools-check function-port function-top bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) synth-port equiv-port place-port \
+	synth-top equiv-top place-top early-port early-top floorplan-check
 
 .PHONY: ci
 ci:
