@@ -89,8 +89,9 @@ later stage, the row says so until the run exists.
        halos. The budget is 0.47 mm^2 per partition and 6.91 mm^2 for the
        die.
      - First synthesis: at two datapaths 0.62 mm^2 before scan, 84% of the
-       partition's free core, and the first placement at 95%. The fix alone
-       does not hold, and the sizing decision (R12) follows from it.
+       free core, and a first placement at 95%, so the fix alone did not
+       hold. ``FFT_DATAPATHS`` was set to 1, which gives 0.385 mm^2 before
+       scan, 47% of the three-macro core. Placement at that setting is open.
    * - R8
      - A bank column is 239 TopMetal1 tracks wide, but read data registered
        at each SRAM and selected in C2 needs at least 276 wires across the
@@ -134,10 +135,12 @@ later stage, the row says so until the run exists.
      - At ``FFT_DATAPATHS`` = 1 a port sustains half the rate, so the
        throughput goal of 995 cannot be met.
      - low
-     - None. The goal states the specification's rate at the planned two
-       datapaths, and the sizing is decided from the first synthesis.
-     - First synthesis: 35,550 cells per partition at two datapaths and
-       22,189 at one. The sustained-workload figure is open.
+     - None in the goal, which states the specification's rate at two
+       datapaths. The first synthesis (35,550 cells per partition at two
+       datapaths, 22,189 at one) set ``FFT_DATAPATHS`` to 1, so the goal
+       cannot be met and stays pending with this cause.
+     - The sustained workload's figure, expected near 500. Not run at the
+       final setting yet.
 
 Lower-severity points are also fixed in the plan. A DSP beat never pairs
 chirps of different numbers, because the slot is shared by the channels of a
@@ -195,5 +198,6 @@ A second review of the plan found four more cases that held:
      - 20 um partition channels, a 3,200 um die and a 745 um strip (6.99
        mm^2, about 65% full). The outline is decided from the top's first
        synthesis area.
-     - First synthesis of the top: 0.31 mm^2 before scan, 72% of the 680 um
-       strip and 52% of the 745 um strip. The floorplan run record decides.
+     - First synthesis of the top: 0.31 mm^2 before scan (0.38 with scan
+       flops), 89% of the 680 um strip and 64% of the 745 um strip. The 745 um
+       strip is taken unless the top's first layout run shows otherwise.

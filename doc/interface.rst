@@ -226,6 +226,10 @@ byte clock.
   own burst, starting on all four lanes with their sync bytes. The lanes may
   be skewed by up to four byte times against each other, each on its own
   clock phase.
+- Lanes up to 900 Mb/s are received and checked. With ``FFT_DATAPATHS`` = 1
+  (CONFIG bits [3:0]) a port sustains chirps on lanes up to 450 Mb/s, and at
+  faster lanes the chirps that its shared datapath cannot take are refused as
+  overruns.
 - A port receives only while all four of its lanes are enabled. Until then
   every byte is discarded without an error or a chirp position.
 - A packet is aborted, with one ``sts_deskew_error`` pulse, when a lane of

@@ -18,22 +18,23 @@ core clock, in two sign-off levels.
    * - partition
      - ``csirx_port``
      - ``u_port0`` to ``u_port3``, one hardened view placed four times
-     - 27,000 each
+     - 22,000 each (first synthesis)
      - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (chirp buffers),
-       2 x ``RM_IHPSG13_2P_64x32_c2`` (FFT stage-2 delay)
+       1 x ``RM_IHPSG13_2P_64x32_c2`` (FFT stage-2 delay)
    * - top
      - ``evreux_csirx``
      - 1
-     - 18,000 of its own
+     - 12,000 of its own (first synthesis)
      - 16 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (bank sets)
 
 The sizing parameter is ``FFT_DATAPATHS`` in ``csirx_pkg``, planned 2 and
-accepted 1 or 2. It is fixed once from the first synthesis count. At 1 both
-virtual channels share one datapath, so a port sustains half the rate and
-lanes are limited to 450 Mb/s. The two stage-2 delay RAMs of a partition are in
+accepted 1 or 2. The first synthesis fixed it at 1, because at 2 the partition
+does not fit the outline (see `Area budget`_). Both virtual channels of a port
+therefore share one FFT datapath, a port sustains half the rate, and chirps
+are sustained on lanes up to 450 Mb/s. The RTL still builds at 2, and the
+schedule below is given for both. The stage-2 delay RAM of a partition is in
 addition to the two SRAMs that the block implementation specification counts
-per port. They replace about 3,300 flip-flops, without which the outline does
-not fit (see `Area budget`_).
+per port. It replaces 1,792 flip-flops (64 words of 28 bits).
 
 The port-level view (pins, timing, packet formats, the DSP and AXI protocols
 and the outcome wherever two requests meet) is in the interface
@@ -82,8 +83,9 @@ north edge, are:
    * - ``u_fft_array`` (``csirx_fft_array``)
      - ``u_chirp_buffer0`` and ``u_chirp_buffer1`` (one per channel, each a
        ``csirx_chirp_ram``), the first-stage schedule and admission,
-       ``u_fft0`` and, at two datapaths, ``u_fft1`` in the generate block
-       ``g_fft1`` (``csirx_fft``, stages 2 to 8, each with its
+       ``u_fft0``, which both channels share (and at two datapaths ``u_fft1``
+       in the generate block ``g_fft1``) (``csirx_fft``, stages 2 to 8, each
+       with its
        ``u_stage2_ram``, delay lines ``u_delay3`` to ``u_delay8`` and twiddle
        multipliers ``u_multiplier1`` to ``u_multiplier3``), the scheduler, and
        the result outputs ``res0_*`` and ``res1_*``, which the partition
@@ -170,39 +172,44 @@ transmitter.
    :header-rows: 1
 
    * - Quantity
-     - 900 Mb/s lanes
      - 450 Mb/s lanes
+     - 900 Mb/s lanes
    * - bytes per core cycle, port
-     - 3.0
      - 1.5
+     - 3.0
    * - samples per core cycle, port
-     - 1.0
      - 0.5
+     - 1.0
    * - chirp packet time (cycles)
-     - 258
      - 516
+     - 258
    * - chirp packet start to next packet start, ``P`` (cycles)
-     - 308
      - 566
+     - 308
    * - chirp start to the next chirp of one channel, ``2P`` (cycles)
-     - 616
      - 1,132
+     - 616
    * - short packet start to next packet start, ``Q`` (cycles)
-     - 52
      - 53
+     - 52
    * - FFT datapath work per chirp (cycles)
      - 512
      - 512
 
-The transceiver sends its two channels as alternating chirps, so each
-datapath sees one chirp per 616 cycles and is busy for 512 of them. At one
-datapath per port the shared datapath needs 1,024 cycles per chirp pair, which
-fits the 1,132 cycles of 450 Mb/s lanes but not the 616 of 900 Mb/s lanes.
+The transceiver sends its two channels as alternating chirps. The shared
+datapath takes one chirp every 512 cycles, so it needs 1,024 cycles per chirp
+pair, which fits the 1,132 cycles of 450 Mb/s lanes (54 cycles to spare per
+chirp) but not the 616 of 900 Mb/s lanes. Faster lanes are still received and
+checked, and the chirps that the datapath cannot take are refused as overruns.
+At two datapaths each datapath would see one chirp per 616 cycles at 900 Mb/s
+and be busy for 512 of them.
 
 The sustained-throughput figure is the least, over the four ports, of 1000
 times the samples whose range bins came back correct divided by the core
 cycles in which that port's lanes carried payload at 900 Mb/s. A port that
-keeps up gives 1000, and the goal is at least 995.
+keeps up at 900 Mb/s gives 1000, and the goal is at least 995. At one datapath
+a port sustains half of that, about 500, so the goal cannot be met (finding
+R12). The figure stays pending with this cause.
 
 
 Front-end latency
@@ -370,8 +377,8 @@ has reached count 511 (its last output is at 513), and when both are ready the
 one that did not go last goes first. A buffer whose chirp waits is not empty
 and does not admit.
 
-Measured between the ``chirp_start`` of two chirps of one channel, the
-admission threshold at two datapaths is therefore
+Measured between the ``chirp_start`` of two chirps of one channel, with the
+datapath free, the admission threshold is therefore
 
 .. code-block:: text
 
@@ -383,17 +390,45 @@ the cycle after ``chirp_start``, 256 samples, ``chirp_end`` in the cycle after
 the last), which gives 514, and 515 when chirps follow each other at the
 threshold. The packet layer takes the first sample five cycles after
 ``chirp_start`` and ends the chirp after the CRC check of the word that
-follows the last sample. At the full lane rate the packet lasts 258 cycles
-from its header to its CRC, so ``L`` lies between 261 and about 270 and
-``THETA`` between 518 and about 527. The chirps of one channel start 616
-cycles apart at 900 Mb/s, which leaves ``359 - L``, about 90 to 98 cycles, of
-margin. At slower lanes ``L`` and the spacing grow together by the packet
-time, so the margin grows. A chirp whose header is decided before
-the threshold is refused, counted as an overrun and reported lost.
+follows the last sample. A chirp whose header is decided before the threshold
+is refused, counted as an overrun and reported lost.
 
-At one datapath the shared datapath takes one chirp every 512 cycles at most.
-At 450 Mb/s consecutive chirps start 566 cycles apart, 54 cycles more than
-that.
+At one datapath the chirps of both channels also share the datapath, one every
+512 cycles at most. Chirps keep ``T = E + 2`` as long as consecutive chirps of
+either channel start at least 512 cycles apart. When they come faster, each
+chirp waits longer in its buffer, the buffer stays full, and the channel's next
+chirp is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - 450 Mb/s, one datapath
+     - 900 Mb/s, two datapaths
+   * - ``L`` (samples at the lane rate, first five cycles after
+       ``chirp_start``, then the CRC check)
+     - about 520 to 530
+     - about 261 to 270
+   * - ``THETA`` for one channel
+     - about 777 to 787
+     - about 518 to 527
+   * - start to start of one channel's chirps
+     - 1,132
+     - 616
+   * - margin against ``THETA``
+     - about 345 to 355
+     - about 89 to 98
+   * - start to start of consecutive chirps, against the 512 cycles of the
+       shared datapath
+     - 566, margin 54
+     - not shared
+
+At 900 Mb/s and one datapath, a channel alone still meets ``THETA``, but
+alternating chirps 308 cycles apart overrun the shared datapath, which can
+take at most 308 of every 512 cycles' worth, about 60% of the chirps. The
+rest are refused. At slower lanes ``L`` and the spacing grow
+together by the packet time, so the margins grow. The figures for ``L`` are
+derived from the pipeline. The testbench measures them.
 
 The first result (output position 0) leaves the array at ``T + 277`` or
 ``T + 278`` (the datapath's step phase), 279 or 280 cycles after
@@ -641,50 +676,51 @@ itself is overwritten by the new frame's position 4, after ``5P + 2Q``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 12 12
+   :widths: 44 16 20 20
 
-   * - Traffic at 900 Mb/s, ``P`` = 308, ``Q`` = 52
+   * - Traffic
      - ``Delta``
-     - cycles
-     - ``D``
+     - ``D`` at 450 Mb/s, one datapath (``P`` = 566, ``Q`` = 53)
+     - ``D`` at 900 Mb/s, two datapaths (``P`` = 308, ``Q`` = 52)
    * - within a frame
      - ``5P``
-     - 1,540
+     - 2,322
      - 1,032
    * - across frames, ``u`` = 4 (an even number of chirps per channel, six
        for example)
      - ``5P + 2Q``
-     - 1,644
+     - 2,428
      - 1,136
    * - across frames, ``u`` = 3 (the frame ends on channel 0 of an odd chirp
        number)
      - ``4P + 2Q``
-     - 1,336
+     - 1,862
      - 828
    * - across frames, ``u`` = 2 (an odd number of chirps per channel, three
        for example)
      - ``3P + 2Q``
-     - 1,028
+     - 1,296
      - 520
    * - across frames, ``u`` = 1 (the frame ends on channel 0 of an even
        chirp number)
      - ``2P + 2Q``
-     - 720
+     - 730
      - 212
    * - for comparison, slots restarting at 0 in every frame, six chirps per
        channel
      - ``P + 2Q``
-     - 412
+     - 164
      - none
 
-The DSP must therefore read a completed slot pair within 1,032 cycles (6.9 us)
-when every frame holds an even number of chirps per channel, and otherwise
-within the ``D`` of the frame's ``u``, down to 212 cycles. A pair needs 128
-beats, which take at least 171 cycles in the three read phases of its port. A
-sequence error can advance the position count without a packet and shorten
-``Delta``. That case is reported by the sequence error flag and, where data is
-lost, by the slot overrun flag. A read that misses the deadline returns the
-newer chirp's bins, and the full flags tell software which slots to trust.
+At 450 Mb/s the DSP must therefore read a completed slot pair within 2,322
+cycles (15.5 us) when every frame holds an even number of chirps per channel,
+and otherwise within the ``D`` of the frame's ``u``, down to 730 cycles. A
+pair needs 128 beats, which take at least 171 cycles in the three read phases
+of its port. Slower lanes give more time. A sequence error can advance the
+position count without a packet and shorten ``Delta``. That case is reported
+by the sequence error flag and, where data is lost, by the slot overrun flag.
+A read that misses the deadline returns the newer chirp's bins, and the full
+flags tell software which slots to trust.
 
 
 Register map
@@ -934,32 +970,31 @@ Floorplan
 
 .. code-block:: text
 
-    north: DSP read port pins                                    3,260 um
+    north: DSP read port pins                                    3,200 um
     +------------------------------------------------------------------+
     | C2  read-port registers and read mux         (S4 pins face north) |
     | S4        | S4        | S4        | S4        4 x 4 SRAMs,         |
     | S3        | S3        | S3        | S3        784 x 119 um         |  strip
-    | C1  bank-set logic              (S3 pins face south, S2 north)    |  680 um
+    | C1  bank-set logic              (S3 pins face south, S2 north)    |  745 um
     | S2        | S2        | S2        | S2                            |
     | S1        | S1        | S1        | S1                            |
     | C0  result inputs, bank-set logic            (S1 pins face south) |
     +--------------+--+--------------+--+--------------+--+--------------+
-    | port 0       |40| port 1       |  | port 2       |  | port 3       |
-    |  FFT 1       |  |              |  |              |  |              |
-    |  4 RAMs      |  |  777 um      |  |              |  |              |  1,440 um
-    |  FFT 0       |  |              |  |              |  |              |
+    | port 0       |20| port 1       |  | port 2       |  | port 3       |
+    |  result regs |  |              |  |              |  |              |
+    |  FFT 0       |  |  777 um      |  |              |  |              |  1,440 um
+    |  3 RAMs      |  |              |  |              |  |              |
     |  lane rx 0-3 |  |              |  |              |  |              |
     +--------------+--+--------------+--+--------------+--+--------------+
     south: PHY 0 to 3 pins in lane order; west: AXI, clocks, resets, scan
 
 - The partitions sit in a row on the south edge, each abutting its PHY. The
   lane receivers and the packet logic line the south edge under their pins.
-- A partition's four macros are 703 um wide and stack across its middle.
-  Chirp RAM 0 faces south onto FFT 0 and its delay RAM sits behind it facing
-  south into a pin channel. Delay RAM 1 and chirp RAM 1 are mirrored and face
-  north onto FFT 1, whose result registers sit at the north edge. Signals pass
-  the stack in the two 27 um side gaps and on Metal4 between the macros'
-  supply stripes.
+- A partition's three macros (the two chirp RAMs and the stage-2 RAM) are
+  703 um wide and stack across its middle, with their pins facing the FFT
+  datapath, whose result registers sit at the north edge. Signals pass the
+  stack in the two 27 um side gaps and on Metal4 between the macros' supply
+  stripes.
 - The top strip has one column of four bank SRAMs above each partition, for
   that port's two bank sets, in back-to-back pairs so that every SRAM faces
   one of the channels C0, C1 and C2. The bank-set logic sits at the SRAM
@@ -987,12 +1022,12 @@ their 10 um halos. The starting utilization of a partition is 62%.
      - 1.106
    * - 2 chirp RAMs, 703 x 137 um, with halos
      - 0.227
-   * - 2 delay RAMs, 703 x 75 um, with halos
-     - 0.137
+   * - 1 stage-2 delay RAM, 703 x 75 um, with halo
+     - 0.069
    * - core for standard cells
-     - 0.742
+     - 0.811
    * - standard cells at 62%
-     - 0.46
+     - 0.50
    * - plan estimate: 3,700 delay-line flops at 49 um^2
      - 0.18
    * - plan estimate: 1,900 scan flops at 63.5 um^2
@@ -1002,9 +1037,10 @@ their 10 um halos. The starting utilization of a partition is 62%.
    * - plan estimate, total
      - 0.45
 
-A delay line holds words of its stage's output width, so stages 3 to 8 of two
-datapaths hold ``2 * 2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 3,904
-bits, of which 190 per datapath are bit-line heads with scan flops.
+The plan's estimate was made for two datapaths. A delay line holds words of
+its stage's output width, so stages 3 to 8 of one datapath hold
+``2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 1,952 bits, of which 190
+are bit-line heads with scan flops.
 
 The first synthesis of the partition (slow-corner library, before scan)
 corrects this estimate:
@@ -1013,8 +1049,8 @@ corrects this estimate:
    :header-rows: 1
 
    * - Partition, first synthesis
-     - 2 datapaths
-     - 1 datapath (trial)
+     - 2 datapaths, 4 macros
+     - 1 datapath, 3 macros
    * - cells
      - 35,550
      - 22,189
@@ -1024,25 +1060,25 @@ corrects this estimate:
    * - standard-cell area before scan
      - 0.620 mm^2
      - 0.385 mm^2
-   * - share of the 0.742 mm^2 core, before scan
-     - 84%
-     - 52%
+   * - share of the core for standard cells, before scan
+     - 84% of 0.742 mm^2
+     - 47% of 0.811 mm^2
    * - with scan flops, tree and repair (estimate)
      - about 0.78 mm^2, 105%
-     - about 65%
+     - about 0.48 mm^2, 59%
 
 At two datapaths the first placement in the 777 x 1,440 um outline, after scan
 replacement (3,521 scan flops, 380 of them delay-line heads), reaches 95%
 utilization, which is about 48% over the 62% start. A taller partition would
 need about 1,900 um, which the 7 mm^2 outline does not allow. The logic other
-than flops came out at 0.28 mm^2 against the 0.15 mm^2 estimated. The sizing
-parameter is therefore decided from these figures before the outline is
-frozen. At one datapath the partition fits near 62%, and the lanes are limited
-to 450 Mb/s (finding R12).
+than flops came out at 0.28 mm^2 against the 0.15 mm^2 estimated.
+``FFT_DATAPATHS`` is therefore 1. The partition then fits near the 62% start in
+the planned outline, and chirps are sustained on lanes up to 450 Mb/s (finding
+R12).
 
-Four partitions and three 40 um channels take 3,228 um of width, and the die is
-3,260 um wide. The top strip is 680 um high, which makes the die 3,260 x 2,120
-um (6.91 mm^2 against the specification's 7). The strip then has no margin:
+The plan had four partitions and three 40 um channels (3,228 um, in a die
+3,260 um wide) under a 680 um strip, a die of 3,260 x 2,120 um (6.91 mm^2
+against the specification's 7). That strip has no margin for the top's cells:
 
 .. list-table::
    :header-rows: 1
@@ -1079,11 +1115,11 @@ At the plan's estimate the 680 um strip would be about 90% full, which does
 not place or route. The 745 um strip with 20 um partition channels keeps the
 die within 7 mm^2 at about 65%. The top's first synthesis gives 0.31 mm^2
 before scan and 0.38 mm^2 with scan flops, 89% of the 680 um strip before its
-clock tree and repair, and 64% of the 745 um strip. The choice between them is pending. It is made from the top's
-first synthesis area, and the run record of that decision carries the
-figures. Both outlines leave well under 2% of margin on the die, so word
-widths and buffer depths are area decisions, and the first synthesis confirms
-or corrects this budget before the outline is frozen.
+clock tree and repair, and 64% of the 745 um strip. We therefore take the 745
+um strip with 20 um partition channels, unless the top's first layout run
+shows otherwise, and its run record carries the figures. The die is then
+3,200 x 2,185 um, 6.99 mm^2, which leaves 0.01 mm^2 under the limit, so the
+outline cannot grow in either direction.
 
 
 Power
