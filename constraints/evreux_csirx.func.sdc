@@ -70,11 +70,12 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 set_output_delay {*}$axi_outside -max 5.3 $axi_outputs
 
 # WEST EDGE, SCAN
-# The scan data ports carry nothing in functional mode. A core_clk budget keeps them constrained.
+# The scan data ports carry nothing in functional mode. A small core_clk budget keeps them
+# constrained, since the last chain ends in the partition farthest from the west pins.
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_in*]
+set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports scan_in*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -max [expr {0.6 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports scan_out*]
 
 # WEST EDGE, RESETS
 set reset_inputs [get_ports "core_rst_n axi_rst_n"]

@@ -33,12 +33,12 @@ name = "shift"
 sdc = ["constraints/evreux_csirx.shift.sdc"]
 
 # PORT BUDGETS
-# The scan data ports carry nothing in functional mode and get a core_clk budget there.
+# The scan data ports carry nothing in functional mode and get a small core_clk budget there.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 60.0]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
 
 # CROSSINGS
 [[crossing]]
