@@ -1,0 +1,53 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = csirx_port
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/csirx_port/synth/csirx_port.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/csirx_port.func.sdc
+
+# LIBRARIES AND CORNERS
+# The SRAM views come from the kit, since the platform carries none of the two-port macros.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PORT_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_64x32_c2
+export ADDITIONAL_LEFS = $(foreach macro,$(PORT_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(PORT_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(PORT_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(PORT_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(PORT_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# FLOORPLAN
+# The die is the plan's 777 x 1,440 um. The core keeps 2.4 um at the sides for the pins, and its
+# 379 rows of 3.78 um start one row up from the south edge. The macros carry their own keep-outs
+# in the floorplan script, which cuts the rows, so the macro placer adds no halo of its own.
+export DIE_AREA = 0 0 777 1440
+export CORE_AREA = 2.4 3.78 774.72 1436.4
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/port_floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_DIR)/scripts/port_pdn.tcl
+
+# PLACEMENT
+# Kept from the stock flow: routability-driven global placement, no cell padding (the rows
+# already keep clear of the SRAM pins), buffers on the ports, and setup repair of every failing
+# endpoint (TNS_END_PERCENT 100).
+
+# Target density follows the netlist: 15% of the room left above its own density.
+export PLACE_DENSITY_LB_ADDON = 0.15
+
+# Timing-driven placement removes buffers, the scan enable tree among them, so it stays off.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_registers.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl

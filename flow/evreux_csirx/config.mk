@@ -1,0 +1,58 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = evreux_csirx
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/evreux_csirx/synth/evreux_csirx.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/evreux_csirx.func.sdc
+PORT_VIEWS ?= $(PROJECT_DIR)/build/csirx_port/views
+
+# LIBRARIES AND CORNERS
+# The partition enters as the abstract and timing views of its placed layout.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(PORT_VIEWS)/csirx_port.lef
+export ADDITIONAL_GDS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) $(PORT_VIEWS)/csirx_port_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(PORT_VIEWS)/csirx_port_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(PORT_VIEWS)/csirx_port_typ.lib
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# FLOORPLAN
+# 3,200 x 2,185 um (6.992 mm2): four 777 um partitions with 19.80 um channels between them and
+# 15.84 um at the west edge, and a strip of 736.9 um of rows above them. The core's 576 rows of
+# 3.78 um start one row up from the south edge. The macros carry their own keep-outs in the
+# floorplan script, which cuts the rows, so the macro placer adds no halo of its own.
+export DIE_AREA = 0 0 3200 2185
+export CORE_AREA = 2.4 3.78 3197.28 2181.06
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# PLACEMENT
+# Kept from the stock flow: routability-driven global placement, no cell padding and setup
+# repair of every failing endpoint (TNS_END_PERCENT 100).
+
+# Target density follows the netlist: 15% of the room left above its own density.
+export PLACE_DENSITY_LB_ADDON = 0.15
+
+# Timing-driven placement removes buffers, the scan enable tree among them, so it stays off.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# No port buffers: the PHY pins join the partition pins 4 um above them, where the top has no
+# rows, and the other ports meet their registers beside the pins.
+export DONT_BUFFER_PORTS = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_registers.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl

@@ -1,0 +1,558 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set level $::env(DESIGN_NAME)
+set failures 0
+
+proc fail {message} {
+  upvar #0 failures failures
+  incr failures
+  puts "FAIL $message"
+}
+
+proc pass {message} {
+  puts "ok   $message"
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# TARGETS
+# The floorplan's own figures; the documents derive them. Placed utilization may reach 0.70:
+# the 62% start, then port and repair buffers, scan enable buffers and lockup latches.
+set halo 10.0                           ;# SRAM pin edge and sides
+set back_halo 2.0                       ;# SRAM back edge
+set partition_halo 2.0
+set chain_count 8
+set chain_spread 0.05                   ;# share by which the longest chain may pass the mean
+if {$level eq "csirx_port"} {
+  set die_size {777.0 1440.0}
+  set max_utilization 0.70
+  set top_signal_layer Metal5
+  set supply_pin_layer TopMetal1
+} else {
+  set max_die_area 7.0e6
+  set max_channel 40.0
+  set max_utilization 0.70
+  set top_signal_layer TopMetal1
+  set supply_pin_layer TopMetal2
+}
+
+# OUTLINE
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+if {[info exists die_size]} {
+  if {abs($die_width - [lindex $die_size 0]) > 0.01 || abs($die_height - [lindex $die_size 1]) > 0.01} {
+    fail "die is $die_width x $die_height um, not [join $die_size { x }]"
+  } else {
+    pass "die $die_width x $die_height um"
+  }
+} elseif {$die_width * $die_height > $max_die_area} {
+  fail [format "die is %.3f mm2, over %.3f" [expr {$die_width * $die_height / 1e6}] [expr {$max_die_area / 1e6}]]
+} else {
+  pass [format "die %.1f x %.1f um, %.3f mm2" $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+}
+
+# MACROS
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![$master isFiller]} {
+    lappend cells $inst
+  }
+}
+foreach inst $macros {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} {
+    fail "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+}
+
+proc macro_named {macros pattern} {
+  foreach inst $macros {
+    if {[regexp $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc check_orient {inst orient why} {
+  if {[$inst getOrient] ne $orient} {
+    fail "[$inst getName] is [$inst getOrient], not $orient ($why)"
+  } else {
+    pass "[$inst getName] $orient ($why)"
+  }
+}
+
+if {$level eq "csirx_port"} {
+  # The stack from south to north, pins facing the FFT that each RAM serves.
+  set stack {}
+  foreach {pattern orient why} {
+    {u_chirp_buffer0[./]u_ram[./]u_sram$}   R0 "pins south onto FFT 0"
+    {u_fft0[./]u_stage2_ram[./]u_sram$}     R0 "pins south into the channel"
+    {u_fft1[./]u_stage2_ram[./]u_sram$}     MX "pins north into the channel"
+    {u_chirp_buffer1[./]u_ram[./]u_sram$}   MX "pins north onto FFT 1"
+  } {
+    set inst [macro_named $macros $pattern]
+    if {$inst eq "" && [string match *u_fft1* $pattern]} {
+      pass "no second FFT datapath, so no delay RAM 1"
+      continue
+    } elseif {$inst eq ""} {
+      fail "no macro matches $pattern"
+      continue
+    }
+    check_orient $inst $orient $why
+    lappend stack $inst
+  }
+  set bottoms [lmap inst $stack {um [[$inst getBBox] yMin]}]
+  if {$bottoms ne [lsort -real $bottoms]} {
+    fail "the SRAM stack is not in the order chirp RAM 0, delay RAMs, chirp RAM 1 from south"
+  } else {
+    pass "SRAM stack in order from south to north"
+  }
+} else {
+  # A column of four bank SRAMs above each partition, in back-to-back pairs that face the
+  # channels C0, C1 and C2.
+  for {set port 0} {$port < 4} {incr port} {
+    set partition [macro_named $macros "^u_port$port\$"]
+    if {$partition eq ""} {
+      fail "no partition u_port$port"
+      continue
+    }
+    check_orient $partition R0 "partition as hardened"
+    lassign [box_um [$partition getBBox]] px0 py0 px1 py1
+    if {$py0 - $die_y0 > 20.0} {
+      fail "u_port$port starts [expr {$py0 - $die_y0}] um above the south edge"
+    }
+    set column {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+        continue
+      }
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      if {($x0 + $x1) / 2 > $px0 && ($x0 + $x1) / 2 < $px1} {
+        lappend column [list $y0 $inst]
+      }
+    }
+    set column [lmap entry [lsort -real -index 0 $column] {lindex $entry 1}]
+    if {[llength $column] != 4} {
+      fail "u_port$port has [llength $column] bank SRAMs above it, not 4"
+      continue
+    }
+    foreach inst $column orient {R0 MX R0 MX} why {"pins south onto C0" "pins north onto C1" "pins south onto C1" "pins north onto C2"} {
+      check_orient $inst $orient $why
+    }
+  }
+  set partitions [lsort -real -index 0 [lmap inst [lsearch -all -inline -regexp [lmap m $macros {$m getName}] {^u_port[0-3]$}] {
+    set box [[$block findInst $inst] getBBox]
+    list [um [$box xMin]] [um [$box xMax]] $inst
+  }]]
+  for {set index 1} {$index < [llength $partitions]} {incr index} {
+    set channel [expr {[lindex $partitions $index 0] - [lindex $partitions [expr {$index - 1}] 1]}]
+    if {[lindex $partitions $index 2] ne "u_port$index"} {
+      fail "partitions are not in the order u_port0 to u_port3 from west to east"
+    }
+    if {$channel > $max_channel + 0.01} {
+      fail [format "channel before %s is %.2f um, over %.2f" [lindex $partitions $index 2] $channel $max_channel]
+    } else {
+      pass [format "channel before %s %.2f um" [lindex $partitions $index 2] $channel]
+    }
+  }
+}
+
+# HALOS
+# No cell or row within a macro's keep-out: a full halo at an SRAM's pin edge and sides, a small
+# one at its back edge (R0 SRAMs have their pins at the bottom, MX ones at the top), and a small
+# one round a partition. No macro lies in another's keep-out.
+proc keep_out {inst} {
+  upvar #0 halo halo back_halo back_halo partition_halo partition_halo
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {[[$inst getMaster] getName] eq "csirx_port"} {
+    return [list [expr {$x0 - $partition_halo}] [expr {$y0 - $partition_halo}] [expr {$x1 + $partition_halo}] [expr {$y1 + $partition_halo}]]
+  }
+  set below [expr {[$inst getOrient] eq "MX" ? $back_halo : $halo}]
+  set above [expr {[$inst getOrient] eq "MX" ? $halo : $back_halo}]
+  return [list [expr {$x0 - $halo}] [expr {$y0 - $below}] [expr {$x1 + $halo}] [expr {$y1 + $above}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax1 > $bx0 + 0.005 && $ax0 < $bx1 - 0.005 && $ay1 > $by0 + 0.005 && $ay0 < $by1 - 0.005}]
+}
+
+set intrusions 0
+foreach macro $macros {
+  set keep [keep_out $macro]
+  foreach other $macros {
+    if {$other ne $macro && [overlaps $keep [box_um [$other getBBox]]]} {
+      fail "[$other getName] lies within the keep-out of [$macro getName]"
+    }
+  }
+  foreach inst $cells {
+    if {[overlaps $keep [box_um [$inst getBBox]]]} {
+      incr intrusions
+      if {$intrusions <= 5} {
+        fail "cell [$inst getName] lies within the keep-out of [$macro getName]"
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    if {[overlaps $keep [box_um [$row getBBox]]]} {
+      fail "row [$row getName] lies within the keep-out of [$macro getName]"
+    }
+  }
+}
+if {$intrusions == 0} {
+  pass "no cell or row within the keep-outs of [llength $macros] macros"
+} else {
+  fail "$intrusions cells within macro keep-outs"
+}
+
+# UTILIZATION
+# Standard-cell area over the rows, which leave out macros and their halos.
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+  set row_area [expr {$row_area + ($rx1 - $rx0) * ($ry1 - $ry0)}]
+}
+set utilization [expr {$cell_area / $row_area}]
+if {$utilization > $max_utilization} {
+  fail [format "utilization %.3f over %.2f (%.0f um2 of cells in %.0f um2 of rows)" $utilization $max_utilization $cell_area $row_area]
+} else {
+  pass [format "utilization %.3f (%.0f um2 of cells in %.0f um2 of rows)" $utilization $cell_area $row_area]
+}
+
+# PIN SIDES
+proc expected_side {level name} {
+  if {$level eq "csirx_port"} {
+    return [expr {[string match lane* $name] ? "south" : "north"}]
+  }
+  if {[string match phy* $name]} {
+    return south
+  } elseif {[string match dsp_* $name]} {
+    return north
+  }
+  return west
+}
+
+set lane_spans [dict create]
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+          fail "supply pin $name on [[$box getTechLayer] getName], not $supply_pin_layer"
+        }
+      }
+    }
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  lassign [box_um $box] x0 y0 x1 y1
+  set side [expr {$y0 <= $die_y0 + 0.01 ? "south" : $y1 >= $die_y1 - 0.01 ? "north" : \
+    $x0 <= $die_x0 + 0.01 ? "west" : $x1 >= $die_x1 - 0.01 ? "east" : "inside"}]
+  if {$side ne [expected_side $level $name]} {
+    incr misplaced
+    fail "port $name is on the $side edge, not the [expected_side $level $name]"
+  }
+  set layer [[$box getTechLayer] getName]
+  if {[[$box getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
+    fail "port $name is on $layer, above $top_signal_layer"
+  }
+  if {[regexp {^(phy(\d)_)?lane(\d)_} $name -> prefix port lane]} {
+    set group [expr {($port eq "" ? 0 : 4 * $port) + $lane}]
+    set center [expr {($x0 + $x1) / 2}]
+    if {[dict exists $lane_spans $group]} {
+      lassign [dict get $lane_spans $group] low high
+      dict set lane_spans $group [list [expr {min($low, $center)}] [expr {max($high, $center)}]]
+    } else {
+      dict set lane_spans $group [list $center $center]
+    }
+  }
+}
+if {$misplaced == 0} {
+  pass "[llength [$block getBTerms]] ports on their edges"
+}
+set groups [lsort -integer [dict keys $lane_spans]]
+for {set index 1} {$index < [llength $groups]} {incr index} {
+  set west [dict get $lane_spans [lindex $groups [expr {$index - 1}]]]
+  set east [dict get $lane_spans [lindex $groups $index]]
+  if {[lindex $west 1] >= [lindex $east 0]} {
+    fail "lane group [lindex $groups $index] is not east of lane group [lindex $groups [expr {$index - 1}]]"
+  }
+}
+if {[llength $groups] > 0} {
+  pass "[llength $groups] lane groups in PHY lane order from west to east"
+}
+
+# ROUTING LAYERS
+if {$::env(MAX_ROUTING_LAYER) ne $top_signal_layer} {
+  fail "the flow routes signals up to $::env(MAX_ROUTING_LAYER), not $top_signal_layer"
+} else {
+  pass "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      fail "net [$net getName] has wiring on [$layer getName]"
+      break
+    }
+  }
+}
+
+# TOPMETAL2 SPACING
+# The kit asks 5 um between TopMetal2 shapes where one is wider than 5 um and they run side by
+# side for more than 50 um.
+set wide_boxes {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      lappend wide_boxes [box_um $sbox]
+    }
+  }
+}
+set close 0
+foreach a $wide_boxes {
+  lassign $a ax0 ay0 ax1 ay1
+  foreach b $wide_boxes {
+    lassign $b bx0 by0 bx1 by1
+    if {$b eq $a || ($ay1 - $ay0 <= 5.0 && $by1 - $by0 <= 5.0 && $ax1 - $ax0 <= 5.0 && $bx1 - $bx0 <= 5.0)} {
+      continue
+    }
+    set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
+    set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
+    if {($run_x > 50.0 && $gap_y > 0 && $gap_y < 5.0) || ($run_y > 50.0 && $gap_x > 0 && $gap_x < 5.0)} {
+      incr close
+    }
+  }
+}
+if {$close > 0} {
+  fail "[expr {$close / 2}] pairs of TopMetal2 shapes run closer than 5 um beside a wide one"
+} else {
+  pass "[llength $wide_boxes] TopMetal2 shapes keep 5 um beside wide ones"
+}
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] to its end through the SCD pins of scan flops, the plain flops
+# of delay lines in order, lockup latches and buffers. A chain must not end on a synchronizer's
+# first stage.
+proc sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    set inputs [llength [lsearch -all [lmap term [$inst getITerms] {$term isInputSignal}] 1]]
+    if {![$master isSequential] && ![$master isBlock] && $inputs == 1} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend found [list $inst $pin]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list $bterm port]
+    }
+  }
+  return $found
+}
+
+proc q_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set on_chain [dict create]
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "no scan input scan_in\[$index\]"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  set end ""
+  while {$net ne "NULL"} {
+    set next ""
+    foreach sink [sinks $net] {
+      lassign $sink object pin
+      if {$pin eq "port"} {
+        if {[string match scan_out* [$object getName]]} {
+          set end [$object getName]
+        }
+      } elseif {[[$object getMaster] getName] eq "csirx_port" && $pin eq "scan_in\[$index\]"} {
+        set end "[$object getName]/$pin"
+      } elseif {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* [[$object getMaster] getName]])} {
+        set next $object
+      } elseif {$pin eq "D" && [regexp {^sg13g2_dfrbp} [[$object getMaster] getName]] && $last ne ""} {
+        set next $object
+      }
+    }
+    if {$end ne "" || $next eq ""} {
+      break
+    }
+    if {[dict exists $on_chain [$next getName]]} {
+      fail "chain $index meets [$next getName] a second time"
+      break
+    }
+    dict set on_chain [$next getName] $index
+    if {![string match sg13g2_dllrq* [[$next getMaster] getName]]} {
+      incr length
+      set last $next
+    }
+    set net [q_net $next]
+  }
+  if {$level ne "csirx_port" && $end eq "u_port0/scan_in\[$index\]"} {
+    # The chain goes on through the partitions in port order and leaves the last one for the
+    # scan output.
+    for {set port 0} {$port < 4} {incr port} {
+      set pin [[$block findInst u_port$port] findITerm "scan_out\[$index\]"]
+      set next [expr {$port < 3 ? "u_port[expr {$port + 1}] scan_in\[$index\]" : "scan_out\[$index\] port"}]
+      set found [lmap sink [sinks [$pin getNet]] {list [[lindex $sink 0] getName] [lindex $sink 1]}]
+      if {[lsearch -exact $found [list {*}$next]] < 0} {
+        fail "chain $index does not run from u_port$port to $next"
+      }
+    }
+    set end "scan_out\[$index\]"
+  }
+  if {$end eq ""} {
+    fail "chain $index from scan_in\[$index\] reaches no scan output"
+  }
+  if {$last ne "" && [regexp {meta_q|stage_q\[0\]} [$last getName]]} {
+    fail "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  puts "     chain $index: $length stages, ends at [expr {$end eq "" ? "no port" : $end}]"
+  lappend lengths $length
+}
+set registers 0
+set missing 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_s?dfrbp} $master]} {
+    incr registers
+    if {![dict exists $on_chain [$inst getName]]} {
+      incr missing
+      if {$missing <= 5} {
+        fail "register [$inst getName] is on no chain"
+      }
+    }
+  }
+}
+if {[llength $lengths] == $chain_count && $missing == 0} {
+  set mean [expr {[tcl::mathop::+ {*}$lengths] / double($chain_count)}]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest > (1.0 + $chain_spread) * $mean} {
+    fail "chains of [join $lengths {, }] stages: the longest is over [expr {100 * $chain_spread}]% above the mean"
+  } else {
+    pass "$chain_count chains of [join $lengths {, }] stages hold all $registers registers"
+  }
+} elseif {$missing > 0} {
+  fail "$missing of $registers registers are on no chain"
+}
+
+# SCAN ENABLE
+# scan_en reaches every SCE pin through buffers and pairs of inverters only, with at most eight
+# loads on a net.
+set enable [$block findBTerm scan_en]
+set reached 0
+set inverted 0
+set wide 0
+set pending [list [list [$enable getNet] 0]]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net parity
+  set pending [lrange $pending 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [list [$output getNet] [expr {$kind eq "inv" ? 1 - $parity : $parity}]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+      if {$parity} {
+        incr inverted
+      } else {
+        incr reached
+      }
+    }
+  }
+  if {$loads > 8} {
+    incr wide
+  }
+}
+set scan_flops [llength [lsearch -all [lmap inst $cells {[$inst getMaster] getName}] sg13g2_sdf*]]
+if {$reached != $scan_flops} {
+  fail "scan_en reaches $reached of $scan_flops scan flops through buffers, $inverted inverted"
+} elseif {$wide > 0} {
+  fail "$wide nets of the scan_en tree have more than eight loads"
+} else {
+  pass "scan_en reaches all $scan_flops scan flops on a buffer tree"
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: all checks pass"

@@ -1,0 +1,35 @@
+# READ REGISTERS AT THE SRAM PINS
+# An SRAM gives its read data about 5.5 ns after the clock at the slow corner, so the register
+# that takes it must stand at the pin. Global placement weighs that one wire no more than the
+# register's other nets, so each register driven straight from an SRAM output is moved in front
+# of its pin, just past the keep-out, and legalization and repair start from there.
+set block [ord::get_db_block]
+set front 12.0                          ;# from the pin edge to the register's centre, in um
+set moved 0
+foreach macro [$block getInsts] {
+  set master [$macro getMaster]
+  if {![$master isBlock] || ![string match RM_* [$master getName]]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set pins_north [expr {[$macro getOrient] eq "MX"}]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {$pins_north ? [$box yMax] + [ord::microns_to_dbu $front] : [$box yMin] - [ord::microns_to_dbu $front]}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {[$load isInputSignal] && [[$register getMaster] isSequential] && ![[$register getMaster] isBlock]} {
+        set width [[$register getMaster] getWidth]
+        set height [[$register getMaster] getHeight]
+        $register setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+        $register setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+}
+puts "macro_registers: $moved read registers moved to their SRAM pins"

@@ -1,0 +1,12 @@
+# SETUP REPAIR
+# The stock flow first repairs timing behind the clock tree. Setup is repaired here already, on
+# ideal clocks, so that the placement is judged on repaired paths. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+detailed_placement
+optimize_mirroring
+utl::info FLW 90 "Placement violations after setup repair [check_placement -verbose]."
+estimate_parasitics -placement
+report_wns
+report_tns

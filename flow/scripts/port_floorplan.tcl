@@ -1,0 +1,193 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+set row_height 3.78
+set halo 10.0                           ;# in front of SRAM pins and at the SRAMs' sides
+set back_halo 2.0                       ;# at an SRAM's back edge, which has no pins
+set channel_rows 5                      ;# rows between a chirp RAM and the pins of its delay RAM
+
+source [file join [file dirname [info script]] rows.tcl]
+
+proc find_macro {block master pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] > 1} {
+    error "port_floorplan: $master matches [llength $found] instances of $pattern"
+  }
+  return $found
+}
+
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+# MACROS
+# Chirp RAM v feeds FFT v, and its delay RAM sits behind it. The stack reads, from south to
+# north: chirp RAM 0, delay RAM 0, delay RAM 1, chirp RAM 1, with every pin edge facing logic.
+# At one datapath there is no delay RAM 1, and chirp RAM 1 stands back to back with delay RAM 0.
+set chirp_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set delay_master RM_IHPSG13_2P_64x32_c2
+set chirp0 [find_macro $block $chirp_master {u_chirp_buffer0[./]u_ram[./]u_sram$}]
+set chirp1 [find_macro $block $chirp_master {u_chirp_buffer1[./]u_ram[./]u_sram$}]
+set delay0 [find_macro $block $delay_master {u_fft0[./]u_stage2_ram[./]u_sram$}]
+set delay1 [find_macro $block $delay_master {u_fft1[./]u_stage2_ram[./]u_sram$}]
+foreach {name inst} [list "chirp RAM 0" $chirp0 "chirp RAM 1" $chirp1 "delay RAM 0" $delay0] {
+  if {$inst eq ""} {
+    error "port_floorplan: no $name"
+  }
+}
+
+# STACK HEIGHT
+# Pin edges keep a full halo, back edges a small one: the two delay RAMs stand back to back, and
+# each chirp RAM turns its back to the channel in front of its delay RAM's pins.
+set chirp_height [ord::dbu_to_microns [[$chirp0 getMaster] getHeight]]
+set delay_height [ord::dbu_to_microns [[$delay0 getMaster] getHeight]]
+set macro_width [ord::dbu_to_microns [[$chirp0 getMaster] getWidth]]
+set channel [expr {$channel_rows * $row_height}]
+set front_gap [expr {$back_halo + $channel + $halo}]
+set stack [expr {$halo + 2 * $chirp_height + $delay_height + 2 * $front_gap + $halo}]
+if {$delay1 ne ""} {
+  set stack [expr {$stack + $back_halo + $delay_height}]
+}
+
+# SOUTH AND NORTH SHARES
+# The stack sits where the logic below it (lanes, packet layer, unpack, FFT 0) and above it
+# (FFT 1, the port registers) get equal density.
+set north_area 0.0
+set south_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[regexp {(^|[./])(u_fft1|u_chirp_buffer1)[./]|^(res[01]|sts)_} [$inst getName]]} {
+    set north_area [expr {$north_area + $area}]
+  } else {
+    set south_area [expr {$south_area + $area}]
+  }
+}
+set free_height [expr {$core_y1 - $core_y0 - $stack}]
+set south_height [expr {$free_height * $south_area / ($south_area + $north_area)}]
+puts [format "port_floorplan: cell area south %.0f um2, north %.0f um2, stack %.2f um, south rows %.1f um" \
+  $south_area $north_area $stack $south_height]
+
+# STACK PLACEMENT
+set macro_x [expr {$core_x0 + round(($core_x1 - $core_x0 - $macro_width) / 2.0 / 0.48) * 0.48}]
+set y [snap_up [expr {$core_y0 + $south_height + $halo}] $core_y0 $row_height]
+set placement [list $chirp0 R0 0 $delay0 R0 $front_gap]
+if {$delay1 ne ""} {
+  lappend placement $delay1 MX $back_halo $chirp1 MX $front_gap
+} else {
+  lappend placement $chirp1 MX $back_halo
+}
+set previous_top ""
+set keep_outs {}
+foreach {inst orient gap} $placement {
+  if {$previous_top ne ""} {
+    set y [snap_up [expr {$previous_top + $gap}] $core_y0 $row_height]
+  }
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $macro_x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
+  set previous_top $y1
+  set below [expr {$orient eq "R0" ? $halo : $back_halo}]
+  set above [expr {$orient eq "R0" ? $back_halo : $halo}]
+  lappend keep_outs [list $core_x0 [expr {$y0 - $below}] $core_x1 [expr {$y1 + $above}]]
+  puts [format "port_floorplan: %s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orient $x0 $y0 $x1 $y1]
+}
+if {$previous_top + $halo > $core_y1} {
+  error "port_floorplan: the macro stack ends at $previous_top, beyond the core"
+}
+
+# HALOS
+# No rows within the keep-outs, so neither cells nor repair buffers crowd the SRAM pins. Beside
+# the SRAMs the keep-outs reach the core's edge: the SRAMs block Metal1 to Metal4 over their
+# whole area, so the gaps at their sides are the only way north for every signal that passes
+# the stack, and they are left to the wires.
+cut_rows_at $block $keep_outs 10.0
+
+# PINS
+# South pins run in PHY lane order, lane 0 westmost, each lane centred in its quarter of the
+# edge above its receiver. North pins put scan inputs and the core registers' ports to the west,
+# the result buses over the bank sets, the core clock in the middle and scan outputs to the east,
+# next to the following partition's scan inputs. Channel 0's results come from FFT 0, south of
+# the macro stack, and pass it in the east gap, so they leave on the east half, while the
+# configuration and status ports take the west gap.
+set pin_pitch [expr {8 * 0.48}]
+set die [$block getDieArea]
+set die_y1 [ord::dbu_to_microns [$die yMax]]
+
+proc bits {block pattern} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${pattern}(\\\[(\\d+)\\\])?$" [$bterm getName] -> whole index]} {
+      lappend names [list [$bterm getName] [expr {$index eq "" ? 0 : [string trim $index {[]}]}]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 $names] {lindex $entry 0}]
+}
+
+proc place_row {names center y} {
+  upvar pin_pitch pitch
+  set x [expr {$center - ([llength $names] - 1) * $pitch / 2.0}]
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal2 -location [list [expr {round($x / 0.48) * 0.48}] $y] \
+      -pin_size {0.3 1.0} -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+}
+
+set core_width [expr {$core_x1 - $core_x0}]
+foreach lane {0 1 2 3} {
+  set names {}
+  foreach signal {byte_clk rx_data rx_valid rx_active enable} {
+    lappend names {*}[bits $block lane${lane}_$signal]
+  }
+  place_row $names [expr {$core_x0 + ($lane + 0.5) * $core_width / 4.0}] 0.0
+}
+
+set west {}
+foreach signal {scan_in scan_clk scan_mode scan_en cfg_lane_enable cfg_vc0_id cfg_vc1_id} {
+  lappend west {*}[bits $block $signal]
+}
+set status {}
+foreach bterm [$block getBTerms] {
+  if {[string match sts_* [$bterm getName]]} {
+    lappend status [$bterm getName]
+  }
+}
+lappend west {*}[lsort -dictionary $status]
+set results {}
+foreach index {0 1} {
+  set names {}
+  foreach signal {valid first last slot bin data} {
+    lappend names {*}[bits $block res${index}_$signal]
+  }
+  lappend results $names
+}
+set west_width [expr {[llength $west] * $pin_pitch}]
+place_row $west [expr {$core_x0 + 8.0 + $west_width / 2.0}] $die_y1
+place_row [lindex $results 1] [expr {$core_x0 + 0.36 * $core_width}] $die_y1
+place_row [concat [bits $block core_clk] [bits $block core_rst_n]] [expr {$core_x0 + 0.5 * $core_width}] $die_y1
+place_row [lindex $results 0] [expr {$core_x0 + 0.64 * $core_width}] $die_y1
+set scan_out [bits $block scan_out]
+place_row $scan_out [expr {$core_x1 - 8.0 - [llength $scan_out] * $pin_pitch / 2.0}] $die_y1
+
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port_floorplan: port [$bterm getName] has no place"
+  }
+}
+
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_replace.tcl]

@@ -1,0 +1,38 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Power runs on TopMetal2, whose straps become the block's supply pins. The top's own cells sit
+# in the strip and reach it through Metal1 rails and TopMetal1 straps; the partitions' TopMetal1
+# pins keep TopMetal1 straps off them. The TopMetal1 pairs repeat six times per partition
+# pitch (796.8 um), so that one pair runs up each channel between partitions and joins the
+# TopMetal2 straps over the partitions to those over the strip. The TopMetal2 straps are 6 um
+# wide and 24 um apart, over the 5 um that the kit asks between wide straps running together.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 132.8 -offset 65.94
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# As in the partition: Metal5 straps cross the SRAMs' Metal4 supply stripes and reach the
+# TopMetal1 straps above. Here they run at half the partition's density, three pairs over each
+# SRAM, because Metal5 over the bank rows carries much of the strip's horizontal wiring. The
+# offset keeps every VDD strap clear of the VDD! and VDDARRAY! ends and puts one on each.
+define_pdn_grid -name sram_grid -macro -cells {^RM_IHPSG13_} -voltage_domains CORE
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 3.0 -pitch 36.0 -offset 5.5
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+# PARTITION GRID
+# The partitions bring their grid up to TopMetal1 pins, which the TopMetal2 straps cross.
+define_pdn_grid -name partition_grid -macro -cells {^csirx_port$} -voltage_domains CORE
+add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
