@@ -97,11 +97,14 @@ later stage, the row says so until the run exists.
        at each SRAM and selected in C2 needs at least 276 wires across the
        S3 and S4 rows.
      - medium
-     - Read data is selected by port within its own channel, so 192 bits
-       cross SRAM rows. Metal4 between the SRAMs' supply stripes carries
-       crossings where free, and the strip height is derived with halos.
-     - Run of the next stage: the top's global-route overflow map and a
-       layout picture over the bank strip. Not run yet.
+     - Read data is selected by port within its own channel, so 192 read
+       data bits cross SRAM rows, and the strip height is derived with
+       halos.
+     - Top placement and route estimate: about 640 nets cross pair S1/S2 and
+       460 cross S3/S4, because write data and controls cross too, and the
+       SRAMs obstruct Metal4 entirely. The estimate overflows (TopMetal1 at
+       101%). The fix does not hold yet. The overflow map and a picture over
+       the strip come with the top's global route.
    * - R9
      - A planned 0.4 ns SRAM clock lead uses most of the 0.7 ns block-wide
        skew, while the read paths close without it (about 0.55 ns of slack

@@ -111,7 +111,8 @@ West edge:
    * - ``scan_out[7:0]``
      - out
      - ``scan_clk``
-     - 10 ns in ``shift``
+     - 10 ns in ``shift``; in ``func`` ``scan_in`` and ``scan_out`` carry
+       nothing and have 20% of the ``core_clk`` period outside
 
 
 Partition ports

@@ -18,13 +18,13 @@ core clock, in two sign-off levels.
    * - partition
      - ``csirx_port``
      - ``u_port0`` to ``u_port3``, one hardened view placed four times
-     - 22,000 each (first synthesis)
+     - 21,440 each (synthesis)
      - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (chirp buffers),
        1 x ``RM_IHPSG13_2P_64x32_c2`` (FFT stage-2 delay)
    * - top
      - ``evreux_csirx``
      - 1
-     - 12,000 of its own (first synthesis)
+     - 12,004 of its own (synthesis)
      - 16 x ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (bank sets)
 
 The sizing parameter is ``FFT_DATAPATHS`` in ``csirx_pkg``, planned 2 and
@@ -975,7 +975,7 @@ Floorplan
     | C2  read-port registers and read mux         (S4 pins face north) |
     | S4        | S4        | S4        | S4        4 x 4 SRAMs,         |
     | S3        | S3        | S3        | S3        784 x 119 um         |  strip
-    | C1  bank-set logic              (S3 pins face south, S2 north)    |  745 um
+    | C1  bank-set logic              (S3 pins face south, S2 north)    |  741 um
     | S2        | S2        | S2        | S2                            |
     | S1        | S1        | S1        | S1                            |
     | C0  result inputs, bank-set logic            (S1 pins face south) |
@@ -990,18 +990,31 @@ Floorplan
 
 - The partitions sit in a row on the south edge, each abutting its PHY. The
   lane receivers and the packet logic line the south edge under their pins.
+- The die is 3,200 x 2,185 um. Partition ``p`` is placed at
+  x = 15.84 + 796.80 p um, y = 4.20 um, so the channels between partitions
+  are 19.80 um and every partition origin stays on the 0.48 um site grid.
 - A partition's three macros (the two chirp RAMs and the stage-2 RAM) are
   703 um wide and stack across its middle, with their pins facing the FFT
-  datapath, whose result registers sit at the north edge. Signals pass the
-  stack in the two 27 um side gaps and on Metal4 between the macros' supply
-  stripes.
+  datapath, whose result registers sit at the north edge. The SRAMs obstruct
+  Metal1 to Metal4 over their whole area, so every signal that passes the
+  stack uses the two side gaps of about 35 um each, which are left free of
+  rows. About 180 nets pass each chirp RAM. The ``res0_*`` pins sit on the
+  east half of the north edge and ``cfg_*`` and ``sts_*`` on the west half, to
+  split that traffic between the gaps.
 - The top strip has one column of four bank SRAMs above each partition, for
   that port's two bank sets, in back-to-back pairs so that every SRAM faces
   one of the channels C0, C1 and C2. The bank-set logic sits at the SRAM
   pins, the read-port registers in C2 under the north pins and the register
   file at the west end beside the west pins.
 - Read data is registered at each SRAM and selected by port within its own
-  channel, so only 192 bits cross SRAM rows, on TopMetal1.
+  channel. TopMetal1 is the only vertical layer over the SRAM rows. The first
+  placement of the top shows far more than the read data crossing them (about
+  640 nets across pair S1/S2 and 460 across S3/S4, against 192 read-data bits
+  planned), because each bank set writes one SRAM on each side of its pair
+  and ``res1_*`` crosses to C1. Its route estimate overflows, and the place of
+  the write combining is open.
+- SRAM keep-outs are 10 um at the pin edges and sides, 2 um between the backs
+  of a pair (which have no pins) and 2 um round the partitions.
 - Partitions route signals on Metal1 to Metal5. The top routes signals up to
   TopMetal1.
 
@@ -1053,28 +1066,32 @@ corrects this estimate:
      - 1 datapath, 3 macros
    * - cells
      - 35,550
-     - 22,189
+     - 21,440
    * - registers
      - 7,045 (3,904 in delay lines)
-     - 4,397
+     - 4,324
    * - standard-cell area before scan
      - 0.620 mm^2
-     - 0.385 mm^2
+     - 0.375 mm^2
    * - share of the core for standard cells, before scan
      - 84% of 0.742 mm^2
-     - 47% of 0.811 mm^2
-   * - with scan flops, tree and repair (estimate)
-     - about 0.78 mm^2, 105%
-     - about 0.48 mm^2, 59%
+     - 46% of 0.811 mm^2
+   * - first placement, with scan flops and port buffers
+     - 0.70 mm^2, 95%
+     - 0.43 mm^2, 54%
+   * - setup slack at the slow corner after placement and repair
+     - does not converge
+     - +0.245 ns
 
 At two datapaths the first placement in the 777 x 1,440 um outline, after scan
 replacement (3,521 scan flops, 380 of them delay-line heads), reaches 95%
-utilization, which is about 48% over the 62% start. A taller partition would
+utilization, which is about 48% over the 62% start. Repair does not converge
+there, and the route estimate overflows 22% of the die. A taller partition would
 need about 1,900 um, which the 7 mm^2 outline does not allow. The logic other
 than flops came out at 0.28 mm^2 against the 0.15 mm^2 estimated.
-``FFT_DATAPATHS`` is therefore 1. The partition then fits near the 62% start in
-the planned outline, and chirps are sustained on lanes up to 450 Mb/s (finding
-R12).
+``FFT_DATAPATHS`` is therefore 1. The partition then places at 54% in the
+planned outline, with positive setup slack and a small route overflow (562 on
+Metal2), and chirps are sustained on lanes up to 450 Mb/s (finding R12).
 
 The plan had four partitions and three 40 um channels (3,228 um, in a die
 3,260 um wide) under a 680 um strip, a die of 3,260 x 2,120 um (6.91 mm^2
@@ -1084,8 +1101,8 @@ against the specification's 7). That strip has no margin for the top's cells:
    :header-rows: 1
 
    * - Top strip item
-     - 680 um strip, 40 um channels
-     - 745 um strip, 20 um channels
+     - 680 um strip, 40 um channels (plan)
+     - 745 um strip, 20 um channels (proposed)
    * - strip outline
      - 3,260 x 680 um, 2.22 mm^2
      - 3,200 x 745 um, 2.38 mm^2
@@ -1098,7 +1115,7 @@ against the specification's 7). That strip has no margin for the top's cells:
    * - 18,000 cells at 21.8 um^2 (0.39 mm^2), utilization
      - 91%
      - 65%
-   * - first synthesis, 11,976 cells, 0.31 mm^2 before scan
+   * - synthesis, 12,004 cells, 0.31 mm^2 before scan
      - 72%
      - 52%
    * - the same with scan flops, 0.38 mm^2, before the clock tree
@@ -1115,11 +1132,12 @@ At the plan's estimate the 680 um strip would be about 90% full, which does
 not place or route. The 745 um strip with 20 um partition channels keeps the
 die within 7 mm^2 at about 65%. The top's first synthesis gives 0.31 mm^2
 before scan and 0.38 mm^2 with scan flops, 89% of the 680 um strip before its
-clock tree and repair, and 64% of the 745 um strip. We therefore take the 745
-um strip with 20 um partition channels, unless the top's first layout run
-shows otherwise, and its run record carries the figures. The die is then
-3,200 x 2,185 um, 6.99 mm^2, which leaves 0.01 mm^2 under the limit, so the
-outline cannot grow in either direction.
+clock tree and repair, and 64% of the 745 um strip. The layout therefore takes
+the die of 3,200 x 2,185 um (6.99 mm^2) with 19.80 um partition channels. With
+the keep-outs above, the strip holds 0.652 mm^2 of rows, 737 um high, and the
+top's cells start at 59% and place at 67%, where the plan's outline would have
+started at 78%. The die is 0.01 mm^2 under the limit, so the outline cannot
+grow in either direction.
 
 
 Power
