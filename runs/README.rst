@@ -1,0 +1,115 @@
+Runs
+====
+
+Each row is one run of the layout flow that decided something. Timing is at the
+slow corner (1.08 V, 125 C) after placement and its setup repair, with scan
+flops, clock gates, 5% OCV and the constraints' uncertainties, on ideal clocks.
+Hold is the worst before the clock tree, which repairs it. Overflow is the
+global route estimate of the placed design (``flow/scripts/route_estimate.tcl``).
+No run has reached detailed routing, so there is no DRC count yet. Area is
+placed standard-cell area, and utilization is that area over the rows outside
+the macros and their keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, netlist
+     - Stage
+     - core_clk WNS (ns)
+     - TNS (ns)
+     - Hold, slow (ns)
+     - Overflow
+     - DRC
+     - Area (um^2)
+     - Utilization
+   * - `port_first_placement <port_first_placement.rst>`_
+     - partition, 2 datapaths
+     - placement, no setup repair
+     - -1.812
+     - -98.18
+     - -0.436
+     - not run
+     - not run
+     - 692,331
+     - 0.946
+   * - `port_keepouts_and_side_gaps <port_keepouts_and_side_gaps.rst>`_, keep-outs by edge
+     - partition, 2 datapaths
+     - placement
+     - +0.257
+     - 0
+     - -0.470
+     - not run
+     - not run
+     - 693,768
+     - 0.914
+   * - same, read registers at the SRAM pins
+     - partition, 2 datapaths
+     - placement
+     - +0.248
+     - 0
+     - -0.495
+     - 6,927
+     - not run
+     - 694,073
+     - 0.914
+   * - same, side gaps without rows
+     - partition, 2 datapaths
+     - placement
+     - -1.226
+     - -57.79
+     - not reported
+     - 4,684
+     - not run
+     - 692,431
+     - 0.941
+   * - same, res0 to the east half
+     - partition, 2 datapaths
+     - placement
+     - -6.013
+     - -69.14
+     - -0.400
+     - 21,984
+     - not run
+     - 701,309
+     - 0.953
+   * - `port_one_datapath <port_one_datapath.rst>`_
+     - partition, 1 datapath
+     - placement
+     - +0.245
+     - 0
+     - -0.436
+     - 562
+     - not run
+     - 431,047
+     - 0.535
+   * - `top_outline <top_outline.rst>`_, 10 um halos on every side
+     - top, 2-datapath views
+     - placement
+     - -0.485
+     - -39.17
+     - not reported
+     - not run
+     - not run
+     - 452,143
+     - 0.851
+   * - same, keep-outs by edge, no port buffers, read registers at pins
+     - top, 2-datapath views
+     - placement
+     - -0.448
+     - -2.19
+     - not reported
+     - 43,019
+     - not run
+     - 437,624
+     - 0.671
+   * - same, scan ports at 20%, TopMetal1 uncut
+     - top, 1-datapath views
+     - placement
+     - +0.692
+     - 0
+     - -0.501
+     - 28,399
+     - not run
+     - 441,356
+     - 0.677
