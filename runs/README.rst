@@ -113,3 +113,13 @@ the macros and their keep-outs.
      - not run
      - 441,356
      - 0.677
+   * - same, channels of 21, 23 and 13 rows
+     - top, 1-datapath views
+     - placement
+     - +0.637
+     - 0
+     - -0.509
+     - 20,826
+     - not run
+     - 439,401
+     - 0.674

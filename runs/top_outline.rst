@@ -34,7 +34,7 @@ between partitions, far from the strip's logic. The strip's rows are then:
      - 59%
    * - placed utilization
      - not run
-     - 0.677
+     - 0.674
 
 The plan's strip starts at 78% and would end near 90% after repair and the
 tree, so we take the review's outline. The channels between partitions are
@@ -43,9 +43,9 @@ and 796.80 um of partition pitch keeps every partition on the site grid. The
 partitions stand at x = 15.84 + 796.80 p, y = 4.20 um. Each bank column
 is centred on its partition at x = 12.00 + 796.80 p, from the south: bank set
 2p's u_ram0 (R0, pins onto C0), its u_ram1 (MX, onto C1), bank set 2p+1's
-u_ram0 (R0, onto C1) and u_ram1 (MX, onto C2), at y = 1,530.90, 1,651.86,
-1,863.54 and 1,984.50 um. The three channels share the rows that are left,
-19 rows (71.82 um) each. The die has 0.008 mm^2 left under the limit.
+u_ram0 (R0, onto C1) and u_ram1 (MX, onto C2), at y = 1,538.46, 1,659.42,
+1,886.22 and 2,007.18 um. The 57 rows left over go to C0, C1 and C2 as 21, 23
+and 13 (see below). The die has 0.008 mm^2 left under the limit.
 
 Placements
 ----------
@@ -85,6 +85,10 @@ Placements
      - 0.677
      - +0.692 / 0
      - 28,399
+   * - channels of 21, 23 and 13 rows instead of 19 each
+     - 0.674
+     - +0.637 / 0
+     - 20,826
 
 The PHY pins join partition pins 4 um above them, where the top has no rows, so
 the port buffers landed in the strip 1.4 mm away::
@@ -96,28 +100,37 @@ the port buffers landed in the strip 1.4 mm away::
 The top now places no port buffers (``DONT_BUFFER_PORTS = 1``). The SRAM read
 registers moved to their pins as in the partition. After that only the eight
 scan outputs missed, on the 3 mm way from u_port3 to the west pins under a 60%
-budget. The constraints then gave the scan data ports 20%, and every clock met:
-core_clk +0.692 ns, axi_clk +1.316 ns, byte clocks +4.204 ns or more. Hold
-before the tree is -0.501 ns (slow) and -0.209 ns (fast).
+budget. The constraints then gave the scan data ports 20%, and every clock met.
+In the last run core_clk has +0.637 ns, axi_clk +1.397 ns and the byte clocks
++4.204 ns or more. Hold before the tree is -0.509 ns (slow) and -0.214 ns
+(fast).
 
 Congestion is open. TopMetal1 is the only vertical layer over the SRAM rows, and
 its 2.28 um pitch leaves three tracks in a 7.2 um global routing cell. The
 0.15 adjustment cut that to one or two, so we give TopMetal1 no adjustment
 (104.9% to 66% of its capacity). Metal5 over the SRAMs carries horizontal
-wires, so the top's SRAM straps run at half the partition's density. What
-remains is horizontal, in C0 and C1::
+wires, so the top's SRAM straps run at half the partition's density. The
+horizontal overflow then sat in C0 and C1, with little in C2, so the channels
+now take 21, 23 and 13 of the 57 free rows, which brought the estimate from
+28,399 to 20,826::
 
-    Metal3    150588    124996    83.01%    9 /  0 / 16694
-    TopMetal1  81102     53486    65.95%    0 /  1 /     5
-    Tightest area (403.2, 1728.0) (432.0, 1756.8) um: 252% of what detailed routing can fill; 17.5% of the die is above 100%.
+    Metal2     90964     43512    47.83%    0 / 11 / 7623
+    Metal3    151028    114283    75.67%    7 /  0 / 6310
+    Metal4    245988     48173    19.58%    0 /  4 / 5983
+    TopMetal1  81102     53347    65.78%    0 /  0 /    0
+    Tightest area (1267.2, 1540.8) (1296.0, 1569.6) um: 313% of what detailed routing can fill; 15.5% of the die is above 100%.
 
 About 640 nets cross the S1/S2 pair and 460 the S3/S4 pair, against the 192
 read bits in the plan. Each bank set writes one SRAM on either side of a pair
 (a 64-bit word with its address and controls). res1 crosses to C1, and the
-port-edge and core-register wires run along C0 and C1. With Metal2 and Metal3
-cut by 0.5 and 0.3 instead of 0.65 and 0.5 the estimate falls to 15,944, with
-17.4% of the die still over. The RTL's write and read structure decides this,
-and it went back to the top's author.
+port-edge and core-register wires run along C0 and C1. Most of what remains is
+vertical over the S1/S2 pair on Metal2 and Metal4, where the SRAMs leave no
+capacity, while TopMetal1 above them stays at 66%. Cutting Metal2 and Metal4 in
+the 12.5 um gaps between bank columns made it worse (25,962). With Metal2 and
+Metal3 cut by 0.5 and 0.3 instead of 0.65 and 0.5 (an earlier placement) the
+estimate fell to 15,944, with 17.4% of the die still over. The RTL's write and
+read structure decides most of this, and it went back to the top's author. The
+routing stage has to steer the crossings onto TopMetal1.
 
 Sign-off's early run on the placed DEF passed lock, constrained, exceptions and
 sdc (SIGNOFF PARTIAL). Not checked: the clock tree, detailed routing, the

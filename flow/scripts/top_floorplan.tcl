@@ -70,19 +70,24 @@ set sram_height [ord::dbu_to_microns [[[lindex $columns 0 0] getMaster] getHeigh
 
 # STRIP
 # Above the partitions: channel C0, a back-to-back pair, channel C1, a pair, channel C2. The
-# rows left over after the SRAMs and their keep-outs are shared equally by the three channels.
+# rows left over after the SRAMs and their keep-outs go to the channels by their share of the
+# strip's horizontal wiring: C0 and C1 carry the results, the bank-set writes and the register
+# wires along the strip, C2 the read port under its pins.
+set channel_shares {0.37 0.40}
 set strip_y0 [expr {$partition_y0 + $partition_height}]
 set fixed [expr {$partition_halo + 4 * $sram_height + 2 * $back_halo + 4 * $sram_halo}]
-set channel_rows [expr {int(floor(($core_y1 - $strip_y0 - $fixed) / $row_height / 3))}]
-set channel [expr {$channel_rows * $row_height}]
-puts [format "top_floorplan: strip %.2f um high, channels of %d rows (%.2f um)" [expr {$core_y1 - $strip_y0}] $channel_rows $channel]
+set free_rows [expr {int(floor(($core_y1 - $strip_y0 - $fixed) / $row_height))}]
+set c0_rows [expr {round($free_rows * [lindex $channel_shares 0])}]
+set c1_rows [expr {round($free_rows * [lindex $channel_shares 1])}]
+puts [format "top_floorplan: strip %.2f um high, %d rows for C0, %d for C1 and %d for C2" \
+  [expr {$core_y1 - $strip_y0}] $c0_rows $c1_rows [expr {$free_rows - $c0_rows - $c1_rows}]]
 
 set sram_y {}
-set y [snap_up [expr {$strip_y0 + $partition_halo + $channel + $sram_halo}] $core_y0 $row_height]
+set y [snap_up [expr {$strip_y0 + $partition_halo + $c0_rows * $row_height + $sram_halo}] $core_y0 $row_height]
 lappend sram_y $y
 set y [snap_up [expr {$y + $sram_height + $back_halo}] $core_y0 $row_height]
 lappend sram_y $y
-set y [snap_up [expr {$y + $sram_height + $sram_halo + $channel + $sram_halo}] $core_y0 $row_height]
+set y [snap_up [expr {$y + $sram_height + $sram_halo + $c1_rows * $row_height + $sram_halo}] $core_y0 $row_height]
 lappend sram_y $y
 set y [snap_up [expr {$y + $sram_height + $back_halo}] $core_y0 $row_height]
 lappend sram_y $y
