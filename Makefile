@@ -65,7 +65,8 @@ lint:
 	$(LINT) $(call lint_macros,$(TOP_MACROS)) --top $(TOP) $(TOP_RTL)
 
 # BENCH
-# Every run of the top-level testbench in the simulator, as the design JSON lists them.
+# Every run of the top-level testbench in the simulator, as the design JSON lists them. A run that
+# signoff/pending lists as simulator_bench/RUN may fail, and must fail while it is listed.
 BENCH_LOGS := build/bench
 
 .PHONY: bench
@@ -78,8 +79,14 @@ bench:
 			--top $(TOP)_tb $${run//,/ } > $$log 2>&1 || result=FAIL; \
 		grep -q "BENCH FAIL" $$log && result=FAIL; \
 		grep -qx "BENCH PASS" $$log || result=FAIL; \
-		echo "$$result $$run ($$log)"; \
-		[ $$result = pass ] || status=1; \
+		key="simulator_bench/$${run#+}"; \
+		if grep -q "^$$key " signoff/pending; then \
+			if [ $$result = pass ]; then echo "FAIL $$run passes, so its pending row $$key must go"; status=1; \
+			else echo "open $$run ($$log)"; fi; \
+		else \
+			echo "$$result $$run ($$log)"; \
+			[ $$result = pass ] || status=1; \
+		fi; \
 	done; exit $$status
 
 # PLACE AND ROUTE

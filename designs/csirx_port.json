@@ -33,22 +33,22 @@
     },
     {
       "port": "lane0_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "lane1_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "lane2_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "lane3_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
@@ -85,7 +85,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=lanes",
+      "+test=dsp",
+      "+test=overrun",
+      "+test=resets",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

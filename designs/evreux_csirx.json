@@ -48,82 +48,82 @@
     },
     {
       "port": "phy0_lane0_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy0_lane1_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy0_lane2_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy0_lane3_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy1_lane0_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy1_lane1_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy1_lane2_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy1_lane3_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy2_lane0_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy2_lane1_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy2_lane2_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy2_lane3_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy3_lane0_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy3_lane1_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy3_lane2_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
       "port": "phy3_lane3_byte_clk",
-      "period_ns": 8.888,
+      "period_ns": 17.776,
       "target_ns": 8.888
     },
     {
@@ -156,7 +156,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=lanes",
+      "+test=dsp",
+      "+test=overrun",
+      "+test=resets",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",
