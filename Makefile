@@ -144,8 +144,8 @@ function-top:
 model-tests:
 	python3 model/test_model.py
 
-# Unit scripts of the project, tests/test_*.py and tests/*.sh, each on its own.
-UNIT_SCRIPTS := $(wildcard tests/test_*.py tests/*.sh)
+# Unit scripts of the project, tests/test_*.py and tests/test_*.sh, each on its own.
+UNIT_SCRIPTS := $(wildcard tests/test_*.py tests/test_*.sh)
 unit-tests:
 	$(if $(UNIT_SCRIPTS),,@echo "no unit scripts under tests/"; exit 1)
 	for script in $(UNIT_SCRIPTS); do \
