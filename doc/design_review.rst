@@ -4,8 +4,9 @@ Evreux-CSIRX design review
 The plan was reviewed before design work, from the block implementation
 specification and the plan alone, by working concrete cases through it. Every
 finding below was shown with a failing case and is fixed in the plan. The
-last column names the test or run that covers it. Where that is a run of a
-later stage, the row says so until the run exists.
+last column names the test or run that covers it. Testbench runs are named by
+their ``+test=`` argument. Where the cover is a run of a later stage, the row
+says so until the run exists.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,8 @@ later stage, the row says so until the run exists.
        popped leaves later words. The packet ends on its word count, the CRC
        folds with byte enables, and every packet is its own burst starting
        lane-aligned.
-     - Testbench: word counts of 0 to 3 modulo 4 at the full four-byte skew.
+     - ``+test=errors``: long packets of every length modulo 4 at the full
+       four-byte skew.
    * - R2
      - A lane whose clock stops, whose enable clears, or whose sync byte is
        corrupted in mid-packet lets the other lanes' buffers fill in about
@@ -35,8 +37,9 @@ later stage, the row says so until the run exists.
        window, an enable change or a start mark in mid-packet aborts the
        packet, flushes every lane to its next start mark and counts a deskew
        error.
-     - Testbench: a lane disabled, its clock stopped and its sync byte
-       corrupted in mid-packet, each followed by a packet received correctly.
+     - ``+test=lanes``: a lane disabled, a lane clock stopped, sync bytes
+       corrupted and a burst broken on one lane, each followed by packets
+       received correctly. The run fails at present and is listed pending.
    * - R3
      - At 512 cycles between chirps of one channel, the last difference
        write-back meets the next chirp's first write on port A, and one cycle
@@ -47,18 +50,20 @@ later stage, the row says so until the run exists.
      - Write-backs have priority through a holding FIFO in front of port A.
        The admission threshold is derived from the RTL's latencies, and at
        one datapath admission also follows the shared datapath.
-     - Testbench: chirps at the threshold and one cycle under it at both
-       ``FFT_DATAPATHS`` settings (overrun counted, no bin corrupted), and the
-       ``one_address`` assertions of the chirp and stage-2 RAM wrappers, which
-       were seen to fire with the threshold lowered.
+     - ``+test=overrun``: chirps of each channel at the threshold and one
+       cycle under it (overrun counted, no bin corrupted), at the built
+       setting of one datapath. The ``one_address`` assertions of the chirp
+       and stage-2 RAM wrappers, which were seen to fire with the threshold
+       lowered, hold in every run.
    * - R4
      - Stages 2 to 8 step only on new samples, so the last 127 bins of a
        frame's last chirp stay in the FFT and its slot never completes.
      - medium
      - The datapath steps on zero input after the last chirp or when input
        stops, until every bin is out, and realigns its counters.
-     - Testbench: a one-chirp frame, and the last chirp of every frame read
-       back.
+     - ``+test=errors`` (a one-chirp frame and frames of odd length) and
+       ``+test=dsp`` (frames of four, one and two chirps), every last chirp
+       read back.
    * - R5
      - A one-cycle core event launched on a core edge between two
        ``axi_clk`` edges is never sampled by the register file, so half of
@@ -67,8 +72,9 @@ later stage, the row says so until the run exists.
      - Events become sticky flags and counters on ``core_clk``, read as
        levels on ``axi_clk``. A clear acts in one core cycle, and a set
        meeting a clear wins.
-     - Testbench: events on odd and even core cycles, and a set and a clear
-       (and a count and a clear) in one core cycle.
+     - ``+test=overrun``: events at random gaps, so on odd and even core
+       cycles, counted exactly. A set and a clear, and a count and a clear,
+       in one core cycle are not yet in the testbench.
    * - R6
      - In scan shift the reset synchronizers and reset registers are on the
        chains, so the first 0 shifted through one resets its domain and the
@@ -123,7 +129,8 @@ later stage, the row says so until the run exists.
        written in the same byte clock, and lane read data is registered in
        the core domain. The budget is 6.8 cycles at 900 Mb/s and 8.1 at
        450.
-     - Testbench: front-end latency at 900 and 450 Mb/s with the full skew.
+     - A front-end latency test at 900 and 450 Mb/s with the full skew, not
+       yet in the testbench.
    * - R11
      - The top's core registers sit at about 4.6 ns of insertion and a short
        ``axi_clk`` tree at about 1 ns, so every AXI-to-core bit needs about
@@ -142,8 +149,8 @@ later stage, the row says so until the run exists.
        datapaths. The first synthesis (35,550 cells per partition at two
        datapaths, 22,189 at one) set ``FFT_DATAPATHS`` to 1, so the goal
        cannot be met and stays pending with this cause.
-     - The sustained workload's figure, expected near 500. Not run at the
-       final setting yet.
+     - ``+test=workload``, whose figure is expected near 500 at one datapath
+       and is listed pending with this cause.
 
 Lower-severity points are also fixed in the plan. A DSP beat never pairs
 chirps of different numbers, because the slot is shared by the channels of a
@@ -174,16 +181,17 @@ A second review of the plan found four more cases that held:
      - Chirps are numbered from one position count per port since the frame
        start, which failed bursts also advance. The alternating order gives
        the lost chirp's channel and slot, and it is marked lost.
-     - Testbench: an uncorrectable header, an aborted burst and a sequence
-       skip in mid-frame, with the later chirps read back in their slots.
+     - ``+test=errors``: uncorrectable headers, sequence skips and length
+       errors in mid-frame, with the later chirps read back in their slots.
    * - S2
      - AXI writes are accepted and lost while only the core is in reset.
      - high
      - Ready is low while either reset is active and until the core
        registers have left reset. A write that a core reset interrupts is
        answered SLVERR.
-     - Testbench: a core reset alone in mid-traffic, a write in each cycle
-       around it, and an access in the first cycle after it ends.
+     - ``+test=resets`` (a core reset alone in mid-traffic, and accesses in
+       the first cycle after it) and ``+test=reset_sweep`` (a core reset in
+       each core cycle of an AXI write).
    * - S3
      - With slots restarting at 0 in every frame, the drain time is gone
        unless frames hold a multiple of four chirps. A six-chirp frame
@@ -191,8 +199,9 @@ A second review of the plan found four more cases that held:
      - medium
      - The slot ring continues across frames. Each frame starts at the slot
        pair after the last one used, reported in FRAME_STATUS.
-     - Testbench: back-to-back six-chirp frames with only frame end and
-       frame start packets between them, every slot pair read back.
+     - ``+test=workload``: three six-chirp frames per port back to back with
+       only frame end and frame start packets between them, every slot pair
+       read back. ``+test=overrun`` overwrites full slots on purpose.
    * - S4
      - The top strip has no area budget. At 680 um the 16 bank SRAMs with
        10 um halos take 1.79 of 2.22 mm^2, and 18,000 cells of 21.8 um^2

@@ -405,30 +405,29 @@ chirp is refused.
    * - Margin
      - 450 Mb/s, one datapath
      - 900 Mb/s, two datapaths
-   * - ``L`` (samples at the lane rate, first five cycles after
-       ``chirp_start``, then the CRC check)
-     - about 520 to 530
-     - about 261 to 270
+   * - ``L``, measured with the four lanes on one clock (by the phase of the
+       sync byte's edge)
+     - 518 or 519
+     - 262
    * - ``THETA`` for one channel
-     - about 777 to 787
-     - about 518 to 527
+     - 775 or 776
+     - 519
    * - start to start of one channel's chirps
      - 1,132
      - 616
    * - margin against ``THETA``
-     - about 345 to 355
-     - about 89 to 98
+     - 356
+     - 97
    * - start to start of consecutive chirps, against the 512 cycles of the
        shared datapath
      - 566, margin 54
      - not shared
 
 At 900 Mb/s and one datapath, a channel alone still meets ``THETA``, but
-alternating chirps 308 cycles apart overrun the shared datapath, which can
-take at most 308 of every 512 cycles' worth, about 60% of the chirps. The
-rest are refused. At slower lanes ``L`` and the spacing grow
-together by the packet time, so the margins grow. The figures for ``L`` are
-derived from the pipeline. The testbench measures them.
+alternating chirps 308 cycles apart overrun the shared datapath, which takes
+one chirp per 512 cycles, so at most about 60% of the chirps are admitted and
+the rest are refused. At slower lanes ``L`` and the spacing grow together by the
+packet time, so the margins grow.
 
 The first result (output position 0) leaves the array at ``T + 277`` or
 ``T + 278`` (the datapath's step phase), 279 or 280 cycles after
