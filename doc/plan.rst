@@ -13,7 +13,7 @@ core clock, in two sign-off levels.
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells
      - SRAMs
    * - partition
      - ``csirx_port``
@@ -432,10 +432,11 @@ packet time, so the margins grow.
 The first result (output position 0) leaves the array at ``T + 277`` or
 ``T + 278`` (the datapath's step phase), 279 or 280 cycles after
 ``chirp_end`` when the datapath is free, and the last 510 cycles later. The
-testbench runs chirps of one channel at ``THETA`` (every chirp admitted) and at
-``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted), at
-both settings of ``FFT_DATAPATHS``. That needs LP gaps shorter than D-PHY
-allows, which the receiver accepts.
+testbench runs chirps of one channel at ``THETA`` (admitted) and at
+``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted), at the
+built setting of ``FFT_DATAPATHS``. A short RAW12 packet of the other channel
+(a length error) sits between them, so that the position order holds, the
+shared datapath is free and the spacing is reached with D-PHY gaps.
 
 
 FFT arithmetic
