@@ -91,6 +91,7 @@
       "+test=dsp",
       "+test=overrun",
       "+test=resets",
+      "+test=registers",
       "+test=reset_sweep"
     ]
   },

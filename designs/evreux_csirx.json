@@ -162,6 +162,7 @@
       "+test=dsp",
       "+test=overrun",
       "+test=resets",
+      "+test=registers",
       "+test=reset_sweep"
     ]
   },
