@@ -38,8 +38,10 @@ says so until the run exists.
        packet, flushes every lane to its next start mark and counts a deskew
        error.
      - ``+test=lanes``: a lane disabled, a lane clock stopped, sync bytes
-       corrupted and a burst broken on one lane, each followed by packets
-       received correctly. The run fails at present and is listed pending.
+       corrupted and a burst broken and started again on one lane, each
+       followed by packets received correctly. It fails on the broken burst,
+       which the merge counts as two more aborts and a lost position, and is
+       listed pending.
    * - R3
      - At 512 cycles between chirps of one channel, the last difference
        write-back meets the next chirp's first write on port A, and one cycle
@@ -51,8 +53,9 @@ says so until the run exists.
        The admission threshold is derived from the RTL's latencies, and at
        one datapath admission also follows the shared datapath.
      - ``+test=overrun``: chirps of each channel at the threshold and one
-       cycle under it (overrun counted, no bin corrupted), at the built
-       setting of one datapath. The ``one_address`` assertions of the chirp
+       cycle under it (overrun counted, no bin corrupted), at one datapath in
+       CI and at two from a package copy, and seen to fail with the
+       testbench's threshold moved by one either way. The ``one_address`` assertions of the chirp
        and stage-2 RAM wrappers, which were seen to fire with the threshold
        lowered, hold in every run.
    * - R4
@@ -72,7 +75,7 @@ says so until the run exists.
      - Events become sticky flags and counters on ``core_clk``, read as
        levels on ``axi_clk``. A clear acts in one core cycle, and a set
        meeting a clear wins.
-     - ``+test=overrun``: events at random gaps, so on odd and even core
+     - ``+test=registers``: events at random gaps, so on odd and even core
        cycles, counted exactly. A set and a clear, and a count and a clear,
        in one core cycle are not yet in the testbench.
    * - R6
@@ -149,8 +152,8 @@ says so until the run exists.
        datapaths. The first synthesis (35,550 cells per partition at two
        datapaths, 22,189 at one) set ``FFT_DATAPATHS`` to 1, so the goal
        cannot be met and stays pending with this cause.
-     - ``+test=workload``, whose figure is expected near 500 at one datapath
-       and is listed pending with this cause.
+     - ``+test=workload`` gives 500 samples per kilocycle at one datapath
+       (1000 at two from a package copy), listed pending with this cause.
 
 Lower-severity points are also fixed in the plan. A DSP beat never pairs
 chirps of different numbers, because the slot is shared by the channels of a

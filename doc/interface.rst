@@ -236,9 +236,13 @@ byte clock.
 - A packet is aborted, with one ``sts_deskew_error`` pulse, when a lane of
   the burst stays empty for 16 core cycles while another holds data, when an
   enabled lane's buffer reaches 10 entries while the merge waits, when a lane
-  still in the packet shows a new start, or when a lane is disabled while the
-  merge waits for start marks or is in a packet. Every lane is then flushed to
-  its next start.
+  still in the packet shows a new start, when a lane's burst ends more than
+  one word before another lane's (the lanes of a packet differ by one byte at
+  most), or when a lane is disabled while the merge waits for start marks or
+  is in a packet. Every lane is then flushed through the end of its current
+  burst, so a lane whose burst broke and started again in mid-packet is
+  discarded with the packet. The packet's position is lost once, and the next
+  packet is received normally.
 - A burst in which some lanes lack the sync byte is aborted in this way. One
   in which every lane lacks it is never seen.
 - A lane that receives a byte while its buffer is full drops it, and

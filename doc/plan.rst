@@ -68,9 +68,10 @@ north edge, are:
        until all four show a start mark, then pops them together into 32-bit
        words with byte enables. A lane whose end mark has been popped takes no
        part in later words of the packet. A lane that stays empty past the
-       skew window while others hold data, a lane enable that changes, or a
-       start mark in mid-packet aborts the packet, flushes every lane to its
-       next start mark and pulses ``sts_deskew_error``.
+       skew window while others hold data, a lane enable that changes, a
+       start mark in mid-packet, or a lane that ends more than one word
+       before another aborts the packet, flushes every lane through the end
+       of its current burst and pulses ``sts_deskew_error``.
    * - ``u_packet`` (``csirx_packet``, ``csirx_header_ecc``, ``csirx_crc16``)
      - Header ECC (corrects one bit, flags two), virtual channel and data
        type decode, word count, CRC-16 for each of the two channels, and the
@@ -405,8 +406,8 @@ chirp is refused.
    * - Margin
      - 450 Mb/s, one datapath
      - 900 Mb/s, two datapaths
-   * - ``L``, measured with the four lanes on one clock (by the phase of the
-       sync byte's edge)
+   * - ``L``, measured with the four lanes on one clock and no HS trail (by
+       the phase of the sync byte's edge); one or two trail bytes add up to 2
      - 518 or 519
      - 262
    * - ``THETA`` for one channel
@@ -433,8 +434,8 @@ The first result (output position 0) leaves the array at ``T + 277`` or
 ``T + 278`` (the datapath's step phase), 279 or 280 cycles after
 ``chirp_end`` when the datapath is free, and the last 510 cycles later. The
 testbench runs chirps of one channel at ``THETA`` (admitted) and at
-``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted), at the
-built setting of ``FFT_DATAPATHS``. A short RAW12 packet of the other channel
+``THETA - 1`` (overrun counted, no bin of an admitted chirp corrupted), at one
+datapath in CI and at two from a package copy. A short RAW12 packet of the other channel
 (a length error) sits between them, so that the position order holds, the
 shared datapath is free and the spacing is reached with D-PHY gaps.
 
