@@ -239,10 +239,10 @@ byte clock.
   still in the packet shows a new start, when a lane's burst ends more than
   one word before another lane's (the lanes of a packet differ by one byte at
   most), or when a lane is disabled while the merge waits for start marks or
-  is in a packet. Every lane is then flushed through the end of its current
-  burst, so a lane whose burst broke and started again in mid-packet is
-  discarded with the packet. The packet's position is lost once, and the next
-  packet is received normally.
+  is in a packet. Every lane is then flushed until the aborted packet has
+  ended on all four lanes, and a burst that a lane started again before that
+  is discarded with it. The packet's position is lost once, and the next
+  packet, which starts on all four lanes after that, is received normally.
 - A burst in which some lanes lack the sync byte is aborted in this way. One
   in which every lane lacks it is never seen.
 - A lane that receives a byte while its buffer is full drops it, and

@@ -70,8 +70,10 @@ north edge, are:
        part in later words of the packet. A lane that stays empty past the
        skew window while others hold data, a lane enable that changes, a
        start mark in mid-packet, or a lane that ends more than one word
-       before another aborts the packet, flushes every lane through the end
-       of its current burst and pulses ``sts_deskew_error``.
+       before another aborts the packet and pulses ``sts_deskew_error``. Every
+       lane is then flushed until the aborted packet has ended on all four
+       lanes, together with any burst that a lane started again before
+       that.
    * - ``u_packet`` (``csirx_packet``, ``csirx_header_ecc``, ``csirx_crc16``)
      - Header ECC (corrects one bit, flags two), virtual channel and data
        type decode, word count, CRC-16 for each of the two channels, and the
