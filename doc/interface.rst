@@ -414,8 +414,9 @@ takes place at a rising edge where both valid and ready are high.
   ``j`` of both slots of both channels of that port, in the layout of the
   design plan (bank sets and DSP beats).
 - ``dsp_req_ready`` depends only on the request queue (4 entries) and the
-  skid buffer, never on the address offered. ``dsp_req_valid``,
-  ``dsp_req_addr`` and ``dsp_rsp_ready`` are registered at the port.
+  skid buffer, never on the address offered. ``dsp_req_valid`` and
+  ``dsp_req_addr`` are registered at the port, and ``dsp_rsp_ready`` enables
+  the response register directly.
 - Responses return in request order, one per request.
 - ``dsp_rsp_ready`` may fall in any cycle. No beat is lost and none is
   repeated.
