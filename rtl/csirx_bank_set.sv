@@ -50,9 +50,12 @@ module csirx_bank_set #(
   logic [63:0] ram_data1;
   logic [63:0] data0_q;
   logic [63:0] data1_q;
-  logic        read_stage_q;
-  logic        data_valid_q;
-  logic        read_clock;
+  logic        read_stage0_q;
+  logic        read_stage1_q;
+  logic        data_valid0_q;
+  logic        data_valid1_q;
+  logic        read_clock0;
+  logic        read_clock1;
 
   // WRITE PHASE
   assign phase_next = phase_q + 2'd1;
@@ -183,35 +186,53 @@ module csirx_bank_set #(
   // READ DATA
   // The macros give data about 0.5 ns before the next edge at the slow corner, so A_DOUT
   // goes straight into data0_q and data1_q, which are clocked only when a read lands.
-  // The bank set's own flag gates them afterwards.
+  // The bank set's own flag gates them afterwards. Each SRAM has its own read stage, flag and
+  // clock gate, because the two SRAMs of a bank set may face different channels.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stage_q <= 1'b0;
-      data_valid_q <= 1'b0;
+      read_stage0_q <= 1'b0;
+      read_stage1_q <= 1'b0;
+      data_valid0_q <= 1'b0;
+      data_valid1_q <= 1'b0;
     end else begin
-      read_stage_q <= read_q;
-      data_valid_q <= read_stage_q;
+      read_stage0_q <= read_q;
+      read_stage1_q <= read_q;
+      data_valid0_q <= read_stage0_q;
+      data_valid1_q <= read_stage1_q;
     end
   end
 
-  csirx_clock_gate u_read_gate (
+  csirx_clock_gate u_read_gate0 (
     .clk         (clk),
-    .enable      (read_stage_q),
+    .enable      (read_stage0_q),
     .test_enable (scan_mode),
-    .gclk        (read_clock)
+    .gclk        (read_clock0)
   );
 
-  always_ff @(posedge read_clock or negedge rst_n) begin
+  csirx_clock_gate u_read_gate1 (
+    .clk         (clk),
+    .enable      (read_stage1_q),
+    .test_enable (scan_mode),
+    .gclk        (read_clock1)
+  );
+
+  always_ff @(posedge read_clock0 or negedge rst_n) begin
     if (!rst_n) begin
       data0_q <= '0;
-      data1_q <= '0;
     end else begin
       data0_q <= ram_data0;
+    end
+  end
+
+  always_ff @(posedge read_clock1 or negedge rst_n) begin
+    if (!rst_n) begin
+      data1_q <= '0;
+    end else begin
       data1_q <= ram_data1;
     end
   end
 
-  assign read_data0 = data0_q & {64{data_valid_q}};
-  assign read_data1 = data1_q & {64{data_valid_q}};
+  assign read_data0 = data0_q & {64{data_valid0_q}};
+  assign read_data1 = data1_q & {64{data_valid1_q}};
 
 endmodule

@@ -874,38 +874,39 @@ module evreux_csirx (
   );
 
   // READ SELECT
-  // Each SRAM position is merged across the ports next to its own SRAM row, so that only
-  // the merged words travel north to the read port.
+  // Each SRAM position is merged across the ports in the channel that its SRAMs face, so that
+  // only the merged words travel north to the read port. Channel 0's words leave toward the
+  // west half of the north pins, channel 1's toward the east half.
   csirx_read_select u_read_select0 (
-    .port0_data (bank_read_data0[0]),
-    .port1_data (bank_read_data0[2]),
-    .port2_data (bank_read_data0[4]),
-    .port3_data (bank_read_data0[6]),
-    .data       (position_data[0])
+    .nearest_data  (bank_read_data0[0]),
+    .near_data     (bank_read_data0[2]),
+    .far_data      (bank_read_data0[4]),
+    .farthest_data (bank_read_data0[6]),
+    .data          (position_data[0])
   );
 
   csirx_read_select u_read_select1 (
-    .port0_data (bank_read_data1[0]),
-    .port1_data (bank_read_data1[2]),
-    .port2_data (bank_read_data1[4]),
-    .port3_data (bank_read_data1[6]),
-    .data       (position_data[1])
+    .nearest_data  (bank_read_data1[0]),
+    .near_data     (bank_read_data1[2]),
+    .far_data      (bank_read_data1[4]),
+    .farthest_data (bank_read_data1[6]),
+    .data          (position_data[1])
   );
 
   csirx_read_select u_read_select2 (
-    .port0_data (bank_read_data0[1]),
-    .port1_data (bank_read_data0[3]),
-    .port2_data (bank_read_data0[5]),
-    .port3_data (bank_read_data0[7]),
-    .data       (position_data[2])
+    .nearest_data  (bank_read_data0[7]),
+    .near_data     (bank_read_data0[5]),
+    .far_data      (bank_read_data0[3]),
+    .farthest_data (bank_read_data0[1]),
+    .data          (position_data[2])
   );
 
   csirx_read_select u_read_select3 (
-    .port0_data (bank_read_data1[1]),
-    .port1_data (bank_read_data1[3]),
-    .port2_data (bank_read_data1[5]),
-    .port3_data (bank_read_data1[7]),
-    .data       (position_data[3])
+    .nearest_data  (bank_read_data1[7]),
+    .near_data     (bank_read_data1[5]),
+    .far_data      (bank_read_data1[3]),
+    .farthest_data (bank_read_data1[1]),
+    .data          (position_data[3])
   );
 
   // READ PORT
