@@ -229,13 +229,17 @@ lane read data is registered once in the core domain.
    * - Step to the merged word (core cycles)
      - 900 Mb/s
      - 450 Mb/s
-   * - capture register to buffer write, one byte clock
+   * - pin to capture register (the byte is valid 1.0 ns after its launching
+       edge at the earliest, so up to one byte clock less 1.0 ns)
+     - 1.18
+     - 2.52
+   * - capture register to buffer write, with the sync search
      - 1.33
      - 2.67
-   * - Gray write pointer to the first synchronizer stage, 3.0 ns path and
-       phase included
-     - 1.0
-     - 1.0
+   * - Gray write pointer to the first synchronizer stage (3.0 ns path and
+       up to one cycle of phase)
+     - 1.45
+     - 1.45
    * - second synchronizer stage
      - 1.0
      - 1.0
@@ -245,15 +249,25 @@ lane read data is registered once in the core domain.
    * - merge output register
      - 1.0
      - 1.0
-   * - total, last-arriving lane
-     - 5.3
-     - 6.7
-   * - total when the first stage resolves late
-     - 6.3
-     - 7.7
-   * - margin to the limit of 10
-     - 3.7
-     - 2.3
+   * - bound, last-arriving lane
+     - 7.0
+     - 9.6
+   * - measured worst (``tests/frontend_latency.sh``)
+     - 6.39
+     - 9.10
+   * - margin of the bound to the limit of 10
+     - 3.0
+     - 0.4
+
+A first stage that goes metastable and resolves to the old pointer value
+takes the new one at the next edge, which the cycle of phase already covers.
+The last word of a packet waits for the end entries of the lanes that carry
+no byte of it, so its arrival is taken as the fall of the last lane's
+``rx_active``. The measurement ran 24 bursts per rate with four byte times of
+skew and 100 ppm of clock offset, on the partition with zero-delay pointer
+paths, and it fails when its limit is set to 5. At 450 Mb/s, now the fastest
+rate with sustained chirps, the margin is small, so the capture and write
+stages must not grow.
 
 The elastic buffer must hold the tolerated skew of four bytes, the write
 pointer's latency (about three byte times), two entries of read pipeline and
