@@ -115,7 +115,7 @@ says so until the run exists.
        pair S1/S2 and 460 crossed S3/S4, because write data and controls
        cross too, and the SRAMs obstruct Metal4 entirely. With a read stage
        at every SRAM and the read select ending under its pins, the estimate
-       fell from 20,826 to 4,598 overflows, not yet zero. The overflow map and
+       fell from 20,826 to 4,598 overflows (commit 8331b73), not yet zero. The overflow map and
        a picture over the strip come with the top's global route.
    * - R9
      - A planned 0.4 ns SRAM clock lead uses most of the 0.7 ns block-wide
