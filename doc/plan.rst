@@ -1023,13 +1023,17 @@ Floorplan
   one of the channels C0, C1 and C2. The bank-set logic sits at the SRAM
   pins, the read-port registers in C2 under the north pins and the register
   file at the west end beside the west pins.
-- Read data is registered at each SRAM and selected by port within its own
-  channel. TopMetal1 is the only vertical layer over the SRAM rows. The first
-  placement of the top shows far more than the read data crossing them (about
-  640 nets across pair S1/S2 and 460 across S3/S4, against 192 read-data bits
-  planned), because each bank set writes one SRAM on each side of its pair
-  and ``res1_*`` crosses to C1. Its route estimate overflows, and the place of
-  the write combining is open.
+- Every bank SRAM has its own read stage, valid flag and read clock gate in
+  the channel it faces, so an SRAM can face another channel than its bank
+  set's write side. The read select takes the ports in order of distance
+  from its output pins, so channel 0's words end in the west half of the
+  strip and channel 1's in the east half, under their DSP pins.
+- TopMetal1 is the only vertical layer over the SRAM rows. The first
+  placement of the top showed far more than the read data crossing them
+  (about 640 nets across pair S1/S2 and 460 across S3/S4, against 192
+  read-data bits planned), because each bank set writes one SRAM on each side
+  of its pair and ``res1_*`` crosses to C1. With the read stages above, the
+  route estimate's overflow fell from 20,826 to 4,598. It is not yet zero.
 - SRAM keep-outs are 10 um at the pin edges and sides, 2 um between the backs
   of a pair (which have no pins) and 2 um round the partitions.
 - Partitions route signals on Metal1 to Metal5. The top routes signals up to
