@@ -103,6 +103,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.s
 	$(TOP_FLOW) do-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_estimate.tcl) RUN_LOG_NAME_STEM=3_place_route_estimate
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_crossings.tcl) RUN_LOG_NAME_STEM=3_place_crossings
 
 place-top: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def
 

@@ -44,14 +44,17 @@ for {set port 0} {$port < 4} {incr port} {
 set partition_height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
 
 # BANK SRAMS
-# Port p owns bank sets 2p and 2p+1. Its column holds, from south to north, bank set 2p's
-# u_ram0 facing C0, its u_ram1 back to back above it facing C1, then bank set 2p+1's u_ram0
-# facing C1 and its u_ram1 back to back facing C2.
+# Port p owns bank sets 2p (channel 0) and 2p+1 (channel 1). Channel 1 keeps both of its SRAMs
+# on C1, so that its writes and reads stay in one channel. Its column holds, from south to north:
+# bank set 2p's u_ram0 facing C0, bank set 2p+1's u_ram0 back to back above it facing C1, bank
+# set 2p+1's u_ram1 facing C1, and bank set 2p's u_ram1 back to back facing C2.
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set columns {}
 for {set port 0} {$port < 4} {incr port} {
   set column {}
-  foreach {set ram} [list [expr {2 * $port}] 0 [expr {2 * $port}] 1 [expr {2 * $port + 1}] 0 [expr {2 * $port + 1}] 1] {
+  set even [expr {2 * $port}]
+  set odd [expr {2 * $port + 1}]
+  foreach {set ram} [list $even 0 $odd 0 $odd 1 $even 1] {
     set found {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $sram_master && [regexp "(^|\[./\])u_bank_set${set}\[./\]u_ram${ram}\[./\]u_sram\$" [$inst getName]]} {
@@ -68,17 +71,120 @@ for {set port 0} {$port < 4} {incr port} {
 set sram_width [ord::dbu_to_microns [[[lindex $columns 0 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $columns 0 0] getMaster] getHeight]]
 
+# CHANNEL GROUPS
+# Each register of the top is kept in the channel that its data passes: C0 holds the partition
+# edges, channel 0's write combining and the registers at the west end, C1 holds channel 1's
+# bank sets, and C2 the read port with the read side of channel 0's u_ram1, which faces it.
+# Logic follows its drivers: a cell whose inputs all come from one channel joins it, so that
+# only the results of that logic (a merged read word, a write bus) leave the channel. Each round
+# reaches one level of logic further from the registers.
+proc channel_of {name} {
+  if {[regexp {^u_read_port[./]} $name]} {
+    return C2
+  }
+  if {[regexp {^u_bank_set([0-7])[./](.*)$} $name -> set rest]} {
+    if {$set % 2 == 1} {
+      return C1
+    }
+    return [expr {[regexp {^(data1_q|read_stage1_q|data_valid1_q|u_read_gate1)} $rest] ? "C2" : "C0"}]
+  }
+  if {[regexp {^u_(port_edge[0-3]|core_regs|axi_regs|core_reset|axi_reset|core_clock_mux|axi_clock_mux)} $name]} {
+    return C0
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set channel [dict create]
+set free {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [channel_of [$inst getName]]
+  if {$name ne ""} {
+    dict set channel [$inst getName] $name
+  } else {
+    lappend free $inst
+  }
+}
+for {set round 0} {$round < 12 && [llength $free] > 0} {incr round} {
+  set left {}
+  foreach inst $free {
+    set sources {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set driver [net_driver $net]
+      lappend sources [expr {$driver ne "" && [dict exists $channel [$driver getName]] ? [dict get $channel [$driver getName]] : "none"}]
+    }
+    set sources [lsort -unique $sources]
+    if {[llength $sources] == 1 && $sources ne "none"} {
+      dict set channel [$inst getName] $sources
+    } else {
+      lappend left $inst
+    }
+  }
+  set free $left
+}
+
+# Channel areas for the row shares. The logic that joins channels is counted where most of its
+# loads are, which is where the placer will put it.
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set channel_area [dict create C0 0.0 C1 0.0 C2 0.0]
+dict for {inst_name name} $channel {
+  dict set channel_area $name [expr {[dict get $channel_area $name] + [cell_area [$block findInst $inst_name]]}]
+}
+foreach inst $free {
+  set loads [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_name [[$load getInst] getName]
+      if {[$load isInputSignal] && [dict exists $channel $load_name]} {
+        dict incr loads [dict get $channel $load_name]
+      }
+    }
+  }
+  if {[dict size $loads] > 0} {
+    set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $loads] 0]
+    dict set channel_area $name [expr {[dict get $channel_area $name] + [cell_area $inst]}]
+  }
+}
+puts [format "top_floorplan: %d cells in C0, C1 and C2 (%.0f, %.0f and %.0f um2), %d follow placement" \
+  [dict size $channel] [dict get $channel_area C0] [dict get $channel_area C1] [dict get $channel_area C2] [llength $free]]
+
 # STRIP
-# Above the partitions: channel C0, a back-to-back pair, channel C1, a pair, channel C2. The
-# rows left over after the SRAMs and their keep-outs go to the channels by their share of the
-# strip's horizontal wiring: C0 and C1 carry the results, the bank-set writes and the register
-# wires along the strip, C2 the read port under its pins.
-set channel_shares {0.37 0.40}
+# Above the partitions: channel C0, a back-to-back pair, channel C1, a pair, channel C2. C1 gets
+# the rows for its wiring along the strip first: channel 1's two read words (128 wires), its
+# results and the read commands need about 170 horizontal tracks, which at some 20 tracks in
+# 7.2 um of height is 13 rows with the keep-outs. The rows left over go to C0 and C2 in
+# proportion to the area of their cells, so that both fill alike.
+set c1_wiring_rows 13
 set strip_y0 [expr {$partition_y0 + $partition_height}]
 set fixed [expr {$partition_halo + 4 * $sram_height + 2 * $back_halo + 4 * $sram_halo}]
 set free_rows [expr {int(floor(($core_y1 - $strip_y0 - $fixed) / $row_height))}]
-set c0_rows [expr {round($free_rows * [lindex $channel_shares 0])}]
-set c1_rows [expr {round($free_rows * [lindex $channel_shares 1])}]
+set grouped_area [expr {[dict get $channel_area C0] + [dict get $channel_area C1] + [dict get $channel_area C2]}]
+set c1_rows [expr {max($c1_wiring_rows, round($free_rows * [dict get $channel_area C1] / $grouped_area))}]
+set c0_rows [expr {round(($free_rows - $c1_rows) * [dict get $channel_area C0] / \
+  ([dict get $channel_area C0] + [dict get $channel_area C2]))}]
 puts [format "top_floorplan: strip %.2f um high, %d rows for C0, %d for C1 and %d for C2" \
   [expr {$core_y1 - $strip_y0}] $c0_rows $c1_rows [expr {$free_rows - $c0_rows - $c1_rows}]]
 
@@ -120,10 +226,37 @@ for {set port 0} {$port < 4} {incr port} {
 # buffers.
 cut_rows_at $block $keep_outs 20.0
 
+# CHANNEL REGIONS
+# Each group is placed within the rows of its channel, across the whole strip. A region is closed
+# to every other cell, so a fifth of each channel's rows, in its middle, stays outside the region
+# for the logic between channels and for the buffers that repair and the clock tree add.
+set channel_y [dict create \
+  C0 [list [expr {$strip_y0 + $partition_halo}] [expr {[lindex $sram_y 0] - $sram_halo}]] \
+  C1 [list [expr {[lindex $sram_y 1] + $sram_height + $sram_halo}] [expr {[lindex $sram_y 2] - $sram_halo}]] \
+  C2 [list [expr {[lindex $sram_y 3] + $sram_height + $sram_halo}] $core_y1]]
+set open_share 0.2
+dict for {name span} $channel_y {
+  lassign [lmap value $span {ord::microns_to_dbu $value}] y0 y1
+  set row_ys [lsort -unique -integer [lmap row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    expr {$row_y >= $y0 && $row_y < $y1 ? $row_y : [continue]}
+  }]]
+  set open_rows [expr {max(1, round([llength $row_ys] * $open_share))}]
+  set first_open [expr {([llength $row_ys] - $open_rows) / 2}]
+  set open_y0 [lindex $row_ys $first_open]
+  set open_y1 [expr {$open_y0 + $open_rows * [ord::microns_to_dbu $row_height]}]
+  set region [odb::dbRegion_create $block $name]
+  set x0 [ord::microns_to_dbu $core_x0]
+  set x1 [ord::microns_to_dbu $core_x1]
+  odb::dbBox_create $region $x0 [lindex $row_ys 0] $x1 $open_y0
+  odb::dbBox_create $region $x0 $open_y1 $x1 [expr {[lindex $row_ys end] + [ord::microns_to_dbu $row_height]}]
+  dict set groups $name [odb::dbGroup_create $region $name]
+  puts [format "top_floorplan: %s has %d rows, %d of them open in its middle" $name [llength $row_ys] $open_rows]
+}
 # PINS
 # PHY pins lie on the south edge straight below the partition pins that they feed. The DSP port
 # spreads over the north edge above the read-port registers in C2. AXI, clocks, resets and scan
-# enter from the west beside the register file, within the strip's height.
+# enter from the west beside the register file in C0.
 proc place_pin_row {names layer xs ys} {
   foreach name $names x $xs y $ys {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.3 1.0} -force_to_die_boundary
@@ -154,9 +287,18 @@ for {set port 0} {$port < 4} {incr port} {
   }
 }
 
+# The two slots of a channel alternate bit by bit (dsp_rsp_data[i] beside [i+64]), channel 0 in
+# the west half and channel 1 in the east half. Both slots of a channel take bit i from either
+# SRAM of the channel, so each merged read bit then ends at one place under its two pins.
 set north {}
-foreach signal {dsp_req_valid dsp_req_ready dsp_req_addr dsp_rsp_valid dsp_rsp_ready dsp_rsp_data} {
+foreach signal {dsp_req_valid dsp_req_ready dsp_req_addr dsp_rsp_valid dsp_rsp_ready} {
   lappend north {*}[bits $block $signal]
+}
+set response [bits $block dsp_rsp_data]
+foreach base {0 128} {
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend north [lindex $response [expr {$base + $bit}]] [lindex $response [expr {$base + 64 + $bit}]]
+  }
 }
 set pitch [expr {floor(($core_x1 - $core_x0 - 20.0) / [llength $north] / 0.48) * 0.48}]
 set x [expr {$core_x0 + 10.0}]
@@ -174,11 +316,21 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}
     lappend west $bterm
   }
 }
-set west_pitch [expr {floor(($core_y1 - $strip_y0 - 20.0) / [llength $west] / 0.42) * 0.42}]
-set y [expr {$strip_y0 + 10.0}]
+# The west pins stay within C0, beside the register file, because above it every wire would
+# have to pass the SRAM pairs through the narrow gap west of the first column. They alternate
+# between Metal3 and Metal5, one track apart.
+lassign [dict get $channel_y C0] west_y0 west_y1
+set west_pitch [expr {floor(($west_y1 - $west_y0 - 2.0) / [llength $west] / 0.42) * 0.42}]
+if {$west_pitch < 0.42} {
+  error "top_floorplan: [llength $west] west pins do not fit beside C0"
+}
+set y [expr {$west_y0 + 1.0}]
+set index 0
 foreach name $west {
-  place_pin -pin_name $name -layer Metal3 -location [list 0.0 $y] -pin_size {1.0 0.3} -force_to_die_boundary
+  set layer [expr {$index % 2 == 0 ? "Metal3" : "Metal5"}]
+  place_pin -pin_name $name -layer $layer -location [list 0.0 $y] -pin_size {1.0 0.3} -force_to_die_boundary
   set y [expr {$y + $west_pitch}]
+  incr index
 }
 
 foreach bterm [$block getBTerms] {
@@ -189,3 +341,9 @@ foreach bterm [$block getBTerms] {
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_replace.tcl]
+
+# GROUP MEMBERS
+# Scan replacement makes the flops anew, so the groups take their members by name only now.
+dict for {inst_name name} $channel {
+  [dict get $groups $name] addInst [$block findInst $inst_name]
+}
