@@ -123,3 +123,33 @@ the macros and their keep-outs.
      - not run
      - 439,401
      - 0.674
+   * - `top_congestion <top_congestion.rst>`_, channel groups, channel 1's SRAMs on C1
+     - top, 1-datapath views
+     - placement
+     - +0.649
+     - 0
+     - -0.639
+     - 24,546
+     - not run
+     - 444,161
+     - 0.681
+   * - same, per-SRAM read side and read select order in the RTL
+     - top, 1-datapath views
+     - placement
+     - +0.623
+     - 0
+     - -0.680
+     - 9,053
+     - not run
+     - 443,360
+     - 0.680
+   * - same, slots alternating on the north edge, west pins beside C0
+     - top, 1-datapath views
+     - placement
+     - +0.676
+     - 0
+     - -0.680
+     - 1,978
+     - not run
+     - 439,762
+     - 0.674
