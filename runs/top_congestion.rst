@@ -204,6 +204,9 @@ Not checked
 - Clock tree, hold after the tree, detailed routing and its DRC are not run.
   Hold before the tree is 0.17 ns worse than in the first placement. The tree
   stage repairs hold.
-- The remaining overflow (1,978) is not cleared. The next steps are to steer
-  the pair crossings onto TopMetal1 by routing layer and to move the power pair
-  out of the gaps between columns.
+- The remaining overflow (1,978) is not cleared. On the last placement we gave
+  the 1,029 nets with pins on both sides of a pair the layers Metal5 to
+  TopMetal1 (``set_net_routing``) and routed again: the overflow fell to 1,402
+  but 6.9% of the die went above 100% (4.0% without), and Metal4 to TopMetal1
+  gave 2,884. Neither is in the flow. Moving the TopMetal1 power pair out of
+  the gaps between columns is the next step to try.
