@@ -191,7 +191,8 @@ Checks
   open.
 - Verilator ``--lint-only -Wall`` on the top's sources shows the same 26
   warnings in rtl/ before and after.
-- ``check_floorplan.tcl`` passes on the last placed DEF.
+- ``check_floorplan.tcl`` passes on the last placed DEF, and ``signoff --early``
+  on it passes lock, exceptions, constrained and sdc (SIGNOFF PARTIAL).
 
 Not checked
 -----------
