@@ -24,7 +24,8 @@ The placement did not follow that flow:
   edge registers and read-port skid entries spread over all three channels, and
   their buses crossed the pairs (950 nets across S1/S2, 585 across S3/S4, by
   ``report_crossings.tcl``).
-- C2 had 13 rows for the read port's 1,600 registers, which spilled into C1.
+- C2 had 13 rows for the read port's 1,639 named cells, and 1,063 of them were
+  placed in C1, as were 285 of the core registers' 774.
 - The read merge of each SRAM position is an OR over four ports. Synthesis
   builds it as one gate on the first two ports with the other two joined before
   it, so channel 1's words ended beside ports 0 and 1 and then ran back east to
