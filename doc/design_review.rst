@@ -111,12 +111,15 @@ says so until the run exists.
      - Read data is selected by port within its own channel, so 192 read
        data bits cross SRAM rows, and the strip height is derived with
        halos.
-     - Top placement and route estimate: at first about 640 nets crossed
-       pair S1/S2 and 460 crossed S3/S4, because write data and controls
-       cross too, and the SRAMs obstruct Metal4 entirely. With a read stage
-       at every SRAM and the read select ending under its pins, the estimate
-       fell from 20,826 to 4,598 overflows (commit 8331b73), not yet zero. The overflow map and
-       a picture over the strip come with the top's global route.
+     - Top placement and route estimate (run record top_congestion): the
+       data flow needs about 160 nets per column across the lower pair,
+       because the write bus and ``res1_*`` cross too, and the SRAMs
+       obstruct Metal4 entirely. With channel 1 writing inside C1, a read
+       stage at every SRAM and the channels as placement groups, at most 197
+       nets cross a pair in one column against about 240 TopMetal1 tracks,
+       and the overflow fell from 20,826 to 1,978 (4.0% of the die). Not yet
+       zero. The overflow map and a picture over the strip come with the
+       top's global route.
    * - R9
      - A planned 0.4 ns SRAM clock lead uses most of the 0.7 ns block-wide
        skew, while the read paths close without it (about 0.55 ns of slack

@@ -989,13 +989,13 @@ Floorplan
 
     north: DSP read port pins                                    3,200 um
     +------------------------------------------------------------------+
-    | C2  read-port registers and read mux         (S4 pins face north) |
+    | C2  read port, channel 0 read side           (S4 pins face north) |
     | S4        | S4        | S4        | S4        4 x 4 SRAMs,         |
     | S3        | S3        | S3        | S3        784 x 119 um         |  strip
-    | C1  bank-set logic              (S3 pins face south, S2 north)    |  741 um
+    | C1  channel 1 bank sets         (S3 pins face south, S2 north)    |  741 um
     | S2        | S2        | S2        | S2                            |
     | S1        | S1        | S1        | S1                            |
-    | C0  result inputs, bank-set logic            (S1 pins face south) |
+    | C0  port edges, channel 0 writes, registers  (S1 pins face south) |
     +--------------+--+--------------+--+--------------+--+--------------+
     | port 0       |20| port 1       |  | port 2       |  | port 3       |
     |  result regs |  |              |  |              |  |              |
@@ -1020,20 +1020,37 @@ Floorplan
   split that traffic between the gaps.
 - The top strip has one column of four bank SRAMs above each partition, for
   that port's two bank sets, in back-to-back pairs so that every SRAM faces
-  one of the channels C0, C1 and C2. The bank-set logic sits at the SRAM
-  pins, the read-port registers in C2 under the north pins and the register
-  file at the west end beside the west pins.
+  one of the channels C0, C1 and C2. From the south, column ``p`` holds bank
+  set ``2p``'s ``u_ram0`` (S1, onto C0), bank set ``2p+1``'s ``u_ram0`` (S2,
+  mirrored, onto C1), bank set ``2p+1``'s ``u_ram1`` (S3, onto C1) and bank
+  set ``2p``'s ``u_ram1`` (S4, mirrored, onto C2).
+- Channel 1 combines its writes in C1 from the edge-registered ``res1_*``
+  (43 wires cross the lower pair) and never writes across a pair. Channel 0
+  combines in C0, and its one write bus (the 64-bit word, address and
+  enables, about 75 wires) goes north to ``u_ram1`` on C2.
+- Each channel's registers form a placement group. C0 holds the partition
+  edges, channel 0's write side, ``u_core_regs``, ``u_axi_regs``, the reset
+  synchronizers and the clock muxes. C1 holds channel 1's bank sets. C2 holds
+  ``u_read_port`` and the read side of channel 0's ``u_ram1``. Logic whose
+  inputs all come from one channel joins it, and the middle fifth of each
+  channel's rows is left open for logic between channels and for buffers. C0,
+  C1 and C2 have 25, 12 and 17 rows.
 - Every bank SRAM has its own read stage, valid flag and read clock gate in
-  the channel it faces, so an SRAM can face another channel than its bank
-  set's write side. The read select takes the ports in order of distance
+  the channel it faces. The read select takes the ports in order of distance
   from its output pins, so channel 0's words end in the west half of the
   strip and channel 1's in the east half, under their DSP pins.
-- TopMetal1 is the only vertical layer over the SRAM rows. The first
-  placement of the top showed far more than the read data crossing them
-  (about 640 nets across pair S1/S2 and 460 across S3/S4, against 192
-  read-data bits planned), because each bank set writes one SRAM on each side
-  of its pair and ``res1_*`` crosses to C1. With the read stages above, the
-  route estimate's overflow fell from 20,826 to 4,598. It is not yet zero.
+- On the north edge come ``dsp_req_*``, ``dsp_rsp_valid`` and
+  ``dsp_rsp_ready``, then ``dsp_rsp_data`` with the two slots of a channel
+  alternating bit by bit (bit ``i`` beside bit ``i+64``), channel 0 (bits
+  127:0) in the west half and channel 1 (bits 255:128) in the east half. The
+  west pins (AXI, clocks, resets, scan and ``irq``) lie beside C0, alternating
+  Metal3 and Metal5.
+- TopMetal1 is the only vertical layer over the SRAM rows, about 240 tracks
+  per column. The data flow needs about 160 nets per column across the lower
+  pair, not only the read data, because the write bus and ``res1_*`` cross
+  too. After the placement above, at most 197 nets cross a pair in one
+  column, and the route estimate's overflow is 1,978 (4.0% of the die over
+  capacity). It is not yet zero.
 - SRAM keep-outs are 10 um at the pin edges and sides, 2 um between the backs
   of a pair (which have no pins) and 2 um round the partitions.
 - Partitions route signals on Metal1 to Metal5. The top routes signals up to
