@@ -30,6 +30,7 @@ module csirx_deskew_merge (
   logic [3:0]      head_load;
   logic            running_q;
   logic [3:0]      member_q;
+  logic            recovery_q;       // aborted, no burst received since
   logic [3:0]      wait_count_q;
   logic            window_over;
   logic            all_enabled;
@@ -37,6 +38,11 @@ module csirx_deskew_merge (
   logic            member_ready;
   logic            member_start;
   logic            member_holds;
+  logic [3:0]      member_data;
+  logic            data_prefix;
+  logic            early_end;
+  logic            lone_start;
+  logic            drop_start;
   logic [3:0]      pop;
   logic            emit;
   logic            abort_burst;
@@ -67,6 +73,20 @@ module csirx_deskew_merge (
   assign member_start = |(head_start & member_q);
   assign member_holds = |(head_valid_q & member_q);
 
+  // END MARK ORDER
+  // Lanes 0 to k-1 carry one byte more than the others, so the end marks of a
+  // packet fall in two consecutive words with the lower lanes last. Any other
+  // order means a lane lost part of its burst.
+  assign member_data = member_q & ~head_end;
+  assign data_prefix = (!member_data[3] || member_data[2]) && (!member_data[2] || member_data[1]) && (!member_data[1] || member_data[0]);
+  assign early_end   = member_ready && member_data != 4'b0000 && !(member_q == 4'b1111 && data_prefix);
+
+  // LONE START
+  // A start that no other lane joins within the window is dropped with its
+  // bytes and takes no position. Between an abort and the next received burst
+  // it is the rest of a broken lane burst, and it counts no second error.
+  assign lone_start = head_start == 4'b0001 || head_start == 4'b0010 || head_start == 4'b0100 || head_start == 4'b1000;
+
   // ALIGN AND MERGE
   // Outside a burst every entry but a start mark is dropped, so an aborted
   // burst is flushed up to the next start mark of each lane.
@@ -74,6 +94,7 @@ module csirx_deskew_merge (
     pop          = 4'b0000;
     emit         = 1'b0;
     abort_burst  = 1'b0;
+    drop_start   = 1'b0;
     waiting      = 1'b0;
     running_next = running_q;
     member_next  = member_q;
@@ -93,7 +114,10 @@ module csirx_deskew_merge (
           end
         end else if (|head_start) begin
           waiting = 1'b1;
-          if (window_over && out_free) begin
+          if (window_over && lone_start) begin
+            drop_start = 1'b1;
+            pop        = head_valid_q;
+          end else if (window_over && out_free) begin
             abort_burst = 1'b1;
             pop         = head_valid_q;
           end
@@ -101,7 +125,7 @@ module csirx_deskew_merge (
       end
     end else begin
       pop = head_valid_q & ~head_start & ~member_q;
-      if (!all_enabled || member_start) begin
+      if (!all_enabled || member_start || early_end) begin
         if (out_free) begin
           abort_burst  = 1'b1;
           running_next = 1'b0;
@@ -128,11 +152,17 @@ module csirx_deskew_merge (
     if (!rst_n) begin
       running_q    <= 1'b0;
       member_q     <= 4'b0000;
+      recovery_q   <= 1'b0;
       wait_count_q <= '0;
     end else begin
       running_q <= running_next;
       member_q  <= member_next;
-      if (abort_burst || !waiting) begin
+      if (abort_burst) begin
+        recovery_q <= 1'b1;
+      end else if (emit && !running_q) begin
+        recovery_q <= 1'b0;
+      end
+      if (abort_burst || drop_start || !waiting) begin
         wait_count_q <= '0;
       end else if (wait_count_q != 4'(SKEW_WINDOW - 1)) begin
         wait_count_q <= wait_count_q + 1'b1;
@@ -190,7 +220,7 @@ module csirx_deskew_merge (
       end else if (out_ready) begin
         out_valid_q <= 1'b0;
       end
-      deskew_error_q <= abort_burst;
+      deskew_error_q <= abort_burst || (drop_start && !recovery_q);
     end
   end
 

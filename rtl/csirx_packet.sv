@@ -164,6 +164,7 @@ module csirx_packet
   logic [7:0]  crc_low_q;
   logic [7:0]  crc_high_q;
   logic        check_q;
+  logic        truncated_q;                // a word lacked a byte of the packet
   logic        token_pending_q;
   logic        token_ok_q;
   logic [2:0]  position_q;                 // chirp position k of the frame, modulo 8
@@ -309,6 +310,7 @@ module csirx_packet
       crc_low_q        <= '0;
       crc_high_q       <= '0;
       check_q          <= 1'b0;
+      truncated_q      <= 1'b0;
       position_q       <= 3'd0;
       position_used_q  <= 1'b0;
       frame_base_q     <= 2'd0;
@@ -341,6 +343,7 @@ module csirx_packet
         if (truncated) begin
           state_q          <= SKIP;
           packet_forward_q <= 1'b0;
+          truncated_q      <= 1'b1;
         end else if (data_beat && in_payload) begin
           if (full_word) begin
             words_left_q <= words_left_q - 14'd1;
@@ -378,6 +381,7 @@ module csirx_packet
         if (end_beat) begin
           state_q          <= IDLE;
           packet_forward_q <= 1'b0;
+          truncated_q      <= 1'b0;
           if (state_q == IDLE) begin
             position_q      <= position_q + 3'd1;
             position_used_q <= 1'b1;
@@ -413,6 +417,9 @@ module csirx_packet
   assign chirp_start_slot    = chirp_slot;
 
   // STATUS
+  // A word that lacks a byte is a CRC error only if the burst then ends. A lane
+  // that ends early makes the merge abort one word later, and the abort stands
+  // for the error.
   logic       decide;
   logic       burst_lost;                  // unreadable, aborted before a header, or skipped
   logic       chirp_refused;
@@ -466,7 +473,7 @@ module csirx_packet
       chirp_lost     <= lost_now;
       for (int c = 0; c < 2; c++) begin
         crc_error[c]     <= packet_channel_q == 1'(c)
-                         && ((check_q && !crc_match) || ((truncated || (incomplete_end && s2_q.last)) && advance));
+                         && ((check_q && !crc_match) || ((incomplete_end || (end_beat && truncated_q)) && s2_q.last && advance));
         chirp_overrun[c] <= decide && is_chirp && s2_length_ok_q && !admit[c] && s2_channel_q == 1'(c);
         chirp_good[c]    <= check_q && crc_match && packet_forward_q && packet_channel_q == 1'(c);
       end
