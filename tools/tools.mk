@@ -33,6 +33,10 @@ LAYOUT_THREADS := 2
 PNR_EXE := /usr/local/bin/laypnr
 LAYOUT_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
+# The router's tree builder trades skew for data-path slack unless -max_skew bounds it. Its bound
+# counts a reserve for the routed wires, and 0.25 ns leaves the rest of the partition's 0.35 ns.
+CTS_TOOL_ARGS := -max_skew 0.25 -no_gate_clones
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so each proof runs in
 # the real build folder with its inputs one folder below. Several clocks need control_rule off,
