@@ -34,14 +34,15 @@ says so until the run exists.
        140 ns, and only a core reset recovers.
      - high
      - A full buffer drops bytes and flags it. A lane empty past the skew
-       window, an enable change or a start mark in mid-packet aborts the
-       packet, flushes every lane to its next start mark and counts a deskew
-       error.
+       window, an enable change, lanes that end out of order or a start mark
+       in mid-packet aborts the packet, flushes every lane to its next start
+       mark and counts one deskew error. A start mark that no other lane
+       joins is dropped.
      - ``+test=lanes``: a lane disabled, a lane clock stopped, sync bytes
        corrupted and a burst broken and started again on one lane, each
-       followed by packets received correctly. It fails on the broken burst,
-       which the merge counts as two more aborts and a lost position, and is
-       listed pending.
+       followed by packets received correctly. It passes since the merge
+       aborts on lanes that end out of order and drops a lone restart
+       (commit 6da3a93).
    * - R3
      - At 512 cycles between chirps of one channel, the last difference
        write-back meets the next chirp's first write on port A, and one cycle

@@ -236,15 +236,22 @@ byte clock.
 - A packet is aborted, with one ``sts_deskew_error`` pulse, when a lane of
   the burst stays empty for 16 core cycles while another holds data, when an
   enabled lane's buffer reaches 10 entries while the merge waits, when a lane
-  still in the packet shows a new start, when a lane's burst ends more than
-  one word before another lane's (the lanes of a packet differ by one byte at
-  most), or when a lane is disabled while the merge waits for start marks or
-  is in a packet. Every lane is then flushed until the aborted packet has
-  ended on all four lanes, and a burst that a lane started again before that
-  is discarded with it. The packet's position is lost once, and the next
-  packet, which starts on all four lanes after that, is received normally.
-- A burst in which some lanes lack the sync byte is aborted in this way. One
-  in which every lane lacks it is never seen.
+  still in the packet shows a new start, when a lane is disabled while the
+  merge waits for start marks or is in a packet, or when the lanes end out of
+  order. Lanes 0 to ``k-1`` of a packet carry one byte more than lanes ``k``
+  to 3, so the lanes that end in one word must all be numbered above those
+  that still carry a byte, and every remaining lane must end in the next
+  word. The packet's position is lost once, and every lane is flushed to its
+  next start mark.
+- A start mark that no other lane joins within the skew window is dropped,
+  with the bytes that follow it on its lane, and is no burst, so it takes no
+  chirp position. It pulses ``sts_deskew_error`` once, except between an abort
+  and the next burst received on all four lanes, where it is the rest of a
+  lane burst that broke and counts nothing. A lane whose burst breaks and
+  starts again in mid-packet therefore costs one deskew error and one
+  position, and the next packet is received.
+- A burst in which two or three lanes show the sync byte is aborted as above
+  and takes a position. One in which no lane shows it is never seen.
 - A lane that receives a byte while its buffer is full drops it, and
   ``sts_lane_overflow`` pulses once per dropped byte.
 - ``phy<p>_lane<l>_enable`` is high while the lane is enabled and out of
@@ -382,8 +389,8 @@ CRC up to the end of the burst are ignored.
   refused chirps and length errors included. A mismatch pulses
   ``sts_crc_error`` of the channel whose virtual channel the packet has, and
   of channel 0 for any other.
-- A burst that ends before the packet's last CRC byte, or a word that lacks a
-  byte the packet still needs, is a CRC error. A packet aborted by the merge
+- A burst that ends before the packet's last CRC byte is a CRC error, and so
+  is a word that lacks a byte the packet still needs if the burst then ends. A packet aborted by the merge
   before it is complete gives the deskew error only, and an abort after a
   packet is complete leaves its outcome unchanged.
 - A chirp is a RAW12 packet with ``WC`` = 768 (256 samples). A RAW12 packet of

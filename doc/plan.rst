@@ -69,11 +69,11 @@ north edge, are:
        words with byte enables. A lane whose end mark has been popped takes no
        part in later words of the packet. A lane that stays empty past the
        skew window while others hold data, a lane enable that changes, a
-       start mark in mid-packet, or a lane that ends more than one word
-       before another aborts the packet and pulses ``sts_deskew_error``. Every
-       lane is then flushed until the aborted packet has ended on all four
-       lanes, together with any burst that a lane started again before
-       that.
+       lane that ends out of order or shows a new start mark in mid-packet
+       aborts the packet, pulses ``sts_deskew_error`` and flushes every lane
+       to its next start mark. A start mark that no other lane joins within
+       the window is dropped with its lane's bytes, and after an abort it
+       counts nothing, so a broken and restarted lane costs one error.
    * - ``u_packet`` (``csirx_packet``, ``csirx_header_ecc``, ``csirx_crc16``)
      - Header ECC (corrects one bit, flags two), virtual channel and data
        type decode, word count, CRC-16 for each of the two channels, and the
@@ -647,7 +647,8 @@ cannot be read still moves the count and later chirps keep their numbers.
   channel is such a long packet.
 - A burst with an uncorrectable header, or one aborted before its four header
   bytes, takes the next position and is lost. A burst in which no lane shows
-  the sync byte is never seen and takes none.
+  the sync byte is never seen and takes none, and a start mark dropped alone
+  on one lane is no burst.
 - Position ``k`` belongs to channel ``k[0]`` and chirp number ``n = k >> 1``.
 - A chirp on the other channel's virtual channel skips one position, which is
   reported lost, and pulses ``sts_sequence_error``. The rule holds for every
