@@ -203,7 +203,8 @@ A second review of the plan found four more cases that held:
        answered SLVERR.
      - ``+test=resets`` (a core reset alone in mid-traffic, and accesses in
        the first cycle after it) and ``+test=reset_sweep`` (a core reset in
-       each core cycle of an AXI write).
+       each core cycle of an AXI write), both also from three random start
+       states (``tests/run_random_start.sh``).
    * - S3
      - With slots restarting at 0 in every frame, the drain time is gone
        unless frames hold a multiple of four chirps. A six-chirp frame
@@ -223,5 +224,6 @@ A second review of the plan found four more cases that held:
        mm^2, about 65% full). The outline is decided from the top's first
        synthesis area.
      - First synthesis of the top: 0.31 mm^2 before scan (0.38 with scan
-       flops), 89% of the 680 um strip and 64% of the 745 um strip. The 745 um
-       strip is taken unless the top's first layout run shows otherwise.
+       flops), 89% of the 680 um strip and 64% of the 745 um strip. The run
+       record top_outline takes the 3,200 x 2,185 um die with 19.80 um
+       channels, where the top places at 67%.
