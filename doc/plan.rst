@@ -1089,7 +1089,9 @@ their 10 um halos. The starting utilization of a partition is 62%.
    * - plan estimate, total
      - 0.45
 
-The plan's estimate was made for two datapaths. A delay line holds words of
+With the planned four macros (two stage-2 RAMs) the same core held 0.742
+mm^2 for standard cells, 0.46 mm^2 at 62% (0.47 mm^2 counted over the whole
+outline). The plan's estimate was made for two datapaths. A delay line holds words of
 its stage's output width, so stages 3 to 8 of one datapath hold
 ``2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 1,952 bits, of which 190
 are bit-line heads with scan flops.
