@@ -59,7 +59,7 @@ module csirx_chirp_ram (
   // PORT CONFLICT CHECK
   // The macro has no collision logic, so one address must never see both ports in a cycle.
   // The check rests in reset and in scan mode, where shifted data drives the enables.
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && !scan_mode) begin
       one_address: assert (!(write_enable && read_enable && write_address == read_address))
         else $error("chirp RAM: write and read of address %0d in one cycle", write_address);
