@@ -3,14 +3,15 @@
 # when the content of its inputs changes: every stage depends on a stamp holding a hash of its
 # inputs, and the stamp is rewritten only when that hash differs.
 LAYOUT_CORES := 4
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES)
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
+	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 LAYOUT_SCRIPTS := flow/scripts
 
 # The floorplan check and the pictures read DEF in OpenROAD itself.
 OPEN_ROAD ?= openroad
 ORFS_OPEN_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPEN_ROAD) NUM_CORES=$(LAYOUT_CORES)
 
-.PHONY: place-port place-top abstract-port floorplan-check images layout-force
+.PHONY: place-port cts-port grt-port route-port route-drc-check final-port views-port place-top abstract-port floorplan-check images layout-force
 layout-force:
 
 define content_stamp
@@ -31,13 +32,19 @@ PORT_CONFIG := flow/csirx_port/config.mk
 PORT_WORK := build/csirx_port/pnr
 PORT_RESULTS := $(PORT_WORK)/results/ihp-sg13g2/csirx_port/base
 PORT_STAMPS := $(PORT_WORK)/stamps
+PORT_REPORTS := $(PORT_WORK)/reports/ihp-sg13g2/csirx_port/base
 PORT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_WORK)) \
-	SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC))
+	SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) TIMING_SDC_FILE=$(abspath $(PORT_SDC))
 
 PORT_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl port_floorplan.tcl scan_replace.tcl port_pdn.tcl)
 PORT_FLOORPLAN_CONFIG = sed -n '/^\# PLACEMENT/q;p' $(PORT_CONFIG)
 $(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(PORT_SDC) $(PORT_FLOORPLAN_SCRIPTS); $(PORT_FLOORPLAN_CONFIG)))
-$(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl $(PORT_CONFIG)))
+port_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(PORT_CONFIG)
+$(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl; sed -n '/^\# CLOCK TREE/q;p' $(PORT_CONFIG)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/cts.sha,cat $(LAYOUT_SCRIPTS)/cts_clock_cells.tcl $(LAYOUT_SCRIPTS)/cts_repair.tcl; echo $(CTS_TOOL_ARGS); $(call port_config_section,CLOCK TREE,GLOBAL ROUTE)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/port_global_route.tcl; $(call port_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl; $(call port_config_section,DETAILED ROUTE,FINISH)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/final.sha,awk '/^\# FINISH/ {found = 1} found' $(PORT_CONFIG)))
 
 $(PORT_RESULTS)/2_floorplan.odb: $(PORT_STAMPS)/floorplan.sha
 	mkdir -p $(PORT_RESULTS)
@@ -47,35 +54,80 @@ $(PORT_RESULTS)/2_floorplan.odb: $(PORT_STAMPS)/floorplan.sha
 
 $(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_STAMPS)/place.sha
 	$(PORT_FLOW) do-place
-	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=3_place_report
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_estimate.tcl) RUN_LOG_NAME_STEM=3_place_route_estimate
 
 place-port: $(PORT_RESULTS)/2_floorplan.def $(PORT_RESULTS)/3_place.def abstract-port
 
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_STAMPS)/cts.sha
+	$(PORT_FLOW) do-cts
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=4_cts_report REPORT_STAGE=4_cts
+
+cts-port: $(PORT_RESULTS)/4_cts.def
+
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/grt.sha
+	$(PORT_FLOW) do-5_1_grt
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt_report REPORT_STAGE=5_1_grt
+
+grt-port: $(PORT_RESULTS)/5_1_grt.def
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha
+	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(route_drc_check) || { rm $@; exit 1; }
+
+route-port: $(PORT_RESULTS)/5_route.def
+
+# The router leaves its report empty when no violation is left.
+route_drc_check = test ! -s $(PORT_REPORTS)/5_route_drc.rpt || \
+	{ echo "router DRC violations: $$(grep -c '^violation type' $(PORT_REPORTS)/5_route_drc.rpt)"; false; }
+
+route-drc-check:
+	$(route_drc_check)
+
+# The final stage writes 6_final.odb, .def and .v with the extracted parasitics, then the merged GDS.
+$(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/5_route.odb $(PORT_STAMPS)/final.sha
+	$(PORT_FLOW) do-finish
+	$(PORT_FLOW) do-gds
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=6_final_report REPORT_STAGE=6_final
+
+final-port: $(PORT_RESULTS)/6_final.odb
+
 # PARTITION VIEWS
-# The top is placed on an abstract of the placed partition. Each corner's timing view is written
-# in a session of its own, since with several corners loaded the fast view takes the slow
-# clock-to-output. The views read the placement's constraints without set_driving_cell, which
-# names the slow library and would count its driver into every arc. Each library is named after
-# its corner, so that the top can load all three in one session.
+# The top is placed on an abstract of the placed partition, and later of the routed one. Each
+# corner's timing view is written in a session of its own, since with several corners loaded the
+# fast view takes the slow clock-to-output. The views read the stage's constraints without
+# set_driving_cell, which names the slow library and would count its driver into every arc. Each
+# library is named after its corner, so that the top can load all three in one session.
 PORT_VIEWS := build/csirx_port/views
 PORT_VIEW_WORK := build/csirx_port/pnr_views
 PORT_VIEW_RESULTS := $(PORT_VIEW_WORK)/results/ihp-sg13g2/csirx_port/base
 PORT_VIEW_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_VIEW_WORK)) \
-	SDC_FILE=$(abspath $(PORT_SDC)) ABSTRACT_SOURCE=3_place
+	SDC_FILE=$(abspath $(PORT_SDC))
 
-$(PORT_VIEWS)/csirx_port.lef: $(PORT_RESULTS)/3_place.odb flow/flow.mk
+# $(call port_views,STAGE)
+define port_views
 	mkdir -p $(PORT_VIEW_RESULTS) $(PORT_VIEWS)
-	cp $(PORT_RESULTS)/3_place.odb $(PORT_VIEW_RESULTS)/3_place.odb
-	grep -v '^set_driving_cell' $(PORT_RESULTS)/3_place.sdc > $(PORT_VIEW_RESULTS)/3_place.sdc
+	cp $(PORT_RESULTS)/$(1).odb $(PORT_VIEW_RESULTS)/$(1).odb
+	$(if $(filter 6_final,$(1)),cp $(PORT_RESULTS)/6_final.spef $(PORT_VIEW_RESULTS)/6_final.spef)
+	grep -v '^set_driving_cell' $(PORT_RESULTS)/$(1).sdc > $(PORT_VIEW_RESULTS)/$(1).sdc
 	for corner in fast typ slow; do \
-		$(PORT_VIEW_FLOW) CORNERS=$$corner do-generate_abstract || exit 1; \
+		$(PORT_VIEW_FLOW) ABSTRACT_SOURCE=$(1) CORNERS=$$corner do-generate_abstract || exit 1; \
 		sed '2s/^library (csirx_port)/library (csirx_port_'$$corner')/' $(PORT_VIEW_RESULTS)/csirx_port_$$corner.lib \
 			> $(PORT_VIEWS)/csirx_port_$$corner.lib; \
 	done
 	cp $(PORT_VIEW_RESULTS)/csirx_port.lef $(PORT_VIEWS)/
+endef
+
+$(PORT_VIEWS)/csirx_port.lef: $(PORT_RESULTS)/3_place.odb flow/flow.mk
+	$(call port_views,3_place)
 
 abstract-port: $(PORT_VIEWS)/csirx_port.lef
+
+# Views of the routed partition, once it is routed, in place of those of the placement.
+$(PORT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb
+	$(call port_views,6_final)
+
+views-port: $(PORT_VIEW_RESULTS)/6_final.odb
 
 # TOP
 TOP_NETLIST ?= build/evreux_csirx/synth/evreux_csirx.v
@@ -101,7 +153,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(PORT_VIEWS)/csirx_
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
 	$(TOP_FLOW) do-place
-	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_place.tcl) RUN_LOG_NAME_STEM=3_place_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=3_place_report
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_estimate.tcl) RUN_LOG_NAME_STEM=3_place_route_estimate
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_crossings.tcl) RUN_LOG_NAME_STEM=3_place_crossings
 

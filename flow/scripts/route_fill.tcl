@@ -1,0 +1,2 @@
+filler_placement $::env(FILL_CELLS)
+check_placement
