@@ -1,10 +1,15 @@
 include = "signoff/csirx_port.limits.toml"
 design = "designs/csirx_port.json"
 
+# A run of a pinned netlist in another build folder names its folders with -D.
+[vars]
+netlist = "build/csirx_port/synth"
+layout = "build/csirx_port/pnr/results/ihp-sg13g2/csirx_port/base"
+
 [files]
-synth = "build/csirx_port/synth/csirx_port.v"
-def = "build/csirx_port/pnr/results/ihp-sg13g2/csirx_port/base/6_final.def"
-gds = "build/csirx_port/pnr/results/ihp-sg13g2/csirx_port/base/6_final.gds"
+synth = "$netlist/csirx_port.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MACROS
 [[macro]]
