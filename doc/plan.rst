@@ -67,13 +67,15 @@ north edge, are:
      - Registers each lane's read data in the core domain, holds every lane
        until all four show a start mark, then pops them together into 32-bit
        words with byte enables. A lane whose end mark has been popped takes no
-       part in later words of the packet. A lane that stays empty past the
-       skew window while others hold data, a lane enable that changes, a
-       lane that ends out of order or shows a new start mark in mid-packet
-       aborts the packet, pulses ``sts_deskew_error`` and flushes every lane
-       to its next start mark. A start mark that no other lane joins within
-       the window is dropped with its lane's bytes, and after an abort it
-       counts nothing, so a broken and restarted lane costs one error.
+       part in later words of the packet. The packet is aborted when a lane
+       stays empty past the skew window while others hold data, a lane is
+       disabled, the lanes end out of order, or a lane still in the packet
+       shows a new start mark. An abort pulses ``sts_deskew_error`` once and
+       flushes every lane to its next start mark. A start mark that no other
+       lane joins within the window is dropped with its lane's bytes and is
+       no burst. Between an abort and the next aligned burst it counts
+       nothing, so a lane that breaks and restarts in mid-packet costs one
+       error.
    * - ``u_packet`` (``csirx_packet``, ``csirx_header_ecc``, ``csirx_crc16``)
      - Header ECC (corrects one bit, flags two), virtual channel and data
        type decode, word count, CRC-16 for each of the two channels, and the
@@ -129,11 +131,14 @@ Top
    * - ``u_bank_set0`` to ``u_bank_set7`` (``csirx_bank_set``)
      - Bank set ``b = 2p + v`` takes channel ``v`` of port ``p``. Write
        combining and the write phase, with two ``csirx_bank_ram`` (``u_ram0``,
-       ``u_ram1``) and the registers at their read data.
+       ``u_ram1``), each with its own read stage, valid flag and read clock
+       gate (``u_read_gate0``, ``u_read_gate1``).
    * - ``u_read_select0`` to ``u_read_select3`` (``csirx_read_select``)
      - For one SRAM position (index ``2 * channel + SRAM``), the OR of the
        four ports' read data. A bank set drives zero except in the cycle after
-       its own read, so only these 4 x 64 bits cross SRAM rows.
+       its own read. The ports are taken by distance from the position's
+       pins, from port 0 for channel 0 and from port 3 for channel 1, and the
+       two nearest are joined last.
    * - ``u_read_port`` (``csirx_read_port``)
      - The DSP request queue (4 entries), the read pipeline and the skid
        buffer (5 entries and the output register) of the 256-bit response.
@@ -1000,8 +1005,8 @@ Floorplan
     +--------------+--+--------------+--+--------------+--+--------------+
     | port 0       |20| port 1       |  | port 2       |  | port 3       |
     |  result regs |  |              |  |              |  |              |
-    |  FFT 0       |  |  777 um      |  |              |  |              |  1,440 um
-    |  3 RAMs      |  |              |  |              |  |              |
+    |  3 RAMs      |  |  777 um      |  |              |  |              |  1,440 um
+    |  FFT 0       |  |              |  |              |  |              |
     |  lane rx 0-3 |  |              |  |              |  |              |
     +--------------+--+--------------+--+--------------+--+--------------+
     south: PHY 0 to 3 pins in lane order; west: AXI, clocks, resets, scan
@@ -1011,14 +1016,17 @@ Floorplan
 - The die is 3,200 x 2,185 um. Partition ``p`` is placed at
   x = 15.84 + 796.80 p um, y = 4.20 um, so the channels between partitions
   are 19.80 um and every partition origin stays on the 0.48 um site grid.
-- A partition's three macros (the two chirp RAMs and the stage-2 RAM) are
-  703 um wide and stack across its middle, with their pins facing the FFT
-  datapath, whose result registers sit at the north edge. The SRAMs obstruct
-  Metal1 to Metal4 over their whole area, so every signal that passes the
-  stack uses the two side gaps of about 35 um each, which are left free of
-  rows. About 180 nets pass each chirp RAM. The ``res0_*`` pins sit on the
-  east half of the north edge and ``cfg_*`` and ``sts_*`` on the west half, to
-  split that traffic between the gaps.
+- A partition's three macros are 703 um wide and stack across it. From the
+  south come chirp RAM 0 (pins south, onto FFT 0), the stage-2 RAM (pins
+  south, into a pin channel of its own) and chirp RAM 1 (mirrored, pins
+  north). The stack stands where the cells south and north of it have equal
+  density. Nearly all logic lies south of it, so it sits in the north part of
+  the partition, with the result registers above it at the north edge.
+- The SRAMs obstruct Metal1 to Metal4 over their whole area, so every signal
+  that passes the stack uses the two side gaps of about 35 um each, which are
+  left free of rows. The ``res0_*`` pins sit on the east half of the north
+  edge and ``cfg_*`` and ``sts_*`` on the west half, to split that traffic
+  between the gaps.
 - The top strip has one column of four bank SRAMs above each partition, for
   that port's two bank sets, in back-to-back pairs so that every SRAM faces
   one of the channels C0, C1 and C2. From the south, column ``p`` holds bank
@@ -1036,10 +1044,9 @@ Floorplan
   inputs all come from one channel joins it, and the middle fifth of each
   channel's rows is left open for logic between channels and for buffers. C0,
   C1 and C2 have 25, 12 and 17 rows.
-- Every bank SRAM has its own read stage, valid flag and read clock gate in
-  the channel it faces. The read select takes the ports in order of distance
-  from its output pins, so channel 0's words end in the west half of the
-  strip and channel 1's in the east half, under their DSP pins.
+- The read stage of every bank SRAM sits in the channel that the SRAM faces.
+  By the read select's port order, channel 0's merged words end in the west
+  half of the strip and channel 1's in the east half, under their DSP pins.
 - On the north edge come ``dsp_req_*``, ``dsp_rsp_valid`` and
   ``dsp_rsp_ready``, then ``dsp_rsp_data`` with the two slots of a channel
   alternating bit by bit (bit ``i`` beside bit ``i+64``), channel 0 (bits
@@ -1080,19 +1087,19 @@ their 10 um halos. The starting utilization of a partition is 62%.
      - 0.811
    * - standard cells at 62%
      - 0.50
-   * - plan estimate: 3,700 delay-line flops at 49 um^2
+   * - plan estimate at two datapaths: 3,700 delay-line flops at 49 um^2
      - 0.18
-   * - plan estimate: 1,900 scan flops at 63.5 um^2
+   * - plan estimate at two datapaths: 1,900 scan flops at 63.5 um^2
      - 0.12
-   * - plan estimate: 15,000 other cells
+   * - plan estimate at two datapaths: 15,000 other cells
      - 0.15
-   * - plan estimate, total
+   * - plan estimate at two datapaths, total
      - 0.45
 
 With the planned four macros (two stage-2 RAMs) the same core held 0.742
 mm^2 for standard cells, 0.46 mm^2 at 62% (0.47 mm^2 counted over the whole
-outline). The plan's estimate was made for two datapaths. A delay line holds words of
-its stage's output width, so stages 3 to 8 of one datapath hold
+outline). A delay line holds words of its stage's output width, so stages 3
+to 8 of one datapath hold
 ``2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 1,952 bits, of which 190
 are bit-line heads with scan flops.
 
