@@ -233,16 +233,23 @@ byte clock.
   overruns.
 - A port receives only while all four of its lanes are enabled. Until then
   every byte is discarded without an error or a chirp position.
-- A packet is aborted, with one ``sts_deskew_error`` pulse, when a lane of
-  the burst stays empty for 16 core cycles while another holds data, when an
-  enabled lane's buffer reaches 10 entries while the merge waits, when a lane
-  still in the packet shows a new start, when a lane is disabled while the
-  merge waits for start marks or is in a packet, or when the lanes end out of
-  order. Lanes 0 to ``k-1`` of a packet carry one byte more than lanes ``k``
-  to 3, so the lanes that end in one word must all be numbered above those
-  that still carry a byte, and every remaining lane must end in the next
-  word. The packet's position is lost once, and every lane is flushed to its
-  next start mark.
+- The merge waits for a missing lane for a skew window of 16 core cycles,
+  which ends early when an enabled lane's buffer reaches 10 entries.
+- A packet is aborted when:
+
+  - a lane of the burst stays empty past the skew window while another
+    holds data,
+  - a lane still in the packet shows a new start,
+  - a lane is disabled while the merge waits for start marks or is in a
+    packet,
+  - the lanes end out of order.
+
+  An abort pulses ``sts_deskew_error`` once, loses the packet's position
+  once and flushes every lane to its next start mark.
+- Lanes 0 to ``k-1`` of a packet carry one byte more than lanes ``k`` to 3.
+  The lanes end in order when those that end in one word are all numbered
+  above those that still carry a byte, and every remaining lane ends in the
+  next word.
 - A start mark that no other lane joins within the skew window is dropped,
   with the bytes that follow it on its lane, and is no burst, so it takes no
   chirp position. It pulses ``sts_deskew_error`` once, except between an abort
@@ -389,10 +396,11 @@ CRC up to the end of the burst are ignored.
   refused chirps and length errors included. A mismatch pulses
   ``sts_crc_error`` of the channel whose virtual channel the packet has, and
   of channel 0 for any other.
-- A burst that ends before the packet's last CRC byte is a CRC error, and so
-  is a word that lacks a byte the packet still needs if the burst then ends. A packet aborted by the merge
-  before it is complete gives the deskew error only, and an abort after a
-  packet is complete leaves its outcome unchanged.
+- A burst that ends before the packet's last CRC byte is a CRC error. A word
+  that lacks a byte the packet still needs is a CRC error only when the
+  burst ends after it. A packet that the merge aborts before it is complete
+  gives the deskew error only, and an abort after a packet is complete
+  leaves its outcome unchanged.
 - A chirp is a RAW12 packet with ``WC`` = 768 (256 samples). A RAW12 packet of
   a channel with any other word count pulses ``sts_length_error``, and its
   position is lost.
