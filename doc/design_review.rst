@@ -34,10 +34,12 @@ says so until the run exists.
        140 ns, and only a core reset recovers.
      - high
      - A full buffer drops bytes and flags it. A lane empty past the skew
-       window, an enable change, lanes that end out of order or a start mark
-       in mid-packet aborts the packet, flushes every lane to its next start
-       mark and counts one deskew error. A start mark that no other lane
-       joins is dropped.
+       window, a lane disabled, lanes that end out of order or a new start
+       mark on a lane still in the packet aborts the packet, flushes every
+       lane to its next start mark and counts one deskew error. A start mark
+       that no other lane joins is dropped, and after an abort it counts no
+       second error. A word short of a byte is a CRC error only when the
+       burst ends after it.
      - ``+test=lanes``: a lane disabled, a lane clock stopped, sync bytes
        corrupted and a burst broken and started again on one lane, each
        followed by packets received correctly. It passes since the merge
@@ -96,31 +98,32 @@ says so until the run exists.
        0.68 mm^2 of standard cells in a partition against 0.56 mm^2 that fit,
        which makes the die about 7.7 mm^2.
      - high
-     - Stage 2's delay moves into a ``RM_IHPSG13_2P_64x32_c2``, which leaves
-       3,700 delay flops. Utilization counts the core outside macros and
-       halos. The budget is 0.47 mm^2 per partition and 6.91 mm^2 for the
-       die.
-     - First synthesis: at two datapaths 0.62 mm^2 before scan, 84% of the
-       free core, and a first placement at 95%, so the fix alone did not
-       hold. ``FFT_DATAPATHS`` was set to 1, which gives 0.385 mm^2 before
-       scan, 47% of the three-macro core. Placement at that setting is open.
+     - Stage 2's delay moves into a ``RM_IHPSG13_2P_64x32_c2``, and
+       utilization counts the core outside macros and halos. That did not
+       suffice at two datapaths, so ``FFT_DATAPATHS`` is 1.
+     - First synthesis and placement: at two datapaths 0.62 mm^2 before
+       scan, 84% of the free core, and a first placement at 95% where repair
+       does not converge. At one datapath 0.375 mm^2 before scan, 46% of the
+       three-macro core, and a first placement at 54% with +0.245 ns of
+       setup slack (``runs/port_one_datapath.rst``).
    * - R8
      - A bank column is 239 TopMetal1 tracks wide, but read data registered
        at each SRAM and selected in C2 needs at least 276 wires across the
        S3 and S4 rows.
      - medium
-     - Read data is selected by port within its own channel, so 192 read
-       data bits cross SRAM rows, and the strip height is derived with
-       halos.
-     - Top placement and route estimate (run record top_congestion): the
+     - Read data is registered at each SRAM and selected by port within
+       the channel it faces. Both of channel 1's SRAMs in a column face C1,
+       so channel 1 never writes across a pair. The top's registers are
+       placed in groups by channel, and the north pins alternate the two
+       slots of a channel.
+     - Top placement and route estimate (``runs/top_congestion.rst``). The
        data flow needs about 160 nets per column across the lower pair,
-       because the write bus and ``res1_*`` cross too, and the SRAMs
-       obstruct Metal4 entirely. With channel 1 writing inside C1, a read
-       stage at every SRAM and the channels as placement groups, at most 197
-       nets cross a pair in one column against about 240 TopMetal1 tracks,
-       and the overflow fell from 20,826 to 1,978 (4.0% of the die). Not yet
-       zero. The overflow map and a picture over the strip come with the
-       top's global route.
+       because channel 0's write bus and ``res1_*`` cross too, and the SRAMs
+       obstruct Metal4 entirely. The nets across S1/S2 and S3/S4 went from
+       950 and 585 to 645 and 603, at most 197 in one column against about
+       240 TopMetal1 tracks, and the overflow from 20,826 to 1,978 (4.0% of
+       the die over capacity). The row stays open until the global route of
+       the routed flow shows no overflow.
    * - R9
      - A planned 0.4 ns SRAM clock lead uses most of the 0.7 ns block-wide
        skew, while the read paths close without it (about 0.55 ns of slack
@@ -137,12 +140,12 @@ says so until the run exists.
      - medium
      - The sync search runs on the capture register and the buffer is
        written in the same byte clock, and lane read data is registered in
-       the core domain. The budget is 6.8 cycles at 900 Mb/s and 8.1 at
-       450.
+       the core domain. The bound from the pin, with the full 3.0 ns
+       pointer path, is 7.0 cycles at 900 Mb/s and 9.6 at 450 Mb/s.
      - ``tests/frontend_latency.sh``: worst 6.39 core cycles at 900 Mb/s and
-       9.10 at 450 Mb/s over 24 bursts with four byte times of skew. The
-       bound with the full 3.0 ns pointer path is 7.0 and 9.6, so 450 Mb/s
-       keeps 0.4 cycles of margin. It fails with its limit set to 5.
+       9.10 at 450 Mb/s over 24 bursts with four byte times of skew. At 450
+       Mb/s the bound keeps 0.4 cycles to the limit of 10. The test fails
+       with its limit set to 5.
    * - R11
      - The top's core registers sit at about 4.6 ns of insertion and a short
        ``axi_clk`` tree at about 1 ns, so every AXI-to-core bit needs about
@@ -159,7 +162,7 @@ says so until the run exists.
      - low
      - None in the goal, which states the specification's rate at two
        datapaths. The first synthesis (35,550 cells per partition at two
-       datapaths, 22,189 at one) set ``FFT_DATAPATHS`` to 1, so the goal
+       datapaths, 21,440 at one) set ``FFT_DATAPATHS`` to 1, so the goal
        cannot be met and stays pending with this cause.
      - ``+test=workload`` gives 500 samples per kilocycle at one datapath
        (1000 at two from a package copy), listed pending with this cause.
@@ -225,5 +228,5 @@ A second review of the plan found four more cases that held:
        synthesis area.
      - First synthesis of the top: 0.31 mm^2 before scan (0.38 with scan
        flops), 89% of the 680 um strip and 64% of the 745 um strip. The run
-       record top_outline takes the 3,200 x 2,185 um die with 19.80 um
-       channels, where the top places at 67%.
+       record ``runs/top_outline.rst`` takes the 3,200 x 2,185 um die with
+       19.80 um channels, where the top places at 67%.
