@@ -2,13 +2,15 @@ Runs
 ====
 
 Each row is one run of the layout flow that decided something. Timing is at the
-slow corner (1.08 V, 125 C) after placement and its setup repair, with scan
-flops, clock gates, 5% OCV and the constraints' uncertainties, on ideal clocks.
-Hold is the worst before the clock tree, which repairs it. Overflow is the
-global route estimate of the placed design (``flow/scripts/route_estimate.tcl``).
-No run has reached detailed routing, so there is no DRC count yet. Area is
-placed standard-cell area, and utilization is that area over the rows outside
-the macros and their keep-outs.
+slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and the
+constraints' uncertainties. At placement it is taken after setup repair on
+ideal clocks, and hold is the worst before the clock tree, which repairs it.
+Later stages have propagated clocks, and the routed layout has extracted
+wires. Overflow is the global route estimate of the placed design
+(``flow/scripts/route_estimate.tcl``) or, from global routing on, the tracks
+over the adjusted capacity that the global route leaves. DRC is the router's
+count. Area is standard-cell area, and utilization is that area over the rows
+outside the macros and their keep-outs.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +85,36 @@ the macros and their keep-outs.
      - not run
      - 431,047
      - 0.535
+   * - `port_route <port_route.rst>`_, netlist of c5632cf, flow of 1bbb79b
+     - partition, 1 datapath
+     - clock tree
+     - +0.090
+     - 0
+     - +0.228
+     - not run
+     - not run
+     - 461,001
+     - 0.572
+   * - same
+     - partition, 1 datapath
+     - global route
+     - +0.533
+     - 0
+     - +0.216
+     - 1
+     - not run
+     - 463,171
+     - 0.575
+   * - same
+     - partition, 1 datapath
+     - detailed route, extracted
+     - +0.329
+     - 0
+     - +0.241
+     - 1
+     - 0
+     - 463,215
+     - 0.575
    * - `top_outline <top_outline.rst>`_, 10 um halos on every side
      - top, 2-datapath views
      - placement
