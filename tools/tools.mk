@@ -35,6 +35,9 @@ LAYOUT_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
 # The router's tree builder trades skew for data-path slack unless -max_skew bounds it. Its bound
 # counts a reserve for the routed wires, and 0.25 ns leaves the rest of the partition's 0.35 ns.
+# Left free, it also copies the clock mux near groups of sinks and grows a tree behind each copy,
+# which put 15 to 17 levels and 2.5 ns into the partition's core tree, so -no_gate_clones keeps
+# the one mux at the root.
 CTS_TOOL_ARGS := -max_skew 0.25 -no_gate_clones
 
 # EQUIVALENCE
