@@ -1,9 +1,10 @@
 # SIDE GAPS OF THE SRAM STACK
 # Every signal that passes the stack runs up a side gap, since the SRAMs obstruct Metal1 to Metal4
 # over their whole area. The gaps hold no rows, so no pin access needs the Metal2 tracks that the
-# floorplan's adjustment keeps free. Metal2 gets a lower adjustment beside the stack and at the
-# mouths of the gaps, and a region adjustment over the other rows restores the floorplan's share
-# there. A region adjustment takes its share of what the layer's adjustment left.
+# floorplan's adjustment keeps free. Metal2 gets a lower adjustment over the stack's height and the
+# mouths of the gaps, which also takes in the short pin channel between the SRAMs, and a region
+# adjustment over the other rows restores the floorplan's share there. A region adjustment takes
+# its share of what the layer's adjustment left.
 set gap_adjustment 0.3
 set row_adjustment 0.65
 set mouth 30.0                          ;# rows above and below the stack that feed the gaps, in um
