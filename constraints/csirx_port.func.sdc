@@ -23,6 +23,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_mode]
 # The scan path of every flop is deselected outside shift.
 set_case_analysis 0 [get_ports scan_en]
+# With scan_en at 0 no scan flop takes its scan input, but the library's scan-input checks carry no
+# condition on the enable. They are cut here and timed in the shift mode.
+set_false_path -to [get_pins */SCD]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -32,3 +32,8 @@ set_input_delay {*}$scan_outside -min 0.0 $tester_inputs
 set_input_delay {*}$scan_outside -max 10.0 $tester_inputs
 set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
+
+# BYTE CLOCK SYNCHRONIZERS
+# In shift the first synchronizer stages take their scan input, and their functional input has no
+# hold relation to its launching byte clock, as in the functional mode.
+set_false_path -hold -to [get_pins u_lane_rx*.u_buffer.u_*_sync.meta_q*/D]
