@@ -5,6 +5,8 @@
 #   tools/sim.sh four-state TOP FILES.f DIR PLUSARGS...   Poppy, compiled and run at once
 #   tools/sim.sh four-state-random SEED MODULE TOP FILES.f DIR PLUSARGS...
 #                                                      the same from a random state of MODULE
+#   tools/sim.sh netlist TOP FILES.f DIR SDF PLUSARGS...   Poppy on a netlist of the kit's cells,
+#                                                      delays from SDF, timing checks off
 set -euo pipefail
 
 THREADS=${SIM_THREADS:-2}
@@ -40,6 +42,13 @@ case "$mode" in
     poppy sim --threads "$THREADS" --build-threads "$THREADS" --cache "$dir" -DFUNCTIONAL --timescale 1ns/1ps \
       --two-state="random:$seed" --two-state-module "$module" \
       -f "$files" --top "$top" "$@"
+    ;;
+  netlist)
+    top=$1 files=$2 dir=$3 sdf=$4
+    shift 4
+    mkdir -p "$dir"
+    poppy sim --threads "$THREADS" --build-threads "$THREADS" --cache "$dir" -DFUNCTIONAL --timescale 1ns/1ps \
+      -sdf "$sdf" +notimingchecks -f "$files" --top "$top" "$@"
     ;;
   *)
     echo "tools/sim.sh: unknown mode $mode" >&2
