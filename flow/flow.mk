@@ -25,6 +25,12 @@ endef
 %.def: %.odb
 	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(PNR_EXE) -exit -no_init -threads $(LAYOUT_CORES) $(FLOW_HOME)/scripts/write_def.tcl
 
+# The placed netlist of each level holds its stitched scan chains, which the scan shift simulation
+# reads.
+%_place.v: %_place.odb $(LAYOUT_SCRIPTS)/write_netlist.tcl
+	ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@) $(PNR_EXE) -exit -no_init -threads $(LAYOUT_CORES) \
+		$(LAYOUT_SCRIPTS)/write_netlist.tcl
+
 # PARTITION
 PORT_NETLIST ?= build/csirx_port/synth/csirx_port.v
 PORT_SDC ?= constraints/csirx_port.func.sdc
@@ -57,7 +63,7 @@ $(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_STAMPS)/plac
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=3_place_report
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_estimate.tcl) RUN_LOG_NAME_STEM=3_place_route_estimate
 
-place-port: $(PORT_RESULTS)/2_floorplan.def $(PORT_RESULTS)/3_place.def abstract-port
+place-port: $(PORT_RESULTS)/2_floorplan.def $(PORT_RESULTS)/3_place.def $(PORT_RESULTS)/3_place.v abstract-port
 
 $(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_STAMPS)/cts.sha
 	$(PORT_FLOW) do-cts
@@ -157,7 +163,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.s
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_estimate.tcl) RUN_LOG_NAME_STEM=3_place_route_estimate
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_crossings.tcl) RUN_LOG_NAME_STEM=3_place_crossings
 
-place-top: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def
+place-top: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.v
 
 # CHECKS AND PICTURES
 # Both placed levels against the floorplan and scan targets. They read the DEFs as they are and
