@@ -70,10 +70,10 @@ run_level() {
     failed=$((failed + 1))
     return
   fi
+  local chain_end=ok
   if grep -q "synchronizer's first stage" "$work/$level.chains"; then
     grep "synchronizer's first stage" "$work/$level.chains"
-    echo "$level: FAIL, a chain ends on a synchronizer's first stage"
-    failed=$((failed + 1))
+    chain_end=bad
   fi
 
   {
@@ -98,7 +98,7 @@ run_level() {
   grep '^chain [0-9]* length' "$log" | sed "s/^/$level /"
   local last
   last=$(grep -v '^\s*$' "$log" | grep -v '^\[' | tail -1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "^ERROR\|BENCH FAIL" "$log"; then
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "^ERROR\|BENCH FAIL" "$log" && [ $chain_end = ok ]; then
     echo "$level: pass in $((SECONDS - start)) s ($log)"
   else
     grep "^ERROR" "$log" | head -10

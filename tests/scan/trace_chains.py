@@ -12,7 +12,7 @@ SCAN_FLOPS = re.compile(r"sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"sg13g2_df")
 LATCHES = re.compile(r"sg13g2_dl[lh]")
 RESET_REGISTERS = re.compile(r"reset")
-SYNCHRONIZER_FIRST = re.compile(r"meta_q|reset_sync\.stage_q\[0\]")
+SYNCHRONIZER_FIRST = re.compile(r"meta_q|_sync\.stage_q\[0\]")
 
 # NETLIST READER
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
