@@ -28,16 +28,20 @@ proc box_um {box} {
 }
 
 # TARGETS
-# The floorplan's own figures; the documents derive them. Placed utilization may reach 0.70:
-# the 62% start, then port and repair buffers, scan enable buffers and lockup latches.
+# The floorplan's own figures; the documents derive them. The partition's outline starts its
+# synthesized cells at 62% of the rows. Placement adds scan flops, port and repair buffers, scan
+# enable buffers and lockup latches, about 9 points, so a placed partition outside 0.66 to 0.75
+# means that the outline no longer fits the netlist.
 set halo 10.0                           ;# SRAM pin edge and sides
 set back_halo 2.0                       ;# SRAM back edge
 set partition_halo 2.0
 set chain_count 8
 set chain_spread 0.05                   ;# share by which the longest chain may pass the mean
+set min_utilization 0.0
 if {$level eq "csirx_port"} {
-  set die_size {777.0 1440.0}
-  set max_utilization 0.70
+  set die_size {777.0 1179.18}
+  set min_utilization 0.66
+  set max_utilization 0.75
   set top_signal_layer Metal5
   set supply_pin_layer TopMetal1
 } else {
@@ -238,6 +242,8 @@ foreach row [$block getRows] {
 set utilization [expr {$cell_area / $row_area}]
 if {$utilization > $max_utilization} {
   fail [format "utilization %.3f over %.2f (%.0f um2 of cells in %.0f um2 of rows)" $utilization $max_utilization $cell_area $row_area]
+} elseif {$utilization < $min_utilization} {
+  fail [format "utilization %.3f under %.2f (%.0f um2 of cells in %.0f um2 of rows)" $utilization $min_utilization $cell_area $row_area]
 } else {
   pass [format "utilization %.3f (%.0f um2 of cells in %.0f um2 of rows)" $utilization $cell_area $row_area]
 }
