@@ -24,12 +24,14 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(TYP_LIB_FILES)
 
 # FLOORPLAN
-# 3,200 x 2,185 um (6.992 mm2): four 777 um partitions with 19.80 um channels between them and
-# 15.84 um at the west edge, and a strip of 736.9 um of rows above them. The core's 576 rows of
-# 3.78 um start one row up from the south edge. The macros carry their own keep-outs in the
-# floorplan script, which cuts the rows, so the macro placer adds no halo of its own.
-export DIE_AREA = 0 0 3200 2185
-export CORE_AREA = 2.4 3.78 3197.28 2181.06
+# 3,200 x 2,094.28 um (6.702 mm2): four 777 x 1,179.18 um partitions with 19.80 um channels
+# between them and 15.84 um at the west edge, and a strip of 906.96 um above them. The core's 552
+# rows of 3.78 um start one row up from the south edge. Of the 69 rows that the partitions gave
+# up, the strip keeps 45, since with fewer its channels overflow horizontally in the route
+# estimate. The macros carry their own keep-outs in the floorplan script, which cuts the rows, so
+# the macro placer adds no halo of its own.
+export DIE_AREA = 0 0 3200 2094.28
+export CORE_AREA = 2.4 3.78 3197.28 2090.34
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
