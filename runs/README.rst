@@ -115,6 +115,56 @@ outside the macros and their keep-outs.
      - 0
      - 463,215
      - 0.575
+   * - `port_outline <port_outline.rst>`_, 777 x 1,440 um, netlist of 4a12630
+     - partition, 1 datapath
+     - detailed route, extracted
+     - +0.018
+     - 0
+     - +0.186
+     - 33
+     - 0
+     - 461,522
+     - 0.573
+   * - same, 777 x 1,179.18 um
+     - partition, 1 datapath
+     - placement
+     - +0.237
+     - 0
+     - -0.372
+     - 2,035
+     - not run
+     - 429,873
+     - 0.711
+   * - same
+     - partition, 1 datapath
+     - clock tree
+     - +0.534
+     - 0
+     - +0.196
+     - not run
+     - not run
+     - 457,760
+     - 0.757
+   * - same
+     - partition, 1 datapath
+     - global route
+     - +0.233
+     - 0
+     - +0.176
+     - 1
+     - not run
+     - 458,992
+     - 0.760
+   * - same
+     - partition, 1 datapath
+     - detailed route, extracted
+     - +0.488
+     - 0
+     - +0.162
+     - 1
+     - 0
+     - 459,020
+     - 0.760
    * - `top_outline <top_outline.rst>`_, 10 um halos on every side
      - top, 2-datapath views
      - placement
@@ -185,3 +235,33 @@ outside the macros and their keep-outs.
      - not run
      - 439,762
      - 0.674
+   * - `port_outline <port_outline.rst>`_, die 3,200 x 1,924.18 um, no freed rows kept
+     - top, 1-datapath views
+     - placement
+     - +0.693
+     - 0
+     - -0.554
+     - 12,493
+     - not run
+     - 444,203
+     - 0.681
+   * - same, die 3,200 x 2,094.28 um, 45 rows kept
+     - top, 1-datapath views
+     - placement
+     - +0.694
+     - 0
+     - -0.665
+     - 149
+     - not run
+     - 440,934
+     - 0.369
+   * - same, die 3,200 x 2,185 um, 69 rows kept
+     - top, 1-datapath views
+     - placement
+     - +0.604
+     - 0
+     - -0.682
+     - 168
+     - not run
+     - 444,018
+     - 0.299
