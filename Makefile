@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 PORT := csirx_port
 TOP := evreux_csirx
-SIGNOFF_CORES := 2
+SIGNOFF_CORES := 6
 
 # STAGE STAMPS
 # A stage is redone only when the content of its inputs changes. The checkout is laid anew each
@@ -98,6 +98,10 @@ LAYOUT_MAKE := $(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk
 place-port: synth-port
 	$(LAYOUT_MAKE) place-port abstract-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
 
+.PHONY: route-port
+route-port: place-port
+	$(LAYOUT_MAKE) cts-port grt-port route-port final-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
+
 .PHONY: place-top
 place-top: place-port
 	$(MAKE) --no-print-directory synth-top
@@ -136,10 +140,10 @@ tools-check:
 
 .PHONY: function-port function-top model-tests unit-tests floorplan-check
 function-port:
-	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/$(PORT).function
+	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/$(PORT).function
 
 function-top:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/$(TOP).function
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/$(TOP).function
 
 model-tests:
 	python3 model/test_model.py
@@ -155,8 +159,19 @@ unit-tests:
 floorplan-check:
 	$(LAYOUT_MAKE) floorplan-check
 
-CI_STEPS := tools-check function-port function-top bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) synth-port equiv-port place-port \
-	synth-top equiv-top place-top early-port early-top floorplan-check
+# Checks that sign-off does not make: front-end latency, register collisions, resets from four
+# states and from random start states, and the scan shift through every chain of both placed levels.
+PROJECT_TESTS := tests/frontend_latency.sh tests/core_regs.sh tests/reset_four_state.sh tests/run_random_start.sh
+
+.PHONY: project-tests scan-shift
+project-tests:
+	for script in $(PROJECT_TESTS); do bash $$script || exit 1; done
+
+scan-shift: place-top
+	bash tests/scan_shift.sh
+
+CI_STEPS := tools-check function-port function-top bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests \
+	synth-port equiv-port place-port route-port synth-top equiv-top place-top early-port early-top floorplan-check scan-shift
 
 .PHONY: ci
 ci:
@@ -173,6 +188,6 @@ ci:
 # SIGN-OFF
 # Both levels from their sources to GDS, then the whole sign-off run of each, the partition first.
 .PHONY: signoff
-signoff: place-top
+signoff: route-port place-top project-tests scan-shift
 	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
