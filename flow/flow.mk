@@ -11,7 +11,8 @@ LAYOUT_SCRIPTS := flow/scripts
 OPEN_ROAD ?= openroad
 ORFS_OPEN_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPEN_ROAD) NUM_CORES=$(LAYOUT_CORES)
 
-.PHONY: place-port cts-port grt-port route-port route-drc-check final-port views-port place-top abstract-port floorplan-check images layout-force
+.PHONY: place-port cts-port grt-port route-port route-drc-check final-port views-port place-top abstract-port floorplan-check images layout-force \
+	cts-top grt-top route-top final-top
 layout-force:
 
 define content_stamp
@@ -143,13 +144,14 @@ TOP_WORK := build/evreux_csirx/pnr
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/evreux_csirx/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
-	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) PORT_VIEWS=$(abspath $(PORT_VIEWS))
+	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) TIMING_SDC_FILE=$(abspath $(TOP_SDC)) \
+	PORT_VIEWS=$(abspath $(PORT_VIEWS))
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib csirx_port_fast.lib csirx_port_typ.lib)
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl top_floorplan.tcl scan_replace.tcl top_pdn.tcl)
 TOP_FLOORPLAN_CONFIG = sed -n '/^\# PLACEMENT/q;p' $(TOP_CONFIG)
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,cat $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(PORT_VIEW_FILES); $(TOP_FLOORPLAN_CONFIG)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl; sed -n '/^\# CLOCK TREE/q;p' $(TOP_CONFIG)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(PORT_VIEWS)/csirx_port.lef
 	mkdir -p $(TOP_RESULTS)
@@ -164,6 +166,53 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.s
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_crossings.tcl) RUN_LOG_NAME_STEM=3_place_crossings
 
 place-top: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.v
+
+# TOP, CLOCK TREE AND ROUTING
+# The stages after placement follow the partition's, each with its own stamp. The top's clock
+# report splits the core tree into the partitions, the top's registers and its SRAMs.
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/evreux_csirx/base
+TOP_CTS_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,top_clock_cells.tcl top_cts_repair.tcl view_latency.tcl)
+top_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TOP_CONFIG)
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,cat $(TOP_CTS_SCRIPTS); echo $(CTS_TOOL_ARGS); $(call top_config_section,CLOCK TREE,GLOBAL ROUTE)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/top_global_route.tcl; $(call top_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl; $(call top_config_section,DETAILED ROUTE,FINISH)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/final.sha,awk '/^\# FINISH/ {found = 1} found' $(TOP_CONFIG)))
+
+# $(call top_reports,STAGE)
+define top_reports
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1)
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/top_clock_report.tcl) RUN_LOG_NAME_STEM=$(1)_clock_report REPORT_STAGE=$(1)
+endef
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
+	$(TOP_FLOW) do-cts
+	$(call top_reports,4_cts)
+
+cts-top: $(TOP_RESULTS)/4_cts.def
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha
+	$(TOP_FLOW) do-5_1_grt
+	$(call top_reports,5_1_grt)
+
+grt-top: $(TOP_RESULTS)/5_1_grt.def
+
+# The router leaves its report empty when no violation is left.
+top_drc_check = test ! -s $(TOP_REPORTS)/5_route_drc.rpt || \
+	{ echo "router DRC violations: $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt)"; false; }
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_drc_check) || { rm $@; exit 1; }
+
+route-top: $(TOP_RESULTS)/5_route.def
+
+# The final stage writes 6_final.odb, .def and .v with the extracted parasitics. The top's GDS
+# waits for the partition's own.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
+	$(TOP_FLOW) do-finish
+	$(call top_reports,6_final)
+
+final-top: $(TOP_RESULTS)/6_final.def
 
 # CHECKS AND PICTURES
 # Both placed levels against the floorplan and scan targets. They read the DEFs as they are and

@@ -58,3 +58,40 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# CLOCK TREE
+# One core tree from the west pin reaches the partitions, the top's registers and its SRAMs. The
+# partitions' pins come early by the latency of their inner trees, which the builder reads from
+# their timing views. The SRAMs join the register tree after it is built. IHP's Liberty limits
+# every output to a fanout of 8, so a leaf cluster takes at most 8 sinks. CTS_ARGS replaces the
+# flow's single CTS variables, so every setting stands in it.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
+	-sink_clustering_max_diameter 60 $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_cells.tcl
+
+# The stock step repairs timing on the constraints of the placement. Ours reads them again once
+# the tree stands, so that the port budgets count from the registers' clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_repair.tcl
+
+# The SRAM data inputs ask 0.88 ns of hold at the slow corner, which the routed wires must not eat.
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# GLOBAL ROUTE
+# Layer adjustments and tracks are those of the floorplan (FASTROUTE_TCL, MAKE_TRACKS), with the
+# top's own changes in the hook. Timing is repaired again on the global routes, with the same hold
+# margin, and antennas are repaired here while the wires are still cheap to move.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+# Fill cells go in before the router, so that it sees them. Decap cells are left out because they
+# break the kit's Metal1 spacing rule next to some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_fill.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+# The final report extracts the routed wires with the platform's rules.

@@ -1,0 +1,259 @@
+set block [ord::get_db_block]
+
+proc top_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The cell that a clock net descends from, past the buffers of the tree.
+proc top_tree_source {net} {
+  while {1} {
+    set driver [top_net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# BYTE CLOCKS
+# A byte clock runs 4 um from its PHY pin to its partition, where its tree begins. The builder
+# still puts a root buffer on it, which lands in the strip 1.4 mm away and delays the clock by
+# about 1.2 ns against the PPI data, so those buffers are taken out again.
+set byte_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match phy*_lane*_byte_clk [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend byte_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $byte_buffers] > 0} {
+  remove_buffers {*}$byte_buffers
+}
+puts "top_cts_repair: [llength $byte_buffers] buffers taken off the byte clocks"
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin joins the nearest leaf net of the core tree that clocks registers and has
+# room under the fanout limit of 8, so that the SRAM is clocked with those registers.
+set core_mux [$block findInst u_core_clock_mux.u_mux]
+set leaves {}
+foreach net [$block getNets] {
+  set driver [top_net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  set registers 0
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential]} {
+        continue
+      }
+      if {[get_property [sta::db_inst_to_sta $inst] is_clock_gate]} {
+        incr gates
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+  }
+  # Nets into clock gates stand higher in the tree, since the gates' branches are balanced
+  # against the free ones.
+  if {$registers > 0 && $gates == 0 && $loads < 8 && [top_tree_source $net] eq $core_mux} {
+    lappend leaves [list $net $driver $loads]
+  }
+}
+if {[llength $leaves] < [llength $::top_sram_clocks]} {
+  error "top_cts_repair: [llength $leaves] leaf nets with room for [llength $::top_sram_clocks] SRAMs"
+}
+
+foreach entry $::top_sram_clocks {
+  lassign $entry name original
+  set iterm [[$block findInst $name] findITerm A_CLK]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] net driver loads
+    if {$loads >= 8} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  lassign [lindex $leaves $best] net driver loads
+  $iterm connect $net
+  lset leaves $best 2 [expr {$loads + 1}]
+  puts [format "top_cts_repair: %s/A_CLK on %s (was %s), %.1f um from %s" $name [$net getName] $original \
+    [ord::dbu_to_microns $best_distance] [$driver getName]]
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the registers' mean clock arrival, which exists only now. The flow
+# has dropped SDC_FILE by this step, so the file comes as TIMING_SDC_FILE.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The builder aligns a partition's latest inner register with the top's earliest, which leaves
+# the partitions' registers on average 0.1 to 0.3 ns ahead of the top's. Buffers in front of each
+# partition's core_clk pin bring the middle of its inner tree to the mean of the top's registers
+# and SRAMs. They are kept from repair by dont_touch.
+source [file join [file dirname [info script]] view_latency.tcl]
+set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *csirx_port_slow.lib]
+
+proc top_sink_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate] || [get_property $cell ref_name] eq "csirx_port"} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc partition_middle {view port} {
+  set pin [get_pins u_port$port/core_clk]
+  set slew [get_property $pin slew_max_rise]
+  set inner [expr {([view_latency $view core_clk min $slew] + [view_latency $view core_clk max $slew]) / 2}]
+  return [expr {[get_property $pin arrival_max_rise] + $inner}]
+}
+
+set top_mean [top_sink_mean]
+set lags {}
+for {set port 0} {$port < 4} {incr port} {
+  for {set step 0} {$step < 4 && $top_mean - [partition_middle $view $port] > 0.08} {incr step} {
+    insert_buffer -load_pins [get_pins u_port$port/core_clk] -buffer_cell sg13g2_buf_4 \
+      -buffer_name u_port${port}_clock_lag$step -net_name u_port${port}_clock$step
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_port$port/core_clk]] -filter "direction == output"]
+    lappend lags [get_full_name [get_cells -of_objects $driver]]
+    estimate_parasitics -placement
+  }
+  puts [format "top_cts_repair: u_port%d inner tree middle %.3f ns against the top's mean %.3f ns, %d buffers" \
+    $port [partition_middle $view $port] $top_mean $step]
+}
+if {[llength $lags] > 0} {
+  set_dont_touch [get_cells $lags]
+  puts "top_cts_repair: kept [llength [get_cells $lags]] partition clock buffers"
+}
+
+# AXI CLOCK LATENCY
+# axi_clk is timed synchronously with core_clk, and its own tree is far shorter than the core tree
+# at the west end. A chain of delay cells behind the AXI clock mux brings the mean arrival at the
+# AXI registers to that of the core registers which they exchange data with. The chain is kept
+# from repair by dont_touch.
+proc top_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set axi_pins {}
+foreach pin [all_registers -clock axi_clk -rise_clock axi_clk -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
+    lappend axi_pins $pin
+  }
+}
+set exchange {}
+foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [expr {$to eq "core_clk" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    dict set exchange $cell [get_pins $cell/CLK]
+  }
+}
+if {[llength $axi_pins] == 0 || [dict size $exchange] == 0} {
+  error "top_cts_repair: no AXI registers or no core registers that exchange data with them"
+}
+set core_pins [dict values $exchange]
+set target [top_mean_arrival $core_pins]
+set axi_root [get_full_name [get_nets -of_objects [get_pins u_axi_clock_mux.u_mux/X]]]
+puts [format "top_cts_repair: %d core registers exchange data with %d AXI registers, mean arrival %.3f and %.3f ns" \
+  [llength $core_pins] [llength $axi_pins] $target [top_mean_arrival $axi_pins]]
+
+set chain {}
+set step 0
+while {1} {
+  set missing [expr {$target - [top_mean_arrival $axi_pins]}]
+  if {$missing < 0.07 || $step >= 16} {
+    break
+  }
+  # The first cell drives the tree's root buffer, the others stand in front of it. A delay cell
+  # gives about 0.55 ns at the slow corner and a small buffer about 0.13 ns.
+  if {$step == 0} {
+    set cell sg13g2_buf_4
+  } elseif {$missing > 0.65} {
+    set cell sg13g2_dlygate4sd3_1
+  } else {
+    set cell sg13g2_buf_2
+  }
+  insert_buffer -net $axi_root -buffer_cell $cell -buffer_name axi_clock_delay$step -net_name axi_clock_delay$step
+  set load [get_pins -of_objects [get_nets $axi_root] -filter "direction == input"]
+  lappend chain [get_full_name [get_cells -of_objects $load]]
+  detailed_placement
+  estimate_parasitics -placement
+  incr step
+}
+if {[llength $chain] > 0} {
+  set_dont_touch [get_cells $chain]
+  puts "top_cts_repair: kept [llength [get_cells $chain]] AXI clock delay cells"
+}
+puts [format "top_cts_repair: %d delay cells behind the AXI clock mux, AXI mean arrival %.3f ns against %.3f ns" \
+  [llength $chain] [top_mean_arrival $axi_pins] $target]
+
+# PHY NETS
+# The PHY pins join partition pins 4 um away, below the top's rows. A repair buffer on one of
+# these nets would stand in the strip over 1 mm away, so repair leaves them alone.
+set_dont_touch [get_nets -of_objects [get_ports phy*]]
+
+# Repair would otherwise resize the clock muxes, which shifts each tree as a whole after the two
+# were balanced.
+set_dont_touch [get_cells {u_core_clock_mux.u_mux u_axi_clock_mux.u_mux}]
+
+detailed_placement
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+
+# SETUP AND HOLD REPAIR
+# Both corners are loaded, so hold is repaired at the slow and the fast corner together. Hold
+# repair can leave a few long nets slower than setup repair had them, so setup is repaired once
+# more behind it.
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 92 "Placement violations after the tree's repair [check_placement -verbose]."
+report_wns
+report_tns
+report_worst_slack -min

@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+
+# PARTITION INPUT DIODES
+# The top's wires into a partition end at gates that the top only knows from the view. Each input
+# pin gets an antenna diode in the first row above it, so that no top wire relies on the view's
+# antenna figures. The lane pins are left out, because their PHY pins lie 4 um below them.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "csirx_port"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
+        [string match lane* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set name [regsub -all {[][]} [$inst getName]_[[$iterm getMTerm] getName] _]
+    set diode [odb::dbInst_create $block $diode_master ${name}diode]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "top_global_route: $diodes antenna diodes at partition inputs"
+global_connect
+detailed_placement
+
+# METAL4 AND METAL5
+# No signal pin of the top's cells, SRAMs or partitions lies on Metal4 or Metal5, so both keep 5%
+# of their tracks rather than 15%. The channels gain horizontal tracks on Metal5, and the SRAM pin
+# rows and the gaps between columns gain vertical ones on Metal4.
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+
+# GAPS BETWEEN SRAM COLUMNS
+# Beside the SRAM pairs the columns leave gaps of 12.3 um without rows, and the strip has narrow
+# ones at its ends. Metal2 and Metal4 there carry the wires between channels that do not go over
+# the SRAMs on TopMetal1. No pin needs access in a gap, so Metal2 gets a low adjustment, and
+# region adjustments restore the floorplan's share over the channels beside each column. A
+# region adjustment takes its share of what the layer's adjustment left, and it takes in every
+# gcell that it touches, so each region ends on the last gcell edge before a gap or an SRAM.
+set gap_adjustment {Metal2 0.1}
+set channel_adjustment {Metal2 0.65}
+set gcell 7.2                           ;# 15 Metal2 tracks, the router's gcell here
+
+proc gcell_floor {value gcell} {
+  return [expr {floor($value / $gcell) * $gcell - 0.01}]
+}
+
+proc gcell_ceil {value gcell} {
+  return [expr {ceil($value / $gcell) * $gcell + 0.01}]
+}
+
+set sram_y0 {}
+set sram_y1 {}
+set column_x0 {}
+set column_x1 {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend sram_y0 [ord::dbu_to_microns [$box yMin]]
+    lappend sram_y1 [ord::dbu_to_microns [$box yMax]]
+    lappend column_x0 [ord::dbu_to_microns [$box xMin]]
+    lappend column_x1 [ord::dbu_to_microns [$box xMax]]
+  }
+}
+set sram_y0 [lsort -real -unique $sram_y0]
+set sram_y1 [lsort -real -unique $sram_y1]
+set column_x0 [lsort -real -unique $column_x0]
+set column_x1 [lsort -real -unique $column_x1]
+set die_y1 [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+# Channels C0, C1 and C2 lie below the first pair, between the pairs and above the second.
+set channel_y [list \
+  [list 0 [gcell_floor [lindex $sram_y0 0] $gcell]] \
+  [list [gcell_ceil [lindex $sram_y1 1] $gcell] [gcell_floor [lindex $sram_y0 2] $gcell]] \
+  [list [gcell_ceil [lindex $sram_y1 3] $gcell] $die_y1]]
+set regions {}
+foreach span $channel_y {
+  foreach x0 $column_x0 x1 $column_x1 {
+    lappend regions [list [gcell_ceil $x0 $gcell] [lindex $span 0] [gcell_floor $x1 $gcell] [lindex $span 1]]
+  }
+}
+dict for {layer adjustment} $gap_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+  set restore [expr {1.0 - (1.0 - [dict get $channel_adjustment $layer]) / (1.0 - $adjustment)}]
+  foreach region $regions {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $restore
+  }
+}
+puts "top_global_route: [llength $regions] channel regions beside the SRAM columns keep the floorplan's Metal2 share"
