@@ -17,11 +17,11 @@ module csirx_deskew_merge (
   output logic            deskew_error
 );
 
-  // Four byte times at 450 Mb/s are 10.7 core cycles; the rest covers the
-  // synchronizer phase of each lane. At faster lanes a waiting lane's buffer
-  // reaches its high-water mark first and ends the window early, so that a
-  // stopped lane does not also overflow the others.
-  localparam int SKEW_WINDOW = 16;
+  // Four byte times at 80 Mb/s, the slowest D-PHY lane, are 60 core cycles;
+  // the rest covers the synchronizer phase of each lane. At faster lanes a
+  // waiting lane's buffer reaches its high-water mark first and ends the
+  // window early, so that a stopped lane does not also overflow the others.
+  localparam int SKEW_WINDOW = 64;
 
   logic [3:0]      head_valid_q;
   logic [3:0][9:0] head_entry_q;
@@ -31,7 +31,7 @@ module csirx_deskew_merge (
   logic            running_q;
   logic [3:0]      member_q;
   logic            recovery_q;       // aborted, no burst received since
-  logic [3:0]      wait_count_q;
+  logic [5:0]      wait_count_q;
   logic            window_over;
   logic            all_enabled;
   logic            out_free;
@@ -68,7 +68,7 @@ module csirx_deskew_merge (
 
   assign all_enabled  = &lane_enable;
   assign out_free     = !out_valid_q || out_ready;
-  assign window_over  = wait_count_q == 4'(SKEW_WINDOW - 1) || |(lane_high & lane_enable);
+  assign window_over  = wait_count_q == 6'(SKEW_WINDOW - 1) || |(lane_high & lane_enable);
   assign member_ready = &(head_valid_q | ~member_q);
   assign member_start = |(head_start & member_q);
   assign member_holds = |(head_valid_q & member_q);
@@ -164,7 +164,7 @@ module csirx_deskew_merge (
       end
       if (abort_burst || drop_start || !waiting) begin
         wait_count_q <= '0;
-      end else if (wait_count_q != 4'(SKEW_WINDOW - 1)) begin
+      end else if (wait_count_q != 6'(SKEW_WINDOW - 1)) begin
         wait_count_q <= wait_count_q + 1'b1;
       end
     end

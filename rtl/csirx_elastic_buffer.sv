@@ -9,13 +9,13 @@ module csirx_elastic_buffer (
   input  logic       read_pop,
   output logic       read_empty,
   output logic [9:0] read_entry,
-  output logic       read_high,      // ten or more entries seen from the core side
+  output logic       read_high,      // seven or more entries seen from the core side
   output logic       overflow
 );
 
   localparam int DEPTH        = 16;
   localparam int ADDRESS_BITS = 4;
-  localparam int HIGH_WATER   = 10;
+  localparam int HIGH_WATER   = 7;
 
   logic [9:0]            storage_q [DEPTH];
   logic [ADDRESS_BITS:0] write_pointer_q;
