@@ -30,7 +30,7 @@ module csirx_deskew_merge (
   logic [3:0]      head_load;
   logic            running_q;
   logic [3:0]      member_q;
-  logic            recovery_q;       // aborted, no burst received since
+  logic            recovery_q;       // aborted or disabled, no burst received since
   logic [5:0]      wait_count_q;
   logic            window_over;
   logic            all_enabled;
@@ -157,7 +157,7 @@ module csirx_deskew_merge (
     end else begin
       running_q <= running_next;
       member_q  <= member_next;
-      if (abort_burst) begin
+      if (abort_burst || !all_enabled) begin
         recovery_q <= 1'b1;
       end else if (emit && !running_q) begin
         recovery_q <= 1'b0;
