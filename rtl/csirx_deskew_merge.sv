@@ -9,11 +9,14 @@ module csirx_deskew_merge (
   output logic [3:0]      lane_pop,
   output logic            out_valid,
   input  logic            out_ready,
-  output logic [31:0]     out_data,
+  output logic [31:0]     out_data,    // header corrected in the first word
   output logic [3:0]      out_enable,  // lane l is byte l
   output logic            out_first,
   output logic            out_last,
   output logic            out_abort,
+  output logic            out_corrected,
+  output logic            out_error,   // header uncorrectable
+  output logic            out_chirp_length, // burst as long as a chirp, with the last or abort beat
   output logic            deskew_error
 );
 
@@ -22,6 +25,10 @@ module csirx_deskew_merge (
   // waiting lane's buffer reaches its high-water mark first and ends the
   // window early, so that a stopped lane does not also overflow the others.
   localparam int SKEW_WINDOW = 64;
+
+  // An unreadable burst of at least this many words is taken for a chirp
+  // (194 words) and loses a position. A short packet is one word.
+  localparam int CHIRP_WORDS = 128;
 
   logic [3:0]      head_valid_q;
   logic [3:0][9:0] head_entry_q;
@@ -39,23 +46,47 @@ module csirx_deskew_merge (
   logic            member_start;
   logic            member_holds;
   logic [3:0]      member_data;
-  logic            data_prefix;
+  logic [3:0]      owed_data;
+  logic            owed_prefix;
   logic            early_end;
   logic            lone_start;
   logic            drop_start;
   logic [3:0]      pop;
   logic            emit;
   logic            abort_burst;
+  logic            abort_word;
   logic            waiting;
   logic            running_next;
   logic [3:0]      member_next;
   logic [3:0]      emit_enable;
+  logic [31:0]     head_word;
+  logic [23:0]     header_data;
+  logic            header_corrected;
+  logic            header_error;
+  logic [14:0]     header_words;
+  logic [3:0]      header_tail;
+  logic [14:0]     words_left_q;     // words of the packet after those emitted
+  logic [3:0]      owed_q;           // lanes that owe a byte in the next word
+  logic [3:0]      tail_q;           // lanes that owe a byte in the last word
+  logic            complete_q;       // last word of a readable packet emitted
+  logic [7:0]      length_q;         // words of the burst, saturating
+  logic            chirp_length;
+  logic            measuring_q;      // pre-header abort, its beat not yet sent
+  logic            measure_done_q;
+  logic [3:0]      measure_lane_q;
+  logic [3:0]      first_start;
+  logic            starts_waiting;
+  logic            measure_end;
+  logic            measure_report;
   logic            out_valid_q;
   logic [31:0]     out_data_q;
   logic [3:0]      out_enable_q;
   logic            out_first_q;
   logic            out_last_q;
   logic            out_abort_q;
+  logic            out_corrected_q;
+  logic            out_error_q;
+  logic            out_chirp_length_q;
   logic            deskew_error_q;
 
   // HEAD FLAGS
@@ -73,13 +104,39 @@ module csirx_deskew_merge (
   assign member_start = |(head_start & member_q);
   assign member_holds = |(head_valid_q & member_q);
 
+  // HEADER
+  // The first word is checked here, so that the length of the packet is known
+  // from its second word on.
+  assign head_word = {head_entry_q[3][7:0], head_entry_q[2][7:0], head_entry_q[1][7:0], head_entry_q[0][7:0]};
+
+  csirx_header_ecc u_header_ecc (
+    .header   (head_word),
+    .data     (header_data),
+    .corrected(header_corrected),
+    .error    (header_error)
+  );
+
+  // Words after the header: payload and CRC, rounded up
+  assign header_words = 15'((17'(header_data[23:8]) + 17'd5) >> 2);
+
+  always_comb begin
+    case (header_data[9:8])
+      2'd0:    header_tail = 4'b0011;
+      2'd1:    header_tail = 4'b0111;
+      2'd2:    header_tail = 4'b1111;
+      default: header_tail = 4'b0001;
+    endcase
+  end
+
   // END MARK ORDER
-  // Lanes 0 to k-1 carry one byte more than the others, so the end marks of a
-  // packet fall in two consecutive words with the lower lanes last. Any other
-  // order means a lane lost part of its burst.
+  // Lanes 0 to k-1 owe one byte more than the others, so the lanes that stop
+  // carrying bytes the packet still needs must do so with the lower lanes
+  // last, and then together in the next word. Bytes after a lane's share are
+  // trail and end in any order.
   assign member_data = member_q & ~head_end;
-  assign data_prefix = (!member_data[3] || member_data[2]) && (!member_data[2] || member_data[1]) && (!member_data[1] || member_data[0]);
-  assign early_end   = member_ready && member_data != 4'b0000 && !(member_q == 4'b1111 && data_prefix);
+  assign owed_data   = member_data & owed_q;
+  assign owed_prefix = (!owed_data[3] || owed_data[2]) && (!owed_data[2] || owed_data[1]) && (!owed_data[1] || owed_data[0]);
+  assign early_end   = member_ready && (!owed_prefix || (owed_data != 4'b0000 && |(owed_q & ~member_q)));
 
   // LONE START
   // A start that no other lane joins within the window is dropped with its
@@ -87,23 +144,45 @@ module csirx_deskew_merge (
   // it is the rest of a broken lane burst, and it counts no second error.
   assign lone_start = head_start == 4'b0001 || head_start == 4'b0010 || head_start == 4'b0100 || head_start == 4'b1000;
 
+  always_comb begin
+    first_start = 4'b0000;
+    for (int l = 3; l >= 0; l--) begin
+      if (head_start[l]) begin
+        first_start = 4'b0001 << l;
+      end
+    end
+  end
+
+  // ABORT BEFORE THE HEADER
+  // The abort beat waits until the lowest lane that had started reaches its
+  // end mark, so that the packet layer can tell a chirp from a short packet.
+  assign starts_waiting = |head_start && !(&head_start);
+  assign measure_end    = measure_done_q || |(measure_lane_q & (head_start | head_end)) || !all_enabled || chirp_length
+                       || (starts_waiting && window_over);
+
   // ALIGN AND MERGE
   // Outside a burst every entry but a start mark is dropped, so an aborted
   // burst is flushed up to the next start mark of each lane.
   always_comb begin
-    pop          = 4'b0000;
-    emit         = 1'b0;
-    abort_burst  = 1'b0;
-    drop_start   = 1'b0;
-    waiting      = 1'b0;
-    running_next = running_q;
-    member_next  = member_q;
-    emit_enable  = 4'b0000;
+    pop            = 4'b0000;
+    emit           = 1'b0;
+    abort_burst    = 1'b0;
+    drop_start     = 1'b0;
+    measure_report = 1'b0;
+    waiting        = 1'b0;
+    running_next   = running_q;
+    member_next    = member_q;
+    emit_enable    = 4'b0000;
     if (!running_q) begin
       if (!all_enabled) begin
         pop = head_valid_q;
       end else begin
-        pop = head_valid_q & ~head_start;
+        pop     = head_valid_q & ~head_start;
+        waiting = starts_waiting;
+      end
+      if (measuring_q) begin
+        measure_report = measure_end && out_free;
+      end else if (all_enabled) begin
         if (&head_start) begin
           if (out_free) begin
             emit         = 1'b1;
@@ -112,14 +191,12 @@ module csirx_deskew_merge (
             running_next = 1'b1;
             member_next  = 4'b1111;
           end
-        end else if (|head_start) begin
-          waiting = 1'b1;
-          if (window_over && lone_start) begin
+        end else if (|head_start && window_over) begin
+          pop = head_valid_q;
+          if (lone_start) begin
             drop_start = 1'b1;
-            pop        = head_valid_q;
-          end else if (window_over && out_free) begin
+          end else begin
             abort_burst = 1'b1;
-            pop         = head_valid_q;
           end
         end
       end
@@ -133,10 +210,10 @@ module csirx_deskew_merge (
       end else if (member_ready) begin
         if (out_free) begin
           emit         = 1'b1;
-          emit_enable  = member_q & ~head_end;
+          emit_enable  = member_data;
           pop          = pop | member_q;
-          member_next  = member_q & ~head_end;
-          running_next = |(member_q & ~head_end);
+          member_next  = member_data;
+          running_next = |member_data;
         end
       end else if (member_holds) begin
         waiting = 1'b1;
@@ -147,6 +224,8 @@ module csirx_deskew_merge (
       end
     end
   end
+
+  assign abort_word = (abort_burst && running_q) || measure_report;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,6 +245,68 @@ module csirx_deskew_merge (
         wait_count_q <= '0;
       end else if (wait_count_q != 6'(SKEW_WINDOW - 1)) begin
         wait_count_q <= wait_count_q + 1'b1;
+      end
+    end
+  end
+
+  // PACKET LENGTH
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left_q <= '0;
+      owed_q       <= 4'b0000;
+      tail_q       <= 4'b0000;
+      complete_q   <= 1'b0;
+    end else if (emit && !running_q) begin
+      words_left_q <= header_words;
+      tail_q       <= header_tail;
+      complete_q   <= !header_error && header_data[5:4] == 2'b00;
+      if (header_error || header_data[5:4] == 2'b00) begin
+        owed_q <= 4'b0000;
+      end else if (header_data[23:10] == 14'd0 && header_data[9:8] != 2'd3) begin
+        owed_q <= header_tail;
+      end else begin
+        owed_q <= 4'b1111;
+      end
+    end else if (emit && owed_q != 4'b0000) begin
+      words_left_q <= words_left_q - 1'b1;
+      if (words_left_q == 15'd1) begin
+        owed_q     <= 4'b0000;
+        complete_q <= 1'b1;
+      end else if (words_left_q == 15'd2) begin
+        owed_q <= tail_q;
+      end else begin
+        owed_q <= 4'b1111;
+      end
+    end
+  end
+
+  // BURST LENGTH
+  assign chirp_length = length_q == 8'(CHIRP_WORDS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_q       <= '0;
+      measuring_q    <= 1'b0;
+      measure_done_q <= 1'b0;
+      measure_lane_q <= 4'b0000;
+    end else begin
+      if (emit && !running_q) begin
+        length_q <= 8'd1;
+      end else if (emit && emit_enable != 4'b0000 && !chirp_length) begin
+        length_q <= length_q + 1'b1;
+      end else if (abort_burst && !running_q) begin
+        length_q <= 8'd1;
+      end else if (measuring_q && !measure_done_q && |(measure_lane_q & pop & ~head_start & ~head_end) && !chirp_length) begin
+        length_q <= length_q + 1'b1;
+      end
+      if (abort_burst && !running_q) begin
+        measuring_q    <= 1'b1;
+        measure_done_q <= 1'b0;
+        measure_lane_q <= first_start;
+      end else if (measure_report) begin
+        measuring_q <= 1'b0;
+      end else if (measuring_q && measure_end) begin
+        measure_done_q <= 1'b1;
       end
     end
   end
@@ -200,36 +341,49 @@ module csirx_deskew_merge (
   end
 
   // OUTPUT REGISTER
+  // An abort after the last word of a readable packet is not an error.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid_q    <= 1'b0;
-      out_data_q     <= '0;
-      out_enable_q   <= 4'b0000;
-      out_first_q    <= 1'b0;
-      out_last_q     <= 1'b0;
-      out_abort_q    <= 1'b0;
-      deskew_error_q <= 1'b0;
+      out_valid_q        <= 1'b0;
+      out_data_q         <= '0;
+      out_enable_q       <= 4'b0000;
+      out_first_q        <= 1'b0;
+      out_last_q         <= 1'b0;
+      out_abort_q        <= 1'b0;
+      out_corrected_q    <= 1'b0;
+      out_error_q        <= 1'b0;
+      out_chirp_length_q <= 1'b0;
+      deskew_error_q     <= 1'b0;
     end else begin
-      if (emit || abort_burst) begin
-        out_valid_q  <= 1'b1;
-        out_data_q   <= {head_entry_q[3][7:0], head_entry_q[2][7:0], head_entry_q[1][7:0], head_entry_q[0][7:0]};
-        out_enable_q <= emit_enable;
-        out_first_q  <= emit && !running_q;
-        out_last_q   <= emit && !running_next;
-        out_abort_q  <= abort_burst;
+      if (emit || abort_word) begin
+        out_valid_q        <= 1'b1;
+        out_data_q         <= head_word;
+        out_enable_q       <= emit_enable;
+        out_first_q        <= emit && !running_q;
+        out_last_q         <= emit && !running_next;
+        out_abort_q        <= abort_word;
+        out_corrected_q    <= header_corrected;
+        out_error_q        <= header_error;
+        out_chirp_length_q <= chirp_length;
+        if (emit && !running_q) begin
+          out_data_q[23:0] <= header_data;
+        end
       end else if (out_ready) begin
         out_valid_q <= 1'b0;
       end
-      deskew_error_q <= abort_burst || (drop_start && !recovery_q);
+      deskew_error_q <= (abort_burst && !(running_q && complete_q)) || (drop_start && !recovery_q);
     end
   end
 
-  assign out_valid    = out_valid_q;
-  assign out_data     = out_data_q;
-  assign out_enable   = out_enable_q;
-  assign out_first    = out_first_q;
-  assign out_last     = out_last_q;
-  assign out_abort    = out_abort_q;
-  assign deskew_error = deskew_error_q;
+  assign out_valid        = out_valid_q;
+  assign out_data         = out_data_q;
+  assign out_enable       = out_enable_q;
+  assign out_first        = out_first_q;
+  assign out_last         = out_last_q;
+  assign out_abort        = out_abort_q;
+  assign out_corrected    = out_corrected_q;
+  assign out_error        = out_error_q;
+  assign out_chirp_length = out_chirp_length_q;
+  assign deskew_error     = deskew_error_q;
 
 endmodule

@@ -14,6 +14,9 @@ module csirx_packet
   input  logic        in_first,
   input  logic        in_last,
   input  logic        in_abort,
+  input  logic        in_corrected,
+  input  logic        in_error,
+  input  logic        in_chirp_length,
 
   output logic        word_valid,
   input  logic        word_ready,
@@ -50,6 +53,7 @@ module csirx_packet
     logic        first;
     logic        last;
     logic        aborted;
+    logic        chirp_length;              // with the end beat of an unreadable burst
   } beat_t;
 
   typedef enum logic [2:0] {
@@ -65,24 +69,17 @@ module csirx_packet
   // INPUT
   beat_t       source;
 
-  assign source   = '{data: in_data, enable: in_enable, first: in_first, last: in_last, aborted: in_abort};
+  assign source   = '{data: in_data, enable: in_enable, first: in_first, last: in_last, aborted: in_abort,
+                      chirp_length: in_chirp_length};
   assign in_ready = advance;
 
-  // STAGE 1: HEADER ECC
-  logic [23:0] ecc_data;
-  logic        ecc_corrected_now;
-  logic        ecc_error_now;
+  // STAGE 1: HEADER
+  // The merge has already corrected the header. This stage keeps the timing
+  // of the header decision, which the admission threshold counts on.
   logic        s1_valid_q;
   beat_t       s1_q;
   logic        s1_corrected_q;
   logic        s1_error_q;
-
-  csirx_header_ecc u_header_ecc (
-    .header   (source.data),
-    .data     (ecc_data),
-    .corrected(ecc_corrected_now),
-    .error    (ecc_error_now)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,11 +90,8 @@ module csirx_packet
     end else if (advance) begin
       s1_valid_q     <= in_valid;
       s1_q           <= source;
-      s1_corrected_q <= ecc_corrected_now;
-      s1_error_q     <= ecc_error_now;
-      if (source.first) begin
-        s1_q.data[23:0] <= ecc_data;
-      end
+      s1_corrected_q <= in_corrected;
+      s1_error_q     <= in_error;
     end
   end
 
@@ -165,6 +159,7 @@ module csirx_packet
   logic [7:0]  crc_high_q;
   logic        check_q;
   logic        truncated_q;                // a word lacked a byte of the packet
+  logic        unreadable_q;               // burst of an uncorrectable header
   logic        token_pending_q;
   logic        token_ok_q;
   logic [2:0]  position_q;                 // chirp position k of the frame, modulo 8
@@ -178,6 +173,7 @@ module csirx_packet
   logic        is_chirp;
   logic        is_long;
   logic        skip;
+  logic        lost_burst;
   logic [2:0]  chirp_position;
   logic [1:0]  chirp_slot;
   logic [1:0]  position_slot;
@@ -218,6 +214,10 @@ module csirx_packet
   assign last_position   = position_q - 3'd1;
   assign last_slot       = frame_base_q + last_position[2:1];
   assign next_frame_base = position_used_q ? {~last_slot[1], 1'b0} : frame_base_q;
+
+  // A burst whose header was not read takes a position only when it is as
+  // long as a chirp, so that unreadable short packets leave the numbering.
+  assign lost_burst = end_beat && (state_q == IDLE || unreadable_q) && s2_q.chirp_length;
   assign admitted        = is_chirp && s2_length_ok_q && admit[s2_channel_q];
 
   // A chirp header waits until the previous chirp has left the unpacker, so
@@ -311,6 +311,7 @@ module csirx_packet
       crc_high_q       <= '0;
       check_q          <= 1'b0;
       truncated_q      <= 1'b0;
+      unreadable_q     <= 1'b0;
       position_q       <= 3'd0;
       position_used_q  <= 1'b0;
       frame_base_q     <= 2'd0;
@@ -328,10 +329,8 @@ module csirx_packet
           words_left_q     <= s2_q.data[23:10];
           words_zero_q     <= s2_words_zero_q;
           tail_q           <= s2_q.data[9:8];
-          if (!readable) begin
-            position_q      <= position_q + 3'd1;
-            position_used_q <= 1'b1;
-          end else if (is_chirp) begin
+          unreadable_q     <= !readable;
+          if (is_chirp) begin
             position_q      <= chirp_position + 3'd1;
             position_used_q <= 1'b1;
           end else if (s2_frame_start_q) begin
@@ -382,7 +381,8 @@ module csirx_packet
           state_q          <= IDLE;
           packet_forward_q <= 1'b0;
           truncated_q      <= 1'b0;
-          if (state_q == IDLE) begin
+          unreadable_q     <= 1'b0;
+          if (lost_burst) begin
             position_q      <= position_q + 3'd1;
             position_used_q <= 1'b1;
           end
@@ -421,14 +421,14 @@ module csirx_packet
   // that ends early makes the merge abort one word later, and the abort stands
   // for the error.
   logic       decide;
-  logic       burst_lost;                  // unreadable, aborted before a header, or skipped
+  logic       burst_lost;                  // unreadable chirp, aborted chirp before its header, or skipped
   logic       chirp_refused;
   logic       chirp_failed;
   logic [1:0] lost_now;
   logic [1:0][1:0] lost_slot_now;
 
   assign decide        = header_beat && advance;
-  assign burst_lost    = (decide && (!readable || skip)) || (end_beat && advance && state_q == IDLE);
+  assign burst_lost    = (decide && skip) || (lost_burst && advance);
   assign chirp_refused = decide && is_chirp && !admitted;
   assign chirp_failed  = packet_forward_q && packet_failed;
 

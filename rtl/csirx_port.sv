@@ -224,24 +224,30 @@ module csirx_port
   logic        merge_first;
   logic        merge_last;
   logic        merge_abort;
+  logic        merge_corrected;
+  logic        merge_error;
+  logic        merge_chirp_length;
   logic        deskew_error;
 
   csirx_deskew_merge u_deskew_merge (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .lane_enable (lane_reset_q),
-    .lane_empty  (lane_empty),
-    .lane_entry  (lane_entry),
-    .lane_high   (lane_high),
-    .lane_pop    (lane_pop),
-    .out_valid   (merge_valid),
-    .out_ready   (merge_ready),
-    .out_data    (merge_data),
-    .out_enable  (merge_enable),
-    .out_first   (merge_first),
-    .out_last    (merge_last),
-    .out_abort   (merge_abort),
-    .deskew_error(deskew_error)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lane_enable     (lane_reset_q),
+    .lane_empty      (lane_empty),
+    .lane_entry      (lane_entry),
+    .lane_high       (lane_high),
+    .lane_pop        (lane_pop),
+    .out_valid       (merge_valid),
+    .out_ready       (merge_ready),
+    .out_data        (merge_data),
+    .out_enable      (merge_enable),
+    .out_first       (merge_first),
+    .out_last        (merge_last),
+    .out_abort       (merge_abort),
+    .out_corrected   (merge_corrected),
+    .out_error       (merge_error),
+    .out_chirp_length(merge_chirp_length),
+    .deskew_error    (deskew_error)
   );
 
   // PACKET LAYER
@@ -283,6 +289,9 @@ module csirx_port
     .in_first           (merge_first),
     .in_last            (merge_last),
     .in_abort           (merge_abort),
+    .in_corrected       (merge_corrected),
+    .in_error           (merge_error),
+    .in_chirp_length    (merge_chirp_length),
     .word_valid         (word_valid),
     .word_ready         (word_ready),
     .word_data          (word_data),
