@@ -194,7 +194,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_reports,5_1_grt)
 
-grt-top: $(TOP_RESULTS)/5_1_grt.def
+grt-top: $(TOP_RESULTS)/4_cts.def $(TOP_RESULTS)/5_1_grt.def
 
 # The router leaves its report empty when no violation is left.
 top_drc_check = test ! -s $(TOP_REPORTS)/5_route_drc.rpt || \
@@ -204,7 +204,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(top_drc_check) || { rm $@; exit 1; }
 
-route-top: $(TOP_RESULTS)/5_route.def
+route-top: $(TOP_RESULTS)/4_cts.def $(TOP_RESULTS)/5_1_grt.def $(TOP_RESULTS)/5_route.def
 
 # The final stage writes 6_final.odb, .def and .v with the extracted parasitics. The top's GDS
 # waits for the partition's own.
@@ -212,7 +212,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_FLOW) do-finish
 	$(call top_reports,6_final)
 
-final-top: $(TOP_RESULTS)/6_final.def
+final-top: route-top $(TOP_RESULTS)/6_final.def
 
 # CHECKS AND PICTURES
 # Both placed levels against the floorplan and scan targets. They read the DEFs as they are and

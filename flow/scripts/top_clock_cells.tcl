@@ -51,9 +51,9 @@ top_move_cell $axi_mux $x $y
 puts "top_clock_cells: [$axi_mux getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), centre of $sinks sinks"
 
 # SRAM CLOCK PINS
-# The tree builder groups the SRAMs with the partitions, whose pins it clocks about 2 ns early for
-# their inner tree, and so gives the SRAMs a lead. The SRAM clock pins are taken off the tree here
-# and joined to leaf nets of the register tree once it stands.
+# Left on the tree, the SRAMs were clocked 2.96 to 3.11 ns from the pin and the top's registers
+# 3.13 to 3.31 ns, a lead of about 0.2 ns that the plan does not take. The SRAM clock pins are
+# taken off the tree here and joined to leaf nets of the register tree once it stands.
 set ::top_sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {

@@ -19,6 +19,13 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 132.8 -offset 65.94
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
+
+# The pairs above fall on no channel between partitions, and without a TopMetal1 pair there the
+# TopMetal2 straps over the partitions form a grid of their own, which the final power check
+# finds cut off. One more pair runs up the middle of each of the three channels, 3.9 um from the
+# partitions on either side, and on through the gaps between the SRAM columns above them.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 796.8 -offset 796.34 \
+  -number_of_straps 3
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
