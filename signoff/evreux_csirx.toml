@@ -2,10 +2,16 @@ include = "signoff/evreux_csirx.limits.toml"
 design = "designs/evreux_csirx.json"
 related_clocks = [["core_clk", "axi_clk"]]   # axi_clk is core_clk divided by 2 at the generator, edges aligned
 
+# A run of a pinned netlist in another build folder names its folders with -D.
+[vars]
+netlist = "build/evreux_csirx/synth"
+layout = "build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base"
+views = "build/csirx_port/views"
+
 [files]
-synth = "build/evreux_csirx/synth/evreux_csirx.v"
-def = "build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base/6_final.def"
-gds = "build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base/6_final.gds"
+synth = "$netlist/evreux_csirx.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -19,9 +25,9 @@ name = "RM_IHPSG13_2P_64x32_c2"              # inside csirx_port
 
 [[macro]]
 name = "csirx_port"
-lef = "build/csirx_port/views/csirx_port.lef"
-gds = "build/csirx_port/views/csirx_port.gds"
-lib = { slow = "build/csirx_port/views/csirx_port_slow.lib", typical = "build/csirx_port/views/csirx_port_typ.lib", fast = "build/csirx_port/views/csirx_port_fast.lib" }
+lef = "$views/csirx_port.lef"
+gds = "$views/csirx_port.gds"
+lib = { slow = "$views/csirx_port_slow.lib", typical = "$views/csirx_port_typ.lib", fast = "$views/csirx_port_fast.lib" }
 
 # MODES
 [[mode]]
