@@ -171,9 +171,10 @@ place-top: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def $(TOP_RESUL
 # The stages after placement follow the partition's, each with its own stamp. The top's clock
 # report splits the core tree into the partitions, the top's registers and its SRAMs.
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/evreux_csirx/base
-TOP_CTS_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,top_clock_cells.tcl top_cts_repair.tcl view_latency.tcl)
+TOP_SHIFT_SDC ?= constraints/evreux_csirx.shift.sdc
+TOP_CTS_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,top_clock_cells.tcl top_cts_repair.tcl view_latency.tcl top_shift_hold.tcl)
 top_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TOP_CONFIG)
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,cat $(TOP_CTS_SCRIPTS); echo $(CTS_TOOL_ARGS); $(call top_config_section,CLOCK TREE,GLOBAL ROUTE)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,cat $(TOP_CTS_SCRIPTS) $(TOP_SHIFT_SDC); echo $(CTS_TOOL_ARGS); $(call top_config_section,CLOCK TREE,GLOBAL ROUTE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/top_global_route.tcl; $(call top_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl; $(call top_config_section,DETAILED ROUTE,FINISH)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/final.sha,awk '/^\# FINISH/ {found = 1} found' $(TOP_CONFIG)))
@@ -184,8 +185,11 @@ define top_reports
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/top_clock_report.tcl) RUN_LOG_NAME_STEM=$(1)_clock_report REPORT_STAGE=$(1)
 endef
 
+# The tree stage repairs hold in the functional mode, and then in the shift mode on its own.
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 	$(TOP_FLOW) do-cts
+	cp $(TOP_SHIFT_SDC) $(TOP_RESULTS)/4_cts_shift.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/top_shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_cts_shift_hold
 	$(call top_reports,4_cts)
 
 cts-top: $(TOP_RESULTS)/4_cts.def

@@ -175,9 +175,11 @@ puts [format "top_floorplan: %d cells in C0, C1 and C2 (%.0f, %.0f and %.0f um2)
 # Above the partitions: channel C0, a back-to-back pair, channel C1, a pair, channel C2. C1 gets
 # the rows for its wiring along the strip first: channel 1's two read words (128 wires), its
 # results and the read commands need about 170 horizontal tracks, which at some 20 tracks in
-# 7.2 um of height is 13 rows with the keep-outs. The rows left over go to C0 and C2 in
+# 7.2 um of height is 13 rows with the keep-outs. Routed after the clock tree, with the hold
+# delays in front of the SRAM inputs, C1 was still one or two tracks short on some gcell edges at
+# its 20 rows by cell area, so it takes at least 23. The rows left over go to C0 and C2 in
 # proportion to the area of their cells, so that both fill alike.
-set c1_wiring_rows 13
+set c1_wiring_rows 23
 set strip_y0 [expr {$partition_y0 + $partition_height}]
 set fixed [expr {$partition_halo + 4 * $sram_height + 2 * $back_halo + 4 * $sram_halo}]
 set free_rows [expr {int(floor(($core_y1 - $strip_y0 - $fixed) / $row_height))}]

@@ -29,6 +29,14 @@ puts "top_global_route: $diodes antenna diodes at partition inputs"
 global_connect
 detailed_placement
 
+# MARGINS
+# Sign-off's extraction put two result nets from C0 into C1 over the 300 fF limit (320 and 305 fF)
+# where the global routes had them under it, and the extracted read paths from the bank SRAMs'
+# read stages to the read port came out 0.12 to 0.2 ns slower than their global routes. Repair on
+# the global routes keeps 10% of each load limit and 0.2 ns of setup slack in hand.
+set ::env(CAP_MARGIN) 10
+set ::env(SETUP_SLACK_MARGIN) 0.2
+
 # METAL4 AND METAL5
 # No signal pin of the top's cells, SRAMs or partitions lies on Metal4 or Metal5, so both keep 5%
 # of their tracks rather than 15%. The channels gain horizontal tracks on Metal5, and the SRAM pin
