@@ -34,8 +34,10 @@ module csirx_core_regs
   input  logic [3:0][1:0] sts_lost_slot1,
   input  logic [3:0]      sts_frame_start,
   input  logic [3:0][1:0] sts_frame_slot,
+  input  logic [3:0]      res0_first,
   input  logic [3:0]      res0_last,
   input  logic [3:0][1:0] res0_slot,
+  input  logic [3:0]      res1_first,
   input  logic [3:0]      res1_last,
   input  logic [3:0][1:0] res1_slot
 );
@@ -136,8 +138,10 @@ module csirx_core_regs
     .lost_slot1     (sts_lost_slot1[0]),
     .frame_start    (sts_frame_start[0]),
     .frame_slot     (sts_frame_slot[0]),
+    .result0_first  (res0_first[0]),
     .result0_last   (res0_last[0]),
     .result0_slot   (res0_slot[0]),
+    .result1_first  (res1_first[0]),
     .result1_last   (res1_last[0]),
     .result1_slot   (res1_slot[0])
   );
@@ -172,8 +176,10 @@ module csirx_core_regs
     .lost_slot1     (sts_lost_slot1[1]),
     .frame_start    (sts_frame_start[1]),
     .frame_slot     (sts_frame_slot[1]),
+    .result0_first  (res0_first[1]),
     .result0_last   (res0_last[1]),
     .result0_slot   (res0_slot[1]),
+    .result1_first  (res1_first[1]),
     .result1_last   (res1_last[1]),
     .result1_slot   (res1_slot[1])
   );
@@ -208,8 +214,10 @@ module csirx_core_regs
     .lost_slot1     (sts_lost_slot1[2]),
     .frame_start    (sts_frame_start[2]),
     .frame_slot     (sts_frame_slot[2]),
+    .result0_first  (res0_first[2]),
     .result0_last   (res0_last[2]),
     .result0_slot   (res0_slot[2]),
+    .result1_first  (res1_first[2]),
     .result1_last   (res1_last[2]),
     .result1_slot   (res1_slot[2])
   );
@@ -244,8 +252,10 @@ module csirx_core_regs
     .lost_slot1     (sts_lost_slot1[3]),
     .frame_start    (sts_frame_start[3]),
     .frame_slot     (sts_frame_slot[3]),
+    .result0_first  (res0_first[3]),
     .result0_last   (res0_last[3]),
     .result0_slot   (res0_slot[3]),
+    .result1_first  (res1_first[3]),
     .result1_last   (res1_last[3]),
     .result1_slot   (res1_slot[3])
   );

@@ -35,11 +35,13 @@ module csirx_port_edge (
   input  logic [7:0]  res0_bin,
   input  logic [31:0] res0_data,
   input  logic [1:0]  res0_slot,
+  input  logic        res0_first,
   input  logic        res0_last,
   input  logic        res1_valid,
   input  logic [7:0]  res1_bin,
   input  logic [31:0] res1_data,
   input  logic [1:0]  res1_slot,
+  input  logic        res1_first,
   input  logic        res1_last,
 
   // REGISTERED STATUS
@@ -63,11 +65,13 @@ module csirx_port_edge (
   output logic [7:0]  result0_bin,
   output logic [31:0] result0_data,
   output logic [1:0]  result0_slot,
+  output logic        result0_first,
   output logic        result0_last,
   output logic        result1_valid,
   output logic [7:0]  result1_bin,
   output logic [31:0] result1_data,
   output logic [1:0]  result1_slot,
+  output logic        result1_first,
   output logic        result1_last
 );
 
@@ -141,22 +145,26 @@ module csirx_port_edge (
       result0_bin <= '0;
       result0_data <= '0;
       result0_slot <= '0;
+      result0_first <= 1'b0;
       result0_last <= 1'b0;
       result1_valid <= 1'b0;
       result1_bin <= '0;
       result1_data <= '0;
       result1_slot <= '0;
+      result1_first <= 1'b0;
       result1_last <= 1'b0;
     end else begin
       result0_valid <= res0_valid;
       result0_bin <= res0_bin;
       result0_data <= res0_data;
       result0_slot <= res0_slot;
+      result0_first <= res0_valid & res0_first;
       result0_last <= res0_valid & res0_last;
       result1_valid <= res1_valid;
       result1_bin <= res1_bin;
       result1_data <= res1_data;
       result1_slot <= res1_slot;
+      result1_first <= res1_valid & res1_first;
       result1_last <= res1_valid & res1_last;
     end
   end

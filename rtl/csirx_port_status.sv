@@ -37,8 +37,10 @@ module csirx_port_status (
   input  logic [1:0]  lost_slot1,
   input  logic        frame_start,
   input  logic [1:0]  frame_slot,
+  input  logic        result0_first,
   input  logic        result0_last,
   input  logic [1:0]  result0_slot,
+  input  logic        result1_first,
   input  logic        result1_last,
   input  logic [1:0]  result1_slot
 );
@@ -57,8 +59,10 @@ module csirx_port_status (
   logic [1:0]      lost_slot1_q;
   logic            frame_start_q;
   logic [1:0]      frame_slot_in_q;
+  logic            first0_q;
   logic            last0_q;
   logic [1:0]      slot0_q;
+  logic            first1_q;
   logic            last1_q;
   logic [1:0]      slot1_q;
 
@@ -69,6 +73,7 @@ module csirx_port_status (
   logic [1:0][3:0] full_q;                    // [channel][slot]
   logic [1:0][3:0] lost_q;
   logic [1:0][3:0] full_set;
+  logic [1:0][3:0] slot_reuse;                // a new chirp starts writing the slot
   logic [1:0][3:0] lost_set;
   logic [1:0][3:0] full_clear;
   logic [1:0][3:0] lost_clear;
@@ -111,8 +116,10 @@ module csirx_port_status (
       lost_slot1_q <= '0;
       frame_start_q <= 1'b0;
       frame_slot_in_q <= '0;
+      first0_q <= 1'b0;
       last0_q <= 1'b0;
       slot0_q <= '0;
+      first1_q <= 1'b0;
       last1_q <= 1'b0;
       slot1_q <= '0;
     end else begin
@@ -130,8 +137,10 @@ module csirx_port_status (
       lost_slot1_q <= lost_slot1;
       frame_start_q <= frame_start;
       frame_slot_in_q <= frame_slot;
+      first0_q <= result0_first;
       last0_q <= result0_last;
       slot0_q <= result0_slot;
+      first1_q <= result1_first;
       last1_q <= result1_last;
       slot1_q <= result1_slot;
     end
@@ -159,10 +168,15 @@ module csirx_port_status (
   assign vc1_id = vc1_q;
 
   // SLOT STATUS
-  // A set beats a clear of the same cycle, and a lost position clears the full flag unless
-  // a chirp of that slot completes in the same cycle.
+  // A chirp's first output takes the full flag of its slot away, two to five cycles before its
+  // first bin pair reaches the SRAM, so a flag that is still set after a DSP read proves that
+  // no beat of that read met the next chirp. The flag is set again by the chirp's last output.
+  // A set beats a clear of the same cycle, and a lost position clears the full flag unless a
+  // chirp of that slot completes in the same cycle.
   assign full_set[0] = last0_q ? 4'b0001 << slot0_q : 4'b0000;
   assign full_set[1] = last1_q ? 4'b0001 << slot1_q : 4'b0000;
+  assign slot_reuse[0] = first0_q ? 4'b0001 << slot0_q : 4'b0000;
+  assign slot_reuse[1] = first1_q ? 4'b0001 << slot1_q : 4'b0000;
   assign lost_set[0] = lost_event_q[0] ? 4'b0001 << lost_slot0_q : 4'b0000;
   assign lost_set[1] = lost_event_q[1] ? 4'b0001 << lost_slot1_q : 4'b0000;
   assign full_clear[0] = slot_clear ? write_data[3:0] : 4'b0000;
@@ -170,10 +184,10 @@ module csirx_port_status (
   assign lost_clear[0] = slot_clear ? write_data[11:8] : 4'b0000;
   assign lost_clear[1] = slot_clear ? write_data[15:12] : 4'b0000;
 
-  // A chirp that completes into a slot still full overwrote it, unless software clears the
+  // A new chirp that starts on a slot still full overwrites it, unless software clears the
   // flag in that very cycle. The overrun is registered once more before it is counted.
-  assign slot_overrun[0] = |(full_set[0] & full_q[0] & ~full_clear[0]);
-  assign slot_overrun[1] = |(full_set[1] & full_q[1] & ~full_clear[1]);
+  assign slot_overrun[0] = |(slot_reuse[0] & full_q[0] & ~full_clear[0]);
+  assign slot_overrun[1] = |(slot_reuse[1] & full_q[1] & ~full_clear[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,8 +196,8 @@ module csirx_port_status (
       slot_overrun_q <= '0;
     end else begin
       slot_overrun_q <= slot_overrun;
-      full_q[0] <= full_set[0] | (full_q[0] & ~full_clear[0] & ~lost_set[0]);
-      full_q[1] <= full_set[1] | (full_q[1] & ~full_clear[1] & ~lost_set[1]);
+      full_q[0] <= full_set[0] | (full_q[0] & ~full_clear[0] & ~lost_set[0] & ~slot_reuse[0]);
+      full_q[1] <= full_set[1] | (full_q[1] & ~full_clear[1] & ~lost_set[1] & ~slot_reuse[1]);
       lost_q[0] <= lost_set[0] | (lost_q[0] & ~lost_clear[0]);
       lost_q[1] <= lost_set[1] | (lost_q[1] & ~lost_clear[1]);
     end

@@ -164,11 +164,13 @@ module evreux_csirx (
   logic [3:0][7:0]    partition_res0_bin;
   logic [3:0][31:0]   partition_res0_data;
   logic [3:0][1:0]    partition_res0_slot;
+  logic [3:0]         partition_res0_first;
   logic [3:0]         partition_res0_last;
   logic [3:0]         partition_res1_valid;
   logic [3:0][7:0]    partition_res1_bin;
   logic [3:0][31:0]   partition_res1_data;
   logic [3:0][1:0]    partition_res1_slot;
+  logic [3:0]         partition_res1_first;
   logic [3:0]         partition_res1_last;
 
   // REGISTERED AT THE PARTITION EDGES
@@ -190,11 +192,13 @@ module evreux_csirx (
   logic [3:0][7:0]    result0_bin;
   logic [3:0][31:0]   result0_data;
   logic [3:0][1:0]    result0_slot;
+  logic [3:0]         result0_first;
   logic [3:0]         result0_last;
   logic [3:0]         result1_valid;
   logic [3:0][7:0]    result1_bin;
   logic [3:0][31:0]   result1_data;
   logic [3:0][1:0]    result1_slot;
+  logic [3:0]         result1_first;
   logic [3:0]         result1_last;
 
   // BANK READS
@@ -293,11 +297,13 @@ module evreux_csirx (
     .res0_bin           (partition_res0_bin[0]),
     .res0_data          (partition_res0_data[0]),
     .res0_slot          (partition_res0_slot[0]),
+    .res0_first         (partition_res0_first[0]),
     .res0_last          (partition_res0_last[0]),
     .res1_valid         (partition_res1_valid[0]),
     .res1_bin           (partition_res1_bin[0]),
     .res1_data          (partition_res1_data[0]),
     .res1_slot          (partition_res1_slot[0]),
+    .res1_first         (partition_res1_first[0]),
     .res1_last          (partition_res1_last[0]),
     .ecc_corrected      (ecc_corrected[0]),
     .header_error       (header_error[0]),
@@ -317,11 +323,13 @@ module evreux_csirx (
     .result0_bin        (result0_bin[0]),
     .result0_data       (result0_data[0]),
     .result0_slot       (result0_slot[0]),
+    .result0_first      (result0_first[0]),
     .result0_last       (result0_last[0]),
     .result1_valid      (result1_valid[0]),
     .result1_bin        (result1_bin[0]),
     .result1_data       (result1_data[0]),
     .result1_slot       (result1_slot[0]),
+    .result1_first      (result1_first[0]),
     .result1_last       (result1_last[0])
   );
 
@@ -355,11 +363,13 @@ module evreux_csirx (
     .res0_bin           (partition_res0_bin[1]),
     .res0_data          (partition_res0_data[1]),
     .res0_slot          (partition_res0_slot[1]),
+    .res0_first         (partition_res0_first[1]),
     .res0_last          (partition_res0_last[1]),
     .res1_valid         (partition_res1_valid[1]),
     .res1_bin           (partition_res1_bin[1]),
     .res1_data          (partition_res1_data[1]),
     .res1_slot          (partition_res1_slot[1]),
+    .res1_first         (partition_res1_first[1]),
     .res1_last          (partition_res1_last[1]),
     .ecc_corrected      (ecc_corrected[1]),
     .header_error       (header_error[1]),
@@ -379,11 +389,13 @@ module evreux_csirx (
     .result0_bin        (result0_bin[1]),
     .result0_data       (result0_data[1]),
     .result0_slot       (result0_slot[1]),
+    .result0_first      (result0_first[1]),
     .result0_last       (result0_last[1]),
     .result1_valid      (result1_valid[1]),
     .result1_bin        (result1_bin[1]),
     .result1_data       (result1_data[1]),
     .result1_slot       (result1_slot[1]),
+    .result1_first      (result1_first[1]),
     .result1_last       (result1_last[1])
   );
 
@@ -417,11 +429,13 @@ module evreux_csirx (
     .res0_bin           (partition_res0_bin[2]),
     .res0_data          (partition_res0_data[2]),
     .res0_slot          (partition_res0_slot[2]),
+    .res0_first         (partition_res0_first[2]),
     .res0_last          (partition_res0_last[2]),
     .res1_valid         (partition_res1_valid[2]),
     .res1_bin           (partition_res1_bin[2]),
     .res1_data          (partition_res1_data[2]),
     .res1_slot          (partition_res1_slot[2]),
+    .res1_first         (partition_res1_first[2]),
     .res1_last          (partition_res1_last[2]),
     .ecc_corrected      (ecc_corrected[2]),
     .header_error       (header_error[2]),
@@ -441,11 +455,13 @@ module evreux_csirx (
     .result0_bin        (result0_bin[2]),
     .result0_data       (result0_data[2]),
     .result0_slot       (result0_slot[2]),
+    .result0_first      (result0_first[2]),
     .result0_last       (result0_last[2]),
     .result1_valid      (result1_valid[2]),
     .result1_bin        (result1_bin[2]),
     .result1_data       (result1_data[2]),
     .result1_slot       (result1_slot[2]),
+    .result1_first      (result1_first[2]),
     .result1_last       (result1_last[2])
   );
 
@@ -479,11 +495,13 @@ module evreux_csirx (
     .res0_bin           (partition_res0_bin[3]),
     .res0_data          (partition_res0_data[3]),
     .res0_slot          (partition_res0_slot[3]),
+    .res0_first         (partition_res0_first[3]),
     .res0_last          (partition_res0_last[3]),
     .res1_valid         (partition_res1_valid[3]),
     .res1_bin           (partition_res1_bin[3]),
     .res1_data          (partition_res1_data[3]),
     .res1_slot          (partition_res1_slot[3]),
+    .res1_first         (partition_res1_first[3]),
     .res1_last          (partition_res1_last[3]),
     .ecc_corrected      (ecc_corrected[3]),
     .header_error       (header_error[3]),
@@ -503,11 +521,13 @@ module evreux_csirx (
     .result0_bin        (result0_bin[3]),
     .result0_data       (result0_data[3]),
     .result0_slot       (result0_slot[3]),
+    .result0_first      (result0_first[3]),
     .result0_last       (result0_last[3]),
     .result1_valid      (result1_valid[3]),
     .result1_bin        (result1_bin[3]),
     .result1_data       (result1_data[3]),
     .result1_slot       (result1_slot[3]),
+    .result1_first      (result1_first[3]),
     .result1_last       (result1_last[3])
   );
 
@@ -557,13 +577,13 @@ module evreux_csirx (
     .res0_bin          (partition_res0_bin[0]),
     .res0_data         (partition_res0_data[0]),
     .res0_slot         (partition_res0_slot[0]),
-    .res0_first        (),
+    .res0_first        (partition_res0_first[0]),
     .res0_last         (partition_res0_last[0]),
     .res1_valid        (partition_res1_valid[0]),
     .res1_bin          (partition_res1_bin[0]),
     .res1_data         (partition_res1_data[0]),
     .res1_slot         (partition_res1_slot[0]),
-    .res1_first        (),
+    .res1_first        (partition_res1_first[0]),
     .res1_last         (partition_res1_last[0]),
     .scan_clk          (scan_clk),
     .scan_mode         (scan_mode),
@@ -617,13 +637,13 @@ module evreux_csirx (
     .res0_bin          (partition_res0_bin[1]),
     .res0_data         (partition_res0_data[1]),
     .res0_slot         (partition_res0_slot[1]),
-    .res0_first        (),
+    .res0_first        (partition_res0_first[1]),
     .res0_last         (partition_res0_last[1]),
     .res1_valid        (partition_res1_valid[1]),
     .res1_bin          (partition_res1_bin[1]),
     .res1_data         (partition_res1_data[1]),
     .res1_slot         (partition_res1_slot[1]),
-    .res1_first        (),
+    .res1_first        (partition_res1_first[1]),
     .res1_last         (partition_res1_last[1]),
     .scan_clk          (scan_clk),
     .scan_mode         (scan_mode),
@@ -677,13 +697,13 @@ module evreux_csirx (
     .res0_bin          (partition_res0_bin[2]),
     .res0_data         (partition_res0_data[2]),
     .res0_slot         (partition_res0_slot[2]),
-    .res0_first        (),
+    .res0_first        (partition_res0_first[2]),
     .res0_last         (partition_res0_last[2]),
     .res1_valid        (partition_res1_valid[2]),
     .res1_bin          (partition_res1_bin[2]),
     .res1_data         (partition_res1_data[2]),
     .res1_slot         (partition_res1_slot[2]),
-    .res1_first        (),
+    .res1_first        (partition_res1_first[2]),
     .res1_last         (partition_res1_last[2]),
     .scan_clk          (scan_clk),
     .scan_mode         (scan_mode),
@@ -737,13 +757,13 @@ module evreux_csirx (
     .res0_bin          (partition_res0_bin[3]),
     .res0_data         (partition_res0_data[3]),
     .res0_slot         (partition_res0_slot[3]),
-    .res0_first        (),
+    .res0_first        (partition_res0_first[3]),
     .res0_last         (partition_res0_last[3]),
     .res1_valid        (partition_res1_valid[3]),
     .res1_bin          (partition_res1_bin[3]),
     .res1_data         (partition_res1_data[3]),
     .res1_slot         (partition_res1_slot[3]),
-    .res1_first        (),
+    .res1_first        (partition_res1_first[3]),
     .res1_last         (partition_res1_last[3]),
     .scan_clk          (scan_clk),
     .scan_mode         (scan_mode),
@@ -989,8 +1009,10 @@ module evreux_csirx (
     .sts_lost_slot1     (lost_slot1),
     .sts_frame_start    (frame_start),
     .sts_frame_slot     (frame_slot),
+    .res0_first         (result0_first),
     .res0_last          (result0_last),
     .res0_slot          (result0_slot),
+    .res1_first         (result1_first),
     .res1_last          (result1_last),
     .res1_slot          (result1_slot)
   );
