@@ -32,6 +32,7 @@ module csirx_axi_regs (
   output logic [3:0]  write_strobe,
   output logic [11:2] read_address,
   input  logic [31:0] core_read_data,
+  input  logic        write_taken,           // the core registers act on a write at the next edge
   input  logic        irq_pending
 );
 
@@ -54,7 +55,6 @@ module csirx_axi_regs (
   logic        have_address;
   logic        have_data;
   logic        complete;
-  logic        in_progress;
   logic        lost;
   logic        issue;
   logic        bvalid_next;
@@ -89,15 +89,16 @@ module csirx_axi_regs (
   end
 
   // WRITE HANDSHAKES
-  // One write at a time. A core reset seen between the first handshake and the response
-  // marks the write lost: it is not passed on and is answered SLVERR.
+  // One write at a time. A core reset seen while a channel is held marks the write lost, and
+  // it is not passed on. The response comes from the core side's write_taken at the edge where
+  // the core registers act, so it is OKAY exactly when they take the write. A core reset that
+  // stops the write clears write_taken too.
   assign aw_fire = s_axi_awvalid & awready_q;
   assign w_fire = s_axi_wvalid & wready_q;
   assign have_address = address_held_q | aw_fire;
   assign have_data = data_held_q | w_fire;
   assign complete = have_address & have_data;
-  assign in_progress = have_address | have_data | execute_q;
-  assign lost = in_progress & (lost_q | ~core_alive_q);
+  assign lost = (have_address | have_data) & (lost_q | ~core_alive_q);
   assign issue = complete & ~lost;
   assign bvalid_next = execute_q | (bvalid_q & ~s_axi_bready);
 
@@ -123,10 +124,10 @@ module csirx_axi_regs (
       address_held_q <= have_address & ~complete;
       data_held_q <= have_data & ~complete;
       execute_q <= complete;
-      lost_q <= lost & ~execute_q;
+      lost_q <= lost;
       bvalid_q <= bvalid_next;
       if (execute_q) begin
-        bresp_q <= lost ? SLVERR : OKAY;
+        bresp_q <= write_taken ? OKAY : SLVERR;
       end
     end
   end

@@ -12,6 +12,7 @@ module csirx_core_regs
   input  logic [3:0]      write_strobe,
   input  logic [11:2]     read_address,
   output logic [31:0]     read_data,
+  output logic            write_taken,
   output logic            irq_pending,
 
   // CONFIGURATION
@@ -47,6 +48,7 @@ module csirx_core_regs
   logic            toggle_seen_q;
   logic            write_request;
   logic            clear_request;
+  logic            write_taken_q;
   logic            irq_enable_write_q;
   logic [7:0]      irq_enable_q;
   logic [7:0]      irq_status;
@@ -65,7 +67,9 @@ module csirx_core_regs
   // WRITE DECODE
   // The AXI side flips write_toggle once per write and holds the command until after the
   // second core edge. The decoded strobes last exactly one core cycle. Clears need at least
-  // one byte strobe, as every other write does.
+  // one byte strobe, as every other write does. write_taken_q is loaded beside the strobes and
+  // cleared by the same reset, and the AXI side answers from it at the edge where the strobes
+  // act, so a core reset that stops the write also turns its response into SLVERR.
   assign write_request = write_toggle ^ toggle_seen_q;
   assign clear_request = write_request & (write_strobe != 4'd0);
   assign write_page = write_address[11:8];
@@ -74,6 +78,7 @@ module csirx_core_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen_q <= 1'b0;
+      write_taken_q <= 1'b0;
       irq_enable_write_q <= 1'b0;
       control_write_q <= '0;
       slot_clear_q <= '0;
@@ -81,6 +86,7 @@ module csirx_core_regs
       counter_clear_q <= '0;
     end else begin
       toggle_seen_q <= write_toggle;
+      write_taken_q <= write_request;
       irq_enable_write_q <= write_request & (write_page == 4'd0) & (write_word == 6'd3);
       for (int p = 0; p < 4; p++) begin
         control_write_q[p] <= write_request & (write_page == 4'(p + 1)) & (write_word == 6'd0);
@@ -92,6 +98,8 @@ module csirx_core_regs
       end
     end
   end
+
+  assign write_taken = write_taken_q;
 
   // INTERRUPTS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -216,6 +216,7 @@ module evreux_csirx (
   logic [3:0]         write_strobe;
   logic [11:2]        read_address_axi;
   logic [31:0]        core_read_data;
+  logic               write_taken;
   logic               irq_pending;
   logic               core_view_clear_n;
 
@@ -979,6 +980,7 @@ module evreux_csirx (
     .write_strobe   (write_strobe),
     .read_address   (read_address_axi),
     .core_read_data (core_read_data),
+    .write_taken    (write_taken),
     .irq_pending    (irq_pending)
   );
 
@@ -991,6 +993,7 @@ module evreux_csirx (
     .write_strobe       (write_strobe),
     .read_address       (read_address_axi),
     .read_data          (core_read_data),
+    .write_taken        (write_taken),
     .irq_pending        (irq_pending),
     .cfg_lane_enable    (lane_enable),
     .cfg_vc0_id         (vc0_id),
