@@ -81,8 +81,15 @@ set exchange {}
 foreach {from to} {axi_clk core_clk core_clk axi_clk} {
   foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1] {
+    # Scan paths through the lockup latches are no data exchange.
+    if {[string match */SCD [get_full_name [get_property $path endpoint]]]} {
+      continue
+    }
     set pin [expr {$to eq "core_clk" ? [get_property $path endpoint] : [get_property $path startpoint]}]
     set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[llength [get_pins -quiet $cell/CLK]] == 0} {
+      continue
+    }
     dict set exchange $cell [get_property [get_pins $cell/CLK] arrival_max_rise]
   }
 }
