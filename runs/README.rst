@@ -265,3 +265,33 @@ outside the macros and their keep-outs.
      - not run
      - 444,018
      - 0.299
+   * - `top_route <top_route.rst>`_, flow of f49044e, constraints of 5ad747e
+     - top, routed views of 30d2b5f
+     - clock tree
+     - +0.346
+     - 0
+     - +0.140
+     - not run
+     - not run
+     - 504,802
+     - 0.422
+   * - same
+     - top, routed views of 30d2b5f
+     - global route
+     - +0.055
+     - 0
+     - +0.120
+     - 13
+     - not run
+     - 519,013
+     - 0.434
+   * - same
+     - top, routed views of 30d2b5f
+     - detailed route, extracted
+     - +0.263
+     - 0
+     - +0.057
+     - 13
+     - 0
+     - 519,094
+     - 0.434
