@@ -122,10 +122,16 @@ stayed a track or two short in places, and C2 had tracks to spare.
      - 8
    * - shift hold repair and repair margins (last run)
      - 13
+   * - Metal3 at 40% and Metal2 at 0 in the gaps (not kept)
+     - 2
 
 Every edge over the adjusted capacity has free tracks::
 
     [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 13 tracks; all have free tracks.
+
+The last row was not kept. Its repair on the global routes rebuilt the read
+select behind ``u_bank_set1.data_valid1_q`` for an estimate of +0.050 ns, and
+the extracted top then missed core_clk by 0.709 ns on seven endpoints.
 
 The final power check stopped the first complete run: the partitions'
 TopMetal2 straps stood apart from the strip's grid, because no top
