@@ -41,13 +41,10 @@ slew), and the hooks then set three things that it left out:
 
 The builder also put a root buffer on each byte clock. A byte clock only runs
 4 um from its PHY pin to its partition, so the buffer landed in the strip 1.2
-mm away and delayed the clock by 1.1 to 1.4 ns against the PPI data. The first
+mm away and delayed the clock by 1.1 to 1.4 ns against the PPI data, over
+3.4 to 4.1 mm of wire with up to 1.16 ns of slew at the partition pin. The first
 tree run (earlier outline) then found 1,686 endpoints short of hold, with the
-lane inputs of all 16 lanes the worst::
-
-    [INFO CTS-0901]  Latency 1117.8 - 1117.8 ps, skew 0.0 ps, largest slew at a register 792.0 ps, wire 3454 um
-
-The hook takes those 16 buffers out again and puts the PHY nets under
+lane inputs of all 16 lanes the worst. The hook takes those 16 buffers out again and puts the PHY nets under
 ``dont_touch``, since a hold buffer on a lane enable had also gone into the
 strip and cost that output 0.65 ns of setup.
 
@@ -125,19 +122,19 @@ stayed a track or two short in places, and C2 had tracks to spare.
    * - Metal3 at 40% and Metal2 at 0 in the gaps (not kept)
      - 2
 
-Every edge over the adjusted capacity has free tracks::
+In the last run 13 gcell edges are one track over the adjusted capacity, and
+every one of them has free tracks.
 
-    [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 13 tracks; all have free tracks.
-
-The last row was not kept. Its repair on the global routes rebuilt the read
-select behind ``u_bank_set1.data_valid1_q`` for an estimate of +0.050 ns, and
-the extracted top then missed core_clk by 0.709 ns on seven endpoints.
+The row of Metal3 at 40% was not kept. Its repair on the global routes rebuilt
+the read select behind ``u_bank_set1.data_valid1_q`` for an estimate of +0.050
+ns, and the extracted top then missed core_clk by 0.709 ns on seven endpoints.
 
 The final power check stopped the first complete run: the partitions'
-TopMetal2 straps stood apart from the strip's grid, because no top
-TopMetal1 strap ran between the partitions (PSM-0069 on VDD and VSS). A pair
-now runs up the middle of each channel between partitions, 3.9 um from either
-partition, and on through the column gap above it.
+TopMetal2 straps stood apart from the strip's grid, because no top TopMetal1
+strap ran between the partitions, and VDD and VSS were both cut off at the
+four partitions. A pair now runs up the middle of each channel between
+partitions, 3.9 um from either partition, and on through the column gap above
+it.
 
 Detailed routing
 ----------------
