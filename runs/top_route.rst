@@ -44,7 +44,9 @@ The builder also put a root buffer on each byte clock. A byte clock only runs
 mm away and delayed the clock by 1.1 to 1.4 ns against the PPI data, over
 3.4 to 4.1 mm of wire with up to 1.16 ns of slew at the partition pin. The first
 tree run (earlier outline) then found 1,686 endpoints short of hold, with the
-lane inputs of all 16 lanes the worst. The hook takes those 16 buffers out again and puts the PHY nets under
+lane inputs of all 16 lanes the worst.
+
+The hook takes those 16 buffers out again and puts the PHY nets under
 ``dont_touch``, since a hold buffer on a lane enable had also gone into the
 strip and cost that output 0.65 ns of setup.
 
