@@ -25,10 +25,11 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # With scan_en at 0 no scan flop takes its scan input, but the library's scan-input checks carry no
 # condition on the enable. Where a chain changes clock tree through a lockup latch these paths
-# cross clocks, so every scan input keeps the crossing bound, and its hold is checked in shift.
+# cross clocks, so every scan input fed by a register keeps the crossing bound, and its hold is
+# checked in shift. Paths from the scan_in ports keep their port budget below.
 set scan_inputs [get_pins */SCD]
-set_max_delay 3.0 -ignore_clock_latency -to $scan_inputs
-set_false_path -hold -to $scan_inputs
+set_max_delay 3.0 -ignore_clock_latency -from [all_registers] -to $scan_inputs
+set_false_path -hold -from [all_registers] -to $scan_inputs
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
