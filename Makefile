@@ -100,12 +100,16 @@ place-port: synth-port
 
 .PHONY: route-port
 route-port: place-port
-	$(LAYOUT_MAKE) cts-port grt-port route-port final-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
+	$(LAYOUT_MAKE) cts-port grt-port route-port final-port views-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
 
-.PHONY: place-top
-place-top: place-port
+# The top is placed and routed on the views of the routed partition.
+.PHONY: place-top route-top
+place-top: route-port
 	$(MAKE) --no-print-directory synth-top
 	$(LAYOUT_MAKE) place-top TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/$(TOP).func.sdc
+
+route-top: place-top
+	$(LAYOUT_MAKE) cts-top grt-top route-top final-top TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/$(TOP).func.sdc
 
 # EQUIVALENCE
 # The synthesized netlist of each level against its RTL, the partition a black box at the top.
@@ -171,7 +175,7 @@ scan-shift: place-top
 	bash tests/scan_shift.sh
 
 CI_STEPS := tools-check function-port function-top bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests \
-	synth-port equiv-port place-port route-port synth-top equiv-top place-top early-port early-top floorplan-check scan-shift
+	synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top early-port early-top floorplan-check scan-shift
 
 .PHONY: ci
 ci:
@@ -188,6 +192,6 @@ ci:
 # SIGN-OFF
 # Both levels from their sources to GDS, then the whole sign-off run of each, the partition first.
 .PHONY: signoff
-signoff: route-port place-top project-tests scan-shift
+signoff: route-top project-tests scan-shift
 	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
