@@ -18,7 +18,7 @@ core clock, in two sign-off levels.
    * - partition
      - ``csirx_port``
      - ``u_port0`` to ``u_port3``, one hardened view placed four times
-     - 21,440 each (synthesis)
+     - 21,366 each (synthesis)
      - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (chirp buffers),
        1 x ``RM_IHPSG13_2P_64x32_c2`` (FFT stage-2 delay)
    * - top
@@ -63,25 +63,25 @@ north edge, are:
        (16 entries of 10 bits). The write and read pointers cross in Gray code
        through ``csirx_sync_cell``. A full buffer drops bytes and pulses
        ``sts_lane_overflow``.
-   * - ``u_deskew_merge`` (``csirx_deskew_merge``)
+   * - ``u_deskew_merge`` (``csirx_deskew_merge``, ``csirx_header_ecc``)
      - Registers each lane's read data in the core domain, holds every lane
        until all four show a start mark, then pops them together into 32-bit
        words with byte enables. A lane whose end mark has been popped takes no
-       part in later words of the packet. The packet is aborted when a lane
-       stays empty past the skew window while others hold data, a lane is
-       disabled, the lanes end out of order, or a lane still in the packet
+       part in later words of the packet. The merge checks and corrects the
+       header of the first word, so it knows the packet's length and which
+       lanes still owe a byte. The packet is aborted when a lane stays empty
+       past the skew window while others hold data, a lane is disabled, the
+       lanes that owe bytes end out of order, or a lane still in the packet
        shows a new start mark. An abort pulses ``sts_deskew_error`` once and
-       flushes every lane to its next start mark. A start mark that no other
-       lane joins within the window is dropped with its lane's bytes and is
-       no burst. Between an abort and the next aligned burst it counts
-       nothing, so a lane that breaks and restarts in mid-packet costs one
-       error.
-   * - ``u_packet`` (``csirx_packet``, ``csirx_header_ecc``, ``csirx_crc16``)
-     - Header ECC (corrects one bit, flags two), virtual channel and data
-       type decode, word count, CRC-16 for each of the two channels, and the
-       chirp numbering and slots of `Chirp numbering and slots`_. The CRC
-       folds one 32-bit word with its byte enables into 16 bits of state in
-       one cycle.
+       flushes every lane to its next start mark. After the packet's last
+       word every lane runs on to its end mark without checks, so trail bytes
+       are ignored. The rules are those of the interface specification (PHY
+       interface).
+   * - ``u_packet`` (``csirx_packet``, ``csirx_crc16``)
+     - Virtual channel and data type decode of the corrected header, word
+       count, CRC-16 for each of the two channels, and the chirp numbering and
+       slots of `Chirp numbering and slots`_. The CRC folds one 32-bit word
+       with its byte enables into 16 bits of state in one cycle.
    * - ``u_unpack`` (``csirx_unpack``)
      - A byte rotator from 32-bit words to 24-bit RAW12 samples, up to one
        sample per cycle.
@@ -226,7 +226,11 @@ Front-end latency
 The specification limits the time from a byte at the last-arriving lane's pin
 to its merged word to 10 core cycles. The sync search runs on the capture
 register and the elastic buffer is written in the same byte clock, and the
-lane read data is registered once in the core domain.
+lane read data is registered once in the core domain. The capture and
+pointer registers are clocked one byte-clock insertion after the pin's edge,
+which the table counts once. The routed partition has 0.82 to 0.94 ns of
+byte-clock insertion (``runs/port_route.rst``), and we budget at most 2.0 ns
+at these registers.
 
 .. list-table::
    :header-rows: 1
@@ -234,13 +238,17 @@ lane read data is registered once in the core domain.
    * - Step to the merged word (core cycles)
      - 900 Mb/s
      - 450 Mb/s
-   * - pin to capture register (the byte is valid 1.0 ns after its launching
-       edge at the earliest, so up to one byte clock less 1.0 ns)
+   * - pin to capture edge at the pin (the byte is valid 1.0 ns after its
+       launching edge at the earliest, so up to one byte clock less 1.0 ns)
      - 1.18
      - 2.52
    * - capture register to buffer write, with the sync search
      - 1.33
      - 2.67
+   * - byte-clock insertion at the capture and pointer registers, 0.94 ns
+       routed (2.0 ns budget: 0.30)
+     - 0.14
+     - 0.14
    * - Gray write pointer to the first synchronizer stage (3.0 ns path and
        up to one cycle of phase)
      - 1.45
@@ -255,14 +263,14 @@ lane read data is registered once in the core domain.
      - 1.0
      - 1.0
    * - bound, last-arriving lane
-     - 7.0
-     - 9.6
+     - 7.1
+     - 9.8
    * - measured worst (``tests/frontend_latency.sh``)
      - 6.39
      - 9.10
    * - margin of the bound to the limit of 10
-     - 3.0
-     - 0.4
+     - 2.9
+     - 0.2
 
 A first stage that goes metastable and resolves to the old pointer value
 takes the new one at the next edge, which the cycle of phase already covers.
@@ -270,9 +278,13 @@ The last word of a packet waits for the end entries of the lanes that carry
 no byte of it, so its arrival is taken as the fall of the last lane's
 ``rx_active``. The measurement ran 24 bursts per rate with four byte times of
 skew and 100 ppm of clock offset, on the partition with zero-delay pointer
-paths, and it fails when its limit is set to 5. At 450 Mb/s, now the fastest
-rate with sustained chirps, the margin is small, so the capture and write
-stages must not grow.
+paths and no clock insertion, and it fails when its limit is set to 5.
+
+Two byte clocks of the bound scale with the lane rate, so the limit of 10 is
+met from about 430 Mb/s up. It is met at 450 Mb/s, the fastest rate with
+sustained chirps, with 0.2 cycles to spare (0.1 at the 2.0 ns insertion
+budget), so the capture and write stages must not grow. Lanes below about
+430 Mb/s are received and checked, with a longer latency.
 
 The elastic buffer must hold the tolerated skew of four bytes, the write
 pointer's latency (about three byte times), two entries of read pipeline and
@@ -283,11 +295,16 @@ end of a burst is an entry of its own, so a burst of ``b`` bytes takes
 faster than any byte clock, so the fill does not grow past skew and latency
 during a burst.
 
-The merge waits for a missing lane for a skew window of 16 core cycles, which
-covers four byte times and the synchronizer phase down to about 340 Mb/s. An
-enabled lane's buffer reaching 10 entries ends the window early, so a stopped
-lane does not overflow the others at the full rate.
-
+The merge waits for a missing lane for a skew window of 64 core cycles. Four
+byte times and one cycle of synchronizer phase fit in it down to about
+78 Mb/s, which covers the D-PHY minimum of 80 Mb/s, the block's minimum lane
+rate. An enabled lane's buffer reaching 7 entries, as seen from the core,
+ends the window early, so a stopped lane does not overflow the others at the
+full rate. In a monitored run at 900 Mb/s with four byte times of skew the
+leading lanes held at most 4 entries while they waited. With a lane clock
+stopped in mid-packet the fullest buffer of the others reached 11 of its 16
+entries on the write side (14 with the earlier mark of 10), and no byte was
+dropped.
 
 Chirp buffer schedule
 ---------------------
@@ -450,6 +467,15 @@ alternating chirps 308 cycles apart overrun the shared datapath, which takes
 one chirp per 512 cycles, so at most about 60% of the chirps are admitted and
 the rest are refused. At slower lanes ``L`` and the spacing grow together by the
 packet time, so the margins grow.
+
+``THETA`` holds between consecutive chirps of one channel, across a frame
+boundary too. When a frame ends on channel 0 and the next frame's channel 0
+chirp follows its frame start at once, the two chirps of channel 0 are
+``P + 2Q`` apart (672 cycles at 450 Mb/s, 412 at 900 Mb/s), under ``THETA``
+(775 and 519). That chirp is refused as an overrun and its position is
+reported lost. A transmitter that leaves at least ``THETA - P - Q`` from the
+frame start to the next chirp (157 cycles, 1.05 us, at 450 Mb/s and 159 at
+900 Mb/s with two datapaths) keeps it.
 
 The first result (output position 0) leaves the array at ``T + 277`` or
 ``T + 278`` (the datapath's step phase), 279 or 280 cycles after
@@ -624,14 +650,32 @@ skid buffer covers the read pipeline, so ``dsp_rsp_ready`` may fall in any
 cycle without loss.
 
 ``csirx_core_regs`` keeps a full and a lost flag for each slot of each
-channel. The full flag is set three cycles after ``res<v>_last`` leaves the
-partition's register, and the chirp's last bin pair reaches the SRAM at most
-three cycles after that. Any DSP read that follows the flag through ``irq`` or
-an AXI read reaches the SRAM later. A full set on a slot whose full flag is
-still set (and not cleared in that cycle) is a slot overrun. A lost position
-sets the slot's lost flag and clears its full flag, unless a full set on that
-slot comes in the same cycle, which wins. A later full set does not clear the
-lost flag. Software clears both (write one to clear).
+channel. Cycles are counted in core edges after the edge ``E`` at which the
+partition's output register shows the event.
+
+- The full flag is set at ``E + 3`` after ``res<v>_last``. The chirp's last
+  bin pair reaches the SRAM at most three cycles after that, and any DSP read
+  that follows the flag through ``irq`` or an AXI read reaches the SRAM
+  later.
+- The full flag is cleared at ``E + 3`` after ``res<v>_first`` of the next
+  chirp on that slot. That chirp's first bin pair is written at ``E + 5`` to
+  ``E + 8`` (the first cycle of port ``p``'s write phase), so the clear leads
+  every write of the new chirp by 2 to 5 cycles.
+- If the flag was still set at that clear and software does not clear it in
+  the same cycle, the chirp is a slot overrun, recorded at ``E + 4``. A full
+  set never raises an overrun, because the same chirp's first output cleared
+  the flag 510 cycles earlier.
+- A lost position sets the slot's lost flag and clears its full flag, unless
+  a full set on that slot comes in the same cycle, which wins. A later full
+  set does not clear the lost flag. Software clears both (write one to
+  clear), and a set by hardware wins over a clear in the same cycle.
+
+Software reads SLOT_STATUS, reads the beats and reads SLOT_STATUS again. A
+full bit that is still set in the second read proves that no beat of that
+slot met the next chirp, because a beat reaches the DSP pins at least six
+cycles after its request is accepted and every SRAM read that can see the new
+chirp follows the clear. A bit that is clear in the second read may also
+follow an intact read, and software treats the slot as torn.
 
 
 Chirp numbering and slots
@@ -650,10 +694,19 @@ cannot be read still moves the count and later chirps keep their numbers.
   short packet, or a readable long packet that is not a chirp, takes none,
   even when it is aborted. A RAW12 packet on a virtual channel of neither
   channel is such a long packet.
-- A burst with an uncorrectable header, or one aborted before its four header
-  bytes, takes the next position and is lost. A burst in which no lane shows
-  the sync byte is never seen and takes none, and a start mark dropped alone
-  on one lane is no burst.
+- A burst whose header cannot be read (uncorrectable, or aborted before its
+  four header bytes) is classified by its length. The merge counts the words
+  of the burst that carry a byte, up to 128, and for a burst aborted before
+  its header it counts the entries of the lowest lane that showed a start
+  mark. A burst of at least 128 words takes the next position and is lost. A
+  shorter one takes none, and an uncorrectable header then pulses
+  ``sts_header_error`` only. A chirp is 194 words and a short packet one word
+  and a few trail words, so 128 separates them with margin either way, and a
+  chirp cut after two thirds of its bytes still takes its position. Note that
+  another long packet of 506 bytes or more with an unreadable header is taken
+  for a chirp.
+- A burst in which no lane shows the sync byte is never seen and takes none,
+  and a start mark dropped alone on one lane is no burst.
 - Position ``k`` belongs to channel ``k[0]`` and chirp number ``n = k >> 1``.
 - A chirp on the other channel's virtual channel skips one position, which is
   reported lost, and pulses ``sts_sequence_error``. The rule holds for every
@@ -675,6 +728,19 @@ unchanged. ``sts_frame_start`` reports it, and
 FRAME_STATUS shows it. ``frame_base`` is always even, so a slot pair always
 holds chirps ``n`` and ``n+1`` of one frame with ``n`` even, and a DSP beat
 never pairs chirps of different numbers or frames.
+
+Short bursts with unreadable headers therefore move nothing:
+
+- An uncorrectable frame end leaves the next frame's base as it was.
+- An uncorrectable frame start is not seen, so the next frame's chirps go on
+  counting in the old frame. They are skipped only where the channel order
+  breaks.
+- An unreadable short packet inside a frame moves no position, so later
+  chirps keep their numbers and slots.
+
+One case is still open. If channel 0 and channel 1 of one chirp each reach
+a single lane only, both start marks are dropped without a position, so the
+next chirp takes their positions and slot and no sequence error shows it.
 
 DSP drain deadline
 ~~~~~~~~~~~~~~~~~~
@@ -715,35 +781,46 @@ itself is overwritten by the new frame's position 4, after ``5P + 2Q``.
      - 2,428
      - 1,136
    * - across frames, ``u`` = 3 (the frame ends on channel 0 of an odd chirp
-       number)
-     - ``4P + 2Q``
-     - 1,862
-     - 828
+       number, so the new frame's position 0 is refused)
+     - ``5P + 2Q``
+     - 2,428
+     - 1,136
    * - across frames, ``u`` = 2 (an odd number of chirps per channel, three
        for example)
      - ``3P + 2Q``
      - 1,296
      - 520
    * - across frames, ``u`` = 1 (the frame ends on channel 0 of an even
-       chirp number)
-     - ``2P + 2Q``
-     - 730
-     - 212
+       chirp number, so the new frame's position 0 is refused)
+     - ``3P + 2Q``
+     - 1,296
+     - 520
    * - for comparison, slots restarting at 0 in every frame, six chirps per
        channel
      - ``P + 2Q``
      - 164
      - none
 
+A frame that ends on channel 0 (``u`` = 1 or 3) has its next chirp of
+channel 0 refused when it follows the frame start at once (see `Admission
+threshold`_). The new frame's position 1 then overwrites the older pair
+first, after ``(u + 2) P + 2Q``. The refused position is reported lost when
+its header is decided, and that clears channel 0's full flag of slot ``2k``
+about 800 cycles before an admitted chirp would have written there (the
+packet, the FFT and the write pipeline). At 450 Mb/s the flags can therefore
+prove that slot intact only for a read that ends within about 1,060 cycles
+of completion at ``u`` = 3, and at ``u`` = 1 never, because the flag clears
+before the pair completes. The lost flag reports that slot instead.
+
 At 450 Mb/s the DSP must therefore read a completed slot pair within 2,322
 cycles (15.5 us) when every frame holds an even number of chirps per channel,
-and otherwise within the ``D`` of the frame's ``u``, down to 730 cycles. A
-pair needs 128 beats, which take at least 171 cycles in the three read phases
-of its port. Slower lanes give more time. A sequence error can advance the
-position count without a packet and shorten ``Delta``. That case is reported
-by the sequence error flag and, where data is lost, by the slot overrun flag.
-A read that misses the deadline returns the newer chirp's bins, and the full
-flags tell software which slots to trust.
+and otherwise within 1,296 cycles. A pair needs 128 beats,
+which take at least 171 cycles in the three read phases of its port. Slower
+lanes give more time. A sequence error can advance the position count
+without a packet and shorten ``Delta``. That case is reported by the sequence
+error flag and, where data is lost, by the slot overrun flag. A read that
+misses the deadline returns the newer chirp's bins, and the second read of
+the flags in `Bank sets and DSP beats`_ shows which slots were read intact.
 
 
 Register map
@@ -823,7 +900,8 @@ writes, and reserved bits read 0.
      - RO, write clears
      - [15:0] saturating count of good chirps, both channels
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered on ``axi_clk``.
+``irq`` is the OR over the eight bits of IRQ_STATUS AND IRQ_ENABLE,
+registered on ``axi_clk``.
 The flags and counters are held on ``core_clk`` in ``csirx_core_regs`` and
 read as levels on ``axi_clk``. The access rules (write strobes, clears, and a
 set meeting a clear) are part of the interface specification.
@@ -873,7 +951,7 @@ AXI), and its core mux also drives the partitions' ``core_clk`` pins, so
   exchanges data with, which are placed together at the west end of the strip.
 - Byte-clock crossings are Gray pointers and two-stage synchronizers only,
   bounded by ``set_max_delay -ignore_clock_latency 3.0`` with the hold check
-  cut.
+  cut (see `Timing exceptions`_).
 - Core events reach the register file as sticky flags and counters on
   ``core_clk`` and are read as levels on ``axi_clk``. An AXI write that clears
   one acts in exactly one core cycle.
@@ -927,9 +1005,12 @@ Release, counted in edges after the edge at which the pin is seen high:
        7th or 8th core edge depending on the ``axi_clk`` phase
    * - AXI ready outputs after the AXI reset
      - at the 5th ``axi_clk`` edge
+   * - ``irq`` after the AXI reset
+     - follows IRQ_STATUS and IRQ_ENABLE again at the 3rd ``axi_clk`` edge
    * - a lane's byte side
-     - 2 byte-clock edges after its lane reset register rises, which needs
-       its enable bit
+     - at the 2nd rising byte-clock edge after its lane reset register
+       rises (the 3rd if the first synchronizer stage resolves late), which
+       needs its enable bit
 
 What each reset does alone:
 
@@ -953,8 +1034,11 @@ What each reset does alone:
    * - ``axi_rst_n``
      - The AXI slave returns to reset and drops every transaction without a
        response. ``irq`` is low during the reset and follows IRQ_STATUS and
-       IRQ_ENABLE again from the first ``axi_clk`` edge after it. The core
-       keeps receiving, and every register of the map is kept.
+       IRQ_ENABLE again at the 3rd ``axi_clk`` edge at which ``axi_rst_n`` is
+       seen high. A write whose second channel was accepted still takes
+       effect, because its command and hand-off registers are cleared by the
+       core reset only. The core keeps receiving, and every register of the
+       map is kept.
    * - lane enable bit cleared
      - That lane's receiver and elastic buffer reset on both sides, its
        ``enable`` output goes low and its bytes are ignored. A packet in
@@ -995,27 +1079,26 @@ Floorplan
 
     north: DSP read port pins                                    3,200 um
     +------------------------------------------------------------------+
-    | C2  read port, channel 0 read side           (S4 pins face north) |
+    | C2  read port, channel 0 read side, 33 rows  (S4 pins face north) |
     | S4        | S4        | S4        | S4        4 x 4 SRAMs,         |
     | S3        | S3        | S3        | S3        784 x 119 um         |  strip
-    | C1  channel 1 bank sets         (S3 pins face south, S2 north)    |  741 um
+    | C1  channel 1 bank sets, 22 rows (S3 pins face south, S2 north)   |  907 um
     | S2        | S2        | S2        | S2                            |
     | S1        | S1        | S1        | S1                            |
-    | C0  port edges, channel 0 writes, registers  (S1 pins face south) |
+    | C0  port edges, channel 0 writes, registers, 44 rows (S1 south)   |
     +--------------+--+--------------+--+--------------+--+--------------+
     | port 0       |20| port 1       |  | port 2       |  | port 3       |
     |  result regs |  |              |  |              |  |              |
-    |  3 RAMs      |  |  777 um      |  |              |  |              |  1,440 um
+    |  3 RAMs      |  |  777 um      |  |              |  |              |  1,179 um
     |  FFT 0       |  |              |  |              |  |              |
     |  lane rx 0-3 |  |              |  |              |  |              |
     +--------------+--+--------------+--+--------------+--+--------------+
     south: PHY 0 to 3 pins in lane order; west: AXI, clocks, resets, scan
 
-- The partitions sit in a row on the south edge, each abutting its PHY. The
-  lane receivers and the packet logic line the south edge under their pins.
-- The die is 3,200 x 2,185 um. Partition ``p`` is placed at
-  x = 15.84 + 796.80 p um, y = 4.20 um, so the channels between partitions
-  are 19.80 um and every partition origin stays on the 0.48 um site grid.
+- The die is 3,200 x 2,094.28 um (6.702 mm^2). The partitions sit in a row
+  on the south edge, each abutting its PHY, and the lane receivers and the
+  packet logic line the south edge under their pins. The channels between
+  partitions are 19.80 um, and every origin stays on the 0.48 um site grid.
 - A partition's three macros are 703 um wide and stack across it. From the
   south come chirp RAM 0 (pins south, onto FFT 0), the stage-2 RAM (pins
   south, into a pin channel of its own) and chirp RAM 1 (mirrored, pins
@@ -1033,6 +1116,47 @@ Floorplan
   set ``2p``'s ``u_ram0`` (S1, onto C0), bank set ``2p+1``'s ``u_ram0`` (S2,
   mirrored, onto C1), bank set ``2p+1``'s ``u_ram1`` (S3, onto C1) and bank
   set ``2p``'s ``u_ram1`` (S4, mirrored, onto C2).
+
+.. list-table:: Macro and partition positions (lower left corner, um)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x
+     - y
+   * - ``u_port<p>``
+     - R0
+     - 15.84 + 796.80 p
+     - 4.20 (to 1,183.38)
+   * - S1, ``u_bank_set<2p>.u_ram0.u_sram``
+     - R0
+     - 12.00 + 796.80 p
+     - 1,364.58
+   * - S2, ``u_bank_set<2p+1>.u_ram0.u_sram``
+     - MX
+     - 12.00 + 796.80 p
+     - 1,485.54
+   * - S3, ``u_bank_set<2p+1>.u_ram1.u_sram``
+     - R0
+     - 12.00 + 796.80 p
+     - 1,712.34
+   * - S4, ``u_bank_set<2p>.u_ram1.u_sram``
+     - MX
+     - 12.00 + 796.80 p
+     - 1,833.30 (to 1,952.08)
+   * - in the partition, ``u_fft_array.u_chirp_buffer0.u_ram.u_sram``
+     - R0
+     - 36.96
+     - 729.54
+   * - in the partition, ``u_fft_array.u_fft0.u_stage2_ram.u_sram``
+     - R0
+     - 36.96
+     - 899.64
+   * - in the partition, ``u_fft_array.u_chirp_buffer1.u_ram.u_sram``
+     - MX
+     - 36.96
+     - 979.02 (to 1,115.99)
+
 - Channel 1 combines its writes in C1 from the edge-registered ``res1_*``
   (43 wires cross the lower pair) and never writes across a pair. Channel 0
   combines in C0, and its one write bus (the 64-bit word, address and
@@ -1042,8 +1166,11 @@ Floorplan
   synchronizers and the clock muxes. C1 holds channel 1's bank sets. C2 holds
   ``u_read_port`` and the read side of channel 0's ``u_ram1``. Logic whose
   inputs all come from one channel joins it, and the middle fifth of each
-  channel's rows is left open for logic between channels and for buffers. C0,
-  C1 and C2 have 25, 12 and 17 rows.
+  channel's rows is left open for logic between channels and for buffers.
+- C1 takes at least 23 rows for its wiring along the strip, and C0 and C2
+  share the rest by cell area. The floorplan asks for 44, 23 and 35 rows, and
+  after the SRAM rows snap to the row grid C0, C1 and C2 hold 44, 22 and 33
+  rows, with 9, 4 and 7 of them open in the middle.
 - The read stage of every bank SRAM sits in the channel that the SRAM faces.
   By the read select's port order, channel 0's merged words end in the west
   half of the strip and channel 1's in the east half, under their DSP pins.
@@ -1056,9 +1183,11 @@ Floorplan
 - TopMetal1 is the only vertical layer over the SRAM rows, about 240 tracks
   per column. The data flow needs about 160 nets per column across the lower
   pair, not only the read data, because the write bus and ``res1_*`` cross
-  too. After the placement above, at most 197 nets cross a pair in one
-  column, and the route estimate's overflow is 1,978 (4.0% of the die over
-  capacity). It is not yet zero.
+  too, and at most 197 nets cross a pair in one column. Global routing gives
+  Metal2 a low adjustment in the gaps between SRAM columns and Metal4 and
+  Metal5 5%. On the routed top it leaves 13 gcell edges one track over the
+  adjusted capacity, each with free tracks, and detailed routing ends with
+  no violation (``runs/top_route.rst``).
 - SRAM keep-outs are 10 um at the pin edges and sides, 2 um between the backs
   of a pair (which have no pins) and 2 um round the partitions.
 - Partitions route signals on Metal1 to Metal5. The top routes signals up to
@@ -1067,125 +1196,100 @@ Floorplan
 Area budget
 ~~~~~~~~~~~
 
-Utilization is standard-cell area over the core area outside the macros and
-their 10 um halos. The starting utilization of a partition is 62%.
+Utilization is the synthesized standard-cell area, before scan and before
+the floorplan's timing repair, over the area of the rows. The rows leave out
+the SRAMs and their keep-outs, and the keep-outs reach both sides of the
+core, so the rowless side gaps beside the stack are not counted. The
+specification asks for a starting utilization of 62% in the partitions.
+
+A full partition row is 772.32 x 3.78 um (2,919.37 um^2), and the stack with
+its keep-outs takes 103 rows. The synthesized partition (21,366 cells,
+375,408 um^2) at 62% asks for 605,497 um^2, 207.4 rows. We take 207 rows, so
+the core holds 310 rows (1,171.80 um) and the partition is 777 x 1,179.18 um
+with 3.78 um below the core and 3.60 um above it (``runs/port_outline.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Partition item
      - Area (mm^2)
-   * - outline 777 x 1,440 um
-     - 1.119
-   * - core inside the outline, 772 x 1,433 um
-     - 1.106
-   * - 2 chirp RAMs, 703 x 137 um, with halos
-     - 0.227
-   * - 1 stage-2 delay RAM, 703 x 75 um, with halo
-     - 0.069
-   * - core for standard cells
-     - 0.811
-   * - standard cells at 62%
-     - 0.50
-   * - plan estimate at two datapaths: 3,700 delay-line flops at 49 um^2
-     - 0.18
-   * - plan estimate at two datapaths: 1,900 scan flops at 63.5 um^2
-     - 0.12
-   * - plan estimate at two datapaths: 15,000 other cells
-     - 0.15
-   * - plan estimate at two datapaths, total
-     - 0.45
+     - Share of the rows
+   * - outline 777 x 1,179.18 um
+     - 0.916
+     -
+   * - core, 772.32 x 1,171.80 um (310 rows)
+     - 0.905
+     -
+   * - SRAM stack with keep-outs, 103 rows
+     - 0.301
+     -
+   * - rows for standard cells, 207
+     - 0.604
+     -
+   * - synthesized cells, before scan
+     - 0.375
+     - 62.1%
+   * - placed, with scan flops, port and repair buffers
+     - 0.430
+     - 71.1%
+   * - routed, with the clock trees and hold repair
+     - 0.459
+     - 76.0%
+   * - two datapaths (four macros), synthesized before scan
+     - 0.620
+     - 103%
 
-With the planned four macros (two stage-2 RAMs) the same core held 0.742
-mm^2 for standard cells, 0.46 mm^2 at 62% (0.47 mm^2 counted over the whole
-outline). A delay line holds words of its stage's output width, so stages 3
-to 8 of one datapath hold
+The two-datapath row is the reason for ``FFT_DATAPATHS`` = 1. That partition
+synthesized to 35,550 cells, 84% of the 0.742 mm^2 that the earlier 777 x
+1,440 um outline left beside four macros, and placed at 95% there, where
+repair did not converge (``runs/port_first_placement.rst``). At 62% it would
+need about 136 more rows and a fourth macro, some 600 um more height, and the
+die would pass 7 mm^2. A delay line holds words of its stage's output width,
+so stages 3 to 8 of one datapath hold
 ``2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 1,952 bits, of which 190
 are bit-line heads with scan flops.
 
-The first synthesis of the partition (slow-corner library, before scan)
-corrects this estimate:
+The top's strip is sized by its wiring and not by its cells. The shorter
+partitions freed 260.82 um, exactly 69 rows of the top. We placed the top with
+0 to 69 of them kept in the strip, and the route estimate fell from 12,493 at
+none to 149 at 45, with no gain beyond (168 at 69). The strip keeps 45 rows,
+906.96 um from the partitions' top to the core's, and the die shrinks by the
+other 24 rows (90.72 um).
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition, first synthesis
-     - 2 datapaths, 4 macros
-     - 1 datapath, 3 macros
-   * - cells
-     - 35,550
-     - 21,440
-   * - registers
-     - 7,045 (3,904 in delay lines)
-     - 4,324
-   * - standard-cell area before scan
-     - 0.620 mm^2
-     - 0.375 mm^2
-   * - share of the core for standard cells, before scan
-     - 84% of 0.742 mm^2
-     - 46% of 0.811 mm^2
-   * - first placement, with scan flops and port buffers
-     - 0.70 mm^2, 95%
-     - 0.43 mm^2, 54%
-   * - setup slack at the slow corner after placement and repair
-     - does not converge
-     - +0.245 ns
-
-At two datapaths the first placement in the 777 x 1,440 um outline, after scan
-replacement (3,521 scan flops, 380 of them delay-line heads), reaches 95%
-utilization, which is about 48% over the 62% start. Repair does not converge
-there, and the route estimate overflows 22% of the die. A taller partition would
-need about 1,900 um, which the 7 mm^2 outline does not allow. The logic other
-than flops came out at 0.28 mm^2 against the 0.15 mm^2 estimated.
-``FFT_DATAPATHS`` is therefore 1. The partition then places at 54% in the
-planned outline, with positive setup slack and a small route overflow (562 on
-Metal2), and chirps are sustained on lanes up to 450 Mb/s (finding R12).
-
-The plan had four partitions and three 40 um channels (3,228 um, in a die
-3,260 um wide) under a 680 um strip, a die of 3,260 x 2,120 um (6.91 mm^2
-against the specification's 7). That strip has no margin for the top's cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Top strip item
-     - 680 um strip, 40 um channels (plan)
-     - 745 um strip, 20 um channels (proposed)
-   * - strip outline
-     - 3,260 x 680 um, 2.22 mm^2
-     - 3,200 x 745 um, 2.38 mm^2
-   * - 16 bank SRAMs, 784 x 119 um, with 10 um halos
-     - 1.79 mm^2
-     - 1.79 mm^2
-   * - area for standard cells
-     - 0.43 mm^2
-     - 0.60 mm^2
-   * - 18,000 cells at 21.8 um^2 (0.39 mm^2), utilization
-     - 91%
-     - 65%
-   * - synthesis, 12,004 cells, 0.31 mm^2 before scan
-     - 72%
-     - 52%
-   * - the same with scan flops, 0.38 mm^2, before the clock tree
-     - 89%
-     - 64%
-   * - height left for C0, C1 and C2 beside four SRAM rows with halos
-     - 125 um
-     - 190 um
+   * - Top item
+     - Plan (680 um strip, 40 um channels)
+     - As built
    * - die
      - 3,260 x 2,120 um, 6.91 mm^2
-     - 3,200 x 2,185 um, 6.99 mm^2
+     - 3,200 x 2,094.28 um, 6.702 mm^2
+   * - partitions, channels between them
+     - 777 x 1,440 um, 40 um
+     - 777 x 1,179.18 um, 19.80 um
+   * - strip height
+     - 680 um
+     - 906.96 um
+   * - 16 bank SRAMs, 784 x 119 um, with keep-outs
+     - 1.79 mm^2
+     - 1.67 mm^2
+   * - rows for the top's standard cells
+     - 0.43 mm^2
+     - 99 rows of 3,194.88 um, 1.196 mm^2
+   * - synthesis, 12,004 cells, 0.31 mm^2 before scan
+     - 72%
+     - 26%
+   * - the same with scan flops, 0.38 mm^2
+     - 89%
+     - 32%
+   * - placed, routed (``runs/top_route.rst``)
+     - not placed
+     - 0.444 mm^2 (37%), 0.519 mm^2 (43%)
 
-At the plan's estimate the 680 um strip would be about 90% full, which does
-not place or route. The 745 um strip with 20 um partition channels keeps the
-die within 7 mm^2 at about 65%. The top's first synthesis gives 0.31 mm^2
-before scan and 0.38 mm^2 with scan flops, 89% of the 680 um strip before its
-clock tree and repair, and 64% of the 745 um strip. The layout therefore takes
-the die of 3,200 x 2,185 um (6.99 mm^2) with 19.80 um partition channels. With
-the keep-outs above, the strip holds 0.652 mm^2 of rows, 737 um high, and the
-top's cells start at 59% and place at 67%, where the plan's outline would have
-started at 78%. The die is 0.01 mm^2 under the limit, so the outline cannot
-grow in either direction.
+The plan's strip would have been about 90% full before its clock tree, which
+does not place or route. The die as built stays 0.30 mm^2 under the
+specification's 7 mm^2.
 
 
 Power
@@ -1196,12 +1300,17 @@ Power
   TopMetal1.
 - The top distributes power on TopMetal2, joined to the partitions'
   TopMetal1 pins, and has vertical straps of its own over its channels.
+- A TopMetal1 pair runs up the middle of each channel between partitions,
+  3.9 um from either partition, and on through the gap between the SRAM
+  columns above it. It joins the TopMetal2 straps over the partitions to the
+  strip's grid. Without it VDD and VSS were cut off at the four partitions.
 - TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside
   them for more than 50 um, straps and rings included. We measure this on the
   final layout.
 - Static IR drop is limited to 3% per rail. The drops of the two levels add,
-  so each level gets 1.5% (18 mV of 1.2 V), measured at the typical corner
-  with the activity of the sustained workload.
+  so each level gets 1.5% of the supply of the corner at which it is
+  measured (16.2 mV at the slow corner's 1.08 V), with the activity of the
+  sustained workload.
 
 
 Clock trees and timing budgets
@@ -1243,7 +1352,8 @@ is checked at the slow and fast corners.
        and the top's own registers and SRAMs, 0.15 ns margin
    * - byte-clock insertion
      - 2.7 ns
-     - aim 1.0 ns
+     - aim 1.0 ns, at most 2.0 ns at the capture and pointer registers for
+       the front-end latency
    * - byte-clock skew within a lane
      - 0.5 ns
      -
@@ -1273,6 +1383,81 @@ is checked at the slow and fast corners.
   Read data is therefore registered at the macro pins with nothing in
   between.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each mode fixes ``scan_mode`` and ``scan_en`` by case analysis (0 and 0 in
+``func``, 1 and 1 in ``shift``). Port budgets count from the mean clock
+arrival at the registers (``at_mean_arrival``), except the PPI inputs, which
+count from their byte clock's pin. ``axi_clk`` and ``core_clk`` have no
+exception between them. These are all the exceptions of the four constraint
+files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode, level
+     - Exception and what it covers
+     - Reason, and what stands for it
+   * - ``func``, both
+     - ``set_max_delay 3.0 -ignore_clock_latency`` from every register to
+       every scan input (``*/SCD``)
+     - ``scan_en`` is held 0, so no scan input is captured, but the
+       library's scan-input checks carry no condition on the enable. Where a
+       chain changes clock tree through a lockup latch these paths cross
+       clocks, and the bound keeps every such endpoint constrained. The
+       ``scan_in`` ports keep their port budget.
+   * - ``func``, both
+     - ``set_false_path -hold`` from every register to every scan input
+     - Proof: ``scan_en`` is held 0 by case analysis, so every scan flop's
+       multiplexer selects D and no scan input is captured. The hold of these
+       paths is checked in ``shift``, which has no such cut.
+   * - ``func``, partition
+     - ``set_max_delay 3.0 -ignore_clock_latency`` to the first stages of the
+       write and read pointer and overflow toggle synchronizers
+       (``u_lane_rx*.u_buffer.u_*_sync.meta_q*/D``)
+     - The pointers cross between a lane's byte clock and ``core_clk`` in
+       Gray code, so one bit changes per step and a first stage that samples
+       a change takes the old or the new value. The overflow toggle flips
+       once per dropped byte. The bound keeps each bus settled within a
+       cycle with little skew between bits (the specification's 3.0 ns and
+       0.5 ns). The testbench runs every lane on its own clock phase
+       and frequency offset.
+   * - ``func``, partition
+     - ``set_false_path -hold`` to the same first stages
+     - The two clocks are asynchronous, so a first stage has no hold
+       relation to its launching clock. The second stage takes a resolved
+       value.
+   * - ``func``, partition
+     - ``set_max_delay 3.0 -ignore_clock_latency`` and ``set_false_path
+       -hold`` from the elastic buffer storage (``storage_q``) to
+       ``core_clk``
+     - The core reads the storage directly. An entry is written two core
+       edges before the synchronized write pointer admits it, so the bound
+       keeps it settled at the read, and the read never takes an entry while
+       it changes.
+   * - ``func``, partition
+     - ``set_max_delay 3.0 -ignore_clock_latency`` and ``set_false_path
+       -hold`` to the clear pins of the lane's byte-side reset synchronizer
+     - The lane reset leaves the core domain and clears the byte-side
+       synchronizer asynchronously. Its release is timed on the byte clock by
+       the synchronizer's own stages.
+   * - ``func``, top
+     - ``set_max_delay 3.0 -ignore_clock_latency`` and ``set_false_path
+       -hold`` from ``core_rst_n`` and ``axi_rst_n``
+     - Both resets are asynchronous and reach only the clear pins of reset
+       synchronizers beside the west pins, whose release is timed in their
+       own clock. ``+test=resets``, ``+test=reset_sweep`` and
+       ``tests/reset_four_state.sh`` cover the resets at their minimum
+       length.
+   * - ``shift``, partition
+     - ``set_false_path -hold`` to the same synchronizer first stages
+     - Proof: ``scan_en`` is held 1 by case analysis, so in shift the first
+       stage takes its scan input and its functional input is never
+       captured. The byte trees clock about 0.9 ns before the core tree in
+       shift, so the unconditioned check would otherwise fail.
+
 
 Scan
 ----
@@ -1295,5 +1480,8 @@ Every register is on a scan chain, in the ``shift`` mode on ``scan_clk``.
   partitions in series. The flow inserts the scan flops and stitches the
   chains.
 
-A scan shift simulation through every chain, at both levels and with the
-reset registers on the chains, checks the order and the lockup latches.
+A scan shift simulation (``tests/scan_shift.sh``) shifts a walking one and
+random bits through every chain of the placed partition and the placed top.
+It traces the chain lengths from the netlists, checks them against the
+stitching's report, and passes with every reset register on the chains (13
+per partition and 10 in the top).
