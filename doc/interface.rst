@@ -227,42 +227,68 @@ byte clock.
   own burst, starting on all four lanes with their sync bytes. The lanes may
   be skewed by up to four byte times against each other, each on its own
   clock phase.
-- Lanes up to 900 Mb/s are received and checked. With ``FFT_DATAPATHS`` = 1
-  (CONFIG bits [3:0]) a port sustains chirps on lanes up to 450 Mb/s, and at
-  faster lanes the chirps that its shared datapath cannot take are refused as
-  overruns.
+- Lanes from 80 Mb/s up to 900 Mb/s are received and checked. With
+  ``FFT_DATAPATHS`` = 1 (CONFIG bits [3:0]) a port sustains chirps on lanes
+  up to 450 Mb/s, and at faster lanes the chirps that its shared datapath
+  cannot take are refused as overruns.
+- The byte clock may stop in LP. The write side's copy of the read pointer is
+  then stale, which shows the buffer fuller than it is, and it is current
+  again two byte clocks after the clock restarts, long before the sync byte.
 - A port receives only while all four of its lanes are enabled. Until then
   every byte is discarded without an error or a chirp position.
-- The merge waits for a missing lane for a skew window of 16 core cycles,
-  which ends early when an enabled lane's buffer reaches 10 entries.
-- A packet is aborted when:
+- The merge waits for a missing lane for a skew window of 64 core cycles,
+  which ends early when an enabled lane's buffer holds 7 entries as seen from
+  the core.
+- The merge reads the packet's length from its corrected header (``N = 4 +
+  WC + 2`` bytes, 4 for a short packet). Every lane owes a byte of each word
+  before the last, and lanes 0 to ``(N mod 4) - 1`` owe one in the last word
+  (all four when ``N mod 4`` = 0). The owed lanes end in order when, in each
+  word, those that still carry a byte are the lowest ones, and no owed lane
+  carries a byte in a word after one in which an owed lane ended.
+- Bytes beyond a lane's share (trail bytes with ``rx_valid`` high, any
+  number and any data, different on each lane) are not checked and are
+  ignored.
+- A packet is aborted when, before its last word:
 
   - a lane of the burst stays empty past the skew window while another
     holds data,
   - a lane still in the packet shows a new start,
   - a lane is disabled while the merge waits for start marks or is in a
     packet,
-  - the lanes end out of order.
+  - the owed lanes end out of order.
 
-  An abort pulses ``sts_deskew_error`` once, loses the packet's position
-  once and flushes every lane to its next start mark.
-- Lanes 0 to ``k-1`` of a packet carry one byte more than lanes ``k`` to 3.
-  The lanes end in order when those that end in one word are all numbered
-  above those that still carry a byte, and every remaining lane ends in the
-  next word.
+  An abort pulses ``sts_deskew_error`` once and flushes every lane to its
+  next start mark. A burst whose header is uncorrectable has no known length,
+  so its end order is not checked, and its aborts do count.
+- Once the packet's last word has been merged (by its word count, or the
+  header word of a short packet), every lane runs on to its end mark without
+  a check. An abort after that pulses nothing and counts nothing, and the
+  packet's outcome stands.
 - A start mark that no other lane joins within the skew window is dropped,
   with the bytes that follow it on its lane, and is no burst, so it takes no
-  chirp position. It pulses ``sts_deskew_error`` once, except between an abort
-  and the next burst received on all four lanes, where it is the rest of a
-  lane burst that broke and counts nothing. A lane whose burst breaks and
-  starts again in mid-packet therefore costs one deskew error and one
-  position, and the next packet is received.
-- A burst in which two or three lanes show the sync byte is aborted as above
-  and takes a position. One in which no lane shows it is never seen.
+  chirp position. It pulses ``sts_deskew_error`` once, except between an
+  abort and the next burst received on all four lanes, where it is the rest
+  of a lane burst that broke and counts nothing. The same holds while any
+  lane is disabled and until the first burst received on all four lanes
+  after they are enabled, so a port enabled in mid-traffic shows no error
+  for a partial burst. A lane whose burst breaks and starts again in
+  mid-packet therefore costs one deskew error and one position, and the
+  next packet is received.
+- A burst in which two or three lanes show the sync byte is aborted before
+  its header and counts one deskew error. It takes a position only when the
+  lowest lane that showed its start carries at least 128 entries (see the
+  chirp numbering of the design plan). One in which no lane shows the sync
+  byte is never seen.
 - A lane that receives a byte while its buffer is full drops it, and
   ``sts_lane_overflow`` pulses once per dropped byte.
 - ``phy<p>_lane<l>_enable`` is high while the lane is enabled and out of
-  reset. Bytes arriving while it is low are ignored.
+  reset. It is loaded at the same core edge as the lane's reset register,
+  two core edges after ``cfg_lane_enable[l]`` changes at the partition pin.
+  It falls at the edge at which the lane reset asserts, and the byte side is
+  cleared at once. After a rise the byte side leaves reset at the 2nd rising
+  byte-clock edge (the 3rd if its first synchronizer stage resolves late),
+  or later if the byte clock is stopped. Bytes sampled before that are
+  ignored.
 
 
 Packets
@@ -352,7 +378,8 @@ received ECC XOR the computed one.
   (0x01, 0x02, 0x04, 0x08, 0x10, 0x20), is one error. The header is corrected
   and ``sts_ecc_corrected`` pulses.
 - Any other syndrome is uncorrectable. ``sts_header_error`` pulses and the
-  burst is dropped.
+  burst is dropped. It takes a chirp position only when it is as long as a
+  chirp (the chirp numbering of the design plan).
 
 Data types
 ~~~~~~~~~~
@@ -380,7 +407,11 @@ Data types
      - other long packets, and RAW12 on other virtual channels
      - received, CRC-checked and dropped
 
-If both channels are set to one virtual channel, channel 0 takes it.
+If both channels are set to one virtual channel, channel 0 takes it. A
+packet is classified by ``cfg_vc0_id`` and ``cfg_vc1_id`` as they stand when
+its header is decoded, and it keeps that channel (CRC state,
+``sts_crc_error``, chirp channel, slot and samples) to its end. A change of
+PORT_CTRL acts from the next header.
 
 Long packets
 ~~~~~~~~~~~~
@@ -414,7 +445,10 @@ its last merged word holds two bytes.
 Chirp numbering, slots and frames follow the rules in the design plan
 (chirp numbering and slots). A chirp whose header is decoded while its
 channel is not admitted is received and CRC-checked, pulses
-``sts_chirp_overrun`` and is reported lost.
+``sts_chirp_overrun`` and is reported lost. Consecutive chirps of one channel
+need the admission threshold between their starts, across a frame boundary
+too, so a frame that ends on channel 0 and is followed at once by the next
+frame's channel 0 chirp loses that chirp (design plan, admission threshold).
 
 
 DSP read port
@@ -448,9 +482,12 @@ takes place at a rising edge where both valid and ready are high.
   reset gets no response.
 
 A beat carries whatever the four SRAMs hold at the moment of the read. The DSP
-learns from the full flags in SLOT_STATUS which slots hold a complete chirp,
+learns from the full flags in SLOT_STATUS which slots hold a complete chirp
 and must read a completed slot pair within the drain deadline of the design
-plan.
+plan. It reads SLOT_STATUS, then the beats, then SLOT_STATUS again. A full
+bit that is still set in the second read proves that every beat of that slot
+was read intact. A cleared bit means the slot must be taken as torn, although
+the read may have been intact.
 
 
 AXI4-Lite
@@ -490,13 +527,22 @@ Responses and resets:
 - Every access to a mapped or unmapped address is answered OKAY, except a
   write that a core reset interrupts. Unmapped addresses read 0 and ignore
   writes. Reserved bits read 0.
-- A write is answered SLVERR, and changes no register, if ``core_rst_n``
-  falls after the ``axi_clk`` edge that accepts its first channel (address or
-  data, whichever comes first) and before the edge at which its response is
-  given. This includes a write whose address was accepted before a core reset
-  and whose data could only be accepted after it. A write answered OKAY has
-  taken effect, and a later core reset returns its registers to their reset
-  values.
+- A write is answered SLVERR, and changes no register, if the synchronized
+  core reset (the output of the core reset synchronizer, which asserts with
+  ``core_rst_n`` and releases two core edges after it) is asserted at any
+  time after the ``axi_clk`` edge that accepts the write's first channel
+  (address or data, whichever comes first) and before the edge at which its
+  response is given. Otherwise it is answered OKAY and took effect at that
+  edge. This includes a write whose address was accepted before a core reset
+  and whose data could only be accepted after it.
+- The response is taken from ``u_core_regs.write_taken_q``, which is loaded
+  from the same write request as the decoded strobes, in the same core
+  cycle, and is cleared by the same reset. OKAY therefore means that the
+  core registers took the write, and a later core reset returns them to
+  their reset values. Only a reset that asserts within the recovery and
+  removal window of the response edge itself is left open, and there the
+  strobes and ``write_taken_q`` are cleared together, so every register ends
+  at its reset value with either answer.
 - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at once when
   either reset asserts and stay low until both the AXI slave and the core's
   registers have left reset, at the release times in the design plan
@@ -506,18 +552,27 @@ Responses and resets:
   core reset returns the reset values, OKAY.
 - An AXI reset drops every transaction without a response. A write whose
   second channel was accepted before ``axi_rst_n`` fell still takes effect in
-  the core registers, and one that was not complete has none. Every register
-  of the map, IRQ_ENABLE included, is kept.
+  the core registers at the next ``axi_clk`` edge, because its command and
+  hand-off registers are cleared by the core reset only. One that was not
+  complete has none. Every register of the map, IRQ_ENABLE included, is
+  kept.
 
 Events and ``irq``:
 
 - An ``sts_*`` pulse sets its flag and counts three core edges after it leaves
-  the partition's register. The slot overrun (ERROR_FLAGS bit 9 and OVERRUNS)
-  comes one edge later.
+  the partition's register.
+- A slot's full flag is set three core edges after ``res<v>_last`` leaves the
+  partition's register, and cleared three core edges after ``res<v>_first``
+  of the next chirp on that slot, 2 to 5 cycles before that chirp's first
+  SRAM write. If the flag was still set there, the slot overrun (ERROR_FLAGS
+  bit 9 and OVERRUNS) is recorded one edge later.
 - FRAME_STATUS takes ``sts_frame_slot`` and counts ``sts_frame_start``.
-- ``irq`` is a register on ``axi_clk``, high while any bit of IRQ_STATUS is
-  set together with its bit in IRQ_ENABLE. It is low during the AXI reset and
-  stays high until software clears the flags that cause it or their enable.
+- ``irq`` is a register on ``axi_clk`` whose input is the OR over the eight
+  bits of IRQ_STATUS AND IRQ_ENABLE. It follows at the first ``axi_clk`` edge
+  after a core register changes and stays high until software clears the
+  flags that cause it or their enable. It falls at once when ``axi_rst_n``
+  asserts and follows again at the 3rd ``axi_clk`` edge at which
+  ``axi_rst_n`` is seen high.
 
 
 Resets
@@ -560,14 +615,16 @@ Where requests meet
        that would fall in the write phase waits one cycle.
    * - DSP read of a slot that is being written
      - Returns whatever the SRAM holds, older or newer bin pairs as the
-       write has progressed. The full flag tells software when the slot is
-       complete.
+       write has progressed. The full flag is cleared 2 to 5 cycles before
+       the new chirp's first write and set again after its last.
    * - DSP read right after the full flag is set
      - The flag can be set up to three cycles before the last bin pair is
        written, but a read that follows the flag through ``irq`` or an AXI
        read reaches the SRAM later.
    * - DSP read of a slot after the drain deadline
-     - Returns the newer chirp's bins where they have been written.
+     - Returns the newer chirp's bins where they have been written. The
+       slot's full flag is clear by then, so the second read of SLOT_STATUS
+       shows the read as torn.
    * - Chirp-RAM port A and port B on one address in one cycle, and the same
        on the stage-2 RAM
      - Never happens by the schedule. Assertions in the RAM wrappers check
@@ -580,10 +637,11 @@ Where requests meet
        to four.
    * - A count at 0xFFFF
      - The counter stays at 0xFFFF.
-   * - A full flag set on a slot that is still full and not cleared in that
-       cycle
+   * - A chirp starting on a slot whose full flag is still set and not
+       cleared in the cycle of its first output
      - The data is overwritten, and the slot overrun flag (ERROR_FLAGS bit 9)
-       and the OVERRUNS counter record it.
+       and the OVERRUNS counter record it one edge after the full flag is
+       cleared.
    * - A lost position and a full set on one slot in one cycle
      - The full set wins. Otherwise a lost position sets the lost flag and
        clears the full flag.
@@ -597,7 +655,7 @@ Where requests meet
        returns 1.
    * - AXI access during a core reset
      - Not accepted, because ready is low. A write in flight is answered
-       SLVERR.
+       SLVERR by the rule in `AXI4-Lite`_.
    * - AXI access during an AXI reset
      - Not accepted. A transaction in flight is dropped without a response.
    * - Two DSP requests to one address
