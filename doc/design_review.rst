@@ -91,8 +91,11 @@ says so until the run exists.
      - In ``scan_mode`` the reset registers pass their pins, which the
        tester holds inactive, and the lane resets are forced off. Reset
        crossings get ``func``-only constraints.
-     - Run of the next stage: scan shift simulation through every chain at
-       both levels, with the reset registers on the chains. Not run yet.
+     - ``tests/scan_shift.sh``: a walking one and random bits through every
+       chain of the placed partition and the placed top, with the chain
+       lengths traced from the netlists. Every reset register is on a chain
+       (13 per partition, 10 in the top) and no load is lost. The script
+       fails with a reset bypass forced to its register.
    * - R7
      - 7,000 delay-line flops, 1,900 scan flops and tie cells need about
        0.68 mm^2 of standard cells in a partition against 0.56 mm^2 that fit,
@@ -122,8 +125,10 @@ says so until the run exists.
        obstruct Metal4 entirely. The nets across S1/S2 and S3/S4 went from
        950 and 585 to 645 and 603, at most 197 in one column against about
        240 TopMetal1 tracks, and the overflow from 20,826 to 1,978 (4.0% of
-       the die over capacity). The row stays open until the global route of
-       the routed flow shows no overflow.
+       the die over capacity). The routed top (``runs/top_route.rst``) leaves
+       13 gcell edges one track over the adjusted capacity in global
+       routing, each with free tracks, and detailed routing ends with 0
+       violations.
    * - R9
      - A planned 0.4 ns SRAM clock lead uses most of the 0.7 ns block-wide
        skew, while the read paths close without it (about 0.55 ns of slack
@@ -131,8 +136,12 @@ says so until the run exists.
      - medium
      - No planned lead. Skew is split 0.35 ns inside a partition, 0.2 ns
        across the partitions and the top's sinks, and 0.15 ns of margin.
-     - Run of the next stage: clock insertion and skew on the routed block
-       at both levels. Not run yet.
+     - Routed partition (``runs/port_outline.rst``, ``runs/port_route.rst``):
+       core insertion 1.695 to 1.869 ns, skew 0.174 ns, and lane trees of
+       0.82 to 0.94 ns with at most 17 ps of skew. Routed top
+       (``runs/top_route.rst``): 3.026 to 3.346 ns over the top's registers,
+       its SRAMs and the partitions' registers, a block-wide spread of
+       0.320 ns against 0.7 ns.
    * - R10
      - Two byte clocks plus five core cycles exceed the 10-cycle latency at
        450 Mb/s (10.3 cycles), and the elastic buffer's data also crosses
@@ -141,10 +150,11 @@ says so until the run exists.
      - The sync search runs on the capture register and the buffer is
        written in the same byte clock, and lane read data is registered in
        the core domain. The bound from the pin, with the full 3.0 ns
-       pointer path, is 7.0 cycles at 900 Mb/s and 9.6 at 450 Mb/s.
+       pointer path and the routed byte-clock insertion, is 7.1 cycles at
+       900 Mb/s and 9.8 at 450 Mb/s.
      - ``tests/frontend_latency.sh``: worst 6.39 core cycles at 900 Mb/s and
        9.10 at 450 Mb/s over 24 bursts with four byte times of skew. At 450
-       Mb/s the bound keeps 0.4 cycles to the limit of 10. The test fails
+       Mb/s the bound keeps 0.2 cycles to the limit of 10. The test fails
        with its limit set to 5.
    * - R11
      - The top's core registers sit at about 4.6 ns of insertion and a short
@@ -154,8 +164,11 @@ says so until the run exists.
      - The ``axi_clk`` tree is balanced to the ``core_clk`` insertion of the
        registers it exchanges data with, which are placed together at the
        west end.
-     - Run of the next stage: flat timing of the ``axi_clk`` and
-       ``core_clk`` paths at the slow and fast corners. Not run yet.
+     - Routed top (``runs/top_route.rst``): the ``axi_clk`` registers sit at
+       3.136 to 3.148 ns, their mean 0.043 ns ahead of the 230 core registers
+       they exchange data with, and functional hold at sign-off is +0.089 ns
+       slow and +0.019 ns fast. Flat timing across the hierarchy has not been
+       run, so the row stays open for it.
    * - R12
      - At ``FFT_DATAPATHS`` = 1 a port sustains half the rate, so the
        throughput goal of 995 cannot be met.
@@ -230,3 +243,193 @@ A second review of the plan found four more cases that held:
        flops), 89% of the 680 um strip and 64% of the 745 um strip. The run
        record ``runs/top_outline.rst`` takes the 3,200 x 2,185 um die with
        19.80 um channels, where the top places at 67%.
+
+Review of the one-datapath plan
+-------------------------------
+
+The plan at ``FFT_DATAPATHS`` = 1 was reviewed again in the same way. Findings
+O14 to O18 are behaviour that the documents left undefined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - HS trail bytes differ per lane. With lane 2 ending at the CRC word
+       while lane 3 still carries a trail byte, the end-order rule aborts a
+       good chirp at its last word.
+     - high
+     - The merge reads the header, so it knows which lanes owe a byte of
+       each word, and checks the end order only for those. After the last
+       word every lane drains to its end mark without a check, and an abort
+       there neither pulses nor counts (commit 72480b9).
+     - ``+test=trail``: 0 to 4 trail bytes chosen per lane, and the two
+       orders of the case.
+   * - O2
+     - The lane enable outputs and the scan ports in ``func`` were said to
+       miss their budgets by 1.2 to 1.8 ns, counting the full clock
+       insertion against a fixed external delay.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       registers (``at_mean_arrival``), so the insertion cancels. The
+       routed partition meets core_clk, lane enables included, by +0.488 ns
+       (``runs/port_outline.rst``). On the routed top every core_clk path
+       meets, lane enables and ``scan_out`` included, by +0.263 ns in the
+       flow and +0.023 ns at sign-off (slow), with functional hold +0.089 ns
+       (``runs/top_route.rst``). The ``scan_in`` paths failed there only
+       under a crossing bound that commit 7307e42 limited to register-fed
+       scan inputs. They have not been timed again since.
+     - ``runs/port_outline.rst``, ``runs/top_route.rst``
+   * - O3
+     - A frame that ends on channel 0, followed at once by the next frame's
+       channel 0 chirp, puts two chirps of channel 0 ``P + 2Q`` (672 cycles)
+       apart, under ``THETA`` (775). The chirp is refused, and the drain
+       deadlines for ``u`` = 1 and 3 described an overwrite that does not
+       happen.
+     - medium
+     - No RTL change. The plan states that ``THETA`` holds across frames,
+       so that chirp is refused as an overrun and reported lost, and that a
+       transmitter must leave 157 cycles (1.05 us) after the frame start to
+       keep it. The two deadline rows are recomputed (2,428 and 1,296
+       cycles at 450 Mb/s).
+     - ``+test=overrun``: port 3 ends a frame on channel 0 and sends the
+       next frame's channel 0 chirp at once.
+   * - O4
+     - The front-end latency bound left out the byte-clock insertion. At
+       the 2.7 ns that the budget allows it reaches 10.06 cycles at
+       450 Mb/s.
+     - medium
+     - The latency table has an insertion row (0.94 ns routed, 0.14 cycles)
+       and the capture and pointer registers have a budget of 2.0 ns. The
+       bound is 9.8 cycles at 450 Mb/s, and the limit is met from about
+       430 Mb/s up.
+     - ``tests/frontend_latency.sh`` (zero-delay pointer paths) and the
+       routed lane insertion of 0.82 to 0.94 ns (``runs/port_route.rst``).
+       Latency on a netlist with delays has not been run.
+   * - O5
+     - The 16-cycle skew window holds four byte times only down to about
+       340 Mb/s. At 300 Mb/s every packet with full skew is aborted, and no
+       minimum lane rate was given.
+     - medium
+     - Window of 64 core cycles (commit 4e65261), which holds four byte
+       times down to about 78 Mb/s. The minimum lane rate is 80 Mb/s.
+     - ``+test=slow_lanes``: full skew at 300 Mb/s. 80 Mb/s itself has not
+       been simulated.
+   * - O6
+     - An unreadable short packet took a chirp position. An uncorrectable
+       frame end moved the next frame's base onto a full pair (a), an
+       uncorrectable frame start paired chirps of different numbers (b),
+       and one inside a frame renumbered every later chirp (c). Both
+       channels of a chirp reaching one lane only lose their positions with
+       no error (d).
+     - medium
+     - An unreadable burst takes a position only when it carries at least
+       128 words, the length of a chirp, and the frame base follows the last
+       position used (commit 72480b9). Cases a to c are fixed. Case d stays
+       open.
+     - ``+test=numbering``: an uncorrectable frame start, frame end and
+       short packets inside a frame, with every later chirp in its slot.
+       Case d: none.
+   * - O7
+     - A read that misses the drain deadline cannot be seen. Software clears
+       the full flags, reads while the next chirp overwrites the pair, and
+       no flag or overrun tells it the read was torn.
+     - medium
+     - A slot's full flag is cleared when the next chirp's first output
+       reaches the top (``E + 3``), 2 to 5 cycles before its first SRAM
+       write, and the slot overrun is counted there (``E + 4``) if the flag
+       was still set (commit 5f3a302). Software reads the flags, the beats
+       and the flags again, and a full bit still set proves an intact read.
+     - ``+test=late_reader``: a reader that starts late sees the flag
+       cleared and the overrun raised.
+   * - O8
+     - The partition outline, sized for two datapaths, started at about 47%
+       of its rows, under the specification's 62%.
+     - medium
+     - The partition is 777 x 1,179.18 um, 207 rows for a 62.1% start
+       (commit ad65df5). The top keeps 45 of the 69 freed rows in its strip
+       and the die is 3,200 x 2,094.28 um, 6.702 mm^2 (commit 30d2b5f).
+     - ``runs/port_outline.rst``: placed 0.711, routed core_clk +0.488 ns
+       with 0 DRC, and the floorplan check, which fails on the old outline.
+   * - O9
+     - A write accepted just before an AXI reset was thought to be lost with
+       the AXI slave, and a core reset falling shortly before the response
+       edge could clear the core registers and still be answered OKAY.
+     - medium
+     - The first part holds as written, because the write's command and
+       hand-off registers are cleared by the core reset only. For the
+       second, the response is taken from a core register loaded with the
+       write's decoded strobes (``write_taken_q``), so OKAY means the core
+       registers took the write (commit 18f245a).
+     - ``+test=reset_sweep`` (a core reset in each cycle of an AXI write)
+       and ``+test=resets``.
+   * - O10
+     - The sustained-throughput figure can never reach 995 at one datapath.
+     - medium
+     - None. The goal and its definition are fixed, so the figure stays
+       pending with this cause. Its value at 900 Mb/s lanes has not been
+       measured.
+     - ``+test=workload`` (500 at 450 Mb/s), listed pending.
+   * - O11
+     - The 10-entry early end of the window lets a stopped lane push the
+       others past 16 entries at 900 Mb/s, with spurious overflow flags.
+     - low
+     - The window ends at 7 visible entries (commit 4e65261). The leading
+       lanes hold at most 4 while they wait at full skew.
+     - ``+test=lanes``: with a lane clock stopped in mid-packet the fullest
+       buffer reached 11 of 16 entries in a monitored run, and no overflow
+       was flagged.
+   * - O12
+     - The plan gave ``irq`` as the OR of IRQ_STATUS and IRQ_ENABLE, the
+       interface as their AND.
+     - low
+     - Both documents give the OR over the bits of IRQ_STATUS AND
+       IRQ_ENABLE, which is what the RTL does.
+     - ``+test=registers``: ``irq`` stays low with flags set and no enable.
+   * - O13
+     - The IR-drop split named 18 mV of 1.2 V at the typical corner, which
+       is 3.3% of 1.08 V for both levels together.
+     - low
+     - Each level gets 1.5% of the supply of the corner at which it is
+       measured.
+     - IR-drop analysis has not been run.
+   * - O14
+     - The edge at which ``irq`` follows again after an AXI reset.
+     - low
+     - The 3rd ``axi_clk`` edge at which ``axi_rst_n`` is seen high.
+     - ``+test=resets`` checks ``irq`` low during the AXI reset and high
+       after it. A check of the exact edge: testbench run to be added.
+   * - O15
+     - The latency between a lane's ``enable`` output and its byte side
+       leaving reset.
+     - low
+     - No RTL change. The interface states it: the byte side leaves reset 2
+       byte-clock edges (3 if the first stage resolves late) after the
+       ``enable`` rises, and bytes sampled before are ignored.
+     - Testbench run to be added.
+   * - O16
+     - Lanes enabled in mid-traffic, with one lane finding its sync byte
+       alone.
+     - low
+     - A lone start counts nothing while any lane is disabled and until the
+       first burst received on all four lanes (commit e423f5d).
+     - Testbench run to be added.
+   * - O17
+     - A virtual channel changed while a packet is in flight.
+     - low
+     - No RTL change. The packet keeps the channel of its header, and the
+       change acts from the next header.
+     - Testbench run to be added.
+   * - O18
+     - The minimum lane rate, and byte clocks stopped in LP.
+     - low
+     - 80 Mb/s minimum. A clock stopped in LP only leaves the write side's
+       copy of the read pointer stale on the full side, current two byte
+       clocks after the restart.
+     - ``+test=slow_lanes`` (300 Mb/s). A byte clock stopped in LP:
+       testbench run to be added.
