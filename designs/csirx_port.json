@@ -92,7 +92,11 @@
       "+test=overrun",
       "+test=resets",
       "+test=registers",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=trail",
+      "+test=slow_lanes",
+      "+test=numbering",
+      "+test=late_reader"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,7 +19,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload errors lanes dsp overrun resets reset_sweep registers)
+  runs=(workload errors lanes dsp overrun resets reset_sweep registers trail slow_lanes numbering late_reader)
 fi
 
 # FILE LIST
