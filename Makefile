@@ -39,7 +39,7 @@ $(PORT_SYNTH_STAMP):
 	tail -7 $(PORT_SYNTH)/cells.txt
 	touch $@
 
-# The top takes the partition's timing view and abstract once the partition's flow has written them.
+# The top takes the timing view and abstract of the routed partition.
 PORT_VIEWS := build/$(PORT)/views
 PORT_VIEW_FILES := $(wildcard $(PORT_VIEWS)/$(PORT)_slow.lib $(PORT_VIEWS)/$(PORT).lef)
 TOP_SYNTH := build/$(TOP)/synth
@@ -96,7 +96,7 @@ LAYOUT_MAKE := $(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk
 
 .PHONY: place-port
 place-port: synth-port
-	$(LAYOUT_MAKE) place-port abstract-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
+	$(LAYOUT_MAKE) place-port PORT_NETLIST=$(PORT_NETLIST) PORT_SDC=constraints/$(PORT).func.sdc
 
 .PHONY: route-port
 route-port: place-port

@@ -11,7 +11,7 @@ LAYOUT_SCRIPTS := flow/scripts
 OPEN_ROAD ?= openroad
 ORFS_OPEN_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPEN_ROAD) NUM_CORES=$(LAYOUT_CORES)
 
-.PHONY: place-port cts-port grt-port route-port route-drc-check final-port views-port place-top abstract-port floorplan-check images layout-force \
+.PHONY: place-port cts-port grt-port route-port route-drc-check final-port views-port place-top floorplan-check images layout-force \
 	cts-top grt-top route-top final-top
 layout-force:
 
@@ -64,7 +64,7 @@ $(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_STAMPS)/plac
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=3_place_report
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_estimate.tcl) RUN_LOG_NAME_STEM=3_place_route_estimate
 
-place-port: $(PORT_RESULTS)/2_floorplan.def $(PORT_RESULTS)/3_place.def $(PORT_RESULTS)/3_place.v abstract-port
+place-port: $(PORT_RESULTS)/2_floorplan.def $(PORT_RESULTS)/3_place.def $(PORT_RESULTS)/3_place.v
 
 $(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_STAMPS)/cts.sha
 	$(PORT_FLOW) do-cts
@@ -100,9 +100,9 @@ $(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/5_route.odb $(PORT_STAMPS)/final.sh
 final-port: $(PORT_RESULTS)/6_final.odb
 
 # PARTITION VIEWS
-# The top is placed on an abstract of the placed partition, and later of the routed one. Each
-# corner's timing view is written in a session of its own, since with several corners loaded the
-# fast view takes the slow clock-to-output. The views read the stage's constraints without
+# The top is placed on the abstract, timing views and GDS of the routed partition. Each corner's
+# timing view is written in a session of its own, since with several corners loaded the fast view
+# takes the slow clock-to-output. The views read the stage's constraints without
 # set_driving_cell, which names the slow library and would count its driver into every arc. Each
 # library is named after its corner, so that the top can load all three in one session.
 PORT_VIEWS := build/csirx_port/views
@@ -111,28 +111,17 @@ PORT_VIEW_RESULTS := $(PORT_VIEW_WORK)/results/ihp-sg13g2/csirx_port/base
 PORT_VIEW_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_VIEW_WORK)) \
 	SDC_FILE=$(abspath $(PORT_SDC))
 
-# $(call port_views,STAGE)
-define port_views
+$(PORT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb
 	mkdir -p $(PORT_VIEW_RESULTS) $(PORT_VIEWS)
-	cp $(PORT_RESULTS)/$(1).odb $(PORT_VIEW_RESULTS)/$(1).odb
-	$(if $(filter 6_final,$(1)),cp $(PORT_RESULTS)/6_final.spef $(PORT_VIEW_RESULTS)/6_final.spef)
-	grep -v '^set_driving_cell' $(PORT_RESULTS)/$(1).sdc > $(PORT_VIEW_RESULTS)/$(1).sdc
+	cp $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.spef $(PORT_VIEW_RESULTS)/
+	grep -v '^set_driving_cell' $(PORT_RESULTS)/6_final.sdc > $(PORT_VIEW_RESULTS)/6_final.sdc
 	for corner in fast typ slow; do \
-		$(PORT_VIEW_FLOW) ABSTRACT_SOURCE=$(1) CORNERS=$$corner do-generate_abstract || exit 1; \
+		$(PORT_VIEW_FLOW) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract || exit 1; \
 		sed '2s/^library (csirx_port)/library (csirx_port_'$$corner')/' $(PORT_VIEW_RESULTS)/csirx_port_$$corner.lib \
 			> $(PORT_VIEWS)/csirx_port_$$corner.lib; \
 	done
 	cp $(PORT_VIEW_RESULTS)/csirx_port.lef $(PORT_VIEWS)/
-endef
-
-$(PORT_VIEWS)/csirx_port.lef: $(PORT_RESULTS)/3_place.odb flow/flow.mk
-	$(call port_views,3_place)
-
-abstract-port: $(PORT_VIEWS)/csirx_port.lef
-
-# Views of the routed partition, once it is routed, in place of those of the placement.
-$(PORT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb
-	$(call port_views,6_final)
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/csirx_port.gds
 
 views-port: $(PORT_VIEW_RESULTS)/6_final.odb
 
