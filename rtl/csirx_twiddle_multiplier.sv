@@ -58,7 +58,7 @@ module csirx_twiddle_multiplier #(
   end
 
   csirx_twiddle_rom u_rom (
-    .index   ({2'b00, entry_q, {(6-TABLE_BITS){1'b0}}}),
+    .index   ({entry_q, {(6-TABLE_BITS){1'b0}}}),
     .cos_part(cos_part),
     .sin_part(sin_part)
   );
