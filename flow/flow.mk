@@ -47,7 +47,7 @@ PORT_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tc
 PORT_FLOORPLAN_CONFIG = sed -n '/^\# PLACEMENT/q;p' $(PORT_CONFIG)
 $(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(PORT_SDC) $(PORT_FLOORPLAN_SCRIPTS); $(PORT_FLOORPLAN_CONFIG)))
 port_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(PORT_CONFIG)
-$(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl; sed -n '/^\# CLOCK TREE/q;p' $(PORT_CONFIG)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; sed -n '/^\# CLOCK TREE/q;p' $(PORT_CONFIG)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/cts.sha,cat $(LAYOUT_SCRIPTS)/cts_clock_cells.tcl $(LAYOUT_SCRIPTS)/cts_repair.tcl; echo $(CTS_TOOL_ARGS); $(call port_config_section,CLOCK TREE,GLOBAL ROUTE)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/port_global_route.tcl; $(call port_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl; $(call port_config_section,DETAILED ROUTE,FINISH)))

@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] slow_rc.tcl]
 estimate_parasitics -placement
 report_wns
 report_tns

@@ -1,6 +1,7 @@
 # SETUP REPAIR
 # The stock flow first repairs timing behind the clock tree. Setup is repaired here already, on
 # ideal clocks, so that the placement is judged on repaired paths. Hold waits for the tree.
+source [file join [file dirname [info script]] slow_rc.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 

@@ -28,3 +28,6 @@ foreach region [list [list 0 0 $die_x1 $y0] [list 0 $y1 $die_x1 $die_y1]] {
   set_global_routing_region_adjustment $region -layer Metal2 -adjustment [expr {1.0 - (1.0 - $row_adjustment) / (1.0 - $gap_adjustment)}]
 }
 puts "port_global_route: Metal2 adjustment $gap_adjustment beside the stack ($y0 to $y1 um), $row_adjustment over the rows"
+
+# The repairs after global routing estimate the slow corner as sign-off extracts it.
+source [file join [file dirname [info script]] slow_rc.tcl]
