@@ -82,11 +82,12 @@ from = ["lane_reset_q"]
 modes = ["func"]
 reason = "each lane reset enters the byte clock through its own reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["lane_reset_q"]
-modes = ["shift"]
-reason = "in scan mode the lane resets are forced inactive and the synchronizers pass the held pin"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the layout flow puts a lockup latch where a scan chain passes from one clock tree to another, so that shifting holds across the skew between them"
 
 # SCAN
 [[inserted]]

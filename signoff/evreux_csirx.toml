@@ -53,11 +53,12 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in scan mode the synchronizers pass the reset pins, which the tester holds inactive while shifting"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the layout flow puts a lockup latch where a scan chain passes from one clock tree to another, so that shifting holds across the skew between them"
 
 # SCAN
 [[inserted]]
