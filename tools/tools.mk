@@ -32,6 +32,7 @@ sim_macros = $(foreach macro,$(1),$(SRAM_VERILOG)/$(macro).v)
 LAYOUT_THREADS := 2
 PNR_EXE := /usr/local/bin/laypnr
 LAYOUT_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS)
+WIRING_CHECK_TCL := tools/wiring_check.tcl
 
 # The router's tree builder trades skew for data-path slack unless -max_skew bounds it. Its bound
 # counts a reserve for the routed wires, and 0.25 ns leaves the rest of the partition's 0.35 ns.
@@ -77,6 +78,40 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ROUTED NETLIST EQUIVALENCE
+# The routed netlist holds the stitched scan chains. scan_en is held at 0, so that every scan flop
+# takes its functional input. The outputs in REMOVED (scan_out in the partition, which the RTL
+# drives 0) are taken off the reference and off a copy of the netlist. Each of EDITS,
+# INSTANCE.PIN=NET, connects a pin of the copy as the RTL does, and the proof says nothing about
+# the net it replaces.
+# $(call prove_routed_equivalence,TOP,NETLIST,STAGES,LIBS,RTL,CLOCKS,FOLDER,BLACKBOXES,REMOVED,EDITS)
+define prove_routed_equivalence
+	rm -rf $(7) && mkdir -p $(7)/in
+	gatesyn ref --threads $(EQUIV_THREADS) --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(8)) \
+		$(addprefix --remove-port ,$(9)) -o $(7)/in/ref.v --findings $(7)/in/ref.found $(5) > $(7)/ref.log 2>&1 || \
+		{ tail -5 $(7)/ref.log; exit 1; }
+	python3 tools/equiv_netlist.py $(2) $(7)/in/net.v --top $(1) $(addprefix --drop-output ,$(9)) $(addprefix --connect ,$(10))
+	cp -r $(3) $(7)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; } > $(7)/job.yaml
+	cd $$(realpath $(7)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -3 run.log; exit 1; }
+	tail -1 $(7)/run.log
+endef
 
 # INSTALLED TOOLS
 # Every command above must be on the path; CI checks them first.
