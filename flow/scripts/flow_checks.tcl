@@ -1,0 +1,346 @@
+set level $::env(DESIGN_NAME)
+set results {}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# One line per item. A miss passes only where signoff/pending lists its key, and a figure that
+# can't be read never passes.
+proc item {key name missed figure} {
+  upvar #0 results results
+  lappend results [list $key $name $missed $figure]
+}
+
+# Warnings of a command at the global level, which the timer prints rather than raises. An error
+# of the command is returned among them.
+proc warnings_of {script} {
+  set ::command_script $script
+  set ::command_error ""
+  set text ""
+  with_output_to_variable text {
+    uplevel #0 {
+      if {[catch $::command_script message]} {
+        set ::command_error $message
+      }
+    }
+  }
+  set found [lsearch -all -inline -regexp [split $text \n] {^\[WARNING }]
+  if {$::command_error ne ""} {
+    lappend found "error: $::command_error"
+  }
+  return $found
+}
+
+proc first {count lines} {
+  if {[llength $lines] == 0} {
+    return ""
+  }
+  set shown [join [lrange $lines 0 [expr {$count - 1}]] "; "]
+  if {[llength $lines] > $count} {
+    append shown "; and [expr {[llength $lines] - $count}] more"
+  }
+  return " ($shown)"
+}
+
+# PENDING LIST
+set pending {}
+set pending_file [open $::env(CHECK_PENDING)]
+foreach line [split [read $pending_file] \n] {
+  if {[regexp {^(\S+)} $line -> key]} {
+    lappend pending $key
+  }
+}
+close $pending_file
+
+# DESIGN
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# MACROS
+# Orientations and grids as the floorplan scripts set them. SRAMs stand on the row grid, the
+# partitions on the cells' pin grid above the south edge, where the top has no rows.
+if {$level eq "csirx_port"} {
+  set macro_rules {
+    {u_chirp_buffer0[./]u_ram[./]u_sram$}   R0 rows
+    {u_fft0[./]u_stage2_ram[./]u_sram$}     R0 rows
+    {u_fft1[./]u_stage2_ram[./]u_sram$}     MX rows
+    {u_chirp_buffer1[./]u_ram[./]u_sram$}   MX rows
+  }
+} elseif {$level eq "evreux_csirx"} {
+  set macro_rules {
+    {^u_port[0-3]$}                         R0 pins
+    {u_bank_set[0246][./]u_ram0[./]u_sram$} R0 rows
+    {u_bank_set[1357][./]u_ram0[./]u_sram$} MX rows
+    {u_bank_set[1357][./]u_ram1[./]u_sram$} R0 rows
+    {u_bank_set[0246][./]u_ram1[./]u_sram$} MX rows
+  }
+} else {
+  error "flow_checks: no floorplan rules for $level"
+}
+
+set pin_grid [$block findTrackGrid [$tech findLayer Metal1]]
+set grid_x [lsort -integer -unique [$pin_grid getGridX]]
+set grid_y [lsort -integer -unique [$pin_grid getGridY]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [[$block getCoreArea] yMin]
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] ""]
+set faults {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set rule ""
+  foreach {pattern orient grid} $macro_rules {
+    if {[regexp $pattern $name]} {
+      set rule [list $orient $grid]
+      break
+    }
+  }
+  if {$rule eq ""} {
+    lappend faults "$name has no place in the floorplan"
+    continue
+  }
+  lassign $rule orient grid
+  if {[$inst getOrient] ne $orient} {
+    lappend faults "$name is [$inst getOrient], not $orient"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+    lappend faults "$name is [$inst getPlacementStatus]"
+  }
+  if {[lsearch -sorted -integer $grid_x [$box xMin]] < 0 || [lsearch -sorted -integer $grid_y [$box yMin]] < 0} {
+    lappend faults [format "%s at (%.3f, %.3f) is off the pin grid" $name [um [$box xMin]] [um [$box yMin]]]
+  } elseif {$grid eq "rows" && ([$box yMin] - $row_origin) % $row_height != 0} {
+    lappend faults [format "%s at y %.3f is off the row grid" $name [um [$box yMin]]]
+  }
+  lassign [box_um $box] x0 y0 x1 y1
+  if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+    lappend faults [format "%s (%.2f, %.2f) to (%.2f, %.2f) leaves the core" $name $x0 $y0 $x1 $y1]
+  }
+}
+for {set index 0} {$index < [llength $macros]} {incr index} {
+  set a [[lindex $macros $index] getBBox]
+  foreach other [lrange $macros [expr {$index + 1}] end] {
+    set b [$other getBBox]
+    if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+      lappend faults "[[lindex $macros $index] getName] overlaps [$other getName]"
+    }
+  }
+}
+set expected [expr {$level eq "csirx_port" ? 3 : 20}]
+if {[llength $macros] != $expected} {
+  lappend faults "[llength $macros] macros, not $expected"
+}
+item macros "macros" [llength $faults] "[llength $macros] macros, [llength $faults] faults[first 5 $faults]"
+
+# SUPPLIES
+# Every power pin on VDD and every ground pin on VSS, the SRAMs' VDD!, VDDARRAY! and VSS! among
+# them.
+set supply_pins 0
+set faults {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set kinds {}
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    lappend kinds $type
+    set net [[$inst findITerm [$mterm getName]] getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      lappend faults "[$inst getName]/[$mterm getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+  }
+  if {[string match RM_IHPSG13_* [$master getName]]} {
+    foreach pin {VDD! VDDARRAY! VSS!} {
+      set mterm [$master findMTerm $pin]
+      if {$mterm eq "NULL" || [$mterm getSigType] ni {POWER GROUND}} {
+        lappend faults "[$inst getName] has no supply pin $pin"
+      }
+    }
+  } elseif {[$master isBlock] && ("POWER" ni $kinds || "GROUND" ni $kinds)} {
+    lappend faults "[$inst getName] lacks a power or a ground pin"
+  }
+}
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne $type || [llength [$net getSWires]] == 0} {
+    lappend faults "no $type net $name with a grid"
+  }
+}
+item supplies "supplies" [llength $faults] "$supply_pins supply pins, [llength $faults] off their nets[first 5 $faults]"
+
+# ROUTING
+# A signal net with two or more pins must have a wire. OpenROAD has no check for opens, so the
+# router's own check is sourced from the file that CHECK_WIRING_TCL names, and sets
+# wiring_faults.
+set signal_nets 0
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr signal_nets
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set wiring_faults "unknown"
+set wiring [warnings_of [list source $::env(CHECK_WIRING_TCL)]]
+set opens $wiring_faults
+if {![string is integer -strict $opens]} {
+  error "flow_checks: the wiring check gave no fault count[first 3 $wiring]"
+}
+item unrouted "unrouted nets" [expr {[llength $unrouted] + $opens}] \
+  "[llength $unrouted] of $signal_nets signal nets without wire[first 5 $unrouted], $opens wiring faults[first 5 $wiring]"
+
+# ROUTER DRC
+# The router leaves its report empty when no violation is left.
+set report_name $::env(CHECK_DRC_REPORT)
+if {![file readable $report_name]} {
+  item unreadable "router DRC" 1 "no report $report_name"
+} else {
+  set report [open $report_name]
+  set text [read $report]
+  close $report
+  set violations [llength [regexp -all -inline -line {^violation type} $text]]
+  if {[string trim $text] ne "" && $violations == 0} {
+    item unreadable "router DRC" 1 "[file tail $report_name] is not empty but names no violation"
+  } else {
+    item router_drc "router DRC" $violations "$violations violations in [file tail $report_name]"
+  }
+}
+
+# MODES
+# The functional mode times the flow's last constraints, which hold the port budgets as they were
+# taken on the tree. The constraints of both modes are read again on their own, for objects that
+# they miss and for unconstrained endpoints, and the shift mode is timed from them.
+read_spef -name final $::env(CHECK_SPEF)
+set ::clock_tree_built 1
+set modes [list final $::env(CHECK_FINAL_SDC) func $::env(CHECK_FUNC_SDC) shift $::env(CHECK_SHIFT_SDC)]
+foreach {mode sdc} $modes {
+  set_mode $mode
+  foreach corner $::env(CORNERS) {
+    if {$mode eq "func" && $corner ne "slow"} {
+      continue
+    }
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef final
+  }
+  set missing [lsearch -all -inline -regexp [warnings_of [list read_sdc $sdc]] {not found|does nothing|^error}]
+  item unmatched "$mode constraints match" [llength $missing] \
+    "[llength $missing] warnings of objects not found or empty lists in [file tail $sdc][first 5 $missing]"
+  set_propagated_clock [all_clocks]
+
+  if {$mode eq "final"} {
+    continue
+  }
+  set text ""
+  with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+  set count 0
+  set endpoints {}
+  set unloaded {}
+  foreach line [split $text \n] {
+    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
+      continue
+    } elseif {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+      # Messages of the timing update that the check starts are not its own.
+      if {[string trim $line] ne "" && ![regexp {^\[(WARNING|INFO) } $line]} {
+        error "flow_checks: unread line of check_setup: $line"
+      }
+      continue
+    }
+    # The timer also lists input ports that drive nothing (unused AXI address and data bits), which
+    # end no path.
+    set port [$block findBTerm $endpoint]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+      lappend unloaded $endpoint
+    } else {
+      lappend endpoints $endpoint
+    }
+  }
+  if {[llength $endpoints] + [llength $unloaded] != $count} {
+    error "flow_checks: check_setup counts $count unconstrained endpoints and lists [expr {[llength $endpoints] + [llength $unloaded]}]"
+  }
+  item unconstrained "$mode endpoints constrained" [llength $endpoints] \
+    "[llength $endpoints] unconstrained endpoints[first 5 $endpoints], [llength $unloaded] input ports without load left out[first 3 $unloaded]"
+}
+
+# SLACK
+# Setup and hold at each corner of both timed modes, on the extracted wires.
+foreach mode {final shift} {
+  foreach corner $::env(CORNERS) {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -scenes ${mode}_$corner -path_delay $delay -sort_by_slack -group_path_count 1]
+      set label "[expr {$mode eq "final" ? "func" : $mode}] $corner $check"
+      if {[llength $paths] == 0} {
+        item unreadable "$label slack" 1 "no timed path"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      item slack "$label slack" [expr {$slack < 0}] \
+        [format "%.3f ns at %s" $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+# VERDICT
+set failures 0
+foreach entry $results {
+  lassign $entry key name missed figure
+  set row [expr {$key eq "slack" ? "$level:slack" : "flow_checks/$level/$key"}]
+  if {!$missed} {
+    set status "ok  "
+  } elseif {$key ne "unreadable" && $row in $pending} {
+    set status "open"
+    set figure "$figure, pending as $row"
+  } else {
+    set status FAIL
+    incr failures
+  }
+  puts "$status $level $name: $figure"
+}
+
+# A row of our own keys must go once nothing under it fails. Sign-off's slack row also stands
+# for its own checks.
+foreach key [lsort -unique [lmap entry $results {lindex $entry 0}]] {
+  set row "flow_checks/$level/$key"
+  if {$key in {slack unreadable} || $row ni $pending} {
+    continue
+  }
+  set missed 0
+  foreach entry $results {
+    if {[lindex $entry 0] eq $key && [lindex $entry 2] > 0} {
+      set missed 1
+    }
+  }
+  if {!$missed} {
+    puts "FAIL $level $key: nothing fails, so the pending row $row must go"
+    incr failures
+  }
+}
+
+if {$failures > 0} {
+  puts "flow_checks: $level has $failures unlisted misses"
+  exit 1
+}
+puts "flow_checks: $level passes or every miss is pending"
