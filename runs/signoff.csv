@@ -1,0 +1,15 @@
+name,figure,value
+csirx_port,bench_port_samples_per_kcycle,500
+csirx_port,cell_area_um2,474440
+csirx_port,core_area_um2,905005
+csirx_port,die_area_um2,916223
+csirx_port,excepted_endpoints,5432
+csirx_port,exceptions,13
+csirx_port,hold_slack_ns,0.061436
+csirx_port,max_delays_ns,3
+csirx_port,period_ns,6.666
+csirx_port,power_mw,37.3295
+csirx_port,setup_slack_ns,0.305365
+csirx_port,synth_cells,21839
+csirx_port,timed_endpoints,18324
+csirx_port,wire_length_um,1.02526e+06
