@@ -56,6 +56,7 @@ run_case() {
 run_case misses "$work/pending.empty" "$cases/route_drc.rpt" 1 \
   '^FAIL csirx_port macros: 1 macros, [4-9] faults .*is R90, not R0.*off the pin grid' \
   '^FAIL csirx_port macros: .*leaves the core' \
+  '^FAIL csirx_port placement: [1-9][0-9]* faults' \
   '^FAIL csirx_port supplies: .* [1-9][0-9]* off their nets' \
   '^FAIL csirx_port unrouted nets: [1-9][0-9]* of [0-9]+ signal nets without wire.*, [1-9][0-9]* wiring faults' \
   '^FAIL csirx_port router DRC: 1 violations' \
@@ -70,7 +71,7 @@ run_case no_report "$work/pending.drc" "$work/none.rpt" 1 '^FAIL csirx_port rout
 
 # PENDING ROWS
 # Listed misses pass, and a row under which nothing fails must go.
-for key in macros supplies unrouted router_drc unmatched unconstrained; do
+for key in macros placement supplies unrouted router_drc unmatched unconstrained; do
   echo "flow_checks/csirx_port/$key    listed by the test" >> "$work/pending.all"
 done
 echo "csirx_port:slack    listed by the test" >> "$work/pending.all"

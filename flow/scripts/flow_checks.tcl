@@ -146,6 +146,16 @@ if {[llength $macros] != $expected} {
 }
 item macros "macros" [llength $faults] "[llength $macros] macros, [llength $faults] faults[first 5 $faults]"
 
+# PLACEMENT
+# Every standard cell legal on its row, off the macros and clear of its neighbours. This stands
+# in for sign-off's own legality check at the top, which stops inside the placement checker on
+# rows that resume above the SRAM pairs.
+set placement_faults {}
+if {[catch {check_placement -verbose} message]} {
+  set placement_faults [list $message]
+}
+item placement "placement" [llength $placement_faults] "[llength $placement_faults] faults[first 3 $placement_faults]"
+
 # SUPPLIES
 # Every power pin on VDD and every ground pin on VSS, the SRAMs' VDD!, VDDARRAY! and VSS! among
 # them.
