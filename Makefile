@@ -144,10 +144,10 @@ tools-check:
 
 .PHONY: function-port function-top model-tests unit-tests floorplan-check
 function-port:
-	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/$(PORT).function
+	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(PORT).function
 
 function-top:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/$(TOP).function
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(TOP).function
 
 model-tests:
 	python3 model/test_model.py
@@ -175,7 +175,8 @@ scan-shift: place-top
 	bash tests/scan_shift.sh
 
 CI_STEPS := tools-check function-port function-top bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests \
-	synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top early-port early-top floorplan-check scan-shift
+	synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top early-port early-top floorplan-check scan-shift \
+	flow-checks-port flow-checks-top equiv-final-port equiv-final-top tm2-spacing
 
 .PHONY: ci
 ci:
@@ -190,8 +191,14 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Both levels from their sources to GDS, then the whole sign-off run of each, the partition first.
+# Both levels from their sources to GDS, the project's own checks of the routed block, then the
+# whole sign-off run of each level, the partition first.
 .PHONY: signoff
 signoff: route-top project-tests scan-shift
+	$(MAKE) --no-print-directory layout-reports tm2-spacing flow-checks-port flow-checks-top
 	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+
+# CHECKS ON THE ROUTED LAYOUT
+include flow/final_checks.mk
+include flow/checks.mk
