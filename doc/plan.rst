@@ -1411,8 +1411,11 @@ files.
    * - ``func``, both
      - ``set_false_path -hold`` from every register to every scan input
      - Proof: ``scan_en`` is held 0 by case analysis, so every scan flop's
-       multiplexer selects D and no scan input is captured. The hold of these
-       paths is checked in ``shift``, which has no such cut.
+       multiplexer selects D and no scan input is captured. The routed
+       netlist of each level is proved equal to its RTL with ``scan_en`` at 0
+       (``make equiv-final-port equiv-final-top``), so no register or output
+       depends on a scan input in this mode. The hold of these paths is
+       checked in ``shift``, which has no such cut.
    * - ``func``, partition
      - ``set_max_delay 3.0 -ignore_clock_latency`` to the first stages of the
        write and read pointer and overflow toggle synchronizers
@@ -1455,7 +1458,10 @@ files.
      - ``set_false_path -hold`` to the same synchronizer first stages
      - Proof: ``scan_en`` is held 1 by case analysis, so in shift the first
        stage takes its scan input and its functional input is never
-       captured. The byte trees clock about 0.9 ns before the core tree in
+       captured. ``tests/scan_shift.sh`` flushes a walking one and random
+       bits through every chain of the placed partition, these stages
+       included, and a captured functional input would change the bits that
+       come out. The byte trees clock about 0.9 ns before the core tree in
        shift, so the unconditioned check would otherwise fail.
 
 
