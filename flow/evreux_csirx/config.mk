@@ -24,19 +24,20 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(TYP_LIB_FILES)
 
 # FLOORPLAN
-# 3,200 x 2,094.28 um (6.702 mm2): four 777 x 1,179.18 um partitions with 19.80 um channels
-# between them and 15.84 um at the west edge, and a strip of 906.96 um above them. The core's 552
-# rows of 3.78 um start one row up from the south edge. Of the 69 rows that the partitions gave
-# up, the strip keeps 45, since with fewer its channels overflow horizontally in the route
-# estimate. The macros carry their own keep-outs in the floorplan script, which cuts the rows, so
-# the macro placer adds no halo of its own.
-export DIE_AREA = 0 0 3200 2094.28
-export CORE_AREA = 2.4 3.78 3197.28 2090.34
+# 3,200 x 2,105.62 um (6.738 mm2): four 777 x 1,179.18 um partitions with 19.80 um channels
+# between them and 15.84 um at the west edge, two rows of PHY port buffers under them and a strip
+# of 906.96 um above them. The core's 555 rows of 3.78 um start one row up from the south edge.
+# Of the 69 rows that the partitions gave up, the strip keeps 45, since with fewer its channels
+# overflow horizontally in the route estimate. The macros carry their own keep-outs in the
+# floorplan script, which cuts the rows, so the macro placer adds no halo of its own.
+export DIE_AREA = 0 0 3200 2105.62
+export CORE_AREA = 2.4 3.78 3197.28 2101.68
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/top_tapcell.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 
@@ -51,12 +52,13 @@ export PLACE_DENSITY_LB_ADDON = 0.15
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# No port buffers: the PHY pins join the partition pins 4 um above them, where the top has no
-# rows, and the other ports meet their registers beside the pins.
-export DONT_BUFFER_PORTS = 1
+# Every data port gets a buffer beside its pin. The PHY port buffers take the two rows under the
+# partitions, between each PHY pin and the partition pin above it. The clock ports get theirs
+# after the tree, in the tree's repair hook.
+export DONT_BUFFER_PORTS = 0
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
 # CLOCK TREE

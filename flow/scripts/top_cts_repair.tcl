@@ -21,25 +21,68 @@ proc top_tree_source {net} {
 }
 
 # BYTE CLOCKS
-# A byte clock runs 4 um from its PHY pin to its partition, where its tree begins. The builder
-# still puts a root buffer on it, which lands in the strip 1.4 mm away and delays the clock by
-# about 1.2 ns against the PPI data, so those buffers are taken out again.
-set byte_buffers {}
+# A byte clock runs some 15 um from its PHY pin to its partition, where its tree begins. The
+# builder gives it a root buffer, which serves as its port buffer. Left to the builder, that
+# buffer lands anywhere along the south rows, so each one is moved straight under the partition
+# pin that it drives.
+set byte_buffers 0
 foreach bterm [$block getBTerms] {
   if {![string match phy*_lane*_byte_clk [$bterm getName]]} {
     continue
   }
+  set buffers {}
   foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend byte_buffers [$inst getName]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
     }
   }
+  if {[llength $buffers] != 1} {
+    error "top_cts_repair: [llength $buffers] buffers on [$bterm getName], not one"
+  }
+  set buffer [lindex $buffers 0]
+  set sink ""
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "csirx_port"} {
+      set sink $iterm
+    }
+  }
+  if {$sink eq ""} {
+    error "top_cts_repair: [$buffer getName] drives no partition"
+  }
+  set pin_box [$sink getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  $buffer setLocation $x [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  incr byte_buffers
 }
-if {[llength $byte_buffers] > 0} {
-  remove_buffers {*}$byte_buffers
+puts "top_cts_repair: $byte_buffers byte clock root buffers under their partition pins"
+
+# CLOCK PORT BUFFERS
+# core_clk and axi_clk enter their clock muxes, and scan_clk both muxes and the partitions, with
+# no buffer between. Each gets one at its pin. In the functional mode scan_clk is a data net, which
+# repair would split, and in the shift mode a buffer in front of one mux alone put the AXI tree
+# 0.7 ns behind the core tree. So both scan_clk nets are kept from repair.
+set port_buffers {}
+foreach {port cell} {core_clk sg13g2_buf_8 axi_clk sg13g2_buf_8 scan_clk sg13g2_buf_16} {
+  set bterm [$block findBTerm $port]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -buffer_name ${port}_port_buffer \
+    -net_name ${port}_buffered
+  if {[llength [[$bterm getNet] getITerms]] != 1} {
+    error "top_cts_repair: $port drives [llength [[$bterm getNet] getITerms]] pins after its buffer"
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set pin_box [$bterm getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setLocation [[$block getCoreArea] xMin] $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers [$buffer getName]
 }
-puts "top_cts_repair: [llength $byte_buffers] buffers taken off the byte clocks"
+set_dont_touch [get_cells $port_buffers]
+set scan_clock_buffer [$block findInst [lindex $port_buffers end]]
+set_dont_touch [get_nets [list scan_clk [[[$scan_clock_buffer findITerm X] getNet] getName]]]
+detailed_placement
+estimate_parasitics -placement
+puts "top_cts_repair: [llength $port_buffers] clock port buffers at their pins"
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the nearest leaf net of the core tree that clocks registers and has
@@ -235,8 +278,8 @@ puts [format "top_cts_repair: %d delay cells behind the AXI clock mux, AXI mean 
   [llength $chain] [top_mean_arrival $axi_pins] $target]
 
 # PHY NETS
-# The PHY pins join partition pins 4 um away, below the top's rows. A repair buffer on one of
-# these nets would stand in the strip over 1 mm away, so repair leaves them alone.
+# Each PHY pin meets its port buffer in the rows under the partitions, a few um away, and repair
+# leaves those nets alone.
 set_dont_touch [get_nets -of_objects [get_ports phy*]]
 
 # Repair would otherwise resize the clock muxes, which shifts each tree as a whole after the two

@@ -13,7 +13,12 @@ set back_halo 2.0                       ;# between the backs of an SRAM pair, wh
 set partition_halo 2.0
 set partition_x0 15.84                  ;# west edge of u_port0
 set partition_pitch 796.80              ;# 777 um partition and a 19.80 um channel
-set partition_y0 4.20
+set port_buffer_rows 2                  ;# under the partitions, for the PHY port buffers
+
+# The partitions stand on the third row above the core's edge, 0.42 um up so that their pins
+# keep the track grid. The first two rows stay whole under them for the buffers between the PHY
+# pins and the partition pins, and the third falls to the partition's keep-out.
+set partition_y0 [expr {$core_y0 + ($port_buffer_rows + 1) * $row_height + 0.42}]
 
 source [file join [file dirname [info script]] rows.tcl]
 

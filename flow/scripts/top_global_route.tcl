@@ -3,7 +3,8 @@ set block [ord::get_db_block]
 # PARTITION INPUT DIODES
 # The top's wires into a partition end at gates that the top only knows from the view. Each input
 # pin gets an antenna diode in the first row above it, so that no top wire relies on the view's
-# antenna figures. The lane pins are left out, because their PHY pins lie 4 um below them.
+# antenna figures. The lane pins are left out, because their port buffers stand a few um below
+# them.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [$block getInsts] {
@@ -19,7 +20,11 @@ foreach inst [$block getInsts] {
     set box [$iterm getBBox]
     set name [regsub -all {[][]} [$inst getName]_[[$iterm getMTerm] getName] _]
     set diode [odb::dbInst_create $block $diode_master ${name}diode]
+    # The scan_en tree is kept from repair, which also bars a new pin on it.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
     $diode setPlacementStatus PLACED
     incr diodes

@@ -15,10 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pitch (796.8 um), so that one pair runs up each channel between partitions and joins the
 # TopMetal2 straps over the partitions to those over the strip. The TopMetal2 straps are 6 um
 # wide and 24 um apart, over the 5 um that the kit asks between wide straps running together.
+# Their offset puts the first strap over the two rows of port buffers under the partitions. With
+# none there, the pairs in the channels got two 2 um TopMetal2 pieces of their own, 2 um apart,
+# and a strap that touched only the top edge of the partitions' TopMetal1 pins got no vias.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 132.8 -offset 65.94
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 8.0
 
 # The pairs above fall on no channel between partitions, and without a TopMetal1 pair there the
 # TopMetal2 straps over the partitions form a grid of their own, which the final power check
