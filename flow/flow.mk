@@ -137,7 +137,7 @@ TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspa
 	PORT_VIEWS=$(abspath $(PORT_VIEWS))
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib csirx_port_fast.lib csirx_port_typ.lib)
 
-TOP_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl top_floorplan.tcl top_tapcell.tcl scan_replace.tcl top_pdn.tcl)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl top_rc.tcl top_floorplan.tcl top_tapcell.tcl scan_replace.tcl top_pdn.tcl)
 TOP_FLOORPLAN_CONFIG = sed -n '/^\# PLACEMENT/q;p' $(TOP_CONFIG)
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,cat $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(PORT_VIEW_FILES); $(TOP_FLOORPLAN_CONFIG)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/top_place.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl; sed -n '/^\# CLOCK TREE/q;p' $(TOP_CONFIG)))

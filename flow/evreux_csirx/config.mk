@@ -23,6 +23,11 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(PORT_VIEWS)/csirx_port_typ.lib
 export LIB_FILES = $(TYP_LIB_FILES)
 
+# Wire estimates take the platform's layer values but for Metal5, which carries most of the
+# strip's horizontal wiring in dense bundles. Extracted, the routed top has about twice the
+# platform's Metal5 capacitance, which the global-route repair would otherwise not see.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/top_rc.tcl
+
 # FLOORPLAN
 # 3,200 x 2,105.62 um (6.738 mm2): four 777 x 1,179.18 um partitions with 19.80 um channels
 # between them and 15.84 um at the west edge, two rows of PHY port buffers under them and a strip
@@ -44,6 +49,11 @@ export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 # PLACEMENT
 # Kept from the stock flow: routability-driven global placement, no cell padding and setup
 # repair of every failing endpoint (TNS_END_PERCENT 100).
+
+# Repair uses no buffer or inverter of the smallest size. The read words that cross both SRAM
+# pairs can leave TopMetal1 in detailed routing and go round the SRAMs, and such a net extracted
+# at 2.6 to 3.5 times its global-route load, which behind a buf_1 or inv_1 cost 1.2 to 1.6 ns.
+export DONT_USE_CELLS += sg13g2_buf_1 sg13g2_inv_1
 
 # Target density follows the netlist: 15% of the room left above its own density.
 export PLACE_DENSITY_LB_ADDON = 0.15
