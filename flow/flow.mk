@@ -166,7 +166,7 @@ top_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TOP_CONFIG)
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,cat $(TOP_CTS_SCRIPTS) $(TOP_SHIFT_SDC); echo $(CTS_TOOL_ARGS); $(call top_config_section,CLOCK TREE,GLOBAL ROUTE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/top_global_route.tcl; $(call top_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl; $(call top_config_section,DETAILED ROUTE,FINISH)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/final.sha,awk '/^\# FINISH/ {found = 1} found' $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/final.sha,cat $(PORT_VIEWS)/csirx_port.gds; awk '/^\# FINISH/ {found = 1} found' $(TOP_CONFIG)))
 
 # $(call top_reports,STAGE)
 define top_reports
@@ -199,10 +199,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 
 route-top: $(TOP_RESULTS)/4_cts.def $(TOP_RESULTS)/5_1_grt.def $(TOP_RESULTS)/5_route.def
 
-# The final stage writes 6_final.odb, .def and .v with the extracted parasitics. The top's GDS
-# waits for the partition's own.
+# The final stage writes 6_final.odb, .def and .v with the extracted parasitics, then the GDS
+# merged with those of the partition and the SRAMs.
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
 	$(call top_reports,6_final)
 
 final-top: route-top $(TOP_RESULTS)/6_final.def

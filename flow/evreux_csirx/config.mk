@@ -13,7 +13,7 @@ PORT_VIEWS ?= $(PROJECT_DIR)/build/csirx_port/views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(PORT_VIEWS)/csirx_port.lef
-export ADDITIONAL_GDS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_GDS = $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(PORT_VIEWS)/csirx_port.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) $(PORT_VIEWS)/csirx_port_slow.lib
