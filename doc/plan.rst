@@ -1095,9 +1095,12 @@ Floorplan
     +--------------+--+--------------+--+--------------+--+--------------+
     south: PHY 0 to 3 pins in lane order; west: AXI, clocks, resets, scan
 
-- The die is 3,200 x 2,094.28 um (6.702 mm^2). The partitions sit in a row
-  on the south edge, each abutting its PHY, and the lane receivers and the
-  packet logic line the south edge under their pins. The channels between
+- The die is 3,200 x 2,105.62 um (6.738 mm^2). The partitions sit in a row
+  on the south edge, each above its PHY, and the lane receivers and the
+  packet logic line the south edge under their pins. Two rows run under the
+  partitions for the PHY port buffers, each between its PHY pin and the
+  partition pin above it, and the partitions stand 15.54 um above the die's
+  edge. The channels between
   partitions are 19.80 um, and every origin stays on the 0.48 um site grid.
 - A partition's three macros are 703 um wide and stack across it. From the
   south come chirp RAM 0 (pins south, onto FFT 0), the stage-2 RAM (pins
@@ -1127,23 +1130,23 @@ Floorplan
    * - ``u_port<p>``
      - R0
      - 15.84 + 796.80 p
-     - 4.20 (to 1,183.38)
+     - 15.54 (to 1,194.72)
    * - S1, ``u_bank_set<2p>.u_ram0.u_sram``
      - R0
      - 12.00 + 796.80 p
-     - 1,364.58
+     - 1,375.92
    * - S2, ``u_bank_set<2p+1>.u_ram0.u_sram``
      - MX
      - 12.00 + 796.80 p
-     - 1,485.54
+     - 1,496.88
    * - S3, ``u_bank_set<2p+1>.u_ram1.u_sram``
      - R0
      - 12.00 + 796.80 p
-     - 1,712.34
+     - 1,723.68
    * - S4, ``u_bank_set<2p>.u_ram1.u_sram``
      - MX
      - 12.00 + 796.80 p
-     - 1,833.30 (to 1,952.08)
+     - 1,844.64 (to 1,963.42)
    * - in the partition, ``u_fft_array.u_chirp_buffer0.u_ram.u_sram``
      - R0
      - 36.96
@@ -1264,7 +1267,7 @@ other 24 rows (90.72 um).
      - As built
    * - die
      - 3,260 x 2,120 um, 6.91 mm^2
-     - 3,200 x 2,094.28 um, 6.702 mm^2
+     - 3,200 x 2,105.62 um, 6.738 mm^2
    * - partitions, channels between them
      - 777 x 1,440 um, 40 um
      - 777 x 1,179.18 um, 19.80 um
@@ -1276,20 +1279,22 @@ other 24 rows (90.72 um).
      - 1.67 mm^2
    * - rows for the top's standard cells
      - 0.43 mm^2
-     - 99 rows of 3,194.88 um, 1.196 mm^2
+     - 101 rows of 3,194.88 um, 1.220 mm^2
    * - synthesis, 12,004 cells, 0.31 mm^2 before scan
      - 72%
-     - 26%
+     - 25%
    * - the same with scan flops, 0.38 mm^2
      - 89%
-     - 32%
-   * - placed, routed (``runs/top_route.rst``)
+     - 31%
+   * - placed, routed (``runs/top_closure.rst``)
      - not placed
-     - 0.444 mm^2 (37%), 0.519 mm^2 (43%)
+     - 0.451 mm^2 (37%), 0.522 mm^2 (43%)
 
 The plan's strip would have been about 90% full before its clock tree, which
-does not place or route. The die as built stays 0.30 mm^2 under the
-specification's 7 mm^2.
+does not place or route. The die as built stays 0.26 mm^2 under the
+specification's 7 mm^2. The two rows of port buffers under the partitions
+cost 11.34 um of height (three rows, since the third falls to the
+partitions' keep-out).
 
 
 Power
