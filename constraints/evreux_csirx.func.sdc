@@ -34,9 +34,17 @@ set_case_analysis 0 [get_ports scan_en]
 # With scan_en at 0 no scan flop takes its scan input, but the library's scan-input checks carry no
 # condition on the enable. Where a chain changes clock tree through a lockup latch these paths
 # cross clocks, so every scan input fed by a register keeps the crossing bound, and its hold is
-# checked in shift. Paths from the scan_in ports keep their port budget below.
+# checked in shift. Paths from the scan_in ports keep their port budget below. The partitions'
+# scan outputs feed the heads of the top's chains on the same core tree, and the chains' heads lie
+# across the strip, so those paths keep the core_clk period instead of the bound.
 set scan_inputs [get_pins */SCD]
-set_max_delay 3.0 -ignore_clock_latency -from [all_registers] -to $scan_inputs
+set chain_registers {}
+foreach register [all_registers] {
+    if {![string match u_port* [get_full_name $register]]} {
+        lappend chain_registers $register
+    }
+}
+set_max_delay 3.0 -ignore_clock_latency -from $chain_registers -to $scan_inputs
 set_false_path -hold -from [all_registers] -to $scan_inputs
 
 # DRIVERS AND LOADS

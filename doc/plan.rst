@@ -1476,9 +1476,10 @@ Scan
 Every register is on a scan chain, in the ``shift`` mode on ``scan_clk``.
 
 - A partition has eight chains. The top has eight, ``scan_in[i]`` to
-  ``scan_out[i]``, each running through the top's own registers and then
-  through chain ``i`` of ``u_port0``, ``u_port1``, ``u_port2`` and
-  ``u_port3`` in that order.
+  ``scan_out[i]``, each running through chain ``i`` of ``u_port0``,
+  ``u_port1``, ``u_port2`` and ``u_port3`` in that order and then through
+  the top's own registers. The partitions so keep the scan inputs that the
+  RTL gives them, and only the top's scan outputs are rewired.
 - Chains are ordered by clock tree, with a lockup latch wherever a chain
   changes tree.
 - Delay-line flops stay plain cells. Each bit line is scanned through its

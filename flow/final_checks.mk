@@ -32,18 +32,15 @@ flow-checks-top:
 
 # EQUIVALENCE OF THE ROUTED NETLISTS
 # Each level's last netlist against its RTL, as the synthesized ones, with the scan chains held
-# in capture. The partition's scan_out is the end of its chains in the netlist and 0 in the RTL,
-# so it is left out at that level. At the top the partitions are black boxes, which are compared
-# at their pins, and the chains of the top's own flops end at u_port0's scan_in pins, which the
-# RTL feeds from the scan_in ports. Those pins are reconnected to the ports in the copy of the
-# netlist, so the proof leaves out the chain's last stage into the partition, and the shift
-# simulation covers it.
+# in capture. At each level scan_out is the end of the chains in the netlist, and in the RTL 0
+# in the partition and u_port3's scan output at the top, so it is left out. At the top the
+# partitions are black boxes, which are compared at their pins.
 .PHONY: equiv-final-port equiv-final-top
 equiv-final-port:
 	$(call prove_routed_equivalence,$(PORT),$(call final_results,$(PORT))/6_final.v,$(PORT_SYNTH)/stages,$(STDCELL_SLOW_LIB) $(call SRAM_SLOW_LIBS,$(PORT_MACROS)),$(PORT_RTL),$(PORT_CLOCKS),$(FINAL_CHECK_WORK)/$(PORT)/equiv,,scan_out,)
 
 equiv-final-top:
-	$(call prove_routed_equivalence,$(TOP),$(call final_results,$(TOP))/6_final.v,$(TOP_SYNTH)/stages,$(STDCELL_SLOW_LIB) $(call SRAM_SLOW_LIBS,$(TOP_MACROS)),$(TOP_RTL),$(TOP_CLOCKS),$(FINAL_CHECK_WORK)/$(TOP)/equiv,$(PORT),,u_port0.scan_in=scan_in)
+	$(call prove_routed_equivalence,$(TOP),$(call final_results,$(TOP))/6_final.v,$(TOP_SYNTH)/stages,$(STDCELL_SLOW_LIB) $(call SRAM_SLOW_LIBS,$(TOP_MACROS)),$(TOP_RTL),$(TOP_CLOCKS),$(FINAL_CHECK_WORK)/$(TOP)/equiv,$(PORT),scan_out,)
 
 # TOPMETAL2 SPACING
 # The top's power straps are on TopMetal2, and its GDS waits for the partition's, so the script

@@ -263,7 +263,7 @@ module evreux_csirx (
 
   // SCAN
   // Chains run from scan_in through the partitions in port order. The top's own scan
-  // flops are inserted ahead of u_port0.
+  // flops are inserted behind u_port3.
   assign scan_chain[0] = scan_in;
   assign scan_out = scan_chain[4];
 

@@ -291,22 +291,36 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan_stitch: no port scan_in\[$index\] or scan_out\[$index\]"
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in_$index"]
-    $scan_in connect $net
-  }
-
-  # The chain goes between the scan input and what it fed: at the top the first partition's scan
-  # input, in a partition nothing, and the chain then drives the scan output.
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+  # The chain starts where the scan output was fed from: at the top the last partition's scan
+  # output, so that the partitions keep the scan inputs that the RTL gives them, and in a
+  # partition the scan input, which feeds nothing there. It then drives the scan output.
+  set net [$scan_out getNet]
+  set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+  if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} {
+    # The net keeps the port's name after the port leaves it, which the netlist would write as
+    # the port, so it is renamed.
+    $scan_out disconnect
+    $net rename "scan_chain_head_$index"
+  } else {
+    if {$net ne "NULL"} {
+      $scan_out disconnect
+      if {$driver ne "" && [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+      }
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
     }
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_$index"]
+      $scan_in connect $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        error "scan_stitch: scan_in\[$index\] already feeds [[$iterm getInst] getName]"
+      }
+    }
   }
 
   set previous_root ""
@@ -329,25 +343,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
       lappend trees $root
     }
   }
-  if {[llength $sinks] > 0} {
-    foreach iterm $sinks {
-      $iterm connect $net
-    }
-  } else {
-    # The scan output leaves its tie cell.
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} {
-      $scan_out disconnect
-      set driver [net_driver $old]
-      if {$driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-        odb::dbInst_destroy [$driver getInst]
-      }
-      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-    }
-    $scan_out connect $net
-  }
+  $scan_out connect $net
   puts $report "chain $index length $length trees [join $trees ,]"
   puts "scan_stitch: chain $index, $length shift stages over [llength $trees] clock trees"
 }
