@@ -140,7 +140,7 @@ PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl top_rc.tcl top_floorplan.tcl top_tapcell.tcl scan_replace.tcl top_pdn.tcl)
 TOP_FLOORPLAN_CONFIG = sed -n '/^\# PLACEMENT/q;p' $(TOP_CONFIG)
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,cat $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(PORT_VIEW_FILES); $(TOP_FLOORPLAN_CONFIG)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/top_place.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl; sed -n '/^\# CLOCK TREE/q;p' $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/top_place.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; sed -n '/^\# CLOCK TREE/q;p' $(TOP_CONFIG)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(PORT_VIEWS)/csirx_port.lef
 	mkdir -p $(TOP_RESULTS)
@@ -165,7 +165,7 @@ TOP_CTS_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,top_clock_cells.tcl top_cts_re
 top_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TOP_CONFIG)
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,cat $(TOP_CTS_SCRIPTS) $(TOP_SHIFT_SDC); echo $(CTS_TOOL_ARGS); $(call top_config_section,CLOCK TREE,GLOBAL ROUTE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/top_global_route.tcl; $(call top_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl; $(call top_config_section,DETAILED ROUTE,FINISH)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl $(LAYOUT_SCRIPTS)/route_eco.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; $(call top_config_section,DETAILED ROUTE,FINISH)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/final.sha,cat $(PORT_VIEWS)/csirx_port.gds; awk '/^\# FINISH/ {found = 1} found' $(TOP_CONFIG)))
 
 # $(call top_reports,STAGE)
@@ -190,11 +190,20 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha
 grt-top: $(TOP_RESULTS)/4_cts.def $(TOP_RESULTS)/5_1_grt.def
 
 # The router leaves its report empty when no violation is left.
-top_drc_check = test ! -s $(TOP_REPORTS)/5_route_drc.rpt || \
-	{ echo "router DRC violations: $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt)"; false; }
+# The repair round on the routed wires (route_eco.tcl) writes its own report.
+top_drc_check = for report in 5_route_drc.rpt 5_4_eco_drc.rpt; do \
+	test -f $(TOP_REPORTS)/$$report || { echo "no router report $$report"; exit 1; }; \
+	test ! -s $(TOP_REPORTS)/$$report || \
+	{ echo "router DRC violations in $$report: $$(grep -c '^violation type' $(TOP_REPORTS)/$$report)"; exit 1; }; \
+	done
 
+# After routing, the loads, slews and hold that sign-off's extraction would miss are repaired on
+# the extracted wires in a scripted ECO, which writes 5_route.odb again.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt
+	cp $@ $(TOP_RESULTS)/5_3_route_before_eco.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(top_drc_check) || { rm $@; exit 1; }
 
 route-top: $(TOP_RESULTS)/4_cts.def $(TOP_RESULTS)/5_1_grt.def $(TOP_RESULTS)/5_route.def

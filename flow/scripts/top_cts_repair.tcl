@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] slow_rc.tcl]
 
 proc top_net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# The repairs after global routing estimate the slow corner as sign-off extracts it.
+source [file join [file dirname [info script]] slow_rc.tcl]
+
 # PARTITION INPUT DIODES
 # The top's wires into a partition end at gates that the top only knows from the view. Each input
 # pin gets an antenna diode in the first row above it, so that no top wire relies on the view's
@@ -38,8 +41,10 @@ detailed_placement
 # Sign-off's extraction put two result nets from C0 into C1 over the 300 fF limit (320 and 305 fF)
 # where the global routes had them under it, and the extracted read paths from the bank SRAMs'
 # read stages to the read port came out 0.12 to 0.2 ns slower than their global routes. Repair on
-# the global routes keeps 10% of each load limit and 0.2 ns of setup slack in hand.
-set ::env(CAP_MARGIN) 10
+# the global routes keeps 20% of each load limit and 0.2 ns of setup slack in hand. At 10%, with
+# the slow corner's wires already scaled as sign-off extracts them, one result net still came out
+# at 322 fF, since the router takes it round the SRAM pairs.
+set ::env(CAP_MARGIN) 20
 set ::env(SETUP_SLACK_MARGIN) 0.2
 
 # METAL4 AND METAL5

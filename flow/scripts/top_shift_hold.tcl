@@ -10,10 +10,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
 
-# Neighbours in a chain have no SRAM among them, so the margin is smaller than the functional
-# 0.1 ns, with which the repair took 581 buffers where sign-off found 48 misses. At 0.03 ns
-# sign-off still found 6 misses of up to 0.034 ns.
-set ::env(HOLD_SLACK_MARGIN) 0.07
+# The margin is the functional 0.1 ns. At 0.07 ns the routed top still missed shift hold at the
+# fast corner by 0.6 ps on an AXI input, and at 0.03 ns by up to 0.034 ns on 6 endpoints.
+set ::env(HOLD_SLACK_MARGIN) 0.1
 repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement

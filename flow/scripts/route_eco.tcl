@@ -1,0 +1,153 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc report_corners {label} {
+  puts "route_eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_capacitance -max_slew -violators
+}
+
+# EXTRACTED WIRES
+# The routed wires are extracted with the kit's rules, and each corner reads them with sign-off's
+# capacitance factor, 1.12 at the slow corner and 0.88 at the fast one, since the rules are
+# nominal only. Loads and slews are repaired with the slow factor at both corners, because the
+# SRAMs' fast-corner slew limit of 0.38 ns came out over at sign-off where this extraction kept it.
+# The platform's wire table sets every via's resistance in kilohms, which the extraction then
+# reads as ohms (0.002 ohm for a Via1 cut), so the cuts get their resistance back from the
+# technology LEF first.
+set lef_file [open $::env(TECH_LEF)]
+set layer ""
+set cut 0
+set restored 0
+foreach line [split [read $lef_file] "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+    set cut 0
+  } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    incr restored
+    set cut 0
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+    set cut 0
+  }
+}
+close $lef_file
+if {$restored == 0} {
+  error "route_eco: no cut resistance found in $::env(TECH_LEF)"
+}
+puts "route_eco: $restored cut layers at their LEF resistance"
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef_stem $::env(RESULTS_DIR)/5_4_eco
+proc extract_corners {rules stem} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $stem.spef
+  set nominal [open $stem.spef]
+  set text [read $nominal]
+  close $nominal
+  foreach {name scale} {max 1.12 min 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "route_eco: no *C_UNIT 1 PF line in $stem.spef"
+    }
+    set file [open ${stem}_$name.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+}
+proc read_corners {stem fast} {
+  read_spef -corner slow ${stem}_max.spef
+  read_spef -corner fast ${stem}_$fast.spef
+}
+proc read_extracted {rules stem} {
+  extract_corners $rules $stem
+  read_corners $stem min
+}
+
+read_extracted $rules $spef_stem
+report_corners "routed"
+
+# NETS
+# Each signal net's pins with their cells and places, to find after a repair the nets that it
+# touched.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc misses {stem} {
+  set timing [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
+  read_corners $stem max
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  read_corners $stem min
+  return [expr {$timing + $electrical}]
+}
+
+# REPAIR ROUNDS
+# Loads and slews first, keeping 20% in hand for the new routes and for the difference between
+# this extraction and sign-off's, then hold at both corners with
+# setup kept. The filler cells make room and come back after legalization. A net whose pins
+# changed loses its wires, and the incremental global route and the router route it again. A
+# round ends with a new extraction, and rounds go on while anything misses, three at most.
+set ::env(HOLD_SLACK_MARGIN) 0.02
+set ::env(SETUP_SLACK_MARGIN) 0.0
+for {set round 1} {$round <= 3 && [misses $spef_stem] > 0} {incr round} {
+  set before [net_signatures $block]
+  remove_fillers
+  global_route -start_incremental
+  read_corners $spef_stem max
+  repair_design -cap_margin 20 -slew_margin 20
+  read_corners $spef_stem min
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+
+  set after [net_signatures $block]
+  set touched 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "route_eco: round $round, $touched nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    error "route_eco: nets left unrouted"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  read_extracted $rules $spef_stem
+  report_corners "after round $round"
+  read_corners $spef_stem max
+  report_check_types -max_capacitance -max_slew -violators
+  read_corners $spef_stem min
+}
+set left [misses $spef_stem]
+if {$left > 0} {
+  puts "route_eco: $left kinds of miss left after the last round"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
