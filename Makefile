@@ -192,11 +192,24 @@ ci:
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the project's own checks of the routed block, then the
-# whole sign-off run of each level, the partition first.
-.PHONY: signoff
-signoff: route-top project-tests scan-shift
-	$(MAKE) --no-print-directory layout-reports tm2-spacing flow-checks-port flow-checks-top
+# whole sign-off run of each level, the partition first. Every step runs, and the target fails
+# at the end if any of them failed.
+SIGNOFF_STEPS := project-tests scan-shift layout-reports tm2-spacing flow-checks-port flow-checks-top \
+	equiv-final-port equiv-final-top signoff-port signoff-top
+
+.PHONY: signoff signoff-port signoff-top
+signoff: route-top
+	@failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		$(MAKE) --no-print-directory $$step || failures="$$failures $$step"; \
+	done; \
+	[ -z "$$failures" ] || { echo "failed:$$failures"; exit 1; }
+
+signoff-port:
 	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES)
+
+signoff-top:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
 # CHECKS ON THE ROUTED LAYOUT
