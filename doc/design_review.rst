@@ -95,7 +95,10 @@ says so until the run exists.
        chain of the placed partition and the placed top, with the chain
        lengths traced from the netlists. Every reset register is on a chain
        (13 per partition, 10 in the top) and no load is lost. The script
-       fails with a reset bypass forced to its register.
+       fails with a reset bypass forced to its register. Run again on the
+       top whose chains end with its own registers behind ``u_port3``
+       (``runs/signoff_first_pass.rst``): eight chains of 2,789 to 2,810
+       stages, 0 mismatches.
    * - R7
      - 7,000 delay-line flops, 1,900 scan flops and tie cells need about
        0.68 mm^2 of standard cells in a partition against 0.56 mm^2 that fit,
@@ -128,7 +131,10 @@ says so until the run exists.
        the die over capacity). The routed top (``runs/top_route.rst``) leaves
        13 gcell edges one track over the adjusted capacity in global
        routing, each with free tracks, and detailed routing ends with 0
-       violations.
+       violations. The detours that remain round the SRAM pairs came out in
+       sign-off as loads and slews over their limits, which the repair
+       round on the routed wires now clears (``runs/signoff_first_pass.rst``,
+       picture ``doc/images/evreux_csirx_routed.png``).
    * - R9
      - A planned 0.4 ns SRAM clock lead uses most of the 0.7 ns block-wide
        skew, while the read paths close without it (about 0.55 ns of slack
@@ -141,7 +147,11 @@ says so until the run exists.
        0.82 to 0.94 ns with at most 17 ps of skew. Routed top
        (``runs/top_route.rst``): 3.026 to 3.346 ns over the top's registers,
        its SRAMs and the partitions' registers, a block-wide spread of
-       0.320 ns against 0.7 ns.
+       0.320 ns against 0.7 ns. Flat on the routed block
+       (``make clock-targets``, ``runs/signoff_first_pass.rst``): 3.116 to
+       3.627 ns over 19,324 registers and 40 SRAM clock pins, 0.511 ns
+       block-wide, 0.167 ns inside each partition and 0.245 ns over the
+       top's own sinks.
    * - R10
      - Two byte clocks plus five core cycles exceed the 10-cycle latency at
        450 Mb/s (10.3 cycles), and the elastic buffer's data also crosses
@@ -167,8 +177,12 @@ says so until the run exists.
      - Routed top (``runs/top_route.rst``): the ``axi_clk`` registers sit at
        3.136 to 3.148 ns, their mean 0.043 ns ahead of the 230 core registers
        they exchange data with, and functional hold at sign-off is +0.089 ns
-       slow and +0.019 ns fast. Flat timing across the hierarchy has not been
-       run, so the row stays open for it.
+       slow and +0.019 ns fast. Flat timing across the hierarchy
+       (``make flat-timing``, ``runs/signoff_first_pass.rst``) passes every
+       ``axi_clk`` path at both corners (hold +0.471 ns slow, +0.152 ns
+       fast) and every ``core_clk`` path between registers; its only misses
+       are output-port holds counted from the flat mean arrival, listed in
+       ``signoff/pending``.
    * - R12
      - At ``FFT_DATAPATHS`` = 1 a port sustains half the rate, so the
        throughput goal of 995 cannot be met.

@@ -1406,13 +1406,16 @@ files.
      - Exception and what it covers
      - Reason, and what stands for it
    * - ``func``, both
-     - ``set_max_delay 3.0 -ignore_clock_latency`` from every register to
-       every scan input (``*/SCD``)
+     - ``set_max_delay 3.0 -ignore_clock_latency`` from every register of
+       the level (at the top, from every register outside the partitions)
+       to every scan input (``*/SCD``)
      - ``scan_en`` is held 0, so no scan input is captured, but the
        library's scan-input checks carry no condition on the enable. Where a
        chain changes clock tree through a lockup latch these paths cross
        clocks, and the bound keeps every such endpoint constrained. The
-       ``scan_in`` ports keep their port budget.
+       ``scan_in`` ports keep their port budget. The partitions' scan
+       outputs feed the heads of the top's chains on the same core tree
+       across the strip, so those paths keep the ``core_clk`` period.
    * - ``func``, both
      - ``set_false_path -hold`` from every register to every scan input
      - Proof: ``scan_en`` is held 0 by case analysis, so every scan flop's

@@ -29,10 +29,14 @@ proc group_slack {group delay} {
   set failing [find_timing_paths -path_group [list $group] -path_delay $delay -slack_max 0 \
     -group_path_count 1000000 -endpoint_path_count 1]
   set tns 0.0
+  set at_ports 0
   foreach path $failing {
     set tns [expr {$tns + [get_property $path slack]}]
+    if {[llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]] > 0} {
+      incr at_ports
+    }
   }
-  return [list [get_property [lindex $worst 0] slack] $tns [llength $failing]]
+  return [list [get_property [lindex $worst 0] slack] $tns [llength $failing] $at_ports]
 }
 
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
@@ -51,10 +55,10 @@ foreach group [sta::path_group_names] {
       continue
     }
     incr timed
-    lassign $slack wns tns count
+    lassign $slack wns tns count at_ports
     append row [format " %10.3f %10.3f %8d" $wns $tns $count]
     if {$wns < 0} {
-      lappend failures "$check $group [format %.3f $wns]"
+      lappend failures "$check $group [format %.3f $wns], $at_ports of $count failing endpoints at ports"
     }
     report_checks -path_group [list $group] -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
       -fields {fanout capacitance slew} -digits 3 >> $paths_file
