@@ -97,7 +97,7 @@ says so until the run exists.
        (13 per partition, 10 in the top) and no load is lost. The script
        fails with a reset bypass forced to its register. Run again on the
        top whose chains end with its own registers behind ``u_port3``
-       (``runs/signoff_first_pass.rst``): eight chains of 2,789 to 2,810
+       (``runs/signoff_first_pass.rst``): eight chains of 2,789 to 2,860
        stages, 0 mismatches.
    * - R7
      - 7,000 delay-line flops, 1,900 scan flops and tie cells need about

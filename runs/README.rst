@@ -295,3 +295,23 @@ outside the macros and their keep-outs.
      - 0
      - 519,094
      - 0.434
+   * - `signoff_first_pass <signoff_first_pass.rst>`_, RTL of 8125776, flow of 659ff05
+     - partition, 1 datapath
+     - detailed route, sign-off
+     - +0.305
+     - 0
+     - +0.225
+     - 495
+     - 0
+     - 474,440
+     - 0.785
+   * - same, top with the repair round, flow of b4463aa
+     - top, routed views of the same partition
+     - detailed route, sign-off
+     - +0.385
+     - 0
+     - +0.131
+     - 197
+     - 0
+     - 531,472
+     - 0.436
