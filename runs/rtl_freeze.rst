@@ -17,13 +17,13 @@ The RTL meets the bars that the freeze waits for, in the whole sign-off runs of
      - Top
    * - coverage, lines
      - 98.2% (955 of 973)
-     - PASS (at least 90%)
+     - 98.6% (1,386 of 1,406)
    * - coverage, branches
      - 95.8% (409 of 427)
-     - PASS (at least 90%)
-   * - mutants, all and control
+     - 96.4% (569 of 590)
+   * - mutants, all and control (bars 26 of 30 and 14 of 20)
      - 26 of 30, 16 of 20
-     - PASS (26 of 30 and 14 of 20 needed)
+     - 29 of 30, 19 of 20
    * - testbench runs, RTL and netlists
      - 12 of 12
      - 12 of 12

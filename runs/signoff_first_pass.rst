@@ -111,6 +111,42 @@ after a fix showed the next:
    * - electrical misses
      - 247 ports without buffer, 3 slews
      - none
+   * - static IR drop, VDD and VSS
+     - not judged
+     - 0.329%, 0.159% (limit 1.5%)
+   * - coverage, lines and branches
+     - 86.7%, 72.8% (before the ROM change)
+     - 98.6%, 96.4%
+   * - verdict
+     - FAIL
+     - OPEN: 28 checks pass; ``placement`` (tool) and the throughput goal open
+
+.. list-table:: Slack of the final whole runs by mode and corner, setup / hold (ns)
+   :header-rows: 1
+
+   * - Level, mode
+     - slow
+     - typical
+     - fast
+   * - partition, func
+     - +0.305 / +0.225
+     - +1.615 / +0.145
+     - +1.948 / +0.063
+   * - partition, shift
+     - +18.882 / +0.200
+     - +19.186 / +0.134
+     - +19.339 / +0.061
+   * - top, func
+     - +0.385 / +0.131
+     - +1.512 / +0.070
+     - +2.022 / +0.019
+   * - top, shift
+     - +17.494 / +0.217
+     - +18.393 / +0.113
+     - +18.915 / +0.011
+
+No endpoint fails, so the total negative slack is 0 at every level, mode and
+corner. The router leaves no violation at either level.
 
 Project checks on the routed block
 ----------------------------------
