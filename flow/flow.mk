@@ -44,13 +44,15 @@ PORT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abs
 	SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) TIMING_SDC_FILE=$(abspath $(PORT_SDC))
 
 PORT_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl port_floorplan.tcl scan_replace.tcl port_pdn.tcl)
-PORT_FLOORPLAN_CONFIG = sed -n '/^\# PLACEMENT/q;p' $(PORT_CONFIG)
+# The floorplan's own setup repair reads settings from every section, so its stamp takes the
+# whole configuration.
+PORT_FLOORPLAN_CONFIG = cat $(PORT_CONFIG)
 $(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(PORT_SDC) $(PORT_FLOORPLAN_SCRIPTS); $(PORT_FLOORPLAN_CONFIG)))
 port_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(PORT_CONFIG)
 $(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; sed -n '/^\# CLOCK TREE/q;p' $(PORT_CONFIG)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/cts.sha,cat $(LAYOUT_SCRIPTS)/cts_clock_cells.tcl $(LAYOUT_SCRIPTS)/cts_repair.tcl; echo $(CTS_TOOL_ARGS); $(call port_config_section,CLOCK TREE,GLOBAL ROUTE)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/port_global_route.tcl; $(call port_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
-$(eval $(call content_stamp,$(PORT_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl; $(call port_config_section,DETAILED ROUTE,FINISH)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl $(LAYOUT_SCRIPTS)/route_eco.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; $(call port_config_section,DETAILED ROUTE,FINISH)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/final.sha,awk '/^\# FINISH/ {found = 1} found' $(PORT_CONFIG)))
 
 $(PORT_RESULTS)/2_floorplan.odb: $(PORT_STAMPS)/floorplan.sha
@@ -80,13 +82,19 @@ grt-port: $(PORT_RESULTS)/5_1_grt.def
 
 $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha
 	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(PORT_REPORTS)/5_4_eco_drc.rpt
+	cp $@ $(PORT_RESULTS)/5_3_route_before_eco.odb
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(route_drc_check) || { rm $@; exit 1; }
 
 route-port: $(PORT_RESULTS)/5_route.def
 
 # The router leaves its report empty when no violation is left.
-route_drc_check = test ! -s $(PORT_REPORTS)/5_route_drc.rpt || \
-	{ echo "router DRC violations: $$(grep -c '^violation type' $(PORT_REPORTS)/5_route_drc.rpt)"; false; }
+route_drc_check = for report in 5_route_drc.rpt 5_4_eco_drc.rpt; do \
+	test -f $(PORT_REPORTS)/$$report || { echo "no router report $$report"; exit 1; }; \
+	test ! -s $(PORT_REPORTS)/$$report || \
+	{ echo "router DRC violations in $$report: $$(grep -c '^violation type' $(PORT_REPORTS)/$$report)"; exit 1; }; \
+	done
 
 route-drc-check:
 	$(route_drc_check)
@@ -138,7 +146,7 @@ TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspa
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib csirx_port_fast.lib csirx_port_typ.lib)
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl top_rc.tcl top_floorplan.tcl top_tapcell.tcl scan_replace.tcl top_pdn.tcl)
-TOP_FLOORPLAN_CONFIG = sed -n '/^\# PLACEMENT/q;p' $(TOP_CONFIG)
+TOP_FLOORPLAN_CONFIG = cat $(TOP_CONFIG)
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,cat $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(PORT_VIEW_FILES); $(TOP_FLOORPLAN_CONFIG)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/top_place.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; sed -n '/^\# CLOCK TREE/q;p' $(TOP_CONFIG)))
 
@@ -165,7 +173,7 @@ TOP_CTS_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,top_clock_cells.tcl top_cts_re
 top_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TOP_CONFIG)
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,cat $(TOP_CTS_SCRIPTS) $(TOP_SHIFT_SDC); echo $(CTS_TOOL_ARGS); $(call top_config_section,CLOCK TREE,GLOBAL ROUTE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/top_global_route.tcl; $(call top_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl $(LAYOUT_SCRIPTS)/route_eco.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; $(call top_config_section,DETAILED ROUTE,FINISH)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl $(LAYOUT_SCRIPTS)/route_eco.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl $(TOP_SHIFT_SDC); $(call top_config_section,DETAILED ROUTE,FINISH)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/final.sha,cat $(PORT_VIEWS)/csirx_port.gds; awk '/^\# FINISH/ {found = 1} found' $(TOP_CONFIG)))
 
 # $(call top_reports,STAGE)
@@ -191,18 +199,22 @@ grt-top: $(TOP_RESULTS)/4_cts.def $(TOP_RESULTS)/5_1_grt.def
 
 # The router leaves its report empty when no violation is left.
 # The repair round on the routed wires (route_eco.tcl) writes its own report.
-top_drc_check = for report in 5_route_drc.rpt 5_4_eco_drc.rpt; do \
+top_drc_check = for report in 5_route_drc.rpt 5_4_eco_drc.rpt 5_5_eco_shift_drc.rpt; do \
 	test -f $(TOP_REPORTS)/$$report || { echo "no router report $$report"; exit 1; }; \
 	test ! -s $(TOP_REPORTS)/$$report || \
 	{ echo "router DRC violations in $$report: $$(grep -c '^violation type' $(TOP_REPORTS)/$$report)"; exit 1; }; \
 	done
 
 # After routing, the loads, slews and hold that sign-off's extraction would miss are repaired on
-# the extracted wires in a scripted ECO, which writes 5_route.odb again.
+# the extracted wires in a scripted ECO, which writes 5_route.odb again. At the top it runs first
+# for hold in shift and then in the functional mode, whose setup and recovery the shift pass
+# does not watch.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt
+	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt $(TOP_REPORTS)/5_5_eco_shift_drc.rpt
 	cp $@ $(TOP_RESULTS)/5_3_route_before_eco.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift \
+		ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(top_drc_check) || { rm $@; exit 1; }
 

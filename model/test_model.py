@@ -248,7 +248,9 @@ class GeneratedFilesTest(unittest.TestCase):
         with tempfile.TemporaryDirectory() as folder:
             gen_cases.main(folder)
             names = sorted(os.listdir(folder))
-            self.assertEqual(names, sorted(os.listdir(committed)))
+            # Subfolders hold the cases of other checks.
+            files = [name for name in os.listdir(committed) if os.path.isfile(os.path.join(committed, name))]
+            self.assertEqual(names, sorted(files))
             for name in names:
                 self.assertTrue(filecmp.cmp(os.path.join(folder, name), os.path.join(committed, name), shallow=False),
                                 name)

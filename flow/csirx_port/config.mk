@@ -50,10 +50,12 @@ export PLACE_DENSITY_LB_ADDON = 0.15
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Every setup repair keeps 0.2 ns in hand. The incremental global routes after the last repair
-# still reroute nets round the crowded side gaps of the SRAM stack, and one such detour from the
-# chirp buffer to the stage-2 butterfly grew from 0.07 to 0.19 pF and lost 0.5 ns.
-export SETUP_SLACK_MARGIN = 0.2
+# Every setup repair after the floorplan keeps 0.2 ns in hand. The incremental global routes
+# after the last repair still reroute nets round the crowded side gaps of the SRAM stack, and one
+# such detour from the chirp buffer to the stage-2 butterfly grew from 0.07 to 0.19 pF and lost
+# 0.5 ns. The repair hooks set it (REPAIR_SETUP_MARGIN), so that the floorplan's own repair stays
+# as it was.
+export REPAIR_SETUP_MARGIN = 0.2
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_registers.tcl

@@ -421,15 +421,10 @@ proc q_net {inst} {
   return "NULL"
 }
 
-set on_chain [dict create]
-set lengths {}
-for {set index 0} {$index < $chain_count} {incr index} {
-  set port [$block findBTerm "scan_in\[$index\]"]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    fail "no scan input scan_in\[$index\]"
-    continue
-  }
-  set net [$port getNet]
+# Follows a chain from a net to the first scan output port or partition scan input, and gives
+# the end, the count of shift stages and the last stage.
+proc trace_chain {net index} {
+  upvar #0 on_chain on_chain
   set length 0
   set last ""
   set end ""
@@ -463,18 +458,37 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     set net [q_net $next]
   }
-  if {$level ne "csirx_port" && $end eq "u_port0/scan_in\[$index\]"} {
-    # The chain goes on through the partitions in port order and leaves the last one for the
-    # scan output.
-    for {set port 0} {$port < 4} {incr port} {
+  return [list $end $length $last]
+}
+
+set on_chain [dict create]
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "no scan input scan_in\[$index\]"
+    continue
+  }
+  lassign [trace_chain [$port getNet] $index] end length last
+  if {$level ne "csirx_port"} {
+    # At the top the chain enters u_port0 straight from its scan input, runs through the
+    # partitions in port order, and leaves u_port3 through the top's own registers.
+    if {$end ne "u_port0/scan_in\[$index\]" || $length != 0} {
+      fail "chain $index does not run from scan_in\[$index\] straight into u_port0"
+    }
+    for {set port 0} {$port < 3} {incr port} {
       set pin [[$block findInst u_port$port] findITerm "scan_out\[$index\]"]
-      set next [expr {$port < 3 ? "u_port[expr {$port + 1}] scan_in\[$index\]" : "scan_out\[$index\] port"}]
+      set next "u_port[expr {$port + 1}] scan_in\[$index\]"
       set found [lmap sink [sinks [$pin getNet]] {list [[lindex $sink 0] getName] [lindex $sink 1]}]
       if {[lsearch -exact $found [list {*}$next]] < 0} {
         fail "chain $index does not run from u_port$port to $next"
       }
     }
-    set end "scan_out\[$index\]"
+    set pin [[$block findInst u_port3] findITerm "scan_out\[$index\]"]
+    lassign [trace_chain [$pin getNet] $index] end length last
+    if {$end ne "scan_out\[$index\]"} {
+      fail "chain $index leaves u_port3 for [expr {$end eq "" ? "no port" : $end}], not scan_out\[$index\]"
+    }
   }
   if {$end eq ""} {
     fail "chain $index from scan_in\[$index\] reaches no scan output"

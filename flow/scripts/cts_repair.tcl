@@ -26,6 +26,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] slow_rc.tcl]
+if {[info exists ::env(REPAIR_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
+}
 estimate_parasitics -placement
 report_wns
 report_tns

@@ -31,3 +31,6 @@ puts "port_global_route: Metal2 adjustment $gap_adjustment beside the stack ($y0
 
 # The repairs after global routing estimate the slow corner as sign-off extracts it.
 source [file join [file dirname [info script]] slow_rc.tcl]
+if {[info exists ::env(REPAIR_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
+}

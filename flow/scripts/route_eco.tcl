@@ -1,5 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+
+# MODE
+# The repair runs once on the functional constraints and, where ECO_SHIFT_SDC names the shift
+# constraints, once more on those for hold in shift.
+set shift_mode [expr {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""}]
+if {$shift_mode} {
+  file copy -force $::env(ECO_SHIFT_SDC) $::env(RESULTS_DIR)/5_4_eco_shift.sdc
+  set ::clock_tree_built 1
+  load_design 5_route.odb 5_4_eco_shift.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
+set scan_value [expr {$shift_mode ? 1 : 0}]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -43,7 +55,7 @@ if {$restored == 0} {
 }
 puts "route_eco: $restored cut layers at their LEF resistance"
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spef_stem $::env(RESULTS_DIR)/5_4_eco
+set spef_stem $::env(RESULTS_DIR)/[expr {$shift_mode ? "5_5_eco_shift" : "5_4_eco"}]
 proc extract_corners {rules stem} {
   extract_parasitics -ext_model_file $rules
   write_spef $stem.spef
@@ -62,6 +74,18 @@ proc extract_corners {rules stem} {
 proc read_corners {stem fast} {
   read_spef -corner slow ${stem}_max.spef
   read_spef -corner fast ${stem}_$fast.spef
+}
+
+# Loads and slews are judged with the scan ports free, as sign-off judges them: a port held by
+# case analysis carries no slew, which hid slews over the limit at the end of the scan enable
+# tree. Timing keeps the functional mode's case analysis.
+proc electrical_view {stem} {
+  read_corners $stem max
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+proc timing_view {stem} {
+  set_case_analysis $::scan_value [get_ports {scan_en scan_mode}]
+  read_corners $stem min
 }
 proc read_extracted {rules stem} {
   extract_corners $rules $stem
@@ -93,27 +117,45 @@ proc net_signatures {block} {
 
 proc misses {stem} {
   set timing [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
-  read_corners $stem max
+  electrical_view $stem
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  read_corners $stem min
+  timing_view $stem
   return [expr {$timing + $electrical}]
 }
 
 # REPAIR ROUNDS
 # Loads and slews first, keeping 20% in hand for the new routes and for the difference between
-# this extraction and sign-off's, then hold at both corners with
-# setup kept. The filler cells make room and come back after legalization. A net whose pins
+# this extraction and sign-off's, then setup, then hold at both corners with setup kept. The filler cells make room and come back after legalization. A net whose pins
 # changed loses its wires, and the incremental global route and the router route it again. A
-# round ends with a new extraction, and rounds go on while anything misses, three at most.
+# round ends with a new extraction, and rounds go on while anything misses, five at most.
+# A layout that needs no round gets an empty router report, as one that routes clean does.
+set drc_report $::env(REPORTS_DIR)/[expr {$shift_mode ? "5_5_eco_shift_drc.rpt" : "5_4_eco_drc.rpt"}]
+close [open $drc_report w]
 set ::env(HOLD_SLACK_MARGIN) 0.02
-set ::env(SETUP_SLACK_MARGIN) 0.0
-for {set round 1} {$round <= 3 && [misses $spef_stem] > 0} {incr round} {
+set ::env(SETUP_SLACK_MARGIN) 0.05
+for {set round 1} {$round <= 5 && [misses $spef_stem] > 0} {incr round} {
   set before [net_signatures $block]
   remove_fillers
   global_route -start_incremental
-  read_corners $spef_stem max
+  electrical_view $spef_stem
+  set tree_cells [get_cells -quiet scan_en_buffer_*]
+  if {[llength $tree_cells] > 0} {
+    # The scan enable tree is kept from timing repair, which would take its buffers out, but
+    # its loads and slews are repaired here.
+    set tree_nets [get_nets -of_objects [get_pins -of_objects $tree_cells -filter "direction == output"]]
+    unset_dont_touch $tree_cells
+    unset_dont_touch $tree_nets
+  }
   repair_design -cap_margin 20 -slew_margin 20
-  read_corners $spef_stem min
+  if {[llength $tree_cells] > 0} {
+    set tree_cells [get_cells -quiet scan_en_buffer_*]
+    set_dont_touch $tree_cells
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $tree_cells -filter "direction == output"]]
+  }
+  timing_view $spef_stem
+  if {!$shift_mode} {
+    repair_timing_helper -setup
+  }
   repair_timing_helper -hold
   detailed_placement
   check_placement -verbose
@@ -132,7 +174,7 @@ for {set round 1} {$round <= 3 && [misses $spef_stem] > 0} {incr round} {
   }
   puts "route_eco: round $round, $touched nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   if {![design_is_routed]} {
     error "route_eco: nets left unrouted"
   }
@@ -142,9 +184,9 @@ for {set round 1} {$round <= 3 && [misses $spef_stem] > 0} {incr round} {
 
   read_extracted $rules $spef_stem
   report_corners "after round $round"
-  read_corners $spef_stem max
+  electrical_view $spef_stem
   report_check_types -max_capacitance -max_slew -violators
-  read_corners $spef_stem min
+  timing_view $spef_stem
 }
 set left [misses $spef_stem]
 if {$left > 0} {
