@@ -148,9 +148,9 @@ says so until the run exists.
        (``runs/top_route.rst``): 3.026 to 3.346 ns over the top's registers,
        its SRAMs and the partitions' registers, a block-wide spread of
        0.320 ns against 0.7 ns. Flat on the routed block
-       (``make clock-targets``, ``runs/signoff_first_pass.rst``): 3.116 to
-       3.627 ns over 19,324 registers and 40 SRAM clock pins, 0.511 ns
-       block-wide, 0.167 ns inside each partition and 0.245 ns over the
+       (``make clock-targets``, ``runs/signoff_first_pass.rst``): 3.039 to
+       3.697 ns over 19,324 registers and 40 SRAM clock pins, 0.658 ns
+       block-wide, 0.329 ns inside each partition and 0.382 ns over the
        top's own sinks.
    * - R10
      - Two byte clocks plus five core cycles exceed the 10-cycle latency at
@@ -178,11 +178,11 @@ says so until the run exists.
        3.136 to 3.148 ns, their mean 0.043 ns ahead of the 230 core registers
        they exchange data with, and functional hold at sign-off is +0.089 ns
        slow and +0.019 ns fast. Flat timing across the hierarchy
-       (``make flat-timing``, ``runs/signoff_first_pass.rst``) passes every
-       ``axi_clk`` path at both corners (hold +0.471 ns slow, +0.152 ns
-       fast) and every ``core_clk`` path between registers; its only misses
-       are output-port holds counted from the flat mean arrival, listed in
-       ``signoff/pending``.
+       (``make flat-timing``, ``runs/signoff_first_pass.rst``) passes the
+       functional mode at both corners, ``axi_clk`` hold +0.123 ns and
+       ``core_clk`` hold +0.002 ns at the fast corner; its only misses are
+       shift-mode holds at output ports counted from the flat mean arrival,
+       listed in ``signoff/pending``.
    * - R12
      - At ``FFT_DATAPATHS`` = 1 a port sustains half the rate, so the
        throughput goal of 995 cannot be met.

@@ -295,23 +295,23 @@ outside the macros and their keep-outs.
      - 0
      - 519,094
      - 0.434
-   * - `signoff_first_pass <signoff_first_pass.rst>`_, RTL of 8125776, flow of 659ff05
+   * - `signoff_first_pass <signoff_first_pass.rst>`_, RTL of e791c3c, flow of c4cfea6
      - partition, 1 datapath
-     - detailed route, sign-off
-     - +0.305
+     - detailed route and repair round, sign-off
+     - +0.179
      - 0
-     - +0.225
-     - 495
+     - +0.294
+     - 621
      - 0
-     - 474,440
-     - 0.785
-   * - same, top with the repair round, flow of b4463aa
+     - 480,103
+     - 0.794
+   * - same
      - top, routed views of the same partition
-     - detailed route, sign-off
-     - +0.385
+     - detailed route and repair rounds, sign-off
+     - +0.082
      - 0
-     - +0.131
-     - 197
+     - +0.144
+     - 127
      - 0
-     - 531,472
-     - 0.436
+     - 527,257
+     - 0.432

@@ -30,33 +30,34 @@ items:
 The fixes: the ROM holds its first quarter only (8125776); every repair
 estimates the slow corner with the same 1.12 factor (``slow_rc.tcl``) and
 keeps 0.2 ns of setup in hand (659ff05); the latches are listed and the
-shift-mode crossing row goes (2f2df26). The second whole run passed, and the
-run after the flow's later changes gave the same figures.
+shift-mode crossing row goes (2f2df26). The second whole run passed with
++0.305 ns of setup. The last run, on the layout of c4cfea6 with the repair
+round of the routed wires, passed again.
 
 .. list-table:: Partition, whole runs
    :header-rows: 1
 
    * - Figure
      - af43991
-     - 2f2df26 and later
+     - c4cfea6, with the repair round
    * - verdict
      - FAIL
      - PASS, 28 checks
    * - setup, slow (ns)
      - -0.461
-     - +0.305
-   * - hold, fast (ns)
+     - +0.179
+   * - hold, worst (ns)
      - +0.067
-     - +0.061
+     - +0.037 (shift, slow)
    * - coverage, lines and branches
      - 81.9%, 66.0%
      - 98.2%, 95.8%
    * - power, workload at the typical corner (mW)
      - 36.9
-     - 37.3
+     - 37.5
    * - static IR drop, VDD and VSS
      - pass
-     - 0.051%, 0.047% (limit 1.5%)
+     - 0.071%, 0.041% (limit 1.5%)
    * - DRC, main and extra rules; LVS
      - pass
      - pass
@@ -86,6 +87,20 @@ after a fix showed the next:
   wire table sets every via to 0.002 ohm, which the extraction reads. With
   the cuts at their LEF resistance the round converged at once: 29 buffers in
   26 nets, 85 hold buffers, 243 nets routed again, 0 router violations.
+- A clean build then missed setup in the partition by 0.432 ns where the
+  build in ``build/`` had passed. The floorplan's own setup repair reads
+  ``SETUP_SLACK_MARGIN``, which the partition exported from its placement
+  section, while the floorplan stamp hashed only the sections above it, so the
+  kept floorplan came from before the margin; one cell of difference there
+  moved the butterfly path by 0.9 ns. The floorplan stamps now take the whole
+  configuration, the margin is set by the repair hooks, and the partition's
+  route stage ends with the same repair round as the top's (c4cfea6).
+- The repair round then learned three more things: loads and slews are judged
+  with the scan ports free of case analysis (a held ``scan_en`` hid slews of
+  2.7 ns at the end of its tree), the scan enable tree's loads are repaired
+  while it stays kept from timing repair, and the top runs the round first on
+  the shift constraints for hold (0.026 ns short at an AXI input) and then on
+  the functional ones, whose recovery the shift pass had cost 0.010 ns.
 - ``placement``: the legality check stops inside OpenROAD's
   ``check_placement`` (``vector::_M_range_check``, 117 >= 102). The top's rows
   resume above each SRAM pair after 71 rows without any, and in a copy with
@@ -104,16 +119,16 @@ after a fix showed the next:
      - final whole run
    * - setup, slow (ns)
      - -0.611
-     - +0.385
+     - +0.082
    * - hold, worst corner and mode (ns)
      - -0.446 (shift, slow)
-     - +0.011
+     - +0.017 (func, fast)
    * - electrical misses
      - 247 ports without buffer, 3 slews
      - none
    * - static IR drop, VDD and VSS
      - pass
-     - 0.329%, 0.159% (limit 1.5%)
+     - 0.304%, 0.149% (limit 1.5%)
    * - coverage, lines and branches
      - pass (86.7% and 72.8% in a coverage run before the ROM change)
      - 98.6%, 96.4%
@@ -129,21 +144,21 @@ after a fix showed the next:
      - typical
      - fast
    * - partition, func
-     - +0.305 / +0.225
-     - +1.615 / +0.145
-     - +1.948 / +0.063
+     - +0.179 / +0.294
+     - +1.579 / +0.157
+     - +1.912 / +0.081
    * - partition, shift
-     - +18.882 / +0.200
-     - +19.186 / +0.134
-     - +19.339 / +0.061
+     - +18.905 / +0.037
+     - +19.231 / +0.051
+     - +19.376 / +0.049
    * - top, func
-     - +0.385 / +0.131
-     - +1.512 / +0.070
-     - +2.022 / +0.019
+     - +0.082 / +0.144
+     - +1.480 / +0.072
+     - +1.979 / +0.017
    * - top, shift
-     - +17.494 / +0.217
-     - +18.393 / +0.113
-     - +18.915 / +0.011
+     - +17.632 / +0.128
+     - +18.534 / +0.105
+     - +19.019 / +0.062
 
 No endpoint fails, so the total negative slack is 0 at every level, mode and
 corner. The router leaves no violation at either level.
@@ -151,22 +166,27 @@ corner. The router leaves no violation at either level.
 Project checks on the routed block
 ----------------------------------
 
-``make layout-reports`` on the same layouts:
+``make layout-reports`` on the final layouts:
 
-- Flat timing passes setup in both modes at both corners, and every path
-  between registers. Its misses are all at ports: 80 ``dsp_rsp_data``
-  outputs by up to 0.024 ns (functional, fast) and 3 or 4 lane enables by up
-  to 0.088 ns (shift), counted from the mean clock arrival over the whole
-  block, partitions included, whose registers come 0.25 ns after the top's.
-  The top's own sign-off run passes them against the top's mean. They stand
-  in ``signoff/pending`` as ``flat_timing``.
-- Gray buses: all 32 pass, worst delay 0.580 ns and skew 0.165 ns slow,
-  0.241 ns and 0.066 ns fast (limits 3.0 ns and 0.5 ns).
-- Clock targets, slow corner: ``core_clk`` 3.116 to 3.627 ns over 19,324
-  registers and 40 SRAM clock pins, 0.511 ns block-wide (limits 5.1 ns and
-  0.7 ns); byte clocks 0.887 to 1.050 ns with at most 0.016 ns within a lane
-  (limits 2.7 ns and 0.5 ns).
-- Utilization: the die is 3,200 x 2,105.62 um, 6.738 mm^2 against 7 mm^2.
+- Flat timing passes both corners of the functional mode, and setup in
+  shift. Its misses are shift-mode holds at output ports alone (52 at the
+  slow corner, 3 at the fast one, up to 0.058 ns), counted from the mean
+  clock arrival over the whole block, partitions included. The top's own
+  sign-off run passes them against the top's mean. They stand in
+  ``signoff/pending`` as ``flat_timing``.
+- Gray buses: all 32 pass, worst delay 0.486 ns and skew 0.070 ns slow,
+  0.206 ns and 0.030 ns fast (limits 3.0 ns and 0.5 ns).
+- Clock targets, slow corner: ``core_clk`` 3.039 to 3.697 ns over 19,324
+  registers and 40 SRAM clock pins, 0.658 ns block-wide, 0.329 ns inside each
+  partition and 0.382 ns over the top's own sinks (limits 5.1 ns and 0.7 ns);
+  byte clocks 0.892 to 1.110 ns with at most 0.026 ns within a lane (limits
+  2.7 ns and 0.5 ns). The block-wide skew keeps 0.042 ns to its limit and the
+  partition's 0.021 ns to its 0.35 ns share, less than in earlier runs
+  (0.511 ns and 0.167 ns before the repair round); the cause is not
+  analysed yet.
+- Utilization: the die is 3,200 x 2,105.62 um, 6.738 mm^2 against 7 mm^2; the
+  partition starts at 63.1% of its rows (381,340 um^2 synthesized over
+  604,310 um^2).
 
 ``make flow-checks-port flow-checks-top`` passes both levels but for the 160
 PPI pins of the partitions in shift, whose views time them against byte
@@ -174,4 +194,6 @@ clocks that the shift mode does not define (pending). Both routed netlists
 are proved equal to their RTL (``make equiv-final-port equiv-final-top``),
 and the TopMetal2 spacing script finds 70 straps, all over 5 um wide, at least
 24 um apart. ``tests/scan_shift.sh`` flushes all eight top chains of 2,789 to
-2,860 stages with 0 mismatches.
+2,860 stages with 0 mismatches. CI on a clean clone of c4cfea6 passed its 25
+steps in 27 minutes and built the same final DEF of both levels as the runs
+above.
