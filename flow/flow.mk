@@ -131,7 +131,28 @@ $(PORT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb
 	cp $(PORT_VIEW_RESULTS)/csirx_port.lef $(PORT_VIEWS)/
 	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/csirx_port.gds
 
-views-port: $(PORT_VIEW_RESULTS)/6_final.odb
+# The shift views are written the same way from the partition's shift constraints, in a work
+# folder of their own. In shift every register of the partition takes scan_clk at its own pin,
+# which the functional views do not show.
+PORT_SHIFT_SDC ?= constraints/csirx_port.shift.sdc
+PORT_SHIFT_VIEW_WORK := build/csirx_port/pnr_views_shift
+PORT_SHIFT_VIEW_RESULTS := $(PORT_SHIFT_VIEW_WORK)/results/ihp-sg13g2/csirx_port/base
+PORT_SHIFT_VIEW_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_SHIFT_VIEW_WORK)) \
+	SDC_FILE=$(abspath $(PORT_SHIFT_SDC))
+$(eval $(call content_stamp,$(PORT_STAMPS)/shift_views.sha,cat $(PORT_SHIFT_SDC)))
+
+$(PORT_SHIFT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb $(PORT_STAMPS)/shift_views.sha
+	mkdir -p $(PORT_SHIFT_VIEW_RESULTS) $(PORT_VIEWS)
+	cp $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.spef $(PORT_SHIFT_VIEW_RESULTS)/
+	grep -v '^set_driving_cell' $(PORT_SHIFT_SDC) > $(PORT_SHIFT_VIEW_RESULTS)/6_final.sdc
+	for corner in fast typ slow; do \
+		$(PORT_SHIFT_VIEW_FLOW) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract || exit 1; \
+		sed '2s/^library (csirx_port)/library (csirx_port_shift_'$$corner')/' $(PORT_SHIFT_VIEW_RESULTS)/csirx_port_$$corner.lib \
+			> $(PORT_VIEWS)/csirx_port_shift_$$corner.lib; \
+		grep -q '^library (csirx_port_shift_'$$corner')' $(PORT_VIEWS)/csirx_port_shift_$$corner.lib || exit 1; \
+	done
+
+views-port: $(PORT_VIEW_RESULTS)/6_final.odb $(PORT_SHIFT_VIEW_RESULTS)/6_final.odb
 
 # TOP
 TOP_NETLIST ?= build/evreux_csirx/synth/evreux_csirx.v
@@ -143,7 +164,8 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) TIMING_SDC_FILE=$(abspath $(TOP_SDC)) \
 	PORT_VIEWS=$(abspath $(PORT_VIEWS))
-PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib csirx_port_fast.lib csirx_port_typ.lib)
+PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib csirx_port_fast.lib csirx_port_typ.lib \
+	csirx_port_shift_slow.lib csirx_port_shift_fast.lib csirx_port_shift_typ.lib)
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl top_rc.tcl top_floorplan.tcl top_tapcell.tcl scan_replace.tcl top_pdn.tcl)
 TOP_FLOORPLAN_CONFIG = cat $(TOP_CONFIG)
