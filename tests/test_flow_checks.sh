@@ -26,8 +26,8 @@ run_case() {
   local name=$1 pending=$2 report=$3 expected=$4
   shift 4
   DESIGN_NAME=csirx_port CORNERS="slow fast" \
-    SLOW_LIB_FILES="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/lib/RM_IHPSG13_2P_64x32_c2_slow_1p08V_125C.lib" \
-    FAST_LIB_FILES="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/lib/RM_IHPSG13_2P_64x32_c2_fast_1p32V_m55C.lib" \
+    SLOW_LIB_FILES="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/lib/RM_IHPSG13_2P_64x32_c2_slow_1p08V_125C.lib ${SLOW_VIEW:-}" \
+    FAST_LIB_FILES="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/lib/RM_IHPSG13_2P_64x32_c2_fast_1p32V_m55C.lib ${FAST_VIEW:-}" \
     CHECK_ODB=$work/case.odb CHECK_SPEF=$cases/case.spef CHECK_FINAL_SDC=$cases/func.sdc \
     CHECK_FUNC_SDC=$cases/func.sdc CHECK_SHIFT_SDC=$cases/shift.sdc CHECK_DRC_REPORT=$report CHECK_PENDING=$pending \
     CHECK_WIRING_TCL=$wiring_check \
@@ -63,6 +63,23 @@ run_case misses "$work/pending.empty" "$cases/route_drc.rpt" 1 \
   '^FAIL csirx_port func constraints match: [1-9][0-9]* warnings .*no_such_register' \
   '^FAIL csirx_port func endpoints constrained: [1-9][0-9]* unconstrained endpoints \(data_out' \
   '^FAIL csirx_port func slow setup slack: -'
+
+# SHIFT VIEWS
+# Where a partition view is among the libraries, the shift session reads the shift view beside it
+# and fails without one.
+mkdir -p "$work/views"
+for corner in slow fast; do
+  printf 'library (%s) {\n  time_unit : "1ns";\n}\n' csirx_port_$corner > "$work/views/csirx_port_$corner.lib"
+done
+SLOW_VIEW=$work/views/csirx_port_slow.lib FAST_VIEW=$work/views/csirx_port_fast.lib \
+  run_case no_shift_view "$work/pending.empty" "$cases/route_drc.rpt" 1 \
+  '^FAIL csirx_port shift session: the session failed.*no shift view .*csirx_port_shift_slow.lib'
+for corner in slow fast; do
+  printf 'library (%s) {\n  time_unit : "1ns";\n}\n' csirx_port_shift_$corner > "$work/views/csirx_port_shift_$corner.lib"
+done
+SLOW_VIEW=$work/views/csirx_port_slow.lib FAST_VIEW=$work/views/csirx_port_fast.lib \
+  run_case shift_view "$work/pending.empty" "$cases/route_drc.rpt" 1 \
+  '^ok   csirx_port shift constraints match' '^ok   csirx_port shift fast hold slack'
 
 # A MISSING REPORT FAILS
 # Even where the pending list names its check.

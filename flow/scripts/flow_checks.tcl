@@ -47,6 +47,109 @@ proc first {count lines} {
   return " ($shown)"
 }
 
+# Each mode's constraints are read on their own, for objects that they miss and for
+# unconstrained endpoints. The flow's last constraints are only timed.
+proc read_mode {mode sdc libraries} {
+  global block
+  set_mode $mode
+  dict for {corner files} $libraries {
+    define_scene ${mode}_$corner -mode $mode -liberty $files -spef final
+  }
+  set missing [lsearch -all -inline -regexp [warnings_of [list read_sdc $sdc]] {not found|does nothing|^error}]
+  item unmatched "$mode constraints match" [llength $missing] \
+    "[llength $missing] warnings of objects not found or empty lists in [file tail $sdc][first 5 $missing]"
+  set_propagated_clock [all_clocks]
+
+  if {$mode eq "final"} {
+    return
+  }
+  set text ""
+  with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+  set count 0
+  set endpoints {}
+  set unloaded {}
+  foreach line [split $text \n] {
+    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
+      continue
+    } elseif {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+      # Messages of the timing update that the check starts are not its own.
+      if {[string trim $line] ne "" && ![regexp {^\[(WARNING|INFO) } $line]} {
+        error "flow_checks: unread line of check_setup: $line"
+      }
+      continue
+    }
+    # The timer also lists input ports that drive nothing (unused AXI address and data bits), which
+    # end no path.
+    set port [$block findBTerm $endpoint]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+      lappend unloaded $endpoint
+    } else {
+      lappend endpoints $endpoint
+    }
+  }
+  if {[llength $endpoints] + [llength $unloaded] != $count} {
+    error "flow_checks: check_setup counts $count unconstrained endpoints and lists [expr {[llength $endpoints] + [llength $unloaded]}]"
+  }
+  item unconstrained "$mode endpoints constrained" [llength $endpoints] \
+    "[llength $endpoints] unconstrained endpoints[first 5 $endpoints], [llength $unloaded] input ports without load left out[first 3 $unloaded]"
+}
+
+# Setup and hold at each corner, on the extracted wires.
+proc slack_items {mode label} {
+  foreach corner $::env(CORNERS) {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -scenes ${mode}_$corner -path_delay $delay -sort_by_slack -group_path_count 1]
+      if {[llength $paths] == 0} {
+        item unreadable "$label $corner $check slack" 1 "no timed path"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      item slack "$label $corner $check slack" [expr {$slack < 0}] \
+        [format "%.3f ns at %s" $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+# Libraries of each corner. In the shift mode the top reads the partition's shift view in place of
+# its functional one, since in shift the partition's registers take scan_clk at its own scan_clk
+# pin, which only the shift view shows.
+proc corner_libraries {mode} {
+  set libraries [dict create]
+  foreach corner $::env(CORNERS) {
+    set files {}
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      if {$mode eq "shift" && [file tail $lib] eq "csirx_port_$corner.lib"} {
+        set lib [file join [file dirname $lib] csirx_port_shift_$corner.lib]
+        if {![file readable $lib]} {
+          error "flow_checks: no shift view $lib"
+        }
+      }
+      lappend files $lib
+      read_liberty $lib
+    }
+    dict set libraries $corner $files
+  }
+  return $libraries
+}
+
+# SHIFT SESSION
+# A session links every instance of the partition to the one view that it read first, so the
+# shift mode is timed in a session of its own. It prints its items for the main session.
+if {[info exists ::env(CHECK_SHIFT_SESSION)]} {
+  set libraries [corner_libraries shift]
+  read_db $::env(CHECK_ODB)
+  set block [ord::get_db_block]
+  read_spef -name final $::env(CHECK_SPEF)
+  set ::clock_tree_built 1
+  read_mode shift $::env(CHECK_SHIFT_SDC) $libraries
+  slack_items shift shift
+  foreach entry $results {
+    puts [list flow_checks_item {*}$entry]
+  }
+  exit 0
+}
+
 # PENDING LIST
 set pending {}
 set pending_file [open $::env(CHECK_PENDING)]
@@ -58,11 +161,7 @@ foreach line [split [read $pending_file] \n] {
 close $pending_file
 
 # DESIGN
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $lib
-  }
-}
+set libraries [corner_libraries func]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -241,76 +340,30 @@ if {![file readable $report_name]} {
 }
 
 # MODES
-# The functional mode times the flow's last constraints, which hold the port budgets as they were
-# taken on the tree. The constraints of both modes are read again on their own, for objects that
-# they miss and for unconstrained endpoints, and the shift mode is timed from them.
+# The functional mode is timed on the flow's last constraints, which hold the port budgets as they
+# were taken on the tree, and the functional constraints are read at the slow corner for their
+# objects and endpoints.
 read_spef -name final $::env(CHECK_SPEF)
 set ::clock_tree_built 1
-set modes [list final $::env(CHECK_FINAL_SDC) func $::env(CHECK_FUNC_SDC) shift $::env(CHECK_SHIFT_SDC)]
-foreach {mode sdc} $modes {
-  set_mode $mode
-  foreach corner $::env(CORNERS) {
-    if {$mode eq "func" && $corner ne "slow"} {
-      continue
-    }
-    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) -spef final
-  }
-  set missing [lsearch -all -inline -regexp [warnings_of [list read_sdc $sdc]] {not found|does nothing|^error}]
-  item unmatched "$mode constraints match" [llength $missing] \
-    "[llength $missing] warnings of objects not found or empty lists in [file tail $sdc][first 5 $missing]"
-  set_propagated_clock [all_clocks]
+read_mode final $::env(CHECK_FINAL_SDC) $libraries
+read_mode func $::env(CHECK_FUNC_SDC) [dict filter $libraries key slow]
+slack_items final func
 
-  if {$mode eq "final"} {
-    continue
-  }
-  set text ""
-  with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
-  set count 0
-  set endpoints {}
-  set unloaded {}
-  foreach line [split $text \n] {
-    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
-      continue
-    } elseif {![regexp {^\s+(\S+)$} $line -> endpoint]} {
-      # Messages of the timing update that the check starts are not its own.
-      if {[string trim $line] ne "" && ![regexp {^\[(WARNING|INFO) } $line]} {
-        error "flow_checks: unread line of check_setup: $line"
-      }
-      continue
-    }
-    # The timer also lists input ports that drive nothing (unused AXI address and data bits), which
-    # end no path.
-    set port [$block findBTerm $endpoint]
-    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
-      lappend unloaded $endpoint
-    } else {
-      lappend endpoints $endpoint
-    }
-  }
-  if {[llength $endpoints] + [llength $unloaded] != $count} {
-    error "flow_checks: check_setup counts $count unconstrained endpoints and lists [expr {[llength $endpoints] + [llength $unloaded]}]"
-  }
-  item unconstrained "$mode endpoints constrained" [llength $endpoints] \
-    "[llength $endpoints] unconstrained endpoints[first 5 $endpoints], [llength $unloaded] input ports without load left out[first 3 $unloaded]"
+# SHIFT MODE
+set ::env(CHECK_SHIFT_SESSION) 1
+set shift_items 0
+if {[catch {exec [info nameofexecutable] -exit -no_init -threads [thread_count] [info script] 2>@1} text]} {
+  item unreadable "shift session" 1 "the session failed[first 3 [lrange [split [string trim $text] \n] end-2 end]]"
 }
-
-# SLACK
-# Setup and hold at each corner of both timed modes, on the extracted wires.
-foreach mode {final shift} {
-  foreach corner $::env(CORNERS) {
-    foreach {check delay} {setup max hold min} {
-      set paths [find_timing_paths -scenes ${mode}_$corner -path_delay $delay -sort_by_slack -group_path_count 1]
-      set label "[expr {$mode eq "final" ? "func" : $mode}] $corner $check"
-      if {[llength $paths] == 0} {
-        item unreadable "$label slack" 1 "no timed path"
-        continue
-      }
-      set path [lindex $paths 0]
-      set slack [get_property $path slack]
-      item slack "$label slack" [expr {$slack < 0}] \
-        [format "%.3f ns at %s" $slack [get_full_name [get_property $path endpoint]]]
-    }
+unset ::env(CHECK_SHIFT_SESSION)
+foreach line [split $text \n] {
+  if {[string match "flow_checks_item *" $line]} {
+    item {*}[lrange $line 1 end]
+    incr shift_items
   }
+}
+if {$shift_items == 0} {
+  item unreadable "shift session" 1 "no item from the shift session"
 }
 
 # VERDICT
