@@ -1471,6 +1471,17 @@ files.
        included, and a captured functional input would change the bits that
        come out. The byte trees clock about 0.9 ns before the core tree in
        shift, so the unconditioned check would otherwise fail.
+   * - ``shift``, top on the partitions' shift views
+     - ``set_false_path -hold`` to the partitions' PPI and ``cfg_*`` pins,
+       and through their ``sts_*``, ``res0_*`` and ``res1_*`` pins
+     - Proof: ``scan_en`` is held 1 by case analysis. These pins meet only
+       D inputs of scan flops (the partition's lane capture and configuration
+       registers, the top's edge registers), and in shift every scan flop
+       takes its scan input, as ``tests/scan_shift.sh`` shows for every
+       chain. The flat timing cuts the same holds at the flops. The cut is
+       made only where the partitions are timed by their shift views (the
+       shift pass of the route repair and ``make flow-checks-top``), and not
+       in sign-off, which times the top on the functional views.
 
 
 Scan

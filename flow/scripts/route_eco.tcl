@@ -5,9 +5,32 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # constraints, once more on those for hold in shift.
 set shift_mode [expr {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""}]
 if {$shift_mode} {
+  # At the top the partitions' registers take scan_clk at their own scan_clk pins in shift, which
+  # only their shift views show, so each corner reads those in place of the functional views.
+  set port_views 0
+  foreach corner $::env(CORNERS) {
+    set key [string toupper $corner]_LIB_FILES
+    set func_view [lsearch -inline -glob $::env($key) */csirx_port_$corner.lib]
+    if {$func_view ne ""} {
+      set shift_view [file join [file dirname $func_view] csirx_port_shift_$corner.lib]
+      set ::env($key) [lmap lib $::env($key) {expr {$lib eq $func_view ? $shift_view : $lib}}]
+      incr port_views
+    }
+  }
   file copy -force $::env(ECO_SHIFT_SDC) $::env(RESULTS_DIR)/5_4_eco_shift.sdc
   set ::clock_tree_built 1
   load_design 5_route.odb 5_4_eco_shift.sdc
+
+  # This pass sees no functional setup, and at the top hold repair spent the shift mode's large
+  # setup slack on hold kept in hand: it put six delay cells (0.9 ns at the fast corner) on a lane
+  # enable that missed by 0.12 ns, which broke its functional setup by 0.9 ns. There it pads only
+  # the ends that miss the margin.
+  if {$port_views > 0} {
+    rename repair_timing_helper repair_timing_helper_kept
+    proc repair_timing_helper {args} {
+      repair_timing_helper_kept {*}$args -hold_missed_only
+    }
+  }
 } else {
   load_design 5_route.odb 5_route.sdc
 }
