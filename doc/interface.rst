@@ -114,6 +114,16 @@ West edge:
      - 10 ns in ``shift``; in ``func`` ``scan_in`` and ``scan_out`` carry
        nothing and have 20% of the ``core_clk`` period outside
 
+In ``shift`` the tester drives every input and samples every output on the
+rising edge of ``scan_clk``. An input may change from 0 to 10 ns after the
+edge. An output changes no earlier than 0 ns after the edge and is valid from
+10 ns before the next one. Both times count from the mean arrival of
+``scan_clk`` at every register of the block, the partitions' registers
+included, which is how the flat block is timed (``make flat-timing``). The
+partitions take ``scan_clk`` at their own pins straight from the block pin,
+and not through the top's clock mux, so this mean lies later than the mean
+over the top's own registers.
+
 
 Partition ports
 ---------------
