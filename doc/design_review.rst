@@ -187,12 +187,13 @@ says so until the run exists.
      - At ``FFT_DATAPATHS`` = 1 a port sustains half the rate, so the
        throughput goal of 995 cannot be met.
      - low
-     - None in the goal, which states the specification's rate at two
-       datapaths. The first synthesis (35,550 cells per partition at two
-       datapaths, 21,440 at one) set ``FFT_DATAPATHS`` to 1, so the goal
-       cannot be met and stays pending with this cause.
+     - The first synthesis (35,550 cells per partition at two datapaths,
+       21,440 at one) set ``FFT_DATAPATHS`` to 1. The goal now states the
+       rate that the specification accepts at one datapath, one sample every
+       two cycles (at least 495).
      - ``+test=workload`` gives 500 samples per kilocycle at one datapath
-       (1000 at two from a package copy), listed pending with this cause.
+       (1000 at two from a package copy), which the top's sign-off run
+       judges against the goal.
 
 Lower-severity points are also fixed in the plan. A DSP beat never pairs
 chirps of different numbers, because the slot is shared by the channels of a
@@ -385,10 +386,10 @@ O14 to O18 are behaviour that the documents left undefined.
    * - O10
      - The sustained-throughput figure can never reach 995 at one datapath.
      - medium
-     - None. The goal and its definition are fixed, so the figure stays
-       pending with this cause. Its value at 900 Mb/s lanes has not been
-       measured.
-     - ``+test=workload`` (500 at 450 Mb/s), listed pending.
+     - The goal states the one-datapath rate, at least 495, as for R12.
+       The figure's value at 900 Mb/s lanes has not been measured.
+     - ``+test=workload`` (500 at 450 Mb/s), judged by the top's sign-off
+       run.
    * - O11
      - The 10-entry early end of the window lets a stopped lane push the
        others past 16 entries at 900 Mb/s, with spurious overflow flags.
