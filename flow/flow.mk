@@ -1,7 +1,9 @@
 # LAYOUT
 # Each level runs the flow scripts' makefile in its own work folder. A stage runs again only
 # when the content of its inputs changes: every stage depends on a stamp holding a hash of its
-# inputs, and the stamp is rewritten only when that hash differs.
+# inputs, and the stamp is rewritten only when that hash differs. The inputs are the stage's data,
+# its rule here with every definition that the rule uses, its configuration section and every
+# script that it runs, and they are kept beside the stamp (.inputs) to show what changed.
 LAYOUT_CORES := 4
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
 	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
@@ -18,9 +20,15 @@ layout-force:
 define content_stamp
 $(1): layout-force
 	@mkdir -p $$(@D)
-	@{ $(2); } | sha256sum > $$@.new
+	@{ $(2); } > $$@.inputs
+	@sha256sum < $$@.inputs > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $$(notdir $$@) changed"; fi
 endef
+
+# $(call stage_inputs,RULE,CONFIG,FIRST_SECTION[,NEXT_SECTION]) prints what a stage runs: its rule
+# below, the definitions that the rule uses, its configuration section and the scripts named in
+# these. RULE is the rule's target as written here, without the dollar sign.
+stage_inputs = python3 $(LAYOUT_SCRIPTS)/stage_inputs.py '$(1)' $(2) '$(3)' $(if $(4),'$(4)')
 
 # Every saved database gets its DEF, which OpenROAD and sign-off read.
 %.def: %.odb
@@ -43,17 +51,12 @@ PORT_REPORTS := $(PORT_WORK)/reports/ihp-sg13g2/csirx_port/base
 PORT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_WORK)) \
 	SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) TIMING_SDC_FILE=$(abspath $(PORT_SDC))
 
-PORT_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl port_floorplan.tcl scan_replace.tcl port_pdn.tcl)
-# The floorplan's own setup repair reads settings from every section, so its stamp takes the
-# whole configuration.
-PORT_FLOORPLAN_CONFIG = cat $(PORT_CONFIG)
-$(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(PORT_SDC) $(PORT_FLOORPLAN_SCRIPTS); $(PORT_FLOORPLAN_CONFIG)))
-port_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(PORT_CONFIG)
-$(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; sed -n '/^\# CLOCK TREE/q;p' $(PORT_CONFIG)))
-$(eval $(call content_stamp,$(PORT_STAMPS)/cts.sha,cat $(LAYOUT_SCRIPTS)/cts_clock_cells.tcl $(LAYOUT_SCRIPTS)/cts_repair.tcl; echo $(CTS_TOOL_ARGS); $(call port_config_section,CLOCK TREE,GLOBAL ROUTE)))
-$(eval $(call content_stamp,$(PORT_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/port_global_route.tcl; $(call port_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
-$(eval $(call content_stamp,$(PORT_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl $(LAYOUT_SCRIPTS)/route_eco.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; $(call port_config_section,DETAILED ROUTE,FINISH)))
-$(eval $(call content_stamp,$(PORT_STAMPS)/final.sha,awk '/^\# FINISH/ {found = 1} found' $(PORT_CONFIG)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(PORT_SDC); $(call stage_inputs,(PORT_RESULTS)/2_floorplan.odb,$(PORT_CONFIG),DESIGN)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,$(call stage_inputs,(PORT_RESULTS)/3_place.odb,$(PORT_CONFIG),DESIGN,CLOCK TREE)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/cts.sha,$(call stage_inputs,(PORT_RESULTS)/4_cts.odb,$(PORT_CONFIG),CLOCK TREE,GLOBAL ROUTE)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/grt.sha,$(call stage_inputs,(PORT_RESULTS)/5_1_grt.odb,$(PORT_CONFIG),GLOBAL ROUTE,DETAILED ROUTE)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/route.sha,$(call stage_inputs,(PORT_RESULTS)/5_route.odb,$(PORT_CONFIG),DETAILED ROUTE,FINISH)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/final.sha,$(call stage_inputs,(PORT_RESULTS)/6_final.odb,$(PORT_CONFIG),FINISH)))
 
 $(PORT_RESULTS)/2_floorplan.odb: $(PORT_STAMPS)/floorplan.sha
 	mkdir -p $(PORT_RESULTS)
@@ -145,10 +148,8 @@ TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspa
 	PORT_VIEWS=$(abspath $(PORT_VIEWS))
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib csirx_port_fast.lib csirx_port_typ.lib)
 
-TOP_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,tracks.tcl fastroute.tcl top_rc.tcl top_floorplan.tcl top_tapcell.tcl scan_replace.tcl top_pdn.tcl)
-TOP_FLOORPLAN_CONFIG = cat $(TOP_CONFIG)
-$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,cat $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(PORT_VIEW_FILES); $(TOP_FLOORPLAN_CONFIG)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,cat $(LAYOUT_SCRIPTS)/scan_stitch.tcl $(LAYOUT_SCRIPTS)/top_place.tcl $(LAYOUT_SCRIPTS)/macro_registers.tcl $(LAYOUT_SCRIPTS)/place_repair.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl; sed -n '/^\# CLOCK TREE/q;p' $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,cat $(TOP_NETLIST) $(TOP_SDC) $(PORT_VIEW_FILES); $(call stage_inputs,(TOP_RESULTS)/2_floorplan.odb,$(TOP_CONFIG),DESIGN)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(call stage_inputs,(TOP_RESULTS)/3_place.odb,$(TOP_CONFIG),DESIGN,CLOCK TREE)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(PORT_VIEWS)/csirx_port.lef
 	mkdir -p $(TOP_RESULTS)
@@ -169,12 +170,10 @@ place-top: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def $(TOP_RESUL
 # report splits the core tree into the partitions, the top's registers and its SRAMs.
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/evreux_csirx/base
 TOP_SHIFT_SDC ?= constraints/evreux_csirx.shift.sdc
-TOP_CTS_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,top_clock_cells.tcl top_cts_repair.tcl view_latency.tcl top_shift_hold.tcl)
-top_config_section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TOP_CONFIG)
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,cat $(TOP_CTS_SCRIPTS) $(TOP_SHIFT_SDC); echo $(CTS_TOOL_ARGS); $(call top_config_section,CLOCK TREE,GLOBAL ROUTE)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/grt.sha,cat $(LAYOUT_SCRIPTS)/top_global_route.tcl; $(call top_config_section,GLOBAL ROUTE,DETAILED ROUTE)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(LAYOUT_SCRIPTS)/route_fill.tcl $(LAYOUT_SCRIPTS)/route_eco.tcl $(LAYOUT_SCRIPTS)/slow_rc.tcl $(TOP_SHIFT_SDC); $(call top_config_section,DETAILED ROUTE,FINISH)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/final.sha,cat $(PORT_VIEWS)/csirx_port.gds; awk '/^\# FINISH/ {found = 1} found' $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,cat $(TOP_SHIFT_SDC); $(call stage_inputs,(TOP_RESULTS)/4_cts.odb,$(TOP_CONFIG),CLOCK TREE,GLOBAL ROUTE)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/grt.sha,$(call stage_inputs,(TOP_RESULTS)/5_1_grt.odb,$(TOP_CONFIG),GLOBAL ROUTE,DETAILED ROUTE)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,cat $(TOP_SHIFT_SDC); $(call stage_inputs,(TOP_RESULTS)/5_route.odb,$(TOP_CONFIG),DETAILED ROUTE,FINISH)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/final.sha,cat $(PORT_VIEWS)/csirx_port.gds; $(call stage_inputs,(TOP_RESULTS)/6_final.odb,$(TOP_CONFIG),FINISH)))
 
 # $(call top_reports,STAGE)
 define top_reports
