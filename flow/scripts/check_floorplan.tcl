@@ -248,6 +248,40 @@ if {$utilization > $max_utilization} {
   pass [format "utilization %.3f (%.0f um2 of cells in %.0f um2 of rows)" $utilization $cell_area $row_area]
 }
 
+# ROWS
+# Rows may stop below a macro and resume above it, but every row stays on the core's row pitch
+# and site grid, and rows of even and odd pitch index keep one orientation each, as below a gap.
+set core [$block getCoreArea]
+set first_row [lindex [$block getRows] 0]
+set site [$first_row getSite]
+set site_width [$site getWidth]
+set row_pitch [$site getHeight]
+set orient_by_parity [dict create]
+set off_grid {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set index [expr {($row_y - [$core yMin]) / double($row_pitch)}]
+  set column [expr {($row_x - [$core xMin]) / double($site_width)}]
+  if {$index != round($index) || $column != round($column) || [$row getSite] ne $site || [$row getSpacing] != $site_width} {
+    lappend off_grid [$row getName]
+    continue
+  }
+  dict lappend orient_by_parity [expr {int(round($index)) % 2}] [$row getOrient]
+}
+set mixed {}
+dict for {parity orients} $orient_by_parity {
+  if {[llength [lsort -unique $orients]] > 1} {
+    lappend mixed $parity
+  }
+}
+if {[llength $off_grid] > 0} {
+  fail "[llength $off_grid] rows off the row pitch or site grid, first [lindex $off_grid 0]"
+} elseif {[llength $mixed] > 0} {
+  fail "rows of pitch parity [join $mixed { and }] have more than one orientation"
+} else {
+  pass "[llength [$block getRows]] rows on the [um $row_pitch] um pitch and [um $site_width] um site grid, orientation by pitch parity"
+}
+
 # PIN SIDES
 proc expected_side {level name} {
   if {$level eq "csirx_port"} {
