@@ -315,3 +315,13 @@ outside the macros and their keep-outs.
      - 0
      - 527,257
      - 0.432
+   * - `top_placement_legal <top_placement_legal.rst>`_, layout of c4cfea6
+     - top, routed views of the same partition
+     - sign-off placement check and row check only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 527,257
+     - 0.432
