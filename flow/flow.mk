@@ -27,7 +27,9 @@ endef
 
 # $(call stage_inputs,RULE,CONFIG,FIRST_SECTION[,NEXT_SECTION]) prints what a stage runs: its rule
 # below, the definitions that the rule uses, its configuration section and the scripts named in
-# these. RULE is the rule's target as written here, without the dollar sign.
+# these. RULE is the rule's target as written here, without the dollar sign. The floorplan's own
+# setup repair reads settings from every section, so its stamp also takes the whole
+# configuration, but only the scripts of the sections before placement.
 stage_inputs = python3 $(LAYOUT_SCRIPTS)/stage_inputs.py '$(1)' $(2) '$(3)' $(if $(4),'$(4)')
 
 # Every saved database gets its DEF, which OpenROAD and sign-off read.
@@ -51,7 +53,7 @@ PORT_REPORTS := $(PORT_WORK)/reports/ihp-sg13g2/csirx_port/base
 PORT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_WORK)) \
 	SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) TIMING_SDC_FILE=$(abspath $(PORT_SDC))
 
-$(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(PORT_SDC); $(call stage_inputs,(PORT_RESULTS)/2_floorplan.odb,$(PORT_CONFIG),DESIGN)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(PORT_SDC) $(PORT_CONFIG); $(call stage_inputs,(PORT_RESULTS)/2_floorplan.odb,$(PORT_CONFIG),DESIGN,PLACEMENT)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,$(call stage_inputs,(PORT_RESULTS)/3_place.odb,$(PORT_CONFIG),DESIGN,CLOCK TREE)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/cts.sha,$(call stage_inputs,(PORT_RESULTS)/4_cts.odb,$(PORT_CONFIG),CLOCK TREE,GLOBAL ROUTE)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/grt.sha,$(call stage_inputs,(PORT_RESULTS)/5_1_grt.odb,$(PORT_CONFIG),GLOBAL ROUTE,DETAILED ROUTE)))
@@ -148,7 +150,7 @@ TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspa
 	PORT_VIEWS=$(abspath $(PORT_VIEWS))
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib csirx_port_fast.lib csirx_port_typ.lib)
 
-$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,cat $(TOP_NETLIST) $(TOP_SDC) $(PORT_VIEW_FILES); $(call stage_inputs,(TOP_RESULTS)/2_floorplan.odb,$(TOP_CONFIG),DESIGN)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,cat $(TOP_NETLIST) $(TOP_SDC) $(PORT_VIEW_FILES) $(TOP_CONFIG); $(call stage_inputs,(TOP_RESULTS)/2_floorplan.odb,$(TOP_CONFIG),DESIGN,PLACEMENT)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(call stage_inputs,(TOP_RESULTS)/3_place.odb,$(TOP_CONFIG),DESIGN,CLOCK TREE)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(PORT_VIEWS)/csirx_port.lef

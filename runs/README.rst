@@ -325,3 +325,13 @@ outside the macros and their keep-outs.
      - not run
      - 527,257
      - 0.432
+   * - `stage_stamps <stage_stamps.rst>`_, flow of dd30807 with the new stamps
+     - both levels, netlists of e791c3c
+     - rebuild from the floorplan to the final stage
+     - +0.179 / +0.082
+     - 0
+     - as sign-off
+     - as sign-off
+     - 0 / 0
+     - 480,103 / 527,257
+     - 0.794 / 0.432
