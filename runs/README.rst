@@ -330,8 +330,8 @@ outside the macros and their keep-outs.
      - rebuild from the floorplan to the final stage
      - +0.179 / +0.082
      - 0
-     - as sign-off
-     - as sign-off
+     - +0.294 / +0.144
+     - 621 / 127
      - 0 / 0
      - 480,103 / 527,257
      - 0.794 / 0.432
