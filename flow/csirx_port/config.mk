@@ -96,5 +96,7 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_fill.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
-# The final report extracts the routed wires with the platform's rules. No metal density fill is
-# run on the partition yet.
+# The final report extracts the routed wires with the platform's rules, which are the kit's, after
+# the cut layers get their resistance back (the views and the layout reports read this extraction).
+# No metal density fill is run on the partition yet.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/cut_resistance.tcl

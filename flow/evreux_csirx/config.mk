@@ -106,4 +106,6 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_fill.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
-# The final report extracts the routed wires with the platform's rules.
+# The final report extracts the routed wires with the platform's rules, which are the kit's, after
+# the cut layers get their resistance back (the views and the layout reports read this extraction).
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/cut_resistance.tcl
