@@ -195,7 +195,7 @@ ci:
 # whole sign-off run of each level, the partition first. Every step runs, and the target fails
 # at the end if any of them failed.
 SIGNOFF_STEPS := project-tests scan-shift layout-reports tm2-spacing flow-checks-port flow-checks-top \
-	equiv-final-port equiv-final-top signoff-port signoff-top
+	equiv-final-port equiv-final-top signoff-port signoff-top handoff
 
 .PHONY: signoff signoff-port signoff-top
 signoff: route-top
@@ -215,3 +215,4 @@ signoff-top:
 # CHECKS ON THE ROUTED LAYOUT
 include flow/final_checks.mk
 include flow/checks.mk
+include flow/handoff.mk
