@@ -248,3 +248,13 @@ handoff-manifest:
 	$(HANDOFF_PYTHON) flow/scripts/handoff_manifest.py $(HANDOFF) --manifest $(HANDOFF)/manifest.tsv \
 		$(addprefix --expect ,$(HANDOFF_FILES)) \
 		$(addprefix --source ,$(foreach level,csirx_port evreux_csirx,$(addprefix $(call handoff_results,$(level))/,6_final.odb 6_final.def 6_final.gds)))
+
+# TABLES
+# The committed tables written again from build/handoff: the Gray-bus report and the generated
+# tables of the integration notes, with sign-off's IR figures where its report names this GDS.
+HANDOFF_SIGNOFF ?= build/signoff
+
+.PHONY: handoff-tables
+handoff-tables:
+	$(HANDOFF_PYTHON) flow/scripts/handoff_tables.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
+		--gray runs/gray_bus_report.rst --doc doc/integration.rst

@@ -56,15 +56,69 @@ proc worst {direction ports delay} {
   return [format %.3f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
 }
 
+# BOUNDARY REGISTERS
+# The registers that a group's inputs reach or that drive its outputs on timed paths, with their
+# clocks and the late arrival of their clock edge, which is the latency that the other side
+# balances to.
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+proc boundary {direction ports} {
+  upvar #0 clock_pins clock_pins
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+    set pins [lmap path $paths {get_property $path endpoint}]
+  } else {
+    set paths [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+    set pins [lmap path $paths {get_property $path startpoint}]
+  }
+  set registers {}
+  foreach pin $pins {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells] == 1 && [dict exists $clock_pins [get_full_name $cells]]} {
+      dict set registers [get_full_name $cells] [dict get $clock_pins [get_full_name $cells]]
+    }
+  }
+  set clocks {}
+  set arrivals {}
+  dict for {name pin} $registers {
+    foreach clock [get_property $pin clocks] {
+      dict set clocks [get_name $clock] 1
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    return [list 0 none none none]
+  }
+  set names [lsort -dictionary [dict keys $clocks]]
+  set named [expr {[llength $names] > 2 ? "[llength $names] clocks" : [join $names ,]}]
+  return [list [dict size $registers] $named [format %.3f [tcl::mathfunc::min {*}$arrivals]] \
+    [format %.3f [tcl::mathfunc::max {*}$arrivals]]]
+}
+
 set table_file [file join $::env(REPORT_DIR) ports_$session.tsv]
 set table [open $table_file w]
-puts $table [join {group direction ports setup_ns hold_ns} \t]
+puts $table [join {group direction ports setup_ns hold_ns registers clocks latency_min_ns latency_max_ns} \t]
 dict for {group entry} $members {
   lassign $entry direction ports
   set setup [worst $direction $ports max]
   set hold [worst $direction $ports min]
-  puts $table [join [list $group $direction [llength $ports] $setup $hold] \t]
-  puts [format "handoff_ports %s: %-9s %-6s %4d ports, setup %s, hold %s" $session $group $direction \
-    [llength $ports] $setup $hold]
+  set registers [boundary $direction $ports]
+  puts $table [join [list $group $direction [llength $ports] $setup $hold {*}$registers] \t]
+  puts [format "handoff_ports %s: %-9s %-6s %4d ports, setup %s, hold %s, registers %s" $session $group $direction \
+    [llength $ports] $setup $hold $registers]
+}
+
+# PORT REFERENCES
+# The register at the clock's mean arrival from which the port budgets count.
+foreach clock [get_clocks -quiet {core_clk axi_clk scan_clk}] {
+  set words [at_mean_arrival [get_name $clock]]
+  if {[llength $words] != 4} {
+    error "handoff_ports: no reference register for [get_name $clock]"
+  }
+  set pin [lindex $words 3]
+  puts $table [join [list reference:[get_name $clock] - - - - [get_full_name $pin] [get_name $clock] \
+    [format %.3f [get_property $pin arrival_max_rise]] [format %.3f [get_property $pin arrival_max_rise]]] \t]
 }
 close $table
