@@ -113,6 +113,21 @@ def signoff_report(level):
     return data, None
 
 
+def signoff():
+    rows = []
+    for level, name in (("csirx_port", "partition"), ("evreux_csirx", "top")):
+        report, reason = signoff_report(level)
+        if report is None:
+            rows.append([name, reason, "", "", "", "", ""])
+            continue
+        checks = report["checks"]
+        status = [checks[check]["status"] if check in checks else "not run" for check in ("drc", "lvs", "slack", "ir")]
+        others = sorted(check for check, entry in checks.items() if entry["status"] not in ("pass", "n/a"))
+        rows.append([name, report["verdict"], *status, ", ".join(others) or "none"])
+    return paragraph("The sign-off reports whose inputs hold the same GDS as this hand-off, by its sha256:") + \
+        table(["Level", "Verdict", "drc", "lvs", "slack", "ir", "Checks not passed"], rows)
+
+
 def pins():
     lef = "\n".join(read_lines("evreux_csirx", "evreux_csirx.lef"))
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", lef, re.M)
@@ -407,7 +422,7 @@ def gray():
                                 "Fast delay (ns)", "Fast skew (ns)", "Result"], rows) + [""]
 
 
-TABLES = {"handoff": provenance, "pins": pins, "clocks": clocks, "ports": ports, "scan": scan, "power": power}
+TABLES = {"handoff": provenance, "signoff": signoff, "pins": pins, "clocks": clocks, "ports": ports, "scan": scan, "power": power}
 
 
 def fill(document):
