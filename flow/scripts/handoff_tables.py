@@ -172,6 +172,7 @@ def pins():
         label = f"``{key}[{max(group['bits'])}:{min(group['bits'])}]``" if group["bits"] else f"``{key}``"
         rows.append([label, edge, str(len(group["pins"])), ", ".join(sorted(group["directions"])),
                      ", ".join(sorted(group["layers"])),
+                     f"{min(group['places']):,.2f}" if len(group["places"]) == 1 else
                      f"{min(group['places']):,.2f} to {max(group['places']):,.2f}"])
     counts = {}
     for (edge, _), group in groups.items():
