@@ -7,7 +7,9 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 set row_height 3.78
 set halo 10.0                           ;# in front of SRAM pins and at the SRAMs' sides
 set back_halo 2.0                       ;# at an SRAM's back edge, which has no pins
-set channel_rows 5                      ;# rows between a chirp RAM and the pins of its delay RAM
+# The placer builds the stage-2 butterfly and its counter in the pin channel, at the delay RAM's
+# pins. Five rows left part of them under chirp RAM 0, wired round the stack, so it takes eight.
+set channel_rows 8                      ;# rows between a chirp RAM and the pins of its delay RAM
 
 source [file join [file dirname [info script]] rows.tcl]
 
