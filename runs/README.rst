@@ -315,3 +315,13 @@ outside the macros and their keep-outs.
      - 0
      - 527,257
      - 0.432
+   * - `port_chirp_path <port_chirp_path.rst>`_, pin channel of 8 rows, flow of 4e4d915
+     - partition, 1 datapath
+     - detailed route and repair round, sign-off
+     - +0.478
+     - 0
+     - +0.117
+     - 399
+     - 0
+     - 471,969
+     - 0.781
