@@ -45,6 +45,7 @@ stage_inputs = python3 $(LAYOUT_SCRIPTS)/stage_inputs.py '$(1)' $(2) '$(3)' $(if
 # PARTITION
 PORT_NETLIST ?= build/csirx_port/synth/csirx_port.v
 PORT_SDC ?= constraints/csirx_port.func.sdc
+PORT_SHIFT_SDC ?= constraints/csirx_port.shift.sdc
 PORT_CONFIG := flow/csirx_port/config.mk
 PORT_WORK := build/csirx_port/pnr
 PORT_RESULTS := $(PORT_WORK)/results/ihp-sg13g2/csirx_port/base
@@ -57,7 +58,7 @@ $(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(P
 $(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,$(call stage_inputs,(PORT_RESULTS)/3_place.odb,$(PORT_CONFIG),DESIGN,CLOCK TREE)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/cts.sha,$(call stage_inputs,(PORT_RESULTS)/4_cts.odb,$(PORT_CONFIG),CLOCK TREE,GLOBAL ROUTE)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/grt.sha,$(call stage_inputs,(PORT_RESULTS)/5_1_grt.odb,$(PORT_CONFIG),GLOBAL ROUTE,DETAILED ROUTE)))
-$(eval $(call content_stamp,$(PORT_STAMPS)/route.sha,$(call stage_inputs,(PORT_RESULTS)/5_route.odb,$(PORT_CONFIG),DETAILED ROUTE,FINISH)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/route.sha,cat $(PORT_SHIFT_SDC); $(call stage_inputs,(PORT_RESULTS)/5_route.odb,$(PORT_CONFIG),DETAILED ROUTE,FINISH)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/final.sha,$(call stage_inputs,(PORT_RESULTS)/6_final.odb,$(PORT_CONFIG),FINISH)))
 
 $(PORT_RESULTS)/2_floorplan.odb: $(PORT_STAMPS)/floorplan.sha
@@ -85,17 +86,21 @@ $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/grt.sha
 
 grt-port: $(PORT_RESULTS)/5_1_grt.def
 
+# The repair round on the routed wires runs first for hold in shift, which no earlier stage of the
+# partition repairs, and then in the functional mode.
 $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha
 	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	rm -f $(PORT_REPORTS)/5_4_eco_drc.rpt
+	rm -f $(PORT_REPORTS)/5_4_eco_drc.rpt $(PORT_REPORTS)/5_5_eco_shift_drc.rpt
 	cp $@ $(PORT_RESULTS)/5_3_route_before_eco.odb
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift \
+		ECO_SHIFT_SDC=$(abspath $(PORT_SHIFT_SDC))
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(route_drc_check) || { rm $@; exit 1; }
 
 route-port: $(PORT_RESULTS)/5_route.def
 
 # The router leaves its report empty when no violation is left.
-route_drc_check = for report in 5_route_drc.rpt 5_4_eco_drc.rpt; do \
+route_drc_check = for report in 5_route_drc.rpt 5_4_eco_drc.rpt 5_5_eco_shift_drc.rpt; do \
 	test -f $(PORT_REPORTS)/$$report || { echo "no router report $$report"; exit 1; }; \
 	test ! -s $(PORT_REPORTS)/$$report || \
 	{ echo "router DRC violations in $$report: $$(grep -c '^violation type' $(PORT_REPORTS)/$$report)"; exit 1; }; \

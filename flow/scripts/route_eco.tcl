@@ -115,8 +115,12 @@ proc net_signatures {block} {
   return $signatures
 }
 
+# Hold counts as missed below 0.05 ns and is repaired to 0.07 ns. This extraction has read hold
+# within about 0.02 ns of sign-off's, and the partition's fast-corner hold into chirp RAM 0 had
+# come out at +0.015 ns at sign-off where a zero floor here let it stand.
+set ::hold_floor 0.05
 proc misses {stem} {
-  set timing [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
+  set timing [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < $::hold_floor)}]
   electrical_view $stem
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   timing_view $stem
@@ -131,7 +135,7 @@ proc misses {stem} {
 # A layout that needs no round gets an empty router report, as one that routes clean does.
 set drc_report $::env(REPORTS_DIR)/[expr {$shift_mode ? "5_5_eco_shift_drc.rpt" : "5_4_eco_drc.rpt"}]
 close [open $drc_report w]
-set ::env(HOLD_SLACK_MARGIN) 0.02
+set ::env(HOLD_SLACK_MARGIN) 0.07
 set ::env(SETUP_SLACK_MARGIN) 0.05
 for {set round 1} {$round <= 5 && [misses $spef_stem] > 0} {incr round} {
   set before [net_signatures $block]
