@@ -315,3 +315,23 @@ outside the macros and their keep-outs.
      - 0
      - 527,257
      - 0.432
+   * - `core_clk_skew <core_clk_skew.rst>`_, RTL of e791c3c, flow of baba682
+     - partition, 1 datapath
+     - detailed route and repair round, sign-off
+     - +0.051
+     - 0
+     - +0.260
+     - 1,020
+     - 0
+     - 470,367
+     - 0.778
+   * - same
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off
+     - +0.038
+     - 0
+     - +0.237
+     - 297
+     - 0
+     - 534,992
+     - 0.439
