@@ -315,3 +315,53 @@ outside the macros and their keep-outs.
      - 0
      - 527,257
      - 0.432
+   * - `top_placement_legal <top_placement_legal.rst>`_, layout of c4cfea6
+     - top, routed views of the same partition
+     - sign-off placement check and row check only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 527,257
+     - 0.432
+   * - `stage_stamps <stage_stamps.rst>`_, flow of dd30807 with the new stamps
+     - both levels, netlists of e791c3c
+     - rebuild from the floorplan to the final stage
+     - +0.179 / +0.082
+     - 0
+     - +0.294 / +0.144
+     - 621 / 127
+     - 0 / 0
+     - 480,103 / 527,257
+     - 0.794 / 0.432
+   * - `port_chirp_path <port_chirp_path.rst>`_, pin channel of 8 rows, flow of 4e4d915
+     - partition, 1 datapath
+     - detailed route and repair round, sign-off
+     - +0.478
+     - 0
+     - +0.117
+     - 399
+     - 0
+     - 471,969
+     - 0.781
+   * - `core_clk_skew <core_clk_skew.rst>`_, RTL of e791c3c, flow of baba682
+     - partition, 1 datapath
+     - detailed route and repair round, sign-off
+     - +0.051
+     - 0
+     - +0.260
+     - 1,020
+     - 0
+     - 470,367
+     - 0.778
+   * - same
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off
+     - +0.038
+     - 0
+     - +0.237
+     - 297
+     - 0
+     - 534,992
+     - 0.439
