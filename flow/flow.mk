@@ -144,12 +144,11 @@ $(PORT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb
 # The shift views are written the same way from the partition's shift constraints, in a work
 # folder of their own. In shift every register of the partition takes scan_clk at its own pin,
 # which the functional views do not show.
-PORT_SHIFT_SDC ?= constraints/csirx_port.shift.sdc
 PORT_SHIFT_VIEW_WORK := build/csirx_port/pnr_views_shift
 PORT_SHIFT_VIEW_RESULTS := $(PORT_SHIFT_VIEW_WORK)/results/ihp-sg13g2/csirx_port/base
 PORT_SHIFT_VIEW_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_SHIFT_VIEW_WORK)) \
 	SDC_FILE=$(abspath $(PORT_SHIFT_SDC))
-$(eval $(call content_stamp,$(PORT_STAMPS)/shift_views.sha,cat $(PORT_SHIFT_SDC)))
+$(eval $(call content_stamp,$(PORT_STAMPS)/shift_views.sha,cat $(PORT_SHIFT_SDC); $(call stage_inputs,(PORT_SHIFT_VIEW_RESULTS)/6_final.odb,$(PORT_CONFIG),FINISH)))
 
 $(PORT_SHIFT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb $(PORT_STAMPS)/shift_views.sha
 	mkdir -p $(PORT_SHIFT_VIEW_RESULTS) $(PORT_VIEWS)
