@@ -118,11 +118,13 @@ In ``shift`` the tester drives every input and samples every output on the
 rising edge of ``scan_clk``. An input may change from 0 to 10 ns after the
 edge. An output changes no earlier than 0 ns after the edge and is valid from
 10 ns before the next one. Both times count from the mean arrival of
-``scan_clk`` at every register of the block, the partitions' registers
-included, which is how the flat block is timed (``make flat-timing``). The
-partitions take ``scan_clk`` at their own pins straight from the block pin,
-and not through the top's clock mux, so this mean lies later than the mean
-over the top's own registers.
+``scan_clk`` at the top's own registers, those outside the partitions, which
+is the reference that the top is signed off against. The partitions take
+``scan_clk`` at their own pins straight from the block pin, and not through
+the top's clock mux, so their registers are clocked later (0.6 ns on average
+at the slow corner, runs shift_mode) and are left out of the reference. The
+flat timing of the block (``make flat-timing``) counts from the same
+registers.
 
 
 Partition ports

@@ -9,14 +9,13 @@ puts $report "flat timing of evreux_csirx with [join $partitions {, }], mode $::
 puts $report "slacks in ns, TNS over failing endpoints"
 
 # PORT REFERENCES
-# The port budgets count from the register nearest the mean clock arrival of the whole block,
-# partitions included. The PPI inputs count from their byte clock's pin.
-if {[info commands at_mean_arrival] ne ""} {
-  foreach clock [get_clocks -quiet {core_clk axi_clk scan_clk}] {
-    set words [at_mean_arrival [get_name $clock]]
-    if {[llength $words] == 4} {
-      puts $report [format "reference %s %s" [get_name $clock] [get_full_name [lindex $words 3]]]
-    }
+# The register that each clock's port budgets count from, as the constraints chose it: in the
+# functional mode the one nearest the mean clock arrival of the whole block, and in shift the
+# top's register nearest the mean over the top's own registers. The PPI inputs count from their
+# byte clock's pin.
+foreach {clock reference} {core_clk core_outside axi_clk axi_outside scan_clk scan_outside} {
+  if {[info exists ::$reference] && [llength [set ::$reference]] == 4} {
+    puts $report [format "reference %s %s" $clock [get_full_name [lindex [set ::$reference] 3]]]
   }
 }
 
