@@ -365,3 +365,13 @@ outside the macros and their keep-outs.
      - 0
      - 534,992
      - 0.439
+   * - `shift_mode <shift_mode.rst>`_, RTL of e791c3c, flow of b7028ea
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off
+     - +0.279
+     - 0
+     - +0.271
+     - 169
+     - 0
+     - 528,615
+     - 0.433
