@@ -365,3 +365,13 @@ outside the macros and their keep-outs.
      - 0
      - 534,992
      - 0.439
+   * - `top_extra_drc <top_extra_drc.rst>`_, layout of c4cfea6
+     - top, routed views of the same partition
+     - sign-off DRC with the kit's extra rules, and a stricter antenna deck
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers
+     - 527,257
+     - 0.432
