@@ -36,7 +36,7 @@ which a net is protected only by a diode of over 0.16 um2 on the net itself
 
     klayout -b -r strict.drc -rd input=top_c4cfea6.gds -rd topcell=evreux_csirx -rd report=antenna.lyrdb
 
-It took 13 minutes and gave no marker in any of its 27 categories, the ratio
+It took 13 minutes and gave no marker in any of its categories, the ratio
 rules of every metal and via with and without a diode among them.
 
 Not run
