@@ -385,3 +385,23 @@ outside the macros and their keep-outs.
      - 0
      - 528,615
      - 0.433
+   * - `core_clk_skew <core_clk_skew.rst>`_ (copies sized), RTL of e791c3c, flow of 403a59f
+     - partition, 1 datapath
+     - detailed route and repair round, sign-off
+     - +0.231
+     - 0
+     - +0.296
+     - 735
+     - 0
+     - 475,454
+     - 0.787
+   * - same
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off
+     - -0.119
+     - -0.12
+     - +0.285
+     - 147
+     - 0
+     - 543,632
+     - 0.446

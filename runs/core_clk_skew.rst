@@ -194,3 +194,157 @@ Every figure above still meets its limit. These lost margin against 68f1a74:
 Not run: the whole sign-off runs, so neither DRC, LVS, IR drop nor the
 antenna check was judged on these layouts. The tree of the top was not changed, although its own spread now
 sets the block's earliest sink (``u_bank_set6.enable_q[1]``, 2.976 ns).
+
+Copies sized for their loads
+----------------------------
+
+On 226dba6 the partition's pin channel is eight rows tall and the final
+extraction gives the cut layers their resistance. ``make -f tools/tools.mk -f
+flow/checks.mk clock-targets`` then read a ``core_clk`` skew of 0.176 ns in
+each partition at the slow corner, over the 0.167 ns that we hold the
+partitions to, and 0.504 ns block-wide. We traced every partition sink back
+to the clock pin on ``6_final.odb`` and ``6_final.spef`` (slow corner) and
+grouped the sinks by their tree buffers.
+
+The early tail was the repair's own copy. The 34 sinks under
+``clkbuf_5_20__f__00231_`` (``u_chirp_buffer1.read_q``, ``res0_data``, north
+of chirp RAM 1) arrived at 1.717 to 1.734 ns, 0.03 ns ahead of the next
+group, at every stage from the tree on. Their level-4 driver is the copy
+``clkbuf_4_4_0__00231__far``, a ``sg13g2_buf_16`` that drives one 8 um net,
+while the builder had balanced them behind the original buffer and a straight
+wire across the stage-2 RAM and chirp RAM 1. The copy's output was 0.030 ns
+ahead of the original's (1.431 against 1.461 ns). Sized as a ``sg13g2_buf_4``
+in the same layout, the two differ by 0.004 ns and the partition's skew falls
+to 0.151 ns.
+
+The late tail is the net named in the diagnosis above,
+``clknet_4_1__f__00232_``, which is still routed to 874 um round chirp RAM 0
+for its one leaf south of it (``clkbuf_leaf_11__00232_``, four
+``u_fft0.tw1_q`` registers at 1.893 ns). Its feeder stands in the channel
+too, so the copy rule leaves it alone. The 38 butterfly 7 and 8 registers at
+1.88 to 1.889 ns hang behind ``clkbuf_3_2_0__00232_`` on the east side gap,
+which reaches them across the stage-2 RAM and chirp RAM 1.
+
+Fix
+~~~
+
+``flow/scripts/cts_repair.tcl`` now sizes each copy after it is placed: it
+tries the buffers of ``CTS_BUF_LIST`` and keeps the one whose loads arrive
+nearest, on the placement estimate, to the loads left on the original driver.
+All three copies of the partition came out as ``sg13g2_buf_4``::
+
+    cts_repair: clkbuf_1_1__f__00231__far5441 as sg13g2_buf_4, its loads 0.044 ns from those of clkbuf_1_1__f__00231_
+    cts_repair: clkbuf_3_2_0__00232__far5442 as sg13g2_buf_4, its loads 0.031 ns from those of clkbuf_3_2_0__00232_
+    cts_repair: clkbuf_4_4_0__00231__far5443 as sg13g2_buf_4, its loads 0.021 ns from those of clkbuf_4_4_0__00231_
+
+The sinks behind the copy of ``clkbuf_4_4_0__00231_`` now arrive at 1.757 to
+1.834 ns. The partition's reports give 0.131, 0.151 and 0.154 ns at the tree,
+global routing and the final layout (0.163, 0.208 and 0.176 ns before). Its
+sinks span 1.742 ns (``u_fft0.tag_out_q[2]``) to 1.896 ns (``u_fft0.tw1_q[6]``,
+the late tail above, unchanged).
+
+Results
+~~~~~~~
+
+Both levels were rebuilt with ``make route-top`` and ``make -f tools/tools.mk
+-f flow/flow.mk final-port final-top`` on four threads, and read with
+``make -f tools/tools.mk -f flow/checks.mk clock-targets`` and ``signoff run
+signoff/NAME.toml -j 4 --only slack,electrical,clocks`` (``--out
+build/so_skew2_port`` and ``build/so_skew2_top``).
+
+.. list-table:: Before (226dba6) and after (flow of this change), ns
+   :header-rows: 1
+
+   * - Figure
+     - 226dba6
+     - this change
+   * - core_clk skew in each partition, slow / fast
+     - 0.176 / 0.100
+     - 0.154 / 0.114
+   * - core_clk skew block-wide, slow / fast
+     - 0.504 / 0.255
+     - 0.463 / 0.285
+   * - core_clk skew over the top's own sinks, slow
+     - 0.362
+     - 0.289
+   * - core_clk insertion, slow
+     - 3.150 to 3.654
+     - 3.143 to 3.606
+   * - partition setup / hold (sign-off, worst of all modes and corners)
+     - +0.441 / +0.060
+     - +0.231 / +0.061
+   * - top setup / hold (sign-off, recovery included)
+     - +0.285 / +0.068
+     - -0.119 / +0.058
+
+The skew targets are met, but both levels lost setup margin, and the top now
+fails sign-off's slack check on one recovery path. Neither path passes
+through a clock tree that this change touched:
+
+- The partition's worst path is a 3.0 ns ``set_max_delay
+  -ignore_clock_latency`` read of the lane 1 elastic buffer,
+  ``u_lane_rx1.u_buffer.storage_q[1][3]`` to
+  ``u_deskew_merge.head_entry_q[13]``. It has the same cells as the worst
+  path of 226dba6 (``storage_q[5][5]`` to ``head_entry_q[15]``, +0.441 ns),
+  including three hold buffers that the repair round after routing puts in
+  front of ``head_entry_q``, but an ``o21ai_1`` on it drives 39.6 fF where
+  that one drove 27.9 fF. The functional hold slack at that pin is +0.483 ns
+  at the fast corner.
+- The top's miss is the recovery of the core reset,
+  ``u_core_reset_sync.stage_q[1]`` to ``u_bank_set0.data0_q[22]/RESET_B``,
+  -0.119 ns through 40 buffers of the reset net (5.9 ns). The top's functional
+  repair round ran all five rounds and left this miss. Its worst setup is
+  +0.131 ns, at ``u_bank_set4.u_ram1`` ``A_DIN[25]``.
+
+The margins above are those of one layout at each level, and every change
+to the partition places, repairs and routes the top again. We did not
+separate the share of this change from that of the rebuild.
+
+Also tried
+~~~~~~~~~~
+
+Each was built to the final partition layout only, on top of the sizing:
+
+- Moving a leaf buffer that sits across the stack from both its driver and
+  the feeder onto the nearest net of the same level and branch on its own
+  side. Unbounded, it moved 12 leaves, some by 260 um, and gave 0.197 ns.
+  Limited to the 60 um span of a sink cluster, it moved three, among them
+  ``clkbuf_leaf_11__00232_`` onto ``clknet_4_8__f__00232_`` (20 um), and
+  shortened ``clknet_4_1__f__00232_`` from 874 to 147 um. The skew was
+  nevertheless 0.200 ns, because ``clknet_5_14__f__00231_`` (538 um across
+  chirp RAM 0, no routing rule) came out 0.07 ns later than before.
+- The same with ``-apply_ndr full`` in ``CTS_ARGS``, so that every tree net
+  but those at the registers gets the builder's non-default rule: 0.143 ns,
+  but the worst path of the partition came out 0.077 ns worse than with the
+  sizing alone on the flow's own extraction, so it was not built further.
+
+Not run: the whole sign-off runs, ``flow-checks``, the equivalence checks
+and the flat timing of the rebuilt layouts.
+
+Outcome
+-------
+
+The sized copies were tried once more on the flow with the shift-mode
+changes of ``runs/shift_mode.rst`` (commit b71c80c merged with 403a59f). The
+partition's skew came out at 0.154 ns again and the block's at 0.464 ns, but
+the flat timing of that layout (``make -f tools/tools.mk -f flow/checks.mk
+layout-reports``) failed the functional mode at the slow corner on one
+endpoint by 3.769 ns and the shift mode's output hold by 0.044 ns at 47 ports.
+The sizing therefore stays out of the flow, and the layout of b71c80c keeps
+the clone-only tree of baba682.
+
+On that layout ``make clock-targets`` reads 0.504 ns block-wide (at most
+0.511 ns) and 0.176 ns in each partition at the slow corner, and 0.256 ns and
+0.100 ns at the fast corner. The partition's figure misses the 0.167 ns of
+68f1a74 by 0.009 ns. Three attempts were made: copies of the tree buffers
+across the SRAM stack (met, 0.152 ns, with vias read at 0.002 ohm), the same
+copies sized for their loads (met, 0.154 ns with the vias' own resistance,
+but the top lost its setup margin on the rebuild), and moving stray leaves to
+a tree net on their own side of the stack (0.197 to 0.200 ns, and 0.143 ns
+with double-width clock wires, which cost the partition's worst path
+0.077 ns). The remaining cause is the late tail of the delay RAM channel's
+tree net, which still runs round chirp RAM 0 to four ``u_fft0.tw1_q``
+registers, and the butterfly 7 and 8 registers fed through the east side gap.
+Note also that 0.167 ns was measured with the vias at 0.002 ohm, and the
+layout of 68f1a74 reads 0.373 ns in each partition with the vias' own
+resistance (commit 2bdac36).
