@@ -1104,8 +1104,9 @@ Floorplan
   partitions are 19.80 um, and every origin stays on the 0.48 um site grid.
 - A partition's three macros are 703 um wide and stack across it. From the
   south come chirp RAM 0 (pins south, onto FFT 0), the stage-2 RAM (pins
-  south, into a pin channel of its own) and chirp RAM 1 (mirrored, pins
-  north). The stack stands where the cells south and north of it have equal
+  south, into a pin channel of its own, eight rows deep, so that the
+  stage-2 butterfly and its counter stand whole at its pins) and chirp RAM 1
+  (mirrored, pins north). The stack stands where the cells south and north of it have equal
   density. Nearly all logic lies south of it, so it sits in the north part of
   the partition, with the result registers above it at the north edge.
 - The SRAMs obstruct Metal1 to Metal4 over their whole area, so every signal
@@ -1150,15 +1151,15 @@ Floorplan
    * - in the partition, ``u_fft_array.u_chirp_buffer0.u_ram.u_sram``
      - R0
      - 36.96
-     - 729.54
+     - 710.64
    * - in the partition, ``u_fft_array.u_fft0.u_stage2_ram.u_sram``
      - R0
      - 36.96
-     - 899.64
+     - 892.08
    * - in the partition, ``u_fft_array.u_chirp_buffer1.u_ram.u_sram``
      - MX
      - 36.96
-     - 979.02 (to 1,115.99)
+     - 971.46 (to 1,108.43)
 
 - Channel 1 combines its writes in C1 from the edge-registered ``res1_*``
   (43 wires cross the lower pair) and never writes across a pair. Channel 0
@@ -1195,6 +1196,19 @@ Floorplan
   of a pair (which have no pins) and 2 um round the partitions.
 - Partitions route signals on Metal1 to Metal5. The top routes signals up to
   TopMetal1.
+
+.. figure:: images/evreux_csirx_routed.png
+   :width: 640
+   :alt: Routed top, four partitions along the south edge under the strip of 16 bank SRAMs
+
+   The routed top. The partitions are drawn as their abstracts.
+
+.. figure:: images/csirx_port_routed.png
+   :width: 320
+   :alt: Routed partition, the SRAM stack in the north part above the logic
+
+   The routed partition: chirp RAM 0, the stage-2 RAM and chirp RAM 1 from
+   the south, with the lane receivers along the south edge.
 
 Area budget
 ~~~~~~~~~~~
