@@ -448,3 +448,97 @@ O14 to O18 are behaviour that the documents left undefined.
        clocks after the restart.
      - ``+test=slow_lanes`` (300 Mb/s). A byte clock stopped in LP:
        testbench run to be added.
+
+Review of the closure changes
+-----------------------------
+
+Four changes of the closure work were reviewed in the same way, from the
+requirements, the plan and the interface specification alone: the eight-row
+pin channel in front of the stage-2 RAM, the copies of partition tree buffers
+beside loads across the SRAM stack, the shift-mode reference at the pins with
+the hold cuts on the partitions' shift views, and the shift-mode hold pass of
+the partition's route repair round. The review recomputed the rows, the
+macro positions, the skew shares and the boundary budgets on the layout of
+commit b71c80c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - C1
+     - The skew split gives the top's own sinks no share. They span 3.150 to
+       3.518 ns (0.368 ns), so the block's 0.504 ns overruns the 0.2 ns
+       share by 0.128 ns, and a partition at its full 0.35 ns would leave
+       0.022 ns of the 0.15 ns margin.
+     - medium
+     - The plan's split is now 0.2 ns inside a partition, 0.35 ns over the
+       top's sinks and the partitions' pin offsets, 0.15 ns margin. The
+       check holds the specification's 0.7 ns and reports each region.
+     - ``make clock-targets``: 0.176 ns in each partition, 0.504 ns
+       block-wide (``runs/core_clk_skew.rst``).
+   * - C2
+     - The copy rule leaves 26 loads on nets that cross the stack, among
+       them ``clknet_4_1__f__00232_`` to the ``u_fft0.tw1_q`` registers,
+       the partition's latest sinks. The root also crosses, and chirp RAM 1
+       is placed by its origin, not its clock pins.
+     - low
+     - None in this release. The remaining crossings set the partition's
+       late tail, which stays within its share.
+     - ``runs/core_clk_skew.rst``, section Outcome.
+   * - C3
+     - Flat timing takes ``u_axi_regs.address_held_q`` as the shift
+       reference and sign-off ``u_bank_set1.data1_q[56]``. For
+       ``dsp_rsp_data[178]`` shift hold is +0.006 ns flat and +0.218 ns in
+       sign-off, and the interface gave no time in nanoseconds.
+     - medium
+     - The interface specification now gives the reference's arrival at
+       each corner. The flat check keeps its nearest top register, whose
+       reconvergence credit differs by 0.036 ns, and its margin is stated
+       as thin.
+     - ``make flat-timing`` and the top's sign-off run
+       (``runs/release_1_0.rst``).
+   * - C4
+     - The partitions' shift clock was said to come 0.6 ns later on average.
+       The run gives the block's mean 0.623 ns after the top's, which puts
+       the partitions' about 0.80 ns after it.
+     - low
+     - The interface states the 0.623 ns of the run.
+     - ``runs/shift_mode.rst``.
+   * - C5
+     - The partition's shift hold pass repairs holds at scan flops' D pins,
+       which take their scan input in shift: 39 endpoints, worst
+       -0.004 ns at ``head_entry_q[6]/D``, 196 hold buffers, some on the
+       3.0 ns bounded elastic-buffer read.
+     - medium
+     - None in this release, because the constraints and the layout are
+       frozen for it. The fix is a hold cut at the scan flops' D pins in
+       the partition's shift constraints, with the top's guard in its pass.
+     - Open; the bounded read passes at sign-off (+0.441 ns worst setup).
+   * - C6
+     - The floorplan script counts the channel twice in the stack height
+       (453.29 um against 413.05 um), so the stack is not where the cells
+       above and below have equal density: 68.8% south, 31.6% north.
+     - low
+     - None in this release. The plan no longer claims equal density for
+       this layout (section Floorplan).
+     - ``runs/port_chirp_path.rst``.
+   * - C7
+     - The frozen netlist's 381,340 um2 over the 207 rows start at 63.1%,
+       not 62%, and the keep-out text did not give the 2 um back edge that
+       the channel rows count on.
+     - low
+     - The plan states 63.1% and the 2 um back-edge keep-out. Four more rows
+       (0.928 mm2, under the outline goal) would give 62%, and were not
+       taken in this release.
+     - ``make utilization`` (0.631), ``make floorplan-check``.
+
+The review found the rest to hold: the channel is exactly eight rows between
+the 2 um back halo of chirp RAM 0 and the 10 um keep-out of the stage-2 RAM,
+the partition keeps 207 rows, the pair gap and the top halo fit, insertion is
+at most 3.654 ns, and every PPI, ``cfg_*``, ``sts_*`` and ``res*`` bit that
+the hold cuts cover reaches only D pins of scan flops.

@@ -121,10 +121,13 @@ edge. An output changes no earlier than 0 ns after the edge and is valid from
 ``scan_clk`` at the top's own registers, those outside the partitions, which
 is the reference that the top is signed off against. The partitions take
 ``scan_clk`` at their own pins straight from the block pin, and not through
-the top's clock mux, so their registers are clocked later (0.6 ns on average
-at the slow corner, runs shift_mode) and are left out of the reference. The
-flat timing of the block (``make flat-timing``) counts from the same
-registers.
+the top's clock mux, so their registers are clocked later (the mean over
+every register of the block lies 0.623 ns after the top's at the slow corner,
+runs shift_mode) and are left out of the reference. On the release layout the
+reference lies 3.42 ns after the ``scan_clk`` pin at the slow corner and
+1.44 ns after it at the fast corner (sign-off's clock arrival figures). The
+flat timing of the block (``make flat-timing``) counts from the top register
+nearest that mean.
 
 
 Partition ports

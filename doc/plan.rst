@@ -1106,9 +1106,11 @@ Floorplan
   south come chirp RAM 0 (pins south, onto FFT 0), the stage-2 RAM (pins
   south, into a pin channel of its own, eight rows deep, so that the
   stage-2 butterfly and its counter stand whole at its pins) and chirp RAM 1
-  (mirrored, pins north). The stack stands where the cells south and north of it have equal
-  density. Nearly all logic lies south of it, so it sits in the north part of
-  the partition, with the result registers above it at the north edge.
+  (mirrored, pins north). Nearly all logic lies south of the stack, so it
+  sits in the north part of the partition, with the result registers above
+  it at the north edge. The floorplan script counts the pin channel twice
+  in the stack's height, so the rows south of it are denser than those north
+  of it (68.8% and 31.6% placed, review finding C6).
 - The SRAMs obstruct Metal1 to Metal4 over their whole area, so every signal
   that passes the stack uses the two side gaps of about 35 um each, which are
   left free of rows. The ``res0_*`` pins sit on the east half of the north
@@ -1192,8 +1194,9 @@ Floorplan
   Metal5 5%. On the routed top it leaves 13 gcell edges one track over the
   adjusted capacity, each with free tracks, and detailed routing ends with
   no violation (``runs/top_route.rst``).
-- SRAM keep-outs are 10 um at the pin edges and sides, 2 um between the backs
-  of a pair (which have no pins) and 2 um round the partitions.
+- SRAM keep-outs are 10 um at the pin edges and sides, 2 um at every back
+  edge (which has no pins), between the backs of a pair too, and 2 um round
+  the partitions.
 - Partitions route signals on Metal1 to Metal5. The top routes signals up to
   TopMetal1.
 
@@ -1224,6 +1227,9 @@ its keep-outs takes 103 rows. The synthesized partition (21,366 cells,
 375,408 um^2) at 62% asks for 605,497 um^2, 207.4 rows. We take 207 rows, so
 the core holds 310 rows (1,171.80 um) and the partition is 777 x 1,179.18 um
 with 3.78 um below the core and 3.60 um above it (``runs/port_outline.rst``).
+The frozen netlist of e791c3c has 381,340 um^2 of cells, which start at 63.1%
+of the same rows (``make utilization``, review finding C7). The outline was
+kept, since four more rows would change every layout for one point.
 
 .. list-table::
    :header-rows: 1
@@ -1367,8 +1373,9 @@ is checked at the slow and fast corners.
        inside a partition, 0.5 ns margin
    * - ``core_clk`` skew, block-wide
      - 0.7 ns
-     - 0.35 ns inside a partition, 0.2 ns between the partitions' registers
-       and the top's own registers and SRAMs, 0.15 ns margin
+     - 0.2 ns inside a partition, 0.35 ns over the top's own registers and
+       SRAMs and the offsets between the partitions' clock pins, 0.15 ns
+       margin (first split 0.35, 0.2 and 0.15; review finding C1)
    * - byte-clock insertion
      - 2.7 ns
      - aim 1.0 ns, at most 2.0 ns at the capture and pointer registers for
