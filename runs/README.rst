@@ -405,3 +405,23 @@ outside the macros and their keep-outs.
      - 0
      - 543,632
      - 0.446
+   * - `top_repair_chains <top_repair_chains.rst>`_, RTL of e791c3c, flow of 99b917f with pin buffers in the repair round
+     - partition, 1 datapath
+     - detailed route and repair round, sign-off
+     - +0.231
+     - 0
+     - +0.296
+     - 735
+     - 0
+     - 475,384
+     - 0.787
+   * - same
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off
+     - +0.303
+     - 0
+     - +0.273
+     - 147
+     - 0
+     - 528,306
+     - 0.433

@@ -36,6 +36,12 @@ if {$shift_mode} {
 }
 set scan_value [expr {$shift_mode ? 1 : 0}]
 set block [ord::get_db_block]
+
+# The session reads the level's dont-use list itself, as every stock step does. Without it the
+# rounds at the top put buf_1 and inv_1 on the long routes round the SRAMs.
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set_propagated_clock [all_clocks]
 
 proc report_corners {label} {
@@ -150,6 +156,125 @@ proc misses {stem} {
   return [expr {$timing + $electrical}]
 }
 
+# MISSED PINS
+# The pins over their slew or load limit in the view last read, as block pins and other pins.
+proc missed_pins {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [lsearch -exact $pins $iterm] < 0} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# CHAINS
+# A net that still misses after a round is repaired again from its own driver: the buffers that
+# earlier rounds' load and slew repair put on it are taken out first. Repairing on top of them
+# strung up to 60 buffers in series on the SRAM inputs at the top, 10 ns of delay. Only buffers
+# that this session's repair_design made are named, since remove_buffers with an empty or
+# unmatched list strips every buffer of the layout, clock trees included.
+set ::design_buffers [dict create]
+proc strip_chains {block pins} {
+  set names {}
+  foreach iterm $pins {
+    set driver [net_driver [$iterm getNet]]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+    for {set step 0} {$step < 200 && $driver ne "NULL"} {incr step} {
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {![dict exists $::design_buffers $name] || [lsearch -exact $names $name] >= 0} {
+        break
+      }
+      lappend names $name
+      set driver [net_driver [[$inst findITerm A] getNet]]
+    }
+  }
+  if {[llength $names] == 0} {
+    return 0
+  }
+  set cells [get_cells -quiet $names]
+  if {[llength $cells] != [llength $names]} {
+    error "route_eco: [llength $names] chain buffers named, [llength $cells] found"
+  }
+  remove_buffers {*}$names
+  foreach name $names {
+    dict unset ::design_buffers $name
+  }
+  return [llength $names]
+}
+
+# PIN BUFFERS
+# A block input over its slew limit whose driver stands far off gets a buffer of its own beside
+# the pin, outside the block edge. The SRAM pins on the far edge of a stack are reached only by
+# routes that go round the SRAMs, and buffers put on the straight line between driver and pin land
+# in the rows between the SRAMs, before the long route, where they cannot cure its slew.
+proc buffer_block_pins {block pins} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {30 * $units}]
+  set count 0
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set driver_box [[$driver getInst] getBBox]
+    if {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y) < $reach} {
+      continue
+    }
+    set box [$inst getBBox]
+    set gap [expr {3 * $units}]
+    set edges [list \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] -> place_x place_y
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {[llength $pin] != 1} {
+      error "route_eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {double($place_x) / $units}] [expr {double($place_y) / $units}]] \
+      -buffer_name pin_buffer -net_name pin_net
+    incr count
+  }
+  return $count
+}
+
 # REPAIR ROUNDS
 # Loads and slews first, keeping 20% in hand for the new routes and for the difference between
 # this extraction and sign-off's, then setup, then hold at both corners with setup kept. The filler cells make room and come back after legalization. A net whose pins
@@ -165,6 +290,14 @@ for {set round 1} {$round <= 5 && [misses $spef_stem] > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
   electrical_view $spef_stem
+  set missed [missed_pins $block]
+  set block_pins [lmap iterm $missed {
+    expr {[[[$iterm getInst] getMaster] getType] eq "BLOCK" && [$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  set stripped [strip_chains $block $missed]
+  set pin_buffers [buffer_block_pins $block $block_pins]
+  puts "route_eco: round $round, [llength $missed] pins missed, $stripped chain buffers taken out,\
+    $pin_buffers pin buffers"
   set tree_cells [get_cells -quiet scan_en_buffer_*]
   if {[llength $tree_cells] > 0} {
     # The scan enable tree is kept from timing repair, which would take its buffers out, but
@@ -173,7 +306,16 @@ for {set round 1} {$round <= 5 && [misses $spef_stem] > 0} {incr round} {
     unset_dont_touch $tree_cells
     unset_dont_touch $tree_nets
   }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
   repair_design -cap_margin 20 -slew_margin 20
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set ::design_buffers [$inst getName] 1
+    }
+  }
   if {[llength $tree_cells] > 0} {
     set tree_cells [get_cells -quiet scan_en_buffer_*]
     set_dont_touch $tree_cells
