@@ -5,25 +5,25 @@ csirx_port,core_area_um2,905005
 csirx_port,die_area_um2,916223
 csirx_port,excepted_endpoints,5432
 csirx_port,exceptions,13
-csirx_port,hold_slack_ns,0.036572
+csirx_port,hold_slack_ns,0.060413
 csirx_port,max_delays_ns,3
 csirx_port,period_ns,6.666
 csirx_port,power_mw,37.4994
-csirx_port,setup_slack_ns,0.178513
+csirx_port,setup_slack_ns,0.441144
 csirx_port,synth_cells,21839
 csirx_port,timed_endpoints,18324
 csirx_port,wire_length_um,1.0285e+06
 evreux_csirx,bench_port_samples_per_kcycle,500
-evreux_csirx,cell_area_um2,527257
+evreux_csirx,cell_area_um2,530351
 evreux_csirx,core_area_um2,6.70254e+06
 evreux_csirx,die_area_um2,6.73798e+06
-evreux_csirx,excepted_endpoints,9569
+evreux_csirx,excepted_endpoints,9567
 evreux_csirx,exceptions,8
-evreux_csirx,hold_slack_ns,0.016971
+evreux_csirx,hold_slack_ns,0.065179
 evreux_csirx,max_delays_ns,3
 evreux_csirx,period_ns,6.666
 evreux_csirx,power_mw,176.546
-evreux_csirx,setup_slack_ns,0.082403
-evreux_csirx,synth_cells,12122
+evreux_csirx,setup_slack_ns,0.285707
+evreux_csirx,synth_cells,12100
 evreux_csirx,timed_endpoints,32348
-evreux_csirx,wire_length_um,3.60849e+06
+evreux_csirx,wire_length_um,3.70487e+06
