@@ -425,3 +425,23 @@ outside the macros and their keep-outs.
      - 0
      - 528,306
      - 0.433
+   * - `release_1_0 <release_1_0.rst>`_, clean checkout of b37c606
+     - partition, 1 datapath
+     - detailed route and repair rounds, sign-off
+     - +0.441
+     - 0
+     - +0.204
+     - not reported
+     - 0
+     - 474,714
+     - 0.786
+   * - same
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off
+     - +0.286
+     - 0
+     - +0.255
+     - not reported
+     - 0
+     - 530,351
+     - 0.435

@@ -118,3 +118,38 @@ here.
 Not run: the whole sign-off runs, ``flow-checks`` and the equivalence checks.
 Also, 99 buf_1 instances named ``load_slew`` remain in the top, inserted by
 the stages before routing.
+
+In the release flow
+-------------------
+
+The sized tree copies stay out of the flow (``runs/core_clk_skew.rst``), so
+the change of the repair round was built once more on the flow of cb87117,
+whose partition keeps the clone-only tree (commit d475bc2). The partition
+came out byte for byte as before, since its round had nothing to repair. At
+the top both passes ended after one round (the shift pass with 3 pins
+missed, the functional one with none), and the layout reports and the
+sign-off slack, electrical and clocks checks passed:
+
+.. list-table:: Top, before (b71c80c) and after (d475bc2), ns
+   :header-rows: 1
+
+   * - Figure
+     - b71c80c
+     - d475bc2
+   * - sign-off setup / hold
+     - +0.279 / +0.066
+     - +0.286 / +0.065
+   * - repair rounds, shift and functional pass
+     - 1 and 2
+     - 1 and 1
+   * - flat ``core_clk`` setup slow / hold fast
+     - +0.279 / +0.044
+     - +0.279 / +0.044
+   * - flat ``scan_clk`` hold slow / fast
+     - +0.006 / +0.065
+     - +0.006 / +0.065
+   * - ``core_clk`` skew block-wide / partition, slow
+     - 0.504 / 0.176
+     - 0.504 / 0.176
+
+This is the flow of release 1.0 (``runs/release_1_0.rst``).
