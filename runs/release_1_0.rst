@@ -115,12 +115,44 @@ Run times
    * - whole ``make signoff``
      - 49 min 10 s
 
+CI on the same tree
+-------------------
+
+``.ci/run`` on a clean clone of the records commit, with an empty ``HOME``,
+passed all 25 steps in 28 min 34 s, while the release-bar runs below and
+the DRC run took about ten of the fifteen cores.
+
 Release bars
 ------------
 
-@@RELEASE_BARS@@
+Both levels were also run with the release bars, in the same checkout after
+``make signoff``, one after the other on four cores each while other runs
+went on beside them::
+
+    signoff run signoff/csirx_port.toml -j 4 --release --out build/release_csirx_port
+    SIGNOFF PASS csirx_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+    signoff run signoff/evreux_csirx.toml -j 4 --release --out build/release_evreux_csirx
+    ERROR placement    2 of 3 items passed, 1223 s
+            error legal: check_placement gave no verdict
+    SIGNOFF FAIL evreux_csirx (not signed off): 30 passed; failed: placement; not applicable: frozen, rebuilt, faults
+
+The partition passes the release bars, which leave its extra DRC rules out
+although its own runs pass them. At the top every check passes but the
+placement item that is pending as a tool fault, and under the release bars
+an open item fails. The runs took 28 min 14 s and 28 min 28 s.
 
 The kit's extra DRC rules at the top
 ------------------------------------
 
-@@EXTRA_DRC@@
+The extra rules were started on the release layout (the same DEF as the
+clean build, from the main checkout's build folder) at 00:38 with the
+configuration copy of ``runs/top_extra_drc.rst``
+(``--out build/drc_extra/run3``). When these records were written, at
+02:55, the main rules and four of the six parts of the extra rules had ended
+with no marker in their databases, and the two long parts were still running,
+slowed by the release runs beside them. Their result is not known for this
+release. The wells part lists 4,128 ``NW.b1`` markers in its database in
+every run at the top, the passing whole runs included, which the command
+does not count as violations; they were not examined further.

@@ -39,9 +39,11 @@ which a net is protected only by a diode of over 0.16 um2 on the net itself
 It took 13 minutes and gave no marker in any of its categories, the ratio
 rules of every metal and via with and without a diode among them.
 
-Not run
--------
+On the release layout
+---------------------
 
-Both runs read the layout of c4cfea6. The final layout of the closure work is
-built later from the changed partition and tree scripts, and the extra rules
-must be run on it again before release (``runs/release_1_0.rst``).
+The same run on the release layout (``--out build/drc_extra/run3``) had
+ended the main rules and four of the six extra parts with no marker when the
+release was recorded, and its two long parts were still running
+(``runs/release_1_0.rst``). The result of those two parts is therefore open
+for release 1.0.
