@@ -118,7 +118,8 @@ Run times
 CI on the same tree
 -------------------
 
-``.ci/run`` on a clean clone of the records commit, with an empty ``HOME``,
+``.ci/run`` on a clean clone of commit a84eb88, whose build inputs are those
+of b37c606, with an empty ``HOME``,
 passed all 25 steps in 28 min 34 s, while the release-bar runs below and
 the DRC run took about ten of the fifteen cores.
 
