@@ -150,10 +150,9 @@ The kit's extra DRC rules at the top
 The extra rules were started on the release layout (the same DEF as the
 clean build, from the main checkout's build folder) at 00:38 with the
 configuration copy of ``runs/top_extra_drc.rst``
-(``--out build/drc_extra/run3``). When these records were written, at
-02:55, the main rules and four of the six parts of the extra rules had ended
-with no marker in their databases, and the two long parts were still running,
-slowed by the release runs beside them. Their result is not known for this
-release. The wells part lists 4,128 ``NW.b1`` markers in its database in
+(``--out build/drc_extra/run3``). By 03:10 the main rules and five of the
+six parts of the extra rules had ended with no marker in their databases.
+The last part was still running, slowed by the release runs beside it, so
+its result, and the run's verdict, are not known for this release. The wells part lists 4,128 ``NW.b1`` markers in its database in
 every run at the top, the passing whole runs included, which the command
 does not count as violations; they were not examined further.

@@ -43,7 +43,7 @@ On the release layout
 ---------------------
 
 The same run on the release layout (``--out build/drc_extra/run3``) had
-ended the main rules and four of the six extra parts with no marker when the
-release was recorded, and its two long parts were still running
-(``runs/release_1_0.rst``). The result of those two parts is therefore open
+ended the main rules and five of the six extra parts with no marker by
+03:10, and its last part was still running
+(``runs/release_1_0.rst``). The result of that part is therefore open
 for release 1.0.
