@@ -35,11 +35,14 @@ LAYOUT_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS)
 WIRING_CHECK_TCL := tools/wiring_check.tcl
 
 # The router's tree builder trades skew for data-path slack unless -max_skew bounds it. Its bound
-# counts a reserve for the routed wires, and 0.25 ns leaves the rest of the partition's 0.35 ns.
-# Left free, it also copies the clock mux near groups of sinks and grows a tree behind each copy,
-# which put 15 to 17 levels and 2.5 ns into the partition's core tree, so -no_gate_clones keeps
-# the one mux at the root.
-CTS_TOOL_ARGS := -max_skew 0.25 -no_gate_clones
+# counts a reserve for the routed wires. The partition's share of the block's skew is 0.2 ns, and
+# its routed tree came out 0.03 to 0.04 ns wider than the builder's figure, so the partition's
+# bound is 0.12 ns. At 0.25 ns the builder left a branch of 300 registers 0.23 ns ahead of the
+# rest. The top keeps 0.25 ns of its 0.35 ns share. Left free, the builder also copies the clock
+# mux near groups of sinks and grows a tree behind each copy, which put 15 to 17 levels and 2.5 ns
+# into the partition's core tree, so -no_gate_clones keeps the one mux at the root.
+PORT_CTS_TOOL_ARGS := -max_skew 0.12 -no_gate_clones
+TOP_CTS_TOOL_ARGS := -max_skew 0.25 -no_gate_clones
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so each proof runs in
