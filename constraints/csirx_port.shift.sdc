@@ -33,7 +33,16 @@ set_input_delay {*}$scan_outside -max 10.0 $tester_inputs
 set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
 
-# BYTE CLOCK SYNCHRONIZERS
-# In shift the first synchronizer stages take their scan input, and their functional input has no
-# hold relation to its launching byte clock, as in the functional mode.
-set_false_path -hold -to [get_pins u_lane_rx*.u_buffer.u_*_sync.meta_q*/D]
+# SCAN FLOP DATA INPUTS
+# scan_en is held at 1, so every scan flop takes its scan input and never its D input, whose hold
+# is cut. The elastic-buffer reads and the byte clock synchronizers, which have no hold relation in
+# the functional mode, then get no hold buffers in shift either. The scan shift simulation shows
+# that every chain shifts, and the scan inputs' hold stays timed.
+set scan_flop_data {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
+    lappend scan_flop_data [get_pins [get_full_name $cell]/D]
+}
+if {[llength $scan_flop_data] == 0} {
+    error "csirx_port shift constraints: no scan flop found"
+}
+set_false_path -hold -to $scan_flop_data

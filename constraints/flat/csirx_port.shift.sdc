@@ -17,10 +17,10 @@ foreach copy [lmap cell [get_cells -filter "ref_name == csirx_port" *] {get_full
 
 # SCAN FLOP DATA INPUTS
 # scan_en is held at 1, so every scan flop of the block takes its scan input and never its D
-# input. Each level's own shift run times D against that level's mean clock arrival, but the flat
-# block mixes the partitions' shift trees with the top's, and D pins that capture nothing then
-# show hold misses. The hold of the D pins of scan flops is cut here alone, and the scan shift
-# simulation shows that every chain shifts.
+# input. The flat block mixes the partitions' shift trees with the top's, and D pins that capture
+# nothing then show hold misses. The hold of the D pins of every scan flop is cut here, as the
+# partition's own shift constraints cut it inside the partition, and the scan shift simulation
+# shows that every chain shifts.
 set scan_flop_data {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
     lappend scan_flop_data [get_pins [get_full_name $cell]/D]
