@@ -5,8 +5,7 @@
 # its rule here with every definition that the rule uses, its configuration section and every
 # script that it runs, and they are kept beside the stamp (.inputs) to show what changed.
 LAYOUT_CORES := 4
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
-	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES)
 LAYOUT_SCRIPTS := flow/scripts
 
 # The floorplan check and the pictures read DEF in OpenROAD itself.
@@ -52,7 +51,8 @@ PORT_RESULTS := $(PORT_WORK)/results/ihp-sg13g2/csirx_port/base
 PORT_STAMPS := $(PORT_WORK)/stamps
 PORT_REPORTS := $(PORT_WORK)/reports/ihp-sg13g2/csirx_port/base
 PORT_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_WORK)) \
-	SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) TIMING_SDC_FILE=$(abspath $(PORT_SDC))
+	SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) SDC_FILE=$(abspath $(PORT_SDC)) TIMING_SDC_FILE=$(abspath $(PORT_SDC)) \
+	CTS_TOOL_ARGS="$(PORT_CTS_TOOL_ARGS)"
 
 $(eval $(call content_stamp,$(PORT_STAMPS)/floorplan.sha,cat $(PORT_NETLIST) $(PORT_SDC) $(PORT_CONFIG); $(call stage_inputs,(PORT_RESULTS)/2_floorplan.odb,$(PORT_CONFIG),DESIGN,PLACEMENT)))
 $(eval $(call content_stamp,$(PORT_STAMPS)/place.sha,$(call stage_inputs,(PORT_RESULTS)/3_place.odb,$(PORT_CONFIG),DESIGN,CLOCK TREE)))
@@ -90,17 +90,17 @@ grt-port: $(PORT_RESULTS)/5_1_grt.def
 # partition repairs, and then in the functional mode.
 $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha
 	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	rm -f $(PORT_REPORTS)/5_4_eco_drc.rpt $(PORT_REPORTS)/5_5_eco_shift_drc.rpt
+	rm -f $(PORT_REPORTS)/5_4_eco_drc.rpt $(PORT_REPORTS)/5_4_eco_balance_drc.rpt $(PORT_REPORTS)/5_5_eco_shift_drc.rpt
 	cp $@ $(PORT_RESULTS)/5_3_route_before_eco.odb
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift \
 		ECO_SHIFT_SDC=$(abspath $(PORT_SHIFT_SDC))
-	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_CLOCK_BALANCE=1
 	$(route_drc_check) || { rm $@; exit 1; }
 
 route-port: $(PORT_RESULTS)/5_route.def
 
 # The router leaves its report empty when no violation is left.
-route_drc_check = for report in 5_route_drc.rpt 5_4_eco_drc.rpt 5_5_eco_shift_drc.rpt; do \
+route_drc_check = for report in 5_route_drc.rpt 5_4_eco_balance_drc.rpt 5_4_eco_drc.rpt 5_5_eco_shift_drc.rpt; do \
 	test -f $(PORT_REPORTS)/$$report || { echo "no router report $$report"; exit 1; }; \
 	test ! -s $(PORT_REPORTS)/$$report || \
 	{ echo "router DRC violations in $$report: $$(grep -c '^violation type' $(PORT_REPORTS)/$$report)"; exit 1; }; \
@@ -172,7 +172,7 @@ TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/evreux_csirx/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) TIMING_SDC_FILE=$(abspath $(TOP_SDC)) \
-	PORT_VIEWS=$(abspath $(PORT_VIEWS))
+	PORT_VIEWS=$(abspath $(PORT_VIEWS)) CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)"
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,csirx_port.lef csirx_port_slow.lib csirx_port_fast.lib csirx_port_typ.lib \
 	csirx_port_shift_slow.lib csirx_port_shift_fast.lib csirx_port_shift_typ.lib)
 

@@ -23,13 +23,13 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(TYP_LIB_FILES)
 
 # FLOORPLAN
-# The die is 777 x 1,179.18 um. The core keeps 2.4 um at the sides for the pins, and its 310 rows
+# The die is 777 x 1,194.30 um. The core keeps 2.4 um at the sides for the pins, and its 314 rows
 # of 3.78 um start one row up from the south edge. The SRAM stack and its keep-outs take 103 of
-# them across the whole width, and the synthesized cells start at 62% of the 207 rows left. The
+# them across the whole width, and the synthesized cells start at 61.9% of the 211 rows left. The
 # macros carry their own keep-outs in the floorplan script, which cuts the rows, so the macro
 # placer adds no halo of its own.
-export DIE_AREA = 0 0 777 1179.18
-export CORE_AREA = 2.4 3.78 774.72 1175.58
+export DIE_AREA = 0 0 777 1194.30
+export CORE_AREA = 2.4 3.78 774.72 1190.70
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

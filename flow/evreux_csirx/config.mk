@@ -29,14 +29,14 @@ export LIB_FILES = $(TYP_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/top_rc.tcl
 
 # FLOORPLAN
-# 3,200 x 2,105.62 um (6.738 mm2): four 777 x 1,179.18 um partitions with 19.80 um channels
+# 3,200 x 2,120.74 um (6.786 mm2): four 777 x 1,194.30 um partitions with 19.80 um channels
 # between them and 15.84 um at the west edge, two rows of PHY port buffers under them and a strip
-# of 906.96 um above them. The core's 555 rows of 3.78 um start one row up from the south edge.
+# of 906.96 um above them. The core's 559 rows of 3.78 um start one row up from the south edge.
 # Of the 69 rows that the partitions gave up, the strip keeps 45, since with fewer its channels
 # overflow horizontally in the route estimate. The macros carry their own keep-outs in the
 # floorplan script, which cuts the rows, so the macro placer adds no halo of its own.
-export DIE_AREA = 0 0 3200 2105.62
-export CORE_AREA = 2.4 3.78 3197.28 2101.68
+export DIE_AREA = 0 0 3200 2120.74
+export CORE_AREA = 2.4 3.78 3197.28 2116.80
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -39,7 +39,7 @@ set chain_count 8
 set chain_spread 0.05                   ;# share by which the longest chain may pass the mean
 set min_utilization 0.0
 if {$level eq "csirx_port"} {
-  set die_size {777.0 1179.18}
+  set die_size {777.0 1194.30}
   set min_utilization 0.66
   set max_utilization 0.75
   set top_signal_layer Metal5
@@ -246,6 +246,56 @@ if {$utilization > $max_utilization} {
   fail [format "utilization %.3f under %.2f (%.0f um2 of cells in %.0f um2 of rows)" $utilization $min_utilization $cell_area $row_area]
 } else {
   pass [format "utilization %.3f (%.0f um2 of cells in %.0f um2 of rows)" $utilization $cell_area $row_area]
+}
+
+# DENSITY ACROSS THE STACK
+# The partition's SRAM stack stands where the cells south and north of it come out at about the
+# same density: within 10 points of each other. The gaps between SRAMs are reported alone.
+if {$level eq "csirx_port"} {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
+      lappend spans [list $my0 $my1]
+    }
+  }
+  set spans [lsort -real -index 0 $spans]
+  set bands [list south 0.0 [lindex $spans 0 0]]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    lappend bands "gap $index" [lindex $spans [expr {$index - 1}] 1] [lindex $spans $index 0]
+  }
+  lappend bands north [lindex $spans end 1] 1e9
+  set density [dict create]
+  foreach {band low high} $bands {
+    set band_cells 0.0
+    foreach inst $cells {
+      set y [um [lindex [$inst getLocation] 1]]
+      if {$y >= $low && $y < $high} {
+        set master [$inst getMaster]
+        set band_cells [expr {$band_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+    set band_rows 0.0
+    foreach row [$block getRows] {
+      lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+      if {$ry0 >= $low && $ry0 < $high} {
+        set band_rows [expr {$band_rows + ($rx1 - $rx0) * ($ry1 - $ry0)}]
+      }
+    }
+    if {$band_rows > 0} {
+      dict set density $band [expr {$band_cells / $band_rows}]
+      puts [format "     density %s of the stack: %.3f (%.0f um2 of cells in %.0f um2 of rows)" $band \
+        [dict get $density $band] $band_cells $band_rows]
+    }
+  }
+  if {![dict exists $density south] || ![dict exists $density north]} {
+    fail "density: no rows south or north of the SRAM stack"
+  } elseif {abs([dict get $density south] - [dict get $density north]) > 0.10} {
+    fail [format "density south %.3f and north %.3f of the SRAM stack differ by over 0.10" \
+      [dict get $density south] [dict get $density north]]
+  } else {
+    pass [format "density south %.3f and north %.3f of the SRAM stack" [dict get $density south] [dict get $density north]]
+  }
 }
 
 # ROWS

@@ -1,13 +1,15 @@
+source [file join [file dirname [info script]] dont_use.tcl]
+
 set block [ord::get_db_block]
 
 # CLOCK NETS ACROSS THE SRAM STACK
 # The builder joins sinks by their straight distance, so a tree net can take loads on both sides
 # of an SRAM, and the router then takes it round the stack through a side gap. One such buf_8 net,
 # from the channel under the stage-2 RAM to two leaves south of chirp RAM 0, was routed to 1,529 um
-# and put its 18 registers 0.19 ns behind the rest of the core tree. Where the loads on the far side
-# of the stack share that side with the driver's own driver, they get a copy of their driver
-# beside them, fed from the same net, so that they keep their depth in the tree and no wire of
-# theirs crosses the stack.
+# and put its 18 registers 0.19 ns behind the rest of the core tree. The loads on the far side of
+# the stack get a copy of their driver beside them, fed from the driver's own input net, so that
+# they keep their depth in the tree. Where that net comes from the loads' side, no wire of theirs
+# crosses the stack; else its one wire to the copy does, in place of the wires to every load.
 set ::sram_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -16,10 +18,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The rows between two SRAMs of the stack, as a range of gaps counted from the south. A cell beside
-# an SRAM or a pin on one counts as on both of its sides.
-proc stack_gaps {inst} {
-  lassign [$inst getLocation] x y
+# The rows between two SRAMs of the stack, as a range of gaps counted from the south, at a point.
+# A point beside an SRAM or on one of its pins counts as on both of its sides.
+proc stack_gaps {y} {
   set low 0
   set high 0
   foreach span $::sram_spans {
@@ -32,6 +33,19 @@ proc stack_gaps {inst} {
     }
   }
   return [list $low $high]
+}
+
+# A load is placed by its pin, so that an SRAM counts on the side of its clock pins.
+proc load_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc inst_y {inst} {
+  return [lindex [$inst getLocation] 1]
 }
 
 proc same_gap {first second} {
@@ -91,62 +105,63 @@ foreach net $tree_nets {
   if {$feeder eq "" || $feed_loads >= 8} {
     continue
   }
-  set driver_gaps [stack_gaps $driver]
-  set feeder_gaps [stack_gaps $feeder]
-  set far {}
-  set sum_x 0
-  set sum_y 0
+  set driver_gaps [stack_gaps [inst_y $driver]]
+  set feeder_gaps [stack_gaps [inst_y $feeder]]
+  set groups [dict create]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [same_gap [stack_gaps $inst] $driver_gaps]} {
+    set gaps [stack_gaps [lindex [load_xy $iterm] 1]]
+    if {![$iterm isInputSignal] || [same_gap $gaps $driver_gaps]} {
       continue
     }
-    if {![same_gap [stack_gaps $inst] $feeder_gaps]} {
-      puts "cts_repair: [$inst getName] stays on [$net getName] across the SRAM stack"
+    dict lappend groups $gaps $iterm
+  }
+
+  # One copy for the far loads of each side.
+  set side 0
+  dict for {gaps iterms} $groups {
+    # Where the input net comes from the driver's side, only the registers of a leaf net move to
+    # a copy. Higher in the tree the copy's input wire would add its detour to every branch below.
+    set across [expr {![same_gap $gaps $feeder_gaps]}]
+    set registers 0
+    foreach iterm $iterms {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$across && $registers < [llength $iterms]} {
+      foreach iterm $iterms {
+        puts "cts_repair: [[$iterm getInst] getName] stays on [$net getName] across the SRAM stack"
+      }
       continue
     }
-    lappend far [$inst getName]/[[$iterm getMTerm] getName]
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      lappend far [$inst getName]/[[$iterm getMTerm] getName]
+      lassign [load_xy $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+    set copy [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $far] \
+      -location [list $x $y] -buffer_name [$driver getName]_far$side -net_name [$net getName]_far$side]]
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $feed
+    incr copies
+    incr side
+    puts "cts_repair: [llength $far] loads of [$net getName] on a copy of [$driver getName] beside them,\
+      fed from [$feed getName][expr {$across ? { across the stack} : {}}]"
   }
-  if {[llength $far] == 0} {
-    continue
-  }
-  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-  set copy [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $far] \
-    -location [list $x $y] -buffer_name [$driver getName]_far -net_name [$net getName]_far]]
-  [$copy findITerm A] disconnect
-  [$copy findITerm A] connect $feed
-  incr copies
-  puts "cts_repair: [llength $far] loads of [$net getName] on a copy of [$driver getName] beside them,\
-    fed from [$feed getName]"
 }
 puts "cts_repair: $copies tree buffers copied to the far side of the SRAM stack"
 if {$copies > 0} {
   detailed_placement
   estimate_parasitics -placement
-}
-
-# SRAM CLOCK PINS
-# The tree builder clocks the SRAMs about 0.15 ns ahead of the registers, which the partition's
-# 0.35 ns skew budget cannot hold, and the plan takes no SRAM clock lead. One buffer in front of
-# each SRAM's port clocks takes the lead out. The BIST clocks are tied off and stay so.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_pins {}
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
-      lappend clock_pins [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  set name [regsub -all {[./]} [$inst getName] _]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $clock_pins] -load_pins_on_diff_nets \
-    -buffer_name ${name}_clock_lag -net_name ${name}_clock
-  puts "cts_repair: clock buffer in front of $clock_pins"
 }
 
 # CONSTRAINTS ON THE BUILT TREE
@@ -163,6 +178,51 @@ estimate_parasitics -placement
 report_wns
 report_tns
 report_worst_slack -min
+
+# SRAM CLOCK PINS
+# The tree builder can clock an SRAM ahead of the registers, and the plan takes no SRAM clock
+# lead. An SRAM whose port clocks lead the registers' median arrival by over 0.1 ns, at the slow
+# corner on the placement's wires, gets one buffer in front of them, which takes about 0.1 ns.
+# The bound is the buffer's own delay, because the routed clock nets of the stack come out later
+# than the placement's estimate: chirp RAM 1, 0.063 ns ahead here, was 0.13 ns behind once routed
+# with a buffer. The BIST clocks are tied off and stay so.
+set register_arrivals {}
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_clock_gate] && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set lags 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pins {}
+  set arrival 0.0
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      lappend clock_pins $pin
+      set arrival [expr {max($arrival, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+  }
+  set lead [expr {$median - $arrival}]
+  if {$lead <= 0.1} {
+    puts [format "cts_repair: %s clocked %.3f ns after the registers' median, no buffer" [$inst getName] [expr {-$lead}]]
+    continue
+  }
+  set name [regsub -all {[./]} [$inst getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $clock_pins] -load_pins_on_diff_nets \
+    -buffer_name ${name}_clock_lag -net_name ${name}_clock
+  incr lags
+  puts [format "cts_repair: clock buffer in front of %s, which led the registers' median by %.3f ns" $clock_pins $lead]
+}
+if {$lags > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # SETUP AND HOLD REPAIR
 # Both corners are loaded, so hold is repaired at the slow and the fast corner together.

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] dont_use.tcl]
+
 # SETUP REPAIR
 # The stock flow first repairs timing behind the clock tree. Setup is repaired here already, on
 # ideal clocks, so that the placement is judged on repaired paths. Hold waits for the tree.

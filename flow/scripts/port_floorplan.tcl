@@ -48,20 +48,22 @@ foreach {name inst} [list "chirp RAM 0" $chirp0 "chirp RAM 1" $chirp1 "delay RAM
 
 # STACK HEIGHT
 # Pin edges keep a full halo, back edges a small one: the two delay RAMs stand back to back, and
-# each chirp RAM turns its back to the channel in front of its delay RAM's pins.
-set chirp_height [ord::dbu_to_microns [[$chirp0 getMaster] getHeight]]
-set delay_height [ord::dbu_to_microns [[$delay0 getMaster] getHeight]]
+# each chirp RAM turns its back to the channel in front of its delay RAM's pins. Each entry of the
+# stack is an SRAM, its orientation and its gap to the SRAM below it.
 set macro_width [ord::dbu_to_microns [[$chirp0 getMaster] getWidth]]
 set channel [expr {$channel_rows * $row_height}]
 set front_gap [expr {$back_halo + $channel + $halo}]
-set stack [expr {$halo + 2 * $chirp_height + $delay_height + 2 * $front_gap + $halo}]
+set placement [list $chirp0 R0 0 $delay0 R0 $front_gap]
 if {$delay1 ne ""} {
-  set stack [expr {$stack + $back_halo + $delay_height}]
+  lappend placement $delay1 MX $back_halo $chirp1 MX $front_gap
+} else {
+  lappend placement $chirp1 MX $back_halo
 }
-
 # SOUTH AND NORTH SHARES
 # The stack sits where the logic below it (lanes, packet layer, unpack, FFT 0) and above it
-# (FFT 1, the port registers) get equal density.
+# (chirp buffer 1, FFT 1, the port registers) gets equal density: the rows outside the stack are
+# shared out in proportion to the two parts' cell area. The cells in the channel count to the
+# south, and the channel's rows to the stack.
 set north_area 0.0
 set south_area 0.0
 foreach inst [$block getInsts] {
@@ -76,20 +78,28 @@ foreach inst [$block getInsts] {
     set south_area [expr {$south_area + $area}]
   }
 }
-set free_height [expr {$core_y1 - $core_y0 - $stack}]
-set south_height [expr {$free_height * $south_area / ($south_area + $north_area)}]
-puts [format "port_floorplan: cell area south %.0f um2, north %.0f um2, stack %.2f um, south rows %.1f um" \
-  $south_area $north_area $stack $south_height]
+# The stack's keep-outs span the same rows wherever it starts on the row grid, so its place is
+# found from the rows that the north should get.
+proc stack_extent {placement y halo back_halo core_y0 row_height} {
+  set previous_top ""
+  foreach {inst orient gap} $placement {
+    if {$previous_top ne ""} {
+      set y [snap_up [expr {$previous_top + $gap}] $core_y0 $row_height]
+    }
+    set previous_top [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+  }
+  return [expr {$previous_top + $halo}]
+}
+set extent [expr {[stack_extent $placement $core_y0 $halo $back_halo $core_y0 $row_height] - ($core_y0 - $halo)}]
+set free_rows [expr {int(floor(($core_y1 - $core_y0 - $extent) / $row_height))}]
+set north_rows [expr {int(round($free_rows * $north_area / ($south_area + $north_area))) - 1}]
+set start_rows [expr {int(floor(($core_y1 - $north_rows * $row_height - $extent + $halo - $core_y0) / $row_height))}]
+puts [format "port_floorplan: cell area south %.0f um2, north %.0f um2, stack %.2f um over its keep-outs, %d free rows, %d north" \
+  $south_area $north_area $extent $free_rows $north_rows]
 
 # STACK PLACEMENT
 set macro_x [expr {$core_x0 + round(($core_x1 - $core_x0 - $macro_width) / 2.0 / 0.48) * 0.48}]
-set y [snap_up [expr {$core_y0 + $south_height + $halo}] $core_y0 $row_height]
-set placement [list $chirp0 R0 0 $delay0 R0 $front_gap]
-if {$delay1 ne ""} {
-  lappend placement $delay1 MX $back_halo $chirp1 MX $front_gap
-} else {
-  lappend placement $chirp1 MX $back_halo
-}
+set y [expr {$core_y0 + $start_rows * $row_height}]
 set previous_top ""
 set keep_outs {}
 foreach {inst orient gap} $placement {
@@ -190,6 +200,10 @@ foreach bterm [$block getBTerms] {
     error "port_floorplan: port [$bterm getName] has no place"
   }
 }
+
+# DONT-USE CELLS
+source [file join [file dirname [info script]] dont_use.tcl]
+swap_dont_use_cells
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_replace.tcl]

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] dont_use.tcl]
+
 # SIDE GAPS OF THE SRAM STACK
 # Every signal that passes the stack runs up a side gap, since the SRAMs obstruct Metal1 to Metal4
 # over their whole area. The gaps hold no rows, so no pin access needs the Metal2 tracks that the

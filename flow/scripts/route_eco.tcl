@@ -37,11 +37,7 @@ if {$shift_mode} {
 set scan_value [expr {$shift_mode ? 1 : 0}]
 set block [ord::get_db_block]
 
-# The session reads the level's dont-use list itself, as every stock step does. Without it the
-# rounds at the top put buf_1 and inv_1 on the long routes round the SRAMs.
-if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
+source [file join [file dirname [info script]] dont_use.tcl]
 set_propagated_clock [all_clocks]
 
 proc report_corners {label} {
@@ -273,6 +269,50 @@ proc buffer_block_pins {block pins} {
     incr count
   }
   return $count
+}
+
+# CLOCK BALANCE
+# Where ECO_CLOCK_BALANCE is set, the functional pass first balances the core tree's leaves on the
+# extraction (clock_balance.tcl) and routes the nets that it touched, twice, since rerouting moves
+# the arrivals a little.
+if {!$shift_mode && [info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  close [open $::env(REPORTS_DIR)/5_4_eco_balance_drc.rpt w]
+  foreach pass {1 2} {
+    set before [net_signatures $block]
+    remove_fillers
+    global_route -start_incremental
+    timing_view $spef_stem
+    set kept [balance_leaves 0.12 sg13g2_buf_4 eco_balance$pass detailed_placement]
+    detailed_placement
+    set touched 0
+    dict for {name pins} [net_signatures $block] {
+      if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+      }
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+    puts "route_eco: clock balance $pass, $kept buffers, $touched nets routed again"
+    global_route -end_incremental
+    if {$touched > 0} {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_balance_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    if {![design_is_routed]} {
+      error "route_eco: nets left unrouted after the clock balance"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    read_extracted $rules $spef_stem
+    report_corners "after clock balance $pass"
+    if {$kept == 0} {
+      break
+    }
+  }
 }
 
 # REPAIR ROUNDS

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] dont_use.tcl]
+
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] slow_rc.tcl]
 

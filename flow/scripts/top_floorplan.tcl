@@ -354,3 +354,7 @@ source [file join [file dirname [info script]] scan_replace.tcl]
 dict for {inst_name name} $channel {
   [dict get $groups $name] addInst [$block findInst $inst_name]
 }
+
+# DONT-USE CELLS
+source [file join [file dirname [info script]] dont_use.tcl]
+swap_dont_use_cells

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] dont_use.tcl]
+
 set block [ord::get_db_block]
 
 # The repairs after global routing estimate the slow corner as sign-off extracts it.

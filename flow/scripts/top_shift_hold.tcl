@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # database is read once more with the shift constraints for a hold repair at both corners.
 set ::clock_tree_built 1
 load_design 4_cts.odb 4_cts_shift.sdc
+source [file join [file dirname [info script]] dont_use.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
