@@ -6,6 +6,7 @@ CHECK_THREADS := 2
 CHECK_PNR = $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
 CHECK_SCRIPTS := flow/scripts
 CHECK_REPORTS ?= build/reports
+include flow/corners.mk
 
 # ROUTED RESULTS
 # The same folders as the flow's.
@@ -16,6 +17,10 @@ FLAT_PORT_SPEF ?= $(PORT_RESULTS)/6_final.spef
 FLAT_TOP_VERILOG ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_INPUTS = $(FLAT_PORT_VERILOG) $(FLAT_PORT_SPEF) $(FLAT_TOP_VERILOG) $(FLAT_TOP_SPEF)
+
+# Both SPEFs are the nominal extraction. Each corner reads them with that corner's wire
+# capacitance, as sign-off does, from copies in the reports' folder.
+flat_spef = $(CHECK_REPORTS)/spef/$(1)_$(2).spef
 
 # LIBRARIES
 # The standard cells of the platform and the SRAMs of both levels, as the levels' configurations
@@ -53,7 +58,8 @@ MAX_DIE_MM2 ?= 7.0
 
 # $(call flat_session,SCRIPT,MODE,CORNER,LOG)
 flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBERTY="$(FLAT_LIBERTY_$(3))" \
-	PORT_VERILOG=$(FLAT_PORT_VERILOG) PORT_SPEF=$(FLAT_PORT_SPEF) TOP_VERILOG=$(FLAT_TOP_VERILOG) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	PORT_VERILOG=$(FLAT_PORT_VERILOG) PORT_SPEF=$(call flat_spef,csirx_port,$(3)) \
+	TOP_VERILOG=$(FLAT_TOP_VERILOG) TOP_SPEF=$(call flat_spef,evreux_csirx,$(3)) \
 	TOP_SDC=$(FLAT_TOP_SDC_$(2)) FLAT_SDC=$(FLAT_SDC_$(2)) REPORT_DIR=$(CHECK_REPORTS) \
 	GRAY_MAX_DELAY=$(GRAY_MAX_DELAY) GRAY_MAX_SKEW=$(GRAY_MAX_SKEW) GRAY_BUS_COUNT=$(GRAY_BUS_COUNT) \
 	GRAY_BUS_WIDTH=$(GRAY_BUS_WIDTH) GRAY_CORNERS="$(FLAT_CORNERS)" \
@@ -73,7 +79,13 @@ define flat_inputs_check
 	done
 	test ! $(FLAT_PORT_VERILOG) -nt $(FLAT_TOP_VERILOG) || \
 		{ echo "FAIL $(FLAT_PORT_VERILOG) is newer than $(FLAT_TOP_VERILOG): route the top on this partition first"; exit 1; }
+	mkdir -p $(CHECK_REPORTS)/spef
+	$(foreach corner,$(FLAT_CORNERS),\
+		$(call flat_scale,$(FLAT_PORT_SPEF),csirx_port,$(corner))$(newline)$(call flat_scale,$(FLAT_TOP_SPEF),evreux_csirx,$(corner))$(newline))
 endef
+
+# $(call flat_scale,SPEF,LEVEL,CORNER)
+flat_scale = @$(call corner_spef,$(1),$(call flat_spef,$(2),$(3)),$(3)) || { echo "FAIL cannot scale $(1) to the $(3) corner"; exit 1; }
 
 .PHONY: flat-timing gray-bus-report clock-targets utilization layout-reports
 

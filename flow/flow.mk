@@ -8,6 +8,7 @@ LAYOUT_CORES := 4
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES) \
 	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 LAYOUT_SCRIPTS := flow/scripts
+include flow/corners.mk
 
 # The floorplan check and the pictures read DEF in OpenROAD itself.
 OPEN_ROAD ?= openroad
@@ -128,16 +129,29 @@ PORT_VIEW_WORK := build/csirx_port/pnr_views
 PORT_VIEW_RESULTS := $(PORT_VIEW_WORK)/results/ihp-sg13g2/csirx_port/base
 PORT_VIEW_FLOW = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_VIEW_WORK)) \
 	SDC_FILE=$(abspath $(PORT_SDC))
+$(eval $(call content_stamp,$(PORT_STAMPS)/views.sha,cat $(PORT_SDC); $(call stage_inputs,(PORT_VIEW_RESULTS)/6_final.odb,$(PORT_CONFIG),FINISH)))
 
-$(PORT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb
+# Each session reads the routed extraction scaled to its corner, as sign-off reads it. The stock
+# step falls back to placement estimates where it finds no SPEF, so its log must show the read.
+# The view names the extraction and its factor in a comment, which the hand-off checks.
+# $(call port_view,WORK,FLOW,LIBRARY,CORNER)
+define port_view
+	$(call corner_spef,$(PORT_RESULTS)/6_final.spef,$(1)/results/ihp-sg13g2/csirx_port/base/6_final.spef,$(4)) || { rm -f $@; exit 1; }
+	rm -f $(1)/results/ihp-sg13g2/csirx_port/base/csirx_port_$(4).lib
+	$(2) ABSTRACT_SOURCE=6_final CORNERS=$(4) do-generate_abstract || { rm -f $@; exit 1; }
+	grep -q '^read_spef .*/results/ihp-sg13g2/csirx_port/base/6_final.spef$$' $(1)/logs/ihp-sg13g2/csirx_port/base/generate_abstract.log || \
+		{ echo "FAIL the $(4) view of $(3) was written without the SPEF"; rm -f $@; exit 1; }
+	sed -e '2s/^library (csirx_port)/library ($(3)_$(4))/' \
+		-e "2a\  /* $(call view_note,$(4),6_final.spef,$$(sha256sum < $(PORT_RESULTS)/6_final.spef | cut -c1-64)) */" \
+		$(1)/results/ihp-sg13g2/csirx_port/base/csirx_port_$(4).lib > $(PORT_VIEWS)/$(3)_$(4).lib
+	grep -q '^library ($(3)_$(4))' $(PORT_VIEWS)/$(3)_$(4).lib || { rm -f $@; exit 1; }
+endef
+
+$(PORT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb $(PORT_STAMPS)/views.sha
 	mkdir -p $(PORT_VIEW_RESULTS) $(PORT_VIEWS)
-	cp $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.spef $(PORT_VIEW_RESULTS)/
+	cp $(PORT_RESULTS)/6_final.odb $(PORT_VIEW_RESULTS)/
 	grep -v '^set_driving_cell' $(PORT_RESULTS)/6_final.sdc > $(PORT_VIEW_RESULTS)/6_final.sdc
-	for corner in fast typ slow; do \
-		$(PORT_VIEW_FLOW) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract || exit 1; \
-		sed '2s/^library (csirx_port)/library (csirx_port_'$$corner')/' $(PORT_VIEW_RESULTS)/csirx_port_$$corner.lib \
-			> $(PORT_VIEWS)/csirx_port_$$corner.lib; \
-	done
+	$(foreach corner,fast typ slow,$(call port_view,$(PORT_VIEW_WORK),$(PORT_VIEW_FLOW),csirx_port,$(corner))$(newline))
 	cp $(PORT_VIEW_RESULTS)/csirx_port.lef $(PORT_VIEWS)/
 	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/csirx_port.gds
 
@@ -152,14 +166,9 @@ $(eval $(call content_stamp,$(PORT_STAMPS)/shift_views.sha,cat $(PORT_SHIFT_SDC)
 
 $(PORT_SHIFT_VIEW_RESULTS)/6_final.odb: $(PORT_RESULTS)/6_final.odb $(PORT_STAMPS)/shift_views.sha
 	mkdir -p $(PORT_SHIFT_VIEW_RESULTS) $(PORT_VIEWS)
-	cp $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.spef $(PORT_SHIFT_VIEW_RESULTS)/
+	cp $(PORT_RESULTS)/6_final.odb $(PORT_SHIFT_VIEW_RESULTS)/
 	grep -v '^set_driving_cell' $(PORT_SHIFT_SDC) > $(PORT_SHIFT_VIEW_RESULTS)/6_final.sdc
-	for corner in fast typ slow; do \
-		$(PORT_SHIFT_VIEW_FLOW) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract || exit 1; \
-		sed '2s/^library (csirx_port)/library (csirx_port_shift_'$$corner')/' $(PORT_SHIFT_VIEW_RESULTS)/csirx_port_$$corner.lib \
-			> $(PORT_VIEWS)/csirx_port_shift_$$corner.lib; \
-		grep -q '^library (csirx_port_shift_'$$corner')' $(PORT_VIEWS)/csirx_port_shift_$$corner.lib || exit 1; \
-	done
+	$(foreach corner,fast typ slow,$(call port_view,$(PORT_SHIFT_VIEW_WORK),$(PORT_SHIFT_VIEW_FLOW),csirx_port_shift,$(corner))$(newline))
 
 views-port: $(PORT_VIEW_RESULTS)/6_final.odb $(PORT_SHIFT_VIEW_RESULTS)/6_final.odb
 

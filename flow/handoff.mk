@@ -10,6 +10,7 @@ HANDOFF_MODES := func shift
 HANDOFF_PORT_VIEWS := build/csirx_port/views
 HANDOFF_MACROS := $(shell sed -n 's/^\(PORT\|TOP\)_MACROS = //p' flow/csirx_port/config.mk flow/evreux_csirx/config.mk)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+include flow/corners.mk
 handoff_results = build/$(1)/pnr/results/ihp-sg13g2/$(1)/base
 handoff_stage = $(HANDOFF_WORK)/$(1)/results/ihp-sg13g2/$(1)/base
 
@@ -88,11 +89,10 @@ handoff-netlists:
 	done
 
 # PARASITICS
-# Each level is extracted with the kit's nominal rules for the typical corner. The slow and fast
-# SPEFs take 1.12 and 0.88 times its capacitances, the factors that the repair round uses to
-# match sign-off's corners.
-HANDOFF_SLOW_FACTOR := 1.12
-HANDOFF_FAST_FACTOR := 0.88
+# Each level is extracted with the kit's nominal rules for the typical corner, and the slow and
+# fast SPEFs take their corner's capacitance factor. The extraction must equal the flow's own,
+# which the partition's views and the layout reports read, so that every figure of a corner
+# comes from one set of wires.
 
 # $(call handoff_extract,LEVEL)
 define handoff_extract
@@ -100,10 +100,10 @@ define handoff_extract
 	cp $(call handoff_results,$(1))/6_final.odb $(call handoff_results,$(1))/6_final.sdc $(call handoff_stage,$(1))/
 	$(call handoff_flow,$(1),$(HANDOFF_PORT_VIEWS),$(1)_extract,run RUN_SCRIPT=$(abspath flow/scripts/handoff_extract.tcl) \
 		RUN_LOG_NAME_STEM=handoff_extract HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1)_typ.spef))
-	$(HANDOFF_PYTHON) flow/scripts/handoff_spef_scale.py $(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_slow.spef \
-		--factor $(HANDOFF_SLOW_FACTOR) --note "slow corner: capacitance $(HANDOFF_SLOW_FACTOR) times $(1)_typ.spef"
-	$(HANDOFF_PYTHON) flow/scripts/handoff_spef_scale.py $(HANDOFF)/$(1)/$(1)_typ.spef $(HANDOFF)/$(1)/$(1)_fast.spef \
-		--factor $(HANDOFF_FAST_FACTOR) --note "fast corner: capacitance $(HANDOFF_FAST_FACTOR) times $(1)_typ.spef"
+	cmp -s $(HANDOFF)/$(1)/$(1)_typ.spef $(call handoff_results,$(1))/6_final.spef || \
+		{ echo "FAIL $(1)_typ.spef differs from the flow's extraction $(call handoff_results,$(1))/6_final.spef"; exit 1; }
+	$(call corner_spef,$(HANDOFF)/$(1)/$(1)_typ.spef,$(HANDOFF)/$(1)/$(1)_slow.spef,slow)
+	$(call corner_spef,$(HANDOFF)/$(1)/$(1)_typ.spef,$(HANDOFF)/$(1)/$(1)_fast.spef,fast)
 endef
 
 handoff-spef:
@@ -167,8 +167,10 @@ endef
 # Each corner and mode of the top is written in a session of its own, since with several corners
 # loaded the fast view takes the slow clock-to-output, and from its constraints as read on the
 # final layout without set_driving_cell, which names the slow library and would count its driver
-# into every arc. Each session reads the SPEF of its corner. The library is named after its mode
-# and corner, so that a chip session can load every view at once.
+# into every arc. Each session reads the SPEF of its corner, and its log must show that read,
+# because the stock step falls back to placement estimates without one. The library is named
+# after its mode and corner, so that a chip session can load every view at once, and names its
+# SPEF in a comment.
 HANDOFF_VIEW_STAGE := $(call handoff_stage,evreux_csirx)
 
 # $(call handoff_view,MODE,CORNER,SUFFIX,PORT_VIEWS)
@@ -177,8 +179,11 @@ define handoff_view
 	grep -v '^set_driving_cell' $(HANDOFF_WORK)/evreux_csirx.$(1).final.sdc > $(HANDOFF_VIEW_STAGE)/6_final.sdc
 	rm -f $(HANDOFF_VIEW_STAGE)/evreux_csirx_$(2).lib $(HANDOFF_VIEW_STAGE)/evreux_csirx.lef
 	$(call handoff_flow,evreux_csirx,$(4),evreux_csirx_$(1)_$(2)_view,ABSTRACT_SOURCE=6_final CORNERS=$(2) do-generate_abstract)
-	sed '2s/^library (evreux_csirx)/library (evreux_csirx$(3)_$(2))/' $(HANDOFF_VIEW_STAGE)/evreux_csirx_$(2).lib \
-		> $(HANDOFF)/evreux_csirx/evreux_csirx$(3)_$(2).lib
+	grep -q '^read_spef .*/6_final.spef$$' $(HANDOFF_WORK)/evreux_csirx_$(1)_$(2)_view.log || \
+		{ echo "FAIL the top's $(1) view at the $(2) corner was written without its SPEF"; exit 1; }
+	sed -e '2s/^library (evreux_csirx)/library (evreux_csirx$(3)_$(2))/' \
+		-e "2a\  /* $(call view_note,$(2),evreux_csirx_typ.spef,$$(sha256sum < $(HANDOFF)/evreux_csirx/evreux_csirx_typ.spef | cut -c1-64)) */" \
+		$(HANDOFF_VIEW_STAGE)/evreux_csirx_$(2).lib > $(HANDOFF)/evreux_csirx/evreux_csirx$(3)_$(2).lib
 	sed -n 2p $(HANDOFF)/evreux_csirx/evreux_csirx$(3)_$(2).lib | grep -qx 'library (evreux_csirx$(3)_$(2)) {' || \
 		{ echo "FAIL no library line to rename in evreux_csirx_$(2).lib"; rm $(HANDOFF)/evreux_csirx/evreux_csirx$(3)_$(2).lib; exit 1; }
 endef
@@ -191,12 +196,11 @@ handoff-liberty:
 	test -s $(HANDOFF_WORK)/evreux_csirx.shift.final.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,shift,$(corner),_shift,$(HANDOFF_SHIFT_VIEWS))$(newline))
 
-define newline
-
-
-endef
-
 # PARTITION VIEWS
+# Each view must name the partition's extraction, the one that the hand-off's SPEFs equal, and the
+# capacitance factor of its corner.
+HANDOFF_PORT_SPEF_SHA = $$(sha256sum < $(call handoff_results,csirx_port)/6_final.spef | cut -c1-64)
+
 handoff-port-views:
 	cp $(HANDOFF_PORT_VIEWS)/csirx_port.lef $(HANDOFF)/csirx_port/
 	for corner in $(HANDOFF_CORNERS); do \
@@ -206,12 +210,18 @@ handoff-port-views:
 		if test -s $$file; then cp $$file $(HANDOFF)/csirx_port/; \
 		else echo "FAIL missing $$file, the partition's shift-mode timing view"; status=1; fi; \
 	done; exit $$status
+	@status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach library,csirx_port_$(corner) csirx_port_shift_$(corner),\
+		sed -n 3p $(HANDOFF)/csirx_port/$(library).lib | \
+		grep -qxF "  /* $(call view_note,$(corner),6_final.spef,$(HANDOFF_PORT_SPEF_SHA)) */" || \
+		{ echo "FAIL $(library).lib was not written on the partition's extraction at the $(corner) corner: make views-port"; status=1; };)) \
+	exit $$status
 
 # REPORTS
 # The Gray pointer buses, the clock targets and the slack at each group of ports, flat, each
 # corner on its own SPEF, and the scan chains as the stitching wrote them.
 HANDOFF_CHECKS = $(MAKE) --no-print-directory -f tools/tools.mk -f flow/checks.mk -f flow/handoff.mk \
-	FLAT_PORT_SPEF=$(HANDOFF)/csirx_port/csirx_port_$(1).spef FLAT_TOP_SPEF=$(HANDOFF)/evreux_csirx/evreux_csirx_$(1).spef \
+	FLAT_PORT_SPEF=$(HANDOFF)/csirx_port/csirx_port_typ.spef FLAT_TOP_SPEF=$(HANDOFF)/evreux_csirx/evreux_csirx_typ.spef \
 	FLAT_CORNERS=$(1) CHECK_REPORTS=$(HANDOFF_WORK)/reports_$(1)
 
 handoff-reports:
@@ -220,6 +230,10 @@ handoff-reports:
 	status=0; \
 	for corner in slow fast; do \
 		$(call HANDOFF_CHECKS,$$corner) gray-bus-report clock-targets handoff-port-slack || status=1; \
+		for level in csirx_port evreux_csirx; do \
+			cmp -s $(HANDOFF_WORK)/reports_$$corner/spef/$${level}_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || \
+			{ echo "FAIL the $$corner reports were not timed on $(HANDOFF)/$$level/$${level}_$$corner.spef"; status=1; }; \
+		done; \
 		cp $(HANDOFF_WORK)/reports_$$corner/gray_bus_$$corner.tsv $(HANDOFF)/reports/ || status=1; \
 		cp $(HANDOFF_WORK)/reports_$$corner/gray_bus_report.txt $(HANDOFF)/reports/gray_bus_report_$$corner.txt || status=1; \
 		cp $(HANDOFF_WORK)/reports_$$corner/clock_targets_$$corner.rpt $(HANDOFF)/reports/ || status=1; \

@@ -1,8 +1,8 @@
 #!/bin/bash
 # The clock targets on the small two-level netlist of tests/cases/layout_reports. They must pass
-# at the specification's limits and fail on tightened limits at the slow corner, on a clock that
-# reaches no register and on a core clock that reaches no SRAM. Limits over at the fast corner are
-# only reported.
+# at the specification's limits, each corner on both SPEFs scaled to it, and fail on tightened
+# limits at the slow corner, on a clock that reaches no register, on a core clock that reaches no
+# SRAM and on a SPEF that cannot be scaled. Limits over at the fast corner are only reported.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,6 +13,7 @@ cp $cases/csirx_port.v $cases/csirx_port.spef "$work/"
 cp $cases/evreux_csirx.v $cases/evreux_csirx.spef "$work/"
 grep -v u_axi_regs $cases/evreux_csirx.v > "$work/no_axi.v"
 grep -v u_sram $cases/evreux_csirx.v > "$work/no_sram.v"
+sed 's/^\*C_UNIT 1 PF$/*C_UNIT 1 FF/' $cases/evreux_csirx.spef > "$work/femtofarad.spef"
 
 failures=0
 # expect pass|fail LINE [VARIABLE=VALUE...]: the outcome and a line that the output must hold
@@ -33,6 +34,16 @@ expect() {
 }
 
 expect pass "clock_targets fast: PASS"
+for corner in slow fast; do
+  if grep -q "^flat parasitics: top $corner corner: capacitance [0-9.]* times evreux_csirx.spef, partition $corner corner: " \
+    "$work/reports/clock_targets_$corner.log"; then
+    echo "ok   pass: the $corner session reads both SPEFs scaled to its corner"
+  else
+    echo "FAIL the $corner session did not read both SPEFs scaled to its corner"
+    failures=$((failures + 1))
+  fi
+done
+expect fail "FAIL cannot scale $work/femtofarad.spef to the slow corner" FLAT_TOP_SPEF="$work/femtofarad.spef"
 expect fail "FAIL core_clk insertion" CORE_MAX_INSERTION=0.2
 expect fail "FAIL core_clk skew" CORE_MAX_SKEW=0.1
 expect fail "FAIL phy0_lane0_byte_clk insertion" BYTE_MAX_INSERTION=0.1

@@ -1,7 +1,9 @@
 #!/bin/bash
-# Flat timing on the small two-level netlist of tests/cases/layout_reports. It must pass as given
-# and fail on a period that the netlist misses, a partition exception that matches nothing, an
-# unknown pin in the extraction, a missing input and a partition routed after the top.
+# Flat timing on the small two-level netlist of tests/cases/layout_reports. It must pass as given,
+# each corner on both SPEFs scaled to it, and fail on a period that the netlist misses, a
+# partition exception that matches nothing, an unknown pin in the extraction, a missing input, a
+# SPEF that is already scaled, a session given an unscaled SPEF and a partition routed after the
+# top.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,6 +17,7 @@ cp $cases/csirx_port.v $cases/csirx_port.spef "$work/"
 grep -v u_reset_sync $cases/csirx_port.v > "$work/no_reset_sync.v"
 sed 's/^\*4 ANTENNA_1$/*4 stray_cell/' $cases/csirx_port.spef > "$work/stray_pin.spef"
 cp $cases/evreux_csirx.v $cases/evreux_csirx.spef "$work/"
+sed '1a// slow corner: capacitance 1.12 times csirx_port.spef' $cases/csirx_port.spef > "$work/scaled.spef"
 cp $cases/csirx_port.v "$work/late_port.v"
 touch -d '+1 minute' "$work/late_port.v"
 
@@ -38,6 +41,37 @@ expect() {
 }
 
 expect pass "flat_timing shift_fast: PASS"
+
+# CORNER PARASITICS
+# Every session reads both SPEFs with its corner's capacitance factor.
+make_value() {
+  make --no-print-directory -f tools/tools.mk -f flow/checks.mk -p -q 2>/dev/null | sed -n "s/^$1 := //p"
+}
+for corner in slow fast; do
+  note=$(sed -n 2p "$work/reports/spef/csirx_port_$corner.spef")
+  factor=$(make_value CAPACITANCE_FACTOR_$corner)
+  if [ "$note" = "// $corner corner: capacitance $factor times csirx_port.spef" ] && \
+    grep -qx "flat parasitics: top $corner corner: capacitance $factor times evreux_csirx.spef, partition ${note#// }" \
+      "$work/reports/flat_timing_func_$corner.log"; then
+    echo "ok   pass: the $corner sessions read both SPEFs times $factor"
+  else
+    echo "FAIL the $corner sessions did not read both SPEFs scaled to their corner ('$note', factor '$factor')"
+    failures=$((failures + 1))
+  fi
+done
+expect fail "already scaled (slow corner: capacitance 1.12 times csirx_port.spef)" FLAT_PORT_SPEF="$work/scaled.spef"
+if FLAT_MODE=func FLAT_CORNER=fast FLAT_LIBERTY="$(make_value FLAT_LIBERTY_fast)" PORT_VERILOG="$work/csirx_port.v" \
+    PORT_SPEF="$work/reports/spef/csirx_port_fast.spef" TOP_VERILOG="$work/evreux_csirx.v" TOP_SPEF="$cases/evreux_csirx.spef" \
+    $(make_value PNR_EXE) -exit -no_init -threads 1 flow/scripts/flat_timing.tcl > "$work/unscaled.log" 2>&1; then
+  echo "FAIL a session given an unscaled SPEF passed"
+  failures=$((failures + 1))
+elif grep -q "evreux_csirx.spef is not scaled to the fast corner" "$work/unscaled.log"; then
+  echo "ok   fail: a session given an unscaled SPEF"
+else
+  echo "FAIL a session given an unscaled SPEF failed for another reason:"
+  tail -3 "$work/unscaled.log"
+  failures=$((failures + 1))
+fi
 TEST_CORE_PERIOD=0.5 expect fail "FAIL setup core_clk" FLAT_MODES=func FLAT_CORNERS=slow
 expect fail "no pins match u_port0/u_lane_rx*.u_reset_sync.stage_q*/RESET_B" FLAT_PORT_VERILOG="$work/no_reset_sync.v"
 expect fail "has no pin stray_cell:A" FLAT_PORT_SPEF="$work/stray_pin.spef"

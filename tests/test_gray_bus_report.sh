@@ -30,6 +30,15 @@ expect() {
 }
 
 expect pass "2 buses, 0 over a limit: PASS"
+if grep -qx "wires:     each level's extraction with the corner's capacitance factor, in $work/reports/spef" \
+    "$work/reports/gray_bus_report.txt" && \
+  grep -q "^flat parasitics: top slow corner: capacitance [0-9.]* times evreux_csirx.spef, partition slow corner: " \
+    "$work/reports/gray_bus_slow.log"; then
+  echo "ok   the report names the corner SPEFs that its sessions read"
+else
+  echo "FAIL the report does not name the corner SPEFs, or its sessions did not read them"
+  failures=$((failures + 1))
+fi
 if [ "$(grep -c '^u_port0 ' "$work/reports/gray_bus_report.txt")" != 2 ]; then
   echo "FAIL the table does not hold one row for each of the two buses"
   failures=$((failures + 1))

@@ -152,7 +152,7 @@ source = os.path.join(work, "nominal.spef")
 with open(source, "w") as writer:
     writer.write(spef)
 scaled = os.path.join(work, "slow.spef")
-expect("capacitances scaled", "pass", "handoff_spef_scale.py", [source, scaled, "--factor", "1.1", "--note", "slow"],
+expect("capacitances scaled", "pass", "spef_scale.py", [source, scaled, "--factor", "1.1", "--note", "slow"],
        "1 nets, 3 capacitances times 1.1")
 with open(scaled) as reader:
     lines = reader.read().splitlines()
@@ -164,12 +164,31 @@ else:
     failures += 1
 with open(source, "w") as writer:
     writer.write(spef.replace("*C_UNIT 1 PF", "*C_UNIT 1 FF"))
-expect("a capacitance unit other than 1 PF", "fail", "handoff_spef_scale.py",
+expect("a capacitance unit other than 1 PF", "fail", "spef_scale.py",
        [source, scaled, "--factor", "1.1", "--note", "slow"], "capacitance unit 1 FF")
 with open(source, "w") as writer:
     writer.write(spef.replace("2 n1:1 0.3", "2 n1:1"))
-expect("a capacitance line without a value", "fail", "handoff_spef_scale.py",
+expect("a capacitance line without a value", "fail", "spef_scale.py",
        [source, scaled, "--factor", "1.1", "--note", "slow"], "unread capacitance line")
+if os.path.exists(scaled):
+    print("FAIL a SPEF that could not be scaled is left behind")
+    failures += 1
+else:
+    print("ok   a SPEF that could not be scaled is removed")
+with open(source, "w") as writer:
+    writer.write(spef.replace("2 n1:1 0.3", "2 n1:1 0.123456789"))
+typical = os.path.join(work, "typ.spef")
+expect("the typical corner", "pass", "spef_scale.py", [source, typical, "--factor", "1.0", "--note", "typ"],
+       "1 nets, 3 capacitances times 1.0")
+with open(typical) as reader:
+    lines = reader.read().splitlines()
+if "2 n1:1 0.123456789" in lines and "*D_NET n1 0.5" in lines:
+    print("ok   a factor of 1 keeps every digit")
+else:
+    print(f"FAIL typical SPEF:\n{chr(10).join(lines)}")
+    failures += 1
+expect("a SPEF that is already scaled", "fail", "spef_scale.py", [typical, scaled, "--factor", "1.12", "--note", "slow"],
+       "already scaled (typ)")
 
 # TABLES
 # A hand-off folder with its manifest and both corners' Gray-bus tables, one bus over the delay

@@ -15,6 +15,20 @@ if {[llength $partitions] == 0} {
 }
 
 # PARASITICS
+# Both SPEFs must be scaled to this session's corner, as the reports' rules write them, since the
+# extraction itself is nominal.
+proc corner_note {spef} {
+  set channel [open $spef]
+  gets $channel
+  gets $channel note
+  close $channel
+  if {![string match "// $::env(FLAT_CORNER) corner: capacitance * times *" $note]} {
+    error "$spef is not scaled to the $::env(FLAT_CORNER) corner"
+  }
+  return [string range $note 3 end]
+}
+set spef_notes [list [corner_note $::env(TOP_SPEF)] [corner_note $::env(PORT_SPEF)]]
+
 # Each copy of the partition takes the partition's extraction under its own instance name. The
 # antenna diodes are physical cells that the routed netlists leave out, so the extraction names
 # their pins and the reader warns. Those warnings are counted; any other one stops the session.
@@ -51,3 +65,4 @@ set_propagated_clock [all_clocks]
 
 puts [format "flat %s %s: %d cells, partitions %s, %d antenna diode pins without a cell" $::env(FLAT_MODE) \
   $::env(FLAT_CORNER) [llength [get_cells -hierarchical *]] [join $partitions { }] $spef_diode_pins]
+puts "flat parasitics: top [lindex $spef_notes 0], partition [lindex $spef_notes 1]"

@@ -117,8 +117,9 @@ if {$corner eq [lindex $corners end]} {
   set report_file [file join $::env(REPORT_DIR) gray_bus_report.txt]
   set report [open $report_file w]
   puts $report "Gray pointer buses of evreux_csirx on the routed layout, flat, functional constraints"
-  puts $report "top:       $::env(TOP_VERILOG), $::env(TOP_SPEF)"
-  puts $report "partition: $::env(PORT_VERILOG), $::env(PORT_SPEF)"
+  puts $report "top:       $::env(TOP_VERILOG)"
+  puts $report "partition: $::env(PORT_VERILOG)"
+  puts $report "wires:     each level's extraction with the corner's capacitance factor, in [file dirname $::env(TOP_SPEF)]"
   puts $report "delay: late datapath of the worst bit, launch register clock pin to first synchronizer stage D,"
   puts $report "       clock latency excluded, 5% late derate; limit $max_delay ns"
   puts $report "skew:  spread of the late arrivals of both edges of the five bits at the first stages, counted"

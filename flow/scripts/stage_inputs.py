@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Prints what one layout stage runs, for its content stamp.
 
-That is the stage's rule in flow/flow.mk, the definitions in flow.mk and tools/tools.mk of every
-variable and function that the rule uses (followed through their own uses), one section of the
-level's configuration, and every flow script named in any of these, followed through the
+That is the stage's rule in flow/flow.mk, the definitions in flow.mk, corners.mk and tools/tools.mk
+of every variable and function that the rule uses (followed through their own uses), one section
+of the level's configuration, and every flow script named in any of these, followed through the
 scripts that those scripts source.
 """
 import argparse
@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-MAKEFILES = [ROOT / "flow" / "flow.mk", ROOT / "tools" / "tools.mk"]
+MAKEFILES = [ROOT / "flow" / "flow.mk", ROOT / "flow" / "corners.mk", ROOT / "tools" / "tools.mk"]
 SCRIPTS = ROOT / "flow" / "scripts"
 REFERENCE = re.compile(r"\$\((?:call |value )?([A-Za-z_][A-Za-z0-9_]*)")
 SCRIPT_NAME = re.compile(r"[A-Za-z0-9_]+\.(?:tcl|sh|py)")

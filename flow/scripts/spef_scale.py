@@ -1,10 +1,15 @@
 import argparse
+import os
 import sys
 
 
 def scale_value(text, factor):
-    # A value may be one number or a min:typ:max triplet.
-    return ":".join(f"{float(part) * factor:.6g}" for part in text.split(":"))
+    # A value may be one number or a min:typ:max triplet. At a factor of 1 the text stays as
+    # written, so that the typical corner keeps every digit of the extraction.
+    parts = [float(part) for part in text.split(":")]
+    if factor == 1.0:
+        return text
+    return ":".join(f"{part * factor:.6g}" for part in parts)
 
 
 def scale(source, target, factor, note):
@@ -22,6 +27,8 @@ def scale(source, target, factor, note):
                 writer.write(line)
                 writer.write(f"// {note}\n")
                 continue
+            if number == 2 and line.startswith("//"):
+                raise ValueError(f"{source}: already scaled ({line[2:].strip()})")
             if words and words[0] == "*C_UNIT":
                 if words[1:] != ["1", "PF"]:
                     raise ValueError(f"{source}:{number}: capacitance unit {' '.join(words[1:])}, not 1 PF")
@@ -55,9 +62,11 @@ def main():
     try:
         nets, caps = scale(arguments.source, arguments.target, arguments.factor, arguments.note)
     except (OSError, ValueError) as error:
-        print(f"handoff_spef_scale: {error}", file=sys.stderr)
+        print(f"spef_scale: {error}", file=sys.stderr)
+        if os.path.exists(arguments.target) and os.path.abspath(arguments.target) != os.path.abspath(arguments.source):
+            os.remove(arguments.target)
         return 1
-    print(f"handoff_spef_scale: {arguments.target}, {nets} nets, {caps} capacitances times {arguments.factor}")
+    print(f"spef_scale: {arguments.target}, {nets} nets, {caps} capacitances times {arguments.factor}")
     return 0
 
 
