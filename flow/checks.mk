@@ -113,6 +113,26 @@ clock-targets:
 		{ $(call flat_session,clock_targets.tcl,func,$(corner),$(CHECK_REPORTS)/clock_targets_$(corner).log); } || status=1;) \
 	exit $$status
 
+# TOP ON THE VIEWS
+# The top's routed netlist with the partitions as their timing views, as the layout flow and
+# sign-off time it, each corner on the top's wires of that corner. It only reports, for comparison
+# with the flat timing.
+VIEW_PORT_VIEWS ?= build/csirx_port/views
+view_liberty = $(VIEW_PORT_VIEWS)/csirx_port$(if $(filter shift,$(1)),_shift)_$(2).lib
+
+.PHONY: view-timing
+view-timing:
+	$(flat_inputs_check)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_LIBERTY=$(call view_liberty,$(mode),$(corner)) \
+		FLAT_LIBERTY="$(FLAT_LIBERTY_$(corner))" TOP_VERILOG=$(FLAT_TOP_VERILOG) TOP_SPEF=$(call flat_spef,evreux_csirx,$(corner)) \
+		TOP_SDC=$(FLAT_TOP_SDC_$(mode)) REPORT_DIR=$(CHECK_REPORTS) \
+		$(CHECK_PNR) $(CHECK_SCRIPTS)/view_timing.tcl > $(CHECK_REPORTS)/view_timing_$(mode)_$(corner).log 2>&1 && \
+		grep '^worst ' $(CHECK_REPORTS)/view_timing_$(mode)_$(corner).rpt || \
+		{ echo "failed: view_timing.tcl $(mode) $(corner), see $(CHECK_REPORTS)/view_timing_$(mode)_$(corner).log"; status=1; };)) \
+	exit $$status
+
 # UTILIZATION
 # Each database is read in a session of its own, and the last stage of a level writes its report.
 # Only the top's outline has a limit.
