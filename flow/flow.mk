@@ -93,12 +93,15 @@ $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sh
 	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(PORT_REPORTS)/5_4_eco_drc.rpt $(PORT_REPORTS)/5_5_eco_shift_drc.rpt
 	cp $@ $(PORT_RESULTS)/5_3_route_before_eco.odb
-	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift \
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) $(ECO_CORNERS) RUN_LOG_NAME_STEM=5_5_eco_shift \
 		ECO_SHIFT_SDC=$(abspath $(PORT_SHIFT_SDC))
-	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) $(ECO_CORNERS) RUN_LOG_NAME_STEM=5_4_eco
 	$(route_drc_check) || { rm $@; exit 1; }
 
 route-port: $(PORT_RESULTS)/5_route.def
+
+# The repair round reads its extraction at each corner with that corner's capacitance factor.
+ECO_CORNERS = ECO_SLOW_CAPACITANCE=$(CAPACITANCE_FACTOR_slow) ECO_FAST_CAPACITANCE=$(CAPACITANCE_FACTOR_fast)
 
 # The router leaves its report empty when no violation is left.
 route_drc_check = for report in 5_route_drc.rpt 5_4_eco_drc.rpt 5_5_eco_shift_drc.rpt; do \
@@ -249,9 +252,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt $(TOP_REPORTS)/5_5_eco_shift_drc.rpt
 	cp $@ $(TOP_RESULTS)/5_3_route_before_eco.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift \
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) $(ECO_CORNERS) RUN_LOG_NAME_STEM=5_5_eco_shift \
 		ECO_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC))
-	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) $(ECO_CORNERS) RUN_LOG_NAME_STEM=5_4_eco
 	$(top_drc_check) || { rm $@; exit 1; }
 
 route-top: $(TOP_RESULTS)/4_cts.def $(TOP_RESULTS)/5_1_grt.def $(TOP_RESULTS)/5_route.def

@@ -53,8 +53,8 @@ proc report_corners {label} {
 
 # EXTRACTED WIRES
 # The routed wires are extracted with the kit's rules, and each corner reads them with sign-off's
-# capacitance factor, 1.12 at the slow corner and 0.88 at the fast one, since the rules are
-# nominal only. Loads and slews are repaired with the slow factor at both corners, because the
+# capacitance factor (ECO_SLOW_CAPACITANCE, ECO_FAST_CAPACITANCE), since the rules are nominal
+# only. Loads and slews are repaired with the slow factor at both corners, because the
 # SRAMs' fast-corner slew limit of 0.38 ns came out over at sign-off where this extraction kept it.
 # The platform's wire table sets every via's resistance in kilohms, which the extraction then
 # reads as ohms (0.002 ohm for a Via1 cut), so the cuts get their resistance back from the
@@ -91,7 +91,7 @@ proc extract_corners {rules stem} {
   set nominal [open $stem.spef]
   set text [read $nominal]
   close $nominal
-  foreach {name scale} {max 1.12 min 0.88} {
+  foreach {name scale} [list max $::env(ECO_SLOW_CAPACITANCE) min $::env(ECO_FAST_CAPACITANCE)] {
     if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
       error "route_eco: no *C_UNIT 1 PF line in $stem.spef"
     }
