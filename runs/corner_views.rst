@@ -64,7 +64,7 @@ branch::
     make handoff
 
 The views took 27 s for all six, the three layout reports 67 s, each
-``view-timing`` 16 s, and each sign-off slack run about 70 s. Each view now
+``view-timing`` 16 s, and each sign-off slack run 55 to 75 s. Each view now
 opens like this::
 
     library (csirx_port_shift_fast) {
