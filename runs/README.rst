@@ -445,3 +445,13 @@ outside the macros and their keep-outs.
      - 0
      - 530,351
      - 0.435
+   * - `top_placement_legal <top_placement_legal.rst>`_, flow of 5d616b6 with whole strip rows, not kept
+     - top, release views of the partition
+     - global route, stopped on congestion
+     - +0.286 (after the tree)
+     - 0
+     - +0.207 (after the tree)
+     - 34,475
+     - not reached
+     - 512,508
+     - 0.420
