@@ -30,7 +30,7 @@ run_case() {
     FAST_LIB_FILES="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/lib/RM_IHPSG13_2P_64x32_c2_fast_1p32V_m55C.lib ${FAST_VIEW:-}" \
     CHECK_ODB=$work/case.odb CHECK_SPEF=$cases/case.spef CHECK_FINAL_SDC=$cases/func.sdc \
     CHECK_FUNC_SDC=$cases/func.sdc CHECK_SHIFT_SDC=$cases/shift.sdc CHECK_DRC_REPORT=$report CHECK_PENDING=$pending \
-    CHECK_WIRING_TCL=$wiring_check \
+    CHECK_WIRING_TCL=$wiring_check DONT_USE_CELLS="${DONT_USE:-sg13g2_lgcp_1}" \
     "$router" -exit -no_init -threads 2 flow/scripts/flow_checks.tcl > "$work/$name.log" 2>&1
   local code=$?
   local result=pass
@@ -53,8 +53,9 @@ run_case() {
 
 # EVERY CHECK FAILS
 : > "$work/pending.empty"
-run_case misses "$work/pending.empty" "$cases/route_drc.rpt" 1 \
+DONT_USE=sg13g2_inv_1 run_case misses "$work/pending.empty" "$cases/route_drc.rpt" 1 \
   '^FAIL csirx_port macros: 1 macros, [4-9] faults .*is R90, not R0.*off the pin grid' \
+  '^FAIL csirx_port dont-use cells: [1-9][0-9]* cells of 1 dont-use masters .*sg13g2_inv_1' \
   '^FAIL csirx_port macros: .*leaves the core' \
   '^FAIL csirx_port placement: [1-9][0-9]* faults' \
   '^FAIL csirx_port supplies: .* [1-9][0-9]* off their nets' \

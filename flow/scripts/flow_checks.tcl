@@ -255,6 +255,23 @@ if {[catch {check_placement -verbose} message]} {
 }
 item placement "placement" [llength $placement_faults] "[llength $placement_faults] faults[first 3 $placement_faults]"
 
+# DONT-USE CELLS
+# No cell of the level's dont-use list stands in the routed layout, but for the clock gate that the
+# RTL places behind its wrapper, as the floorplan leaves it (dont_use.tcl).
+if {![info exists ::env(DONT_USE_CELLS)] || [llength $::env(DONT_USE_CELLS)] == 0} {
+  error "flow_checks: no DONT_USE_CELLS"
+}
+set instantiated {sg13g2_slgcp_1}
+set dont_use_found {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $::env(DONT_USE_CELLS) $master] >= 0 && [lsearch -exact $instantiated $master] < 0} {
+    lappend dont_use_found "[$inst getName] $master"
+  }
+}
+item dont_use "dont-use cells" [llength $dont_use_found] \
+  "[llength $dont_use_found] cells of [llength $::env(DONT_USE_CELLS)] dont-use masters[first 3 $dont_use_found]"
+
 # SUPPLIES
 # Every power pin on VDD and every ground pin on VSS, the SRAMs' VDD!, VDDARRAY! and VSS! among
 # them.
