@@ -1089,13 +1089,13 @@ Floorplan
     +--------------+--+--------------+--+--------------+--+--------------+
     | port 0       |20| port 1       |  | port 2       |  | port 3       |
     |  result regs |  |              |  |              |  |              |
-    |  3 RAMs      |  |  777 um      |  |              |  |              |  1,179 um
+    |  3 RAMs      |  |  777 um      |  |              |  |              |  1,194 um
     |  FFT 0       |  |              |  |              |  |              |
     |  lane rx 0-3 |  |              |  |              |  |              |
     +--------------+--+--------------+--+--------------+--+--------------+
     south: PHY 0 to 3 pins in lane order; west: AXI, clocks, resets, scan
 
-- The die is 3,200 x 2,105.62 um (6.738 mm^2). The partitions sit in a row
+- The die is 3,200 x 2,120.74 um (6.786 mm^2). The partitions sit in a row
   on the south edge, each above its PHY, and the lane receivers and the
   packet logic line the south edge under their pins. Two rows run under the
   partitions for the PHY port buffers, each between its PHY pin and the
@@ -1107,10 +1107,12 @@ Floorplan
   south, into a pin channel of its own, eight rows deep, so that the
   stage-2 butterfly and its counter stand whole at its pins) and chirp RAM 1
   (mirrored, pins north). Nearly all logic lies south of the stack, so it
-  sits in the north part of the partition, with the result registers above
-  it at the north edge. The floorplan script counts the pin channel twice
-  in the stack's height, so the rows south of it are denser than those north
-  of it (68.8% and 31.6% placed, review finding C6).
+  sits in the north part of the partition, with six rows for the result
+  registers above it at the north edge. The rows outside the stack are
+  shared by the cell area on each side, less one row in the north, since
+  the placer puts part of chirp buffer 1 into the pin channel. Placed, the
+  rows south and north of the stack come out at 70.9% and 70.6%
+  (``make floorplan-check``, ``runs/port_floorplan_1_1.rst``).
 - The SRAMs obstruct Metal1 to Metal4 over their whole area, so every signal
   that passes the stack uses the two side gaps of about 35 um each, which are
   left free of rows. The ``res0_*`` pins sit on the east half of the north
@@ -1133,35 +1135,35 @@ Floorplan
    * - ``u_port<p>``
      - R0
      - 15.84 + 796.80 p
-     - 15.54 (to 1,194.72)
+     - 15.54 (to 1,209.84)
    * - S1, ``u_bank_set<2p>.u_ram0.u_sram``
      - R0
      - 12.00 + 796.80 p
-     - 1,375.92
+     - 1,391.04
    * - S2, ``u_bank_set<2p+1>.u_ram0.u_sram``
      - MX
      - 12.00 + 796.80 p
-     - 1,496.88
+     - 1,512.00
    * - S3, ``u_bank_set<2p+1>.u_ram1.u_sram``
      - R0
      - 12.00 + 796.80 p
-     - 1,723.68
+     - 1,738.80
    * - S4, ``u_bank_set<2p>.u_ram1.u_sram``
      - MX
      - 12.00 + 796.80 p
-     - 1,844.64 (to 1,963.42)
+     - 1,859.76 (to 1,978.54)
    * - in the partition, ``u_fft_array.u_chirp_buffer0.u_ram.u_sram``
      - R0
      - 36.96
-     - 710.64
+     - 759.78
    * - in the partition, ``u_fft_array.u_fft0.u_stage2_ram.u_sram``
      - R0
      - 36.96
-     - 892.08
+     - 941.22
    * - in the partition, ``u_fft_array.u_chirp_buffer1.u_ram.u_sram``
      - MX
      - 36.96
-     - 971.46 (to 1,108.43)
+     - 1,020.60 (to 1,157.57)
 
 - Channel 1 combines its writes in C1 from the edge-registered ``res1_*``
   (43 wires cross the lower pair) and never writes across a pair. Channel 0
@@ -1224,12 +1226,12 @@ specification asks for a starting utilization of 62% in the partitions.
 
 A full partition row is 772.32 x 3.78 um (2,919.37 um^2), and the stack with
 its keep-outs takes 103 rows. The synthesized partition (21,366 cells,
-375,408 um^2) at 62% asks for 605,497 um^2, 207.4 rows. We take 207 rows, so
-the core holds 310 rows (1,171.80 um) and the partition is 777 x 1,179.18 um
-with 3.78 um below the core and 3.60 um above it (``runs/port_outline.rst``).
-The frozen netlist of e791c3c has 381,340 um^2 of cells, which start at 63.1%
-of the same rows (``make utilization``, review finding C7). The outline was
-kept, since four more rows would change every layout for one point.
+375,408 um^2) at 62% asked for 605,497 um^2, 207.4 rows, and release 1.0
+took 207 rows (``runs/port_outline.rst``). The frozen netlist of e791c3c has
+381,340 um^2 of cells, which at 62% ask for 615,065 um^2, 210.7 rows. We take
+211 rows, so they start at 61.9%, the core holds 314 rows (1,186.92 um) and
+the partition is 777 x 1,194.30 um with 3.78 um below the core and 3.60 um
+above it (``make utilization``, ``runs/port_floorplan_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1237,27 +1239,27 @@ kept, since four more rows would change every layout for one point.
    * - Partition item
      - Area (mm^2)
      - Share of the rows
-   * - outline 777 x 1,179.18 um
-     - 0.916
+   * - outline 777 x 1,194.30 um
+     - 0.928
      -
-   * - core, 772.32 x 1,171.80 um (310 rows)
-     - 0.905
+   * - core, 772.32 x 1,186.92 um (314 rows)
+     - 0.917
      -
    * - SRAM stack with keep-outs, 103 rows
      - 0.301
      -
-   * - rows for standard cells, 207
-     - 0.604
+   * - rows for standard cells, 211
+     - 0.616
      -
-   * - synthesized cells, before scan
-     - 0.375
-     - 62.1%
+   * - synthesized cells of e791c3c, before scan
+     - 0.381
+     - 61.9%
    * - placed, with scan flops, port and repair buffers
-     - 0.430
-     - 71.1%
-   * - routed, with the clock trees and hold repair
-     - 0.459
-     - 76.0%
+     - 0.438
+     - 71.2%
+   * - routed, with the clock trees, clock balance and hold repair
+     - 0.483
+     - 78.3%
    * - two datapaths (four macros), synthesized before scan
      - 0.620
      - 103%
@@ -1287,10 +1289,10 @@ other 24 rows (90.72 um).
      - As built
    * - die
      - 3,260 x 2,120 um, 6.91 mm^2
-     - 3,200 x 2,105.62 um, 6.738 mm^2
+     - 3,200 x 2,120.74 um, 6.786 mm^2
    * - partitions, channels between them
      - 777 x 1,440 um, 40 um
-     - 777 x 1,179.18 um, 19.80 um
+     - 777 x 1,194.30 um, 19.80 um
    * - strip height
      - 680 um
      - 906.96 um
@@ -1311,7 +1313,7 @@ other 24 rows (90.72 um).
      - 0.451 mm^2 (37%), 0.522 mm^2 (43%)
 
 The plan's strip would have been about 90% full before its clock tree, which
-does not place or route. The die as built stays 0.26 mm^2 under the
+does not place or route. The die as built stays 0.21 mm^2 under the
 specification's 7 mm^2. The two rows of port buffers under the partitions
 cost 11.34 um of height (three rows, since the third falls to the
 partitions' keep-out).
@@ -1397,6 +1399,12 @@ is checked at the slow and fast corners.
 - The DSP subsystem balances its read port to the ``core_clk`` latency, and
   the top's tree starts from the partitions' latency in their timing views.
   There is no planned clock lead on the SRAMs.
+- The tree builder's skew bound is 0.12 ns in a partition, inside its 0.2 ns
+  share, and 0.25 ns at the top. The partition's tree nets that cross the
+  SRAM stack are routed round it, so the repair round after routing balances
+  the partition's core tree on the extraction: a leaf whose earliest sink
+  leads the latest sink by more than 0.12 ns gets a buffer in front of it
+  (``runs/port_floorplan_1_1.rst``).
 - The PPI changes 1.0 to 3.5 ns after its byte clock's rising edge at the pin.
   The 1.0 ns minimum must exceed insertion plus hold at the capture flops, so
   we aim at 1.0 ns of byte-clock insertion. Each extra 0.1 ns costs hold
