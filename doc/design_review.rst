@@ -487,9 +487,13 @@ commit b71c80c.
        the partition's latest sinks. The root also crosses, and chirp RAM 1
        is placed by its origin, not its clock pins.
      - low
-     - None in this release. The remaining crossings set the partition's
-       late tail, which stays within its share.
-     - ``runs/core_clk_skew.rst``, section Outcome.
+     - Release 1.1: the copy rule judges a load by its pin, so chirp RAM 1
+       counts on the side of its clock pins, and gives each far side its own
+       copy. Copies fed across the stack at every level were tried and put
+       the skew to 0.632 ns, so 15 to 17 loads stay on crossing nets, and the
+       repair round after routing balances the partition's leaves on the
+       extraction instead: 0.154 ns in each partition.
+     - ``runs/port_floorplan_1_1.rst``; ``make clock-targets``.
    * - C3
      - Flat timing takes ``u_axi_regs.address_held_q`` as the shift
        reference and sign-off ``u_bank_set1.data1_q[56]``. For
@@ -515,27 +519,29 @@ commit b71c80c.
        -0.004 ns at ``head_entry_q[6]/D``, 196 hold buffers, some on the
        3.0 ns bounded elastic-buffer read.
      - medium
-     - None in this release, because the constraints and the layout are
-       frozen for it. The fix is a hold cut at the scan flops' D pins in
-       the partition's shift constraints, with the top's guard in its pass.
-     - Open; the bounded read passes at sign-off (+0.441 ns worst setup).
+     - Release 1.1: the partition's shift constraints cut hold at every scan
+       flop's D pin. The shift pass pads 6 ends with 60 buffers, none at a
+       scan flop's D pin, and the top's pass keeps its guard.
+     - ``runs/shift_hold_cut.rst``; ``tests/scan_shift.sh``.
    * - C6
      - The floorplan script counts the channel twice in the stack height
        (453.29 um against 413.05 um), so the stack is not where the cells
        above and below have equal density: 68.8% south, 31.6% north.
      - low
-     - None in this release. The plan no longer claims equal density for
-       this layout (section Floorplan).
-     - ``runs/port_chirp_path.rst``.
+     - Release 1.1: the stack height is taken from the placed SRAMs and
+       gaps, and the stack stands where the rows south and north come out at
+       70.9% and 70.6%. The floorplan check fails where they differ by over
+       10 points.
+     - ``make floorplan-check``; ``runs/port_floorplan_1_1.rst``.
    * - C7
      - The frozen netlist's 381,340 um2 over the 207 rows start at 63.1%,
        not 62%, and the keep-out text did not give the 2 um back edge that
        the channel rows count on.
      - low
-     - The plan states 63.1% and the 2 um back-edge keep-out. Four more rows
-       (0.928 mm2, under the outline goal) would give 62%, and were not
-       taken in this release.
-     - ``make utilization`` (0.631), ``make floorplan-check``.
+     - Release 1.1: four more rows, 211 in all, start the frozen netlist at
+       61.9% (777 x 1,194.30 um, 0.928 mm2). The plan states the 2 um
+       back-edge keep-out.
+     - ``make utilization`` (0.619), ``make floorplan-check``.
 
 The review found the rest to hold: the channel is exactly eight rows between
 the 2 um back halo of chirp RAM 0 and the 10 um keep-out of the stage-2 RAM,
