@@ -1274,12 +1274,14 @@ so stages 3 to 8 of one datapath hold
 ``2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 1,952 bits, of which 190
 are bit-line heads with scan flops.
 
-The top's strip is sized by its wiring and not by its cells. The shorter
-partitions freed 260.82 um, exactly 69 rows of the top. We placed the top with
-0 to 69 of them kept in the strip, and the route estimate fell from 12,493 at
-none to 149 at 45, with no gain beyond (168 at 69). The strip keeps 45 rows,
-906.96 um from the partitions' top to the core's, and the die shrinks by the
-other 24 rows (90.72 um).
+The top's strip is sized by its wiring and not by its cells. The partitions
+of release 1.0, 260.82 um shorter than planned, freed exactly 69 rows of the
+top. We placed the top with 0 to 69 of them kept in the strip, and the route
+estimate fell from 12,493 at none to 149 at 45, with no gain beyond (168 at
+69). The strip keeps 45 rows, 906.96 um from the partitions' top to the
+core's. With the 1,194.30 um partitions of release 1.1 the freed height is
+245.70 um (65 rows), and the die shrinks by the other 20. The core then ends
+at 15.54 + 1,194.30 + 906.96 = 2,116.80 um and the die 3.94 um above it.
 
 .. list-table::
    :header-rows: 1
@@ -1377,7 +1379,11 @@ is checked at the slow and fast corners.
      - 0.7 ns
      - 0.2 ns inside a partition, 0.35 ns over the top's own registers and
        SRAMs and the offsets between the partitions' clock pins, 0.15 ns
-       margin (first split 0.35, 0.2 and 0.15; review finding C1)
+       margin (first split 0.35, 0.2 and 0.15; review finding C1). In
+       release 1.1 the top's own sinks span 0.435 ns at the slow corner, over
+       their share, and each partition 0.154 ns. The partitions' sinks lie
+       inside the top's span, so the block's skew is 0.451 ns (review
+       finding D4)
    * - byte-clock insertion
      - 2.7 ns
      - aim 1.0 ns, at most 2.0 ns at the capture and pointer registers for
@@ -1491,15 +1497,19 @@ files.
        own clock. ``+test=resets``, ``+test=reset_sweep`` and
        ``tests/reset_four_state.sh`` cover the resets at their minimum
        length.
-   * - ``shift``, partition
-     - ``set_false_path -hold`` to the same synchronizer first stages
-     - Proof: ``scan_en`` is held 1 by case analysis, so in shift the first
-       stage takes its scan input and its functional input is never
-       captured. ``tests/scan_shift.sh`` flushes a walking one and random
-       bits through every chain of the placed partition, these stages
-       included, and a captured functional input would change the bits that
-       come out. The byte trees clock about 0.9 ns before the core tree in
-       shift, so the unconditioned check would otherwise fail.
+   * - ``shift``, partition and flat block
+     - ``set_false_path -hold`` to the D pin of every scan flop
+       (``sg13g2_sdf*``), the synchronizer first stages among them
+     - Proof: ``scan_en`` is held 1 by case analysis, so in shift every scan
+       flop takes its scan input and its D input is never captured.
+       ``tests/scan_shift.sh`` flushes a walking one and random bits through
+       every chain of both placed levels, and a captured D input would change
+       the bits that come out. The scan inputs (SCD), the plain delay-line
+       flops, whose D pins are links of the chains, and the lockup latches
+       keep their hold checks. Without the cut the byte trees, which clock
+       about 0.9 ns before the core tree in shift, failed the first stages,
+       and the shift repair put 196 hold buffers on such D pins
+       (``runs/shift_hold_cut.rst``).
    * - ``shift``, top on the partitions' shift views
      - ``set_false_path -hold`` to the partitions' PPI and ``cfg_*`` pins,
        and through their ``sts_*``, ``res0_*`` and ``res1_*`` pins
