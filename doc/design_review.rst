@@ -548,3 +548,80 @@ the 2 um back halo of chirp RAM 0 and the 10 um keep-out of the stage-2 RAM,
 the partition keeps 207 rows, the pair gap and the top halo fit, insertion is
 at most 3.654 ns, and every PPI, ``cfg_*``, ``sts_*`` and ``res*`` bit that
 the hold cuts cover reaches only D pins of scan flops.
+
+Review of the release 1.1 changes
+---------------------------------
+
+The changes of release 1.1 were reviewed in the same way, from the
+requirements, the plan, the interface specification and the run records that
+the plan cites: the partition's 211 rows, the stack placed by density, the
+tree builder's bounds and the clock balance after routing, the shift hold cut
+at scan flop data inputs, the views and layout reports at each corner's own
+wires, and the dont-use list at every stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - D1
+     - Chirp buffer 1's registers stand in the eight-row pin channel
+       (y 899.64 to 929.88 um) while chirp RAM 1's pins face north at
+       1,157.57 um, so each data net climbs a side gap. That path is now the
+       partition's worst, ``u_chirp_buffer1.read_q[12]`` to ``A_DIN[25]``,
+       +0.155 ns against +0.441 ns for release 1.0's worst, and the channel is
+       the densest band (0.785).
+     - medium
+     - None in this release. The path meets setup at sign-off and in the
+       flat timing (+0.046 ns, thin). Keeping chirp buffer 1 north needs more
+       north rows and a region, which moves the stack and the tree again.
+     - Sign-off's slack check; ``make flat-timing``.
+   * - D2
+     - The corner factors scale capacitance only (1.12 and 0.88), while
+       sign-off's help speaks of max and min RC. The fast-corner hold margins
+       of the flat timing and the routed-layout checks are of the size of
+       the difference seen before (about 0.02 ns).
+     - medium
+     - Checked: sign-off's own corner extractions scale capacitance only
+       (``*C_UNIT 1.12 PF`` and ``0.88 PF``, ``*R_UNIT 1 OHM``), with the same
+       rules and cut resistances. The flow's extraction of the partition
+       holds 5.2% more capacitance than sign-off's (168.0 against 159.7 pF
+       over 28,429 nets), so its fast-corner hold reads slightly later. The
+       release's hold figures are sign-off's own.
+     - The whole sign-off runs (``runs/release_1_1.rst``).
+   * - D3
+     - The plan's exceptions table still listed only the cut to the
+       synchronizer first stages in shift, and said that the table holds all
+       exceptions. Review rows C5 to C7 were out of date.
+     - low
+     - The table now gives the cut at every scan flop's D pin with its proof,
+       and C2, C5, C6 and C7 are closed with their runs.
+     - ``tests/scan_shift.sh``; ``runs/shift_hold_cut.rst``.
+   * - D4
+     - The top's own sinks span more than their 0.35 ns share (0.368 ns in
+       the closure review, 0.435 ns in release 1.1 at the slow corner), so
+       the split cannot be met as written.
+     - low
+     - None. The plan states each region's span against its share. The
+       partitions' sinks lie inside the top's span, and the block's skew is
+       0.451 ns against the specification's 0.7 ns.
+     - ``make clock-targets``.
+   * - D5
+     - The plan's area text still said that the shorter partitions freed 69
+       rows and the die shrank by 24, the figures of release 1.0.
+     - low
+     - Restated for 1.1: 65 rows freed, 45 kept, the die shrinks by 20.
+     - ``make utilization``.
+
+The review found the rest to hold: 61.9% over 211 rows and the outline goals,
+the 103-row stack with 197 rows south, 8 in the channel and 6 north as the
+density report gives them, the boundary slack after the clock balance (hold
+into the partitions about +0.08 ns in shift at the fast corner), the shift cut
+reaching only scan flops with every SCD, delay-line D and lockup latch still
+timed, and the dont-use swap keeping function and pins. It noted that the
+clock balance judges a buffer's overshoot before the nets are routed again,
+and does not judge it again on the new extraction.
