@@ -47,3 +47,58 @@ ended the main rules and five of the six extra parts with no marker by
 03:10, and its last part was still running
 (``runs/release_1_0.rst``). The result of that part is therefore open
 for release 1.0.
+
+The NW.b1 markers of the wells part
+-----------------------------------
+
+The wells part of the main rules lists 4,128 markers of ``NW.b1`` (PWell
+width between NWell regions of different nets, at least 1.8 um) in every run
+at the top, which the command does not count. We read them from the release
+1.0 run (``build/drc_extra/run3/drc/wells.lyrdb``) and took the checked GDS
+apart in KLayout with the same wells command line on clipped windows.
+
+- Every marker lies inside one of the 16 bank SRAMs, 258 in each: strips
+  1.66 um wide and 73.34 um tall over the SRAM's bit-cell matrix (for
+  ``u_bank_set7.u_ram1.u_sram`` at (2402.4, 1723.68), y 1769.12 to
+  1842.46 um), at the 2.81 um column pitch. None lies at a top cell, a row, a
+  fill cell or a partition edge, and the nearest well outside the macro, the
+  matrix of the SRAM above, stands 2.18 um away.
+- The GDS that the command checks holds the kit's SRAMs as black boxes: of
+  the macro it keeps the marker layer, Metal4, the matrix NWell columns and
+  parts of Metal1 to Metal3, but no Activ, Cont, implant, lower vias, pins or
+  labels. The deck joins an NWell to a net only through an N+ tap (Activ,
+  Cont, metal), so each of the 260 matrix columns of an SRAM counts as a net
+  of its own, and each 1.66 um gap between two columns is flagged, 129 in
+  each matrix half.
+- In the kit's macro all 260 columns are one net, ``VDDARRAY!`` (64 labels),
+  by KLayout's net extraction with the deck's connect rules. In the flow's
+  merged GDS the top's grid joins all 64 ``VDDARRAY!`` and 68 ``VDD!`` pins of
+  the window's SRAM to the VDD straps and its 68 ``VSS!`` pins to the VSS
+  straps, as ``top_pdn.tcl`` and the DEF's VDD net say.
+
+.. list-table:: The wells command on windows round one SRAM
+   :header-rows: 1
+
+   * - Input
+     - NW.b1 markers
+   * - the checked GDS, one SRAM and 10 um round it
+     - 258
+   * - the same, with NWell and the boundary alone
+     - 258
+   * - the same, without the top's upper metals, vias, pins and labels
+     - 258
+   * - the same window of the flow's own GDS, the kit's SRAM in place
+     - 0
+   * - the kit's SRAM alone (deep, flat)
+     - 0, 0
+   * - the kit's SRAM without Cont (flat)
+     - 258
+   * - the whole die of the flow's GDS (release 1.0), 520 s
+     - 0, and no marker of any wells rule
+
+The markers are therefore a property of the black-box view of the kit's
+macro as the deck reads it, and not a fault of the layout. The top's power
+grid needs no change. In deep mode the deck under-reports floating wells in
+repeated subcells (5 markers against 258 flat on the same input), so the
+kit-alone result rests on the flat run. Only one of the 16 SRAMs was clipped,
+and no LVS was run for this. The scripts stayed in the build folder.
