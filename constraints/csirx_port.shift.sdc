@@ -35,9 +35,10 @@ set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
 
 # SCAN FLOP DATA INPUTS
 # scan_en is held at 1, so every scan flop takes its scan input and never its D input, whose hold
-# is cut. The elastic-buffer reads and the byte clock synchronizers, which have no hold relation in
-# the functional mode, then get no hold buffers in shift either. The scan shift simulation shows
-# that every chain shifts, and the scan inputs' hold stays timed.
+# from the registers is cut. The elastic-buffer reads and the byte clock synchronizers, which have
+# no hold relation in the functional mode, then get no hold buffers in shift either. The scan
+# shift simulation shows that every chain shifts. The scan inputs' hold stays timed, and so does
+# the hold from the ports, whose setup the tester budget times.
 set scan_flop_data {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
     lappend scan_flop_data [get_pins [get_full_name $cell]/D]
@@ -45,4 +46,4 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
 if {[llength $scan_flop_data] == 0} {
     error "csirx_port shift constraints: no scan flop found"
 }
-set_false_path -hold -to $scan_flop_data
+set_false_path -hold -from [all_registers] -to $scan_flop_data
