@@ -455,3 +455,23 @@ outside the macros and their keep-outs.
      - not reached
      - 512,508
      - 0.420
+   * - `port_floorplan_1_1 <port_floorplan_1_1.rst>`_, RTL of e791c3c, 211 rows, clock balance after routing
+     - partition, 1 datapath
+     - detailed route and repair rounds, sign-off
+     - +0.155
+     - 0
+     - +0.279
+     - not reported
+     - 0
+     - 482,594
+     - 0.783
+   * - same
+     - top, routed views of the same partition at each corner's wires
+     - detailed route and repair rounds, sign-off
+     - +0.223
+     - 0
+     - +0.215
+     - not reported
+     - 0
+     - 552,686
+     - 0.453

@@ -9,12 +9,18 @@ padded those ends: in release 1.0 it found 39 endpoints, the worst
 buffers, some of them on the 3.0 ns bounded read of the lane elastic buffers
 (review C5).
 
-The partition's shift constraints now cut the hold of the D pin of every scan
-flop (``constraints/csirx_port.shift.sdc``, section SCAN FLOP DATA INPUTS), as
-the flat constraints already did for the block. The cut finds its flops by
-query and stops the session if it finds none. The scan inputs (SCD), the plain
-flops of the delay lines, whose D pins are links of the chains, and the
-lockup latches keep their hold checks. The scan shift simulation
+The partition's shift constraints now cut the hold from every register to the
+D pin of every scan flop (``constraints/csirx_port.shift.sdc``, section SCAN
+FLOP DATA INPUTS), and the flat constraints cut the same for the block. The cut
+finds its flops by query and stops the session if it finds none. The scan
+inputs (SCD), the plain flops of the delay lines, whose D pins are links of
+the chains, the lockup latches and the paths from the ports keep their hold
+checks.
+
+The first form of the cut took every path to those D pins, the ports' too.
+Sign-off's constraint check then failed the partition (``constrained``,
+``port_hold``: 48 ports, ``cfg_*`` and the PPI among them, timed for setup in
+shift with their hold cut), so the cut starts at the registers. The scan shift simulation
 (``tests/scan_shift.sh``) shows every chain of both levels shifting on the
 routed layouts of release 1.1 (``runs/release_1_1.rst``), which is the proof
 that the D inputs capture nothing in shift. The top's shift pass keeps its
