@@ -280,6 +280,80 @@ if {[llength $chain] > 0} {
 puts [format "top_cts_repair: %d delay cells behind the AXI clock mux, AXI mean arrival %.3f ns against %.3f ns" \
   [llength $chain] [top_mean_arrival $axi_pins] $target]
 
+# CORE RESET SYNCHRONIZER
+# The core reset's release reaches every register of the top through about 45 buffers across the
+# strip, some 6 ns, and its synchronizer at the west end is clocked among the tree's latest sinks,
+# so every recovery path also loses the spread of the top's tree. On the routed layout its
+# recovery missed by 0.235 ns with 0.669 ns of removal margin. The synchronizer gets a leaf of
+# its own, a small buffer beside it, fed from the net that feeds its leaf buffer or from the
+# first net up the branch that clocks it 0.3 ns earlier. Its two stages move together. Moved one tree level up without a buffer of
+# its own (0.45 ns ahead, 0.6 ns once routed) it put the block's core_clk skew to 0.818 ns, over
+# the specification's 0.7 ns, since the synchronizer is a sink too.
+set sync_cells {}
+foreach cell [get_cells -hierarchical -filter "name =~ u_core_reset_sync.stage_q*" *] {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+    lappend sync_cells $cell
+  }
+}
+if {[llength $sync_cells] != 2} {
+  error "top_cts_repair: [llength $sync_cells] core reset synchronizer stages, not 2"
+}
+set sync_clock [get_full_name [lindex $sync_cells 0]]/CLK
+set before [get_property [get_pins $sync_clock] arrival_max_rise]
+set sync_iterms [lmap cell $sync_cells {[sta::sta_to_db_inst $cell] findITerm CLK}]
+set leaf ""
+foreach iterm [[[lindex $sync_iterms 0] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf [$iterm getInst]
+  }
+}
+if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} {
+  error "top_cts_repair: the core reset synchronizer's clock comes from no tree buffer"
+}
+set feed [[$leaf findITerm A] getNet]
+set feed_loads [llength [lsearch -all [lmap iterm [$feed getITerms] {$iterm isInputSignal}] 1]]
+if {$feed_loads >= 8} {
+  error "top_cts_repair: [$feed getName] has no room for the core reset synchronizer's leaf"
+}
+lassign [[[lindex $sync_iterms 0] getInst] getLocation] sync_x sync_y
+set sync_leaf [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $sync_clock] \
+  -location [list [ord::dbu_to_microns $sync_x] [ord::dbu_to_microns $sync_y]] \
+  -buffer_name core_reset_sync_clock -net_name core_reset_sync_clock]]
+[$sync_leaf findITerm A] disconnect
+[$sync_leaf findITerm A] connect $feed
+set second [lindex $sync_iterms 1]
+$second disconnect
+$second connect [[$sync_leaf findITerm X] getNet]
+detailed_placement
+estimate_parasitics -placement
+
+# The leaf's input climbs the branch, a level at a time, until the synchronizer leads by 0.3 ns.
+for {set level 1} {$level <= 4} {incr level} {
+  if {[get_property [get_pins $sync_clock] arrival_max_rise] <= $before - 0.3} {
+    break
+  }
+  set driver ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    break
+  }
+  set upper [[$driver findITerm A] getNet]
+  if {[llength [lsearch -all [lmap iterm [$upper getITerms] {$iterm isInputSignal}] 1]] >= 8} {
+    break
+  }
+  [$sync_leaf findITerm A] disconnect
+  [$sync_leaf findITerm A] connect $upper
+  set feed $upper
+  estimate_parasitics -placement
+}
+set_dont_touch [get_cells [$sync_leaf getName]]
+puts [format "top_cts_repair: core reset synchronizer on its own leaf from %s, clock at %.3f ns (was %.3f)" \
+  [$feed getName] [get_property [get_pins $sync_clock] arrival_max_rise] $before]
+
 # PHY NETS
 # Each PHY pin meets its port buffer in the rows under the partitions, a few um away, and repair
 # leaves those nets alone.
