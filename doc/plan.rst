@@ -1499,15 +1499,17 @@ files.
        length.
    * - ``shift``, partition and flat block
      - ``set_false_path -hold`` from every register to the D pin of every
-       scan flop (``sg13g2_sdf*``), the synchronizer first stages among them
+       scan flop (``sg13g2_sdf*``), the synchronizer first stages among them;
+       in the flat block from the ports too, as the top cuts them at the
+       partitions' pins
      - Proof: ``scan_en`` is held 1 by case analysis, so in shift every scan
        flop takes its scan input and its D input is never captured.
        ``tests/scan_shift.sh`` flushes a walking one and random bits through
        every chain of both placed levels, and a captured D input would change
        the bits that come out. The scan inputs (SCD), the plain delay-line
-       flops, whose D pins are links of the chains, the lockup latches and
-       the paths from the ports, whose setup the tester budget times, keep
-       their hold checks. Without the cut the byte trees, which clock
+       flops, whose D pins are links of the chains, and the lockup latches
+       keep their hold checks, and so do the partition's own ports, whose
+       setup its tester budget times. Without the cut the byte trees, which clock
        about 0.9 ns before the core tree in shift, failed the first stages,
        and the shift repair put 196 hold buffers on such D pins
        (``runs/shift_hold_cut.rst``).

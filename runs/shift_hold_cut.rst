@@ -11,10 +11,11 @@ buffers, some of them on the 3.0 ns bounded read of the lane elastic buffers
 
 The partition's shift constraints now cut the hold from every register to the
 D pin of every scan flop (``constraints/csirx_port.shift.sdc``, section SCAN
-FLOP DATA INPUTS), and the flat constraints cut the same for the block. The cut
+FLOP DATA INPUTS), and the flat constraints cut every path to those pins in the
+block, as the top's own shift constraints cut them at the partition pins. The cut
 finds its flops by query and stops the session if it finds none. The scan
 inputs (SCD), the plain flops of the delay lines, whose D pins are links of
-the chains, the lockup latches and the paths from the ports keep their hold
+the chains, the lockup latches and the partition's own ports keep their hold
 checks.
 
 The first form of the cut took every path to those D pins, the ports' too.

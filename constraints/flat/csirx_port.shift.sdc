@@ -18,9 +18,10 @@ foreach copy [lmap cell [get_cells -filter "ref_name == csirx_port" *] {get_full
 # SCAN FLOP DATA INPUTS
 # scan_en is held at 1, so every scan flop of the block takes its scan input and never its D
 # input. The flat block mixes the partitions' shift trees with the top's, and D pins that capture
-# nothing then show hold misses. The hold from the registers to the D pins of every scan flop is
-# cut here, as the partition's own shift constraints cut it inside the partition, and the scan
-# shift simulation shows that every chain shifts. The ports keep their hold.
+# nothing then show hold misses. The hold of the D pins of every scan flop is cut here, the paths
+# from the top's ports and the partitions' pins too, as the top's own shift constraints cut them
+# at the partition pins, and the scan shift simulation shows that every chain shifts. The
+# partition's own constraints keep its ports' hold, which its tester budget times.
 set scan_flop_data {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
     lappend scan_flop_data [get_pins [get_full_name $cell]/D]
@@ -28,4 +29,4 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] {
 if {[llength $scan_flop_data] == 0} {
     error "flat constraints: no scan flop found"
 }
-set_false_path -hold -from [all_registers] -to $scan_flop_data
+set_false_path -hold -to $scan_flop_data
