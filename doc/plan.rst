@@ -1258,8 +1258,8 @@ above it (``make utilization``, ``runs/port_floorplan_1_1.rst``).
      - 0.438
      - 71.2%
    * - routed, with the clock trees, clock balance and hold repair
-     - 0.483
-     - 78.3%
+     - 0.481
+     - 78.1%
    * - two datapaths (four macros), synthesized before scan
      - 0.620
      - 103%

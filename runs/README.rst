@@ -458,13 +458,13 @@ outside the macros and their keep-outs.
    * - `port_floorplan_1_1 <port_floorplan_1_1.rst>`_, RTL of e791c3c, 211 rows, clock balance after routing
      - partition, 1 datapath
      - detailed route and repair rounds, sign-off
-     - +0.155
+     - +0.074
      - 0
-     - +0.279
+     - +0.175
      - not reported
      - 0
-     - 482,594
-     - 0.783
+     - 481,342
+     - 0.781
    * - same
      - top, routed views of the same partition at each corner's wires
      - detailed route and repair rounds, sign-off

@@ -44,8 +44,8 @@ only the top's layout changes.
      - 0
 
 The floorplan gave 1,437 ``inv_1`` and 324 ``buf_1`` of the synthesized top
-the next size (``2_1_floorplan.log``). The top's routed cell area is 552,686
-um^2 against 528,615 um^2 in release 1.0, 4.6% more, which also holds the
+the next size (``2_1_floorplan.log``). The top's routed cell area is 545,028
+um^2 against 528,615 um^2 in release 1.0, 3.1% more, which also holds the
 other changes of release 1.1. ``make flow-checks-port flow-checks-top``
 report::
 

@@ -25,7 +25,7 @@ keep-outs take 103 and 211 are left. The synthesized cells start at
 
    381{,}340 / (211 \times 772.32 \times 3.78) = 0.619
 
-``make utilization`` reports 0.619 at the start, 0.712 placed and 0.783
+``make utilization`` reports 0.619 at the start, 0.712 placed and 0.781
 routed. The top's outline grows by the same 15.12 um to 3,200 x 2,120.74 um
 (6.786 mm^2, goal 6,808,000 um^2, limit 7 mm^2).
 
@@ -90,7 +90,7 @@ core tree on the extraction first (``flow/scripts/clock_balance.tcl``): every
 leaf whose earliest sink leads the partition's latest sink by more than
 0.12 ns gets a ``sg13g2_buf_4`` in front of it, and a buffer that would put
 its leaf behind the latest sink comes out again. Two passes, each routed and
-extracted again, kept 124 and 161 buffers. Balancing on the global routes
+extracted again, kept 124 and 272 buffers on the release layout. Balancing on the global routes
 instead was tried and dropped, because the incremental routes moved the
 latest sink after each pass.
 
@@ -121,6 +121,15 @@ latest sink after each pass.
      - 0.297
      - 0.252
      - 0.176
+   * - the same, shift hold cut from the registers (release 1.1)
+     - 0.297
+     - 0.252
+     - 0.142
+
+On the release layout ``make clock-targets``, at each corner's own wires,
+gives 0.150 ns in each partition at the slow corner and 0.128 ns at the fast
+one, against 0.181 ns and 0.093 ns for release 1.0 on the same extraction
+(``runs/corner_views.rst``).
 
 Results
 -------
@@ -131,29 +140,27 @@ Results
    * - Figure
      - 1.0
      - 1.1
-   * - cells / cell area (um^2), routed
+   * - cells / cell area (um^2), routed, without fill and taps
      - 27,585 / 474,714
-     - 28,292 / 482,594
+     - 28,084 / 481,342
    * - sign-off setup, worst (ns)
      - +0.441
-     - +0.155
+     - +0.074
    * - sign-off hold, worst (ns)
      - +0.060
-     - +0.085
-   * - core_clk port skew at the slow corner (ns, sign-off)
-     - not recorded
-     - 0.097
+     - +0.047
    * - bounded elastic-buffer read, slow / fast (ns, flow extraction)
      - +0.491 / +1.966
      - +0.891 / +2.141
 
-The worst setup path is now ``u_chirp_buffer1.read_q[12]`` to the
-``A_DIN[25]`` pin of chirp RAM 1, +0.155 ns, whose registers the placer puts in
-the pin channel, south of the RAM, while its pins face north. The release
-1.0 worst path, the bounded elastic-buffer read, gained 0.4 ns with the shift
-hold cut (``runs/shift_hold_cut.rst``). The clock balance moves about 285
-leaves by 0.13 ns, and the functional repair round after it put 269 hold
-buffers on 27 ends, against 64 on 5 in release 1.0.
+The worst setup path is now ``u_chirp_buffer1.read_q[0]`` to the
+``A_DIN[11]`` pin of chirp RAM 1, +0.074 ns at sign-off and +0.007 ns in the
+flat timing, through 17 cells of logic that the placer puts in the pin
+channel, south of the RAM, while its pins face north (review finding D1). Its
+first cell, the register itself, drives 0.198 pF with a 1.25 ns slew. The
+release 1.0 worst path, the bounded elastic-buffer read, gained 0.4 ns with
+the shift hold cut (``runs/shift_hold_cut.rst``). The clock balance moves
+about 400 leaves by 0.13 ns.
 
 Not run here: the whole sign-off run, DRC and LVS, which the release run
 makes.

@@ -39,22 +39,22 @@ corners.
      - 1.1
    * - ends that miss the hold margin
      - 39
-     - 6
+     - 7
    * - hold buffers inserted
      - 196
-     - 60
+     - 83
    * - area added by the pass
      - +0.2%
      - +0.1%
    * - kind of ends padded
      - D of scan flops, SCD, delay-line D
-     - SCD and delay-line D only
+     - SCD, delay-line D, D from the partition's ports
    * - worst bounded elastic-buffer read, slow / fast (ns)
      - +0.491 / +1.966
      - +0.891 / +2.141
-   * - sign-off hold in shift, slow / fast (ns)
-     - +0.254 / +0.060
-     - +0.267 / +0.085
+   * - sign-off hold in shift, worst of the corners (ns)
+     - +0.060
+     - see ``runs/release_1_1.rst``
 
 The bounded read's gain also holds the other changes of release 1.1 to the
 partition (``runs/port_floorplan_1_1.rst``), and was not separated from them.

@@ -1,18 +1,18 @@
 name,figure,value
 csirx_port,bench_port_samples_per_kcycle,500
-csirx_port,cell_area_um2,480103
-csirx_port,core_area_um2,905005
-csirx_port,die_area_um2,916223
-csirx_port,excepted_endpoints,5432
+csirx_port,cell_area_um2,481462
+csirx_port,core_area_um2,916682
+csirx_port,die_area_um2,927971
+csirx_port,excepted_endpoints,7942
 csirx_port,exceptions,13
-csirx_port,hold_slack_ns,0.060413
+csirx_port,hold_slack_ns,0.047412
 csirx_port,max_delays_ns,3
 csirx_port,period_ns,6.666
-csirx_port,power_mw,37.4994
-csirx_port,setup_slack_ns,0.441144
+csirx_port,power_mw,39.5904
+csirx_port,setup_slack_ns,0.074026
 csirx_port,synth_cells,21839
 csirx_port,timed_endpoints,18324
-csirx_port,wire_length_um,1.0285e+06
+csirx_port,wire_length_um,1.03603e+06
 evreux_csirx,bench_port_samples_per_kcycle,500
 evreux_csirx,cell_area_um2,530351
 evreux_csirx,core_area_um2,6.70254e+06
