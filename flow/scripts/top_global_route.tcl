@@ -7,9 +7,10 @@ source [file join [file dirname [info script]] slow_rc.tcl]
 
 # PARTITION INPUT DIODES
 # The top's wires into a partition end at gates that the top only knows from the view. Each input
-# pin gets an antenna diode in the first row above it, so that no top wire relies on the view's
-# antenna figures. The lane pins are left out, because their port buffers stand a few um below
-# them.
+# pin gets an antenna diode in the nearest row, so that no top wire relies on the view's antenna
+# figures. The lane pins get one too: their port buffers are meant to stand a few um below them,
+# but one was legalized 680 um off its pin, and the 680 um of Metal3 to the pin broke the antenna
+# rule at sign-off (ratio 267 against 200).
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [$block getInsts] {
@@ -18,8 +19,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
-        [string match lane* [[$iterm getMTerm] getName]]} {
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$iterm getBBox]
