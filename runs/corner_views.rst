@@ -310,3 +310,17 @@ Not checked
   corners, and ``slow_rc.tcl`` keeps its own 1.12 for the wire estimates.
 - The factors are taken as sign-off's. We did not compare the scaled SPEFs
   with sign-off's own parasitics.
+
+Release 1.1
+-----------
+
+Release 1.1 builds the top on these views, and its route stages with the
+factors of ``flow/corners.mk`` (``runs/release_1_1.rst``). Sign-off's own
+corner extractions scale capacitance only, as the project does: their headers
+read ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF`` with ``*R_UNIT 1 OHM``, with
+the kit's rules and the LEF's cut resistances. The flow's extraction of the
+1.1 partition holds 168.0 pF over its 28,429 nets against 159.7 pF in
+sign-off's typical extraction, 5.2% more, so the flat timing and the views
+read the wires a little slower than sign-off does (review finding D2). The
+stage reports and the routed-layout checks still read the nominal extraction
+at both corners.
