@@ -468,10 +468,10 @@ outside the macros and their keep-outs.
    * - same
      - top, routed views of the same partition at each corner's wires
      - detailed route and repair rounds, sign-off
-     - +0.223
+     - +0.061
      - 0
-     - +0.215
+     - +0.271
      - not reported
      - 0
-     - 552,686
-     - 0.453
+     - 549,123
+     - 0.450

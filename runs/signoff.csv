@@ -14,16 +14,16 @@ csirx_port,synth_cells,21839
 csirx_port,timed_endpoints,18324
 csirx_port,wire_length_um,1.03603e+06
 evreux_csirx,bench_port_samples_per_kcycle,500
-evreux_csirx,cell_area_um2,530351
-evreux_csirx,core_area_um2,6.70254e+06
-evreux_csirx,die_area_um2,6.73798e+06
+evreux_csirx,cell_area_um2,550772
+evreux_csirx,core_area_um2,6.75085e+06
+evreux_csirx,die_area_um2,6.78637e+06
 evreux_csirx,excepted_endpoints,9567
 evreux_csirx,exceptions,8
-evreux_csirx,hold_slack_ns,0.065179
+evreux_csirx,hold_slack_ns,0.061065
 evreux_csirx,max_delays_ns,3
 evreux_csirx,period_ns,6.666
-evreux_csirx,power_mw,176.546
-evreux_csirx,setup_slack_ns,0.285707
-evreux_csirx,synth_cells,12100
+evreux_csirx,power_mw,186.098
+evreux_csirx,setup_slack_ns,0.060576
+evreux_csirx,synth_cells,12092
 evreux_csirx,timed_endpoints,32348
-evreux_csirx,wire_length_um,3.70487e+06
+evreux_csirx,wire_length_um,3.87003e+06
