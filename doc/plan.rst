@@ -1411,6 +1411,12 @@ is checked at the slow and fast corners.
   the partition's core tree on the extraction: a leaf whose earliest sink
   leads the latest sink by more than 0.12 ns gets a buffer in front of it
   (``runs/port_floorplan_1_1.rst``).
+- The core reset's release crosses the strip through some 45 buffers, about
+  6 ns. The two stages of the top's core reset synchronizer therefore have a
+  leaf buffer of their own, fed from the first net up their branch that
+  clocks them 0.3 ns earlier, so that the recovery paths into the bank sets
+  do not lose the top tree's spread. They are the block's earliest
+  ``core_clk`` sinks.
 - The PPI changes 1.0 to 3.5 ns after its byte clock's rising edge at the pin.
   The 1.0 ns minimum must exceed insertion plus hold at the capture flops, so
   we aim at 1.0 ns of byte-clock insertion. Each extra 0.1 ns costs hold
