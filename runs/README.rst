@@ -475,3 +475,23 @@ outside the macros and their keep-outs.
      - 0
      - 549,123
      - 0.450
+   * - `release_1_1 <release_1_1.rst>`_, clean checkout of 8daed9e
+     - partition, 1 datapath
+     - detailed route and repair rounds, sign-off
+     - +0.074
+     - 0
+     - +0.175
+     - not reported
+     - 0
+     - 481,462
+     - 0.781
+   * - same
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off
+     - +0.061
+     - 0
+     - +0.271
+     - not reported
+     - 0
+     - 550,772
+     - 0.450
