@@ -102,3 +102,87 @@ grid needs no change. In deep mode the deck under-reports floating wells in
 repeated subcells (5 markers against 258 flat on the same input), so the
 kit-alone result rests on the flat run. Only one of the 16 SRAMs was clipped,
 and no LVS was run for this. The scripts stayed in the build folder.
+
+On the release 1.1 layout
+-------------------------
+
+The rules ran on the release 1.1 layout (the top's DEF and GDS of the main
+checkout's build, byte for byte those of the clean release build of 8daed9e)
+with the same configuration copy, ``extra_rules = true`` and ``patience = 6``::
+
+    signoff run build/drc_extra11/evreux_csirx.toml -j 4 --only drc --out build/drc_extra11/run4
+
+Three earlier starts on layouts that the 1.1 work then replaced were stopped
+when their layout changed, and are not counted. Run 4 started at 08:08:41;
+the command prepared the checked GDS for 4 min 44 s and then ran the parts
+four at a time. The top's whole sign-off run with ``--record`` ran beside it
+until 08:34, and from 08:34 the clean release build, the CI trial and then the
+release-bar runs, so the machine was shared for most of its time.
+
+.. list-table:: Parts of the kit's deck at the release 1.1 top
+   :header-rows: 1
+
+   * - Part
+     - Started
+     - Ended
+     - Markers
+   * - extra rules, part 2
+     - 08:13:25
+     - 08:20:05
+     - 0
+   * - extra rules, part 1
+     - 08:13:25
+     - 08:24:10
+     - 0
+   * - extra rules, part 3
+     - 08:20:06
+     - 08:26:49
+     - 0
+   * - extra rules, part 5
+     - 08:24:11
+     - 08:28:58
+     - 3 ``M4.d`` (Metal4 area under 0.144 um2)
+   * - wells (main rules)
+     - 08:26:50
+     - 08:31:15
+     - 4,128 ``NW.b1``, not counted by the command
+   * - front end (main rules)
+     - 08:28:58
+     - 08:32:14
+     - 0
+   * - back end (main rules)
+     - 08:31:17
+     - 08:35:52
+     - 0
+   * - extra rules, part 0
+     - 08:13:25
+     - 09:50:12
+     - 0
+   * - extra rules, part 4
+     - 08:13:25
+     - 10:14:43
+     - 0
+
+The run ended at 10:14:45 after 126 min, with every part finished::
+
+    PASS  drc          3 of 3 items passed, 7563 s
+            note: black boxes, not checked inside: csirx_port (passed in build/signoff/csirx_port/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+
+The 4,128 ``NW.b1`` markers lie where they lay on the release 1.0 layout,
+258 in each of the 16 bank SRAMs (section above).
+
+The three ``M4.d`` markers are Metal4 patches of 0.2 x 0.52 um (0.104 um2)
+inside ``u_port2`` and ``u_port3``, about 1.5 um below their north edge, at
+(2181.69, 1207.965), (2736.545, 1208.805) and (2732.81, 1208.66). Each is a
+patch that the partition's router put on a via stack of a north pin net
+(``res1_data[26]`` at partition x 572.35 um, and two nets at x 330.405 and
+326.67 um): ``RECT ( -100 45 100 565 )`` on Metal4 with a Via3 and a Via4
+on it. The partition's own whole run of the release passes the same rules on
+the same shapes, where the patch and the vias' Metal4 enclosures form one
+shape of more than the minimum area. We take the markers to come from the
+black-box view of the partition in the top's check, as the wells markers come
+from that of the SRAMs, but we did not take the checked GDS apart round these
+three points to show it. The command does not count them either: all three lie
+inside the partitions' outline, and its verdict is a pass. Release 1.0's
+layout gave no ``M4.d`` marker.
