@@ -88,7 +88,10 @@ $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/grt.sha
 grt-port: $(PORT_RESULTS)/5_1_grt.def
 
 # The repair round on the routed wires runs first for hold in shift, which no earlier stage of the
-# partition repairs, and then in the functional mode.
+# partition repairs, and then in the functional mode. PORT_CLOCK_BALANCE = 1 lets the functional
+# pass balance the core tree's leaves on the extraction first (clock_balance.tcl), which release
+# 1.1 needed. Since the tree is split by the parts of the SRAM stack it is off.
+PORT_CLOCK_BALANCE := 0
 $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha
 	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(PORT_REPORTS)/5_4_eco_drc.rpt $(PORT_REPORTS)/5_4_eco_balance_drc.rpt $(PORT_REPORTS)/5_5_eco_shift_drc.rpt
@@ -96,7 +99,7 @@ $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sh
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) $(ECO_CORNERS) RUN_LOG_NAME_STEM=5_5_eco_shift \
 		ECO_SHIFT_SDC=$(abspath $(PORT_SHIFT_SDC))
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) $(ECO_CORNERS) RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_CLOCK_BALANCE=1
+		ECO_CLOCK_BALANCE=$(PORT_CLOCK_BALANCE)
 	$(route_drc_check) || { rm $@; exit 1; }
 
 route-port: $(PORT_RESULTS)/5_route.def
@@ -105,7 +108,7 @@ route-port: $(PORT_RESULTS)/5_route.def
 ECO_CORNERS = ECO_SLOW_CAPACITANCE=$(CAPACITANCE_FACTOR_slow) ECO_FAST_CAPACITANCE=$(CAPACITANCE_FACTOR_fast)
 
 # The router leaves its report empty when no violation is left.
-route_drc_check = for report in 5_route_drc.rpt 5_4_eco_balance_drc.rpt 5_4_eco_drc.rpt 5_5_eco_shift_drc.rpt; do \
+route_drc_check = for report in 5_route_drc.rpt $(if $(filter 1,$(PORT_CLOCK_BALANCE)),5_4_eco_balance_drc.rpt) 5_4_eco_drc.rpt 5_5_eco_shift_drc.rpt; do \
 	test -f $(PORT_REPORTS)/$$report || { echo "no router report $$report"; exit 1; }; \
 	test ! -s $(PORT_REPORTS)/$$report || \
 	{ echo "router DRC violations in $$report: $$(grep -c '^violation type' $(PORT_REPORTS)/$$report)"; exit 1; }; \

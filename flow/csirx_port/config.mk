@@ -46,8 +46,11 @@ export PDN_TCL = $(FLOW_DIR)/scripts/port_pdn.tcl
 # Target density follows the netlist: 15% of the room left above its own density.
 export PLACE_DENSITY_LB_ADDON = 0.15
 
-# Timing-driven placement removes buffers, the scan enable tree among them, so it stays off.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement. Without it the placer drew FFT 0's stages 7 and 8 into the channel,
+# towards the result registers, and left the paths from stage 6 across the stack (-0.044 ns at
+# sign-off). The scan enable still gets its buffer tree from the repairs, which sign-off's fanout
+# and slew limits hold in both modes.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Every setup repair after the floorplan keeps 0.2 ns in hand. The incremental global routes

@@ -103,19 +103,28 @@ proc check_orient {inst orient why} {
 }
 
 if {$level eq "csirx_port"} {
-  # The stack from south to north, pins facing the FFT that each RAM serves.
+  # The stack from south to north, pins facing the logic that each RAM serves. With two
+  # datapaths the delay RAMs stand back to back between the chirp RAMs. At one datapath the delay
+  # RAM stands on chirp RAM 0's back and faces the channel, and chirp RAM 1 faces it from above.
+  if {[macro_named $macros {u_fft1[./]u_stage2_ram[./]u_sram$}] ne ""} {
+    set planned {
+      {u_chirp_buffer0[./]u_ram[./]u_sram$}   R0 "pins south onto FFT 0"
+      {u_fft0[./]u_stage2_ram[./]u_sram$}     R0 "pins south into the channel"
+      {u_fft1[./]u_stage2_ram[./]u_sram$}     MX "pins north into the channel"
+      {u_chirp_buffer1[./]u_ram[./]u_sram$}   MX "pins north onto FFT 1"
+    }
+  } else {
+    pass "no second FFT datapath, so no delay RAM 1"
+    set planned {
+      {u_chirp_buffer0[./]u_ram[./]u_sram$}   R0 "pins south onto FFT 0"
+      {u_fft0[./]u_stage2_ram[./]u_sram$}     MX "pins north into the channel"
+      {u_chirp_buffer1[./]u_ram[./]u_sram$}   R0 "pins south into the channel"
+    }
+  }
   set stack {}
-  foreach {pattern orient why} {
-    {u_chirp_buffer0[./]u_ram[./]u_sram$}   R0 "pins south onto FFT 0"
-    {u_fft0[./]u_stage2_ram[./]u_sram$}     R0 "pins south into the channel"
-    {u_fft1[./]u_stage2_ram[./]u_sram$}     MX "pins north into the channel"
-    {u_chirp_buffer1[./]u_ram[./]u_sram$}   MX "pins north onto FFT 1"
-  } {
+  foreach {pattern orient why} $planned {
     set inst [macro_named $macros $pattern]
-    if {$inst eq "" && [string match *u_fft1* $pattern]} {
-      pass "no second FFT datapath, so no delay RAM 1"
-      continue
-    } elseif {$inst eq ""} {
+    if {$inst eq ""} {
       fail "no macro matches $pattern"
       continue
     }
@@ -249,8 +258,10 @@ if {$utilization > $max_utilization} {
 }
 
 # DENSITY ACROSS THE STACK
-# The partition's SRAM stack stands where the cells south and north of it come out at about the
-# same density: within 10 points of each other. The gaps between SRAMs are reported alone.
+# The partition's rows are shared out between the logic south of the SRAM stack and that in the
+# channel and north of it. The placer draws logic from both sides into the channel, up to about
+# its target density, and the north keeps rows for the pins' wires, so a band may come out
+# sparser than the south but not more than 15 points denser.
 if {$level eq "csirx_port"} {
   set spans {}
   foreach inst [$block getInsts] {
@@ -288,13 +299,21 @@ if {$level eq "csirx_port"} {
         [dict get $density $band] $band_cells $band_rows]
     }
   }
-  if {![dict exists $density south] || ![dict exists $density north]} {
-    fail "density: no rows south or north of the SRAM stack"
-  } elseif {abs([dict get $density south] - [dict get $density north]) > 0.10} {
-    fail [format "density south %.3f and north %.3f of the SRAM stack differ by over 0.10" \
-      [dict get $density south] [dict get $density north]]
+  if {![dict exists $density south] || [dict size $density] < 2} {
+    fail "density: no rows south of the SRAM stack or none beyond it"
   } else {
-    pass [format "density south %.3f and north %.3f of the SRAM stack" [dict get $density south] [dict get $density north]]
+    foreach band [dict keys $density] {
+      if {$band eq "south"} {
+        continue
+      }
+      set excess [expr {[dict get $density $band] - [dict get $density south]}]
+      set figures [format "density south %.3f and %s %.3f of the SRAM stack" [dict get $density south] $band [dict get $density $band]]
+      if {$excess > 0.15} {
+        fail "$figures: $band denser by over 0.15"
+      } else {
+        pass $figures
+      }
+    }
   }
 }
 

@@ -9,7 +9,7 @@ set halo 10.0                           ;# in front of SRAM pins and at the SRAM
 set back_halo 2.0                       ;# at an SRAM's back edge, which has no pins
 # The placer builds the stage-2 butterfly and its counter in the pin channel, at the delay RAM's
 # pins. Five rows left part of them under chirp RAM 0, wired round the stack, so it takes eight.
-set channel_rows 8                      ;# rows between a chirp RAM and the pins of its delay RAM
+set delay_channel_rows 8                ;# rows in front of a delay RAM's pins, two datapaths
 
 source [file join [file dirname [info script]] rows.tcl]
 
@@ -31,9 +31,11 @@ proc snap_up {value origin step} {
 }
 
 # MACROS
-# Chirp RAM v feeds FFT v, and its delay RAM sits behind it. The stack reads, from south to
-# north: chirp RAM 0, delay RAM 0, delay RAM 1, chirp RAM 1, with every pin edge facing logic.
-# At one datapath there is no delay RAM 1, and chirp RAM 1 stands back to back with delay RAM 0.
+# Chirp RAM v feeds FFT v, and its delay RAM sits behind it. With two datapaths the stack reads,
+# from south to north: chirp RAM 0, delay RAM 0, delay RAM 1, chirp RAM 1, with every pin edge
+# facing logic. At one datapath chirp RAM 1 feeds FFT 0 too, and its buffer's logic belongs with
+# FFT 0's stage 2, so the stack reads chirp RAM 0, delay RAM 0 mirrored onto its back, a channel,
+# and chirp RAM 1 facing down into the channel with its back to the north edge.
 set chirp_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set delay_master RM_IHPSG13_2P_64x32_c2
 set chirp0 [find_macro $block $chirp_master {u_chirp_buffer0[./]u_ram[./]u_sram$}]
@@ -46,56 +48,99 @@ foreach {name inst} [list "chirp RAM 0" $chirp0 "chirp RAM 1" $chirp1 "delay RAM
   }
 }
 
-# STACK HEIGHT
-# Pin edges keep a full halo, back edges a small one: the two delay RAMs stand back to back, and
-# each chirp RAM turns its back to the channel in front of its delay RAM's pins. Each entry of the
-# stack is an SRAM, its orientation and its gap to the SRAM below it.
-set macro_width [ord::dbu_to_microns [[$chirp0 getMaster] getWidth]]
-set channel [expr {$channel_rows * $row_height}]
-set front_gap [expr {$back_halo + $channel + $halo}]
-set placement [list $chirp0 R0 0 $delay0 R0 $front_gap]
+# SHARES
+# The rows outside the stack are shared out in proportion to the register area that each part
+# holds, since synthesis names registers by their module but not the gates between them. North of a two-datapath stack stand chirp buffer 1, FFT 1 and the port
+# registers. In the channel of a one-datapath stack stand chirp buffer 1 and FFT 0's stage 2, and
+# north of it the port registers. The north pins are reached only over the rows north of the
+# stack, and those rows keep at least the six of release 1.1, which routed them; with none, 128
+# nets had 82 tracks over chirp RAM 1.
+set min_north_rows 6
 if {$delay1 ne ""} {
-  lappend placement $delay1 MX $back_halo $chirp1 MX $front_gap
+  set channel_pattern {^$}
+  set north_pattern {(^|[./])(u_fft1|u_chirp_buffer1)[./]|^(res[01]|sts)_}
 } else {
-  lappend placement $chirp1 MX $back_halo
+  set channel_pattern {(^|[./])(u_chirp_buffer1[./]|u_fft0[./](u_butterfly2|stage2_))}
+  set north_pattern {^(res[01]|sts)_}
 }
-# SOUTH AND NORTH SHARES
-# The stack sits where the logic below it (lanes, packet layer, unpack, FFT 0) and above it
-# (chirp buffer 1, FFT 1, the port registers) gets equal density: the rows outside the stack are
-# shared out in proportion to the two parts' cell area. The cells in the channel count to the
-# south, and the channel's rows to the stack.
+set channel_area 0.0
 set north_area 0.0
 set south_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || ![$master isSequential]} {
     continue
   }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[regexp {(^|[./])(u_fft1|u_chirp_buffer1)[./]|^(res[01]|sts)_} [$inst getName]]} {
+  if {[regexp $channel_pattern [$inst getName]]} {
+    set channel_area [expr {$channel_area + $area}]
+  } elseif {[regexp $north_pattern [$inst getName]]} {
     set north_area [expr {$north_area + $area}]
   } else {
     set south_area [expr {$south_area + $area}]
   }
 }
-# The stack's keep-outs span the same rows wherever it starts on the row grid, so its place is
-# found from the rows that the north should get.
-proc stack_extent {placement y halo back_halo core_y0 row_height} {
+set total_area [expr {$south_area + $channel_area + $north_area}]
+
+# STACK HEIGHT
+# Pin edges keep a full halo, back edges a small one. Each entry of the stack is an SRAM, its
+# orientation and its gap to the SRAM below it. The stack's keep-outs span the same rows wherever
+# it starts on the row grid, so its extent is found from a stack started at the core's edge.
+set macro_width [ord::dbu_to_microns [[$chirp0 getMaster] getWidth]]
+# The flow sources this script inside a procedure, so the procedures below share the halos as
+# globals.
+set ::stack_halo $halo
+set ::stack_back_halo $back_halo
+set ::stack_row_height $row_height
+proc stack_placement {chirp0 delay0 delay1 chirp1 channel_rows} {
+  set channel [expr {$channel_rows * $::stack_row_height}]
+  if {$delay1 ne ""} {
+    set front_gap [expr {$::stack_back_halo + $channel + $::stack_halo}]
+    return [list $chirp0 R0 0 $delay0 R0 $front_gap $delay1 MX $::stack_back_halo $chirp1 MX $front_gap]
+  }
+  return [list $chirp0 R0 0 $delay0 MX $::stack_back_halo $chirp1 R0 [expr {2 * $::stack_halo + $channel}]]
+}
+# R0 has its pins on the bottom edge, MX on the top edge.
+proc edge_halo {orient side} {
+  if {($orient eq "R0") == ($side eq "below")} {
+    return $::stack_halo
+  }
+  return $::stack_back_halo
+}
+proc stack_extent {placement core_y0} {
+  set row_height $::stack_row_height
+  set y $core_y0
   set previous_top ""
   foreach {inst orient gap} $placement {
     if {$previous_top ne ""} {
       set y [snap_up [expr {$previous_top + $gap}] $core_y0 $row_height]
+    } else {
+      set first_orient $orient
     }
     set previous_top [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
   }
-  return [expr {$previous_top + $halo}]
+  return [expr {$previous_top + [edge_halo $orient above] + [edge_halo $first_orient below] - $core_y0}]
 }
-set extent [expr {[stack_extent $placement $core_y0 $halo $back_halo $core_y0 $row_height] - ($core_y0 - $halo)}]
-set free_rows [expr {int(floor(($core_y1 - $core_y0 - $extent) / $row_height))}]
-set north_rows [expr {int(round($free_rows * $north_area / ($south_area + $north_area))) - 1}]
-set start_rows [expr {int(floor(($core_y1 - $north_rows * $row_height - $extent + $halo - $core_y0) / $row_height))}]
-puts [format "port_floorplan: cell area south %.0f um2, north %.0f um2, stack %.2f um over its keep-outs, %d free rows, %d north" \
-  $south_area $north_area $extent $free_rows $north_rows]
+set core_height [expr {$core_y1 - $core_y0}]
+if {$delay1 ne ""} {
+  set channel_rows $delay_channel_rows
+  set placement [stack_placement $chirp0 $delay0 $delay1 $chirp1 $channel_rows]
+  set extent [stack_extent $placement $core_y0]
+  set free_rows [expr {int(floor(($core_height - $extent) / $row_height))}]
+  set north_rows [expr {int(round($free_rows * $north_area / $total_area)) - 1}]
+} else {
+  set bare_extent [stack_extent [stack_placement $chirp0 $delay0 $delay1 $chirp1 0] $core_y0]
+  set free_rows [expr {int(floor(($core_height - $bare_extent) / $row_height))}]
+  set channel_rows [expr {int(round($free_rows * $channel_area / $total_area))}]
+  set north_rows [expr {int(round($free_rows * $north_area / $total_area))}]
+  set placement [stack_placement $chirp0 $delay0 $delay1 $chirp1 $channel_rows]
+  set extent [stack_extent $placement $core_y0]
+}
+set north_rows [expr {max($north_rows, $min_north_rows)}]
+set first_orient [lindex $placement 1]
+set start_rows [expr {int(floor(($core_height - $north_rows * $row_height - $extent + [edge_halo $first_orient below]) / $row_height))}]
+puts [format "port_floorplan: register area south %.0f um2, channel %.0f um2, north %.0f um2, stack %.2f um over its keep-outs, %d free rows, %d in the channel, %d north" \
+  $south_area $channel_area $north_area $extent $free_rows $channel_rows $north_rows]
 
 # STACK PLACEMENT
 set macro_x [expr {$core_x0 + round(($core_x1 - $core_x0 - $macro_width) / 2.0 / 0.48) * 0.48}]
@@ -112,12 +157,12 @@ foreach {inst orient gap} $placement {
   set box [$inst getBBox]
   lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
   set previous_top $y1
-  set below [expr {$orient eq "R0" ? $halo : $back_halo}]
-  set above [expr {$orient eq "R0" ? $back_halo : $halo}]
+  set below [edge_halo $orient below]
+  set above [edge_halo $orient above]
   lappend keep_outs [list $core_x0 [expr {$y0 - $below}] $core_x1 [expr {$y1 + $above}]]
   puts [format "port_floorplan: %s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orient $x0 $y0 $x1 $y1]
 }
-if {$previous_top + $halo > $core_y1} {
+if {$previous_top + $above > $core_y1} {
   error "port_floorplan: the macro stack ends at $previous_top, beyond the core"
 }
 

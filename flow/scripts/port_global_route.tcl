@@ -23,10 +23,14 @@ set die [$block getDieArea]
 set die_x1 [ord::dbu_to_microns [$die xMax]]
 set die_y1 [ord::dbu_to_microns [$die yMax]]
 set y0 [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}$stack_y0]] - $mouth}]
-set y1 [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}$stack_y1]] + $mouth}]
+set y1 [expr {min([ord::dbu_to_microns [tcl::mathfunc::max {*}$stack_y1]] + $mouth, $die_y1)}]
 
 set_global_routing_layer_adjustment Metal2 $gap_adjustment
-foreach region [list [list 0 0 $die_x1 $y0] [list 0 $y1 $die_x1 $die_y1]] {
+set row_regions [list [list 0 0 $die_x1 $y0]]
+if {$y1 < $die_y1} {
+  lappend row_regions [list 0 $y1 $die_x1 $die_y1]
+}
+foreach region $row_regions {
   set_global_routing_region_adjustment $region -layer Metal2 -adjustment [expr {1.0 - (1.0 - $row_adjustment) / (1.0 - $gap_adjustment)}]
 }
 puts "port_global_route: Metal2 adjustment $gap_adjustment beside the stack ($y0 to $y1 um), $row_adjustment over the rows"
