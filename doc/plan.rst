@@ -1103,16 +1103,21 @@ Floorplan
   edge. The channels between
   partitions are 19.80 um, and every origin stays on the 0.48 um site grid.
 - A partition's three macros are 703 um wide and stack across it. From the
-  south come chirp RAM 0 (pins south, onto FFT 0), the stage-2 RAM (pins
-  south, into a pin channel of its own, eight rows deep, so that the
-  stage-2 butterfly and its counter stand whole at its pins) and chirp RAM 1
-  (mirrored, pins north). Nearly all logic lies south of the stack, so it
-  sits in the north part of the partition, with six rows for the result
-  registers above it at the north edge. The rows outside the stack are
-  shared by the cell area on each side, less one row in the north, since
-  the placer puts part of chirp buffer 1 into the pin channel. Placed, the
-  rows south and north of the stack come out at 70.9% and 70.6%
-  (``make floorplan-check``, ``runs/port_floorplan_1_1.rst``).
+  south come chirp RAM 0 (pins south, onto FFT 0), the stage-2 RAM mirrored
+  onto chirp RAM 0's back (pins north, into the channel) and chirp RAM 1
+  (pins south, into the channel). At one datapath chirp buffer 1 feeds FFT 0,
+  so its logic and the stage-2 butterfly both stand in the channel, each at
+  the pins of its own RAM. Chirp RAM 1's back faces the north edge, where six
+  rows hold the result and status registers under their pins. The rows are
+  shared by register area, since synthesis names registers by their module but
+  not the gates between them: 195 south, 10 in the channel and 6 north (the
+  north keeps at least six rows for the wires to its pins). Placed, the south,
+  channel and north come out at 70.5%, 83.4% and 51.6%, because the placer
+  draws logic from both sides into the channel up to about its target density
+  (``make floorplan-check``, ``runs/port_floorplan_1_2.rst``).
+- Timing-driven placement keeps FFT 0's later stages south of the stack.
+  Without it the placer drew stages 7 and 8 into the channel towards the
+  result registers.
 - The SRAMs obstruct Metal1 to Metal4 over their whole area, so every signal
   that passes the stack uses the two side gaps of about 35 um each, which are
   left free of rows. The ``res0_*`` pins sit on the east half of the north
@@ -1155,15 +1160,15 @@ Floorplan
    * - in the partition, ``u_fft_array.u_chirp_buffer0.u_ram.u_sram``
      - R0
      - 36.96
-     - 759.78
+     - 752.22
    * - in the partition, ``u_fft_array.u_fft0.u_stage2_ram.u_sram``
-     - R0
-     - 36.96
-     - 941.22
-   * - in the partition, ``u_fft_array.u_chirp_buffer1.u_ram.u_sram``
      - MX
      - 36.96
-     - 1,020.60 (to 1,157.57)
+     - 892.08
+   * - in the partition, ``u_fft_array.u_chirp_buffer1.u_ram.u_sram``
+     - R0
+     - 36.96
+     - 1,028.16 (to 1,165.13)
 
 - Channel 1 combines its writes in C1 from the edge-registered ``res1_*``
   (43 wires cross the lower pair) and never writes across a pair. Channel 0
@@ -1406,17 +1411,27 @@ is checked at the slow and fast corners.
   the top's tree starts from the partitions' latency in their timing views.
   There is no planned clock lead on the SRAMs.
 - The tree builder's skew bound is 0.12 ns in a partition, inside its 0.2 ns
-  share, and 0.25 ns at the top. The partition's tree nets that cross the
-  SRAM stack are routed round it, so the repair round after routing balances
-  the partition's core tree on the extraction: a leaf whose earliest sink
-  leads the latest sink by more than 0.12 ns gets a buffer in front of it
-  (``runs/port_floorplan_1_1.rst``).
-- The core reset's release crosses the strip through some 45 buffers, about
-  6 ns. The two stages of the top's core reset synchronizer therefore have a
-  leaf buffer of their own, fed from the first net up their branch that
-  clocks them 0.3 ns earlier, so that the recovery paths into the bank sets
-  do not lose the top tree's spread. They are the block's earliest
-  ``core_clk`` sinks.
+  share, and 0.25 ns at the top. The partition's core clock mux stands inside
+  the north pin, and its loads are split by the part of the SRAM stack that
+  they stand in (south, channel and north). Each part gets a tap buffer at the
+  centre of its loads, which the builder takes as the root of that part's
+  tree and balances against the others, so that no tree net takes loads on
+  both sides of an SRAM. A clock gate whose registers stand in more than one
+  part (FFT 0's step gate, whose stage-2 registers are in the channel) gets a
+  tap for each part other than its own. The mux and the taps are held where
+  they were put, since the builder otherwise took the mux south and fed the
+  channel from there. There is no clock balance after routing
+  (``runs/port_floorplan_1_2.rst``).
+- The core reset's release is distributed by plan. After global placement the
+  loads of the top's ``core_reset_n`` are grouped by region of the strip (the
+  channels C0, C1 and C2 by partition column, and each port edge's reset
+  register with its own C0 region). Each region gets its own copy of the
+  synchronizer's second stage and of its scan bypass mux, placed at the
+  centre of its loads with its own buffer tree under it. Every copy takes the
+  first stage's output, so every region still leaves reset on the same edge,
+  and each copy with the first stage forms a two-stage synchronizer. The
+  synchronizer is clocked with the rest of the tree
+  (``runs/core_reset_tree.rst``).
 - The PPI changes 1.0 to 3.5 ns after its byte clock's rising edge at the pin.
   The 1.0 ns minimum must exceed insertion plus hold at the capture flops, so
   we aim at 1.0 ns of byte-clock insertion. Each extra 0.1 ns costs hold
