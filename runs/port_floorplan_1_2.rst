@@ -41,6 +41,12 @@ band to be sparser than the south, and at most 15 points denser::
     density gap 2 of the stack: 0.834 (24344 um2 of cells in 29194 um2 of rows)
     density north of the stack: 0.516 (9030 um2 of cells in 17516 um2 of rows)
 
+The new rule was seen to fail on a copy of this placement with the north
+rows' cells moved into the channel::
+
+    density gap 2 of the stack: 1.143 (33374 um2 of cells in 29194 um2 of rows)
+    FAIL density south 0.705 and gap 2 1.143 of the SRAM stack: gap 2 denser by over 0.15
+
 Without timing-driven placement, the placer drew FFT 0's stages 7 and 8 into
 the channel, towards the result registers north. The path from
 ``u_multiplier3.out_im[0]`` to ``u_delay7.line_q[0][15]`` then crossed the
