@@ -95,3 +95,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow replaces the flops by scan flops and stitches the eight chains"
+
+# RELEASE 1.2 GOALS
+[[goal]]
+figure = "setup_slack_ns"           # margin for the first ECO and for rebuilds
+min = 0.3

@@ -84,3 +84,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow replaces the top's flops by scan flops and chains them behind the partitions, between u_port3 and the scan outputs"
+
+# RELEASE 1.2 GOALS
+[[goal]]
+figure = "power_mw"                 # the workload at the typical corner, back to release 1.0's figure
+max = 176.3
