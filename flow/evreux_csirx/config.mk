@@ -71,6 +71,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
+# Spare cells for metal-only ECOs, about 1% of the routed cells: SPARE_GROUPS groups spread over
+# the rows once the cells have their global places, each of the masters and counts in
+# SPARE_GROUP_CELLS and their tie cells.
+export SPARE_GROUPS = 26
+export SPARE_GROUP_CELLS = sg13g2_inv_2 2 sg13g2_buf_4 1 sg13g2_nand2_2 1 sg13g2_nor2_2 1 sg13g2_xor2_1 1 \
+	sg13g2_mux2_2 2 sg13g2_sdfrbpq_1 2
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
+
 # CLOCK TREE
 # One core tree from the west pin reaches the partitions, the top's registers and its SRAMs. The
 # partitions' pins come early by the latency of their inner trees, which the builder reads from
