@@ -583,11 +583,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
   puts "     chain $index: $length stages, ends at [expr {$end eq "" ? "no port" : $end}]"
   lappend lengths $length
 }
+# Spare flops (spare_GROUP_INDEX) stay off the chains until an ECO takes them.
 set registers 0
 set missing 0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_s?dfrbp} $master]} {
+  if {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
+    incr spare_flops [string match sg13g2_sdf* $master]
+  } elseif {[regexp {^sg13g2_s?dfrbp} $master]} {
     incr registers
     if {![dict exists $on_chain [$inst getName]]} {
       incr missing
@@ -603,7 +607,7 @@ if {[llength $lengths] == $chain_count && $missing == 0} {
   if {$longest > (1.0 + $chain_spread) * $mean} {
     fail "chains of [join $lengths {, }] stages: the longest is over [expr {100 * $chain_spread}]% above the mean"
   } else {
-    pass "$chain_count chains of [join $lengths {, }] stages hold all $registers registers"
+    pass "$chain_count chains of [join $lengths {, }] stages hold all $registers registers, $spare_flops spare flops left off"
   }
 } elseif {$missing > 0} {
   fail "$missing of $registers registers are on no chain"
@@ -646,7 +650,7 @@ while {[llength $pending] > 0} {
     incr wide
   }
 }
-set scan_flops [llength [lsearch -all [lmap inst $cells {[$inst getMaster] getName}] sg13g2_sdf*]]
+set scan_flops [expr {[llength [lsearch -all [lmap inst $cells {[$inst getMaster] getName}] sg13g2_sdf*]] - $spare_flops}]
 if {$reached != $scan_flops} {
   fail "scan_en reaches $reached of $scan_flops scan flops through buffers, $inverted inverted"
 } elseif {$wide > 0} {

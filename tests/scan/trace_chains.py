@@ -13,6 +13,7 @@ PLAIN_FLOPS = re.compile(r"sg13g2_df")
 LATCHES = re.compile(r"sg13g2_dl[lh]")
 RESET_REGISTERS = re.compile(r"reset")
 SYNCHRONIZER_FIRST = re.compile(r"meta_q|_sync\.stage_q\[0\]")
+SPARES = re.compile(r"spare_\d+_\d+")
 
 # NETLIST READER
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
@@ -174,7 +175,8 @@ def trace(name, modules, traced):
                 cells.append((instance, cell))
             net = graph.output(instance, "Q")
         chains[chain] = cells
-    missing = sorted(set(graph.flops) - set(visited))
+    # Spare flops stay off the chains until an ECO takes them.
+    missing = sorted(flop for flop in set(graph.flops) - set(visited) if not SPARES.fullmatch(flop))
     if missing:
         raise SystemExit(f"{name}: {len(missing)} registers on no chain, such as {missing[0]}")
     return chains
