@@ -28,9 +28,10 @@ run_case() {
   DESIGN_NAME=csirx_port CORNERS="slow fast" \
     SLOW_LIB_FILES="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/lib/RM_IHPSG13_2P_64x32_c2_slow_1p08V_125C.lib ${SLOW_VIEW:-}" \
     FAST_LIB_FILES="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/lib/RM_IHPSG13_2P_64x32_c2_fast_1p32V_m55C.lib ${FAST_VIEW:-}" \
-    CHECK_ODB=$work/case.odb CHECK_SPEF=$cases/case.spef CHECK_FINAL_SDC=$cases/func.sdc \
+    CHECK_ODB=${CASE_LAYOUT:-$work/case.odb} CHECK_SPEF=$cases/case.spef CHECK_FINAL_SDC=$cases/func.sdc \
     CHECK_FUNC_SDC=$cases/func.sdc CHECK_SHIFT_SDC=$cases/shift.sdc CHECK_DRC_REPORT=$report CHECK_PENDING=$pending \
     CHECK_WIRING_TCL=$wiring_check DONT_USE_CELLS="${DONT_USE:-sg13g2_lgcp_1}" \
+    SPARE_GROUPS=${SPARE_GROUPS:-0} SPARE_GROUP_CELLS="${SPARE_GROUP_CELLS:-sg13g2_nand2_2 1}" \
     "$router" -exit -no_init -threads 2 flow/scripts/flow_checks.tcl > "$work/$name.log" 2>&1
   local code=$?
   local result=pass
@@ -64,6 +65,29 @@ DONT_USE=sg13g2_inv_1 run_case misses "$work/pending.empty" "$cases/route_drc.rp
   '^FAIL csirx_port func constraints match: [1-9][0-9]* warnings .*no_such_register' \
   '^FAIL csirx_port func endpoints constrained: [1-9][0-9]* unconstrained endpoints \(data_out' \
   '^FAIL csirx_port func slow setup slack: -'
+
+# SPARE CELLS
+# The case design has no spare cells, so a plan of two groups fails. A copy with one spare gate,
+# one of whose inputs no tie cell holds, fails too.
+SPARE_GROUPS=2 SPARE_GROUP_CELLS="sg13g2_nand2_2 1 sg13g2_sdfrbpq_1 1" run_case no_spares "$work/pending.empty" "$cases/route_drc.rpt" 1 \
+  '^FAIL csirx_port spare cells: 0 of 4 planned spare cells \(0 sg13g2_nand2_2 for 2; 0 sg13g2_sdfrbpq_1 for 2\)'
+cat > "$work/spare.tcl" << 'EOF'
+read_db $::env(CASE_ODB)
+set block [ord::get_db_block]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_tie_0_0]
+set net [odb::dbNet_create $block spare_low_0_0]
+[$tie findITerm L_LO] connect $net
+set spare [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nand2_2] spare_0_0]
+[$spare findITerm A] connect $net
+write_db $::env(SPARE_ODB)
+EOF
+if ! SPARE_ODB=$work/spare.odb "$router" -exit -no_init -threads 2 "$work/spare.tcl" > "$work/spare.log" 2>&1; then
+  tail -5 "$work/spare.log"
+  echo "FAIL flow_checks: the copy with a spare cell was not built"
+  status=1
+fi
+CASE_LAYOUT=$work/spare.odb SPARE_GROUPS=1 run_case untied_spare "$work/pending.empty" "$cases/route_drc.rpt" 1 \
+  '^FAIL csirx_port spare cells: 1 of 1 planned spare cells, 0 taken by an ECO, 1 inputs of free spares not tied \(spare_0_0/B\)'
 
 # SHIFT VIEWS
 # Where a partition view is among the libraries, the shift session reads the shift view beside it

@@ -272,6 +272,73 @@ foreach inst [$block getInsts] {
 item dont_use "dont-use cells" [llength $dont_use_found] \
   "[llength $dont_use_found] cells of [llength $::env(DONT_USE_CELLS)] dont-use masters[first 3 $dont_use_found]"
 
+# SPARE CELLS
+# Every group of the level's spare plan (spare_cells.tcl) stands in the layout, its cells named
+# spare_GROUP_INDEX. A spare that drives nothing must have each input on a tie cell, resets and
+# sets high and the rest low. A spare that drives a load has been taken by an ECO.
+if {![info exists ::env(SPARE_GROUPS)] || ![info exists ::env(SPARE_GROUP_CELLS)]} {
+  item unreadable "spare cells" 1 "no SPARE_GROUPS or SPARE_GROUP_CELLS in the configuration"
+} else {
+  set planned [dict create]
+  foreach {master count} $::env(SPARE_GROUP_CELLS) {
+    dict incr planned $master [expr {$count * $::env(SPARE_GROUPS)}]
+  }
+  set spares [dict create]
+  set taken 0
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_\d+$} [$inst getName]]} {
+      continue
+    }
+    dict incr spares [[$inst getMaster] getName]
+    set loads 0
+    set untied {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL"} {
+          incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set tie [expr {[regexp {^(RESET_B|SET_B)$} $pin] ? "tiehi" : "tielo"}]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal] && [string match *$tie [[[$term getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend untied "[$inst getName]/$pin"
+      }
+    }
+    if {$loads > 0} {
+      incr taken
+    } elseif {[llength $untied] > 0} {
+      lappend faults {*}$untied
+    }
+  }
+  set differences {}
+  foreach master [lsort -unique [concat [dict keys $planned] [dict keys $spares]]] {
+    set want [expr {[dict exists $planned $master] ? [dict get $planned $master] : 0}]
+    set have [expr {[dict exists $spares $master] ? [dict get $spares $master] : 0}]
+    if {$want != $have} {
+      lappend differences "$have $master for $want"
+    }
+  }
+  set total [tcl::mathop::+ 0 {*}[dict values $spares]]
+  set total_planned [tcl::mathop::+ 0 {*}[dict values $planned]]
+  item spares "spare cells" [expr {[llength $differences] + [llength $faults]}] \
+    "$total of $total_planned planned spare cells[first 3 $differences], $taken taken by an ECO,\
+    [llength $faults] inputs of free spares not tied[first 3 $faults]"
+}
+
 # SUPPLIES
 # Every power pin on VDD and every ground pin on VSS, the SRAMs' VDD!, VDDARRAY! and VSS! among
 # them.
