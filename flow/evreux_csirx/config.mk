@@ -79,6 +79,10 @@ export SPARE_GROUP_CELLS = sg13g2_inv_2 2 sg13g2_buf_4 1 sg13g2_nand2_2 1 sg13g2
 	sg13g2_mux2_2 2 sg13g2_sdfrbpq_1 2
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
 
+# scan_clk is a data net in the functional mode, which the setup repair after placement would
+# split. It is kept from repair once it is buffered.
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/top_scan_clock.tcl
+
 # CLOCK TREE
 # One core tree from the west pin reaches the partitions, the top's registers and its SRAMs. The
 # partitions' pins come early by the latency of their inner trees, which the builder reads from
