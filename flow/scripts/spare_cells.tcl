@@ -54,31 +54,11 @@ incr width [expr {$low_ties * [$tie_low getWidth] + $high_ties * [$tie_high getW
 # FREE ROWS
 # The floorplan has already cut the rows out of the macro keep-outs, so every row piece is open
 # to cells. A group takes one row, on a piece that holds it whole and clear of any blockage.
-# Where the level has regions, the rows outside them are kept for the buffers of repair and the
-# clock trees, and at the top for the PHY port buffers, so the spares stand within the regions,
-# among the logic that an ECO mends.
-set fences {}
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region ne "NULL"} {
-    lappend fences {*}[lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-  }
-}
 set core [$block getCoreArea]
 set ::spare_pieces {}
 set level_area [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set fenced 0
-  foreach fence $fences {
-    lassign $fence x0 y0 x1 y1
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      set fenced 1
-    }
-  }
-  if {[llength $fences] > 0 && !$fenced} {
-    continue
-  }
   lappend ::spare_pieces [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
   dict incr level_area [$box yMin] 0
   dict set level_area [$box yMin] [expr {[dict get $level_area [$box yMin]] + double([$box dx]) * [$box dy]}]
@@ -180,8 +160,8 @@ foreach band $bands share $shares {
     [ord::dbu_to_microns [expr {int($core_width / $columns)}]]]
 }
 
-# A region takes in the cells that stand on its rows, since the detailed placer keeps every
-# other cell out of it.
+# Regions take in the cells that stand on their rows. The detailed placer keeps every other cell
+# out of them.
 proc region_group {x y} {
   foreach group [[ord::get_db_block] getGroups] {
     set region [$group getRegion]
