@@ -957,6 +957,11 @@ AXI), and its core mux also drives the partitions' ``core_clk`` pins, so
   one acts in exactly one core cycle.
 - In ``shift`` every output has an output delay on ``scan_clk``, and the SRAMs
   are disabled (``MEN`` = 0).
+- At the top both clock muxes take ``scan_clk`` from the net of its port
+  buffer, so that in ``shift`` the core and AXI trees start together, and the
+  ``scan_clk`` nets are kept from repair from placement on. In the functional
+  mode ``scan_clk`` is a data net, which repair would otherwise buffer or
+  split in front of one mux alone (``runs/spare_cells.rst``).
 
 
 Resets
@@ -1535,7 +1540,8 @@ files.
 Scan
 ----
 
-Every register is on a scan chain, in the ``shift`` mode on ``scan_clk``.
+Every register but the spare flops (see Spare cells) is on a scan chain, in
+the ``shift`` mode on ``scan_clk``.
 
 - A partition has eight chains. The top has eight, ``scan_in[i]`` to
   ``scan_out[i]``, each running through chain ``i`` of ``u_port0``,
@@ -1559,3 +1565,139 @@ random bits through every chain of the placed partition and the placed top.
 It traces the chain lengths from the netlists, checks them against the
 stitching's report, and passes with every reset register on the chains (13
 per partition and 10 in the top).
+
+
+Spare cells
+-----------
+
+The job after release 1.2 is a metal-only ECO, so both levels keep spare
+cells that can be wired in by changing metal and vias alone. We keep about 1%
+of each level's routed cells as spares. Release 1.1 routed 28,084 cells in
+the partition and 26,228 in the top (``make utilization``, fill and antenna
+diodes left out), which asks for 281 and 262 spares. They come in groups of
+ten, so that a fix finds every kind of cell within one group's reach: 28
+groups (280 cells) in the partition and 26 (260) in the top. Each level's
+configuration sets the count and the mix (``SPARE_GROUPS``,
+``SPARE_GROUP_CELLS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Partition, per group and in all
+     - Top, per group and in all
+     - What a fix takes it for
+   * - ``sg13g2_inv_2``
+     - 2, 56
+     - 2, 52
+     - a wrong polarity, the most common one-gate fix
+   * - ``sg13g2_buf_4``
+     - 1, 28
+     - 1, 26
+     - a long ECO wire or a hold fix, up to the fanout limit of 8
+   * - ``sg13g2_nand2_2``
+     - 2, 56
+     - 1, 26
+     - a missing term of an enable or a condition
+   * - ``sg13g2_nor2_2``
+     - 1, 28
+     - 1, 26
+     - the same in the other polarity
+   * - ``sg13g2_xor2_1``
+     - 2, 56
+     - 1, 26
+     - CRC, ECC and Gray-code logic
+   * - ``sg13g2_mux2_2``
+     - 1, 28
+     - 2, 52
+     - a select or a bypass in a datapath
+   * - ``sg13g2_sdfrbpq_1``
+     - 1, 28
+     - 2, 52
+     - a missing state or pipeline bit
+
+- Two-input gates and inverters together make any small function, so they
+  are the bulk. The gates are of size 2, since an ECO wire is longer than a
+  placed one, and the top's dont-use list bars the size-1 buffer and
+  inverter anyway.
+- The partition's logic is 10% XOR and XNOR gates (2,942 of 28,084: the
+  CRCs, the header ECC and the Gray pointers), the top's under 1%. The top is
+  mostly selection (read port, bank sets) and 19% flops (5,023 of 26,228,
+  against 16% in the partition), so its groups take a second mux and a
+  second flop in place of an XOR and a NAND.
+- The spare flop is the scan flop that scan replacement makes of every other
+  register, with an active-low reset, so that a fix can put it on a chain in
+  the same ECO.
+
+Every input is tied. Resets (``RESET_B``) go to a tie-high cell, every other
+input to a tie-low cell, a flop's clock, data, scan data and scan enable
+among them. The kit's Liberty limits every output to a fanout of 8, so a tie
+cell serves at most eight pins of its own group. A partition group has 20
+low inputs and one reset (three ``sg13g2_tielo`` and one ``sg13g2_tiehi``), a
+top group 23 and two (also three and one). That adds 112 tie cells in the
+partition and 104 in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group width, cells and ties
+     - All groups
+     - Share of the rows
+   * - partition
+     - 53.76 um, 203.2 um^2
+     - 5,690 um^2
+     - 0.92% of 615,987 um^2
+   * - top
+     - 69.12 um, 261.3 um^2
+     - 6,793 um^2
+     - 0.56% of 1,219,741 um^2
+
+Placement:
+
+- The spares are added once global placement has given every cell a place
+  (``PRE_RESIZE_TCL``, ``flow/scripts/spare_cells.tcl``), before repair,
+  detailed placement and the clock trees, so that legalization makes room for
+  them among the other cells.
+- Rows that follow one another without a gap form a band. Each band gets
+  groups in proportion to its row area, and at least one. In the partition
+  the rows south of the SRAM stack take 26 groups, the channel between chirp
+  RAM 0 and the delay RAM one, and the six rows north of the stack one. In
+  the top the two rows of PHY port buffers take one, and channels C0, C1 and
+  C2 take 11, 6 and 8.
+- Within a band the groups stand on a grid whose pitch gives each group the
+  same row area (130 to 150 um apart in the partition and 210 to 230 um in
+  the top). Points in a keep-out or on a row piece too short for a group are
+  dropped, and the grid is found from the block's rows, so a change of
+  floorplan moves the spares with it.
+- The top's channels are a single grid line high, which falls on each
+  channel's open middle rows, outside its region. A group on a region's rows
+  would join that region. With the groups inside the regions of C1 and C2
+  instead, the top's detailed route did not close (``runs/spare_cells.rst``).
+- Each group stands on one row. The detailed placer then moves spares like
+  other cells, by 10 um on average in the partition.
+
+The spares are kept from repair and from the tree builder:
+
+- Gates, muxes, buffers, tie cells and the tie nets are dont_touch, so no
+  repair sizes them, buffers their nets or takes them out.
+- The flops are not dont_touch, because the tree builder stops on a
+  dont_touch flop. Their clock is tied low, so no clock tree reaches them,
+  their output is open, so no path ends or starts there, and their tie nets
+  are dont_touch.
+- Scan replacement (floorplan) and chain stitching (first global placement)
+  run before the spares exist, so no spare flop is on a chain. The floorplan
+  check and the scan shift simulation leave flops named ``spare_*`` out of
+  their count of registers that must be on a chain.
+
+With the spares in, the routed netlists of both levels are proved equal to
+the RTL, and the flow checks, the floorplan check and the scan shift
+simulation pass at both levels, with every chain as long as before. The
+partition's sign-off items and margins stay met. At the top the spares moved
+the placement enough to expose a split of ``scan_clk`` by repair, which is now
+prevented (see Clocks and modes). The top's core tree then came out with a
+block skew of 0.700 ns against the 0.7 ns limit and a flat shift hold of
+-0.031 ns at the DSP read port (``runs/spare_cells.rst``). ``make
+flow-checks-port`` and ``make flow-checks-top`` fail when a level's layout
+does not hold every planned spare, or when a free spare has an input that no
+tie cell holds.
