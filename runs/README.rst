@@ -495,3 +495,43 @@ outside the macros and their keep-outs.
      - 0
      - 550,772
      - 0.450
+   * - `spare_cells <spare_cells.rst>`_, 28 spare groups of ten
+     - partition, 1 datapath
+     - detailed route and repair rounds, sign-off
+     - +0.100
+     - 0
+     - +0.293
+     - not reported
+     - 0
+     - 491,349
+     - 0.798
+   * - same, first top with 26 spare groups, scan_clk split at placement
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off slack
+     - -0.233 (recovery -0.380)
+     - -0.279
+     - +0.228 (flow check)
+     - not reported
+     - 0
+     - not reported
+     - not reported
+   * - same, spares inside the channel regions, not kept
+     - top, routed views of the same partition
+     - detailed route, did not close
+     - not reached
+     - not reached
+     - not reached
+     - 1,700
+     - 3,355
+     - not reported
+     - not reported
+   * - same, spares on every band, both clock muxes on the scan_clk port buffer
+     - top, routed views of the same partition
+     - detailed route and repair rounds, sign-off
+     - +0.250
+     - 0
+     - +0.237
+     - not reported
+     - 0
+     - 546,312
+     - 0.447
