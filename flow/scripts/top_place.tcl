@@ -27,3 +27,9 @@ if {[llength $tree_buffers] == 0} {
 set_dont_touch [get_nets $tree_nets]
 set_dont_touch [get_cells $tree_buffers]
 puts "top_place: scan_en tree of [llength $tree_buffers] buffers kept from repair"
+
+# CORE RESET
+# The core reset's release clears some 5,000 registers along the strip. Left to repair, it became
+# one chain of about 40 buffers and 6 ns across the strip, so it gets a planned tree on the final
+# placement.
+source [file join [file dirname [info script]] core_reset_tree.tcl]
