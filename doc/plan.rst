@@ -984,6 +984,25 @@ none (the delay lines).
   which the tester holds inactive, and the lane resets are forced off on both
   sides of the buffer, so shifting never resets a domain.
 
+The core reset's release clears some 5,000 registers along the strip, so its
+synchronizer drives them through a tree of its own, built by the layout flow
+on the final placement (``flow/scripts/core_reset_tree.tcl``):
+
+- The loads of the bypass mux are split by channel (C0, C1, C2) and by the
+  strip column above each partition, into twelve regions. Each port edge's
+  reset register falls into the C0 region of its own column.
+- Each region's loads are cut into compact groups of at most eight, each
+  group gets a buffer at its centre, and the buffers are grouped again up to
+  one root for the region, three or four levels in all. A trunk of two levels
+  joins the twelve roots at the mux.
+- Both synchronizer stages and the mux stand in C0 under the trunk's root, in
+  the middle of the strip, so the longest branch spans half the strip.
+- ``core_rst_n`` reaches the two stages and the five bypass muxes through a
+  tree of the same kind, rooted at its port buffer.
+- Repair leaves these trees alone, as it does the scan enable tree.
+
+There is one synchronizer, so every region leaves reset on the same edge.
+
 Release, counted in edges after the edge at which the pin is seen high:
 
 .. list-table::
@@ -1411,12 +1430,10 @@ is checked at the slow and fast corners.
   the partition's core tree on the extraction: a leaf whose earliest sink
   leads the latest sink by more than 0.12 ns gets a buffer in front of it
   (``runs/port_floorplan_1_1.rst``).
-- The core reset's release crosses the strip through some 45 buffers, about
-  6 ns. The two stages of the top's core reset synchronizer therefore have a
-  leaf buffer of their own, fed from the first net up their branch that
-  clocks them 0.3 ns earlier, so that the recovery paths into the bank sets
-  do not lose the top tree's spread. They are the block's earliest
-  ``core_clk`` sinks.
+- The core reset synchronizer is an ordinary sink of the top's tree. Its
+  release reaches the latest of its loads about 2.6 ns after its clock
+  through the tree of `Resets`_, so the recovery keeps over 3 ns at the slow
+  corner with no clock lead (run record Core reset distribution).
 - The PPI changes 1.0 to 3.5 ns after its byte clock's rising edge at the pin.
   The 1.0 ns minimum must exceed insertion plus hold at the capture flops, so
   we aim at 1.0 ns of byte-clock insertion. Each extra 0.1 ns costs hold
@@ -1498,9 +1515,10 @@ files.
    * - ``func``, top
      - ``set_max_delay 3.0 -ignore_clock_latency`` and ``set_false_path
        -hold`` from ``core_rst_n`` and ``axi_rst_n``
-     - Both resets are asynchronous and reach only the clear pins of reset
-       synchronizers beside the west pins, whose release is timed in their
-       own clock. ``+test=resets``, ``+test=reset_sweep`` and
+     - Both resets are asynchronous and reach only the clear pins of the
+       reset synchronizers in C0 and the scan bypass muxes of these and of
+       the port edges' reset registers. The release is timed in each
+       synchronizer's own clock. ``+test=resets``, ``+test=reset_sweep`` and
        ``tests/reset_four_state.sh`` cover the resets at their minimum
        length.
    * - ``shift``, partition and flat block
