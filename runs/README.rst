@@ -495,3 +495,23 @@ outside the macros and their keep-outs.
      - 0
      - 550,772
      - 0.450
+   * - `core_reset_tree <core_reset_tree.rst>`_, the core reset's release through a planned tree
+     - top, routed views of the release 1.1 partition
+     - detailed route and repair rounds, sign-off
+     - +0.281
+     - 0
+     - +0.194
+     - not reported
+     - 0
+     - 530,605
+     - 0.435
+   * - same, rebuilt on the release 1.0 partition views
+     - top, release 1.0 views
+     - detailed route and repair rounds, sign-off
+     - +0.196
+     - 0
+     - +0.242
+     - not reported
+     - 0
+     - 533,865
+     - 0.421
