@@ -989,6 +989,25 @@ none (the delay lines).
   which the tester holds inactive, and the lane resets are forced off on both
   sides of the buffer, so shifting never resets a domain.
 
+The core reset's release clears some 5,000 registers along the strip, so its
+synchronizer drives them through a tree of its own, built by the layout flow
+on the final placement (``flow/scripts/core_reset_tree.tcl``):
+
+- The loads of the bypass mux are split by channel (C0, C1, C2) and by the
+  strip column above each partition, into twelve regions. Each port edge's
+  reset register falls into the C0 region of its own column.
+- Each region's loads are cut into compact groups of at most eight, each
+  group gets a buffer at its centre, and the buffers are grouped again up to
+  one root for the region, three or four levels in all. A trunk of two levels
+  joins the twelve roots at the mux.
+- Both synchronizer stages and the mux stand in C0 under the trunk's root, in
+  the middle of the strip, so the longest branch spans half the strip.
+- ``core_rst_n`` reaches the two stages and the five bypass muxes through a
+  tree of the same kind, rooted at its port buffer.
+- Repair leaves these trees alone, as it does the scan enable tree.
+
+There is one synchronizer, so every region leaves reset on the same edge.
+
 Release, counted in edges after the edge at which the pin is seen high:
 
 .. list-table::
@@ -1427,16 +1446,10 @@ is checked at the slow and fast corners.
   they were put, since the builder otherwise took the mux south and fed the
   channel from there. There is no clock balance after routing
   (``runs/port_floorplan_1_2.rst``).
-- The core reset's release is distributed by plan. After global placement the
-  loads of the top's ``core_reset_n`` are grouped by region of the strip (the
-  channels C0, C1 and C2 by partition column, and each port edge's reset
-  register with its own C0 region). Each region gets its own copy of the
-  synchronizer's second stage and of its scan bypass mux, placed at the
-  centre of its loads with its own buffer tree under it. Every copy takes the
-  first stage's output, so every region still leaves reset on the same edge,
-  and each copy with the first stage forms a two-stage synchronizer. The
-  synchronizer is clocked with the rest of the tree
-  (``runs/core_reset_tree.rst``).
+- The core reset synchronizer is an ordinary sink of the top's tree. Its
+  release reaches the latest of its loads about 2.6 ns after its clock
+  through the tree of `Resets`_, so the recovery keeps over 3 ns at the slow
+  corner with no clock lead (run record Core reset distribution).
 - The PPI changes 1.0 to 3.5 ns after its byte clock's rising edge at the pin.
   The 1.0 ns minimum must exceed insertion plus hold at the capture flops, so
   we aim at 1.0 ns of byte-clock insertion. Each extra 0.1 ns costs hold
@@ -1518,9 +1531,10 @@ files.
    * - ``func``, top
      - ``set_max_delay 3.0 -ignore_clock_latency`` and ``set_false_path
        -hold`` from ``core_rst_n`` and ``axi_rst_n``
-     - Both resets are asynchronous and reach only the clear pins of reset
-       synchronizers beside the west pins, whose release is timed in their
-       own clock. ``+test=resets``, ``+test=reset_sweep`` and
+     - Both resets are asynchronous and reach only the clear pins of the
+       reset synchronizers in C0 and the scan bypass muxes of these and of
+       the port edges' reset registers. The release is timed in each
+       synchronizer's own clock. ``+test=resets``, ``+test=reset_sweep`` and
        ``tests/reset_four_state.sh`` cover the resets at their minimum
        length.
    * - ``shift``, partition and flat block
