@@ -11,7 +11,8 @@ SIGNOFF_CORES := 6
 # STAGE STAMPS
 # A stage is redone only when the content of its inputs changes. The checkout is laid anew each
 # session while build/ is kept, so file dates say nothing and each stamp is named by a hash.
-content_hash = $(firstword $(shell cat $(1) 2>/dev/null | sha256sum))
+include flow/command_line.mk
+content_hash = $(firstword $(shell { cat $(1) 2>/dev/null; $(command_line_text) } | sha256sum))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' $(1))
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 

@@ -8,6 +8,7 @@ LAYOUT_CORES := 4
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_CORES)
 LAYOUT_SCRIPTS := flow/scripts
 include flow/corners.mk
+include flow/command_line.mk
 
 # The floorplan check and the pictures read DEF in OpenROAD itself.
 OPEN_ROAD ?= openroad
@@ -20,7 +21,7 @@ layout-force:
 define content_stamp
 $(1): layout-force
 	@mkdir -p $$(@D)
-	@{ $(2); } > $$@.inputs
+	@{ $(2); $$(command_line_text) } > $$@.inputs
 	@sha256sum < $$@.inputs > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $$(notdir $$@) changed"; fi
 endef
