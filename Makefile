@@ -131,10 +131,10 @@ early_input = $(firstword $(wildcard $(call placed_def,$(1))) build/$(1)/synth/$
 
 .PHONY: early-port early-top
 early-port: synth-port
-	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES) --early $(call early_input,$(PORT)) --out build/ci/$(PORT).early
+	signoff run signoff/$(PORT).toml -j $(EARLY_CORES) --early $(call early_input,$(PORT)) --out build/ci/$(PORT).early
 
 early-top: synth-top
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early $(call early_input,$(TOP)) --out build/ci/$(TOP).early
+	signoff run signoff/$(TOP).toml -j $(EARLY_CORES) --early $(call early_input,$(TOP)) --out build/ci/$(TOP).early
 
 # CONTINUOUS INTEGRATION
 .PHONY: tools-check
@@ -145,10 +145,10 @@ tools-check:
 
 .PHONY: function-port function-top model-tests unit-tests floorplan-check
 function-port:
-	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(PORT).function
+	signoff run signoff/$(PORT).toml -j $(FUNCTION_PORT_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(PORT).function
 
 function-top:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(TOP).function
+	signoff run signoff/$(TOP).toml -j $(FUNCTION_TOP_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(TOP).function
 
 model-tests:
 	python3 model/test_model.py
@@ -175,19 +175,45 @@ project-tests:
 scan-shift: place-top
 	bash tests/scan_shift.sh
 
-CI_STEPS := tools-check function-port function-top bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests \
-	synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top early-port early-top floorplan-check scan-shift \
-	flow-checks-port flow-checks-top equiv-final-port equiv-final-top tm2-spacing
+# The steps run in three lanes side by side, each lane one step after another, on the 15 cores:
+# the top's function run (6 threads), the partition's function run (5) and then the simulator
+# and the project's scripts (2), and the layout of both levels with the checks that read it (4).
+# The layout lane needs nothing from the others. Each lane writes its steps' output into its own
+# log, which is printed once every lane has ended, and a line for each step as it ends.
+FUNCTION_TOP_CORES := 6
+FUNCTION_PORT_CORES := 5
+EARLY_CORES := 4
+CI_LANES := function-top function-port layout
+CI_STEPS_function-top := function-top
+CI_STEPS_function-port := function-port bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests
+CI_STEPS_layout := synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top early-port early-top \
+	floorplan-check scan-shift flow-checks-port flow-checks-top equiv-final-port equiv-final-top tm2-spacing
+CI_LOGS := build/ci/lanes
 
 .PHONY: ci
+ci-lane-%:
+	@for step in $(CI_STEPS_$*); do \
+		echo "=== $$step" >> $(CI_LOGS)/$*.log; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step >> $(CI_LOGS)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+		echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOGS)/$*.steps; \
+	done
+
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "=== tools-check"; \
+	if $(MAKE) --no-print-directory tools-check; then echo "pass tools-check" > $(CI_LOGS)/tools.steps; \
+	else echo "FAIL tools-check" > $(CI_LOGS)/tools.steps; fi; \
+	start=$$(date +%s); \
+	for lane in $(CI_LANES); do $(MAKE) --no-print-directory ci-lane-$$lane & done; \
+	wait; \
+	for lane in $(CI_LANES); do echo "=== lane $$lane"; cat $(CI_LOGS)/$$lane.log; done; \
+	echo "=== lanes ended after $$(( $$(date +%s) - start )) s"; \
+	cat $(CI_LOGS)/*.steps; \
+	passed=$$(cat $(CI_LOGS)/*.steps | grep -c '^pass '); \
+	failed=$$(cat $(CI_LOGS)/*.steps | grep -c '^FAIL '); \
+	expected=$$(echo tools-check $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane))) | wc -w); \
+	[ $$((passed + failed)) -eq $$expected ] || { echo "FAIL $$((passed + failed)) of $$expected steps reported"; failed=$$((failed + 1)); }; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
