@@ -73,3 +73,78 @@ byte for byte equal to those of the sign-off runs of c4cfea6, so the flow
 repeats exactly with its threads pinned. The top's final stamp changes
 whenever the partition's GDS is written again, because the GDS header holds
 its write time. That redoes only the top's merge and final report.
+
+Variables on the command line
+-----------------------------
+
+A variable given on make's command line reaches every flow call through
+``MAKEFLAGS`` and the environment, and overrides the configuration's value.
+The stamps hashed the definitions in the makefiles, not the values in force,
+so ``make route-port PORT_CTS_TOOL_ARGS=...`` built a stage that a later plain
+``make`` took as current. In a build of the parent commit (0e699b7), that
+override changed no stamp and redid nothing::
+
+    make route-port "PORT_CTS_TOOL_ARGS=-max_skew 0.12"
+    make --no-print-directory -f tools/tools.mk -f flow/flow.mk place-port PORT_NETLIST=... PORT_SDC=...
+    make --no-print-directory -f tools/tools.mk -f flow/flow.mk cts-port grt-port route-port final-port views-port PORT_NETLIST=... PORT_SDC=...
+
+We chose to take the overrides into the stamps rather than refuse them, since
+a trial on the command line stays possible and the stamps still tell what
+built each stage. ``flow/command_line.mk`` lists every variable whose origin
+is the command line and prints one line for each (``command line:
+NAME=VALUE``). Every layout stamp ends with those lines, and the synthesis
+stamps hash them with their input files. The netlists and constraints that
+the Makefile passes down to the layout (``PORT_NETLIST``, ``PORT_SDC``,
+``TOP_NETLIST``, ``TOP_SDC``) are left out, because the stamps hash their
+content. No stamp can tell which stages read a variable, so any override
+redoes synthesis and every stage of the level. Without overrides the stamps
+hash the same text as before, so existing builds stay current.
+
+The partition was built from an empty build folder of this branch, on four
+threads, and then built again with and without the override. The override
+drops ``-no_gate_clones``, so the tree builder copies the core clock mux
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Stamps changed
+     - Redone
+     - Time
+   * - ``make route-port``, empty build folder
+     - all written
+     - synthesis and every stage
+     - 2 min 20 s
+   * - ``make route-port``
+     - none
+     - nothing
+     - 4 s
+   * - ``make route-port "PORT_CTS_TOOL_ARGS=-max_skew 0.12"``
+     - all eight of the partition, and synthesis
+     - synthesis and every stage
+     - 3 min 8 s
+   * - ``make route-port``
+     - all eight, and synthesis
+     - synthesis and every stage
+     - 2 min 0 s
+   * - ``make route-port``
+     - none
+     - nothing
+     - 3 s
+
+The override's tree stage logged another tree (``4_cts_report.log``)::
+
+    plain:    clock core_clk sinks 3594 insertion_min 1.791 insertion_max 2.088 skew 0.297
+    override: clock core_clk sinks 3594 insertion_min 1.902 insertion_max 2.529 skew 0.627
+
+Its clock tree stamp ends with ``command line: PORT_CTS_TOOL_ARGS=-max_skew
+0.12``. The plain build after it gave ``4_cts.def``, ``5_route.def`` and
+``6_final.def`` byte for byte those of the first plain build, and the same
+netlist. Given to ``flow/flow.mk`` directly, an override of ``PORT_NETLIST``
+to its own value left the tree stage's stamp as it was.
+
+Variables set in the environment alone are still not hashed. The
+configuration assigns its variables, which win over the environment, but a
+flow variable that the configuration leaves out takes an environment value
+unseen.
