@@ -166,9 +166,9 @@ Cause
 -----
 
 The rules and the layout are the same. The platform's
-``IHP_rcx_patterns.rules``, which the flow names, and the kit's copy that
-sign-off reads (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``) are
-the same file byte for byte. Both extractions also take the technology LEF's
+``rcx_patterns.rules``, which its configuration names as ``RCX_RULES``, and
+the kit's ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``, which
+sign-off reads, are the same file byte for byte. Both extractions also take the technology LEF's
 cut resistances, and the total resistance agrees to 0.5%. Each extraction was
 repeated on the partition's routed DEF, in the router and in OpenROAD, and
 each gave its own total to the last digit (167.328 and 159.055 pF). The
