@@ -260,6 +260,46 @@ dict for {name span} $channel_y {
   dict set groups $name [odb::dbGroup_create $region $name]
   puts [format "top_floorplan: %s has %d rows, %d of them open in its middle" $name [llength $row_ys] $open_rows]
 }
+
+# EAST EDGE ROWS
+# OpenROAD's placement check stops with an index error unless every row level of the core holds
+# a row, and the levels beside the partitions and the SRAM pairs hold none. Each of them gets a
+# short row in a column at the core's east edge, east of u_port3 and of the end SRAMs. The column
+# lies in the SRAMs' side keep-outs and under the grid's Metal2 pair, so a placement blockage
+# over its whole height keeps it empty.
+set row_pitch [ord::microns_to_dbu $row_height]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set edge_x0 [$core xMin]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set clearance [expr {[$master getName] eq "csirx_port" ? [ord::microns_to_dbu $partition_halo] : 0}]
+    set edge_x0 [expr {max($edge_x0, [[$inst getBBox] xMax] + $clearance)}]
+  }
+}
+set edge_x0 [expr {[$core xMin] + (($edge_x0 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+set edge_sites [expr {([$core xMax] - $edge_x0) / $site_width}]
+
+set orient_by_level [dict create]
+foreach row [$block getRows] {
+  dict set orient_by_level [expr {([[$row getBBox] yMin] - [$core yMin]) / $row_pitch}] [$row getOrient]
+}
+set level_count [expr {([$core yMax] - [$core yMin]) / $row_pitch}]
+set edge_rows 0
+for {set level 0} {$level < $level_count} {incr level} {
+  if {[dict exists $orient_by_level $level]} {
+    continue
+  }
+  set orient [dict get $orient_by_level [expr {$level % 2}]]
+  odb::dbRow_create $block ROW_${level}_east $site $edge_x0 [expr {[$core yMin] + $level * $row_pitch}] \
+    $orient HORIZONTAL $edge_sites $site_width
+  incr edge_rows
+}
+odb::dbBlockage_create $block $edge_x0 [$core yMin] [$core xMax] [$core yMax]
+puts [format "top_floorplan: %d short rows of %d sites from x %.2f at the east edge, under a placement blockage" \
+  $edge_rows $edge_sites [ord::dbu_to_microns $edge_x0]]
+
 # PINS
 # PHY pins lie on the south edge straight below the partition pins that they feed. The DSP port
 # spreads over the north edge above the read-port registers in C2. AXI, clocks, resets and scan

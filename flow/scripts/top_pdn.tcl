@@ -32,6 +32,26 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 7
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
+# The short rows at the core's east edge meet no TopMetal1 strap. A Metal2 pair up the middle of
+# their column joins their rails to those of the whole rows, which reach the straps.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set edge_x0 [$core xMax]
+foreach row [$block getRows] {
+  if {[string match ROW_*_east [$row getName]]} {
+    set edge_x0 [expr {min($edge_x0, [[$row getBBox] xMin])}]
+  }
+}
+if {$edge_x0 == [$core xMax]} {
+  error "top_pdn: no short rows at the east edge"
+}
+set edge_width 1.0
+set edge_spacing 2.0
+set edge_center [ord::dbu_to_microns [expr {([$core xMax] + $edge_x0) / 2 - [$core xMin]}]]
+add_pdn_stripe -grid core_grid -layer Metal2 -width $edge_width -spacing $edge_spacing -pitch 100.0 \
+  -offset [expr {$edge_center - ($edge_width + $edge_spacing) / 2}] -number_of_straps 1
+add_pdn_connect -grid core_grid -layers {Metal1 Metal2}
+
 # SRAM GRID
 # As in the partition: Metal5 straps cross the SRAMs' Metal4 supply stripes and reach the
 # TopMetal1 straps above. Here they run at half the partition's density, three pairs over each
