@@ -47,6 +47,7 @@ if {$level eq "csirx_port"} {
 } else {
   set max_die_area 7.0e6
   set max_channel 40.0
+  set every_row_level 1                 ;# OpenROAD's placement check stops on a level with no row
   set max_utilization 0.70
   set top_signal_layer TopMetal1
   set supply_pin_layer TopMetal2
@@ -190,7 +191,8 @@ if {$level eq "csirx_port"} {
 # HALOS
 # No cell or row within a macro's keep-out: a full halo at an SRAM's pin edge and sides, a small
 # one at its back edge (R0 SRAMs have their pins at the bottom, MX ones at the top), and a small
-# one round a partition. No macro lies in another's keep-out.
+# one round a partition. A row may enter a keep-out only under a placement blockage, which keeps
+# cells off it. No macro lies in another's keep-out.
 proc keep_out {inst} {
   upvar #0 halo halo back_halo back_halo partition_halo partition_halo
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
@@ -206,6 +208,24 @@ proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
   return [expr {$ax1 > $bx0 + 0.005 && $ax0 < $bx1 - 0.005 && $ay1 > $by0 + 0.005 && $ay0 < $by1 - 0.005}]
+}
+
+proc covered {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach cover $boxes {
+    lassign $cover cx0 cy0 cx1 cy1
+    if {$x0 >= $cx0 - 0.005 && $y0 >= $cy0 - 0.005 && $x1 <= $cx1 + 0.005 && $y1 <= $cy1 + 0.005} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend blocked [box_um [$blockage getBBox]]
+  }
 }
 
 set intrusions 0
@@ -225,7 +245,8 @@ foreach macro $macros {
     }
   }
   foreach row [$block getRows] {
-    if {[overlaps $keep [box_um [$row getBBox]]]} {
+    set row_box [box_um [$row getBBox]]
+    if {[overlaps $keep $row_box] && ![covered $row_box $blocked]} {
       fail "row [$row getName] lies within the keep-out of [$macro getName]"
     }
   }
@@ -320,12 +341,14 @@ if {$level eq "csirx_port"} {
 # ROWS
 # Rows may stop below a macro and resume above it, but every row stays on the core's row pitch
 # and site grid, and rows of even and odd pitch index keep one orientation each, as below a gap.
+# At the top every row level from the core's lower edge up also holds a row.
 set core [$block getCoreArea]
 set first_row [lindex [$block getRows] 0]
 set site [$first_row getSite]
 set site_width [$site getWidth]
 set row_pitch [$site getHeight]
 set orient_by_parity [dict create]
+set row_levels [dict create]
 set off_grid {}
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
@@ -336,6 +359,14 @@ foreach row [$block getRows] {
     continue
   }
   dict lappend orient_by_parity [expr {int(round($index)) % 2}] [$row getOrient]
+  dict set row_levels [expr {int(round($index))}] 1
+}
+set level_count [expr {([$core yMax] - [$core yMin]) / $row_pitch}]
+set empty_levels {}
+for {set row_level 0} {$row_level < $level_count} {incr row_level} {
+  if {![dict exists $row_levels $row_level]} {
+    lappend empty_levels $row_level
+  }
 }
 set mixed {}
 dict for {parity orients} $orient_by_parity {
@@ -349,6 +380,11 @@ if {[llength $off_grid] > 0} {
   fail "rows of pitch parity [join $mixed { and }] have more than one orientation"
 } else {
   pass "[llength [$block getRows]] rows on the [um $row_pitch] um pitch and [um $site_width] um site grid, orientation by pitch parity"
+}
+if {[info exists every_row_level] && [llength $empty_levels] > 0} {
+  fail "[llength $empty_levels] of $level_count row levels hold no row, the first at level [lindex $empty_levels 0]"
+} elseif {[info exists every_row_level]} {
+  pass "every one of the $level_count row levels holds a row"
 }
 
 # PIN SIDES
