@@ -20,14 +20,30 @@ foreach macro [$block getInsts] {
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {$pins_north ? [$box yMax] + [ord::microns_to_dbu $front] : [$box yMin] - [ord::microns_to_dbu $front]}]
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if {[$load isInputSignal] && [[$register getMaster] isSequential] && ![[$register getMaster] isBlock]} {
-        set width [[$register getMaster] getWidth]
-        set height [[$register getMaster] getHeight]
-        $register setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-        $register setPlacementStatus PLACED
-        incr moved
+    # Timing-driven placement can leave a buffer between the pin and its register, which then
+    # moves with it; release 1.2 first left 6 of the 28 stage-2 read registers south of the stack
+    # that way.
+    set queue [list [$iterm getNet]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {![$load isInputSignal] || [$master isBlock]} {
+          continue
+        }
+        set buffer [string match sg13g2_buf_* [$master getName]]
+        if {![$master isSequential] && !$buffer} {
+          continue
+        }
+        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $cell setPlacementStatus PLACED
+        if {$buffer} {
+          lappend queue [[$cell findITerm X] getNet]
+        } else {
+          incr moved
+        }
       }
     }
   }
