@@ -625,3 +625,90 @@ reaching only scan flops with every SCD, delay-line D and lockup latch still
 timed, and the dont-use swap keeping function and pins. It noted that the
 clock balance judges a buffer's overshoot before the nets are routed again,
 and does not judge it again on the new extraction.
+
+Review of the release 1.2 changes
+---------------------------------
+
+The changes of release 1.2 were reviewed from the requirements and the plan
+alone: the partition's SRAM stack with chirp RAM 1 facing the channel, the
+partition's core tree split by the parts of the stack, and the core reset's
+release distributed by region. The review worked each case on the first
+routed layout of the new partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - E1
+     - 6 of the 28 stage-2 read registers (``stage2_line_q[5]``, ``[8]``,
+       ``[9]``, ``[10]``, ``[24]``, ``[27]``) stand south of chirp RAM 0, at
+       y 722 to 737 um, while the stage-2 RAM's read pins face the channel.
+       Their reads round the stack are the partition's six worst paths,
+       +0.340 to +0.357 ns against +0.570 ns at the pins, and the +0.3 ns
+       goal holds by 0.04 ns. With the spare cells the worst fell to
+       +0.167 ns.
+     - medium
+     - Timing-driven placement had put a buffer between each of these pins
+       and its register, so the step that moves read registers to their
+       SRAM pins passed them by. It now follows a buffer to its register and
+       moves both (78 registers moved, from 64).
+     - Sign-off's slack check and its +0.3 ns goal; sign-off setup +0.336 ns
+       on the layout with spare cells.
+   * - E2
+     - The builder joins the mux to the taps by a trunk that crosses the
+       stack three times: the north tap, 15 um from the mux, is fed through
+       the south and the channel, about 2.3 mm and 8 buffers. Six tree nets
+       have driver and loads on both sides of an SRAM. The north port
+       registers are clocked at up to 2.02 ns, over the plan's 2.0 ns
+       partition share, and with no balance after routing nothing corrects a
+       rebuild whose trunk detours.
+     - medium
+     - A trunk of our own down the west gap, with delay buffers inside the
+       parts, was built and dropped: 2.2 to 2.4 ns of insertion and 0.40 ns
+       routed (``runs/port_floorplan_1_2.rst``). The plan states that the
+       builder balances the taps by its own trunk, and the partition's
+       insertion of about 2.1 ns against its 2.0 ns share. The block's 5.1 ns
+       limit and 0.7 ns skew are held by the clock target check.
+     - ``make clock-targets``; sign-off's clock checks.
+   * - E3
+     - The planned copies of the synchronizer's second stage all take the
+       first stage's output across the strip, about 2.0 ns to the far copy
+       and 0.2 ns to the near one. A first stage that resolves late can be
+       taken by the near copy and not by the far one, so two regions leave
+       reset one edge apart, and a bank set then writes in the read port's
+       phase, a read and a write in one cycle of a single-port SRAM. Sign-off's
+       crossing check fails the built copies ("stage 1 of 2 must feed one
+       flip-flop of its own clock and nothing else").
+     - high
+     - Not built so. One synchronizer drives a buffer tree that the
+       placement hook builds by region and keeps from repair: recovery
+       +3.278 ns at sign-off, removal +0.682 ns at the fast corner
+       (``runs/core_reset_tree.rst``).
+     - ``signoff run --only crossings``; ``make flat-timing``.
+   * - E4
+     - The channel is 83.4% full at placement and 92.4% once routed
+       (26,987 um^2 of cells in 29,194 um^2 of rows), 15.8 points over the
+       south, past the floorplan check's 15 points had it run on the routed
+       layout. About 2,200 um^2 of free sites are left there for an ECO.
+     - low
+     - None. The rule judges the placement, before the tree and hold
+       buffers that fill the channel, and the routed channel routes clean.
+       The spare cells spread over every band of rows, the channel included,
+       and an ECO in the channel takes them first.
+     - ``make floorplan-check``; the spare-cell item of ``make
+       flow-checks-port``.
+
+The review found the rest to hold: 195, 10 and 6 rows with every keep-out
+clear of the rows, 61.9% at the start, the side gaps' 154 tracks a layer
+against at most 120 nets through them, chirp buffer 1 in the channel with
+every net on chirp RAM 1's pins inside it, one clock gate with registers in
+two parts and both its taps, the partition's clock checks in both modes, and
+its reset recovery (+1.518 ns) and removal (+0.253 ns).
+
+Release 1.2 also closes finding D1 (chirp buffer 1's write path is no longer
+among the worst) and explains D2 (``runs/extraction_capacitance.rst``).
