@@ -175,6 +175,12 @@ project-tests:
 scan-shift: place-top
 	bash tests/scan_shift.sh
 
+# Formal proofs that surviving mutants leave the ports unchanged, and caught mutants that must fail
+# them. They run outside CI, in about a quarter of an hour.
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tests/mutant_proofs.sh
+
 # The steps run in three lanes side by side, each lane one step after another, on the 15 cores:
 # the top's function run (6 threads), the partition's function run (5) and then the simulator
 # and the project's scripts (2), and the layout of both levels with the checks that read it (4).

@@ -1,0 +1,22 @@
+[options]
+mode prove
+depth 4
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang --top chirp_buffer_1_miter --single-unit csirx_chirp_ram.sv csirx_chirp_buffer.sv mutant.sv kit_models.sv chirp_buffer_1.sv
+read_verilog -formal -DMITER=chirp_buffer_1_miter -DSTIMULUS_BITS=32 -DSETTING_BITS=1 driver_cycles.v
+prep -top formal_driver
+chformal -remove c:*one_address
+delete t:$print
+setundef -undriven -anyseq
+
+[files]
+rtl/csirx_chirp_ram.sv
+rtl/csirx_chirp_buffer.sv
+build/formal/top_1/mutant.sv
+tests/formal/kit_models.sv
+tests/formal/chirp_buffer_1.sv
+tests/formal/driver_cycles.v
