@@ -76,13 +76,13 @@ interface specification and "plan" the Evreux-CSIRX design plan.
      - partition
      - ``csirx_fft_array.sv:103``, ``buffer_ready[1]`` stuck at 0 in
        ``~buffer_ready[1]``
-     - survives
+     - proved
      - See below. It differs only when both chirp buffers become ready in one
        cycle after buffer 0 went last, which no packet sequence reaches.
    * - 28
      - partition
      - ``csirx_fft.sv:209``, ``stage2_address_q`` never reset
-     - survives
+     - open
      - See below. The stage-2 delay is a circular buffer, so its start
        address does not change what is read 64 steps after it was written.
    * - 99
@@ -95,13 +95,13 @@ interface specification and "plan" the Evreux-CSIRX design plan.
      - partition
      - ``csirx_fft.sv:201``, ``phase_q`` stuck at 0 in the stage-2 RAM's
        ``read_enable``
-     - survives
+     - proved
      - See below. It adds a second read of the same word in the step cycle.
    * - 1
      - top
      - ``csirx_chirp_buffer.sv:44`` in ``u_port2``, ``count_q[9:8] == 2'd0``
        stuck at 1 in ``sum_read``
-     - survives
+     - proved
      - See below. It adds reads in the even cycles of the difference phase,
        whose data no register uses.
 
@@ -154,6 +154,9 @@ because the end token of a good chirp arrives after its last sample has left
 Remaining survivors
 -------------------
 
+Survivors 13, 28, 109 and the top's 1 are taken up by the formal proofs at the
+end of this record. The two below have no proof.
+
 - **9 (lane 0 read pointer synchronizer).** Gray bit 0 of the read pointer
   is 0 at pointer values 0 and 3 modulo 4, and there the write side reads the
   pointer as one more or one less. The write side uses that copy only to
@@ -166,25 +169,6 @@ Remaining survivors
   of port 0, but a trail byte or an end mark more or less there gives the same
   outcome. A run that sets a fill of exactly 15 or 16 entries would need the
   pointer latencies of the RTL, not of the specification.
-- **13 (scheduler tie).** ``buffer_go[0]`` ignores ``buffer_ready[1]`` and the
-  last grant, so both buffers go at once if both are ready in one cycle while
-  buffer 0 went last. Buffer 1 is then not reading, so it becomes ready in
-  the cycle after its ``chirp_end``, and if that comes before count 514 of
-  buffer 0 it goes alone once buffer 0 reaches count 511. Buffer 0's own
-  ready waits for count 514 of its previous read, so a tie needs buffer 1's
-  ``chirp_end`` at count 513, while buffer 0's next chirp, admitted at count
-  255 and at least 257 cycles long, ends at 512 at the earliest. The two
-  chirps would overlap on the link. After buffer 0's read has ended, a tie
-  needs two ``chirp_end`` in one cycle. The packet layer delivers one chirp at
-  a time, so the tie cannot happen at one datapath (plan, Admission
-  threshold).
-- **28 (stage-2 address without reset).** The address counts every step and
-  the delay reads the word written 64 steps earlier at the next address. Any
-  start value gives the same words at the butterfly. The words that a core
-  reset leaves in the RAM leave stage 2 in the first 64 steps of the next
-  chirp and reach no reported output, since the position counters restart
-  from each chirp start (plan, Data flow). Sign-off's proof cuts the RAMs out
-  and so compares their pins, where the address differs.
 - **99 (unpacker finish).** ``finish`` no longer waits for the last sample
   to leave the output register, so ``chirp_end`` can come one cycle earlier,
   in the same cycle as that sample's write. A good chirp's end token comes
@@ -195,21 +179,6 @@ Remaining survivors
   port timing that a single cycle there changes. A run at the threshold after
   a chirp whose words queue in front of the unpacker would need a measured
   chirp length for that case.
-- **109 (stage-2 read enable).** The RAM reads the next address in the cycle
-  before each step, and the mutant reads it again in the step cycle. The step
-  register takes the first read's data at that edge, the second read returns
-  the same word, and nothing else samples the output. Sign-off sets such
-  reads aside for the kit's RAMs when its analysis finishes, which it did not
-  here.
-- **1 (top, chirp buffer sum read).** ``sum_read`` becomes ``reading_q``, so
-  port B reads in every cycle of the read, and the address of the difference
-  reads is formed as for sum reads. At the odd counts from 257 that address is
-  the same (``128 + n``), and the extra reads at the even counts and at 512 to
-  515 land in ``read_q`` in cycles where neither the stage-1 register nor
-  ``first_q`` takes it. The kit's model has no collision logic, so an extra
-  read that meets a sample write changes nothing either.
-
-No new survivor appeared (see the figures below).
 
 Final runs
 ----------
@@ -270,3 +239,289 @@ twelve runs now simulate 1,286 us in all, from 1,190 us, mostly in ``lanes``
 Not run here: the gate-level runs of the new bench (sign-off's ``gatesim``),
 which only a whole sign-off run makes, and the top's own bench check apart
 from the unmutated runs of its mutant check.
+
+Formal proofs of 13, 28, 109 and the top's 1
+--------------------------------------------
+
+The reasons above for survivors 13, 28, 109 and the top's 1 were arguments
+from the RTL. For release 1.2 we checked them with formal proofs on the frozen
+RTL of e791c3c. ``make mutant-proofs`` writes each mutated module into
+``build/formal`` by a scripted edit of the frozen file
+(``tests/formal/mutate.py``, module renamed with ``_mutant``), puts it beside
+the frozen module in a harness that gives both the same inputs, and runs SBY
+on it. The target fails unless every proof ends proven and every control
+search below finds its counterexample. A time-out, an undecided induction
+step or a bounded result counts as a failure of a proof.
+
+The harnesses share these rules:
+
+- The core reset is asserted in the first cycle and is free after it, so a
+  reset in mid-traffic is covered.
+- ``scan_mode`` is a free constant, which covers both modes.
+- Both designs start from the same free RAM contents. The RAM model
+  (``tests/formal/kit_models.sv``) returns a free word for a read that meets
+  a write of the same address, so a proof holds whatever the macro returns
+  then.
+- The gating cell is modelled as its latch and AND gate, and a harness with
+  gated clocks runs on two solver steps per core cycle.
+- The RTL's own port-conflict assertions are removed from the proof, and the
+  harness states what it needs instead.
+
+Where a harness needs an environment, the assumptions are written in the
+harness and argued below. Every induction was run on smtbmc with z3.
+
+Sign-off's own proofs
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's rows are the same in the release runs and in the whole runs of
+both levels. From ``mutants/mutants.csv`` of the release runs::
+
+    13,all,survived,,"rtl/csirx_fft_array.sv:103: u_fft_array.buffer_ready[1] stuck at 0 in '~buffer_ready[1]', in the logic of u_fft_array.buffer_go"
+    28,all,survived,,rtl/csirx_fft.sv:209: u_fft_array.u_fft0.stage2_address_q is never reset
+    109,control,survived,,"rtl/csirx_fft.sv:201: u_fft_array.u_fft0.phase_q stuck at 0 in '~phase_q', in the logic of u_fft_array.u_fft0.u_stage2_ram.read_enable"
+    1,all,survived,,"rtl/csirx_chirp_buffer.sv:44: 'count_q[9:8] == 2'd0' stuck at 1, in the logic of u_port2.u_fft_array.u_chirp_buffer0.sum_read"
+
+The columns are the mutant's number, its draw (all modules or control logic),
+the verdict, the run that caught it and the change. "survived" means that no
+run failed and that neither the equivalence proof nor the analysis that sets
+aside RAM-only changes settled it. Its proof logs show how each ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Equivalence proof (RAMs cut out, 20 s of CPU)
+     - Set-aside analysis (pdr)
+   * - 13
+     - ``No output failed in 7 frames``, then ``Reached limit on the
+       number of timeframes (8)``, which is bounded only, and no line after
+       it until the CPU limit
+     - stopped at its 14 s CPU limit with no verdict
+   * - 28
+     - ``Networks are not equivalent`` in frame 1. The cut-out RAM's address
+       pins differ from the first step, as the mutant must make them.
+     - stopped at its 14 s CPU limit with no verdict
+   * - 109
+     - the same frame limit, then stopped at the CPU limit in its pdr phase
+     - stopped at its 14 s CPU limit with no verdict
+   * - top 1
+     - stopped at the CPU limit before it printed a line
+     - stopped at its 42 s CPU limit with no verdict
+
+So none of the four proofs ran to its end with a verdict on the ports.
+
+Proofs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 35 20 8 12
+
+   * - Mutant
+     - Module
+     - Property
+     - Engine and depth
+     - Time
+     - Result
+   * - 109
+     - ``csirx_fft``
+     - the stage-2 RAM's read data is the same in every cycle
+     - k-induction, 8 steps (4 cycles), gated clocks
+     - 30 s
+     - proved
+   * - top 1
+     - ``csirx_chirp_buffer``
+     - every output is the same in every cycle
+     - k-induction, 4 cycles
+     - 373 s
+     - proved
+   * - (top 1)
+     - ``csirx_chirp_buffer``, frozen only
+     - no read meets a write of the same word
+     - k-induction, 4 cycles
+     - 1 s
+     - proved
+   * - 13
+     - ``csirx_fft_array``, one datapath
+     - the grants and the scheduler state are the same in every cycle, and
+       the frozen array never has both buffers ready while the datapath is
+       free
+     - k-induction, 4 cycles
+     - 2 s
+     - proved
+   * - 28
+     - ``csirx_fft``
+     - the reported results are the same
+     - none ended
+     - not run
+     - open
+
+Times are wall-clock times from one run of ``make mutant-proofs``, which runs
+one solver at a time. The whole run, controls included, took 12.5 minutes and
+ended with ``8 passed, 0 failed``.
+
+We first gave each harness to ABC's pdr alone. It ended on none of them. On
+109 with the outputs as the property it was stopped after 15 minutes, with and
+without signal correspondence first. On 13 it timed out on its property at
+frame 656 after six minutes, and on the top's 1 and the port-conflict lemma it timed out
+on its property in pass after pass. So each proof now carries the invariants
+that make its induction close, written as assertions that the solver proves
+with the property.
+
+**109 (stage-2 read enable).** The mutant reads the RAM in every running
+cycle instead of only in the cycle before a step. The extra read in the step
+cycle reads ``stage2_address_q + 1`` again. The write at that edge goes to
+``stage2_address_q``, so the second read returns the word that the first one
+returned, and the RAM's output never differs. The mutation acts only through
+that read enable, and the read data is the RAM's only used output. With one
+start state, equal read data in every cycle therefore keeps every other signal
+of the two designs the same, the ports included. The induction also checks
+the RAM words, the step control, the address and the stage-2 line register.
+It needs two cycles, because the word in the RAM output was read in the cycle
+before. No environment is assumed. **Verdict: cannot change the ports.**
+
+**Top 1 (chirp buffer sum read).** The mutant reads in every cycle of a read
+sequence. In the difference phase the extra reads come at the even counts from
+256 and at counts 512 to 515. The proof shows that every output of the buffer
+is the same in every cycle. The invariants say where the two buffers may
+differ: the RAM output in the cycle after an extra read and from count 513
+until the next read sequence, ``read_q`` one cycle later, and ``first_q`` at
+counts 1 and 2, because it takes ``read_q`` at count 0 and again at count 2.
+``first_q`` is used only at the odd counts from 3 and ``stage1_q`` only takes
+``read_q`` at the odd counts from 259, where the two are the same. The harness
+assumes three things:
+
+- A chirp starts only while the buffer admits it. ``csirx_fft_array`` passes
+  on ``chirp_start`` only ANDed with ``admit``.
+- ``go`` comes only while the buffer is ready. The array's scheduler ANDs each
+  grant with ``buffer_ready`` at one datapath and at two.
+- The frozen buffer never reads a word in the cycle that writes it. This is
+  the RTL's own port-conflict rule, and it has its own proof (the row marked
+  "(top 1)") under the first two assumptions alone. Its invariants are that a
+  chirp taken in during a read was admitted at count 255 or later, and that
+  sample ``i`` is written at count 256 + ``i`` or later, and from count 258 on
+  one count later still, since the last write-back at 257 holds one sample
+  back.
+
+An extra read of the mutant can meet a sample write. It then reads a free
+word, which the proof shows that nothing uses. **Verdict: cannot change the
+ports.**
+
+**13 (scheduler tie).** The mutant's ``buffer_go[0]`` differs from the frozen
+one only when the datapath is free and both buffers are ready while buffer 0
+went last. The proof shows that the frozen array never has both buffers ready
+while the datapath is free, and that both arrays keep the same grants and the
+same scheduler and buffer control in every cycle. From there every other
+signal is the same. The FFT datapath and the RAM contents are outside the
+proof's logic. The harness assumes the packet layer's traffic at the array's
+inputs, with ghost state that the core reset clears as it clears the packet
+layer:
+
+- A chirp starts only with ``admit`` set for its channel. The packet layer's
+  ``admitted`` includes ``admit`` of the header's channel.
+- No chirp starts while an admitted chirp has not ended. The packet layer
+  holds a chirp header until the unpacker has passed on the end of the chirp
+  before it (``unpack_busy``).
+- A chirp end comes only for the open chirp, with its channel, and not in the
+  cycle of a start. The end token is sent only for a forwarded packet, on its
+  channel.
+- A good chirp ends 256 cycles or more after its start. It carries 768 bytes,
+  which the header check requires, so 256 samples, and the unpacker gives at
+  most one sample a cycle and ends the chirp after its last sample.
+
+These four rest on the RTL of the packet layer and the unpacker and are not
+proved. The next level up is ``csirx_port``, whose lane receivers bring in
+five clocks, which we did not try. The invariants are that the open chirp
+fills its own buffer, that one buffer at a time feeds the datapath, that two
+reads overlap only where one count leads the other by 512, that a chirp taken
+in during a read started at count 255 or later and so ends at 512 or later,
+and that a chirp that has just ended leaves no time for a chirp in the other
+buffer. The property of the frozen array is stronger than the tie that the
+argument above excluded. No state is reached in which both buffers are ready
+while the datapath is free, whichever went last. **Verdict: cannot change the
+ports, under the four traffic assumptions.**
+
+**28 (stage-2 address without reset).** Not proved, so it stays open. The
+address counts every step and the delay reads the word written 64 steps
+earlier at the next address, so after the first 64 steps after a reset the
+butterfly sees the same words from any start address. In those first steps
+the two designs read different stale words. The harness of 28 checks only
+the stage-2 line register, and its search must find that difference, which
+it does at solver step 7, with the mutant's address starting at 7. The claim that
+stale words reach no reported result is a property of the whole datapath in
+two copies, through the twiddle multipliers and six delay lines. pdr did not
+end on the outputs of the similar 109 harness, and we wrote no invariants for
+it. Two facts bear on it:
+
+- The stale words stand for positions before the chirp's first, and the
+  partition registers the datapath output without its valid. So they can
+  show on ``res<v>_data`` of the partition between reported bins, after a
+  core reset in mid-chirp, which sign-off counts as an output change. We did
+  not show it. A word needs over 60 more steps through the later stages,
+  and a bounded search of both whole datapaths reached 17 solver steps in
+  three minutes.
+- The top takes result data only with ``result_valid``, in the bank set's
+  gated ``low_bin_q`` and ``word_q``, so the block's ports can show the
+  mutant only if a stale word reaches a reported bin.
+
+The partition's bench is the top-level testbench, so no test of the locked
+bench can show the first. A test that would kill 28 at the partition
+must check ``res0_data`` of a port between its reported bins after a core
+reset in mid-chirp, against the same run of the frozen RTL. The interface
+specification (Partition ports) gives no value for those cycles, so such a
+test needs a rule there first. **Verdict: open.**
+
+Controls
+~~~~~~~~
+
+Each harness must fail on a bad input. A control puts a caught mutant, or a
+variant that must show at the outputs, into the harness of a survivor and runs
+a bounded search (abc bmc3), which must end with a counterexample. A search
+that ends without one fails the target, so a harness whose assumptions left no
+traffic would fail too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 48 20
+
+   * - Control
+     - Harness
+     - Change
+     - Result
+   * - ``read_in_step``
+     - 109
+     - stage-2 read in the step cycle alone (``running_q & phase_q``), so the
+       step register takes the word of the step before
+     - counterexample at step 5, 60 s
+   * - ``port_90``
+     - top 1
+     - mutant 90, caught by ``slow_lanes``: ``reading_q`` stuck at 1 in
+       ``~reading_q`` of ``ready``
+     - counterexample at step 3, 4 s
+   * - ``shared_free_0``
+     - 13
+     - buffer 0 may start while buffer 1 still feeds the datapath
+     - counterexample at step 515, 225 s
+   * - ``port_28``
+     - 28
+     - the survivor itself, stage-2 words only
+     - counterexample at step 7, 55 s
+
+The counterexample of ``shared_free_0`` needs a complete chirp in each buffer,
+so it also shows that the four traffic assumptions of 13 leave that traffic
+possible.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Survivors 9 and 99 have no proof, as above.
+- The traffic assumptions of 13 and the two array facts that the top's 1
+  assumes are argued from the RTL, not proved.
+- The models of the gating cell and the RAMs are ours. They keep only the
+  ports and paths that the RTL uses, and their own assertions check in every
+  proof that the RTL holds the other ports off.
+- The port-conflict proof of the chirp buffer has no control of its own. Its
+  two assumptions are those of the top's 1, whose control finds a
+  counterexample under them.
+- ``mutant-proofs`` is not a step of ``make ci``.
