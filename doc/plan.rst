@@ -1444,8 +1444,11 @@ is checked at the slow and fast corners.
   part (FFT 0's step gate, whose stage-2 registers are in the channel) gets a
   tap for each part other than its own. The mux and the taps are held where
   they were put, since the builder otherwise took the mux south and fed the
-  channel from there. There is no clock balance after routing
-  (``runs/port_floorplan_1_2.rst``).
+  channel from there. The builder joins the mux to the taps by a trunk of its
+  own through the side gaps, whose wire is the delay that levels the parts,
+  and the partition's insertion comes to about 2.1 ns, over its 2.0 ns share
+  and well inside the block's 5.1 ns (review finding E2). There is no clock
+  balance after routing (``runs/port_floorplan_1_2.rst``).
 - The core reset synchronizer is an ordinary sink of the top's tree. Its
   release reaches the latest of its loads about 2.6 ns after its clock
   through the tree of `Resets`_, so the recovery keeps over 3 ns at the slow

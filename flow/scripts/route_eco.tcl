@@ -271,6 +271,44 @@ proc buffer_block_pins {block pins} {
   return $count
 }
 
+# VIOLATIONS LEFT BY AN INCREMENTAL ROUTE
+# The router can rest after a repair round with a few violations that it no longer works on
+# (three on one build of release 1.2, which then stopped the extraction). The nets that they name
+# lose their wires and are routed again, up to three times.
+proc violation_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach token [lrange [split [string trim $line]] 1 end] {
+        if {[regexp {^net:(.+)$} $token -> name]} {
+          lappend names [string map {\\ {}} $name]
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+proc route_clean {block report} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set names [violation_nets $report]
+    if {[llength $names] == 0} {
+      return
+    }
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "route_eco: [llength $names] nets in violation routed again, pass $pass"
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  }
+}
+
 # CLOCK BALANCE
 # Where ECO_CLOCK_BALANCE is set, the functional pass first balances the core tree's leaves on the
 # extraction (clock_balance.tcl) and routes the nets that it touched, twice, since rerouting moves
@@ -300,6 +338,7 @@ if {!$shift_mode && [info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_B
     global_route -end_incremental
     if {$touched > 0} {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_balance_drc.rpt -droute_end_iter 64 -verbose 1
+      route_clean $block $::env(REPORTS_DIR)/5_4_eco_balance_drc.rpt
     }
     if {![design_is_routed]} {
       error "route_eco: nets left unrouted after the clock balance"
@@ -384,6 +423,7 @@ for {set round 1} {$round <= 5 && [misses $spef_stem] > 0} {incr round} {
   puts "route_eco: round $round, $touched nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  route_clean $block $drc_report
   if {![design_is_routed]} {
     error "route_eco: nets left unrouted"
   }

@@ -189,21 +189,37 @@ set strip_y0 [expr {$partition_y0 + $partition_height}]
 set fixed [expr {$partition_halo + 4 * $sram_height + 2 * $back_halo + 4 * $sram_halo}]
 set free_rows [expr {int(floor(($core_y1 - $strip_y0 - $fixed) / $row_height))}]
 set grouped_area [expr {[dict get $channel_area C0] + [dict get $channel_area C1] + [dict get $channel_area C2]}]
+# The SRAM rows snap up to the row grid, which can take a row from C1, so C1's rows are counted
+# between its keep-outs once placed, and C1 asks for more until it holds its wiring rows.
+proc strip_sram_y {strip_y0 c0_rows c1_rows} {
+  upvar partition_halo partition_halo sram_halo sram_halo sram_height sram_height back_halo back_halo \
+    core_y0 core_y0 row_height row_height
+  set sram_y {}
+  set y [snap_up [expr {$strip_y0 + $partition_halo + $c0_rows * $row_height + $sram_halo}] $core_y0 $row_height]
+  lappend sram_y $y
+  set y [snap_up [expr {$y + $sram_height + $back_halo}] $core_y0 $row_height]
+  lappend sram_y $y
+  set y [snap_up [expr {$y + $sram_height + $sram_halo + $c1_rows * $row_height + $sram_halo}] $core_y0 $row_height]
+  lappend sram_y $y
+  set y [snap_up [expr {$y + $sram_height + $back_halo}] $core_y0 $row_height]
+  lappend sram_y $y
+  return $sram_y
+}
 set c1_rows [expr {max($c1_wiring_rows, round($free_rows * [dict get $channel_area C1] / $grouped_area))}]
-set c0_rows [expr {round(($free_rows - $c1_rows) * [dict get $channel_area C0] / \
-  ([dict get $channel_area C0] + [dict get $channel_area C2]))}]
-puts [format "top_floorplan: strip %.2f um high, %d rows for C0, %d for C1 and %d for C2" \
-  [expr {$core_y1 - $strip_y0}] $c0_rows $c1_rows [expr {$free_rows - $c0_rows - $c1_rows}]]
-
-set sram_y {}
-set y [snap_up [expr {$strip_y0 + $partition_halo + $c0_rows * $row_height + $sram_halo}] $core_y0 $row_height]
-lappend sram_y $y
-set y [snap_up [expr {$y + $sram_height + $back_halo}] $core_y0 $row_height]
-lappend sram_y $y
-set y [snap_up [expr {$y + $sram_height + $sram_halo + $c1_rows * $row_height + $sram_halo}] $core_y0 $row_height]
-lappend sram_y $y
-set y [snap_up [expr {$y + $sram_height + $back_halo}] $core_y0 $row_height]
-lappend sram_y $y
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  set c0_rows [expr {round(($free_rows - $c1_rows) * [dict get $channel_area C0] / \
+    ([dict get $channel_area C0] + [dict get $channel_area C2]))}]
+  set sram_y [strip_sram_y $strip_y0 $c0_rows $c1_rows]
+  set c1_low [snap_up [expr {[lindex $sram_y 1] + $sram_height + $sram_halo}] $core_y0 $row_height]
+  set c1_held [expr {int(floor(([lindex $sram_y 2] - $sram_halo - $c1_low) / $row_height + 1e-6))}]
+  if {$c1_held >= $c1_wiring_rows} {
+    break
+  }
+  incr c1_rows [expr {$c1_wiring_rows - $c1_held}]
+}
+puts [format "top_floorplan: strip %.2f um high, %d rows for C0, %d for C1 (%d once snapped) and %d for C2" \
+  [expr {$core_y1 - $strip_y0}] $c0_rows $c1_rows $c1_held [expr {$free_rows - $c0_rows - $c1_rows}]]
+set y [lindex $sram_y end]
 if {$y + $sram_height + $sram_halo > $core_y1} {
   error "top_floorplan: the SRAM rows end at [expr {$y + $sram_height}], beyond the core"
 }

@@ -56,6 +56,14 @@ set ::env(SETUP_SLACK_MARGIN) 0.2
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
+# TOPMETAL1
+# TopMetal1's tracks lie 2.28 um apart, but its wires are 1.64 um wide and keep 1.64 um, so only
+# two of the three tracks in a gcell can carry a wire side by side. At no adjustment the global
+# routes over the SRAM pairs asked for all three, and the router rested with 1,141 TopMetal1
+# spacing violations (and 907 Metal5 shorts beside them) on one build of release 1.2, where global
+# routing had reported no overflow. TopMetal1 keeps a third of its tracks.
+set_global_routing_layer_adjustment TopMetal1 0.33
+
 # GAPS BETWEEN SRAM COLUMNS
 # Beside the SRAM pairs the columns leave gaps of 12.3 um without rows, and the strip has narrow
 # ones at its ends. Metal2 and Metal4 there carry the wires between channels that do not go over
