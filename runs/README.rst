@@ -555,3 +555,13 @@ outside the macros and their keep-outs.
      - 0
      - 533,865
      - 0.421
+   * - `top_placement_legal <top_placement_legal.rst>`_, flow of 8eca97d with short rows at the east edge, not kept
+     - top, release views of the partition
+     - detailed route and repair rounds, sign-off layout, deck and timing checks
+     - +0.191
+     - 0
+     - +0.255
+     - 342
+     - 0
+     - 549,007
+     - 0.444

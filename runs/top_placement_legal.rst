@@ -174,10 +174,197 @@ layout. Detailed routing, the final stage, the equivalence of the routed
 netlist, the scan shift, sign-off's slack, electrical, clocks, DRC and LVS,
 and the flow's final reports were not run on it.
 
-Decision
---------
+Decision on whole rows
+----------------------
 
 The rows stay cut under the SRAMs, the flow is unchanged, and the build
 folder holds the release layout again. ``evreux_csirx:placement:legal``
 stays pending as a fault of the command. Its reason names only the SRAM gaps,
 while the gap under the partitions stops the check as well.
+
+Second attempt, short rows at the east edge
+-------------------------------------------
+
+The copies left one question open, whether a row at each level is enough
+wherever it stands. We added 1,374 short rows to a copy of the routed
+release DEF, in the three channels between the partitions (levels 2 to 319,
+32 sites between the partition keep-outs) and in the gaps between the SRAM
+columns (levels 364 to 433 and 456 to 525), and sign-off's check passed it::
+
+    signoff run signoff/evreux_csirx.toml --only placement -j 4 -D layout=build/rowtest/short --out build/so_rows_copy_place
+
+    PASS  placement    3 of 3 items passed, 13 s
+
+The flow could not use the gaps between the SRAM columns. At mid-band they
+carry 24 to 29 vertical wires each on Metal2 and on Metal4 in the release
+layout, nearly every track, and rails there would take a via stack from the
+TopMetal1 pair at every rail. We put the rows at the core's east edge
+instead, where one column reaches every empty level.
+
+The flow of commit 8eca97d did the following:
+
+- The floorplan script gave each row level without a row a short row at the
+  core's east edge, from the first site east of the easternmost macro edge
+  (the end SRAMs at 3186.88 um, which lie east of u_port3's keep-out at
+  3185.24 um) to the core's edge. That gave 458 rows of 21 sites (10.08 um)
+  from x = 3187.20 um, at levels 2 to 319 beside u_port3 and at levels 364
+  to 433 and 456 to 525 beside the end SRAMs of the two bands. Each row takes
+  the orientation of its level's parity.
+- One hard placement blockage covered the column over the core's whole
+  height, because the column lies in the end SRAMs' side keep-outs and under
+  the Metal2 pair below. The top places no tap cells, so the tap rule for
+  short rows beside macros does not arise.
+- No TopMetal1 strap reaches the column, so the grid script added a Metal2
+  pair (1 um straps 2 um apart, in the middle of the column, over the core's
+  height) and a Metal1 to Metal2 connection. Each of the 560 rail lines meets
+  its own strap in one two-cut via, and the short rails join the grid through
+  the whole rows above and below each gap.
+- The floorplan check let a row enter a keep-out only wholly under a
+  placement blockage, and asked every row level of the top to hold a row
+  (commit 0e1ab58).
+
+The fill step left the blocked column empty (190,128 fill cells against
+190,976). The floorplan check passed the placed top, and failed on two
+copies of it, one without the blockage and one without ``ROW_400_east``::
+
+    ok   559 rows on the 3.78 um pitch and 0.48 um site grid, orientation by pitch parity
+    ok   every one of the 559 row levels holds a row
+
+    FAIL row ROW_364_east lies within the keep-out of u_bank_set6.u_ram0.u_sram   (142 such rows)
+    FAIL 1 of 559 row levels hold no row, the first at level 400
+
+Sign-off's check gave its verdict on the placed top (``3_place.def`` copied
+as ``build/rows_place/6_final.def`` and read with ``-D
+layout=build/rows_place --out build/so_rows_place``) and on the routed top,
+and both passed::
+
+    PASS  placement    3 of 3 items passed, 26 s
+            note: nothing fails under the pending row evreux_csirx:placement:legal in signoff 1.6d: remove the row if its fault is mended
+
+Unlike the whole rows, the short rows left the tie-cell repair alone. The
+detailed placer now reads the whole core as row area and the macros as fixed
+cells in it (84.5% against 37.6%), but repair after global placement still
+buffered the tie cells::
+
+    release:     [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 1204, moved 0, removed 0 buffers behind them.
+    short rows:  [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 1145, moved 0, removed 0 buffers behind them.
+
+Results of the second attempt
+-----------------------------
+
+Both layouts were built on the same partition views, the release one from
+the release inputs and the second from the flow of
+8eca97d (``make place-top``, then ``make route-top``). Sign-off ran the
+layout and deck checks (``--only
+placement,macros,grid,routing,antenna,power,ir,drc,lvs``, in
+``build/so_rows_layout``) and then the timing checks with power, IR, LVS and
+equivalence again (``--only power,ir,lvs,slack,clocks,electrical,equiv``, in
+``build/so_rows_timing``). The release figures are those of the whole
+sign-off run of the release layout.
+
+.. list-table:: Release layout against short rows at the east edge (top)
+   :header-rows: 1
+
+   * - Figure
+     - release
+     - short rows
+   * - rows, placement blockages
+     - 101, 0
+     - 559, 1
+   * - placed route estimate, last overflow (tracks)
+     - 1,561
+     - 1,072
+   * - global route, tracks over capacity (gcell edges)
+     - 611 (433), passes
+     - 342 (276), passes
+   * - detailed route, violations, time (CPU)
+     - 0, 3 min 36 s (673 s)
+     - 0, 5 min 27 s (791 s)
+   * - cells, cell area (um2)
+     - 26,531, 550,772
+     - 26,575, 549,007
+   * - sign-off placement
+     - no verdict
+     - passes, 3 of 3
+   * - sign-off grid, routing, antenna, macros, DRC, LVS
+     - pass
+     - pass
+   * - power, IR drop VDD / VSS
+     - 186.1 mW, 0.377% / 0.202%
+     - 185.6 mW, 0.273% / 0.165%
+   * - setup, func slow (sign-off)
+     - +0.061 ns (recovery)
+     - +0.191 ns (setup), recovery +0.475 ns
+   * - hold, func slow / fast, shift fast (sign-off)
+     - +0.271 / +0.069, +0.061 ns
+     - +0.255 / +0.064, +0.044 ns
+   * - skew at port registers (sign-off, at most 0.5 ns)
+     - 0.298 ns
+     - 0.430 ns
+   * - flat timing, core_clk setup / hold, recovery
+     - +0.007 / +0.054, +0.002 ns
+     - +0.007 / +0.054, +0.378 ns
+   * - core_clk insertion and block-wide skew, slow (at most 0.7 ns)
+     - 3.379 to 4.006 ns, 0.627 ns
+     - 3.205 to 3.921 ns, 0.716 ns, fails
+   * - scan shift, routed netlist against RTL
+     - pass, equivalent
+     - pass, equivalent
+
+The utilization of the routed top reads 0.444 against 0.452, because the
+row area now holds the 17,451 um2 of the blocked column. The detailed route
+took a fifth more CPU time and ended clean.
+
+What stopped it
+---------------
+
+The layout reports (``make layout-reports``) fail on the block-wide core_clk
+skew, a target of the specification::
+
+    core_clk             block       19324     40     3.205     3.921   0.716  ok FAIL
+    FAIL core_clk skew 0.716 ns over 0.7
+
+The earliest sink is the core reset synchronizer
+(``u_core_reset_sync.stage_q[0]``). The tree repair gives it a leaf of its
+own and moves that leaf up the branch a level at a time until the
+synchronizer leads by 0.3 ns. On the new tree the first level that led by
+0.3 ns led by 0.50 ns, where the release tree's led by 0.38 ns::
+
+    release:     top_cts_repair: core reset synchronizer on its own leaf from clknet_15_5_0__01521_, clock at 3.389 ns (was 3.766)
+    short rows:  top_cts_repair: core reset synchronizer on its own leaf from clknet_13_3_0__01521_, clock at 3.331 ns (was 3.832)
+
+The rows do not cause this directly. The column takes 10.08 um off the east
+end of every strip row, the placement takes another course, and the tree
+and its branch levels come out different. The same step gives the
+recovery path its margin (+0.475 ns here against +0.061 ns), so the leaf
+would have to stop at the level nearest to the 0.3 ns lead, which is a
+change to the tree repair and not to the rows.
+
+Second attempt, not run
+-----------------------
+
+- The whole sign-off run. Of sign-off's checks, the function, logic, SDC,
+  corner, parasitic and project checks were not run on this layout.
+- The kit's extra DRC rules, which the configuration leaves out at the top.
+- The hand-off views, the pictures and ``make ci``.
+
+The first layout run ended LVS in an error on one item only,
+``inside/csirx_port``, because the build folder held no whole run of the
+partition. With the
+partition's report of its release run, whose GDS is the one these views come
+from (SHA-256 b2cadcd), the second run passed LVS, 11 of 11 items. The power
+of the first run (27.2 mW) left the partitions out for the same reason, and
+the second run's 185.6 mW counts them.
+
+Decision on short rows
+----------------------
+
+The change is not kept, since the core_clk skew target is missed. The
+flow, the grid and the floorplan check are those of the release again
+(commit e7b0f3a), and ``evreux_csirx:placement:legal`` stays pending as a
+fault of the command. The attempt shows that a short row at each empty
+level, in a blocked column at the east edge, gives the check its verdict on
+the flow's own routed layout with every layout and deck check passing. It
+can return once the core reset synchronizer's leaf keeps the block-wide
+skew within 0.7 ns on a tree of another shape. The build folder of this
+attempt holds its layout.
