@@ -359,12 +359,16 @@ the second run's 185.6 mW counts them.
 Decision on short rows
 ----------------------
 
-The change is not kept, since the core_clk skew target is missed. The
-flow, the grid and the floorplan check are those of the release again
-(commit e7b0f3a), and ``evreux_csirx:placement:legal`` stays pending as a
-fault of the command. The attempt shows that a short row at each empty
-level, in a blocked column at the east edge, gives the check its verdict on
-the flow's own routed layout with every layout and deck check passing. It
-can return once the core reset synchronizer's leaf keeps the block-wide
-skew within 0.7 ns on a tree of another shape. The build folder of this
-attempt holds its layout.
+The change was first taken back out, since the core_clk skew target was
+missed (commit e7b0f3a). The miss came from the core reset synchronizer's
+early leaf, not from the rows, and release 1.2 drops that leaf, since the
+core reset now reaches its loads through a planned tree
+(``runs/core_reset_tree.rst``). The rows and the floorplan check's row rules
+are therefore back in the flow. On the release 1.2 layout of main, sign-off's
+check gives its verdict and passes::
+
+    PASS  placement    3 of 3 items passed, 15 s
+
+with the block's core_clk skew at 0.548 ns (``make clock-targets``), and the
+``tool:`` row is gone from ``signoff/pending``. The release run confirms it
+(``runs/release_1_2.rst``).

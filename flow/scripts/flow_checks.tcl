@@ -169,12 +169,20 @@ set tech [ord::get_db_tech]
 # MACROS
 # Orientations and grids as the floorplan scripts set them. SRAMs stand on the row grid, the
 # partitions on the cells' pin grid above the south edge, where the top has no rows.
-if {$level eq "csirx_port"} {
+# At one datapath the stage-2 RAM stands mirrored on chirp RAM 0's back and chirp RAM 1 faces it
+# across the channel.
+if {$level eq "csirx_port" && [$block findInst u_fft_array.u_fft1.u_stage2_ram.u_sram] ne "NULL"} {
   set macro_rules {
     {u_chirp_buffer0[./]u_ram[./]u_sram$}   R0 rows
     {u_fft0[./]u_stage2_ram[./]u_sram$}     R0 rows
     {u_fft1[./]u_stage2_ram[./]u_sram$}     MX rows
     {u_chirp_buffer1[./]u_ram[./]u_sram$}   MX rows
+  }
+} elseif {$level eq "csirx_port"} {
+  set macro_rules {
+    {u_chirp_buffer0[./]u_ram[./]u_sram$}   R0 rows
+    {u_fft0[./]u_stage2_ram[./]u_sram$}     MX rows
+    {u_chirp_buffer1[./]u_ram[./]u_sram$}   R0 rows
   }
 } elseif {$level eq "evreux_csirx"} {
   set macro_rules {
