@@ -55,7 +55,7 @@ run_case() {
 # EVERY CHECK FAILS
 : > "$work/pending.empty"
 DONT_USE=sg13g2_inv_1 run_case misses "$work/pending.empty" "$cases/route_drc.rpt" 1 \
-  '^FAIL csirx_port macros: 1 macros, [4-9] faults .*is R90, not R0.*off the pin grid' \
+  '^FAIL csirx_port macros: 1 macros, [4-9] faults .*is R90, not MX.*off the pin grid' \
   '^FAIL csirx_port dont-use cells: [1-9][0-9]* cells of 1 dont-use masters .*sg13g2_inv_1' \
   '^FAIL csirx_port macros: .*leaves the core' \
   '^FAIL csirx_port placement: [1-9][0-9]* faults' \
