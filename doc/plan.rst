@@ -1176,11 +1176,11 @@ Floorplan
    * - S3, ``u_bank_set<2p+1>.u_ram1.u_sram``
      - R0
      - 12.00 + 796.80 p
-     - 1,738.80
+     - 1,742.58
    * - S4, ``u_bank_set<2p>.u_ram1.u_sram``
      - MX
      - 12.00 + 796.80 p
-     - 1,859.76 (to 1,978.54)
+     - 1,863.54 (to 1,982.32)
    * - in the partition, ``u_fft_array.u_chirp_buffer0.u_ram.u_sram``
      - R0
      - 36.96
@@ -1205,9 +1205,10 @@ Floorplan
   inputs all come from one channel joins it, and the middle fifth of each
   channel's rows is left open for logic between channels and for buffers.
 - C1 takes at least 23 rows for its wiring along the strip, and C0 and C2
-  share the rest by cell area. The floorplan asks for 44, 23 and 35 rows, and
-  after the SRAM rows snap to the row grid C0, C1 and C2 hold 44, 22 and 33
-  rows, with 9, 4 and 7 of them open in the middle.
+  share the rest by cell area. The SRAM rows snap to the row grid, which can
+  take a row from C1, so C1 asks for more until it holds its 23 wiring rows
+  between its keep-outs: it asks for 24, and C0, C1 and C2 hold 44, 23 and 32
+  rows, with 9, 5 and 6 of them open in the middle.
 - The read stage of every bank SRAM sits in the channel that the SRAM faces.
   By the read select's port order, channel 0's merged words end in the west
   half of the strip and channel 1's in the east half, under their DSP pins.
@@ -1222,9 +1223,18 @@ Floorplan
   pair, not only the read data, because the write bus and ``res1_*`` cross
   too, and at most 197 nets cross a pair in one column. Global routing gives
   Metal2 a low adjustment in the gaps between SRAM columns and Metal4 and
-  Metal5 5%. On the routed top it leaves 13 gcell edges one track over the
-  adjusted capacity, each with free tracks, and detailed routing ends with
-  no violation (``runs/top_route.rst``).
+  Metal5 5%. TopMetal1's wires are 1.64 um wide and keep 1.64 um on a
+  2.28 um track pitch, so only two of the three tracks of a gcell can carry
+  wires side by side, and global routing keeps a third of them. Without that
+  the router rested with up to 3,197 violations over the SRAM pairs on three
+  builds of release 1.2. Detailed routing ends with no violation, and the
+  repair rounds route again any net that an incremental route leaves in
+  violation.
+- A column of short rows, one at each row level that holds no other row,
+  stands at the core's east edge beside ``u_port3`` and the end SRAMs, under a
+  placement blockage, with its rails joined to a Metal2 pair. Sign-off's
+  legality check gives its verdict only when every row level holds a row
+  (``runs/top_placement_legal.rst``).
 - SRAM keep-outs are 10 um at the pin edges and sides, 2 um at every back
   edge (which has no pins), between the backs of a pair too, and 2 um round
   the partitions.
