@@ -606,9 +606,12 @@ wires, and the dont-use list at every stage.
        the closure review, 0.435 ns in release 1.1 at the slow corner), so
        the split cannot be met as written.
      - low
-     - None. The plan states each region's span against its share. The
-       partitions' sinks lie inside the top's span, and the block's skew is
-       0.451 ns against the specification's 0.7 ns.
+     - None. The plan states each region's span against its share. In
+       release 1.1 the block's skew was 0.627 ns, set by the core reset
+       synchronizer clocked 0.3 ns ahead. In release 1.2 that lead is gone,
+       the top's own sinks span 0.357 ns and each partition's 0.198 ns, and
+       the block's skew is 0.548 ns at the slow corner
+       (``runs/release_1_2.rst``).
      - ``make clock-targets``.
    * - D5
      - The plan's area text still said that the shorter partitions freed 69
