@@ -239,21 +239,25 @@ for {set index [llength $chains]} {$index < $chain_count} {incr index} {
   lappend chains $chain
 }
 
-# A chain must not end on a synchronizer's first stage, so such an end trades places with the
-# nearest element before it on the same tree that is none.
+# Neither a chain nor its part on one tree may end on a synchronizer's first stage, which would then
+# feed the scan output or a lockup latch besides its second stage. Such an end trades places with
+# the nearest element before it on the same tree that is none.
 set ended {}
 foreach chain $chains {
-  if {[lindex $chain end 4]} {
-    set root [lindex $chain end 0]
-    set index [expr {[llength $chain] - 2}]
-    while {$index >= 0 && ([lindex $chain $index 4] || [lindex $chain $index 0] ne $root)} {
+  for {set end 0} {$end < [llength $chain]} {incr end} {
+    set root [lindex $chain $end 0]
+    if {![lindex $chain $end 4] || ($end + 1 < [llength $chain] && [lindex $chain [expr {$end + 1}] 0] eq $root)} {
+      continue
+    }
+    set index [expr {$end - 1}]
+    while {$index >= 0 && [lindex $chain $index 0] eq $root && [lindex $chain $index 4]} {
       incr index -1
     }
-    if {$index < 0} {
-      error "scan_stitch: a chain ends on a first synchronizer stage and has no other element on its tree"
+    if {$index < 0 || [lindex $chain $index 0] ne $root} {
+      error "scan_stitch: a chain's part on one tree ends on a first synchronizer stage and has no other element"
     }
-    set last [lindex $chain end]
-    set chain [lreplace $chain end end [lindex $chain $index]]
+    set last [lindex $chain $end]
+    set chain [lreplace $chain $end $end [lindex $chain $index]]
     set chain [lreplace $chain $index $index $last]
   }
   lappend ended $chain
