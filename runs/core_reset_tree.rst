@@ -218,3 +218,41 @@ Open
 Not run: the whole sign-off run of either level, ``make signoff`` and the
 hand-off, the partition (unchanged and not rebuilt), and sign-off's
 ``crossings``, ``equiv`` and ``rtl`` on the rebuild from the release 1.0 views.
+
+The partition's reset, tried and not kept
+-----------------------------------------
+
+Inside each partition the reset register and its bypass mux clear 1,535
+registers. Synthesis buffers that net, and on the release 1.2 layout of
+commit 0d31dba the flat recovery into ``u_port0``'s FFT 0 last butterfly kept
++0.282 ns at the slow corner, behind 29 buffers and 5.4 ns, where the top's
+own recovery keeps more than +1.4 ns. We built the partition's tree the same
+way as the top's: synthesis's 261 buffers out, one tree for each part of the
+SRAM stack under a one-level trunk, 225 buffers kept from repair. Rebuilt on
+that partition, the flat timing gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flat timing, slow corner unless stated
+     - 0d31dba
+     - with the partition's tree
+   * - recovery, worst
+     - +0.282 ns
+     - +1.643 ns
+   * - core_clk setup
+     - +0.113 ns
+     - +0.043 ns
+   * - scan_clk hold at the outputs, fast corner
+     - passes
+     - -0.013 ns at ``scan_out[2]``
+   * - block core_clk skew
+     - 0.503 ns
+     - 0.463 ns
+
+The recovery aim was met, but the rebuilt top missed the flat shift hold at
+one scan output (counted from the top register nearest the mean arrival), and
+there was no time left in this release to settle the top again, so the tree
+was taken back out. The release keeps the partition's reset as synthesis
+buffered it, and the aim of +1.0 ns of recovery in the flat timing stays
+open at that figure.
