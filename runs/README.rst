@@ -565,3 +565,23 @@ outside the macros and their keep-outs.
      - 0
      - 549,007
      - 0.444
+   * - `port_floorplan_1_2 <port_floorplan_1_2.rst>`_, chirp RAM 1 into the channel, tree split by the parts of the stack, no balance
+     - partition, 1 datapath
+     - detailed route and repair rounds, sign-off
+     - +0.340
+     - 0
+     - +0.287
+     - not reported
+     - 0
+     - not reported
+     - not reported
+   * - `release_1_2 <release_1_2.rst>`_, partition of the release, with spare cells and the scan stitch fix
+     - partition, 1 datapath
+     - GDS, whole sign-off run
+     - +0.386
+     - 0
+     - +0.226
+     - not reported
+     - 0
+     - 474,119
+     - 0.778

@@ -124,17 +124,35 @@ if {[llength $leaves] < [llength $::top_sram_clocks]} {
   error "top_cts_repair: [llength $leaves] leaf nets with room for [llength $::top_sram_clocks] SRAMs"
 }
 
+# A leaf counts only from the channel that the SRAM's pins face: the nearest leaf by distance
+# alone put an SRAM whose pins face C1 on a C0 leaf across the pair, and its wire slowed the
+# leaf's registers to 0.178 ns of slew at the typical corner, over sign-off's 0.15 ns.
+set sram_tops [lsort -integer -unique [lmap inst [$block getInsts] {
+  expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? [[$inst getBBox] yMax] : [continue]}}]]
+proc top_channel {y tops} {
+  set channel 0
+  foreach top $tops {
+    if {$top <= $y} {
+      incr channel
+    }
+  }
+  return $channel
+}
 foreach entry $::top_sram_clocks {
   lassign $entry name original
   set iterm [[$block findInst $name] findITerm A_CLK]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # The pins lie on the edge that faces the channel, just inside the SRAM's outline.
+  set sram_box [[$iterm getInst] getBBox]
+  set face_y [expr {[[$iterm getInst] getOrient] eq "MX" ? [$sram_box yMax] + 1000 : [$sram_box yMin] - 1000}]
+  set pin_channel [top_channel $face_y $sram_tops]
   set best -1
   set best_distance 0
   for {set index 0} {$index < [llength $leaves]} {incr index} {
     lassign [lindex $leaves $index] net driver loads
-    if {$loads >= 8} {
+    if {$loads >= 8 || [top_channel [lindex [$driver getLocation] 1] $sram_tops] != $pin_channel} {
       continue
     }
     lassign [$driver getLocation] x y
@@ -143,6 +161,9 @@ foreach entry $::top_sram_clocks {
       set best $index
       set best_distance $distance
     }
+  }
+  if {$best < 0} {
+    error "top_cts_repair: no leaf with room in the channel that $name's clock pin faces"
   }
   lassign [lindex $leaves $best] net driver loads
   $iterm connect $net
