@@ -5,6 +5,49 @@ set block [ord::get_db_block]
 # The repairs after global routing estimate the slow corner as sign-off extracts it.
 source [file join [file dirname [info script]] slow_rc.tcl]
 
+# PARTITION INPUT BUFFERS
+# A partition input driven from far away reaches its pin over a long wire that the top cannot
+# judge for antennas, since the view gives the pin no gate area: cfg_vc0_id[0] of u_port2, driven
+# from 590 um away, broke the rule on Metal3 at sign-off (ratio 323 against 200) with its diode
+# beside the pin. Such an input gets a buffer beside its pin, so that the long wire ends at a gate
+# that the router's antenna repair sees. Clock, scan enable and PHY lane nets keep their own
+# structure.
+set far_limit [ord::microns_to_dbu 150.0]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "csirx_port"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] ||
+        [regexp {^(core_clk|scan_clk|scan_en|lane)} $pin]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - [$box yMax]) <= $far_limit} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$inst getName]/$pin] \
+      -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns [$box yMax]] + 4.0}]] \
+      -buffer_name partition_input_buffer -net_name partition_input
+    incr pin_buffers
+  }
+}
+puts "top_global_route: $pin_buffers partition inputs driven from over 150 um get a buffer beside the pin"
+
 # PARTITION INPUT DIODES
 # The top's wires into a partition end at gates that the top only knows from the view. Each input
 # pin gets an antenna diode in the nearest row, so that no top wire relies on the view's antenna
