@@ -1419,9 +1419,8 @@ is checked at the slow and fast corners.
      - 0.2 ns inside a partition, 0.35 ns over the top's own registers and
        SRAMs and the offsets between the partitions' clock pins, 0.15 ns
        margin (first split 0.35, 0.2 and 0.15; review finding C1). In
-       release 1.1 the top's own sinks span 0.435 ns at the slow corner, over
-       their share, and each partition 0.154 ns. The partitions' sinks lie
-       inside the top's span, so the block's skew is 0.451 ns (review
+       release 1.2 the top's own sinks span 0.342 ns at the slow corner and
+       each partition 0.169 ns, and the block's skew is 0.505 ns (review
        finding D4)
    * - byte-clock insertion
      - 2.7 ns

@@ -5,25 +5,25 @@ csirx_port,core_area_um2,916682
 csirx_port,die_area_um2,927971
 csirx_port,excepted_endpoints,7942
 csirx_port,exceptions,13
-csirx_port,hold_slack_ns,0.047412
+csirx_port,hold_slack_ns,0.060324
 csirx_port,max_delays_ns,3
 csirx_port,period_ns,6.666
-csirx_port,power_mw,39.5904
-csirx_port,setup_slack_ns,0.074026
+csirx_port,power_mw,38.0174
+csirx_port,setup_slack_ns,0.38597
 csirx_port,synth_cells,21839
 csirx_port,timed_endpoints,18324
-csirx_port,wire_length_um,1.03603e+06
+csirx_port,wire_length_um,1.06783e+06
 evreux_csirx,bench_port_samples_per_kcycle,500
-evreux_csirx,cell_area_um2,550772
+evreux_csirx,cell_area_um2,549509
 evreux_csirx,core_area_um2,6.75085e+06
 evreux_csirx,die_area_um2,6.78637e+06
-evreux_csirx,excepted_endpoints,9567
+evreux_csirx,excepted_endpoints,9566
 evreux_csirx,exceptions,8
-evreux_csirx,hold_slack_ns,0.061065
+evreux_csirx,hold_slack_ns,0.038622
 evreux_csirx,max_delays_ns,3
 evreux_csirx,period_ns,6.666
-evreux_csirx,power_mw,186.098
-evreux_csirx,setup_slack_ns,0.060576
-evreux_csirx,synth_cells,12092
+evreux_csirx,power_mw,179.24
+evreux_csirx,setup_slack_ns,0.441878
+evreux_csirx,synth_cells,12111
 evreux_csirx,timed_endpoints,32348
-evreux_csirx,wire_length_um,3.87003e+06
+evreux_csirx,wire_length_um,3.68992e+06

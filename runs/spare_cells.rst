@@ -269,3 +269,14 @@ utilization`` and ``tests/test_flow_checks.sh``. The spare item of the flow
 checks fails on the layouts without spares::
 
     FAIL csirx_port spare cells: 0 of 280 planned spare cells (0 sg13g2_buf_4 for 28; 0 sg13g2_inv_2 for 56; 0 sg13g2_mux2_2 for 28; and 4 more), 0 taken by an ECO, 0 inputs of free spares not tied
+
+In release 1.2
+--------------
+
+The release layouts of both levels hold their spares: 280 in each partition
+(28 of them flops) and 260 in the top (52 flops), every free input tied, and
+the clock targets and flat timing that failed on the first spare layouts above
+pass on the release layout (block skew 0.505 ns, flat shift hold +0.026 ns at
+the fast corner), with the later changes of the release to the partition's
+floorplan, tree and scan stitch and to the top's reset tree, global routing
+and SRAM clock leaves (``runs/release_1_2.rst``).
