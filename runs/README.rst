@@ -585,3 +585,13 @@ outside the macros and their keep-outs.
      - 0
      - 474,119
      - 0.778
+   * - `release_1_2 <release_1_2.rst>`_, top of the release
+     - top, routed views of the release partition
+     - GDS, whole sign-off run
+     - +0.442
+     - 0
+     - +0.130
+     - not reported
+     - 0
+     - 549,509
+     - 0.450
