@@ -107,7 +107,22 @@ whose DEFs equal the release build's, with ``make layout-reports``.
 Release bars
 ------------
 
-@BARS@
+Both levels were also run with the release bars, in a clone of the same
+commit whose build holds the same routed DEFs (its layouts were built from
+0d31dba and bd5bcae, whose layout inputs equal those of 1414ba5), beside the
+release run, on four cores each::
+
+    signoff run signoff/csirx_port.toml -j 4 --release --out build/signoff/csirx_port
+    SIGNOFF PASS csirx_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+    signoff run signoff/evreux_csirx.toml -j 4 --release --out build/release_evreux_csirx
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail power_mw: 179.24 (at most 176.3) [open: aim of release 1.2 missed ...]
+    SIGNOFF FAIL evreux_csirx (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The partition passes the release bars. At the top every check passes but the
+power goal, which is pending, and under the release bars an open item fails.
 
 The aims of the release
 -----------------------
