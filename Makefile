@@ -245,6 +245,21 @@ signoff-port:
 signoff-top:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
+# POWER TABLES
+# The power of both levels' sign-off runs by group, unit and clock tree, read from the folders
+# that sign-off writes. The top counts each partition with the power of the partition's own run.
+POWER_REPORTS ?= build/signoff
+POWER_RUN ?= the sign-off run in $(POWER_REPORTS)
+POWER_TABLES ?= build/power
+
+.PHONY: power-table
+power-table:
+	mkdir -p $(POWER_TABLES)
+	python3 flow/scripts/power_table.py $(POWER_REPORTS)/$(PORT) --run "$(POWER_RUN)" \
+		--output $(POWER_TABLES)/$(PORT).rst
+	python3 flow/scripts/power_table.py $(POWER_REPORTS)/$(TOP) --run "$(POWER_RUN)" \
+		--child $(PORT)=$(POWER_REPORTS)/$(PORT) --output $(POWER_TABLES)/$(TOP).rst
+
 # CHECKS ON THE ROUTED LAYOUT
 include flow/final_checks.mk
 include flow/checks.mk
