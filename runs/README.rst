@@ -595,3 +595,13 @@ outside the macros and their keep-outs.
      - 0
      - 549,509
      - 0.450
+   * - `power_1_3 <power_1_3.rst>`_, power of the release 1.2 layouts by group, unit and clock tree
+     - both levels, sign-off folders of the release 1.2 run
+     - power tables read from the whole sign-off run, no new layout
+     - as release_1_2
+     - as release_1_2
+     - as release_1_2
+     - not reported
+     - as release_1_2
+     - as release_1_2
+     - as release_1_2

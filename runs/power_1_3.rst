@@ -1,0 +1,359 @@
+Power of the release 1.2 layouts
+================================
+
+The block is 4 x partition plus the top's own cells. Every figure on this page
+comes from the clean ``make signoff`` of commit 1414ba5 (the release 1.2 run),
+from its power check at the typical corner (1.20 V, 25 C), mode func, with the
+activity of the testbench's workload run (test=workload). Glitch power is left
+out, because that activity comes from a run without cell delays. The SRAM
+figures rest on the kit's typical SRAM models. We read each level's
+``report.json``, ``power/instances.tsv``, ``power/clocks.log`` and
+``layout/final.v`` and ran nothing new. The tables were made by::
+
+    make power-table POWER_REPORTS=<release 1.2 run>/build/signoff POWER_RUN="clean make signoff of 1414ba5"
+
+which writes ``build/power/csirx_port.rst`` and ``build/power/evreux_csirx.rst``
+with the full tables. ``flow/scripts/power_table.py`` fails when its sums of
+``instances.tsv`` and ``report.json`` differ by more than 0.5% on any figure.
+Here they agree to within rounding on every figure at both levels.
+
+Block total
+-----------
+
+.. list-table:: Block power, typical corner, workload run (mW)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - partition (``csirx_port``, one copy)
+     - 38.02
+   * - 4 x partition
+     - 152.07
+   * - top's own cells (``evreux_csirx``)
+     - 27.17
+   * - block
+     - 179.24
+
+The top's power goal is 176.3 mW, so we need 2.94 mW back.
+
+By group
+--------
+
+.. list-table:: Power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Partition
+     - Top's own
+     - Block
+   * - sequential
+     - 20.15
+     - 13.55
+     - 94.17
+   * - clock network
+     - 8.25
+     - 8.65
+     - 41.66
+   * - combinational
+     - 6.33
+     - 2.24
+     - 27.56
+   * - SRAM (macros)
+     - 3.28
+     - 2.73
+     - 15.86
+   * - total
+     - 38.02
+     - 27.17
+     - 179.24
+
+Sign-off counts a cell as clock network when one of its outputs carries a
+clock in the power run's mode. That covers the tree buffers, the clock gates,
+the clock muxes and the tap, port and delay buffers on the trees. Macros are
+counted as SRAM before registers. We traced the trees in ``final.v`` from each
+clock pin through every cell input except selects, enables and resets. The
+trace finds sign-off's clock cells exactly, plus the ``scan_clk`` input
+buffers up to the clock muxes, which carry no clock in func mode:
+
+- partition: 927 traced cells, 8.27 mW, against sign-off's 925 cells and
+  8.25 mW (+0.16%), with ``input3058`` and ``rebuffer3680`` extra.
+- top: 1,944 traced cells, 8.67 mW, against sign-off's 1,941 cells and
+  8.65 mW (+0.25%), with ``input3685``, ``load_slew5284`` and
+  ``scan_clk_port_buffer8944`` extra.
+
+By unit, partition
+------------------
+
+Synthesis flattened most logic into cells without a hierarchy in their names,
+so those cells stand in rows of their own. Flops are the timer's registers
+(latches included). Other cells in a named unit are mostly tie cells and clock
+gates.
+
+.. list-table:: Partition by unit (mW, one copy)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Flop mW
+     - SRAM mW
+     - Unit mW
+   * - ``u_fft_array`` (all)
+     - 2,837
+     - 13.49
+     - 3.28
+     - 16.86
+   * - ``u_fft_array.u_fft0.u_delay3``
+     - 960
+     - 4.06
+     -
+     - 4.07
+   * - ``u_fft_array.u_fft0.u_delay4``
+     - 512
+     - 2.15
+     -
+     - 2.16
+   * - ``u_fft_array.u_fft0.u_delay5``
+     - 256
+     - 1.08
+     -
+     - 1.09
+   * - ``u_fft_array.u_fft0.u_delay6``
+     - 128
+     - 0.53
+     -
+     - 0.54
+   * - ``u_fft_array.u_fft0.u_delay7``
+     - 64
+     - 0.27
+     -
+     - 0.28
+   * - ``u_fft_array.u_fft0.u_delay8``
+     - 32
+     - 0.12
+     -
+     - 0.14
+   * - ``u_fft_array.u_fft0.u_stage2_ram``
+     - 0
+     -
+     - 1.59
+     - 1.59
+   * - ``u_fft_array.u_fft0`` multipliers 1 to 3
+     - 295
+     - 2.19
+     -
+     - 2.19
+   * - ``u_fft_array.u_fft0`` butterflies 2 to 8
+     - 218
+     - 0.90
+     -
+     - 0.90
+   * - ``u_fft_array.u_fft0``, its own registers and gates
+     - 113
+     - 0.56
+     -
+     - 0.60
+   * - ``u_fft_array.u_chirp_buffer0`` and ``1``
+     - 258
+     - 1.62
+     - 1.69
+     - 3.31
+   * - ``u_unpack``
+     - 185
+     - 1.39
+     -
+     - 1.39
+   * - ``u_packet``
+     - 196
+     - 1.20
+     -
+     - 1.20
+   * - ``u_deskew_merge``
+     - 138
+     - 0.88
+     -
+     - 0.88
+   * - ``u_lane_rx0`` to ``u_lane_rx3``, each
+     - 221
+     - 0.58
+     -
+     - 0.58
+   * - registers without hierarchy (ports, spares, lockups)
+     - 166
+     - 0.88
+     -
+     - 0.88
+   * - clock network without hierarchy
+     -
+     -
+     -
+     - 8.14
+   * - logic without hierarchy (synthesis, repair, scan)
+     -
+     -
+     -
+     - 6.33
+
+The delay lines of stages 3 to 8 hold 1,952 flops and take 8.21 mW of flop
+power, about 22% of a partition and 32.9 mW over the four. A flop there takes
+about 4.2 uW, so the stage 3 line alone is 16 mW block-wide.
+
+By unit, top
+------------
+
+.. list-table:: Top by unit (mW, own cells)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Flop mW
+     - SRAM mW
+     - Unit mW
+   * - ``u_core_regs``
+     - 783
+     - 4.96
+     -
+     - 4.96
+   * - ``u_read_port``
+     - 1,639
+     - 1.94
+     -
+     - 1.96
+   * - ``u_port_edge0`` to ``u_port_edge3``, each
+     - 123
+     - 0.83 to 0.84
+     -
+     - 0.83 to 0.84
+   * - ``u_bank_set0`` to ``u_bank_set7``, each
+     - 252
+     - 0.35 to 0.40
+     - 0.33 to 0.35
+     - 0.70 to 0.76
+   * - ``u_axi_regs``
+     - 87
+     - 0.27
+     -
+     - 0.27
+   * - reset synchronizers and clock muxes
+     - 6
+     - 0.03
+     -
+     - 0.04
+   * - registers without hierarchy (spares, lockups)
+     - 54
+     - 0.01
+     -
+     - 0.01
+   * - clock network without hierarchy
+     -
+     -
+     -
+     - 8.51
+   * - logic without hierarchy (synthesis, repair, scan)
+     -
+     -
+     -
+     - 2.24
+
+Clock network
+-------------
+
+Tree buffers are the cells that the tree builder names ``clkbuf_*``.
+
+.. list-table:: Clock tree buffers (mW)
+   :header-rows: 1
+
+   * - Cell
+     - Partition count
+     - Partition mW
+     - Top count
+     - Top mW
+   * - ``sg13g2_buf_4``
+     - 627
+     - 4.49
+     - 1,613
+     - 5.46
+   * - ``sg13g2_buf_8``
+     - 222
+     - 2.25
+     - 167
+     - 1.41
+   * - ``sg13g2_buf_16``
+     - 57
+     - 1.23
+     - 102
+     - 1.52
+   * - tree buffers
+     - 906
+     - 7.98
+     - 1,882
+     - 8.39
+   * - clock gates (``sg13g2_slgcp_1``)
+     - 9
+     - 0.09
+     - 38
+     - 0.12
+   * - clock muxes
+     - 5
+     - 0.03
+     - 2
+     - 0.01
+   * - tap, port, lag and delay buffers
+     - 5
+     - 0.16
+     - 19
+     - 0.12
+
+.. list-table:: Clock power by tree, from the trace (mW)
+   :header-rows: 1
+
+   * - Tree
+     - Cells
+     - mW
+     - Sinks
+   * - partition ``core_clk``
+     - 773
+     - 7.45
+     - 3,590 registers, 3 SRAMs
+   * - partition ``lane0_byte_clk`` to ``lane3_byte_clk``, each
+     - 36 to 39
+     - 0.20 to 0.21
+     - 197 registers
+   * - partition ``scan_clk`` (to the clock muxes)
+     - 2
+     - 0.01
+     - none in func mode
+   * - top ``core_clk``
+     - 1,891
+     - 8.19
+     - 4,933 registers, 16 SRAMs, 4 partitions
+   * - top ``axi_clk``
+     - 34
+     - 0.29
+     - 92 registers
+   * - top ``phy<p>_lane<l>_byte_clk``, each
+     - 1
+     - 0.01
+     - one partition pin
+   * - top ``scan_clk``
+     - 3
+     - 0.02
+     - 4 partition pins
+
+The 28 spare registers of the partition and the 52 of the top are on no tree.
+
+Not checked
+-----------
+
+- The trace follows ``final.v`` by pin names (outputs ``X``, ``Y``, ``Q``,
+  ``GCLK``). It was compared with sign-off's clock group and with nothing else.
+- Logic without a hierarchy in its names (6.33 mW per partition, 2.24 mW at
+  the top) is not given to a unit. We did not trace it to the registers that
+  it feeds.
+- The partition's figures are its own run's. The top counts each copy with
+  them and does not rerun the partition with the activity of its position.
+
+Changes for release 1.3
+-----------------------
+
+Each change that lands gets a table here with the figures of its own sign-off
+run, beside the release 1.2 figures above. No change has landed yet.
