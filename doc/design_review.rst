@@ -715,3 +715,90 @@ its reset recovery (+1.518 ns) and removal (+0.253 ns).
 
 Release 1.2 also closes finding D1 (chirp buffer 1's write path is no longer
 among the worst) and explains D2 (``runs/extraction_capacitance.rst``).
+
+
+Review of the release 1.3 changes
+---------------------------------
+
+The plan's power recovery (delay-line banks, clock gates on the core
+registers, the partition's reset tree) was read against the requirements
+and broken with concrete cases before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1. The first draft kept the turn one-hot. An upset from 0001 to
+       0101 in ``u_delay4`` stayed 0101/1010, so two banks took every word
+       and ``dout`` was the OR of two tails. In a side-by-side simulation of
+       the new and the release 1.2 FFT, 55,424 reported bins of the next
+       300,000 cycles differed, until the next core reset. The release 1.2
+       line flushes an upset word within ``D`` steps.
+     - medium
+     - The turn is a binary counter of ``log2 B`` bits, every value of which
+       is a legal turn, so an upset disturbs only words that leave within
+       ``D`` steps.
+     - ``make rtl-proofs``: the miter of each line starts from any state
+       with no reset assumed and proves ``dout`` equal after ``D`` steps.
+   * - F2. Every bank's bit lines need their own scan head: 440 heads
+       (120, 128, 64, 64, 32 and 32) against the 190 that the plan stated,
+       about 3,600 um^2 more after scan, 0.6 points of the 211 rows.
+     - low
+     - The plan's area and scan sections count 440 heads. The placed
+       utilization stays inside the floorplan check's range.
+     - ``make utilization``, ``make floorplan-check``, the scan shift
+       simulation.
+   * - F3. Figures of the draft were wrong: 126 bits of four-input select
+       (62 is right), 15 turn flops against 12 (6 once binary), 600 gated
+       core-register flops (608), and the turn flops were counted among
+       those clocked only at a step, although they are enabled flops on the
+       free clock.
+     - low
+     - Corrected in the plan.
+     - None beyond the plan text.
+   * - F4. The plan cited a power record that did not exist yet and figures
+       that named no run.
+     - low
+     - ``runs/power_1_3.rst`` takes sign-off's power report of the release
+       1.2 run apart, and the plan's figures name that run or ``make
+       utilization``.
+     - ``make power-table`` and its test.
+   * - F5. A turn bit drives the select of 30 or 32 bits and the gate
+       decode. Synthesis's own estimate put the worst path from
+       ``u_delay3.turn_q`` to a bank head, 0.03 ns worse than before.
+     - low
+     - Placement buffers the fanout. The path is judged on the placed and
+       routed partition.
+     - The partition's stage reports and sign-off's setup check.
+   * - F6. Scan does not observe a gate's enable, since ``scan_mode`` holds
+       the gate open in capture as well. The change adds 8 bank gates and 45
+       core-register gates to the cones that scan does not reach; for
+       example a stuck-at-0 on the slot-flag gate's enable would keep a full
+       flag from clearing.
+     - low
+     - None in the design. Every gate of the block works so. The enables are
+       covered by the miters and by sign-off's mutants.
+     - ``make rtl-proofs``; sign-off's ``mutants``.
+   * - F7. The area baseline mixed the frozen netlist of e791c3c (381,340
+       um^2) with a synthesis of release 1.2 (381,231 um^2).
+     - low
+     - The plan states both. The change adds 2,259 um^2 over the same
+       synthesis of release 1.2, and the 211 rows start at 62.3%.
+     - ``make utilization``.
+
+The review found the rest to hold: every depth with its bank count, a reset
+in mid-line and in mid-chirp (the first ``D`` steps after a reset end before
+each stage's position 0, so no stale word reaches a reported bin), a
+side-by-side simulation of the new and the release 1.2 FFT over 8 seeds of
+400,000 cycles with random initial contents, gaps of 0 to 2,000 steps,
+back-to-back chirps and about 140 random resets (about 60,000 reported bins,
+no difference), no step in the cycle of reset release, no glitch of a gated
+clock at reset, the scan stitching of the bank heads and turn flops on one
+tree, the four-state reset simulation with no unknown control output, and
+each core-register enable against a clear meeting an event, saturation, a
+write with strobes 0, a set meeting a clear and a lost position meeting a
+full set.

@@ -101,7 +101,8 @@ natural order in and bit-reversed order out, one sample every two cycles.
 Stage 1's delay is the chirp buffer. Stage 2's 64-word delay is a
 ``RM_IHPSG13_2P_64x32_c2``, read and written in the two cycles of a sample.
 Stages 3 to 8 keep their delay lines (32, 16, 8, 4, 2 and 1 words) in
-flip-flops as shift registers behind one clock gate (``csirx_delay_line``).
+flip-flops (``csirx_delay_line``), split into banks that shift in turn (see
+`Delay line banks`_).
 Each of the three twiddle multipliers forms one complex product in the two
 cycles of a sample, with two Booth multipliers sharing one carry-save tree.
 It reads only the first quarter of its ``csirx_twiddle_rom``, because the
@@ -591,6 +592,101 @@ stage's output width. ``res<v>_data`` is {I[15:0], Q[15:0]} of the stage-8
 output, the DFT divided by 16.
 
 
+Delay line banks
+----------------
+
+A delay line of depth ``D`` must give at each step the word that entered
+``D`` steps earlier. As one shift register, every stored word moves at every
+step although only one word enters and one leaves, so the line's flops and
+the clock branches below its gate switch at every step. In release 1.2 the
+1,952 delay-line flops of a partition took 8.2 of its 38.0 mW at the
+typical corner, by sign-off's power report of the release 1.2 run
+(``runs/power_1_3.rst``).
+
+Each line is therefore split into ``B`` banks of ``D / B`` words, each a
+shift register behind its own clock gate. Word ``n`` after the reset goes
+into bank ``n mod B``, so a bank shifts at every ``B``-th step, and the tail
+of the bank that takes the next word is the oldest word of the line. A turn
+counter of ``log2 B`` bits (reset to 0, counted up at each step) opens that
+bank's gate with the step and selects its tail onto ``dout`` through a
+``B``-input multiplexer. Every count is a legal turn, so an upset of the
+counter, like an upset of a stored word, only disturbs the words that leave
+within ``D`` steps. A one-hot ring was rejected for that reason: two hot bits
+would load two banks with each word and OR their tails until the next
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Depth
+     - Width
+     - Banks
+     - Line flops clocked at a step
+   * - ``u_delay3``
+     - 32
+     - 30
+     - 4 of 8 words
+     - 240 of 960
+   * - ``u_delay4``
+     - 16
+     - 32
+     - 4 of 4 words
+     - 128 of 512
+   * - ``u_delay5``
+     - 8
+     - 32
+     - 2 of 4 words
+     - 128 of 256
+   * - ``u_delay6``
+     - 4
+     - 32
+     - 2 of 2 words
+     - 64 of 128
+   * - ``u_delay7``
+     - 2
+     - 32
+     - 1 (as before)
+     - 64 of 64
+   * - ``u_delay8``
+     - 1
+     - 32
+     - 1 (as before)
+     - 32 of 32
+
+- Timing. Steps come every second cycle, but nothing is timed as a
+  multicycle. The select is the turn register, so ``dout`` is one
+  multiplexer after the flops, ahead of the butterfly's adders. Each turn bit
+  drives the select of 30 or 32 bits and the gate decode, which placement
+  buffers. The gate enable is the step ANDed with the decoded turn.
+- Reset. The turn restarts at bank 0, while the words are not reset, as
+  before. Words held across a reset then leave in bank order rather than in
+  the order of entry. They are stale for the restarted FFT in the same way
+  as the unknown contents after power-up: a stage combines a word only with
+  data of its own block, and the positions counters restart with the next
+  chirp. From the ``D``-th step after a reset on, the line gives exactly the
+  words a single shift register gives, cycle by cycle.
+- Equivalence. For every depth used, a formal miter against the release 1.2
+  line (same ``din`` and ``enable``, any initial contents and any turn, resets
+  at any time) proves ``dout`` equal at every cycle once ``D`` steps have
+  passed since the start or the last reset (``make rtl-proofs``). The block
+  testbench is unchanged.
+- Scan. Each bank gate is opened by ``scan_mode``, as every gate in the
+  block, and the turn flops are on the chains. Each bank's bit lines get
+  their own scan flop at the head, 440 heads in all against 190 before. A
+  gate's enable is not observed by scan, since ``scan_mode`` holds the gate
+  open in capture too; this holds for every gate of the block, and the
+  miters and the mutants cover the enables.
+- Area. The line flops stay 1,952. Added per partition: 8 gates, 6 turn
+  flops and the output multiplexers (62 bits of four inputs, 64 bits of
+  two). The two-word line of stage 7 stays one bank, since two banks would
+  save 0.07 mW for about 700 um^2. Synthesis of the banked partition gives
+  383,490 um^2, 2,259 um^2 above the same synthesis of release 1.2 (381,231
+  um^2) and 2,150 um^2 above the frozen netlist of e791c3c, so the 211 rows
+  start at 62.3% (``make utilization``, see `Area budget`_). The 250 more
+  scan heads add about 3,600 um^2 after scan, 0.6 points at placement.
+
+
 Bank sets and DSP beats
 -----------------------
 
@@ -906,6 +1002,46 @@ The flags and counters are held on ``core_clk`` in ``csirx_core_regs`` and
 read as levels on ``axi_clk``. The access rules (write strobes, clears, and a
 set meeting a clear) are part of the interface specification.
 
+The core registers run on the free-running core clock, and in release 1.2
+their 783 flops took 4.96 mW, the most per flop in the block, although
+their contents change only on an AXI write or an event (the same run). Every group that can
+hold still is clocked through a ``csirx_clock_gate`` of its own, opened by
+``scan_mode`` in test. Each group keeps its next-state logic, and its gate
+opens in every cycle in which that logic could change it, so the gated
+register holds only where the free-running one would have reloaded its own
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (per port unless stated)
+     - Flops
+     - Gate opens on
+   * - six event counters
+     - 6 x 16
+     - the counter's clear, or any of its events
+   * - frame slot and frame count
+     - 18
+     - the registered frame start
+   * - lane enables and VC0 ID, VC1 ID
+     - 6, 2
+     - a control write with byte strobe 0, with byte strobe 1
+   * - full and lost flags of the eight slots
+     - 16
+     - a slot clear, a chirp's first or last result, a lost position
+   * - error flags
+     - 12
+     - an error clear, or any registered error event
+   * - IRQ_ENABLE (block)
+     - 8
+     - its write with byte strobe 0
+
+That gates 608 of the 783 flops behind 45 gates. The event registers and
+the write decode load every cycle and keep the free clock. A formal miter
+against the release 1.2 ``csirx_core_regs`` (``scan_mode`` low) proves the
+outputs equal at every cycle from reset, and each group's enable is shown
+to cover every change of its next-state logic.
+
 
 Clocks and modes
 ----------------
@@ -1005,6 +1141,11 @@ on the final placement (``flow/scripts/core_reset_tree.tcl``):
 - ``core_rst_n`` reaches the two stages and the five bypass muxes through a
   tree of the same kind, rooted at its port buffer.
 - Repair leaves these trees alone, as it does the scan enable tree.
+- Inside each partition the reset register and its bypass mux clear about
+  1,540 registers (1,535 in release 1.2 and the six delay-line turn
+  flops). They get a tree of the same kind, one region for each part of
+  the SRAM stack under a one-level trunk, built on the partition's
+  placement, in place of synthesis's buffers.
 
 There is one synchronizer, so every region leaves reset on the same edge.
 
@@ -1310,8 +1451,8 @@ repair did not converge (``runs/port_first_placement.rst``). At 62% it would
 need about 136 more rows and a fourth macro, some 600 um more height, and the
 die would pass 7 mm^2. A delay line holds words of its stage's output width,
 so stages 3 to 8 of one datapath hold
-``2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 1,952 bits, of which 190
-are bit-line heads with scan flops.
+``2 * (32*15 + 16*16 + 8*16 + 4*16 + 2*16 + 1*16)`` = 1,952 bits, of which 440
+are bank heads with scan flops (190 in release 1.2, with one bank a line).
 
 The top's strip is sized by its wiring and not by its cells. The partitions
 of release 1.0, 260.82 um shorter than planned, freed exactly 69 rows of the
@@ -1591,9 +1732,10 @@ the ``shift`` mode on ``scan_clk``.
   RTL gives them, and only the top's scan outputs are rewired.
 - Chains are ordered by clock tree, with a lockup latch wherever a chain
   changes tree.
-- Delay-line flops stay plain cells. Each bit line is scanned through its
-  own shift path, with one scan flop at its head (element 0 of ``line_q``)
-  and the delay line's clock gate opened by its test enable (``scan_mode``).
+- Delay-line flops stay plain cells. Each bit line of a bank is scanned
+  through its own shift path, with one scan flop at its head (element 0 of
+  the bank in ``line_q``) and the bank's clock gate opened by its test
+  enable (``scan_mode``).
 - The reset synchronizers and reset registers are on the chains and are
   bypassed by their pins in ``scan_mode``, so no shifted value resets a
   domain.

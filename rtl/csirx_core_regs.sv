@@ -4,6 +4,7 @@ module csirx_core_regs
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_mode,
 
   // AXI SIDE
   input  logic            write_toggle,
@@ -102,10 +103,19 @@ module csirx_core_regs
   assign write_taken = write_taken_q;
 
   // INTERRUPTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic irq_enable_clk;
+
+  csirx_clock_gate u_irq_enable_gate (
+    .clk        (clk),
+    .enable     (irq_enable_write_q & write_strobe[0]),
+    .test_enable(scan_mode),
+    .gclk       (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable_q <= 8'd0;
-    end else if (irq_enable_write_q & write_strobe[0]) begin
+    end else begin
       irq_enable_q <= write_data[7:0];
     end
   end
@@ -119,6 +129,7 @@ module csirx_core_regs
   csirx_port_status u_port_status0 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .control_write  (control_write_q[0]),
     .slot_clear     (slot_clear_q[0]),
     .error_clear    (error_clear_q[0]),
@@ -157,6 +168,7 @@ module csirx_core_regs
   csirx_port_status u_port_status1 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .control_write  (control_write_q[1]),
     .slot_clear     (slot_clear_q[1]),
     .error_clear    (error_clear_q[1]),
@@ -195,6 +207,7 @@ module csirx_core_regs
   csirx_port_status u_port_status2 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .control_write  (control_write_q[2]),
     .slot_clear     (slot_clear_q[2]),
     .error_clear    (error_clear_q[2]),
@@ -233,6 +246,7 @@ module csirx_core_regs
   csirx_port_status u_port_status3 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .control_write  (control_write_q[3]),
     .slot_clear     (slot_clear_q[3]),
     .error_clear    (error_clear_q[3]),

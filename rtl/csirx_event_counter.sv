@@ -2,6 +2,7 @@
 module csirx_event_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic [2:0]  events,
   input  logic        clear,
   output logic [15:0] count
@@ -11,6 +12,7 @@ module csirx_event_counter (
   logic [8:0]  low_sum;
   logic [7:0]  high_next;
   logic        overflow;
+  logic        count_clk;
 
   // ADD
   // The upper byte is selected between its value and its increment, so that the carry runs
@@ -19,7 +21,15 @@ module csirx_event_counter (
   assign high_next = low_sum[8] ? count_q[15:8] + 8'd1 : count_q[15:8];
   assign overflow = low_sum[8] & (&count_q[15:8]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count holds without an event or a clear, so its clock is gated on them.
+  csirx_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (clear | (events != 3'd0)),
+    .test_enable(scan_mode),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
     end else if (clear) begin

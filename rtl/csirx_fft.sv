@@ -256,8 +256,9 @@ module csirx_fft (
   logic signed [14:0] z3_re;
   logic signed [14:0] z3_im;
 
-  csirx_delay_line #(.WIDTH(30), .DEPTH(32)) u_delay3 (
+  csirx_delay_line #(.WIDTH(30), .DEPTH(32), .BANKS(4)) u_delay3 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (step),
     .scan_mode(scan_mode),
     .din      ({feed3_re, feed3_im}),
@@ -286,8 +287,9 @@ module csirx_fft (
   logic signed [15:0] z4_re;
   logic signed [15:0] z4_im;
 
-  csirx_delay_line #(.WIDTH(32), .DEPTH(16)) u_delay4 (
+  csirx_delay_line #(.WIDTH(32), .DEPTH(16), .BANKS(4)) u_delay4 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (step),
     .scan_mode(scan_mode),
     .din      ({feed4_re, feed4_im}),
@@ -334,8 +336,9 @@ module csirx_fft (
   logic signed [15:0] z5_re;
   logic signed [15:0] z5_im;
 
-  csirx_delay_line #(.WIDTH(32), .DEPTH(8)) u_delay5 (
+  csirx_delay_line #(.WIDTH(32), .DEPTH(8), .BANKS(2)) u_delay5 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (step),
     .scan_mode(scan_mode),
     .din      ({feed5_re, feed5_im}),
@@ -364,8 +367,9 @@ module csirx_fft (
   logic signed [15:0] z6_re;
   logic signed [15:0] z6_im;
 
-  csirx_delay_line #(.WIDTH(32), .DEPTH(4)) u_delay6 (
+  csirx_delay_line #(.WIDTH(32), .DEPTH(4), .BANKS(2)) u_delay6 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (step),
     .scan_mode(scan_mode),
     .din      ({feed6_re, feed6_im}),
@@ -412,8 +416,9 @@ module csirx_fft (
   logic signed [15:0] z7_re;
   logic signed [15:0] z7_im;
 
-  csirx_delay_line #(.WIDTH(32), .DEPTH(2)) u_delay7 (
+  csirx_delay_line #(.WIDTH(32), .DEPTH(2), .BANKS(1)) u_delay7 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (step),
     .scan_mode(scan_mode),
     .din      ({feed7_re, feed7_im}),
@@ -442,8 +447,9 @@ module csirx_fft (
   logic signed [15:0] z8_re;
   logic signed [15:0] z8_im;
 
-  csirx_delay_line #(.WIDTH(32), .DEPTH(1)) u_delay8 (
+  csirx_delay_line #(.WIDTH(32), .DEPTH(1), .BANKS(1)) u_delay8 (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (step),
     .scan_mode(scan_mode),
     .din      ({feed8_re, feed8_im}),

@@ -2,6 +2,7 @@
 module csirx_port_status (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // WRITES
   input  logic        control_write,
@@ -147,19 +148,38 @@ module csirx_port_status (
   end
 
   // PORT CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic control_low_clk;
+  logic control_high_clk;
+
+  csirx_clock_gate u_control_low_gate (
+    .clk        (clk),
+    .enable     (control_write & write_strobe[0]),
+    .test_enable(scan_mode),
+    .gclk       (control_low_clk)
+  );
+
+  csirx_clock_gate u_control_high_gate (
+    .clk        (clk),
+    .enable     (control_write & write_strobe[1]),
+    .test_enable(scan_mode),
+    .gclk       (control_high_clk)
+  );
+
+  always_ff @(posedge control_low_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable_q <= 4'd0;
       vc0_q <= 2'd0;
+    end else begin
+      lane_enable_q <= write_data[3:0];
+      vc0_q <= write_data[5:4];
+    end
+  end
+
+  always_ff @(posedge control_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
       vc1_q <= 2'd1;
-    end else if (control_write) begin
-      if (write_strobe[0]) begin
-        lane_enable_q <= write_data[3:0];
-        vc0_q <= write_data[5:4];
-      end
-      if (write_strobe[1]) begin
-        vc1_q <= write_data[9:8];
-      end
+    end else begin
+      vc1_q <= write_data[9:8];
     end
   end
 
@@ -189,13 +209,29 @@ module csirx_port_status (
   assign slot_overrun[0] = |(slot_reuse[0] & full_q[0] & ~full_clear[0]);
   assign slot_overrun[1] = |(slot_reuse[1] & full_q[1] & ~full_clear[1]);
 
+  logic slot_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      full_q <= '0;
-      lost_q <= '0;
       slot_overrun_q <= '0;
     end else begin
       slot_overrun_q <= slot_overrun;
+    end
+  end
+
+  // The flags change only on a slot clear, a chirp's first or last result or a lost position.
+  csirx_clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (slot_clear | first0_q | last0_q | first1_q | last1_q | (|lost_event_q)),
+    .test_enable(scan_mode),
+    .gclk       (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_q <= '0;
+      lost_q <= '0;
+    end else begin
       full_q[0] <= full_set[0] | (full_q[0] & ~full_clear[0] & ~lost_set[0] & ~slot_reuse[0]);
       full_q[1] <= full_set[1] | (full_q[1] & ~full_clear[1] & ~lost_set[1] & ~slot_reuse[1]);
       lost_q[0] <= lost_set[0] | (lost_q[0] & ~lost_clear[0]);
@@ -215,7 +251,16 @@ module csirx_port_status (
                       ecc_q};
   assign error_clear_bits = error_clear ? write_data[11:0] : 12'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic error_clk;
+
+  csirx_clock_gate u_error_gate (
+    .clk        (clk),
+    .enable     (error_clear | (error_set != 12'd0)),
+    .test_enable(scan_mode),
+    .gclk       (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_q <= '0;
     end else begin
@@ -224,11 +269,20 @@ module csirx_port_status (
   end
 
   // FRAME STATUS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_clk;
+
+  csirx_clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (frame_start_q),
+    .test_enable(scan_mode),
+    .gclk       (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_slot_q <= 2'd0;
       frame_count_q <= 16'd0;
-    end else if (frame_start_q) begin
+    end else begin
       frame_slot_q <= frame_slot_in_q;
       frame_count_q <= frame_count_q + 16'd1;
     end
@@ -241,51 +295,57 @@ module csirx_port_status (
   assign chirp_events = {2'd0, good_q[0]} + {2'd0, good_q[1]};
 
   csirx_event_counter u_ecc_counter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, ecc_q}),
-    .clear  (counter_clear[0]),
-    .count  (ecc_count)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_mode(scan_mode),
+    .events   ({2'd0, ecc_q}),
+    .clear    (counter_clear[0]),
+    .count    (ecc_count)
   );
 
   csirx_event_counter u_header_counter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, header_q}),
-    .clear  (counter_clear[1]),
-    .count  (header_count)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_mode(scan_mode),
+    .events   ({2'd0, header_q}),
+    .clear    (counter_clear[1]),
+    .count    (header_count)
   );
 
   csirx_event_counter u_crc_counter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events (crc_events),
-    .clear  (counter_clear[2]),
-    .count  (crc_count)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_mode(scan_mode),
+    .events   (crc_events),
+    .clear    (counter_clear[2]),
+    .count    (crc_count)
   );
 
   csirx_event_counter u_deskew_counter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, deskew_q}),
-    .clear  (counter_clear[3]),
-    .count  (deskew_count)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_mode(scan_mode),
+    .events   ({2'd0, deskew_q}),
+    .clear    (counter_clear[3]),
+    .count    (deskew_count)
   );
 
   csirx_event_counter u_overrun_counter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events (overrun_events),
-    .clear  (counter_clear[4]),
-    .count  (overrun_count)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_mode(scan_mode),
+    .events   (overrun_events),
+    .clear    (counter_clear[4]),
+    .count    (overrun_count)
   );
 
   csirx_event_counter u_chirp_counter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events (chirp_events),
-    .clear  (counter_clear[5]),
-    .count  (chirp_count)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_mode(scan_mode),
+    .events   (chirp_events),
+    .clear    (counter_clear[5]),
+    .count    (chirp_count)
   );
 
   // READ WORDS

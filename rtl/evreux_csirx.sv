@@ -987,6 +987,7 @@ module evreux_csirx (
   csirx_core_regs u_core_regs (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .scan_mode          (scan_mode),
     .write_toggle       (write_toggle),
     .write_address      (write_address),
     .write_data         (write_data),

@@ -21,6 +21,7 @@ module core_regs_tb;
   csirx_core_regs dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_mode         (1'b0),
     .write_toggle      (write_toggle),
     .write_address     (write_address),
     .write_data        (write_data),
