@@ -70,11 +70,12 @@ proc part_rows {part spans core_box row_ys} {
   return [lmap row_y $row_ys {expr {$row_y >= $low && $row_y < $high ? $row_y : [continue]}}]
 }
 # A pin between two SRAMs that stand back to back, such as a clock pin on an SRAM's edge, goes
-# with the rows above it.
+# with the rows above it. A scan lockup latch is kept from repair, and insert_buffer will not
+# move a pin of it, so it stays on the net that it was stitched to.
 proc loads_by_part {net spans core_box row_ys} {
   set parts [dict create]
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} {
       continue
     }
     lassign [$iterm getAvgXY] found load_x load_y
