@@ -89,9 +89,11 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/top_scan_clock.tcl
 # their timing views. The SRAMs join the register tree after it is built. IHP's Liberty limits
 # every output to a fanout of 8, so a leaf cluster takes at most 8 sinks. CTS_ARGS replaces the
 # flow's single CTS variables, so every setting stands in it.
+# With clusters of at most 60 um across, the top's sparse rows gave leaves of 3.1 sinks on average
+# and 2,133 tree buffers; at 120 um the leaves hold 5.3 and the tree has 1,258.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-	-sink_clustering_max_diameter 60 $(CTS_TOOL_ARGS)
+	-sink_clustering_max_diameter 120 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_cells.tcl
 
 # The stock step repairs timing on the constraints of the placement. Ours reads them again once

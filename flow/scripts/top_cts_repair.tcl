@@ -185,6 +185,10 @@ estimate_parasitics -placement
 # the partitions' registers on average 0.1 to 0.3 ns ahead of the top's. Buffers in front of each
 # partition's core_clk pin bring the middle of its inner tree to the mean of the top's registers
 # and SRAMs. They are kept from repair by dont_touch.
+# The estimate here overstates the top's long leaf wires more than the partitions' pin paths.
+# Once routed and extracted, the partitions' middles came 0.15 and 0.27 ns after the top's mean
+# in two builds that had aligned them here, so they aim 0.2 ns ahead of it.
+set routed_lead 0.2
 source [file join [file dirname [info script]] view_latency.tcl]
 set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *csirx_port_slow.lib]
 
@@ -212,15 +216,15 @@ proc partition_middle {view port} {
 set top_mean [top_sink_mean]
 set lags {}
 for {set port 0} {$port < 4} {incr port} {
-  for {set step 0} {$step < 4 && $top_mean - [partition_middle $view $port] > 0.08} {incr step} {
+  for {set step 0} {$step < 4 && $top_mean - $routed_lead - [partition_middle $view $port] > 0.05} {incr step} {
     insert_buffer -load_pins [get_pins u_port$port/core_clk] -buffer_cell sg13g2_buf_4 \
       -buffer_name u_port${port}_clock_lag$step -net_name u_port${port}_clock$step
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_port$port/core_clk]] -filter "direction == output"]
     lappend lags [get_full_name [get_cells -of_objects $driver]]
     estimate_parasitics -placement
   }
-  puts [format "top_cts_repair: u_port%d inner tree middle %.3f ns against the top's mean %.3f ns, %d buffers" \
-    $port [partition_middle $view $port] $top_mean $step]
+  puts [format "top_cts_repair: u_port%d inner tree middle %.3f ns against the top's mean %.3f ns less %.2f, %d buffers" \
+    $port [partition_middle $view $port] $top_mean $routed_lead $step]
 }
 if {[llength $lags] > 0} {
   set_dont_touch [get_cells $lags]
