@@ -61,7 +61,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export REPAIR_SETUP_MARGIN = 0.2
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
 # Spare cells for metal-only ECOs, about 1% of the routed cells: SPARE_GROUPS groups spread over
