@@ -31,6 +31,12 @@ set_load 0.020 [all_outputs]
 # come on average 0.6 ns later at the slow corner (runs shift_mode), so the reference is then the
 # top's register nearest that mean at every corner.
 proc top_register_reference {clock} {
+    # The arrivals are read with the tree propagated, as the sign-off helper reads them once told
+    # that the tree stands. On ideal clocks every register had the same arrival, and the first one
+    # found was taken, an AXI register behind its delay chain.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set partitions [lmap cell [get_cells -filter "ref_name == csirx_port" *] {get_full_name $cell}]
     set scenes [lmap scene [get_scenes] {get_name $scene}]
     set arrivals {}
@@ -53,6 +59,10 @@ proc top_register_reference {clock} {
     set registers [dict keys [dict filter $arrivals script {pin times} {expr {[dict size $times] == [llength $scenes]}}]]
     if {[llength $registers] == 0} {
         error "shift constraints: no register of the top on $clock"
+    }
+    set spread [lmap pin $registers {dict get $arrivals $pin [lindex $scenes 0]}]
+    if {[tcl::mathfunc::max {*}$spread] == [tcl::mathfunc::min {*}$spread]} {
+        error "shift constraints: every register of the top has one $clock arrival, so the tree is not propagated"
     }
     foreach scene $scenes {
         set mean($scene) [expr {[tcl::mathop::+ {*}[lmap pin $registers {dict get $arrivals $pin $scene}]] / [llength $registers]}]
