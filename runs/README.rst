@@ -605,3 +605,13 @@ outside the macros and their keep-outs.
      - as release_1_2
      - as release_1_2
      - as release_1_2
+   * - `port_reset_tree <port_reset_tree.rst>`_, the partition reset through a planned tree, flat figures
+     - partition, 1 datapath, and the top on its views
+     - detailed route and repair rounds, flat timing
+     - +0.084 (recovery +1.982)
+     - 0
+     - +0.206
+     - not reported
+     - 0
+     - 477,447 (partition)
+     - 0.775 (partition)
