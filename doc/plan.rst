@@ -1144,8 +1144,9 @@ on the final placement (``flow/scripts/core_reset_tree.tcl``):
 - Inside each partition the reset register and its bypass mux clear about
   1,540 registers (1,535 in release 1.2 and the six delay-line turn
   flops). They get a tree of the same kind, one region for each part of
-  the SRAM stack under a one-level trunk, built on the partition's
-  placement, in place of synthesis's buffers.
+  the SRAM stack under a one-level trunk, built on the partition's global
+  placement (``flow/scripts/port_reset_tree.tcl``) in place of the 26
+  levels of buffers that timing-driven placement had put on the net.
 
 There is one synchronizer, so every region leaves reset on the same edge.
 

@@ -181,11 +181,12 @@ report_worst_slack -min
 
 # SRAM CLOCK PINS
 # The tree builder can clock an SRAM ahead of the registers, and the plan takes no SRAM clock
-# lead. An SRAM whose port clocks lead the registers' median arrival by over 0.1 ns, at the slow
+# lead. An SRAM whose port clocks lead the registers' median arrival by over 0.25 ns, at the slow
 # corner on the placement's wires, gets one buffer in front of them, which takes about 0.1 ns.
-# The bound is the buffer's own delay, because the routed clock nets of the stack come out later
-# than the placement's estimate: chirp RAM 1, 0.063 ns ahead here, was 0.13 ns behind once routed
-# with a buffer. The BIST clocks are tied off and stay so.
+# The routed clock nets of the stack come out later than the placement's estimate: chirp RAM 1,
+# 0.063 ns ahead here, was 0.13 ns behind once routed with a buffer, and 0.119 ns ahead, 0.19 ns
+# behind its read registers, which its read path then lacked. The BIST clocks are tied off and
+# stay so.
 set register_arrivals {}
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
   if {![get_property [get_cells -of_objects $pin] is_clock_gate] && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
@@ -209,7 +210,7 @@ foreach inst [$block getInsts] {
     }
   }
   set lead [expr {$median - $arrival}]
-  if {$lead <= 0.1} {
+  if {$lead <= 0.25} {
     puts [format "cts_repair: %s clocked %.3f ns after the registers' median, no buffer" [$inst getName] [expr {-$lead}]]
     continue
   }
