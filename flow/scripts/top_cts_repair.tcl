@@ -92,6 +92,7 @@ puts "top_cts_repair: [llength $port_buffers] clock port buffers at their pins"
 # room under the fanout limit of 8, so that the SRAM is clocked with those registers.
 set core_mux [$block findInst u_core_clock_mux.u_mux]
 set leaves {}
+set all_leaf_drivers {}
 foreach net [$block getNets] {
   set driver [top_net_driver $net]
   if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
@@ -116,8 +117,11 @@ foreach net [$block getNets] {
   }
   # Nets into clock gates stand higher in the tree, since the gates' branches are balanced
   # against the free ones.
-  if {$registers > 0 && $gates == 0 && $loads < 8 && [top_tree_source $net] eq $core_mux} {
-    lappend leaves [list $net $driver $loads]
+  if {$registers > 0 && $gates == 0 && [top_tree_source $net] eq $core_mux} {
+    lappend all_leaf_drivers $driver
+    if {$loads < 8} {
+      lappend leaves [list $net $driver $loads]
+    }
   }
 }
 if {[llength $leaves] < [llength $::top_sram_clocks]} {
@@ -166,6 +170,36 @@ foreach entry $::top_sram_clocks {
     error "top_cts_repair: no leaf with room in the channel that $name's clock pin faces"
   }
   lassign [lindex $leaves $best] net driver loads
+  # With leaves of up to 120 um most of them are full, and the nearest one with room lay 450 um
+  # from bank set 3's SRAMs, which then saw 0.44 ns of clock slew and came 0.6 ns after their read
+  # registers. Past 100 um the SRAM gets a copy of the nearest leaf driver of its channel beside
+  # its pin, fed from that driver's own input, so that it is clocked at the leaf's depth.
+  if {$best_distance > [ord::microns_to_dbu 100.0]} {
+    set near ""
+    foreach candidate $all_leaf_drivers {
+      if {[top_channel [lindex [$candidate getLocation] 1] $sram_tops] != $pin_channel} {
+        continue
+      }
+      lassign [$candidate getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$near eq "" || $distance < $near_distance} {
+        set near $candidate
+        set near_distance $distance
+      }
+    }
+    set leaf_name [regsub -all {[./]} $name _]_clock_leaf
+    set copy [odb::dbInst_create $block [$near getMaster] $leaf_name]
+    $copy setLocation [expr {$pin_x - [[$near getMaster] getWidth] / 2}] \
+      [expr {[[$iterm getInst] getOrient] eq "MX" ? $face_y : $face_y - [[$near getMaster] getHeight]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$near findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block $leaf_name]
+    [$copy findITerm X] connect $copy_net
+    $iterm connect $copy_net
+    puts [format "top_cts_repair: %s/A_CLK on a copy of %s beside it, %.1f um from the copied leaf (the nearest with room was %.1f um)" \
+      $name [$near getName] [ord::dbu_to_microns $near_distance] [ord::dbu_to_microns $best_distance]]
+    continue
+  }
   $iterm connect $net
   lset leaves $best 2 [expr {$loads + 1}]
   puts [format "top_cts_repair: %s/A_CLK on %s (was %s), %.1f um from %s" $name [$net getName] $original \
