@@ -79,10 +79,11 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
 # a fanout of 8, clock nets included, so a leaf cluster takes at most 8 sinks. CTS_ARGS replaces
 # the flow's single CTS variables, so every setting stands in it.
 # With clusters of at most 60 um across, the leaves held 4.7 sinks on average and the tree had
-# 1,078 buffers; at 100 um they hold 7 and the tree 792, with less insertion and skew.
+# 1,078 buffers. At 100 um it had 792, but more of them large and with longer leaf wires, and
+# its clock power rose from 6.77 to 7.27 mW; at 80 um it took 6.41 mW, with less skew than at 60.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-	-sink_clustering_max_diameter 100 $(CTS_TOOL_ARGS)
+	-sink_clustering_max_diameter 80 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_clock_cells.tcl
 
 # The stock step repairs timing on the constraints of the placement. Ours reads them again once
