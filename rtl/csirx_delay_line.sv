@@ -20,10 +20,9 @@ module csirx_delay_line #(
   // binary count, so that an upset of it only reorders words that leave within DEPTH steps. It
   // restarts at bank 0 on reset, so the words held across a reset may leave in another order
   // than a single shift register gives them; they are stale for the restarted FFT.
-  logic [TURN_WIDTH-1:0] turn_q;          // the bank that takes the next word
-  logic [BANKS-1:0]      bank_clk;
-  logic [WIDTH-1:0]      line_q [BANKS][LENGTH];
-  logic [WIDTH-1:0]      tail [BANKS];
+  logic [TURN_WIDTH-1:0]       turn_q;   // the bank that takes the next word
+  logic [BANKS-1:0]            bank_clk;
+  logic [BANKS-1:0][WIDTH-1:0] tail;
 
   initial begin
     assert (BANKS >= 1 && DEPTH % BANKS == 0 && (BANKS & (BANKS - 1)) == 0);
@@ -44,8 +43,12 @@ module csirx_delay_line #(
 
   // BANKS
   // No reset: a stage combines a word only with data of its own block, and stale words reach
-  // only outputs that are never reported.
+  // only outputs that are never reported. Each bank keeps its words in an array of its own, since
+  // one array written on several gated clocks reads as a memory that the equivalence front end
+  // cannot map.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [WIDTH-1:0] line_q [LENGTH];
+
     csirx_clock_gate u_clock_gate (
       .clk        (clk),
       .enable     (enable & (turn_q == TURN_WIDTH'(b))),
@@ -54,13 +57,13 @@ module csirx_delay_line #(
     );
 
     always_ff @(posedge bank_clk[b]) begin
-      line_q[b][0] <= din;
+      line_q[0] <= din;
       for (int i = 1; i < LENGTH; i++) begin
-        line_q[b][i] <= line_q[b][i-1];
+        line_q[i] <= line_q[i-1];
       end
     end
 
-    assign tail[b] = line_q[b][LENGTH-1];
+    assign tail[b] = line_q[LENGTH-1];
   end
 
   // OUTPUT
