@@ -193,7 +193,7 @@ foreach entry $::top_sram_clocks {
       [expr {[[$iterm getInst] getOrient] eq "MX" ? $face_y : $face_y - [[$near getMaster] getHeight]}]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$near findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block $leaf_name]
+    set copy_net [odb::dbNet_create $block ${leaf_name}_net]
     [$copy findITerm X] connect $copy_net
     $iterm connect $copy_net
     puts [format "top_cts_repair: %s/A_CLK on a copy of %s beside it, %.1f um from the copied leaf (the nearest with room was %.1f um)" \
