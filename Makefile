@@ -181,6 +181,12 @@ scan-shift: place-top
 mutant-proofs:
 	bash tests/mutant_proofs.sh
 
+# Formal proofs that the banked delay lines and the gated core registers match release 1.2 at
+# their ports, with searches and controls that must fail. They run outside CI.
+.PHONY: rtl-proofs
+rtl-proofs:
+	bash tests/rtl_proofs.sh
+
 # The steps run in three lanes side by side, each lane one step after another, on the 15 cores:
 # the top's function run (6 threads), the partition's function run (5) and then the simulator
 # and the project's scripts (2), and the layout of both levels with the checks that read it (4).

@@ -54,6 +54,22 @@ MUTANTS = {
         ("assign ready   = (fill_q == FULL) & ~hold_valid_q & (~reading_q | (count_q >= 10'd514));",
          "assign ready   = (fill_q == FULL) & ~hold_valid_q & (~1'b1 | (count_q >= 10'd514));"),
     ]),
+    # the delay line's output taken from the bank after the one in turn
+    "line_next_bank_output": ("rtl/csirx_delay_line.sv", "csirx_delay_line", [
+        ("dout |= tail[b] & {WIDTH{turn_q[b]}};", "dout |= tail[(b + 1) % BANKS] & {WIDTH{turn_q[b]}};"),
+    ]),
+    # each bank gate opened on the turn of the bank after it
+    "line_next_bank_gate": ("rtl/csirx_delay_line.sv", "csirx_delay_line", [
+        (".enable     (enable & turn_q[b]),", ".enable     (enable & turn_q[(b + 1) % BANKS]),"),
+    ]),
+    # the error flag gate without the error clear
+    "error_gate_no_clear": ("rtl/csirx_port_status.sv", "csirx_port_status", [
+        (".enable     (error_clear | (error_set != 12'd0)),", ".enable     (error_set != 12'd0),"),
+    ]),
+    # the event counter gate without the clear
+    "counter_gate_no_clear": ("rtl/csirx_event_counter.sv", "csirx_event_counter", [
+        (".enable     (clear | (events != 3'd0)),", ".enable     (events != 3'd0),"),
+    ]),
     # a scheduler that lets buffer 0 start while buffer 1 still feeds the datapath
     "shared_free_0": ("rtl/csirx_fft_array.sv", "csirx_fft_array", [
         ("buffer_go[0] = shared_free & buffer_ready[0] & (~buffer_ready[1] | last_go_q);",
@@ -63,15 +79,18 @@ MUTANTS = {
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in MUTANTS:
-        sys.exit(f"usage: mutate.py {{{','.join(MUTANTS)}}} OUTPUT")
+    # A variant written with --same-name keeps its module name and stands in for the RTL file.
+    same_name = "--same-name" in sys.argv[3:]
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in MUTANTS or sys.argv[3:] not in ([], ["--same-name"]):
+        sys.exit(f"usage: mutate.py {{{','.join(MUTANTS)}}} OUTPUT [--same-name]")
     source, module, edits = MUTANTS[sys.argv[1]]
     text = pathlib.Path(source).read_text()
     for old, new in edits:
         if text.count(old) != 1:
             sys.exit(f"{source}: the text to replace occurs {text.count(old)} times: {old.strip()[:60]}")
         text = text.replace(old, new)
-    text, renamed = re.subn(rf"^module {module}(?=\s)", f"module {module}_mutant", text, flags=re.M)
+    suffix = "" if same_name else "_mutant"
+    text, renamed = re.subn(rf"^module {module}(?=\s)", f"module {module}{suffix}", text, flags=re.M)
     if renamed != 1:
         sys.exit(f"{source}: module {module} is declared {renamed} times")
     pathlib.Path(sys.argv[2]).write_text(text)
