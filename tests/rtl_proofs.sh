@@ -6,18 +6,23 @@ cd "$(dirname "$0")/.."
 work=${RTL_PROOFS_WORK:-build/rtl_proofs}
 mkdir -p "$work"
 
+# A run that passes its time limit gives no verdict, so it fails.
+limit=${RTL_PROOFS_LIMIT:-600}
+
 # PROOFS, SEARCHES AND CONTROLS
 # A proof passes only when every assertion is proved by induction. A search is a cover that
-# must reach its target, so that the delay lines' precondition is not empty. A control puts a
-# variant of one RTL file in place of the file, runs the proof's harness as a bounded search of
-# the given depth, and passes only when the search finds a counterexample.
+# must reach every target, so that the delay lines' precondition is not empty and a word held
+# across a reset is seen to differ. A control puts a variant of one RTL file in place of the
+# file, runs a harness as a bounded search of the given depth, and passes only when the search
+# finds a counterexample, on the named assertion where one is given.
 proofs="delay_line_ports:prove_32 delay_line_ports:prove_16 delay_line_ports:prove_8 delay_line_ports:prove_4
   delay_line_ports:prove_2 delay_line_ports:prove_1 core_regs_ports:"
-searches="delay_line_ports:cover_32 delay_line_ports:cover_16 delay_line_ports:cover_8 delay_line_ports:cover_4"
-controls="line_next_bank_output:csirx_delay_line:delay_line_ports:prove_16:48
-  line_next_bank_gate:csirx_delay_line:delay_line_ports:prove_8:32
-  error_gate_no_clear:csirx_port_status:core_regs_ports::12
-  counter_gate_no_clear:csirx_event_counter:core_regs_ports::12"
+searches="delay_line_ports:cover_32 delay_line_ports:cover_16 delay_line_ports:cover_8 delay_line_ports:cover_4
+  delay_line_ports:cover_2 delay_line_ports:cover_1 delay_line_ports:held_8 delay_line_ports:held_4"
+controls="line_next_bank_output:csirx_delay_line:delay_line_ports:ports_16:40:same_dout
+  line_next_bank_gate:csirx_delay_line:delay_line_ports:ports_8:24:same_dout
+  error_gate_no_clear:csirx_port_status:core_regs_ports::12:
+  counter_gate_no_clear:csirx_event_counter:core_regs_ports::12:"
 
 # One harness in its own folder, with a variant and a depth for a control
 run_harness() {
@@ -32,7 +37,7 @@ run_harness() {
     sed -i -e "s/^\(.*\)mode prove\$/\1mode bmc/" -e "/depth /d" "$folder/proof.sby"
     sed -i -e "s/^\[options\]\$/[options]\ndepth $depth/" "$folder/proof.sby"
   fi
-  sby -f "$folder/proof.sby" $task -d "$folder/sby" > "$folder/sby.log" 2>&1
+  timeout "$limit" sby -f "$folder/proof.sby" $task -d "$folder/sby" > "$folder/sby.log" 2>&1
   grep -E "DONE \(" "$folder/sby.log" | tail -1
 }
 
@@ -67,10 +72,11 @@ for item in $searches; do
 done
 
 for item in $controls; do
-  IFS=: read -r variant file harness task depth <<< "$item"
+  IFS=: read -r variant file harness task depth assertion <<< "$item"
   start=$SECONDS
   result=$(run_harness "$variant" "$harness" "$task" "$variant" "$file" "$depth")
-  if [[ $result == *"DONE (FAIL, rc=2)"* ]] && grep -q "counterexample trace" "$work/$variant/sby.log"; then
+  if [[ $result == *"DONE (FAIL, rc=2)"* ]] && grep -q "counterexample trace" "$work/$variant/sby.log" &&
+    { [ -z "$assertion" ] || grep -qE "failed assertion [^ ]*\.$assertion at " "$work/$variant/sby.log"; }; then
     echo "counterexample for $variant in $((SECONDS - start)) s, as required"
     passed=$((passed + 1))
   else

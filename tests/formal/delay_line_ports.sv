@@ -2,25 +2,24 @@
 module delay_line_ports #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 1,
-  parameter int BANKS = 1
+  parameter int BANKS = 1,
+  parameter bit MAPPING = 1,             // word mapping asserted, for induction
+  parameter bit HELD_SEARCH = 0          // cover of a held word that differs after a reset
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        first,
   input  logic [0:0]  setting,
-  input  logic [33:0] stimulus
+  input  logic [32:0] stimulus
 );
 
   localparam int LENGTH = DEPTH / BANKS;
-  localparam int COUNT_BITS = $clog2(DEPTH + 2);
-  localparam logic [COUNT_BITS-1:0] UNARMED = '1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // INPUTS
-  // The reset changes once a cycle, with the falling edge, at any cycle.
-  logic             rst_n;
   logic             enable;
   logic [WIDTH-1:0] din;
 
-  assign rst_n = stimulus[33];
   assign enable = stimulus[32];
   assign din = stimulus[WIDTH-1:0];
 
@@ -45,11 +44,10 @@ module delay_line_ports #(
     .dout     (release_dout)
   );
 
-  // STEPS SINCE THE LAST RESET
-  // The count starts at UNARMED, above DEPTH, until the first reset. It is one register with
-  // the turn's reset, so that both take a reset in the same solver step.
-  logic [COUNT_BITS-1:0] steps_q;             // enabled edges since the reset, up to DEPTH
-  logic                  armed;
+  // STEPS SINCE THE START OR THE LAST RESET
+  // The count takes the same asynchronous reset as the turn, so that both leave reset on the
+  // same solver step. The lines themselves start from any state.
+  logic [COUNT_BITS-1:0] steps_q = '0;   // enabled edges, up to DEPTH
   logic                  settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,41 +58,30 @@ module delay_line_ports #(
     end
   end
 
-  assign armed = steps_q != UNARMED;
-
-  // START STATE
-  // Both lines, the turn and the gate latches start free. The reset stays high in the first
-  // cycle, so that the count is still unarmed when the first reset comes.
-  always_comb begin
-    if (first) begin
-      no_reset_first: assume (rst_n);
-      start_unarmed: assume (steps_q == UNARMED);
-    end
-  end
   assign settled = steps_q == COUNT_BITS'(DEPTH);
 
   // PORTS
   always_comb begin
-    if (clk && settled) begin
+    steps_in_range: assert (steps_q <= COUNT_BITS'(DEPTH));
+    if (settled) begin
       same_dout: assert (banked_dout == release_dout);
     end
   end
 
-  // TURN AND WORD MAPPING
-  // With the turn at bank t, the k-th newest word of the shift register is word (k - 1) / BANKS
-  // of bank (t - k) mod BANKS, for every k that entered since the reset.
-  always_comb begin
-    if (clk && armed) begin
-      turn_one_hot: assert (banked.turn_q != '0 && (banked.turn_q & (banked.turn_q - 1'b1)) == '0);
-    end
-    if (clk && armed && steps_q < COUNT_BITS'(DEPTH)) begin
-      turn_from_steps: assert (banked.turn_q == BANKS'(1) << (steps_q % BANKS));
-    end
-    for (int t = 0; t < BANKS; t++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int i = 0; i < LENGTH; i++) begin
-          if (clk && armed && banked.turn_q[t] && (t - b + BANKS - 1) % BANKS + 1 + i * BANKS <= steps_q) begin
-            assert (banked.line_q[b][i] == released.line_q[(t - b + BANKS - 1) % BANKS + i * BANKS]);
+  // WORD MAPPING
+  // With the turn at t, word i of bank b holds element ((t - 1 - b) mod BANKS) + i * BANKS of
+  // the shift register (element 0 the newest), for every element entered since the start or
+  // the last reset.
+  if (MAPPING) begin : g_mapping
+    for (genvar t = 0; t < BANKS; t++) begin : g_turn
+      for (genvar b = 0; b < BANKS; b++) begin : g_bank
+        for (genvar i = 0; i < LENGTH; i++) begin : g_word
+          localparam int ELEMENT = (t - 1 - b + BANKS) % BANKS + i * BANKS;
+
+          always_comb begin
+            if (banked.turn_q == t && ELEMENT < steps_q) begin
+              word_mapped: assert (banked.g_bank[b].line_q[i] == released.line_q[ELEMENT]);
+            end
           end
         end
       end
@@ -102,33 +89,52 @@ module delay_line_ports #(
   end
 
   // ONE BANK
-  // A single bank has no turn, so a reset leaves it the same shift register as before and the
-  // lines agree from DEPTH steps after the first reset on, whatever resets follow.
+  // A single bank has no turn, so a reset changes nothing in it and the lines agree from DEPTH
+  // steps after the start on, whatever resets come.
   if (BANKS == 1) begin : g_single
-    logic [COUNT_BITS-1:0] run_steps_q = '0;
+    logic [COUNT_BITS-1:0] run_steps_q = '0;   // enabled edges since the start, up to DEPTH
 
     always_ff @(posedge clk) begin
-      if (armed && enable && run_steps_q < COUNT_BITS'(DEPTH)) begin
+      if (enable && run_steps_q < COUNT_BITS'(DEPTH)) begin
         run_steps_q <= run_steps_q + 1'b1;
       end
     end
 
     always_comb begin
+      run_steps_in_range: assert (run_steps_q <= COUNT_BITS'(DEPTH));
       if (run_steps_q == COUNT_BITS'(DEPTH)) begin
         same_dout_across_resets: assert (banked_dout == release_dout);
       end
-      for (int i = 0; i < DEPTH; i++) begin
-        if (i < run_steps_q) begin
-          assert (banked.line_q[0][i] == released.line_q[i]);
+    end
+
+    if (MAPPING) begin : g_mapping
+      for (genvar i = 0; i < DEPTH; i++) begin : g_word
+        always_comb begin
+          if (i < run_steps_q) begin
+            word_kept: assert (banked.g_bank[0].line_q[i] == released.line_q[i]);
+          end
         end
       end
     end
   end
 
+  // PRECONDITIONS
+  // A reset seen at a clock edge is enough for the covers.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= reset_seen_q | !rst_n;
+  end
+
+  always_comb begin
+    settled_from_start: cover (settled && !reset_seen_q);
+    settled_after_reset: cover (settled && reset_seen_q && rst_n);
+  end
+
   // WORDS HELD ACROSS A RESET
   // The lines agreed before the last reset, and the banked line gives another word before
   // DEPTH new steps.
-  if (BANKS > 1) begin : g_banked
+  if (HELD_SEARCH) begin : g_held
     logic agreed_q = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -136,7 +142,7 @@ module delay_line_ports #(
     end
 
     always_comb begin
-      held_word_differs: cover (agreed_q && armed && steps_q < COUNT_BITS'(DEPTH) && banked_dout != release_dout);
+      held_word_differs: cover (agreed_q && steps_q < COUNT_BITS'(DEPTH) && banked_dout != release_dout);
     end
   end
 

@@ -56,11 +56,11 @@ MUTANTS = {
     ]),
     # the delay line's output taken from the bank after the one in turn
     "line_next_bank_output": ("rtl/csirx_delay_line.sv", "csirx_delay_line", [
-        ("dout |= tail[b] & {WIDTH{turn_q[b]}};", "dout |= tail[(b + 1) % BANKS] & {WIDTH{turn_q[b]}};"),
+        ("assign dout = tail[turn_q];", "assign dout = tail[turn_q + 1'b1];"),
     ]),
     # each bank gate opened on the turn of the bank after it
     "line_next_bank_gate": ("rtl/csirx_delay_line.sv", "csirx_delay_line", [
-        (".enable     (enable & turn_q[b]),", ".enable     (enable & turn_q[(b + 1) % BANKS]),"),
+        (".enable     (enable & (turn_q == TURN_WIDTH'(b))),", ".enable     (enable & (turn_q == TURN_WIDTH'((b + 1) % BANKS))),"),
     ]),
     # the error flag gate without the error clear
     "error_gate_no_clear": ("rtl/csirx_port_status.sv", "csirx_port_status", [
