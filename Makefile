@@ -182,21 +182,23 @@ mutant-proofs:
 	bash tests/mutant_proofs.sh
 
 # Formal proofs that the banked delay lines and the gated core registers match release 1.2 at
-# their ports, with searches and controls that must fail. They run outside CI.
+# their ports, with searches and controls that must fail. They take about two minutes on one
+# core and run in CI after the top's function run.
 .PHONY: rtl-proofs
 rtl-proofs:
 	bash tests/rtl_proofs.sh
 
 # The steps run in three lanes side by side, each lane one step after another, on the 15 cores:
-# the top's function run (6 threads), the partition's function run (5) and then the simulator
-# and the project's scripts (2), and the layout of both levels with the checks that read it (4).
+# the top's function run (6 threads) and then the RTL proofs (1), the partition's function run
+# (5) and then the simulator and the project's scripts (2), and the layout of both levels with
+# the checks that read it (4).
 # The layout lane needs nothing from the others. Each lane writes its steps' output into its own
 # log, which is printed once every lane has ended, and a line for each step as it ends.
 FUNCTION_TOP_CORES := 6
 FUNCTION_PORT_CORES := 5
 EARLY_CORES := 4
 CI_LANES := function-top function-port layout
-CI_STEPS_function-top := function-top
+CI_STEPS_function-top := function-top rtl-proofs
 CI_STEPS_function-port := function-port bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests
 CI_STEPS_layout := synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top early-port early-top \
 	floorplan-check scan-shift flow-checks-port flow-checks-top equiv-final-port equiv-final-top tm2-spacing
