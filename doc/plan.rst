@@ -1412,7 +1412,11 @@ took 207 rows (``runs/port_outline.rst``). The frozen netlist of e791c3c has
 381,340 um^2 of cells, which at 62% ask for 615,065 um^2, 210.7 rows. We take
 211 rows, so they start at 61.9%, the core holds 314 rows (1,186.92 um) and
 the partition is 777 x 1,194.30 um with 3.78 um below the core and 3.60 um
-above it (``make utilization``, ``runs/port_floorplan_1_1.rst``).
+above it (``make utilization``, ``runs/port_floorplan_1_1.rst``). The banked
+delay lines of release 1.3 add 2,259 um^2 and start the same 211 rows at
+62.3% (``make utilization`` on f6717c1), inside the specification's 62% as
+a whole percent; at 212 rows they would start at 62.0%, which would take a
+row from the stack's channels.
 
 .. list-table::
    :header-rows: 1
@@ -1435,12 +1439,16 @@ above it (``make utilization``, ``runs/port_floorplan_1_1.rst``).
    * - synthesized cells of e791c3c, before scan
      - 0.381
      - 61.9%
-   * - placed, with scan flops, port and repair buffers
-     - 0.438
-     - 71.2%
-   * - routed, with the clock trees, clock balance and hold repair
-     - 0.481
-     - 78.1%
+   * - synthesized cells of f6717c1 (banked delay lines), before scan
+     - 0.384
+     - 62.3%
+   * - placed, with scan flops, port and repair buffers (f6717c1)
+     - 0.450
+     - 73.0%
+   * - routed, with the clock trees, the reset tree and hold repair
+       (f6717c1)
+     - 0.485
+     - 78.7%
    * - two datapaths (four macros), synthesized before scan
      - 0.620
      - 103%
@@ -1563,7 +1571,9 @@ is checked at the slow and fast corners.
        margin (first split 0.35, 0.2 and 0.15; review finding C1). In
        release 1.2 the top's own sinks span 0.342 ns at the slow corner and
        each partition 0.169 ns, and the block's skew is 0.505 ns (review
-       finding D4)
+       finding D4). In release 1.3 they are 0.314, 0.226 and 0.314 ns, so
+       each partition is 0.026 ns over its share and the block 0.39 ns
+       under its limit
    * - byte-clock insertion
      - 2.7 ns
      - aim 1.0 ns, at most 2.0 ns at the capture and pointer registers for
@@ -1600,6 +1610,24 @@ is checked at the slow and fast corners.
   and the partition's insertion comes to about 2.1 ns, over its 2.0 ns share
   and well inside the block's 5.1 ns (review finding E2). There is no clock
   balance after routing (``runs/port_floorplan_1_2.rst``).
+- IHP's fanout limit of 8 caps a leaf at 8 sinks, and the builder's leaf
+  clusters are at most 80 um across in a partition and 120 um at the top.
+  At 60 um the partition's leaves held 4.7 sinks on average (1,078 tree
+  buffers) and the top's 3.1 (2,133). Of the sizes tried on the partition,
+  80 um gave the least clock power (6.41 mW, against 6.77 mW at 60 um and
+  7.27 mW at 100 um, where the builder chose larger buffers on longer leaf
+  wires), and 120 um took 1.7 mW off the top's (``runs/power_1_3.rst``).
+- An SRAM clock pin at the top joins the nearest leaf with room in the
+  channel that its pins face. Where that leaf is over 100 um away, the SRAM
+  gets a copy of the nearest leaf driver of its channel beside its pin, fed
+  from that driver's input, so that it is clocked at the leaf's depth. In a
+  partition an SRAM gets a buffer in front of its clock pins only where it
+  leads the registers' median by over 0.25 ns on the placement's wires,
+  since the stack's routed clock nets come out later than that estimate.
+- The lag buffers in front of each partition's ``core_clk`` pin bring the
+  middle of its inner tree to 0.2 ns ahead of the mean of the top's
+  registers on the placement's wires, because routing moved the partitions
+  0.15 to 0.27 ns later against the top in two builds.
 - The core reset synchronizer is an ordinary sink of the top's tree. Its
   release reaches the latest of its loads about 2.6 ns after its clock
   through the tree of `Resets`_, so the recovery keeps over 3 ns at the slow

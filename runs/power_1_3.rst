@@ -355,5 +355,134 @@ Not checked
 Changes for release 1.3
 -----------------------
 
-Each change that lands gets a table here with the figures of its own sign-off
-run, beside the release 1.2 figures above. No change has landed yet.
+Each change was measured by sign-off's power check on the layout that it
+gave (``signoff run ... --only power``, same workload, corner and mode). The
+release 1.3 rows come from the whole sign-off runs of both levels on main's
+build of commit 6391cf7, whose layout inputs are those of the release
+(``release_1_3.rst`` compares them). The top's ``--only`` runs count the
+partitions by their Liberty views, which carry no power, so their figure is
+the top's own.
+
+.. list-table:: Partition, one copy (mW)
+   :header-rows: 1
+
+   * - Step
+     - Sequential
+     - Clock network
+     - Combinational
+     - SRAM
+     - Total
+   * - release 1.2 (above)
+     - 20.15
+     - 8.25
+     - 6.33
+     - 3.28
+     - 38.02
+   * - banked delay lines, leaf clusters of 60 um (f69afe7)
+     - 14.81
+     - 6.77
+     - 6.61
+     - 3.28
+     - 31.47
+   * - leaf clusters of 100 um, with power recovery on paths of over 1 ns
+       of slack (a trial, not kept)
+     - 14.84
+     - 7.27
+     - 6.40
+     - 3.28
+     - 31.79
+   * - leaf clusters of 80 um, before the reset tree (a trial)
+     - 14.84
+     - 6.41
+     - 6.48
+     - 3.28
+     - 31.01
+   * - release 1.3 layout (80 um, reset tree, SRAM clock rule)
+     - 14.83
+     - 7.08
+     - 6.54
+     - 3.28
+     - 31.73
+
+The banked delay lines did most of it. Their flops fell from 8.21 to 2.99 mW
+(``u_delay3`` 4.06 to 1.10 mW, ``u_delay4`` 2.15 to 0.61, ``u_delay5`` 1.08
+to 0.57, ``u_delay6`` 0.53 to 0.30; ``u_delay7`` and ``u_delay8``, one bank
+each, 0.27 and 0.13 as before), and the clock branches under their gates now
+switch at a quarter or a half of the step rate. The partition's clock
+network moves by up to 0.7 mW between layouts of nearly the same netlist, as
+the last two rows show (6.41 and 7.08 mW at the same cluster size), so the
+cluster sizes were judged on trees of one netlist and the differences under
+about 0.5 mW are within that spread. The release layout has 850 tree buffers
+(471 ``sg13g2_buf_4``, 315 ``_8``, 64 ``_16``, 6.78 mW) against release
+1.2's 906 (7.98 mW), and its ``core_clk`` tree takes 6.28 mW against 7.45.
+
+The power recovery (``repair_timing -recover_power`` after the tree's
+repair, keeping every path with under 1 ns of slack as it was) resized 962
+cells, 622 of them down, and took 0.21 mW off the combinational logic, while
+the partition's setup at the layout's own report fell from +0.444 to
++0.383 ns against the +0.3 ns goal. It was not kept.
+
+.. list-table:: Top's own cells (mW)
+   :header-rows: 1
+
+   * - Step
+     - Sequential
+     - Clock network
+     - Combinational
+     - SRAM
+     - Total
+   * - release 1.2 (above)
+     - 13.55
+     - 8.65
+     - 2.24
+     - 2.73
+     - 27.17
+   * - core registers gated, leaf clusters of 60 um
+     - 9.70
+     - 8.70
+     - 2.26
+     - 2.73
+     - 23.40
+   * - leaf clusters of 120 um, partition lag aimed 0.2 ns ahead (on the
+       partition views of f69afe7)
+     - 9.67
+     - 6.98
+     - 2.17
+     - 2.73
+     - 21.56
+   * - release 1.3 layout
+     - 9.69
+     - 7.04
+     - 2.23
+     - 2.73
+     - 21.70
+
+``u_core_regs`` fell from 4.96 to 1.23 mW with 608 of its 783 flops behind
+45 gates. The top's tree went from 1,882 buffers in release 1.2, and 2,133
+with the core-register gates at 60 um, to 1,241 (745 ``sg13g2_buf_4``, 353 ``_8``, 143 ``_16``, 6.65 mW) at 120 um.
+
+.. list-table:: Block (mW)
+   :header-rows: 1
+
+   * - Release
+     - 4 x partition
+     - Top's own
+     - Block
+     - Goal
+   * - 1.2
+     - 152.07
+     - 27.17
+     - 179.24
+     - 176.3
+   * - 1.3
+     - 126.93
+     - 21.70
+     - 148.63
+     - 170.0
+
+Hold buffers (cells that hold repair named ``hold*``), from the same whole
+runs: in release 1.2 the partition had 2,008 (1,749 ``sg13g2_buf_1``) that
+took 0.26 mW and the top 3,319 that took 0.38 mW. In release 1.3 the
+partition has 1,676 (1,513 ``sg13g2_buf_1``, 0.12 mW) and the top
+4,030 (1,880 ``sg13g2_buf_2``, 1,336 ``sg13g2_dlygate4sd3_1``, 0.43 mW). They are about 0.2% of the block's power, so no attempt was made
+on them.

@@ -30,3 +30,31 @@ The RTL meets the bars that the freeze waits for, in the whole sign-off runs of
 
 From this commit on, an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
+
+Release 1.3
+-----------
+
+The RTL is frozen again at commit f6717c1, with the power recovery of
+release 1.3 (f69afe7, and f6717c1, which gives each bank an array of its own
+so that sign-off's RTL front end reads no memory there). Sign-off's
+power report of the release 1.2 run gave its reasons (``power_1_3.rst``):
+the FFT's delay lines moved every stored word at every step (8.2 of a
+partition's 38.0 mW), and the core registers (4.96 mW of the top's 27.2)
+ran on the free clock although their contents change only on a write or an
+event.
+
+- ``csirx_delay_line`` keeps its words in banks that shift in turn behind
+  gates of their own, with a binary turn counter and an output
+  multiplexer (4, 4, 2 and 2 banks in stages 3 to 6). It gains a reset
+  input for the counter.
+- ``csirx_core_regs``, ``csirx_port_status`` and ``csirx_event_counter``
+  clock 608 of the 783 core-register flops through 45 gates, each opened
+  by the conditions under which its group's next-state logic can change.
+  They gain a ``scan_mode`` input.
+
+Both keep their released behaviour at their ports: the lines once ``D``
+steps have passed since the start or the last reset, and the core registers
+at every cycle from reset, by the miters of ``make rtl-proofs``. The block
+testbench passes unchanged on the RTL (12 of 12 runs of ``make bench``), and
+in the whole sign-off run of the partition its bench, coverage and mutant
+checks pass on the new RTL and netlists.

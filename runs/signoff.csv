@@ -3,27 +3,27 @@ csirx_port,bench_port_samples_per_kcycle,500
 csirx_port,cell_area_um2,481462
 csirx_port,core_area_um2,916682
 csirx_port,die_area_um2,927971
-csirx_port,excepted_endpoints,7942
+csirx_port,excepted_endpoints,8710
 csirx_port,exceptions,13
-csirx_port,hold_slack_ns,0.060324
+csirx_port,hold_slack_ns,0.078949
 csirx_port,max_delays_ns,3
 csirx_port,period_ns,6.666
-csirx_port,power_mw,38.0174
-csirx_port,setup_slack_ns,0.38597
+csirx_port,power_mw,31.7326
+csirx_port,setup_slack_ns,0.423356
 csirx_port,synth_cells,21839
-csirx_port,timed_endpoints,18324
-csirx_port,wire_length_um,1.06783e+06
+csirx_port,timed_endpoints,18876
+csirx_port,wire_length_um,1.1329e+06
 evreux_csirx,bench_port_samples_per_kcycle,500
-evreux_csirx,cell_area_um2,549509
+evreux_csirx,cell_area_um2,547709
 evreux_csirx,core_area_um2,6.75085e+06
 evreux_csirx,die_area_um2,6.78637e+06
 evreux_csirx,excepted_endpoints,9566
 evreux_csirx,exceptions,8
-evreux_csirx,hold_slack_ns,0.038622
+evreux_csirx,hold_slack_ns,0.066577
 evreux_csirx,max_delays_ns,3
 evreux_csirx,period_ns,6.666
-evreux_csirx,power_mw,179.24
-evreux_csirx,setup_slack_ns,0.441878
-evreux_csirx,synth_cells,12111
-evreux_csirx,timed_endpoints,32348
-evreux_csirx,wire_length_um,3.68992e+06
+evreux_csirx,power_mw,148.63
+evreux_csirx,setup_slack_ns,0.416329
+evreux_csirx,synth_cells,12114
+evreux_csirx,timed_endpoints,32438
+evreux_csirx,wire_length_um,3.67647e+06

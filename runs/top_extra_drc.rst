@@ -186,3 +186,56 @@ from that of the SRAMs, but we did not take the checked GDS apart round these
 three points to show it. The command does not count them either: all three lie
 inside the partitions' outline, and its verdict is a pass. Release 1.0's
 layout gave no ``M4.d`` marker.
+
+On the release 1.2 layout
+-------------------------
+
+We ran the extra rules once more, outside ``make signoff``, on the routed top
+of the release 1.2 run (the clean ``make signoff`` of 1414ba5), from a copy
+of the configuration that differs only in ``extra_rules = true`` and
+``patience = 6``, on four cores::
+
+    signoff run build/drc_extra12/evreux_csirx.toml -j 4 --only drc --out build/drc_extra12/run1
+
+    PASS  drc          3 of 3 items passed, 6556 s
+            note: black boxes, not checked inside: csirx_port (passed in build/signoff/csirx_port/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It took 109 minutes. The main rules and four of the six extra parts ended
+within 23 minutes, and parts 0 and 4 ran on one core each for 97 and 106
+minutes. Every part ended.
+
+.. list-table:: Markers by part, release 1.2 layout
+   :header-rows: 1
+
+   * - Part
+     - Markers
+     - Class and cause
+   * - front end, back end
+     - 0
+     -
+   * - wells
+     - 4,128
+     - ``NW.b1`` inside the 16 bank SRAMs, 258 in each, as on releases 1.0
+       and 1.1 (section above)
+   * - extra rules, parts 0 to 4
+     - 0
+     -
+   * - extra rules, part 5
+     - 3
+     - ``M3.d`` (2) and ``M4.d`` (1), minimum metal area 0.144 um^2, at
+       partition pins of the north edge
+
+The three area markers are top wires that end on a partition pin, cut at
+the partition's outline by the black-box view that the check reads. In the
+checked GDS they are Metal3 patches of 0.104 and 0.061 um^2 at (1771.725,
+1208.66) and (780.335, 1209.075) and a Metal4 patch of 0.136 um^2 at
+(967.095, 1208.66), all inside a partition's outline, within 1.2 um of its
+north edge. We took the flow's merged GDS of the same run (``6_final.gds``,
+partitions included) apart at the same three points with KLayout's region
+functions on layers 30/0 and 50/0: there each patch is part of one polygon
+of 0.1449 um^2 with the partition's own pin shape, above the minimum. The
+command does not count them either, since they lie inside the partitions,
+and its verdict is a pass. The kit's antenna deck and the stricter copy of it
+were not run again on this layout.

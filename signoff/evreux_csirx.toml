@@ -85,7 +85,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow replaces the top's flops by scan flops and chains them behind the partitions, between u_port3 and the scan outputs"
 
-# RELEASE 1.2 GOALS
+# RELEASE 1.3 GOALS
 [[goal]]
-figure = "power_mw"                 # the workload at the typical corner, back to release 1.0's figure
-max = 176.3
+figure = "power_mw"                 # the workload at the typical corner, about 5% below release 1.2
+max = 170.0
