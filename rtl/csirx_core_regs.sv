@@ -107,7 +107,7 @@ module csirx_core_regs
 
   csirx_clock_gate u_irq_enable_gate (
     .clk        (clk),
-    .enable     (irq_enable_write_q & write_strobe[0]),
+    .enable     ((irq_enable_write_q & write_strobe[0]) | ~rst_n),
     .test_enable(scan_mode),
     .gclk       (irq_enable_clk)
   );

@@ -148,19 +148,20 @@ module csirx_port_status (
   end
 
   // PORT CONTROL
+  // Every gate of this unit is also open while the reset is low, as in csirx_event_counter.
   logic control_low_clk;
   logic control_high_clk;
 
   csirx_clock_gate u_control_low_gate (
     .clk        (clk),
-    .enable     (control_write & write_strobe[0]),
+    .enable     ((control_write & write_strobe[0]) | ~rst_n),
     .test_enable(scan_mode),
     .gclk       (control_low_clk)
   );
 
   csirx_clock_gate u_control_high_gate (
     .clk        (clk),
-    .enable     (control_write & write_strobe[1]),
+    .enable     ((control_write & write_strobe[1]) | ~rst_n),
     .test_enable(scan_mode),
     .gclk       (control_high_clk)
   );
@@ -222,7 +223,7 @@ module csirx_port_status (
   // The flags change only on a slot clear, a chirp's first or last result or a lost position.
   csirx_clock_gate u_slot_gate (
     .clk        (clk),
-    .enable     (slot_clear | first0_q | last0_q | first1_q | last1_q | (|lost_event_q)),
+    .enable     (slot_clear | first0_q | last0_q | first1_q | last1_q | (|lost_event_q) | ~rst_n),
     .test_enable(scan_mode),
     .gclk       (slot_clk)
   );
@@ -255,7 +256,7 @@ module csirx_port_status (
 
   csirx_clock_gate u_error_gate (
     .clk        (clk),
-    .enable     (error_clear | (error_set != 12'd0)),
+    .enable     (error_clear | (error_set != 12'd0) | ~rst_n),
     .test_enable(scan_mode),
     .gclk       (error_clk)
   );
@@ -273,7 +274,7 @@ module csirx_port_status (
 
   csirx_clock_gate u_frame_gate (
     .clk        (clk),
-    .enable     (frame_start_q),
+    .enable     (frame_start_q | ~rst_n),
     .test_enable(scan_mode),
     .gclk       (frame_clk)
   );
