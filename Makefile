@@ -174,6 +174,7 @@ project-tests:
 
 scan-shift: place-top
 	bash tests/scan_shift.sh
+	bash tests/scan_fault.sh
 
 # Formal proofs that surviving mutants leave the ports unchanged, and caught mutants that must fail
 # them. They run outside CI, in about a quarter of an hour.

@@ -1776,7 +1776,10 @@ A scan shift simulation (``tests/scan_shift.sh``) shifts a walking one and
 random bits through every chain of the placed partition and the placed top.
 It traces the chain lengths from the netlists, checks them against the
 stitching's report, and passes with every reset register on the chains (13
-per partition and 10 in the top).
+per partition and 10 in the top). The same shift of the partition must fail
+when the test enable of any one of its 17 clock gates is tied low in a copy
+of the netlist (``tests/scan_fault.sh``), since that gate's registers then
+shift only when its functional enable happens to be high.
 
 
 Spare cells

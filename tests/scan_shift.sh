@@ -1,27 +1,37 @@
 #!/bin/bash
 # Scan shift through every chain of the placed partition and top, the top with the partition's
 # netlist in each of its four places.
-#   tests/scan_shift.sh [--port NETLIST] [--top NETLIST]
+#   tests/scan_shift.sh [--port NETLIST] [--top NETLIST] [--only csirx_port|evreux_csirx] [--work DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 port_netlist=build/csirx_port/pnr/results/ihp-sg13g2/csirx_port/base/3_place.v
 top_netlist=build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base/3_place.v
+levels="csirx_port evreux_csirx"
+work=build/scan/shift
 while [ $# -gt 0 ]; do
   case $1 in
     --port) port_netlist=$2; shift 2 ;;
     --top) top_netlist=$2; shift 2 ;;
-    *) echo "usage: tests/scan_shift.sh [--port NETLIST] [--top NETLIST]"; exit 2 ;;
+    --only) levels=$2; shift 2 ;;
+    --work) work=$2; shift 2 ;;
+    *) echo "usage: tests/scan_shift.sh [--port NETLIST] [--top NETLIST] [--only LEVEL] [--work DIR]"; exit 2 ;;
   esac
 done
+case $levels in
+  "csirx_port evreux_csirx" | csirx_port | evreux_csirx) ;;
+  *) echo "tests/scan_shift.sh: no level $levels"; exit 2 ;;
+esac
 
-work=build/scan/shift
 mkdir -p "$work"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # NETLISTS
-# Placement writes each netlist beside its database and the stitching's chain report.
-for netlist in "$port_netlist" "$top_netlist"; do
+# Placement writes each netlist beside its database and the stitching's chain report. The top's
+# run also reads the partition's netlist.
+needed=$port_netlist
+[ "$levels" = csirx_port ] || needed="$port_netlist $top_netlist"
+for netlist in $needed; do
   if [ ! -s "$netlist" ]; then
     echo "FAIL no netlist $netlist (make place-top writes both levels')"
     exit 1
@@ -44,7 +54,7 @@ done
   echo '(DELAYFILE'
   echo '  (SDFVERSION "3.0")'
   echo '  (TIMESCALE 1ns)'
-  cat "$port_netlist" "$top_netlist" | grep -o '^ *sg13g2_s\?df[a-z0-9_]*' | sort -u | while read -r cell; do
+  cat $needed | grep -o '^ *sg13g2_s\?df[a-z0-9_]*' | sort -u | while read -r cell; do
     echo "  (CELL (CELLTYPE \"$cell\") (INSTANCE *) (DELAY (ABSOLUTE (IOPATH (posedge CLK) Q (0.1) (0.1)))))"
   done
   echo ')'
@@ -112,14 +122,17 @@ report_lengths() {
 }
 
 port_report=$(dirname "$port_netlist")/scan_chains.txt
-top_report=$(dirname "$top_netlist")/scan_chains.txt
 port_expected=$(report_lengths "$port_report")
-top_expected=$(paste -d ' ' <(awk '{print $4}' "$top_report") <(awk '{print $4}' "$port_report") \
-  | awk '{printf "%s ", $1 + 4 * $2}')
-
-run_level csirx_port "$port_expected" "$port_netlist"
-run_level evreux_csirx "$top_expected" "$top_netlist" "$port_netlist"
-if [ -s "$work/evreux_csirx.chains" ]; then
+if [[ " $levels " == *" csirx_port "* ]]; then
+  run_level csirx_port "$port_expected" "$port_netlist"
+fi
+if [[ " $levels " == *" evreux_csirx "* ]]; then
+  top_report=$(dirname "$top_netlist")/scan_chains.txt
+  top_expected=$(paste -d ' ' <(awk '{print $4}' "$top_report") <(awk '{print $4}' "$port_report") \
+    | awk '{printf "%s ", $1 + 4 * $2}')
+  run_level evreux_csirx "$top_expected" "$top_netlist" "$port_netlist"
+fi
+if [[ " $levels " == *" evreux_csirx "* ]] && [ -s "$work/evreux_csirx.chains" ]; then
   grep '^reset register' "$work/evreux_csirx.chains" | grep -v ' u_port[123]\.' > "$work/reset_registers.txt"
   echo "reset registers on the chains: $(grep -c ' u_port0\.' "$work/reset_registers.txt") in each partition," \
     "$(grep -vc ' u_port0\.' "$work/reset_registers.txt") of the top's own ($work/reset_registers.txt)"
