@@ -164,9 +164,11 @@ unit-tests:
 floorplan-check:
 	$(LAYOUT_MAKE) floorplan-check
 
-# Checks that sign-off does not make: front-end latency, register collisions, resets from four
-# states and from random start states, and the scan shift through every chain of both placed levels.
-PROJECT_TESTS := tests/frontend_latency.sh tests/core_regs.sh tests/reset_four_state.sh tests/run_random_start.sh
+# Checks that sign-off does not make: front-end latency, register collisions, the elastic buffer's
+# depth, resets from four states and from random start states, and the scan shift through every
+# chain of both placed levels, which must also fail with any one clock gate's test enable tied low.
+PROJECT_TESTS := tests/frontend_latency.sh tests/core_regs.sh tests/elastic_buffer.sh tests/reset_four_state.sh \
+	tests/run_random_start.sh
 
 .PHONY: project-tests scan-shift
 project-tests:

@@ -44,6 +44,15 @@ MUTANTS = {
         ("assign sum_read          = reading_q & (count_q[9:8] == 2'd0);",
          "assign sum_read          = reading_q & 1'b1;"),
     ]),
+    # partition 10: bit 0 of the first stage of lane 0's read pointer synchronizer stuck at 1, so
+    # the second stage takes 1 at every edge; the buffer's copy takes this cell for that instance
+    "port_10": ("rtl/csirx_sync_cell.sv", "csirx_sync_cell", [
+        ("sync_q <= meta_q;", "sync_q <= meta_q | WIDTH'(1);"),
+    ]),
+    "port_10_buffer": ("rtl/csirx_elastic_buffer.sv", "csirx_elastic_buffer", [
+        ("  csirx_sync_cell #(\n    .WIDTH(ADDRESS_BITS + 1)\n  ) u_read_gray_sync (",
+         "  csirx_sync_cell_mutant #(\n    .WIDTH(ADDRESS_BITS + 1)\n  ) u_read_gray_sync ("),
+    ]),
     # CONTROLS
     # a stage-2 read in the step cycle alone, so the step register takes the word of the step before
     "read_in_step": ("rtl/csirx_fft.sv", "csirx_fft", [
