@@ -525,3 +525,148 @@ Not run or not checked
   two assumptions are those of the top's 1, whose control finds a
   counterexample under them.
 - ``mutant-proofs`` is not a step of ``make ci``.
+
+Release 1.3 survivors
+---------------------
+
+Sign-off's mutant check of the release 1.3 partition passed its bars with
+26 of 30 (86.7%, 2 proved equivalent) in the draw of all modules and 18 of 20
+(90%) in the control draw. It left six survivors. Four are the old 13, 28, 99
+and 109 above. The other two, from ``mutants/mutants.csv`` of that run::
+
+    10,all,survived,,"rtl/csirx_sync_cell.sv:14: u_lane_rx0.u_buffer.u_read_gray_sync.meta_q[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 5)"
+    16,all,survived,,rtl/csirx_clock_gate.sv:9: u_fft_array.u_fft0.u_delay3.g_bank[0].u_clock_gate.test_enable stuck at 0 at pin SCE of u_fft_array.u_fft0.u_delay6.g_bank[0].u_clock_gate.u_cell
+
+Mutant 10 is the change that release 1.0 drew as 9, under a new number. Mutant
+16 is new, because the banked delay lines of release 1.3 brought a clock gate
+for each bank. Both now fail a test of the project. Neither test is part of
+sign-off's bench, which is the top-level testbench, so sign-off's check will
+still list both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 50
+
+   * - Mutant
+     - Change
+     - Now
+     - Test, and what it checks
+   * - 10
+     - the write side's copy of lane 0's read pointer has Gray bit 0 at 1
+     - caught by a unit test, argued at the ports
+     - ``tests/elastic_buffer.sh`` (``make project-tests``): the elastic
+       buffer holds exactly 16 entries, drops the 17th with one overflow
+       pulse, and gives the 16 back in order, at every read pointer
+       position (design plan, Data flow, and interface, PHY interface)
+   * - 16
+     - the test enable of bank 0's clock gate in stage 6's delay line
+       stuck at 0
+     - caught by the scan shift
+     - ``tests/scan_fault.sh`` (``make scan-shift``): the partition's scan
+       shift fails with that gate's SCE tied low, and so with each of the
+       17 gates' in turn (design plan, Clocks and modes)
+
+**10 (read pointer synchronizer).** Gray bit 0 of the read pointer is 0 at
+pointer values 0 and 3 modulo 4. There the write side takes the pointer as
+one more (at 0) or one less (at 3), and it uses that copy only for ``full``.
+So the mutant takes a 17th entry over the oldest unread one, or drops the
+16th. The plan gives the buffer 16 entries, and the interface specification
+says that a byte received while the buffer is full is dropped with one
+``sts_lane_overflow`` pulse. The new bench drives ``csirx_elastic_buffer``
+alone, with the byte clock at 8.888 ns and the core clock at 6.666 ns. Each
+of 32 rounds starts empty and writes 17 entries on consecutive byte clocks
+while the core does not pop. It waits four byte clocks first, since the write
+side's copy of the pointer is current only two byte clocks after the last
+pop. The core must then see one overflow pulse, ``read_high`` set, and the
+first 16 entries in order, and the buffer must be empty after them. A single
+entry follows, so every round pops 17 entries and the 32 rounds start at all
+32 pointer positions. A last part checks that ``read_high`` is set from 7
+entries held. The script runs the bench on the RTL, which must pass, and on a
+copy with the mutant (``tests/formal/mutate.py port_10`` for the sync cell and
+``port_10_buffer`` for the buffer that uses it at ``u_read_gray_sync``), which
+must fail::
+
+    RTL errors: 0
+    mutant 10 errors: 64
+    ERROR round 0, read pointer 0: overflow pulsed 0 times for one dropped entry
+    ERROR round 0, read pointer 0: entry 0 reads 16, expected 0
+    ERROR round 0, read pointer 0: 17 entries read, expected 16
+    ERROR round 2, read pointer 3: overflow pulsed 2 times for one dropped entry
+    ERROR round 2, read pointer 3: 15 entries read, expected 16
+    RTL: BENCH PASS, mutant 10: BENCH FAIL
+
+At the partition's ports the argument of release 1.0 stands and is not
+proved. The write side sees 15 or more entries only when a lane runs faster
+than the core clock. At the specified lane rates a buffer holds at most
+about 11 entries (design plan, Front-end latency, measured with a lane clock
+stopped in mid-packet), so no specified run reaches the changed fill.
+
+**16 (delay-line bank gate test enable).** The functional bench holds
+``scan_mode`` low, which already holds SCE at 0, so no functional run can
+show the mutant. In shift the gate then opens only when the bank's
+functional enable happens to be high. The bank's 64 registers (two words of
+32 bits, the first word scan flops at the heads of the bit lines, the second
+plain flops) lie on chains 5 and 6, so those chains stop shifting.
+``tests/scan_shift.sh`` takes ``--only LEVEL`` and ``--work DIR`` now, and
+``tests/scan_fault.sh`` writes a copy of the placed partition netlist with
+one gate's ``.SCE`` tied to ``1'b0``, runs the partition's shift on it, and
+requires that it fails by mismatches while the chains trace as before. It
+does this for every gating cell in the netlist, which takes 92 s. Every run
+failed, as required:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate with SCE tied low
+     - Chains that failed
+   * - ``u_delay3.g_bank[0]``
+     - 1 2 3 4
+   * - ``u_delay3.g_bank[1]`` to ``[3]``
+     - 0 1 2 3 4
+   * - ``u_delay4.g_bank[0]``, ``[1]``
+     - 1 2 3
+   * - ``u_delay4.g_bank[2]``
+     - 0 2 3 4
+   * - ``u_delay4.g_bank[3]``
+     - 0 2 3
+   * - ``u_delay5.g_bank[0]``, ``[1]``
+     - 4 5 6
+   * - ``u_delay6.g_bank[0]`` (mutant 16), ``[1]``
+     - 5 6
+   * - ``u_delay7.g_bank[0]``
+     - 6 7
+   * - ``u_delay8.g_bank[0]``
+     - 7
+   * - ``u_imag_gate``, ``u_real_gate``, ``u_step_gate``
+     - 3 4 5 6 7
+
+The failing chains show ``x`` from their first checked shift, since the
+bank's registers never take a clock after the unknown start state::
+
+    csirx_port chain 5 length 548 walking one after -1 shifts, 2103 bits checked, 2103 mismatches
+    ERROR chain 5 shift 548: scan_out x, expected 0 (bit 0 in)
+
+The same netlist faulted by hand at mutant 16's gate also failed the top's
+shift on chains 5 and 6. The unchanged placed netlists of release 1.3 pass
+the shift at both levels (csirx_port 6 s, evreux_csirx 30 s, 13 reset
+registers in each partition and 10 of the top's own on the chains).
+
+Runs and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These ran on the placed netlists of the release 1.3 build, with at most
+three cores:
+
+- ``bash tests/scan_shift.sh``: pass at both levels, 36 s.
+- ``bash tests/scan_fault.sh``: ``17 passed, 0 failed``, 92 s.
+- ``make project-tests``: the front-end latency, core register and elastic
+  buffer scripts and the four-state reset run passed, 53 s in all. The
+  random start runs of ``tests/run_random_start.sh`` then failed ``resets``
+  from random states 1 and 3 with ``FRAME_STATUS ... expected first slot 0
+  and 1 frames`` on three ports. That script and the RTL are as in the
+  release run, which logged the same two failures, and we did not look into
+  them here.
+
+``make scan-shift`` itself was not run, because in a fresh checkout it
+rebuilds both layouts first. Sign-off's mutant check was not rerun, since
+neither new test is part of its bench.
