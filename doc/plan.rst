@@ -1009,7 +1009,10 @@ hold still is clocked through a ``csirx_clock_gate`` of its own, opened by
 ``scan_mode`` in test. Each group keeps its next-state logic, and its gate
 opens in every cycle in which that logic could change it, so the gated
 register holds only where the free-running one would have reloaded its own
-value.
+value. Each gate is also open while the reset is low. The registers are
+cleared then anyway, but in simulation a register whose reset was already
+low at the start would otherwise see no edge that takes it, and the resets
+runs from random start states found FRAME_STATUS left at its start value.
 
 .. list-table::
    :header-rows: 1
