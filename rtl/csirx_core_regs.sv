@@ -102,12 +102,27 @@ module csirx_core_regs
 
   assign write_taken = write_taken_q;
 
+  // CLOCK GATES IN RESET
+  // Every gate of the core registers is open from the reset to the first edge after it. A register
+  // whose reset was already low when a simulation started would otherwise see no edge that takes
+  // the reset. Each gated register keeps its own load condition, so that the open edge after the
+  // reset leaves it as it is.
+  logic reset_open_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open_q <= 1'b1;
+    end else begin
+      reset_open_q <= 1'b0;
+    end
+  end
+
   // INTERRUPTS
   logic irq_enable_clk;
 
   csirx_clock_gate u_irq_enable_gate (
     .clk        (clk),
-    .enable     ((irq_enable_write_q & write_strobe[0]) | ~rst_n),
+    .enable     ((irq_enable_write_q & write_strobe[0]) | reset_open_q),
     .test_enable(scan_mode),
     .gclk       (irq_enable_clk)
   );
@@ -115,7 +130,7 @@ module csirx_core_regs
   always_ff @(posedge irq_enable_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable_q <= 8'd0;
-    end else begin
+    end else if (irq_enable_write_q & write_strobe[0]) begin
       irq_enable_q <= write_data[7:0];
     end
   end
@@ -130,6 +145,7 @@ module csirx_core_regs
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_mode      (scan_mode),
+    .reset_open     (reset_open_q),
     .control_write  (control_write_q[0]),
     .slot_clear     (slot_clear_q[0]),
     .error_clear    (error_clear_q[0]),
@@ -169,6 +185,7 @@ module csirx_core_regs
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_mode      (scan_mode),
+    .reset_open     (reset_open_q),
     .control_write  (control_write_q[1]),
     .slot_clear     (slot_clear_q[1]),
     .error_clear    (error_clear_q[1]),
@@ -208,6 +225,7 @@ module csirx_core_regs
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_mode      (scan_mode),
+    .reset_open     (reset_open_q),
     .control_write  (control_write_q[2]),
     .slot_clear     (slot_clear_q[2]),
     .error_clear    (error_clear_q[2]),
@@ -247,6 +265,7 @@ module csirx_core_regs
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_mode      (scan_mode),
+    .reset_open     (reset_open_q),
     .control_write  (control_write_q[3]),
     .slot_clear     (slot_clear_q[3]),
     .error_clear    (error_clear_q[3]),

@@ -3,6 +3,7 @@ module csirx_event_counter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        reset_open,         // gate held open through the reset
   input  logic [2:0]  events,
   input  logic        clear,
   output logic [15:0] count
@@ -21,12 +22,10 @@ module csirx_event_counter (
   assign high_next = low_sum[8] ? count_q[15:8] + 8'd1 : count_q[15:8];
   assign overflow = low_sum[8] & (&count_q[15:8]);
 
-  // The count holds without an event or a clear, so its clock is gated on them. The gate is also
-  // open while the reset is low, so that a register whose reset was already low at the start
-  // still takes it at a clock edge in simulation.
+  // The count holds without an event or a clear, so its clock is gated on them.
   csirx_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (clear | (events != 3'd0) | ~rst_n),
+    .enable     (clear | (events != 3'd0) | reset_open),
     .test_enable(scan_mode),
     .gclk       (count_clk)
   );

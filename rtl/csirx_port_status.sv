@@ -3,6 +3,7 @@ module csirx_port_status (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        reset_open,            // clock gates held open through the reset
 
   // WRITES
   input  logic        control_write,
@@ -148,20 +149,19 @@ module csirx_port_status (
   end
 
   // PORT CONTROL
-  // Every gate of this unit is also open while the reset is low, as in csirx_event_counter.
   logic control_low_clk;
   logic control_high_clk;
 
   csirx_clock_gate u_control_low_gate (
     .clk        (clk),
-    .enable     ((control_write & write_strobe[0]) | ~rst_n),
+    .enable     ((control_write & write_strobe[0]) | reset_open),
     .test_enable(scan_mode),
     .gclk       (control_low_clk)
   );
 
   csirx_clock_gate u_control_high_gate (
     .clk        (clk),
-    .enable     ((control_write & write_strobe[1]) | ~rst_n),
+    .enable     ((control_write & write_strobe[1]) | reset_open),
     .test_enable(scan_mode),
     .gclk       (control_high_clk)
   );
@@ -170,7 +170,7 @@ module csirx_port_status (
     if (!rst_n) begin
       lane_enable_q <= 4'd0;
       vc0_q <= 2'd0;
-    end else begin
+    end else if (control_write & write_strobe[0]) begin
       lane_enable_q <= write_data[3:0];
       vc0_q <= write_data[5:4];
     end
@@ -179,7 +179,7 @@ module csirx_port_status (
   always_ff @(posedge control_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       vc1_q <= 2'd1;
-    end else begin
+    end else if (control_write & write_strobe[1]) begin
       vc1_q <= write_data[9:8];
     end
   end
@@ -223,7 +223,7 @@ module csirx_port_status (
   // The flags change only on a slot clear, a chirp's first or last result or a lost position.
   csirx_clock_gate u_slot_gate (
     .clk        (clk),
-    .enable     (slot_clear | first0_q | last0_q | first1_q | last1_q | (|lost_event_q) | ~rst_n),
+    .enable     (slot_clear | first0_q | last0_q | first1_q | last1_q | (|lost_event_q) | reset_open),
     .test_enable(scan_mode),
     .gclk       (slot_clk)
   );
@@ -256,7 +256,7 @@ module csirx_port_status (
 
   csirx_clock_gate u_error_gate (
     .clk        (clk),
-    .enable     (error_clear | (error_set != 12'd0) | ~rst_n),
+    .enable     (error_clear | (error_set != 12'd0) | reset_open),
     .test_enable(scan_mode),
     .gclk       (error_clk)
   );
@@ -274,7 +274,7 @@ module csirx_port_status (
 
   csirx_clock_gate u_frame_gate (
     .clk        (clk),
-    .enable     (frame_start_q | ~rst_n),
+    .enable     (frame_start_q | reset_open),
     .test_enable(scan_mode),
     .gclk       (frame_clk)
   );
@@ -283,7 +283,7 @@ module csirx_port_status (
     if (!rst_n) begin
       frame_slot_q <= 2'd0;
       frame_count_q <= 16'd0;
-    end else begin
+    end else if (frame_start_q) begin
       frame_slot_q <= frame_slot_in_q;
       frame_count_q <= frame_count_q + 16'd1;
     end
@@ -299,6 +299,7 @@ module csirx_port_status (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_mode(scan_mode),
+    .reset_open(reset_open),
     .events   ({2'd0, ecc_q}),
     .clear    (counter_clear[0]),
     .count    (ecc_count)
@@ -308,6 +309,7 @@ module csirx_port_status (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_mode(scan_mode),
+    .reset_open(reset_open),
     .events   ({2'd0, header_q}),
     .clear    (counter_clear[1]),
     .count    (header_count)
@@ -317,6 +319,7 @@ module csirx_port_status (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_mode(scan_mode),
+    .reset_open(reset_open),
     .events   (crc_events),
     .clear    (counter_clear[2]),
     .count    (crc_count)
@@ -326,6 +329,7 @@ module csirx_port_status (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_mode(scan_mode),
+    .reset_open(reset_open),
     .events   ({2'd0, deskew_q}),
     .clear    (counter_clear[3]),
     .count    (deskew_count)
@@ -335,6 +339,7 @@ module csirx_port_status (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_mode(scan_mode),
+    .reset_open(reset_open),
     .events   (overrun_events),
     .clear    (counter_clear[4]),
     .count    (overrun_count)
@@ -344,6 +349,7 @@ module csirx_port_status (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_mode(scan_mode),
+    .reset_open(reset_open),
     .events   (chirp_events),
     .clear    (counter_clear[5]),
     .count    (chirp_count)

@@ -73,11 +73,11 @@ MUTANTS = {
     ]),
     # the error flag gate without the error clear
     "error_gate_no_clear": ("rtl/csirx_port_status.sv", "csirx_port_status", [
-        (".enable     (error_clear | (error_set != 12'd0)),", ".enable     (error_set != 12'd0),"),
+        (".enable     (error_clear | (error_set != 12'd0) | reset_open),", ".enable     ((error_set != 12'd0) | reset_open),"),
     ]),
     # the event counter gate without the clear
     "counter_gate_no_clear": ("rtl/csirx_event_counter.sv", "csirx_event_counter", [
-        (".enable     (clear | (events != 3'd0)),", ".enable     (events != 3'd0),"),
+        (".enable     (clear | (events != 3'd0) | reset_open),", ".enable     ((events != 3'd0) | reset_open),"),
     ]),
     # a scheduler that lets buffer 0 start while buffer 1 still feeds the datapath
     "shared_free_0": ("rtl/csirx_fft_array.sv", "csirx_fft_array", [
