@@ -14,16 +14,16 @@ csirx_port,synth_cells,21839
 csirx_port,timed_endpoints,18876
 csirx_port,wire_length_um,1.1329e+06
 evreux_csirx,bench_port_samples_per_kcycle,500
-evreux_csirx,cell_area_um2,547709
+evreux_csirx,cell_area_um2,541736
 evreux_csirx,core_area_um2,6.75085e+06
 evreux_csirx,die_area_um2,6.78637e+06
-evreux_csirx,excepted_endpoints,9566
+evreux_csirx,excepted_endpoints,9568
 evreux_csirx,exceptions,8
-evreux_csirx,hold_slack_ns,0.066577
+evreux_csirx,hold_slack_ns,0.065061
 evreux_csirx,max_delays_ns,3
 evreux_csirx,period_ns,6.666
-evreux_csirx,power_mw,148.63
-evreux_csirx,setup_slack_ns,0.416329
-evreux_csirx,synth_cells,12114
-evreux_csirx,timed_endpoints,32438
-evreux_csirx,wire_length_um,3.67647e+06
+evreux_csirx,power_mw,148.694
+evreux_csirx,setup_slack_ns,0.367439
+evreux_csirx,synth_cells,12209
+evreux_csirx,timed_endpoints,32442
+evreux_csirx,wire_length_um,3.70385e+06
