@@ -1009,10 +1009,14 @@ hold still is clocked through a ``csirx_clock_gate`` of its own, opened by
 ``scan_mode`` in test. Each group keeps its next-state logic, and its gate
 opens in every cycle in which that logic could change it, so the gated
 register holds only where the free-running one would have reloaded its own
-value. Each gate is also open while the reset is low. The registers are
-cleared then anyway, but in simulation a register whose reset was already
-low at the start would otherwise see no edge that takes it, and the resets
-runs from random start states found FRAME_STATUS left at its start value.
+value. Every gate is also held open from the reset to the first edge after
+it by one register of its own (``reset_open_q``), since in simulation a
+register whose reset was already low at the start would otherwise see no
+edge that takes it, and the resets runs from random start states found
+FRAME_STATUS left at its start value. The reset net itself is kept off the
+gates' enables, where it would be a data path of 45 loads before its tree
+is built. The frame, control and IRQ_ENABLE registers keep their load
+conditions, so that the open edge after the reset leaves them as they are.
 
 .. list-table::
    :header-rows: 1
@@ -1574,8 +1578,8 @@ is checked at the slow and fast corners.
        margin (first split 0.35, 0.2 and 0.15; review finding C1). In
        release 1.2 the top's own sinks span 0.342 ns at the slow corner and
        each partition 0.169 ns, and the block's skew is 0.505 ns (review
-       finding D4). In release 1.3 they are 0.314, 0.226 and 0.314 ns, so
-       each partition is 0.026 ns over its share and the block 0.39 ns
+       finding D4). In release 1.3 they are 0.360, 0.226 and 0.404 ns, so
+       each partition is 0.026 ns over its share and the block 0.30 ns
        under its limit
    * - byte-clock insertion
      - 2.7 ns

@@ -605,6 +605,26 @@ outside the macros and their keep-outs.
      - as release_1_2
      - as release_1_2
      - as release_1_2
+   * - `release_1_3 <release_1_3.rst>`_, partition of the release, banked delay lines and the reset tree
+     - partition, 1 datapath
+     - GDS, whole sign-off run
+     - +0.423
+     - 0
+     - +0.276
+     - not reported
+     - 0
+     - 485,120
+     - 0.787
+   * - `release_1_3 <release_1_3.rst>`_, top of the release, core registers gated
+     - top, routed views of the release partition
+     - GDS, whole sign-off run
+     - +0.367
+     - 0
+     - +0.233
+     - not reported
+     - 0
+     - 541,736
+     - 0.438
    * - `port_reset_tree <port_reset_tree.rst>`_, the partition reset through a planned tree, flat figures
      - partition, 1 datapath, and the top on its views
      - detailed route and repair rounds, flat timing

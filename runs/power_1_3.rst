@@ -357,9 +357,8 @@ Changes for release 1.3
 
 Each change was measured by sign-off's power check on the layout that it
 gave (``signoff run ... --only power``, same workload, corner and mode). The
-release 1.3 rows come from the whole sign-off runs of both levels on main's
-build of commit 6391cf7, whose layout inputs are those of the release
-(``release_1_3.rst`` compares them). The top's ``--only`` runs count the
+release 1.3 rows come from the whole sign-off runs of the release run
+(``make signoff`` of a clean checkout of f84411d, ``release_1_3.rst``). The top's ``--only`` runs count the
 partitions by their Liberty views, which carry no power, so their figure is
 the top's own.
 
@@ -416,6 +415,13 @@ about 0.5 mW are within that spread. The release layout has 850 tree buffers
 (471 ``sg13g2_buf_4``, 315 ``_8``, 64 ``_16``, 6.78 mW) against release
 1.2's 906 (7.98 mW), and its ``core_clk`` tree takes 6.28 mW against 7.45.
 
+The placer puts each bank gate among the registers that it clocks, since
+before the tree its output net joins them directly. On the release layout
+the 14 delay-line gates stand 6 to 28 um from the centre of their registers
+(odb trace of the partition's ``6_final.odb``), whose spread is 130 to
+400 um a side for a bank (708 um for one bank of stage 3), and each drives
+8 to 47 tree buffers. No placement of our own was needed.
+
 The power recovery (``repair_timing -recover_power`` after the tree's
 repair, keeping every path with under 1 ns of slack as it was) resized 962
 cells, 622 of them down, and took 0.21 mW off the combinational logic, while
@@ -450,16 +456,18 @@ the partition's setup at the layout's own report fell from +0.444 to
      - 2.17
      - 2.73
      - 21.56
-   * - release 1.3 layout
+   * - release 1.3 layout (gates held open through the reset)
      - 9.69
-     - 7.04
-     - 2.23
+     - 7.09
+     - 2.26
      - 2.73
-     - 21.70
+     - 21.76
 
-``u_core_regs`` fell from 4.96 to 1.23 mW with 608 of its 783 flops behind
-45 gates. The top's tree went from 1,882 buffers in release 1.2, and 2,133
-with the core-register gates at 60 um, to 1,241 (745 ``sg13g2_buf_4``, 353 ``_8``, 143 ``_16``, 6.65 mW) at 120 um.
+``u_core_regs`` fell from 4.96 to 1.24 mW with 608 of its flops behind 45
+gates (784 flops with the register that holds the gates open through the
+reset). The top's tree went from 1,882 buffers in release 1.2, and 2,133
+with the core-register gates at 60 um, to 1,255 at 120 um (893
+``sg13g2_buf_4``, 241 ``_8``, 121 ``_16``, 6.71 mW).
 
 .. list-table:: Block (mW)
    :header-rows: 1
@@ -476,13 +484,13 @@ with the core-register gates at 60 um, to 1,241 (745 ``sg13g2_buf_4``, 353 ``_8`
      - 176.3
    * - 1.3
      - 126.93
-     - 21.70
-     - 148.63
+     - 21.76
+     - 148.69
      - 170.0
 
 Hold buffers (cells that hold repair named ``hold*``), from the same whole
 runs: in release 1.2 the partition had 2,008 (1,749 ``sg13g2_buf_1``) that
 took 0.26 mW and the top 3,319 that took 0.38 mW. In release 1.3 the
-partition has 1,676 (1,513 ``sg13g2_buf_1``, 0.12 mW) and the top
-4,030 (1,880 ``sg13g2_buf_2``, 1,336 ``sg13g2_dlygate4sd3_1``, 0.43 mW). They are about 0.2% of the block's power, so no attempt was made
+partition has 1,676 (1,513 ``sg13g2_buf_1``, 0.12 mW) and the top 3,718
+(1,705 ``sg13g2_buf_2``, 1,197 ``sg13g2_dlygate4sd3_1``, 0.39 mW). They are about 0.2% of the block's power, so no attempt was made
 on them.

@@ -34,9 +34,12 @@ failing test, written in its commit message.
 Release 1.3
 -----------
 
-The RTL is frozen again at commit f6717c1, with the power recovery of
-release 1.3 (f69afe7, and f6717c1, which gives each bank an array of its own
-so that sign-off's RTL front end reads no memory there). Sign-off's
+The RTL is frozen again at commit 4bee056, with the power recovery of
+release 1.3: f69afe7, then f6717c1, which gives each bank an array of its own
+so that sign-off's RTL front end reads no memory there, and 926bc7d and
+4bee056, which hold the core-register gates open from the reset to the first
+edge after it by a register of their own, since the random-start reset runs
+found FRAME_STATUS left at its start value behind a closed gate. Sign-off's
 power report of the release 1.2 run gave its reasons (``power_1_3.rst``):
 the FFT's delay lines moved every stored word at every step (8.2 of a
 partition's 38.0 mW), and the core registers (4.96 mW of the top's 27.2)
