@@ -163,3 +163,32 @@ Not run
 - At two threads the partition's bench check took 1,310 s against 255 s at
   six, far more than the threads explain, with other runs on the machine.
   Single step times here can therefore be off by a large share.
+
+Release 1.3
+-----------
+
+We ran ``.ci/run`` once on a clean clone of commit 8cd8ab5 (the release 1.3
+record, the same sources as the release commit f84411d with its records),
+with an empty build folder and an empty ``HOME``, and nothing else running
+on the machine::
+
+    26 passed, 0 failed
+    === lanes ended after 944 s
+    real 15m46.496s
+
+.. list-table:: Lane times of that run (s, sums of the steps' own times)
+   :header-rows: 1
+
+   * - Lane
+     - Time
+     - Steps that grew
+   * - ``function-top``
+     - 942
+     - the RTL proofs (177 s) after the top's function run (765 s)
+   * - ``function-port``
+     - 865
+     - the elastic buffer test in the project tests (70 s in all)
+   * - ``layout``
+     - 736
+     - the scan shift with each partition clock gate's test enable tied
+       low (169 s in all)

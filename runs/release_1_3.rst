@@ -251,4 +251,6 @@ Not run or open
 - Seven mutants survive sign-off's testbench; 10 and 16 fail tests of the
   project, four are proved or argued as before, 28 is open
   (``mutant_survivors.rst``).
-- The CI time of this commit was not measured before it landed.
+- CI (``.ci/run``) was run once on a clean clone of the record commit
+  8cd8ab5, not of f84411d itself: 26 of 26 steps passed in 15 min 46 s
+  (``ci_time.rst``).
