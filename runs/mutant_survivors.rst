@@ -670,3 +670,41 @@ three cores:
 ``make scan-shift`` itself was not run, because in a fresh checkout it
 rebuilds both layouts first. Sign-off's mutant check was not rerun, since
 neither new test is part of its bench.
+
+Release 1.4: a test for 28
+--------------------------
+
+Release 1.4 adds the test that the record of 28 above asks for, as a project
+test outside the locked bench (``tests/fft_reset.sh``, in ``make
+project-tests``). Its bench runs ``csirx_fft`` beside a copy of the frozen
+``rtl/csirx_fft.sv`` under another module name, on the same inputs. The
+datapath's output word is what ``res<v>_data`` of the partition registers in
+every cycle, with or without its valid. Eight linear FM chirps enter as the
+stage-1 pairs that the chirp buffer gives, and two core resets of 4 cycles
+(the specified minimum) come in mid-chirp, at position 100 of chirp 2 and at
+position 37 of chirp 5. Every output word is compared with the copy's in
+every cycle from the first reset on, an unknown bit counting as a mismatch.
+The design under test starts from a random state, because in four states the
+mutant's address would stay unknown and fail for that reason alone.
+
+The script runs the RTL, which must pass, and the mutant
+(``tests/formal/mutate.py port_28``), which must fail::
+
+    ERROR cycle 1402: out_data ff320022 (valid 0), frozen RTL ff6cff2a
+    1409 reported bins, 3558 words compared, 292 errors
+    RTL: BENCH PASS, mutant 28: BENCH FAIL, seed 1, 1 s (build/fft_reset)
+
+After a reset the RTL reads the stage-2 delay from address 1, and the mutant
+from wherever its address stood, so it reads the same 64 stale words in
+another order. Every one of the 292 mismatches has the valid low. They fill
+the 73 steps before the next chirp's first reported bin after each reset, and
+all 1,409 reported bins agree. So 28 changes ``res<v>_data`` of the
+partition between reported bins, as the first fact above expected, and no
+reported bin. The interface specification still gives no value for those
+cycles, and the test is a comparison with the frozen RTL, not with a rule.
+A reset that comes a multiple of 64 steps into a chirp shows nothing, which
+the bench notes beside its reset times. Seeds 1 to 20 of the random start
+gave 292 mismatches each.
+
+**Verdict for 28: caught by a project test** at the datapath, not by the
+locked bench, so sign-off's mutant check still lists it.
