@@ -945,8 +945,9 @@ writes, and reserved bits read 0.
    * - 0x008
      - IRQ_STATUS
      - RO
-     - [3:0] port ``p`` has a full flag set, [7:4] port ``p`` has an error
-       flag set
+     - [3:0] port ``p`` has a full flag set, [7:4] port ``p`` has one of
+       ERROR_FLAGS bits [11:1] set (bit 0, ECC corrected, raises no
+       interrupt)
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -998,6 +999,13 @@ writes, and reserved bits read 0.
 
 ``irq`` is the OR over the eight bits of IRQ_STATUS AND IRQ_ENABLE,
 registered on ``axi_clk``.
+
+Release 1.4 takes ERROR_FLAGS bit 0 out of IRQ_STATUS. A corrected header
+was received normally and is counted in ECC_CORRECTED, so software has
+nothing to do for it, and with the error interrupt enabled every single-bit
+upset on any lane used to wake the DSP's driver. Bit 0 still sets, reads and
+clears as before. The change is made in metal on the routed release 1.3 top
+(Release 1.4 metal ECO, below).
 The flags and counters are held on ``core_clk`` in ``csirx_core_regs`` and
 read as levels on ``axi_clk``. The access rules (write strobes, clears, and a
 set meeting a clear) are part of the interface specification.
@@ -1923,3 +1931,78 @@ block skew of 0.700 ns against the 0.7 ns limit and a flat shift hold of
 flow-checks-port`` and ``make flow-checks-top`` fail when a level's layout
 does not hold every planned spare, or when a free spare has an input that no
 tie cell holds.
+
+Release 1.4 metal ECO
+---------------------
+
+Release 1.4 takes ERROR_FLAGS bit 0 out of IRQ_STATUS bits [7:4] (Register
+map). The RTL change is one line of ``csirx_port_status`` (``any_error =
+|error_q[11:1]``). It is made on the routed release 1.3 top in metal and vias
+alone, so the base layers of release 1.3 stay as they are, and the partition
+is not touched.
+
+In the routed top netlist, each port's ``any_error`` is a two-level tree.
+Three ``sg13g2_nor4_1`` gates take ERROR_FLAGS bits [3:0], [7:4] and [11:8],
+and a ``sg13g2_nand3_1`` joins them. The gate that takes bit 0 takes only
+error flags of its own port, and its output drives only the NAND. Bit 0's
+net (``u_core_regs.u_port_status<p>.error_q[0]``) also drives the ERROR_FLAGS
+read multiplexer (an ``a22oi``), its own next-state gate (an ``o21ai``) and
+the scan data pin of the next flop on its chain. None of these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Gate that takes bit 0 (release 1.3)
+     - Its place (um)
+     - Nearest tie-low cell with a free load
+   * - 0
+     - ``_09269_``, pin A
+     - 792.5, 1243.6
+     - 63 um away, on a bank SRAM's BIST input
+   * - 1
+     - ``_09306_``, pin A
+     - 1454.9, 1232.3
+     - 79 um away, the same kind
+   * - 2
+     - ``_09364_``, pin A
+     - 1940.6, 1243.6
+     - 77 um away, the same kind
+   * - 3
+     - ``_09372_``, pin A
+     - 2603.5, 1255.0
+     - 57 um away, the same kind
+
+The edit for each port moves pin A of that NOR gate from bit 0's net to the
+net of the nearest tie-low cell that drives fewer than eight pins, the
+fanout limit of the kit's Liberty. Low is the input's non-controlling value,
+so the NOR then gives NOT (bit 1 OR bit 2 OR bit 3), and ``any_error`` is the
+OR of bits [11:1]. No gate is shared, so no spare cell is taken. The nearest
+such tie cells are those that hold the bank SRAMs' BIST inputs low. A second
+load on such a net is a constant like the first. The spare groups' own tie
+cells stand 150 to 280 um away, and a wire that long to one gate input would
+come close to the antenna limit.
+
+The ECO script (``flow/scripts/eco_error_interrupt.tcl``) finds the gates by
+query and does not take the names above, which only record what it found.
+It stops unless it finds exactly one such gate for each port, a NOR or OR
+whose inputs are all error flags of that port and whose output has one load.
+
+- Cells: none added, removed, moved or resized. Fill, taps and the clock
+  tree are untouched.
+- Nets rerouted: 8. Each port changes two nets, bit 0's net, which loses
+  one pin, and the tie net, which gains one. Their wires are taken off and
+  the router routes them again, incrementally.
+- Layers: the eight nets run on Metal1 to Metal4 today, and global routing
+  keeps their new routes on Metal2 to Metal4. Via4, Metal5, TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 are held by sign-off's frozen check.
+- Timing: the changed paths run from the error flags through the tree to
+  the ``irq`` register and the AXI read data register, both on ``axi_clk``.
+  Bit 0's path to them goes away, and the other flags' paths keep their
+  gates. Bit 0's net loses a load and is rerouted, so the hold of its scan
+  path into the next flop changes a little, which the shift mode's timing
+  shows.
+- The patched RTL is synthesized in the build folder as the reference for
+  the equivalence checks. The routed netlist after the ECO is proved equal to
+  it, and the patched RTL is proved equal to release 1.3's at every port and
+  register except IRQ_STATUS bits [7:4], its read data and ``irq``.
