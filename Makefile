@@ -112,6 +112,64 @@ place-top: route-port
 route-top: place-top
 	$(LAYOUT_MAKE) cts-top grt-top route-top final-top TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/$(TOP).func.sdc
 
+# RELEASE 1.4 METAL ECO
+# The release 1.3 design stays as it is, so that make rebuilds its routed databases. The ECO's RTL
+# and testbench changes are patches in eco/, applied to copies of rtl/ and tb/ here. The ECO's
+# design JSON reads each file that a patch changes from the copies and every other one from its
+# place. Sign-off takes at most 12 bench runs, which the frozen design has, so the patched
+# testbench's own checks (+error_irq) follow the registers run.
+ECO := build/eco
+ECO_SOURCES := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_BENCH_RUN := +test=registers
+ECO_BENCH_ARGUMENTS := +error_irq
+ECO_DESIGN := $(ECO)/$(TOP).json
+ECO_PATCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
+ECO_TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SOURCES)/$(file),$(file)))
+
+# The copies are written once for each content of their sources, so that steps that read them
+# side by side never see them half written.
+ECO_SOURCES_STAMP := $(ECO)/sources.$(call content_hash,Makefile designs/$(TOP).json $(wildcard rtl/*.sv tb/*.sv) \
+	$(ECO_PATCHES) flow/scripts/eco_design.py)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES_STAMP)
+
+$(ECO_SOURCES_STAMP):
+	rm -rf $(ECO_SOURCES) $(ECO)/sources.*
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	python3 flow/scripts/eco_design.py designs/$(TOP).json $(ECO_SOURCES) $(ECO_PATCHES) \
+		--extend "$(ECO_BENCH_RUN)" "$(ECO_BENCH_ARGUMENTS)" > $(ECO_DESIGN)
+	touch $@
+
+# The patched RTL is synthesized on the views of the routed partition, as the top is, and that
+# netlist is the reference of sign-off's equivalence check of the ECO.
+ECO_SYNTH := $(ECO)/synth
+ECO_SYNTH_INPUTS := Makefile $(SYNTH_TOOL_FILES) designs/$(TOP).json $(TOP_RTL) $(ECO_PATCHES) \
+	flow/scripts/eco_design.py constraints/$(TOP).func.sdc $(PORT_VIEW_FILES)
+ECO_SYNTH_STAMP := $(ECO_SYNTH)/done.$(call content_hash,$(ECO_SYNTH_INPUTS))
+
+.PHONY: synth-eco
+synth-eco: eco-sources
+	$(MAKE) --no-print-directory $(ECO_SYNTH_STAMP)
+
+$(ECO_SYNTH_STAMP):
+	mkdir -p $(ECO_SYNTH)
+	rm -f $(ECO_SYNTH)/done.*
+	$(SYNTHESIZE) design=$(ECO_DESIGN) sdc=constraints/$(TOP).func.sdc out=$(ECO_SYNTH) \
+		blackbox=$(PORT) $(TOP_SYNTH_VIEWS) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	tail -7 $(ECO_SYNTH)/cells.txt
+	touch $@
+
+# The ECO itself runs on the routed top of release 1.3 and writes the flow variant eco.
+.PHONY: eco-top
+eco-top: route-top
+	$(LAYOUT_MAKE) eco-top TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/$(TOP).func.sdc
+
 # EQUIVALENCE
 # The synthesized netlist of each level against its RTL, the partition a black box at the top.
 PORT_CLOCKS := core_clk $(foreach lane,0 1 2 3,lane$(lane)_byte_clk) scan_clk
@@ -143,12 +201,16 @@ tools-check:
 		command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
 
-.PHONY: function-port function-top model-tests unit-tests floorplan-check
+.PHONY: function-port function-top function-eco model-tests unit-tests floorplan-check
 function-port:
 	signoff run signoff/$(PORT).toml -j $(FUNCTION_PORT_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(PORT).function
 
 function-top:
 	signoff run signoff/$(TOP).toml -j $(FUNCTION_TOP_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(TOP).function
+
+# The ECO's configuration, on the patched RTL and testbench.
+function-eco: eco-sources
+	signoff run signoff/$(TOP)_eco.toml -j $(FUNCTION_PORT_CORES) --only lock,design,bench --out build/ci/$(TOP)_eco.function
 
 model-tests:
 	python3 model/test_model.py
@@ -179,6 +241,14 @@ scan-shift: place-top
 	bash tests/scan_shift.sh
 	bash tests/scan_fault.sh
 
+# The project's checks of the ECO that read its RTL or netlist: the four-state reset simulation of
+# the patched RTL, and the scan shift through every chain of the ECO's routed top.
+.PHONY: eco-tests
+eco-tests: eco-sources
+	bash tests/reset_four_state.sh --rtl $(ECO_SOURCES)/rtl
+	bash tests/scan_shift.sh --top build/$(TOP)/pnr/results/ihp-sg13g2/$(TOP)/eco/6_final.v --only $(TOP) \
+		--work build/scan/shift_eco
+
 # Formal proofs that surviving mutants leave the ports unchanged, and caught mutants that must fail
 # them. They run outside CI, in about a quarter of an hour.
 .PHONY: mutant-proofs
@@ -186,8 +256,9 @@ mutant-proofs:
 	bash tests/mutant_proofs.sh
 
 # Formal proofs that the banked delay lines and the gated core registers match release 1.2 at
-# their ports, with searches and controls that must fail. They take about two minutes on one
-# core and run in CI after the top's function run.
+# their ports, and that the register files with the release 1.4 patch match release 1.3 but for
+# the new IRQ_STATUS rule, with searches and controls that must fail. They take about four and a
+# half minutes on one core and run in CI after the top's function run.
 .PHONY: rtl-proofs
 rtl-proofs:
 	bash tests/rtl_proofs.sh
@@ -203,9 +274,9 @@ FUNCTION_PORT_CORES := 5
 EARLY_CORES := 4
 CI_LANES := function-top function-port layout
 CI_STEPS_function-top := function-top rtl-proofs
-CI_STEPS_function-port := function-port bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests
-CI_STEPS_layout := synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top early-port early-top \
-	floorplan-check scan-shift flow-checks-port flow-checks-top equiv-final-port equiv-final-top tm2-spacing
+CI_STEPS_function-port := function-port function-eco bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests
+CI_STEPS_layout := synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top eco-top early-port \
+	early-top floorplan-check scan-shift flow-checks-port flow-checks-top equiv-final-port equiv-final-top tm2-spacing
 CI_LOGS := build/ci/lanes
 
 .PHONY: ci
@@ -222,6 +293,9 @@ ci:
 	@echo "=== tools-check"; \
 	if $(MAKE) --no-print-directory tools-check; then echo "pass tools-check" > $(CI_LOGS)/tools.steps; \
 	else echo "FAIL tools-check" > $(CI_LOGS)/tools.steps; fi; \
+	echo "=== eco-sources"; \
+	if $(MAKE) --no-print-directory eco-sources; then echo "pass eco-sources" >> $(CI_LOGS)/tools.steps; \
+	else echo "FAIL eco-sources" >> $(CI_LOGS)/tools.steps; fi; \
 	start=$$(date +%s); \
 	for lane in $(CI_LANES); do $(MAKE) --no-print-directory ci-lane-$$lane & done; \
 	wait; \
@@ -230,7 +304,7 @@ ci:
 	cat $(CI_LOGS)/*.steps; \
 	passed=$$(cat $(CI_LOGS)/*.steps | grep -c '^pass '); \
 	failed=$$(cat $(CI_LOGS)/*.steps | grep -c '^FAIL '); \
-	expected=$$(echo tools-check $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane))) | wc -w); \
+	expected=$$(echo tools-check eco-sources $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane))) | wc -w); \
 	[ $$((passed + failed)) -eq $$expected ] || { echo "FAIL $$((passed + failed)) of $$expected steps reported"; failed=$$((failed + 1)); }; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -239,11 +313,13 @@ ci:
 # Both levels from their sources to GDS, the project's own checks of the routed block, then the
 # whole sign-off run of each level, the partition first. Every step runs, and the target fails
 # at the end if any of them failed.
-SIGNOFF_STEPS := project-tests scan-shift layout-reports tm2-spacing flow-checks-port flow-checks-top \
-	equiv-final-port equiv-final-top signoff-port signoff-top handoff
+# The top is signed off as the release 1.4 ECO has it, and its project checks read that layout.
+SIGNOFF_STEPS := project-tests eco-tests scan-shift layout-reports tm2-spacing flow-checks-port flow-checks-top \
+	equiv-final-port equiv-final-top signoff-port signoff-eco power-table handoff
 
-.PHONY: signoff signoff-port signoff-top
-signoff: route-top
+.PHONY: signoff signoff-port signoff-top signoff-eco
+signoff: eco-top
+	$(MAKE) --no-print-directory synth-eco
 	@failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
@@ -257,19 +333,23 @@ signoff-port:
 signoff-top:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
+signoff-eco: synth-eco
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES)
+
 # POWER TABLES
 # The power of both levels' sign-off runs by group, unit and clock tree, read from the folders
 # that sign-off writes. The top counts each partition with the power of the partition's own run.
 POWER_REPORTS ?= build/signoff
 POWER_RUN ?= the sign-off run in $(POWER_REPORTS)
 POWER_TABLES ?= build/power
+POWER_TOP ?= $(TOP)_eco
 
 .PHONY: power-table
 power-table:
 	mkdir -p $(POWER_TABLES)
 	python3 flow/scripts/power_table.py $(POWER_REPORTS)/$(PORT) --run "$(POWER_RUN)" \
 		--output $(POWER_TABLES)/$(PORT).rst
-	python3 flow/scripts/power_table.py $(POWER_REPORTS)/$(TOP) --run "$(POWER_RUN)" \
+	python3 flow/scripts/power_table.py $(POWER_REPORTS)/$(POWER_TOP) --run "$(POWER_RUN)" \
 		--child $(PORT)=$(POWER_REPORTS)/$(PORT) --output $(POWER_TABLES)/$(TOP).rst
 
 # CHECKS ON THE ROUTED LAYOUT

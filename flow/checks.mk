@@ -9,9 +9,10 @@ CHECK_REPORTS ?= build/reports
 include flow/corners.mk
 
 # ROUTED RESULTS
-# The same folders as the flow's.
-PORT_RESULTS ?= build/csirx_port/pnr/results/ihp-sg13g2/csirx_port/base
-TOP_RESULTS ?= build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base
+# The final layouts' folders.
+include flow/variants.mk
+PORT_RESULTS ?= build/csirx_port/pnr/results/ihp-sg13g2/csirx_port/$(PORT_FINAL_VARIANT)
+TOP_RESULTS ?= build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/$(TOP_FINAL_VARIANT)
 FLAT_PORT_VERILOG ?= $(PORT_RESULTS)/6_final.v
 FLAT_PORT_SPEF ?= $(PORT_RESULTS)/6_final.spef
 FLAT_TOP_VERILOG ?= $(TOP_RESULTS)/6_final.v
@@ -139,7 +140,9 @@ view-timing:
 UTIL_STAGES ?= 1_synth 3_place 6_final
 UTIL_LEVELS ?= csirx_port evreux_csirx
 UTIL_RESULTS_csirx_port ?= $(PORT_RESULTS)
-UTIL_RESULTS_evreux_csirx ?= $(TOP_RESULTS)
+# The top's synthesis and placement are in the base variant, and the ECO moves no cell, so the
+# top's figures are the base's.
+UTIL_RESULTS_evreux_csirx ?= build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base
 UTIL_MAX_DIE_csirx_port ?= none
 UTIL_MAX_DIE_evreux_csirx ?= $(MAX_DIE_MM2)
 
@@ -167,4 +170,26 @@ layout-reports:
 	for target in flat-timing gray-bus-report clock-targets utilization; do \
 		$(MAKE) --no-print-directory -f tools/tools.mk -f flow/checks.mk $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
+	exit $$status
+
+# ECO PATHS
+# Setup and hold of the paths that the release 1.4 ECO changes, from each port's error flags to the
+# irq and AXI read data registers, on the routed top before the ECO and after it. Each session
+# reads the top's netlist and wires of one variant at one corner, with the partitions as their
+# views. It only reports, for the ECO's record.
+ECO_PATH_VARIANTS ?= base eco
+eco_path_results = build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/$(1)
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(CHECK_REPORTS)/spef
+	@status=0; \
+	$(foreach variant,$(ECO_PATH_VARIANTS),$(foreach corner,$(FLAT_CORNERS),\
+		{ $(call corner_spef,$(call eco_path_results,$(variant))/6_final.spef,$(CHECK_REPORTS)/spef/eco_paths_$(variant)_$(corner).spef,$(corner)) && \
+		FLAT_LIBERTY="$(FLAT_LIBERTY_$(corner))" VIEW_LIBERTY=$(call view_liberty,func,$(corner)) \
+		TOP_VERILOG=$(call eco_path_results,$(variant))/6_final.v \
+		TOP_SPEF=$(CHECK_REPORTS)/spef/eco_paths_$(variant)_$(corner).spef TOP_SDC=$(FLAT_TOP_SDC_func) \
+		$(CHECK_PNR) $(CHECK_SCRIPTS)/eco_paths.tcl > $(CHECK_REPORTS)/eco_paths_$(variant)_$(corner).log 2>&1 && \
+		echo "$(variant) $(corner)" && sed -n '/^port /,$$p' $(CHECK_REPORTS)/eco_paths_$(variant)_$(corner).log; } || \
+		{ echo "failed: eco_paths.tcl $(variant) $(corner), see $(CHECK_REPORTS)/eco_paths_$(variant)_$(corner).log"; status=1; };)) \
 	exit $$status

@@ -11,7 +11,8 @@ HANDOFF_PORT_VIEWS := build/csirx_port/views
 HANDOFF_MACROS := $(shell sed -n 's/^\(PORT\|TOP\)_MACROS = //p' flow/csirx_port/config.mk flow/evreux_csirx/config.mk)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 include flow/corners.mk
-handoff_results = build/$(1)/pnr/results/ihp-sg13g2/$(1)/base
+include flow/variants.mk
+handoff_results = build/$(1)/pnr/results/ihp-sg13g2/$(1)/$(call final_variant,$(1))
 handoff_stage = $(HANDOFF_WORK)/$(1)/results/ihp-sg13g2/$(1)/base
 
 # $(call handoff_flow,LEVEL,PORT_VIEWS,LOG,VARIABLES)
@@ -84,9 +85,8 @@ handoff-gds:
 # NETLISTS
 # The routed netlists leave out the physical cells (fill, taps, antenna diodes).
 handoff-netlists:
-	for level in csirx_port evreux_csirx; do \
-		cp build/$$level/pnr/results/ihp-sg13g2/$$level/base/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-	done
+	cp $(call handoff_results,csirx_port)/6_final.v $(HANDOFF)/csirx_port/csirx_port.v
+	cp $(call handoff_results,evreux_csirx)/6_final.v $(HANDOFF)/evreux_csirx/evreux_csirx.v
 
 # PARASITICS
 # Each level is extracted with the kit's nominal rules for the typical corner, and the slow and
@@ -271,4 +271,5 @@ HANDOFF_SIGNOFF ?= build/signoff
 .PHONY: handoff-tables
 handoff-tables:
 	$(HANDOFF_PYTHON) flow/scripts/handoff_tables.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
+		$(if $(filter eco,$(TOP_FINAL_VARIANT)),--report evreux_csirx=evreux_csirx_eco) \
 		--gray runs/gray_bus_report.rst --doc doc/integration.rst

@@ -11,7 +11,10 @@ parser.add_argument("--handoff", default="build/handoff", help="the folder that 
 parser.add_argument("--signoff", default="build/signoff", help="sign-off's output folders, one per level")
 parser.add_argument("--gray", help="the Gray-bus report to write, in reStructuredText")
 parser.add_argument("--doc", help="a document whose generated tables are written again")
+parser.add_argument("--report", action="append", default=[], metavar="LEVEL=NAME",
+                    help="the sign-off folder of a level whose configuration has another name")
 args = parser.parse_args()
+REPORT_NAMES = dict(entry.split("=", 1) for entry in args.report)
 GENERATOR = "flow/scripts/handoff_tables.py"
 GRAY_BUSES = 32
 GRAY_MAX_DELAY = 3.0
@@ -102,7 +105,7 @@ def provenance():
 
 
 def signoff_report(level):
-    report = os.path.join(args.signoff, level, "report.json")
+    report = os.path.join(args.signoff, REPORT_NAMES.get(level, level), "report.json")
     if not os.path.isfile(report):
         return None, f"no sign-off report at {report}"
     with open(report) as reader:
