@@ -79,6 +79,12 @@ MUTANTS = {
     "counter_gate_no_clear": ("rtl/csirx_event_counter.sv", "csirx_event_counter", [
         (".enable     (clear | (events != 3'd0) | reset_open),", ".enable     ((events != 3'd0) | reset_open),"),
     ]),
+    # release 1.3's port status as it is, in place of the patched copy
+    "eco_unpatched": ("rtl/csirx_port_status.sv", "csirx_port_status", []),
+    # a patched copy that also takes ERROR_FLAGS bit 1 out of IRQ_STATUS
+    "eco_error_bits_11_2": ("rtl/csirx_port_status.sv", "csirx_port_status", [
+        ("assign any_error = |error_q;", "assign any_error = |error_q[11:2];"),
+    ]),
     # a scheduler that lets buffer 0 start while buffer 1 still feeds the datapath
     "shared_free_0": ("rtl/csirx_fft_array.sv", "csirx_fft_array", [
         ("buffer_go[0] = shared_free & buffer_ready[0] & (~buffer_ready[1] | last_go_q);",
