@@ -802,3 +802,94 @@ tree, the four-state reset simulation with no unknown control output, and
 each core-register enable against a clear meeting an event, saturation, a
 write with strobes 0, a set meeting a clear and a lost position meeting a
 full set.
+
+Review of the release 1.4 ECO
+-----------------------------
+
+The new error-interrupt rule, the changed interface text and the ECO plan
+(design plan, Release 1.4 metal ECO) were read against the requirements and
+release 1.3's routed top netlist, and broken with concrete cases, before the
+ECO script ran on the database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1. The locked testbench fails on a correct ECO. In the registers
+       run, ERROR_FLAGS is left at 0x001 with IRQ_ENABLE 0x10 and ``irq``
+       must be high; in the resets run only corrected headers are set with
+       IRQ_ENABLE 0xF0 and ``irq`` must be high after the AXI reset. Under
+       the new rule both read low.
+     - high
+     - The testbench change is a patch in ``eco/``, applied to a copy. Both
+       checks now read IRQ_STATUS under the new rule, and the ECO's
+       configuration runs the patched bench.
+     - ``eco/tb.patch``; the ECO's ``bench`` and ``gatesim``; both checks fail
+       on release 1.3's routed netlist.
+   * - G2. With G1's checks turned round, nothing in the bench raises
+       IRQ_STATUS bits 5 to 7. A tie on the wrong gate of ports 1 to 3 would
+       pass the bench.
+     - medium
+     - The patched bench's ``+error_irq`` checks every port: bit 0 alone,
+       bit 0 with bit 1 and with bit 2, each cleared while bit 0 stays, and
+       the first access after the AXI and the core reset. A set meeting a
+       clear in one core cycle is not added: the flags' next-state logic is
+       proved equal to release 1.3's, where ``tests/core_regs.sh`` checks
+       that case.
+     - ``+test=registers +error_irq`` on the patched RTL and the ECO's
+       netlist; 34 errors on release 1.3's netlist.
+   * - G3. A proof that only bounds where the designs may differ passes a
+       wrong patch such as bits [11:2], and the ECO would be proved equal to
+       that wrong reference. Dropping the read data from the miter would
+       lose every register read.
+     - medium
+     - The proof keeps every output but IRQ_STATUS bits [7:4] at address
+       0x008, ``irq_pending`` and ``irq``, and asserts that these follow the
+       new rule exactly.
+     - ``make rtl-proofs``: the unpatched file and bits [11:2] give
+       counterexamples.
+   * - G4. The equivalence check holds ``scan_en`` at 0 and does not see scan
+       data pins, and the scan shift simulation read the placed netlist,
+       which never holds the ECO. Bit 0's net drives a scan data pin on each
+       port.
+     - medium
+     - The scan shift runs through every chain of the ECO's routed netlist.
+       Sign-off's LVS runs on the ECO's GDS.
+     - ``make eco-tests``: 8 chains, 0 mismatches; the ECO's sign-off
+       ``lvs``.
+   * - G5. The script takes each whole tie net and bit-0 net off and routes
+       it again, SRAM pin access included, so each tie net grows to about
+       150 um, which the plan had called close to the antenna limit for a
+       spare tie.
+     - low
+     - Kept, since the router has no partial reroute of a net. The lengths
+       were measured before and after, and ``check_antennas`` runs on the
+       eight nets in the script.
+     - ``runs/eco_1_4.rst`` (lengths 150.7 to 174.1 um); the script's
+       antenna check; sign-off's ``antenna``, ``drc`` and ``lvs``.
+   * - G6. "Every layer that none of the eight nets uses" cannot be fixed
+       before the ECO runs.
+     - low
+     - The ECO's configuration freezes Via4, Metal5, TopVia1, TopMetal1,
+       TopVia2 and TopMetal2 by name, and the script fails where a changed
+       net reaches above Metal4.
+     - Sign-off's ``frozen``, 12 of 12.
+   * - G7. The interface text said that bit 0 counts in ECC_CORRECTED "as
+       every other flag does". Other flags count in their own counters, and
+       lane overflow, sequence and length in none.
+     - low
+     - The sentence now says that bit 0 is counted in ECC_CORRECTED.
+     - None (text).
+
+The review found the rest to hold: the four NOR gates and their loads as the
+plan gives them, with bit 0's net on exactly five pins; the NAND output
+shared by the IRQ_STATUS read path and ``irq_pending``, to both of which the
+new rule applies; the error clock gate's enable, which takes the set events
+and not the flags; the resets and the reset-open register, which the ECO does
+not touch; the tie nets, whose SRAM BIST inputs are ignored while
+``A_BIST_EN`` is tied low; and the requirements' clock, Gray-bus, IR and
+TopMetal2 targets, which no changed wire reaches.

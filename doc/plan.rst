@@ -1955,47 +1955,54 @@ the scan data pin of the next flop on its chain. None of these changes.
    * - Port
      - Gate that takes bit 0 (release 1.3)
      - Its place (um)
-     - Nearest tie-low cell with a free load
+     - Tie-low net taken, and its distance
    * - 0
      - ``_09269_``, pin A
-     - 792.5, 1243.6
-     - 63 um away, on a bank SRAM's BIST input
+     - 793.9, 1245.5
+     - ``net8207``, 62 um, the nearest
    * - 1
      - ``_09306_``, pin A
-     - 1454.9, 1232.3
-     - 79 um away, the same kind
+     - 1456.3, 1234.2
+     - ``net8335``, 80 um, the nearest
    * - 2
      - ``_09364_``, pin A
-     - 1940.6, 1243.6
-     - 77 um away, the same kind
+     - 1942.1, 1245.5
+     - ``net8451``, 89 um, the third nearest
    * - 3
      - ``_09372_``, pin A
-     - 2603.5, 1255.0
-     - 57 um away, the same kind
+     - 2605.0, 1256.9
+     - ``net8552``, 71 um, the third nearest
 
 The edit for each port moves pin A of that NOR gate from bit 0's net to the
-net of the nearest tie-low cell that drives fewer than eight pins, the
-fanout limit of the kit's Liberty. Low is the input's non-controlling value,
-so the NOR then gives NOT (bit 1 OR bit 2 OR bit 3), and ``any_error`` is the
-OR of bits [11:1]. No gate is shared, so no spare cell is taken. The nearest
-such tie cells are those that hold the bank SRAMs' BIST inputs low. A second
-load on such a net is a constant like the first. The spare groups' own tie
-cells stand 150 to 280 um away, and a wire that long to one gate input would
-come close to the antenna limit.
+net of a tie-low cell that drives fewer than eight pins, the fanout limit of
+the kit's Liberty. Low is the input's non-controlling value, so the NOR then
+gives NOT (bit 1 OR bit 2 OR bit 3), and ``any_error`` is the OR of bits
+[11:1]. No gate is shared, so no spare cell is taken. The nearest such tie
+cells are those that hold the bank SRAMs' BIST inputs low, which the SRAMs
+ignore while ``A_BIST_EN`` is tied low. A second load on such a net is a
+constant like the first. The spare groups' own tie cells stand 150 to 280 um
+away. Each port takes its nearest tie, unless the router then takes one of
+its two nets above Metal4. Under the SRAMs, whose BIST ties run up Metal4,
+Metal3 and Metal4 are full, and the router left its guides there for a jog on
+Metal5. A trial run then gives that port its next tie, and the trials go on
+until the eight nets stay on Metal4 and below (``runs/eco_1_4.rst``).
 
 The ECO script (``flow/scripts/eco_error_interrupt.tcl``) finds the gates by
 query and does not take the names above, which only record what it found.
 It stops unless it finds exactly one such gate for each port, a NOR or OR
-whose inputs are all error flags of that port and whose output has one load.
+whose inputs are all error flags of that port and whose output has one load,
+and unless the router leaves no violation, no antenna fault and no changed
+net above Metal4.
 
 - Cells: none added, removed, moved or resized. Fill, taps and the clock
   tree are untouched.
 - Nets rerouted: 8. Each port changes two nets, bit 0's net, which loses
   one pin, and the tie net, which gains one. Their wires are taken off and
   the router routes them again, incrementally.
-- Layers: the eight nets run on Metal1 to Metal4 today, and global routing
-  keeps their new routes on Metal2 to Metal4. Via4, Metal5, TopVia1,
-  TopMetal1, TopVia2 and TopMetal2 are held by sign-off's frozen check.
+- Layers: the eight nets ran on Metal1 to Metal4, and global routing keeps
+  their new routes on Metal2 and Metal3. Via4, Metal5, TopVia1, TopMetal1,
+  TopVia2 and TopMetal2 are held by sign-off's frozen check. Seven masks
+  change: Metal1 to Metal4 and Via1 to Via3.
 - Timing: the changed paths run from the error flags through the tree to
   the ``irq`` register and the AXI read data register, both on ``axi_clk``.
   Bit 0's path to them goes away, and the other flags' paths keep their

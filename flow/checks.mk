@@ -180,7 +180,7 @@ layout-reports:
 ECO_PATH_VARIANTS ?= base eco
 eco_path_results = build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/$(1)
 
-.PHONY: eco-paths
+.PHONY: eco-paths eco-masks
 eco-paths:
 	mkdir -p $(CHECK_REPORTS)/spef
 	@status=0; \
@@ -193,3 +193,11 @@ eco-paths:
 		echo "$(variant) $(corner)" && sed -n '/^port /,$$p' $(CHECK_REPORTS)/eco_paths_$(variant)_$(corner).log; } || \
 		{ echo "failed: eco_paths.tcl $(variant) $(corner), see $(CHECK_REPORTS)/eco_paths_$(variant)_$(corner).log"; status=1; };)) \
 	exit $$status
+
+# The layers of the merged GDS that the ECO changes, cell by cell and with the vias' placements,
+# for the ECO's record.
+eco-masks:
+	mkdir -p $(CHECK_REPORTS)
+	$(or $(PYTHON_EXE),python3) flow/scripts/mask_changes.py $(call eco_path_results,base)/6_final.gds \
+		$(call eco_path_results,eco)/6_final.gds > $(CHECK_REPORTS)/eco_masks.txt
+	tail -1 $(CHECK_REPORTS)/eco_masks.txt
