@@ -197,7 +197,7 @@ early-top: synth-top
 # CONTINUOUS INTEGRATION
 .PHONY: tools-check
 tools-check:
-	for command in $(TOOL_COMMANDS) signoff openroad klayout verilator python3 sha256sum; do \
+	for command in $(TOOL_COMMANDS) signoff openroad klayout verilator python3 sha256sum patch; do \
 		command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
 

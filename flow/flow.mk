@@ -326,8 +326,9 @@ floorplan-check:
 		CHECK_DEF=$(abspath $(TOP_RESULTS)/3_place.def) || status=1; \
 	exit $$status
 
-# Pictures of the latest layout of each level: the routed one where it exists, else the placed one.
-latest_def = $(firstword $(wildcard $(1)/6_final.def) $(1)/3_place.def)
+# Pictures of the latest layout of each level: the ECO's or the routed one where it exists, else
+# the placed one.
+latest_def = $(firstword $(wildcard $(2) $(1)/6_final.def) $(1)/3_place.def)
 
 images:
 	ls $(PLACED_DEFS)
@@ -335,7 +336,7 @@ images:
 	$(PORT_CHECK) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/images.tcl) RUN_LOG_NAME_STEM=images \
 		IMAGE_DEF=$(abspath $(call latest_def,$(PORT_RESULTS))) IMAGE_STEM=$(abspath build/csirx_port/images/csirx_port)
 	$(TOP_CHECK) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/images.tcl) RUN_LOG_NAME_STEM=images \
-		IMAGE_DEF=$(abspath $(call latest_def,$(TOP_RESULTS))) IMAGE_STEM=$(abspath build/evreux_csirx/images/evreux_csirx)
+		IMAGE_DEF=$(abspath $(call latest_def,$(TOP_RESULTS),$(TOP_ECO_RESULTS)/6_final.def)) IMAGE_STEM=$(abspath build/evreux_csirx/images/evreux_csirx)
 	for level in csirx_port evreux_csirx; do \
 		convert build/$$level/images/$${level}_placement.png -resize 800x build/$$level/images/$${level}_800.png || exit 1; \
 	done
