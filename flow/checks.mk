@@ -142,7 +142,7 @@ UTIL_LEVELS ?= csirx_port evreux_csirx
 UTIL_RESULTS_csirx_port ?= $(PORT_RESULTS)
 # The top's synthesis and placement are in the base variant, and the ECO moves no cell, so the
 # top's figures are the base's.
-UTIL_RESULTS_evreux_csirx ?= build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/base
+UTIL_RESULTS_evreux_csirx ?= $(TOP_RESULTS:%/eco=%/base)
 UTIL_MAX_DIE_csirx_port ?= none
 UTIL_MAX_DIE_evreux_csirx ?= $(MAX_DIE_MM2)
 
