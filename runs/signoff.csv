@@ -27,3 +27,17 @@ evreux_csirx,setup_slack_ns,0.367439
 evreux_csirx,synth_cells,12209
 evreux_csirx,timed_endpoints,32442
 evreux_csirx,wire_length_um,3.70385e+06
+evreux_csirx_eco,bench_port_samples_per_kcycle,500
+evreux_csirx_eco,cell_area_um2,541736
+evreux_csirx_eco,core_area_um2,6.75085e+06
+evreux_csirx_eco,die_area_um2,6.78637e+06
+evreux_csirx_eco,excepted_endpoints,9568
+evreux_csirx_eco,exceptions,8
+evreux_csirx_eco,hold_slack_ns,0.065061
+evreux_csirx_eco,max_delays_ns,3
+evreux_csirx_eco,period_ns,6.666
+evreux_csirx_eco,power_mw,148.694
+evreux_csirx_eco,setup_slack_ns,0.367439
+evreux_csirx_eco,synth_cells,12222
+evreux_csirx_eco,timed_endpoints,32442
+evreux_csirx_eco,wire_length_um,3.70415e+06
