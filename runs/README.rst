@@ -635,3 +635,13 @@ outside the macros and their keep-outs.
      - 0
      - 477,447 (partition)
      - 0.775 (partition)
+   * - `eco_1_4 <eco_1_4.rst>`_, metal ECO of the release 1.3 top: bit 0 of ERROR_FLAGS out of the error interrupt
+     - top, routed release 1.3 database, 8 nets rerouted
+     - metal ECO to GDS, whole sign-off run of its configuration
+     - +0.367
+     - 0
+     - +0.233
+     - not reported
+     - 0
+     - 541,736
+     - 0.438

@@ -239,3 +239,53 @@ of 0.1449 um^2 with the partition's own pin shape, above the minimum. The
 command does not count them either, since they lie inside the partitions,
 and its verdict is a pass. The kit's antenna deck and the stricter copy of it
 were not run again on this layout.
+
+On the release 1.4 layout
+-------------------------
+
+We ran the extra rules once on the top of release 1.4, the ECO's layout, from
+a copy in the build folder of the ECO's configuration and of the settings
+that it includes, which differ only in ``extra_rules = true`` and
+``patience = 6``, on four cores::
+
+    signoff run build/drc_extra14/evreux_csirx_eco.toml -j 4 --only drc --out build/drc_extra14/run1
+
+    PASS  drc          3 of 3 items passed, 7733 s
+            note: black boxes, not checked inside: csirx_port (passed in build/signoff/csirx_port/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It took 129 minutes beside the ECO's whole sign-off run and the release build.
+The main rules and four of the six extra parts ended within 31 minutes, and
+parts 0 and 4 ran on one core each for 115 and 129 minutes. The GDS that it
+checked is the main build's ``eco/6_final.gds``, whose shapes equal those of
+the release build's on every layer and in every cell (``mask_changes.py``:
+``0 of 40 layers differ``); only the files' dates differ.
+
+.. list-table:: Markers by part, release 1.4 layout
+   :header-rows: 1
+
+   * - Part
+     - Markers
+     - Class and cause
+   * - front end, back end
+     - 0
+     -
+   * - wells
+     - 4,128
+     - ``NW.b1`` inside the 16 bank SRAMs, 258 in each, as on every release
+   * - extra rules, parts 0 to 4
+     - 0
+     -
+   * - extra rules, part 5
+     - 1
+     - ``M4.d``, minimum metal area, at a partition pin of the north edge
+
+The one marker is a Metal4 patch of 0.2 x 0.52 um at (1970.3, 1208.805)
+inside ``u_port2``'s outline, 1 um below its north edge, where the top's net
+``_00238_`` ends on the partition's pin. It is the class of release 1.2's
+three markers, and not one of the ECO's eight nets, which all lie north of
+y = 1234 um. In the flow's merged GDS the patch is part of one Metal4 polygon
+of 0.1449 um^2 with the partition's pin shape, above the 0.144 um^2 minimum.
+The command does not count it, and its verdict is a pass. The kit's antenna
+deck and its stricter copy were not run on this layout.
