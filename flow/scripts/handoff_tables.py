@@ -84,8 +84,9 @@ short = commit[:7]
 
 
 def source_digest(level, name):
+    # The level's final layout, of whichever flow variant the hand-off read (base, or the ECO's eco)
     for source, (_, digest) in manifest["source"].items():
-        if source.endswith(f"build/{level}/pnr/results/ihp-sg13g2/{level}/base/{name}"):
+        if re.search(rf"build/{level}/pnr/results/ihp-sg13g2/{level}/[^/]+/{re.escape(name)}$", source):
             return digest
     raise SystemExit(f"FAIL the manifest names no {name} of {level}")
 
