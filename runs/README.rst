@@ -645,3 +645,23 @@ outside the macros and their keep-outs.
      - 0
      - 541,736
      - 0.438
+   * - `release_1_4 <release_1_4.rst>`_, partition of the release, as release 1.3's
+     - partition, 1 datapath
+     - GDS, whole sign-off run
+     - +0.423
+     - 0
+     - +0.276
+     - not reported
+     - 0
+     - 485,120
+     - 0.787
+   * - `release_1_4 <release_1_4.rst>`_, top of the release, the metal ECO of release 1.3's
+     - top, routed views of the release partition
+     - metal ECO to GDS, whole sign-off run of its configuration
+     - +0.367
+     - 0
+     - +0.233
+     - not reported
+     - 0
+     - 541,736
+     - 0.438
