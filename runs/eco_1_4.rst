@@ -268,5 +268,23 @@ What failed on the way
   which sign-off's design check refuses (at most 12). They now run after the
   registers run (``+test=registers +error_irq``).
 
-Not done here: sign-off's whole run of the ECO configuration and the release
-run, which ``runs/release_1_4.rst`` records.
+Sign-off of the ECO
+-------------------
+
+The whole run of the ECO's configuration on the main build, with
+``--record`` (the figures of ``runs/signoff.csv``), after the partition's own
+whole run (``SIGNOFF PASS csirx_port: 30 passed``), which its ``levels``
+check reads::
+
+    PASS  frozen       12 of 12 items passed, 177 s
+    PASS  gatesim      24 of 24 items passed, 1063 s
+    PASS  mutants      2 of 2 items passed, 1576 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS evreux_csirx_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The bench and the gate-level runs are the patched testbench's, on the
+patched RTL and on the ECO's netlist, ``equiv`` compares that netlist with the
+patched RTL synthesized (``make synth-eco``), and ``rtl`` with the patched
+RTL. Setup is +0.367 ns and hold +0.065 ns, as in release 1.3, and the block
+takes 148.69 mW. The release run (``runs/release_1_4.rst``) repeated it from a
+clean checkout, where ``record`` passes too (32 checks).
