@@ -131,7 +131,7 @@ Project checks
    * - register files against release 1.3, and the delay lines and core
        registers against release 1.2 (``rtl-proofs``, run in CI, not by
        ``make signoff``)
-     - 22 of 22 (the helper run of ``runs/eco_1_4.rst``)
+     - 22 of 22 (the run of ``runs/eco_1_4.rst``; CI runs it on every landing)
 
 Release bars
 ------------
