@@ -192,3 +192,43 @@ on the machine::
      - 736
      - the scan shift with each partition clock gate's test enable tied
        low (169 s in all)
+
+Release 1.4
+-----------
+
+Release 1.4 adds three steps: the ECO's patched copies before the lanes
+(``eco-sources``), the ECO stage in the layout lane (``eco-top``), and the
+lock, design and bench checks of the ECO's configuration on the patched RTL
+and testbench in the partition's function lane (``function-eco``, five
+threads). The equivalence step of the top (``equiv-final-top``) now proves
+the ECO's routed netlist against the patched RTL, and the RTL proofs hold the
+proof of the release 1.4 change. We ran ``.ci/run`` once on a clean clone of
+commit 2d62bfb (the release 1.4 record, the same sources as the release
+commit 1f74fa7), with an empty build folder and an empty ``HOME``, and nothing
+else running on the machine::
+
+    29 passed, 0 failed
+    === lanes ended after 1393 s
+    real 23m16.893s
+
+.. list-table:: Lane times of that run (s, sums of the steps' own times)
+   :header-rows: 1
+
+   * - Lane
+     - Time
+     - Steps that grew
+   * - ``function-port``
+     - 1,391
+     - the ECO's function run (395 s) after the partition's (849 s)
+   * - ``function-top``
+     - 1,174
+     - the RTL proofs (289 s, with the ECO's proof and its two controls)
+       after the top's function run (885 s)
+   * - ``layout``
+     - 897
+     - the ECO stage (48 s)
+
+CI stays within the 30-minute aim, 7 min 30 s longer than release 1.3's run.
+The partition's function lane now sets the time. The ECO's function run
+could go to the layout lane, which ends 8 minutes earlier, but there it would
+take five threads beside the layout's four, over the 15 cores.

@@ -251,5 +251,5 @@ Not run or open
 - Seven mutants survive sign-off's testbench; 10, 16 and 28 fail tests of
   the project, four are proved or argued as before
   (``mutant_survivors.rst``).
-- CI (``.ci/run``) ran on a clean clone of the record commit, not of 1f74fa7
-  itself (``ci_time.rst``).
+- CI (``.ci/run``) ran on a clean clone of the record commit 2d62bfb, not of
+  1f74fa7 itself: 29 of 29 steps passed in 23 min 17 s (``ci_time.rst``).
