@@ -690,7 +690,7 @@ mutant's address would stay unknown and fail for that reason alone.
 The script runs the RTL, which must pass, and the mutant
 (``tests/formal/mutate.py port_28``), which must fail::
 
-    ERROR cycle 1402: out_data ff320022 (valid 0), frozen RTL ff6cff2a
+    ERROR cycle 1399: out_data 0066fd64 (valid 0), frozen RTL 002cfe5c
     1409 reported bins, 3558 words compared, 292 errors
     RTL: BENCH PASS, mutant 28: BENCH FAIL, seed 1, 1 s (build/fft_reset)
 
