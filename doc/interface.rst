@@ -246,11 +246,14 @@ byte clock.
   ``FFT_DATAPATHS`` = 1 (CONFIG bits [3:0]) a port sustains chirps on lanes
   up to 450 Mb/s, and at faster lanes the chirps that its shared datapath
   cannot take are refused as overruns.
-- The byte clock may stop in LP. The write side's copy of the read pointer is
-  then stale, which shows the buffer fuller than it is, and it is current
+- The byte clock may stop in LP. It must give two rising edges after
+  ``rx_active`` falls and be running again when ``rx_active`` rises. The
+  write side's copy of the read pointer is then stale, which shows the buffer fuller than it is, and it is current
   again two byte clocks after the clock restarts, long before the sync byte.
 - A port receives only while all four of its lanes are enabled. Until then
-  every byte is discarded without an error or a chirp position.
+  every byte is discarded without an error or a chirp position. Start marks
+  that wait for the other lanes when a lane is disabled are discarded the
+  same way.
 - The merge waits for a missing lane for a skew window of 64 core cycles,
   which ends early when an enabled lane's buffer holds 7 entries as seen from
   the core.
@@ -259,7 +262,9 @@ byte clock.
   before the last, and lanes 0 to ``(N mod 4) - 1`` owe one in the last word
   (all four when ``N mod 4`` = 0). The owed lanes end in order when, in each
   word, those that still carry a byte are the lowest ones, and no owed lane
-  carries a byte in a word after one in which an owed lane ended.
+  carries a byte in a word after one in which an owed lane ended. A lane
+  that owes no byte in the last word may end one byte early, in the word
+  before it, which is a CRC error.
 - Bytes beyond a lane's share (trail bytes with ``rx_valid`` high, any
   number and any data, different on each lane) are not checked and are
   ignored.
@@ -268,8 +273,7 @@ byte clock.
   - a lane of the burst stays empty past the skew window while another
     holds data,
   - a lane still in the packet shows a new start,
-  - a lane is disabled while the merge waits for start marks or is in a
-    packet,
+  - a lane is disabled while the merge is in a packet,
   - the owed lanes end out of order.
 
   An abort pulses ``sts_deskew_error`` once and flushes every lane to its
@@ -291,7 +295,7 @@ byte clock.
   next packet is received.
 - A burst in which two or three lanes show the sync byte is aborted before
   its header and counts one deskew error. It takes a position only when the
-  lowest lane that showed its start carries at least 128 entries (see the
+  lowest lane that showed its start carries at least 128 bytes (see the
   chirp numbering of the design plan). One in which no lane shows the sync
   byte is never seen.
 - A lane that receives a byte while its buffer is full drops it, and
@@ -489,9 +493,9 @@ takes place at a rising edge where both valid and ready are high.
   port alone gives three beats in four cycles.
 - With an empty queue and ``dsp_rsp_ready`` high, ``dsp_rsp_valid`` rises
   six cycles after the edge that accepts the request, or seven when the read
-  meets the port's write phase. Later requests queue behind it, and at most
-  six reads are outstanding, which the skid buffer and the output register
-  can hold.
+  meets the port's write phase. Later requests queue behind it. At most ten
+  requests are accepted and not yet answered: four in the request queue and
+  six reads, which the skid buffer and the output register can hold.
 - ``dsp_req_ready`` is low while the core is in reset, and the queue and skid
   buffer are emptied by the reset. A request that was accepted before the
   reset gets no response.
@@ -501,8 +505,11 @@ learns from the full flags in SLOT_STATUS which slots hold a complete chirp
 and must read a completed slot pair within the drain deadline of the design
 plan. It reads SLOT_STATUS, then the beats, then SLOT_STATUS again. A full
 bit that is still set in the second read proves that every beat of that slot
-was read intact. A cleared bit means the slot must be taken as torn, although
-the read may have been intact.
+was read intact when ERROR_FLAGS bit 9 (slot overrun), clear at the first
+read, is still clear. A chirp that overwrites the slot and completes within
+the read sets the full bit again, and the overrun flag records it. A cleared
+full bit, or a set overrun flag, means the slot must be taken as torn,
+although the read may have been intact.
 
 
 AXI4-Lite
@@ -515,7 +522,7 @@ Writes:
 
 - The slave takes one write at a time. Write address and write data are
   accepted independently, and each ready falls at the edge that accepts its
-  channel and rises again at the edge after the B handshake.
+  channel and rises again at the edge at which the B handshake takes place.
 - The write takes effect at the ``axi_clk`` edge at which ``s_axi_bvalid``
   rises, one ``axi_clk`` cycle after the edge that accepts its second
   channel. A clear that it makes acts in the core cycle that ends at that
@@ -532,8 +539,8 @@ Reads:
 
 - The slave takes one read at a time. ``s_axi_arready`` falls at acceptance,
   the registers are sampled at the next ``axi_clk`` edge, where
-  ``s_axi_rvalid`` rises, and ``s_axi_arready`` rises again at the edge after
-  the R handshake.
+  ``s_axi_rvalid`` rises, and ``s_axi_arready`` rises again at the edge at
+  which the R handshake takes place.
 - Core flags and counters are read as levels. ``s_axi_rresp`` is always
   OKAY.
 
@@ -643,8 +650,9 @@ Where requests meet
        read reaches the SRAM later.
    * - DSP read of a slot after the drain deadline
      - Returns the newer chirp's bins where they have been written. The
-       slot's full flag is clear by then, so the second read of SLOT_STATUS
-       shows the read as torn.
+       slot's full flag is clear from the newer chirp's start until it
+       completes, and the slot overrun flag records the overwrite, so the
+       second read of SLOT_STATUS and ERROR_FLAGS shows the read as torn.
    * - Chirp-RAM port A and port B on one address in one cycle, and the same
        on the stage-2 RAM
      - Never happens by the schedule. Assertions in the RAM wrappers check

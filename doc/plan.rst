@@ -768,10 +768,14 @@ partition's output register shows the event.
 
 Software reads SLOT_STATUS, reads the beats and reads SLOT_STATUS again. A
 full bit that is still set in the second read proves that no beat of that
-slot met the next chirp, because a beat reaches the DSP pins at least six
+slot met the next chirp when ERROR_FLAGS bit 9 (slot overrun), clear at the
+first read, is still clear, because a beat reaches the DSP pins at least six
 cycles after its request is accepted and every SRAM read that can see the new
-chirp follows the clear. A bit that is clear in the second read may also
-follow an intact read, and software treats the slot as torn.
+chirp follows the clear. A chirp that overwrites the slot and completes
+within the read sets the full bit again, and the overrun records it, since
+the full bit was still set when its first result came. A bit that is clear
+in the second read may also follow an intact read, and software treats the
+slot as torn.
 
 
 Chirp numbering and slots
@@ -793,8 +797,8 @@ cannot be read still moves the count and later chirps keep their numbers.
 - A burst whose header cannot be read (uncorrectable, or aborted before its
   four header bytes) is classified by its length. The merge counts the words
   of the burst that carry a byte, up to 128, and for a burst aborted before
-  its header it counts the entries of the lowest lane that showed a start
-  mark. A burst of at least 128 words takes the next position and is lost. A
+  its header it counts the bytes of the lowest lane that showed a start
+  mark, trail bytes included. A burst of at least 128 words takes the next position and is lost. A
   shorter one takes none, and an uncorrectable header then pulses
   ``sts_header_error`` only. A chirp is 194 words and a short packet one word
   and a few trail words, so 128 separates them with margin either way, and a
@@ -916,7 +920,8 @@ lanes give more time. A sequence error can advance the position count
 without a packet and shorten ``Delta``. That case is reported by the sequence
 error flag and, where data is lost, by the slot overrun flag. A read that
 misses the deadline returns the newer chirp's bins, and the second read of
-the flags in `Bank sets and DSP beats`_ shows which slots were read intact.
+SLOT_STATUS with the slot overrun flag (`Bank sets and DSP beats`_) shows
+which slots were read intact.
 
 
 Register map

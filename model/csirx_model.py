@@ -333,7 +333,8 @@ def chirp_positions(bursts, vc0=0, vc1=1):
       ("long", vc, dt): readable long packet that is not a chirp,
       ("chirp", vc, status): readable RAW12 header, status one of "good",
           "crc_error", "length_error", "overrun", "aborted",
-      ("unreadable",): header error, or a burst aborted before its header.
+      ("unreadable",): a burst whose header cannot be read, as long as the
+          design plan's limit.
     A RAW12 header on a VC of neither channel counts as ("long", vc, 0x2C).
 
     Returns a list of records. A frame start gives
