@@ -14,14 +14,11 @@ SIGNOFF_CORES := 6
 include flow/command_line.mk
 content_hash = $(firstword $(shell { cat $(1) 2>/dev/null; $(command_line_text) } | sha256sum))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' $(1))
-bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 
 PORT_RTL := $(call design_files,designs/$(PORT).json,files)
 PORT_MACROS := $(call design_files,designs/$(PORT).json,macros)
 TOP_RTL := $(call design_files,designs/$(TOP).json,files)
 TOP_MACROS := $(filter RM_%,$(call design_files,designs/$(TOP).json,macros))
-BENCH_FILES := $(call bench_files,designs/$(TOP).json)
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/$(TOP).json"))["bench"]["plusargs"]))')
 
 # SYNTHESIS
 PORT_SYNTH := build/$(PORT)/synth
@@ -66,21 +63,26 @@ lint:
 	$(LINT) $(call lint_macros,$(TOP_MACROS)) --top $(TOP) $(TOP_RTL)
 
 # BENCH
-# Every run of the top-level testbench in the simulator, as the design JSON lists them. A run that
-# signoff/pending lists as simulator_bench/RUN may fail, and must fail while it is listed.
+# Every run of the top-level testbench in the simulator, as the top's bench design JSON lists them.
+# A run that signoff/pending lists as simulator_bench/RUN may fail, and must fail while it is listed.
 BENCH_LOGS := build/bench
+bench_json = python3 -c 'import json, sys; print(" ".join($(2)))' $(1)
 
 .PHONY: bench
-bench:
+bench: bench-sources
 	mkdir -p $(BENCH_LOGS)
-	status=0; for run in $(BENCH_RUNS); do \
+	design=$(call BENCH_DESIGN,$(TOP)); \
+	files=$$($(call bench_json,$$design,json.load(open(sys.argv[1]))["bench"]["files"])); \
+	runs=$$($(call bench_json,$$design,a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"])); \
+	[ -n "$$files" ] && [ -n "$$runs" ] || { echo "FAIL no bench files or runs in $$design"; exit 1; }; \
+	status=0; for run in $$runs; do \
 		log=$(BENCH_LOGS)/$${run//[+=,]/_}.log; \
 		result=pass; \
-		$(SIMULATE) $(SIM_MODELS) $(call sim_macros,$(TOP_MACROS)) $(TOP_RTL) $(BENCH_FILES) \
+		$(SIMULATE) $(SIM_MODELS) $(call sim_macros,$(TOP_MACROS)) $(TOP_RTL) $$files \
 			--top $(TOP)_tb $${run//,/ } > $$log 2>&1 || result=FAIL; \
 		grep -q "BENCH FAIL" $$log && result=FAIL; \
 		grep -qx "BENCH PASS" $$log || result=FAIL; \
-		key="simulator_bench/$${run#+}"; \
+		key="simulator_bench/$${run#+}"; key=$${key%%,*}; \
 		if grep -q "^$$key " signoff/pending; then \
 			if [ $$result = pass ]; then echo "FAIL $$run passes, so its pending row $$key must go"; status=1; \
 			else echo "open $$run ($$log)"; fi; \
@@ -112,63 +114,35 @@ place-top: route-port
 route-top: place-top
 	$(LAYOUT_MAKE) cts-top grt-top route-top final-top TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/$(TOP).func.sdc
 
-# RELEASE 1.4 METAL ECO
-# The release 1.3 design stays as it is, so that make rebuilds its routed databases. The ECO's RTL
-# and testbench changes are patches in eco/, applied to copies of rtl/ and tb/ here. The ECO's
-# design JSON reads each file that a patch changes from the copies and every other one from its
-# place. Sign-off takes at most 12 bench runs, which the frozen design has, so the patched
-# testbench's own checks (+error_irq) follow the registers run.
-ECO := build/eco
-ECO_SOURCES := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_BENCH_RUN := +test=registers
-ECO_BENCH_ARGUMENTS := +error_irq
-ECO_DESIGN := $(ECO)/$(TOP).json
-ECO_PATCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
-ECO_TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SOURCES)/$(file),$(file)))
+# BENCH SOURCES
+# The locked testbench still checks the interrupt rule of release 1.3. The testbench change of the
+# release 1.4 rule is a patch in eco/, applied here to a copy of tb/, and each level's sign-off
+# reads a design JSON that takes the patched file from the copy. Sign-off takes at most 12 bench
+# runs, which the design JSON has, so the patch's own checks (+error_irq) follow the registers run.
+BENCH := build/bench_sources
+TB_PATCH := eco/tb.patch
+PATCHED_BENCH_RUN := +test=registers
+PATCHED_BENCH_ARGUMENTS := +error_irq
+BENCH_DESIGN = $(BENCH)/$(1).json
 
 # The copies are written once for each content of their sources, so that steps that read them
 # side by side never see them half written.
-ECO_SOURCES_STAMP := $(ECO)/sources.$(call content_hash,Makefile designs/$(TOP).json $(wildcard rtl/*.sv tb/*.sv) \
-	$(ECO_PATCHES) flow/scripts/eco_design.py)
+BENCH_SOURCES_STAMP := $(BENCH)/sources.$(call content_hash,Makefile designs/$(PORT).json designs/$(TOP).json \
+	$(wildcard tb/*.sv) $(TB_PATCH) flow/scripts/eco_design.py)
 
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES_STAMP)
+.PHONY: bench-sources
+bench-sources: $(BENCH_SOURCES_STAMP)
 
-$(ECO_SOURCES_STAMP):
-	rm -rf $(ECO_SOURCES) $(ECO)/sources.*
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+$(BENCH_SOURCES_STAMP):
+	rm -rf $(BENCH)
+	mkdir -p $(BENCH)
+	cp -r tb $(BENCH)/
+	patch -d $(BENCH) -p1 --no-backup-if-mismatch --forward < $(TB_PATCH)
+	for design in $(PORT) $(TOP); do \
+		python3 flow/scripts/eco_design.py designs/$$design.json $(BENCH) $(TB_PATCH) \
+			--extend "$(PATCHED_BENCH_RUN)" "$(PATCHED_BENCH_ARGUMENTS)" > $(BENCH)/$$design.json || exit 1; \
 	done
-	python3 flow/scripts/eco_design.py designs/$(TOP).json $(ECO_SOURCES) $(ECO_PATCHES) \
-		--extend "$(ECO_BENCH_RUN)" "$(ECO_BENCH_ARGUMENTS)" > $(ECO_DESIGN)
 	touch $@
-
-# The patched RTL is synthesized on the views of the routed partition, as the top is, and that
-# netlist is the reference of sign-off's equivalence check of the ECO.
-ECO_SYNTH := $(ECO)/synth
-ECO_SYNTH_INPUTS := Makefile $(SYNTH_TOOL_FILES) designs/$(TOP).json $(TOP_RTL) $(ECO_PATCHES) \
-	flow/scripts/eco_design.py constraints/$(TOP).func.sdc $(PORT_VIEW_FILES)
-ECO_SYNTH_STAMP := $(ECO_SYNTH)/done.$(call content_hash,$(ECO_SYNTH_INPUTS))
-
-.PHONY: synth-eco
-synth-eco: eco-sources
-	$(MAKE) --no-print-directory $(ECO_SYNTH_STAMP)
-
-$(ECO_SYNTH_STAMP):
-	mkdir -p $(ECO_SYNTH)
-	rm -f $(ECO_SYNTH)/done.*
-	$(SYNTHESIZE) design=$(ECO_DESIGN) sdc=constraints/$(TOP).func.sdc out=$(ECO_SYNTH) \
-		blackbox=$(PORT) $(TOP_SYNTH_VIEWS) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	tail -7 $(ECO_SYNTH)/cells.txt
-	touch $@
-
-# The ECO itself runs on the routed top of release 1.3 and writes the flow variant eco.
-.PHONY: eco-top
-eco-top: route-top
-	$(LAYOUT_MAKE) eco-top TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=constraints/$(TOP).func.sdc
 
 # EQUIVALENCE
 # The synthesized netlist of each level against its RTL, the partition a black box at the top.
@@ -188,10 +162,10 @@ placed_def = build/$(1)/pnr/results/ihp-sg13g2/$(1)/base/3_place.def
 early_input = $(firstword $(wildcard $(call placed_def,$(1))) build/$(1)/synth/$(1).v)
 
 .PHONY: early-port early-top
-early-port: synth-port
+early-port: synth-port bench-sources
 	signoff run signoff/$(PORT).toml -j $(EARLY_CORES) --early $(call early_input,$(PORT)) --out build/ci/$(PORT).early
 
-early-top: synth-top
+early-top: synth-top bench-sources
 	signoff run signoff/$(TOP).toml -j $(EARLY_CORES) --early $(call early_input,$(TOP)) --out build/ci/$(TOP).early
 
 # CONTINUOUS INTEGRATION
@@ -201,16 +175,12 @@ tools-check:
 		command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
 
-.PHONY: function-port function-top function-eco model-tests unit-tests floorplan-check
-function-port:
+.PHONY: function-port function-top model-tests unit-tests floorplan-check
+function-port: bench-sources
 	signoff run signoff/$(PORT).toml -j $(FUNCTION_PORT_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(PORT).function
 
-function-top:
+function-top: bench-sources
 	signoff run signoff/$(TOP).toml -j $(FUNCTION_TOP_CORES) --only lock,design,bench,mutants,coverage --out build/ci/$(TOP).function
-
-# The ECO's configuration, on the patched RTL and testbench.
-function-eco: eco-sources
-	signoff run signoff/$(TOP)_eco.toml -j $(FUNCTION_PORT_CORES) --only lock,design,bench --out build/ci/$(TOP)_eco.function
 
 model-tests:
 	python3 model/test_model.py
@@ -234,20 +204,12 @@ PROJECT_TESTS := tests/frontend_latency.sh tests/core_regs.sh tests/elastic_buff
 	tests/run_random_start.sh tests/fft_reset.sh
 
 .PHONY: project-tests scan-shift
-project-tests:
+project-tests: bench-sources
 	for script in $(PROJECT_TESTS); do bash $$script || exit 1; done
 
 scan-shift: place-top
 	bash tests/scan_shift.sh
 	bash tests/scan_fault.sh
-
-# The project's checks of the ECO that read its RTL or netlist: the four-state reset simulation of
-# the patched RTL, and the scan shift through every chain of the ECO's routed top.
-.PHONY: eco-tests
-eco-tests: eco-sources
-	bash tests/reset_four_state.sh --rtl $(ECO_SOURCES)/rtl
-	bash tests/scan_shift.sh --top build/$(TOP)/pnr/results/ihp-sg13g2/$(TOP)/eco/6_final.v --only $(TOP) \
-		--work build/scan/shift_eco
 
 # Formal proofs that surviving mutants leave the ports unchanged, and caught mutants that must fail
 # them. They run outside CI, in about a quarter of an hour.
@@ -256,9 +218,8 @@ mutant-proofs:
 	bash tests/mutant_proofs.sh
 
 # Formal proofs that the banked delay lines and the gated core registers match release 1.2 at
-# their ports, and that the register files with the release 1.4 patch match release 1.3 but for
-# the new IRQ_STATUS rule, with searches and controls that must fail. They take about four and a
-# half minutes on one core and run in CI after the top's function run.
+# their ports, the core registers under the release 1.4 interrupt rule, with searches and controls
+# that must fail. They run in CI after the top's function run, on one core.
 .PHONY: rtl-proofs
 rtl-proofs:
 	bash tests/rtl_proofs.sh
@@ -274,8 +235,8 @@ FUNCTION_PORT_CORES := 5
 EARLY_CORES := 4
 CI_LANES := function-top function-port layout
 CI_STEPS_function-top := function-top rtl-proofs
-CI_STEPS_function-port := function-port function-eco bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests
-CI_STEPS_layout := synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top eco-top early-port \
+CI_STEPS_function-port := function-port bench lint model-tests $(if $(UNIT_SCRIPTS),unit-tests) project-tests
+CI_STEPS_layout := synth-port equiv-port place-port route-port synth-top equiv-top place-top route-top early-port \
 	early-top floorplan-check scan-shift flow-checks-port flow-checks-top equiv-final-port equiv-final-top tm2-spacing
 CI_LOGS := build/ci/lanes
 
@@ -293,9 +254,9 @@ ci:
 	@echo "=== tools-check"; \
 	if $(MAKE) --no-print-directory tools-check; then echo "pass tools-check" > $(CI_LOGS)/tools.steps; \
 	else echo "FAIL tools-check" > $(CI_LOGS)/tools.steps; fi; \
-	echo "=== eco-sources"; \
-	if $(MAKE) --no-print-directory eco-sources; then echo "pass eco-sources" >> $(CI_LOGS)/tools.steps; \
-	else echo "FAIL eco-sources" >> $(CI_LOGS)/tools.steps; fi; \
+	echo "=== bench-sources"; \
+	if $(MAKE) --no-print-directory bench-sources; then echo "pass bench-sources" >> $(CI_LOGS)/tools.steps; \
+	else echo "FAIL bench-sources" >> $(CI_LOGS)/tools.steps; fi; \
 	start=$$(date +%s); \
 	for lane in $(CI_LANES); do $(MAKE) --no-print-directory ci-lane-$$lane & done; \
 	wait; \
@@ -304,7 +265,7 @@ ci:
 	cat $(CI_LOGS)/*.steps; \
 	passed=$$(cat $(CI_LOGS)/*.steps | grep -c '^pass '); \
 	failed=$$(cat $(CI_LOGS)/*.steps | grep -c '^FAIL '); \
-	expected=$$(echo tools-check eco-sources $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane))) | wc -w); \
+	expected=$$(echo tools-check bench-sources $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane))) | wc -w); \
 	[ $$((passed + failed)) -eq $$expected ] || { echo "FAIL $$((passed + failed)) of $$expected steps reported"; failed=$$((failed + 1)); }; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -313,13 +274,11 @@ ci:
 # Both levels from their sources to GDS, the project's own checks of the routed block, then the
 # whole sign-off run of each level, the partition first. Every step runs, and the target fails
 # at the end if any of them failed.
-# The top is signed off as the release 1.4 ECO has it, and its project checks read that layout.
-SIGNOFF_STEPS := project-tests eco-tests scan-shift layout-reports tm2-spacing flow-checks-port flow-checks-top \
-	equiv-final-port equiv-final-top signoff-port signoff-eco power-table handoff
+SIGNOFF_STEPS := project-tests scan-shift layout-reports tm2-spacing flow-checks-port flow-checks-top \
+	equiv-final-port equiv-final-top signoff-port signoff-top power-table handoff
 
-.PHONY: signoff signoff-port signoff-top signoff-eco
-signoff: eco-top
-	$(MAKE) --no-print-directory synth-eco
+.PHONY: signoff signoff-port signoff-top
+signoff: route-top bench-sources
 	@failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
@@ -327,14 +286,11 @@ signoff: eco-top
 	done; \
 	[ -z "$$failures" ] || { echo "failed:$$failures"; exit 1; }
 
-signoff-port:
+signoff-port: bench-sources
 	signoff run signoff/$(PORT).toml -j $(SIGNOFF_CORES)
 
-signoff-top:
+signoff-top: bench-sources
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
-
-signoff-eco: synth-eco
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES)
 
 # POWER TABLES
 # The power of both levels' sign-off runs by group, unit and clock tree, read from the folders
@@ -342,7 +298,7 @@ signoff-eco: synth-eco
 POWER_REPORTS ?= build/signoff
 POWER_RUN ?= the sign-off run in $(POWER_REPORTS)
 POWER_TABLES ?= build/power
-POWER_TOP ?= $(TOP)_eco
+POWER_TOP ?= $(TOP)
 
 .PHONY: power-table
 power-table:

@@ -140,9 +140,7 @@ view-timing:
 UTIL_STAGES ?= 1_synth 3_place 6_final
 UTIL_LEVELS ?= csirx_port evreux_csirx
 UTIL_RESULTS_csirx_port ?= $(PORT_RESULTS)
-# The top's synthesis and placement are in the base variant, and the ECO moves no cell, so the
-# top's figures are the base's.
-UTIL_RESULTS_evreux_csirx ?= $(TOP_RESULTS:%/eco=%/base)
+UTIL_RESULTS_evreux_csirx ?= $(TOP_RESULTS)
 UTIL_MAX_DIE_csirx_port ?= none
 UTIL_MAX_DIE_evreux_csirx ?= $(MAX_DIE_MM2)
 
@@ -171,33 +169,3 @@ layout-reports:
 		$(MAKE) --no-print-directory -f tools/tools.mk -f flow/checks.mk $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
-
-# ECO PATHS
-# Setup and hold of the paths that the release 1.4 ECO changes, from each port's error flags to the
-# irq and AXI read data registers, on the routed top before the ECO and after it. Each session
-# reads the top's netlist and wires of one variant at one corner, with the partitions as their
-# views. It only reports, for the ECO's record.
-ECO_PATH_VARIANTS ?= base eco
-eco_path_results = build/evreux_csirx/pnr/results/ihp-sg13g2/evreux_csirx/$(1)
-
-.PHONY: eco-paths eco-masks
-eco-paths:
-	mkdir -p $(CHECK_REPORTS)/spef
-	@status=0; \
-	$(foreach variant,$(ECO_PATH_VARIANTS),$(foreach corner,$(FLAT_CORNERS),\
-		{ $(call corner_spef,$(call eco_path_results,$(variant))/6_final.spef,$(CHECK_REPORTS)/spef/eco_paths_$(variant)_$(corner).spef,$(corner)) && \
-		FLAT_LIBERTY="$(FLAT_LIBERTY_$(corner))" VIEW_LIBERTY=$(call view_liberty,func,$(corner)) \
-		TOP_VERILOG=$(call eco_path_results,$(variant))/6_final.v \
-		TOP_SPEF=$(CHECK_REPORTS)/spef/eco_paths_$(variant)_$(corner).spef TOP_SDC=$(FLAT_TOP_SDC_func) \
-		$(CHECK_PNR) $(CHECK_SCRIPTS)/eco_paths.tcl > $(CHECK_REPORTS)/eco_paths_$(variant)_$(corner).log 2>&1 && \
-		echo "$(variant) $(corner)" && sed -n '/^port /,$$p' $(CHECK_REPORTS)/eco_paths_$(variant)_$(corner).log; } || \
-		{ echo "failed: eco_paths.tcl $(variant) $(corner), see $(CHECK_REPORTS)/eco_paths_$(variant)_$(corner).log"; status=1; };)) \
-	exit $$status
-
-# The layers of the merged GDS that the ECO changes, cell by cell and with the vias' placements,
-# for the ECO's record.
-eco-masks:
-	mkdir -p $(CHECK_REPORTS)
-	$(or $(PYTHON_EXE),python3) flow/scripts/mask_changes.py $(call eco_path_results,base)/6_final.gds \
-		$(call eco_path_results,eco)/6_final.gds > $(CHECK_REPORTS)/eco_masks.txt
-	tail -1 $(CHECK_REPORTS)/eco_masks.txt

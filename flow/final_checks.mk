@@ -8,8 +8,8 @@ FINAL_CHECK_WORK := build/final_checks
 include flow/variants.mk
 final_results = build/$(1)/pnr/results/ihp-sg13g2/$(1)/$(call final_variant,$(1))
 final_reports = build/$(1)/pnr/reports/ihp-sg13g2/$(1)/$(call final_variant,$(1))
-# The router's last report of each final layout: the base's detailed route, and the ECO's own.
-final_drc_report = $(call final_reports,$(1))/$(if $(filter eco,$(call final_variant,$(1))),6_0_eco_drc.rpt,5_route_drc.rpt)
+# The router's last report of each final layout.
+final_drc_report = $(call final_reports,$(1))/5_route_drc.rpt
 
 # $(call flow_checks,LEVEL,EXTRA_VARIABLES)
 define flow_checks
@@ -42,9 +42,8 @@ flow-checks-top:
 equiv-final-port:
 	$(call prove_routed_equivalence,$(PORT),$(call final_results,$(PORT))/6_final.v,$(PORT_SYNTH)/stages,$(STDCELL_SLOW_LIB) $(call SRAM_SLOW_LIBS,$(PORT_MACROS)),$(PORT_RTL),$(PORT_CLOCKS),$(FINAL_CHECK_WORK)/$(PORT)/equiv,,scan_out,)
 
-# The top's final netlist is the ECO's, proved against the patched RTL.
-equiv-final-top: eco-sources
-	$(call prove_routed_equivalence,$(TOP),$(call final_results,$(TOP))/6_final.v,$(TOP_SYNTH)/stages,$(STDCELL_SLOW_LIB) $(call SRAM_SLOW_LIBS,$(TOP_MACROS)),$(ECO_TOP_RTL),$(TOP_CLOCKS),$(FINAL_CHECK_WORK)/$(TOP)/equiv,$(PORT),scan_out,)
+equiv-final-top:
+	$(call prove_routed_equivalence,$(TOP),$(call final_results,$(TOP))/6_final.v,$(TOP_SYNTH)/stages,$(STDCELL_SLOW_LIB) $(call SRAM_SLOW_LIBS,$(TOP_MACROS)),$(TOP_RTL),$(TOP_CLOCKS),$(FINAL_CHECK_WORK)/$(TOP)/equiv,$(PORT),scan_out,)
 
 # TOPMETAL2 SPACING
 # The top's power straps are on TopMetal2, and its GDS waits for the partition's, so the script

@@ -15,7 +15,7 @@ OPEN_ROAD ?= openroad
 ORFS_OPEN_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPEN_ROAD) NUM_CORES=$(LAYOUT_CORES)
 
 .PHONY: place-port cts-port grt-port route-port route-drc-check final-port views-port place-top floorplan-check images layout-force \
-	cts-top grt-top route-top final-top eco-top
+	cts-top grt-top route-top final-top
 layout-force:
 
 define content_stamp
@@ -273,43 +273,6 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sha
 
 final-top: route-top $(TOP_RESULTS)/6_final.def
 
-# TOP, RELEASE 1.4 METAL ECO
-# The ECO starts from the routed top of release 1.3 as the flow leaves it before its final report
-# (6_1_fill), and writes that stage of the flow variant eco. The variant's final report, GDS and
-# reports then follow as the base's do. The base stays as it is. Each port's gate input takes the
-# nearest tie-low net with a free load, unless a trial run finds that port's new routes above
-# Metal4. It then takes the next tie in the following trial, and the last trial's ties are kept.
-TOP_ECO_VARIANT := eco
-TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/evreux_csirx/$(TOP_ECO_VARIANT)
-TOP_ECO_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/evreux_csirx/$(TOP_ECO_VARIANT)
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT)
-$(eval $(call content_stamp,$(TOP_STAMPS)/eco.sha,sha256sum < $(TOP_RESULTS)/6_1_fill.odb; $(call stage_inputs,(TOP_ECO_RESULTS)/6_final.odb,$(TOP_CONFIG),FINISH)))
-
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
-	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco_start.odb
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_0_eco_start.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/
-	ranks="0 0 0 0"; \
-	for trial in 1 2 3 4 5; do \
-		$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/eco_error_interrupt.tcl) \
-			RUN_LOG_NAME_STEM=6_0_eco_trial_$$trial ECO_TRIAL=1 ECO_TIE_RANKS="$$ranks" > /dev/null || exit 1; \
-		high=$$(sed -n 's/^eco_error_interrupt: ports above Metal4: *//p' $(TOP_ECO_LOGS)/6_0_eco_trial_$$trial.log); \
-		echo "eco trial $$trial: ties of rank $$ranks, ports above Metal4: $${high:-none}"; \
-		[ -n "$$high" ] || break; \
-		ranks=$$(python3 -c 'import sys; r = sys.argv[1].split(); [r.__setitem__(int(p), str(int(r[int(p)]) + 1)) for p in sys.argv[2].split()]; print(" ".join(r))' \
-			"$$ranks" "$$high"); \
-	done; \
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/eco_error_interrupt.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_TRIAL=0 ECO_TIE_RANKS="$$ranks" || { rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; exit 1; }
-	$(TOP_ECO_FLOW) do-6_report do-gds
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/report_stage.tcl) RUN_LOG_NAME_STEM=6_final_report REPORT_STAGE=6_final
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/top_clock_report.tcl) RUN_LOG_NAME_STEM=6_final_clock_report REPORT_STAGE=6_final
-	rm $(TOP_ECO_RESULTS)/6_0_eco_start.odb
-
-eco-top: final-top $(TOP_ECO_RESULTS)/6_final.odb
-
 # CHECKS AND PICTURES
 # Both placed levels against the floorplan and scan targets. They read the DEFs as they are and
 # stop where one is missing.
@@ -326,9 +289,8 @@ floorplan-check:
 		CHECK_DEF=$(abspath $(TOP_RESULTS)/3_place.def) || status=1; \
 	exit $$status
 
-# Pictures of the latest layout of each level: the ECO's or the routed one where it exists, else
-# the placed one.
-latest_def = $(firstword $(wildcard $(2) $(1)/6_final.def) $(1)/3_place.def)
+# Pictures of the latest layout of each level: the routed one where it exists, else the placed one.
+latest_def = $(firstword $(wildcard $(1)/6_final.def) $(1)/3_place.def)
 
 images:
 	ls $(PLACED_DEFS)
@@ -336,7 +298,7 @@ images:
 	$(PORT_CHECK) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/images.tcl) RUN_LOG_NAME_STEM=images \
 		IMAGE_DEF=$(abspath $(call latest_def,$(PORT_RESULTS))) IMAGE_STEM=$(abspath build/csirx_port/images/csirx_port)
 	$(TOP_CHECK) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/images.tcl) RUN_LOG_NAME_STEM=images \
-		IMAGE_DEF=$(abspath $(call latest_def,$(TOP_RESULTS),$(TOP_ECO_RESULTS)/6_final.def)) IMAGE_STEM=$(abspath build/evreux_csirx/images/evreux_csirx)
+		IMAGE_DEF=$(abspath $(call latest_def,$(TOP_RESULTS))) IMAGE_STEM=$(abspath build/evreux_csirx/images/evreux_csirx)
 	for level in csirx_port evreux_csirx; do \
 		convert build/$$level/images/$${level}_placement.png -resize 800x build/$$level/images/$${level}_800.png || exit 1; \
 	done

@@ -271,5 +271,4 @@ HANDOFF_SIGNOFF ?= build/signoff
 .PHONY: handoff-tables
 handoff-tables:
 	$(HANDOFF_PYTHON) flow/scripts/handoff_tables.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
-		$(if $(filter eco,$(TOP_FINAL_VARIANT)),--report evreux_csirx=evreux_csirx_eco) \
 		--gray runs/gray_bus_report.rst --doc doc/integration.rst

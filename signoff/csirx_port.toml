@@ -1,5 +1,5 @@
 include = "signoff/csirx_port.limits.toml"
-design = "designs/csirx_port.json"
+design = "build/bench_sources/csirx_port.json"     # written by make bench-sources with the testbench patch in eco/
 
 # A run of a pinned netlist in another build folder names its folders with -D.
 [vars]

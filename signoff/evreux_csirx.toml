@@ -1,5 +1,5 @@
 include = ["signoff/evreux_csirx.limits.toml", "signoff/evreux_csirx.common.toml"]
-design = "designs/evreux_csirx.json"
+design = "build/bench_sources/evreux_csirx.json"   # written by make bench-sources with the testbench patch in eco/
 
 # A run of a pinned netlist in another build folder names its folders with -D.
 [vars]

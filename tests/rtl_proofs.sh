@@ -1,6 +1,6 @@
 #!/bin/bash
-# Formal proofs that the banked delay lines and the gated core registers match release 1.2 at their ports, and that
-# the release 1.4 register files match release 1.3 but for the new IRQ_STATUS rule.
+# Formal proofs that the banked delay lines and the gated core registers match release 1.2 at their ports, the core
+# registers with the release 1.4 interrupt rule.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,41 +17,25 @@ limit=${RTL_PROOFS_LIMIT:-600}
 # file, runs a harness as a bounded search of the given depth, and passes only when the search
 # finds a counterexample, on the named assertion where one is given.
 proofs="delay_line_ports:prove_32 delay_line_ports:prove_16 delay_line_ports:prove_8 delay_line_ports:prove_4
-  delay_line_ports:prove_2 delay_line_ports:prove_1 core_regs_ports: eco_regs_ports:"
+  delay_line_ports:prove_2 delay_line_ports:prove_1 core_regs_ports:"
 searches="delay_line_ports:cover_32 delay_line_ports:cover_16 delay_line_ports:cover_8 delay_line_ports:cover_4
   delay_line_ports:cover_2 delay_line_ports:cover_1 delay_line_ports:held_8 delay_line_ports:held_4"
 controls="line_next_bank_output:csirx_delay_line:delay_line_ports:ports_16:40:same_dout
   line_next_bank_gate:csirx_delay_line:delay_line_ports:ports_8:24:same_dout
   error_gate_no_clear:csirx_port_status:core_regs_ports::12:
-  counter_gate_no_clear:csirx_event_counter:core_regs_ports::12:
-  eco_unpatched:csirx_port_status:eco_regs_ports::12:new_rule_read_data
-  eco_error_bits_11_2:csirx_port_status:eco_regs_ports::12:new_rule_read_data"
+  counter_gate_no_clear:csirx_event_counter:core_regs_ports::12:"
 
-# PATCHED COPY
-# A harness that reads build/rtl_proofs/eco/ gets a copy of the register files in its own folder,
-# with the release patch applied, or for a control a variant in place of the patched file. The
-# copy's modules take the suffix _eco, so that release 1.3 can be read beside them. A patch that
-# does not apply exactly, or that touches any other file, fails the item.
-eco_patch=eco/rtl.patch
-eco_modules="csirx_event_counter csirx_port_status csirx_core_regs csirx_axi_regs"
-
-copy_registers() {
-  local folder=$1 variant=$2 file=$3
-  mkdir -p "$folder/rtl"
-  for module in $eco_modules; do
-    cp "rtl/$module.sv" "$folder/rtl/"
-  done
-  if [ -n "$variant" ]; then
-    python3 tests/formal/mutate.py "$variant" "$folder/rtl/$file.sv" --same-name || return 1
-  else
-    patch -d "$folder" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < "$eco_patch" > "$folder/patch.log" 2>&1 ||
-      { echo "$eco_patch does not apply ($folder/patch.log)"; return 1; }
-    [ "$(ls "$folder/rtl")" = "$(printf '%s.sv\n' $eco_modules | sort)" ] ||
-      { echo "$eco_patch adds a file ($folder/patch.log)"; return 1; }
-  fi
-  for module in $eco_modules; do
-    sed -E "s/\<(${eco_modules// /|})\>/\1_eco/g" "$folder/rtl/$module.sv" > "$folder/${module}_eco.sv"
-  done
+# RELEASE 1.4 RULE
+# Since release 1.4 ERROR_FLAGS bit 0 raises no interrupt. The core registers are compared with
+# release 1.2's under that rule, so the harness reads a copy of release 1.2's port status with its
+# one line changed, and the item fails if that line is not found exactly once.
+release_rule() {
+  local folder=$1 source=tests/formal/csirx_port_status_release.sv
+  [ "$(grep -c '^  assign any_error = |error_q;$' "$source")" = 1 ] ||
+    { echo "the interrupt line of $source is not found once"; return 1; }
+  sed -e 's/^  assign any_error = |error_q;$/  assign any_error = |error_q[11:1];/' "$source" > "$folder/csirx_port_status_release.sv"
+  sed -i -e "s#^tests/formal/csirx_port_status_release.sv\$#$folder/csirx_port_status_release.sv#" "$folder/proof.sby"
+  grep -q "^$folder/csirx_port_status_release.sv\$" "$folder/proof.sby"
 }
 
 # One harness in its own folder, with a variant and a depth for a control
@@ -60,15 +44,13 @@ run_harness() {
   rm -rf "$folder"
   mkdir -p "$folder"
   cp "tests/formal/$harness.sby" "$folder/proof.sby"
-  if grep -q "^build/rtl_proofs/eco/" "$folder/proof.sby"; then
-    copy_registers "$folder/eco" "$variant" "$file" || return 2
-    sed -i -e "s#^build/rtl_proofs/eco/#$folder/eco/#" "$folder/proof.sby"
-  elif [ -n "$variant" ]; then
+  if grep -q "^tests/formal/csirx_port_status_release.sv\$" "$folder/proof.sby"; then
+    release_rule "$folder" || return 2
+  fi
+  if [ -n "$variant" ]; then
     python3 tests/formal/mutate.py "$variant" "$folder/$file.sv" --same-name || return 2
     sed -i -e "s#^rtl/$file.sv\$#$folder/$file.sv#" "$folder/proof.sby"
     grep -q "^$folder/$file.sv\$" "$folder/proof.sby" || return 2
-  fi
-  if [ -n "$variant" ]; then
     sed -i -e "s/^\(.*\)mode prove\$/\1mode bmc/" -e "/depth /d" "$folder/proof.sby"
     sed -i -e "s/^\[options\]\$/[options]\ndepth $depth/" "$folder/proof.sby"
   fi

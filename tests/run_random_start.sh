@@ -11,6 +11,9 @@ if [ ${#seeds[@]} -eq 0 ]; then
 fi
 
 # FILE LIST
+# The testbench is the copy that make bench-sources patches with the release 1.4 interrupt rule.
+bench=build/bench_sources
+[ -s "$bench/tb/evreux_csirx_tb.sv" ] || { echo "no patched testbench in $bench: make bench-sources"; exit 1; }
 work=build/tb/random_start
 mkdir -p "$work"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -24,8 +27,8 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
                RM_IHPSG13_2P_core_behavioral_ideal; do
     echo "$kit/sg13g2_sram/verilog/$macro.v"
   done
-  echo tb/csirx_tb_pkg.sv
-  echo tb/evreux_csirx_tb.sv
+  echo "$bench/tb/csirx_tb_pkg.sv"
+  echo "$bench/tb/evreux_csirx_tb.sv"
 } > "$work/files.f"
 
 failed=0
