@@ -566,9 +566,12 @@ Responses and resets:
   strobes and ``write_taken_q`` are cleared together, so every register ends
   at its reset value with either answer.
 - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at once when
-  either reset asserts and stay low until both the AXI slave and the core's
-  registers have left reset, at the release times in the design plan
-  (resets).
+  ``axi_rst_n`` asserts, and at the first ``axi_clk`` edge at which the slave
+  sees the synchronized core reset asserted. They stay low until both the AXI
+  slave and the core's registers have left reset, at the release times in the
+  design plan (resets). A handshake at that first edge, where a ready may
+  still be high, is taken by master and slave alike: a write is then answered
+  SLVERR and changes no register, and a read returns the reset values, OKAY.
 - During a core reset the slave keeps its state (a held channel, a pending
   ``s_axi_bvalid`` or ``s_axi_rvalid``). A read whose data is sampled during a
   core reset returns the reset values, OKAY.
@@ -576,8 +579,9 @@ Responses and resets:
   second channel was accepted before ``axi_rst_n`` fell still takes effect in
   the core registers at the next ``axi_clk`` edge, because its command and
   hand-off registers are cleared by the core reset only. One that was not
-  complete has none. Every register of the map, IRQ_ENABLE included, is
-  kept.
+  complete has none. A write whose second channel meets an edge at which
+  ``axi_rst_n`` has only just fallen takes full effect or none. Every register
+  of the map, IRQ_ENABLE included, is kept.
 
 Events and ``irq``:
 
@@ -613,8 +617,9 @@ its release times and why these lengths suffice are in the design plan
 
 At the ports:
 
-- During the core reset every lane ``enable``, ``dsp_req_ready``,
-  ``dsp_rsp_valid`` and the AXI ready outputs are low. ``dsp_req_ready`` rises
+- During the core reset every lane ``enable``, ``dsp_req_ready`` and
+  ``dsp_rsp_valid`` are low, and the AXI ready outputs from the first
+  ``axi_clk`` edge after it asserts. ``dsp_req_ready`` rises
   at the 3rd core edge after ``core_rst_n`` rises, and the lane enables stay
   low until software enables the lanes.
 - During the AXI reset the AXI ready outputs, ``s_axi_bvalid``,
@@ -682,8 +687,10 @@ Where requests meet
      - The order is free. The read returns 0 or 1, and a later read
        returns 1.
    * - AXI access during a core reset
-     - Not accepted, because ready is low. A write in flight is answered
-       SLVERR by the rule in `AXI4-Lite`_.
+     - Not accepted from the second ``axi_clk`` edge of the reset on, because
+       ready is low. One taken at the first edge is answered as a transfer in
+       flight: a write SLVERR, a read with the reset values, OKAY
+       (`AXI4-Lite`_).
    * - AXI access during an AXI reset
      - Not accepted. A transaction in flight is dropped without a response.
    * - Two DSP requests to one address

@@ -1125,7 +1125,8 @@ Resets
 
 ``core_rst_n`` and ``axi_rst_n`` are active low, asserted asynchronously and
 released synchronously. Every register either has an asynchronous reset or
-none (the delay lines).
+none (the delay lines), but for the AXI slave's two held-channel flags, which
+the AXI reset clears at an edge.
 
 - ``core_rst_n`` goes through a ``csirx_reset_sync`` (two flops, cleared by
   the pin, D = 1) on ``core_clk`` to the top's core logic, then through the
@@ -1136,8 +1137,18 @@ none (the delay lines).
   slave and the ``irq`` register.
 - ``u_core_reset_axi_sync`` is a ``csirx_reset_sync`` on ``axi_clk`` whose
   input is the AND of both synchronizer outputs, so either reset clears the
-  AXI slave's view of the core reset at once. The AXI ready outputs are held
-  low by it.
+  AXI slave's view of the core reset at once. One register of the slave
+  samples that view at every ``axi_clk`` edge, and each AXI ready output is
+  its ready register ANDed with it. A core reset between edges therefore
+  takes the readies away only at the next edge, where the master, which the
+  core reset does not reset, sees them as the slave does. The AXI reset,
+  which the master shares, clears the ready registers at once.
+- The write command registers to the core (toggle, address, data, strobes)
+  are cleared by the core reset only. Address and data follow the bus in
+  each cycle in which their channel is not held, so their loads depend only
+  on the held flags, which change at edges. An AXI reset that falls between
+  edges can then change only the toggle, and a write takes effect in full or
+  not at all.
 - A lane's reset is a core register that follows the lane's enable bit and
   is cleared by the partition reset. It clears the core side of the elastic
   buffer and, through a ``csirx_reset_sync`` on the byte clock, the byte side.
@@ -1214,8 +1225,10 @@ What each reset does alone:
        empty, so accepted requests get no response. Every lane reset is
        asserted, so the byte sides reset too and the ``enable`` outputs go
        low. ``dsp_req_ready`` is low. The AXI slave keeps its state (a held
-       channel, a pending response), holds its ready outputs low and answers
-       SLVERR to a write that the core reset interrupts. SRAM contents are
+       channel, a pending response), holds its ready outputs low from the
+       first ``axi_clk`` edge at which it sees the reset, and answers SLVERR
+       to a write that the core reset interrupts, also one taken at that
+       edge. SRAM contents are
        kept but no longer flagged full.
    * - ``axi_rst_n``
      - The AXI slave returns to reset and drops every transaction without a

@@ -39,8 +39,10 @@ module csirx_axi_regs (
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  logic        service_rst_n;
   logic        core_alive_q;
+  logic        awready;
+  logic        wready;
+  logic        arready;
 
   logic        awready_q;
   logic        wready_q;
@@ -75,54 +77,46 @@ module csirx_axi_regs (
   logic        rvalid_next;
 
   // READY CONTROL
-  // No handshake is offered until the AXI reset and the core reset, as seen here, are both
-  // released. The ready registers are cleared by either, so they fall as soon as one asserts.
-  assign service_rst_n = rst_n & core_rst_axi_n;
-
-  // The write logic reads this register and never the reset net itself.
-  always_ff @(posedge clk or negedge core_rst_axi_n) begin
-    if (!core_rst_axi_n) begin
+  // The core reset is sampled by this one register at axi_clk edges, so that a core reset between
+  // edges cannot take a ready away from the slave before the master has seen it. A handshake at
+  // the first edge after a core reset asserts is taken and answered by the rules of a core reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       core_alive_q <= 1'b0;
     end else begin
-      core_alive_q <= 1'b1;
+      core_alive_q <= core_rst_axi_n;
     end
   end
+
+  assign awready = awready_q & core_alive_q;
+  assign wready = wready_q & core_alive_q;
+  assign arready = arready_q & core_alive_q;
 
   // WRITE HANDSHAKES
   // One write at a time. A core reset seen while a channel is held marks the write lost, and
   // it is not passed on. The response comes from the core side's write_taken at the edge where
   // the core registers act, so it is OKAY exactly when they take the write. A core reset that
   // stops the write clears write_taken too.
-  assign aw_fire = s_axi_awvalid & awready_q;
-  assign w_fire = s_axi_wvalid & wready_q;
+  assign aw_fire = s_axi_awvalid & awready;
+  assign w_fire = s_axi_wvalid & wready;
   assign have_address = address_held_q | aw_fire;
   assign have_data = data_held_q | w_fire;
   assign complete = have_address & have_data;
   assign lost = (have_address | have_data) & (lost_q | ~core_alive_q);
-  assign issue = complete & ~lost;
+  assign issue = complete & ~lost & rst_n;
   assign bvalid_next = execute_q | (bvalid_q & ~s_axi_bready);
-
-  always_ff @(posedge clk or negedge service_rst_n) begin
-    if (!service_rst_n) begin
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-    end else begin
-      awready_q <= ~have_address & ~bvalid_next;
-      wready_q <= ~have_data & ~bvalid_next;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_held_q <= 1'b0;
-      data_held_q <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
       execute_q <= 1'b0;
       lost_q <= 1'b0;
       bvalid_q <= 1'b0;
       bresp_q <= OKAY;
     end else begin
-      address_held_q <= have_address & ~complete;
-      data_held_q <= have_data & ~complete;
+      awready_q <= ~have_address & ~bvalid_next;
+      wready_q <= ~have_data & ~bvalid_next;
       execute_q <= complete;
       lost_q <= lost;
       bvalid_q <= bvalid_next;
@@ -132,9 +126,24 @@ module csirx_axi_regs (
     end
   end
 
+  // The held flags set the load enables of the write command below, so the AXI reset clears
+  // them at an edge and never between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_held_q <= 1'b0;
+      data_held_q <= 1'b0;
+    end else begin
+      address_held_q <= have_address & ~complete;
+      data_held_q <= have_data & ~complete;
+    end
+  end
+
   // WRITE COMMAND
   // These registers feed the core registers, so they follow the core reset and not the AXI
-  // reset. An AXI reset then cannot change a command that the core is taking.
+  // reset. Address and data follow the bus in every cycle in which their channel is not held,
+  // and the core reads them only in the axi_clk cycle after toggle_q flips. An AXI reset that
+  // asserts between edges can then change only toggle_q, so a write takes effect in full or not
+  // at all.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       toggle_q <= 1'b0;
@@ -142,10 +151,10 @@ module csirx_axi_regs (
       write_data_q <= '0;
       write_strobe_q <= '0;
     end else begin
-      if (aw_fire) begin
+      if (!address_held_q) begin
         write_address_q <= s_axi_awaddr[11:2];
       end
-      if (w_fire) begin
+      if (!data_held_q) begin
         write_data_q <= s_axi_wdata[15:0];
         write_strobe_q <= s_axi_wstrb;
       end
@@ -171,11 +180,11 @@ module csirx_axi_regs (
 
   // READS
   // The core registers are sampled as levels at the axi_clk edge after the address handshake.
-  assign ar_fire = s_axi_arvalid & arready_q;
+  assign ar_fire = s_axi_arvalid & arready;
   assign rvalid_next = read_pending_q | (rvalid_q & ~s_axi_rready);
 
-  always_ff @(posedge clk or negedge service_rst_n) begin
-    if (!service_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       arready_q <= 1'b0;
     end else begin
       arready_q <= ~ar_fire & ~rvalid_next;
@@ -203,11 +212,11 @@ module csirx_axi_regs (
   assign read_address = read_address_q;
 
   // OUTPUTS
-  assign s_axi_awready = awready_q;
-  assign s_axi_wready = wready_q;
+  assign s_axi_awready = awready;
+  assign s_axi_wready = wready;
   assign s_axi_bvalid = bvalid_q;
   assign s_axi_bresp = bresp_q;
-  assign s_axi_arready = arready_q;
+  assign s_axi_arready = arready;
   assign s_axi_rvalid = rvalid_q;
   assign s_axi_rdata = rdata_q;
   assign s_axi_rresp = OKAY;
