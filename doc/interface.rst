@@ -264,7 +264,8 @@ byte clock.
   word, those that still carry a byte are the lowest ones, and no owed lane
   carries a byte in a word after one in which an owed lane ended. A lane
   that owes no byte in the last word may end one byte early, in the word
-  before it, which is a CRC error.
+  before it, if the lanes that carry a byte in that word are still the lowest
+  ones. That is a CRC error.
 - Bytes beyond a lane's share (trail bytes with ``rx_valid`` high, any
   number and any data, different on each lane) are not checked and are
   ignored.
