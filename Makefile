@@ -199,10 +199,11 @@ floorplan-check:
 # Checks that sign-off does not make: front-end latency, register collisions, the elastic buffer's
 # depth, resets from four states and from random start states, the FFT datapath's output against
 # the frozen RTL after a core reset in mid-chirp, the AXI slave across each reset alone with path
-# delays, and the scan shift through every chain of both placed levels, which must also fail with
-# any one clock gate's test enable tied low.
+# delays, the chirp numbering after an uncorrectable frame start, the packet after a lane break,
+# and the scan shift through every chain of both placed levels, which must also fail with any one
+# clock gate's test enable tied low.
 PROJECT_TESTS := tests/frontend_latency.sh tests/core_regs.sh tests/elastic_buffer.sh tests/reset_four_state.sh \
-	tests/run_random_start.sh tests/fft_reset.sh tests/axi_reset_race.sh
+	tests/run_random_start.sh tests/fft_reset.sh tests/axi_reset_race.sh tests/frame_start_error.sh tests/lane_break.sh
 
 .PHONY: project-tests scan-shift
 project-tests: bench-sources

@@ -1,0 +1,34 @@
+#!/bin/bash
+# An uncorrectable frame start between chirps of one frame, at 450 Mb/s on ports 0 and 2.
+#   tests/frame_start_error.sh [--rtl DIR] [PLUSARGS...]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+rtl=rtl
+if [ "${1:-}" = "--rtl" ]; then
+  rtl=${2%/}
+  shift 2
+fi
+[ -f "$rtl/evreux_csirx.sv" ] || { echo "no RTL in $rtl"; exit 1; }
+
+work=build/tb/frame_start_error
+obj=$work/obj_$(echo "$rtl" | tr / _)
+mkdir -p "$obj"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+{
+  echo "$rtl/csirx_pkg.sv"
+  ls "$rtl"/*.sv | grep -v "/csirx_pkg.sv$"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_64x32_c2 \
+               RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+               RM_IHPSG13_2P_core_behavioral_ideal; do
+    echo "$kit/sg13g2_sram/verilog/$macro.v"
+  done
+  echo tb/csirx_tb_pkg.sv
+  echo tests/frame_start_error/frame_start_error_tb.sv
+} > "$obj/files.f"
+
+tools/sim.sh verilator-build frame_start_error_tb "$obj/files.f" "$obj" || exit 1
+tools/sim.sh verilator-run frame_start_error_tb "$obj" "$@" | tee "$obj/run.log"
+grep -v '^- ' "$obj/run.log" | grep -v '^\s*$' | tail -1 | grep -qx "BENCH PASS"

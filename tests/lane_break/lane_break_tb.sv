@@ -1,0 +1,594 @@
+`timescale 1ns/1ps
+
+module lane_break_tb;
+  import csirx_tb_pkg::*;
+
+  // SETTINGS
+  localparam real CORE_PERIOD = 6.666;
+  localparam real DRIVE = 1.0;           // AXI inputs change this long after the clock edge
+  localparam int  GAP = 50;              // LP gap, core cycles
+  int phase_sets;
+  int errors = 0;
+
+  // CLOCKS
+  logic core_clk = 0;
+  logic axi_clk = 0;
+  logic core_rst_n = 1;
+  logic axi_rst_n = 1;
+
+  initial begin
+    forever begin
+      #(CORE_PERIOD / 2.0);
+      core_clk = 1;
+      axi_clk = ~axi_clk;
+      #(CORE_PERIOD / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // LANE PINS
+  logic       lane_clk    [16];
+  logic [7:0] lane_data   [16];
+  logic       lane_valid  [16];
+  logic       lane_active [16];
+  wire        lane_enable [16];
+
+  // LANE DRIVERS
+  // A lane plays its script, one {rx_active, rx_valid, rx_data} entry per byte clock, from the
+  // edge at script_start, and then drops rx_active. The clock runs on until two edges have
+  // sampled rx_active low. A target then moves its phase at the next falling edge so that a
+  // rising edge falls on it, as a clock that stops in LP would.
+  real        lane_period    [16];
+  real        lane_origin    [16];
+  longint     lane_edges     [16];
+  real        lane_target    [16] = '{default: 0.0};
+  logic [9:0] script         [16][0:511];
+  int         script_length  [16];
+  real        script_start   [16];
+  bit         script_pending [16];
+  real        lane_fall      [16];      // last fall of rx_active at the pin
+  real        lane_begin     [16];      // edge of the first entry of the last script
+
+  function automatic real next_edge(int g, real t);
+    real n;
+    n = $ceil((t - lane_origin[g]) / lane_period[g] - 1.0e-6);
+    if (n < 0.0)
+      n = 0.0;
+    return lane_origin[g] + n * lane_period[g];
+  endfunction
+
+  for (genvar g = 0; g < 16; g++) begin : lane
+    initial begin
+      int unsigned delay_state;
+      real edge_time;
+      real period;
+      real delay;
+      int index;
+      bit busy;
+      bit ending;
+      int low_edges;
+      logic [9:0] next;
+      delay_state = 32'h51ED_2705 + 32'd7919 * g;
+      lane_clk[g] = 0;
+      lane_active[g] = 0;
+      lane_valid[g] = 0;
+      lane_data[g] = 8'h00;
+      script_pending[g] = 0;
+      lane_period[g] = 8.888;
+      lane_origin[g] = 0.5 * real'(g);
+      lane_edges[g] = 0;
+      busy = 0;
+      ending = 0;
+      low_edges = 0;
+      index = 0;
+      forever begin
+        edge_time = lane_origin[g] + real'(lane_edges[g]) * lane_period[g];
+        if (edge_time > $realtime)
+          #(edge_time - $realtime);
+        lane_clk[g] = 1;
+        period = lane_period[g];
+        if (!busy && !ending && script_pending[g] && edge_time > script_start[g] - period / 2.0) begin
+          busy = 1;
+          index = 0;
+          lane_begin[g] = edge_time;
+        end
+        next = {2'b00, 8'(random_next(delay_state))};
+        if (busy) begin
+          if (index < script_length[g]) begin
+            next = script[g][index];
+            index++;
+          end else begin
+            busy = 0;
+            ending = 1;
+            low_edges = 0;
+          end
+        end else if (ending) begin
+          low_edges++;
+        end
+        delay = 1.0 + 2.5 * real'(random_next(delay_state) % 1001) / 1000.0;
+        #(delay);
+        if (lane_active[g] && !next[9])
+          lane_fall[g] = $realtime;
+        lane_active[g] = next[9];
+        lane_valid[g] = next[8];
+        lane_data[g] = next[7:0];
+        if (ending && low_edges == 2) begin
+          script_pending[g] = 0;
+          ending = 0;
+        end
+        #(period / 2.0 - delay);
+        lane_clk[g] = 0;
+        lane_edges[g]++;
+        if (lane_target[g] > 0.0) begin
+          lane_origin[g] = lane_target[g] - lane_period[g] * $floor((lane_target[g] - $realtime - lane_period[g] / 2.0) / lane_period[g]);
+          lane_edges[g] = 0;
+          lane_target[g] = 0.0;
+        end
+      end
+    end
+  end
+
+  // New rate and phase set: every lane gets its own period within 100 ppm and its own phase.
+  task automatic set_lanes(real period);
+    for (int g = 0; g < 16; g++) begin
+      lane_period[g] = period * (1.0 + random_real(-100.0, 100.0) * 1.0e-6);
+      lane_target[g] = $realtime + 2.0 * period + random_real(0.0, period);
+    end
+    core_wait(int'(4.0 * period / CORE_PERIOD) + 4);
+  endtask
+
+  // DSP AND AXI PINS
+  logic         s_axi_awvalid = 0;
+  logic [11:0]  s_axi_awaddr = 0;
+  logic         s_axi_wvalid = 0;
+  logic [31:0]  s_axi_wdata = 0;
+  logic [3:0]   s_axi_wstrb = 0;
+  logic         s_axi_bready = 0;
+  logic         s_axi_arvalid = 0;
+  logic [11:0]  s_axi_araddr = 0;
+  logic         s_axi_rready = 0;
+  wire          s_axi_awready;
+  wire          s_axi_wready;
+  wire          s_axi_bvalid;
+  wire [1:0]    s_axi_bresp;
+  wire          s_axi_arready;
+  wire          s_axi_rvalid;
+  wire [31:0]   s_axi_rdata;
+  wire [1:0]    s_axi_rresp;
+  wire          irq;
+  wire          dsp_req_ready;
+  wire          dsp_rsp_valid;
+  wire [255:0]  dsp_rsp_data;
+  wire [7:0]    scan_out;
+
+  // DESIGN
+  evreux_csirx dut (
+    .phy0_lane0_byte_clk(lane_clk[0]),  .phy0_lane0_rx_data(lane_data[0]),  .phy0_lane0_rx_valid(lane_valid[0]),  .phy0_lane0_rx_active(lane_active[0]),  .phy0_lane0_enable(lane_enable[0]),
+    .phy0_lane1_byte_clk(lane_clk[1]),  .phy0_lane1_rx_data(lane_data[1]),  .phy0_lane1_rx_valid(lane_valid[1]),  .phy0_lane1_rx_active(lane_active[1]),  .phy0_lane1_enable(lane_enable[1]),
+    .phy0_lane2_byte_clk(lane_clk[2]),  .phy0_lane2_rx_data(lane_data[2]),  .phy0_lane2_rx_valid(lane_valid[2]),  .phy0_lane2_rx_active(lane_active[2]),  .phy0_lane2_enable(lane_enable[2]),
+    .phy0_lane3_byte_clk(lane_clk[3]),  .phy0_lane3_rx_data(lane_data[3]),  .phy0_lane3_rx_valid(lane_valid[3]),  .phy0_lane3_rx_active(lane_active[3]),  .phy0_lane3_enable(lane_enable[3]),
+    .phy1_lane0_byte_clk(lane_clk[4]),  .phy1_lane0_rx_data(lane_data[4]),  .phy1_lane0_rx_valid(lane_valid[4]),  .phy1_lane0_rx_active(lane_active[4]),  .phy1_lane0_enable(lane_enable[4]),
+    .phy1_lane1_byte_clk(lane_clk[5]),  .phy1_lane1_rx_data(lane_data[5]),  .phy1_lane1_rx_valid(lane_valid[5]),  .phy1_lane1_rx_active(lane_active[5]),  .phy1_lane1_enable(lane_enable[5]),
+    .phy1_lane2_byte_clk(lane_clk[6]),  .phy1_lane2_rx_data(lane_data[6]),  .phy1_lane2_rx_valid(lane_valid[6]),  .phy1_lane2_rx_active(lane_active[6]),  .phy1_lane2_enable(lane_enable[6]),
+    .phy1_lane3_byte_clk(lane_clk[7]),  .phy1_lane3_rx_data(lane_data[7]),  .phy1_lane3_rx_valid(lane_valid[7]),  .phy1_lane3_rx_active(lane_active[7]),  .phy1_lane3_enable(lane_enable[7]),
+    .phy2_lane0_byte_clk(lane_clk[8]),  .phy2_lane0_rx_data(lane_data[8]),  .phy2_lane0_rx_valid(lane_valid[8]),  .phy2_lane0_rx_active(lane_active[8]),  .phy2_lane0_enable(lane_enable[8]),
+    .phy2_lane1_byte_clk(lane_clk[9]),  .phy2_lane1_rx_data(lane_data[9]),  .phy2_lane1_rx_valid(lane_valid[9]),  .phy2_lane1_rx_active(lane_active[9]),  .phy2_lane1_enable(lane_enable[9]),
+    .phy2_lane2_byte_clk(lane_clk[10]), .phy2_lane2_rx_data(lane_data[10]), .phy2_lane2_rx_valid(lane_valid[10]), .phy2_lane2_rx_active(lane_active[10]), .phy2_lane2_enable(lane_enable[10]),
+    .phy2_lane3_byte_clk(lane_clk[11]), .phy2_lane3_rx_data(lane_data[11]), .phy2_lane3_rx_valid(lane_valid[11]), .phy2_lane3_rx_active(lane_active[11]), .phy2_lane3_enable(lane_enable[11]),
+    .phy3_lane0_byte_clk(lane_clk[12]), .phy3_lane0_rx_data(lane_data[12]), .phy3_lane0_rx_valid(lane_valid[12]), .phy3_lane0_rx_active(lane_active[12]), .phy3_lane0_enable(lane_enable[12]),
+    .phy3_lane1_byte_clk(lane_clk[13]), .phy3_lane1_rx_data(lane_data[13]), .phy3_lane1_rx_valid(lane_valid[13]), .phy3_lane1_rx_active(lane_active[13]), .phy3_lane1_enable(lane_enable[13]),
+    .phy3_lane2_byte_clk(lane_clk[14]), .phy3_lane2_rx_data(lane_data[14]), .phy3_lane2_rx_valid(lane_valid[14]), .phy3_lane2_rx_active(lane_active[14]), .phy3_lane2_enable(lane_enable[14]),
+    .phy3_lane3_byte_clk(lane_clk[15]), .phy3_lane3_rx_data(lane_data[15]), .phy3_lane3_rx_valid(lane_valid[15]), .phy3_lane3_rx_active(lane_active[15]), .phy3_lane3_enable(lane_enable[15]),
+    .dsp_req_valid(1'b0),
+    .dsp_req_addr(10'd0),
+    .dsp_req_ready(dsp_req_ready),
+    .dsp_rsp_valid(dsp_rsp_valid),
+    .dsp_rsp_data(dsp_rsp_data),
+    .dsp_rsp_ready(1'b1),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rready(s_axi_rready),
+    .irq(irq),
+    .core_clk(core_clk),
+    .axi_clk(axi_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .scan_clk(1'b0),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  function automatic void fail(string message);
+    errors++;
+    $error("%0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // AXI MASTER
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    int count;
+    @(posedge axi_clk);
+    #(DRIVE);
+    s_axi_awvalid = 1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1;
+    address_done = 0;
+    data_done = 0;
+    count = 0;
+    while (!(address_done && data_done) && count < 200) begin
+      @(posedge axi_clk);
+      address_done |= s_axi_awvalid && s_axi_awready === 1'b1;
+      data_done |= s_axi_wvalid && s_axi_wready === 1'b1;
+      #(DRIVE);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      count++;
+    end
+    while (s_axi_bvalid !== 1'b1 && count < 200) begin
+      @(posedge axi_clk);
+      count++;
+    end
+    if (count >= 200)
+      fail($sformatf("AXI write to %h timed out", address));
+    else if (s_axi_bresp !== 2'b00)
+      fail($sformatf("AXI write to %h answered %b", address, s_axi_bresp));
+    #(DRIVE);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    int count;
+    @(posedge axi_clk);
+    #(DRIVE);
+    s_axi_arvalid = 1;
+    s_axi_araddr = address;
+    s_axi_rready = 1;
+    count = 0;
+    do begin
+      @(posedge axi_clk);
+      count++;
+    end while (s_axi_arready !== 1'b1 && count < 200);
+    #(DRIVE);
+    s_axi_arvalid = 0;
+    do begin
+      @(posedge axi_clk);
+      count++;
+    end while (s_axi_rvalid !== 1'b1 && count < 200);
+    data = s_axi_rdata;
+    if (count >= 200)
+      fail($sformatf("AXI read of %h timed out", address));
+    else if (s_axi_rresp !== 2'b00 || ^data === 1'bx)
+      fail($sformatf("AXI read of %h answered %b, data %h", address, s_axi_rresp, data));
+    #(DRIVE);
+    s_axi_rready = 0;
+  endtask
+
+  // PACKETS
+  logic [7:0] packet [4][0:1023];
+  int         packet_length [4];
+
+  task automatic build_chirp(int p, logic [1:0] vc);
+    logic [31:0] header;
+    logic [15:0] crc;
+    header = make_header(vc, DT_RAW12, 16'(CHIRP_WC));
+    for (int i = 0; i < 4; i++)
+      packet[p][i] = header[8 * i +: 8];
+    crc = 16'hFFFF;
+    for (int i = 4; i < 4 + CHIRP_WC; i++) begin
+      packet[p][i] = 8'(random32());
+      crc = crc_byte(crc, packet[p][i]);
+    end
+    packet[p][4 + CHIRP_WC] = crc[7:0];
+    packet[p][5 + CHIRP_WC] = crc[15:8];
+    packet_length[p] = CHIRP_BYTES;
+  endtask
+
+  task automatic build_short(int p, logic [31:0] header);
+    for (int i = 0; i < 4; i++)
+      packet[p][i] = header[8 * i +: 8];
+    packet_length[p] = 4;
+  endtask
+
+  // BURSTS
+  // The lanes of port P start GAP core cycles after the last fall of rx_active on the port,
+  // each at its own first edge. With LATE set, the lanes are moved so that lane LATE starts
+  // just under four byte times after lane (LATE + 2) mod 4 and the others lie in between.
+  // BROKEN and BACK break the burst of lane BROKEN: rx_active falls BACK bytes before the
+  // lane's last byte and rises again with a sync byte GAP core cycles later, and the lane's
+  // last BACK bytes follow.
+  real port_fall [4];
+
+  task automatic send_packet(int p, int late = -1, int broken = -1, int back = 0);
+    real start;
+    real reference_edge;
+    real skew;
+    real first;
+    real last;
+    int reference;
+    int g;
+    int n;
+    int share;
+    bit done;
+
+    start = port_fall[p] + real'(GAP) * CORE_PERIOD;
+    if (start < $realtime + 2.0 * lane_period[4 * p])
+      start = $realtime + 2.0 * lane_period[4 * p];
+    reference = (late + 2) % 4;
+    if (late >= 0) begin
+      reference_edge = next_edge(4 * p + reference, start);
+      skew = 4.0 * lane_period[4 * p + reference] - random_real(0.05, 0.3);
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      g = 4 * p + l;
+      n = 0;
+      share = (packet_length[p] - l + 3) / 4;
+      script[g][n++] = {2'b11, SYNC_BYTE};
+      for (int i = 0; i < share; i++) begin
+        if (l == broken && i == share - back) begin
+          repeat (int'($ceil(real'(GAP) * CORE_PERIOD / lane_period[g])))
+            script[g][n++] = {2'b00, 8'h00};
+          script[g][n++] = {2'b11, SYNC_BYTE};
+        end
+        script[g][n++] = {2'b11, packet[p][4 * i + l]};
+      end
+      script_length[g] = n;
+      if (late < 0) begin
+        script_start[g] = next_edge(g, start);
+      end else if (l == reference) begin
+        script_start[g] = reference_edge;
+      end else begin
+        script_start[g] = reference_edge + (l == late ? skew : random_real(0.0, skew));
+        lane_target[g] = script_start[g];
+      end
+    end
+    for (int l = 0; l < 4; l++)
+      script_pending[4 * p + l] = 1;
+
+    do begin
+      @(posedge core_clk);
+      done = 1;
+      for (int l = 0; l < 4; l++)
+        done &= !script_pending[4 * p + l];
+    end while (!done);
+    port_fall[p] = 0.0;
+    first = lane_begin[4 * p];
+    last = lane_begin[4 * p];
+    for (int l = 0; l < 4; l++) begin
+      g = 4 * p + l;
+      if (lane_fall[g] > port_fall[p])
+        port_fall[p] = lane_fall[g];
+      if (lane_begin[g] < first)
+        first = lane_begin[g];
+      if (lane_begin[g] > last)
+        last = lane_begin[g];
+    end
+    if (late < 0 ? last - first > lane_period[4 * p] : last - first > 4.0 * lane_period[4 * p] || last - first < 3.9 * lane_period[4 * p])
+      fail($sformatf("bench: port %0d sync bytes %0.3f ns apart", p, last - first));
+  endtask
+
+  // ROUNDS
+  // A round resets the core, enables all four ports (channel 0 on VC 0, channel 1 on VC 1),
+  // runs one case on each port at once and reads every port's registers.
+  string case_name [4];
+  logic [31:0] expected [4][8];
+  localparam logic [11:0] CHECKED [8] = '{SLOT_STATUS, ERROR_FLAGS, FRAME_STATUS, HEADER_ERRORS,
+                                         CRC_ERRORS, DESKEW_ERRORS, OVERRUNS, CHIRPS};
+  int cases_run;
+  int cases_failed;
+
+  task automatic start_round();
+    #(DRIVE);
+    core_rst_n = 0;
+    core_wait(8);
+    #(DRIVE);
+    core_rst_n = 1;
+    core_wait(20);
+    for (int p = 0; p < 4; p++)
+      reg_write(port_base(p) + PORT_CTRL, 32'h0000_010F);
+    core_wait(60);
+    for (int g = 0; g < 16; g++)
+      if (lane_enable[g] !== 1'b1)
+        fail($sformatf("port %0d lane %0d not enabled", g / 4, g % 4));
+    for (int p = 0; p < 4; p++)
+      port_fall[p] = $realtime;
+  endtask
+
+  // The last results leave the FFT well within 3,000 core cycles of the last packet.
+  task automatic finish_round();
+    logic [31:0] value [8];
+    bit bad;
+    string line;
+    core_wait(3000);
+    for (int p = 0; p < 4; p++) begin
+      bad = 0;
+      for (int r = 0; r < 8; r++) begin
+        reg_read(port_base(p) + CHECKED[r], value[r]);
+        bad |= value[r] !== expected[p][r];
+      end
+      line = $sformatf("SLOT_STATUS %04h ERROR_FLAGS %03h FRAME_STATUS %08h HEADER_ERRORS %0d CRC_ERRORS %0d DESKEW_ERRORS %0d OVERRUNS %0d CHIRPS %0d",
+                       value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
+      cases_run++;
+      if (bad) begin
+        cases_failed++;
+        errors++;
+        $display("FAIL %s, port %0d: %s (expected SLOT_STATUS %04h ERROR_FLAGS %03h CRC_ERRORS %0d)", case_name[p], p, line,
+                 expected[p][0], expected[p][1], expected[p][4]);
+      end else begin
+        $display("pass %s, port %0d: %s", case_name[p], p, line);
+      end
+    end
+  endtask
+
+  // CASES
+  int case_broken [4];
+  int case_back   [4];
+
+  // Whether the lanes of a chirp end out of order when lane BROKEN stops BACK bytes short. Its
+  // first missing byte is in word MISSING. The others are in order only when no higher lane
+  // carries a byte in that word and no lane carries one in a later word, except that a lane that
+  // owes no byte in the last word may end one byte early. Lane 1 and lane 3 one byte short are
+  // such cases: the chirp then ends with a short word, a CRC error.
+  function automatic bit out_of_order(int broken, int back);
+    int missing;
+    bit owes_last;
+    bit order_broken;
+    missing = (CHIRP_BYTES - broken + 3) / 4 - back;
+    owes_last = (CHIRP_BYTES - broken + 3) / 4 == (CHIRP_BYTES + 3) / 4;
+    order_broken = 0;
+    for (int l = 0; l < 4; l++)
+      order_broken |= (l > broken && (CHIRP_BYTES - l + 3) / 4 > missing)
+                   || ((CHIRP_BYTES - l + 3) / 4 > missing + 1 && (owes_last || back != 1));
+    return order_broken;
+  endfunction
+
+  // A chirp on VC 0 with one lane broken near its end, then chirps on VC 1 and VC 0: position 0
+  // is lost in slot 0 and positions 1 and 2 are received in slots 0 and 1. The chirp is aborted
+  // with one deskew error, or else it is a CRC error and the rest of the broken lane burst is
+  // dropped with one deskew error.
+  task automatic break_case(int p);
+    expected[p] = '{32'h0000_0112, 32'h0000_0008, 32'd0, 32'd0, 32'd0, 32'd1, 32'd0, 32'd2};
+    if (!out_of_order(case_broken[p], case_back[p])) begin
+      expected[p][1] = 32'h0000_000C;
+      expected[p][4] = 32'd1;
+    end
+    build_chirp(p, 2'd0);
+    send_packet(p, -1, case_broken[p], case_back[p]);
+    build_chirp(p, 2'd1);
+    send_packet(p);
+    build_chirp(p, 2'd0);
+    send_packet(p);
+  endtask
+
+  // Four byte times of skew on a chirp, a frame start and a chirp, with lane P last: slot 0,
+  // then a frame at slot 2, and position 0 of that frame in slot 2.
+  task automatic skew_case(int p);
+    expected[p] = '{32'h0000_0005, 32'd0, 32'h0001_0002, 32'd0, 32'd0, 32'd0, 32'd0, 32'd2};
+    build_chirp(p, 2'd0);
+    send_packet(p, p);
+    build_short(p, make_header(2'd0, DT_FRAME_START, 16'd0));
+    send_packet(p, p);
+    build_chirp(p, 2'd0);
+    send_packet(p, p);
+  endtask
+
+  // Each round breaks one lane on all four ports, at four distances from its end.
+  task automatic break_sweep(real period, string rate);
+    int failed_before;
+    int run_before;
+    failed_before = cases_failed;
+    run_before = cases_run;
+    for (int set = 0; set < phase_sets; set++) begin
+      set_lanes(period);
+      for (int round = 0; round < 12; round++) begin
+        start_round();
+        for (int p = 0; p < 4; p++) begin
+          case_broken[p] = round / 3;
+          case_back[p] = 1 + 4 * (round % 3) + p;
+          case_name[p] = $sformatf("%s, phase set %0d, lane %0d broken %2d bytes before its end", rate, set,
+                                   case_broken[p], case_back[p]);
+        end
+        fork
+          break_case(0);
+          break_case(1);
+          break_case(2);
+          break_case(3);
+        join
+        finish_round();
+      end
+    end
+    $display("%s: %0d of %0d cases failed", rate, cases_failed - failed_before, cases_run - run_before);
+  endtask
+
+  task automatic skew_sweep(real period, string rate);
+    int failed_before;
+    int run_before;
+    failed_before = cases_failed;
+    run_before = cases_run;
+    for (int set = 0; set < phase_sets; set++) begin
+      set_lanes(period);
+      start_round();
+      for (int p = 0; p < 4; p++)
+        case_name[p] = $sformatf("%s, phase set %0d, four byte times of skew, lane %0d last", rate, set, p);
+      fork
+        skew_case(0);
+        skew_case(1);
+        skew_case(2);
+        skew_case(3);
+      join
+      finish_round();
+    end
+    $display("%s with skew: %0d of %0d cases failed", rate, cases_failed - failed_before, cases_run - run_before);
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "all";
+    if (!$value$plusargs("phase_sets=%d", phase_sets))
+      phase_sets = 3;
+    if ($value$plusargs("seed=%d", seed))
+      random_seed(seed);
+    cases_run = 0;
+    cases_failed = 0;
+    #1.0;
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    core_wait(8);
+    #(DRIVE);
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    core_wait(20);
+
+    if (test == "all" || test == "break900")
+      break_sweep(8.888, "900 Mb/s");
+    if (test == "all" || test == "break450")
+      break_sweep(17.776, "450 Mb/s");
+    if (test == "all" || test == "skew80")
+      skew_sweep(100.0, "80 Mb/s");
+    if (cases_run == 0)
+      fail($sformatf("no case for +test=%s", test));
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #5000000.0;
+    $error("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
