@@ -307,6 +307,25 @@ stopped in mid-packet the fullest buffer of the others reached 11 of its 16
 entries on the write side (14 with the earlier mark of 10), and no byte was
 dropped.
 
+Outside a packet a start mark that waits alone is timed in its own lane's
+byte times. Each elastic buffer pulses ``read_arrival`` when its synchronized
+write pointer steps, and the merge takes the spacing ``S`` of two arrivals on
+that lane, counted from the start mark's own arrival when it entered an empty
+buffer, else from the first arrival behind it, so that entries queued behind
+the start cannot shorten it. The window then ends after ``4S + 8`` cycles, at
+most 64:
+
+- One spacing reads at most one cycle short of a byte time ``B``, so
+  ``B <= S + 1``. Four byte times and the 3 cycles of synchronizer spread
+  that the full window leaves at 80 Mb/s need ``4(S + 1) + 3`` cycles before
+  the last start mark is loaded, which is ``4S + 8`` with the load.
+- At 80 Mb/s ``S`` is at least 14 and the window stays at 64 cycles. At
+  450 Mb/s it is at most 20 cycles and at 900 Mb/s at most 16.
+- The rest of a lane burst that broke near the end of a packet is therefore
+  dropped within 20 cycles of its start mark, before the next packet's start
+  marks arrive after the LP gap of at least 50 cycles. With the full window
+  they would join it, and the next packet would be lost as well.
+
 Chirp buffer schedule
 ---------------------
 

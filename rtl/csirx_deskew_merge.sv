@@ -6,6 +6,7 @@ module csirx_deskew_merge (
   input  logic [3:0]      lane_empty,
   input  logic [3:0][9:0] lane_entry,  // {start, end, data}
   input  logic [3:0]      lane_high,   // elastic buffer close to full
+  input  logic [3:0]      lane_arrival, // entry written, seen from the core
   output logic [3:0]      lane_pop,
   output logic            out_valid,
   input  logic            out_ready,
@@ -26,6 +27,14 @@ module csirx_deskew_merge (
   // window early, so that a stopped lane does not also overflow the others.
   localparam int SKEW_WINDOW = 64;
 
+  // Outside a packet a lone start's window is four spacings of its lane's
+  // entries plus this margin, so that the rest of a broken burst is dropped
+  // within the LP gap before the next packet. A spacing can read up to a cycle
+  // short of a byte time, which costs 4 cycles, and the full window's 3 cycles
+  // of synchronizer spread at 80 Mb/s and its cycle of head load are kept.
+  localparam int SKEW_MARGIN = 8;
+  localparam int SPACING_MAX = (SKEW_WINDOW - SKEW_MARGIN) / 4;
+
   // An unreadable burst of at least this many words is taken for a chirp
   // (194 words) and loses a position. A short packet is one word.
   localparam int CHIRP_WORDS = 128;
@@ -33,12 +42,22 @@ module csirx_deskew_merge (
   logic [3:0]      head_valid_q;
   logic [3:0][9:0] head_entry_q;
   logic [3:0]      head_start;
+  logic [3:0]      entry_start;
   logic [3:0]      head_end;
   logic [3:0]      head_load;
   logic            running_q;
   logic [3:0]      member_q;
   logic            recovery_q;       // aborted or disabled, no burst received since
   logic [5:0]      wait_count_q;
+  logic [5:0]      window_last_q;    // wait count at which the window ends
+  logic [5:0]      wait_count_next;
+  logic [5:0]      window_last_next;
+  logic            window_reset;
+  logic            window_hit_q;     // wait count at or past window_last_q
+  logic [3:0]      spacing_q;        // core cycles since the last arrival, saturating
+  logic            spacing_armed_q;
+  logic            start_arrival;
+  logic            lone_arrival;
   logic            window_over;
   logic            all_enabled;
   logic            out_free;
@@ -92,14 +111,15 @@ module csirx_deskew_merge (
   // HEAD FLAGS
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      head_start[l] = head_valid_q[l] && head_entry_q[l][9];
-      head_end[l]   = head_valid_q[l] && head_entry_q[l][8];
+      head_start[l]  = head_valid_q[l] && head_entry_q[l][9];
+      head_end[l]    = head_valid_q[l] && head_entry_q[l][8];
+      entry_start[l] = lane_entry[l][9];
     end
   end
 
   assign all_enabled  = &lane_enable;
   assign out_free     = !out_valid_q || out_ready;
-  assign window_over  = wait_count_q == 6'(SKEW_WINDOW - 1) || |(lane_high & lane_enable);
+  assign window_over  = window_hit_q || |(lane_high & lane_enable);
   assign member_ready = &(head_valid_q | ~member_q);
   assign member_start = |(head_start & member_q);
   assign member_holds = |(head_valid_q & member_q);
@@ -152,6 +172,13 @@ module csirx_deskew_merge (
       end
     end
   end
+
+  // LONE START WINDOW
+  // The spacing counts from the lone start's own arrival when it entered an
+  // empty lane, else from the first arrival behind it. Timing the start from
+  // its head load would read short when entries were queued ahead of it.
+  assign start_arrival = |(lane_enable & ~lane_empty & ~head_valid_q & lane_arrival & entry_start);
+  assign lone_arrival  = !running_q && !measuring_q && all_enabled && lone_start && |(lane_arrival & head_start);
 
   // ABORT BEFORE THE HEADER
   // The abort beat waits until the lowest lane that had started reaches its
@@ -227,12 +254,24 @@ module csirx_deskew_merge (
 
   assign abort_word = (abort_burst && running_q) || measure_report;
 
+  // SKEW WINDOW
+  // The comparison with the window's end is registered, one cycle ahead on the next values, so
+  // that the merge decision starts from a register. The spacing counts on while no measurement
+  // is armed, since only an armed spacing is read.
+  assign window_reset     = abort_burst || drop_start || !waiting;
+  assign wait_count_next  = wait_count_q == 6'(SKEW_WINDOW - 1) ? wait_count_q : wait_count_q + 1'b1;
+  assign window_last_next = lone_arrival && spacing_armed_q ? 6'({spacing_q, 2'b00} + SKEW_MARGIN - 1) : window_last_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running_q    <= 1'b0;
-      member_q     <= 4'b0000;
-      recovery_q   <= 1'b0;
-      wait_count_q <= '0;
+      running_q       <= 1'b0;
+      member_q        <= 4'b0000;
+      recovery_q      <= 1'b0;
+      wait_count_q    <= '0;
+      window_last_q   <= 6'(SKEW_WINDOW - 1);
+      window_hit_q    <= 1'b0;
+      spacing_q       <= '0;
+      spacing_armed_q <= 1'b0;
     end else begin
       running_q <= running_next;
       member_q  <= member_next;
@@ -241,10 +280,26 @@ module csirx_deskew_merge (
       end else if (emit && !running_q) begin
         recovery_q <= 1'b0;
       end
-      if (abort_burst || drop_start || !waiting) begin
-        wait_count_q <= '0;
-      end else if (wait_count_q != 6'(SKEW_WINDOW - 1)) begin
-        wait_count_q <= wait_count_q + 1'b1;
+      if (window_reset) begin
+        wait_count_q  <= '0;
+        window_last_q <= 6'(SKEW_WINDOW - 1);
+        window_hit_q  <= 1'b0;
+      end else begin
+        wait_count_q  <= wait_count_next;
+        window_last_q <= window_last_next;
+        window_hit_q  <= wait_count_next >= window_last_next;
+      end
+      if (start_arrival || lone_arrival) begin
+        spacing_q <= 4'd1;
+      end else if (spacing_q != 4'(SPACING_MAX)) begin
+        spacing_q <= spacing_q + 1'b1;
+      end
+      if (start_arrival) begin
+        spacing_armed_q <= 1'b1;
+      end else if (window_reset) begin
+        spacing_armed_q <= 1'b0;
+      end else if (lone_arrival) begin
+        spacing_armed_q <= 1'b1;
       end
     end
   end

@@ -10,6 +10,7 @@ module csirx_elastic_buffer (
   output logic       read_empty,
   output logic [9:0] read_entry,
   output logic       read_high,      // seven or more entries seen from the core side
+  output logic       read_arrival,   // one entry more seen from the core side
   output logic       overflow
 );
 
@@ -35,6 +36,7 @@ module csirx_elastic_buffer (
   logic [ADDRESS_BITS:0] write_pointer_sync;
   logic [ADDRESS_BITS:0] level;
   logic                  read_high_q;
+  logic                  write_parity_q;
 
   // WRITE SIDE
   assign full               = write_gray_q == {~read_gray_sync[ADDRESS_BITS:ADDRESS_BITS-1],
@@ -122,6 +124,19 @@ module csirx_elastic_buffer (
   end
 
   assign read_high = read_high_q;
+
+  // ARRIVALS
+  // Each step of a Gray count flips one bit, so a change of parity is one new
+  // entry. Byte clocks are slower than the core clock, so steps never merge.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_parity_q <= 1'b0;
+    end else begin
+      write_parity_q <= ^write_gray_sync;
+    end
+  end
+
+  assign read_arrival = ^write_gray_sync ^ write_parity_q;
 
   // DROP REPORT
   csirx_sync_cell u_drop_sync (

@@ -13,6 +13,7 @@ module csirx_lane_rx
   output logic       read_empty,
   output logic [9:0] read_entry,       // {start, end, data}
   output logic       read_high,
+  output logic       read_arrival,
   output logic       overflow
 );
 
@@ -103,6 +104,7 @@ module csirx_lane_rx
     .read_empty  (read_empty),
     .read_entry  (read_entry),
     .read_high   (read_high),
+    .read_arrival(read_arrival),
     .overflow    (overflow)
   );
 

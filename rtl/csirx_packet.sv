@@ -101,12 +101,13 @@ module csirx_packet
   logic [15:0] s1_count;
   logic        s1_match0;
   logic        s1_match1;
+  logic        s1_readable;
   logic        s2_valid_q;
   beat_t       s2_q;
   logic        s2_corrected_q;
   logic        s2_error_q;
   logic        s2_short_q;
-  logic        s2_raw12_q;                 // RAW12 on the VC of a channel
+  logic        s2_raw12_q;                 // readable RAW12 on the VC of a channel
   logic        s2_channel_q;               // channel 1 VC, else channel 0
   logic        s2_length_ok_q;
   logic        s2_frame_start_q;
@@ -118,6 +119,10 @@ module csirx_packet
   assign s1_count  = s1_q.data[23:8];
   assign s1_match0 = s1_vc == vc0_id;
   assign s1_match1 = s1_vc == vc1_id && !s1_match0;
+
+  // The class decodes take the readable term, because an uncorrectable header
+  // still shows a DT and a VC.
+  assign s1_readable = !s1_error_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,11 +143,11 @@ module csirx_packet
       s2_corrected_q   <= s1_corrected_q;
       s2_error_q       <= s1_error_q;
       s2_short_q       <= s1_type[5:4] == 2'b00;
-      s2_raw12_q       <= s1_type == DT_RAW12 && (s1_match0 || s1_match1);
+      s2_raw12_q       <= s1_readable && s1_type == DT_RAW12 && (s1_match0 || s1_match1);
       s2_channel_q     <= s1_match1;
       s2_length_ok_q   <= s1_count == CHIRP_WORD_COUNT;
-      s2_frame_start_q <= s1_type == DT_FRAME_START && s1_match0;
-      s2_frame_end_q   <= s1_type == DT_FRAME_END && s1_match0;
+      s2_frame_start_q <= s1_readable && s1_type == DT_FRAME_START && s1_match0;
+      s2_frame_end_q   <= s1_readable && s1_type == DT_FRAME_END && s1_match0;
       s2_words_zero_q  <= s1_count[15:2] == 14'd0;
     end
   end
@@ -205,7 +210,7 @@ module csirx_packet
 
   // Header decision
   assign readable        = !s2_error_q;
-  assign is_chirp        = readable && s2_raw12_q;
+  assign is_chirp        = s2_raw12_q;
   assign is_long         = readable && !s2_short_q;
   assign skip            = is_chirp && s2_channel_q != position_q[0];
   assign chirp_position  = position_q + {2'b00, skip};
@@ -468,8 +473,8 @@ module csirx_packet
       header_error   <= decide && !readable;
       sequence_error <= decide && skip;
       length_error   <= decide && is_chirp && !s2_length_ok_q;
-      frame_start    <= decide && readable && s2_frame_start_q;
-      frame_end      <= decide && readable && s2_frame_end_q;
+      frame_start    <= decide && s2_frame_start_q;
+      frame_end      <= decide && s2_frame_end_q;
       chirp_lost     <= lost_now;
       for (int c = 0; c < 2; c++) begin
         crc_error[c]     <= packet_channel_q == 1'(c)
@@ -483,7 +488,7 @@ module csirx_packet
       if (lost_now[1]) begin
         lost_slot1 <= lost_slot_now[1];
       end
-      if (decide && readable && s2_frame_start_q) begin
+      if (decide && s2_frame_start_q) begin
         frame_slot <= next_frame_base;
       end
     end

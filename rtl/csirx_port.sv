@@ -154,66 +154,71 @@ module csirx_port
   logic [3:0]      lane_empty;
   logic [3:0][9:0] lane_entry;
   logic [3:0]      lane_high;
+  logic [3:0]      lane_arrival;
   logic [3:0]      lane_overflow;
 
   csirx_lane_rx u_lane_rx0 (
-    .byte_clk  (byte_clk[0]),
-    .core_clk  (clk),
-    .lane_rst_n(lane_rst_n[0]),
-    .scan_mode (scan_mode),
-    .rx_data   (lane0_rx_data),
-    .rx_valid  (lane0_rx_valid),
-    .rx_active (lane0_rx_active),
-    .read_pop  (lane_pop[0]),
-    .read_empty(lane_empty[0]),
-    .read_entry(lane_entry[0]),
-    .read_high (lane_high[0]),
-    .overflow  (lane_overflow[0])
+    .byte_clk    (byte_clk[0]),
+    .core_clk    (clk),
+    .lane_rst_n  (lane_rst_n[0]),
+    .scan_mode   (scan_mode),
+    .rx_data     (lane0_rx_data),
+    .rx_valid    (lane0_rx_valid),
+    .rx_active   (lane0_rx_active),
+    .read_pop    (lane_pop[0]),
+    .read_empty  (lane_empty[0]),
+    .read_entry  (lane_entry[0]),
+    .read_high   (lane_high[0]),
+    .read_arrival(lane_arrival[0]),
+    .overflow    (lane_overflow[0])
   );
 
   csirx_lane_rx u_lane_rx1 (
-    .byte_clk  (byte_clk[1]),
-    .core_clk  (clk),
-    .lane_rst_n(lane_rst_n[1]),
-    .scan_mode (scan_mode),
-    .rx_data   (lane1_rx_data),
-    .rx_valid  (lane1_rx_valid),
-    .rx_active (lane1_rx_active),
-    .read_pop  (lane_pop[1]),
-    .read_empty(lane_empty[1]),
-    .read_entry(lane_entry[1]),
-    .read_high (lane_high[1]),
-    .overflow  (lane_overflow[1])
+    .byte_clk    (byte_clk[1]),
+    .core_clk    (clk),
+    .lane_rst_n  (lane_rst_n[1]),
+    .scan_mode   (scan_mode),
+    .rx_data     (lane1_rx_data),
+    .rx_valid    (lane1_rx_valid),
+    .rx_active   (lane1_rx_active),
+    .read_pop    (lane_pop[1]),
+    .read_empty  (lane_empty[1]),
+    .read_entry  (lane_entry[1]),
+    .read_high   (lane_high[1]),
+    .read_arrival(lane_arrival[1]),
+    .overflow    (lane_overflow[1])
   );
 
   csirx_lane_rx u_lane_rx2 (
-    .byte_clk  (byte_clk[2]),
-    .core_clk  (clk),
-    .lane_rst_n(lane_rst_n[2]),
-    .scan_mode (scan_mode),
-    .rx_data   (lane2_rx_data),
-    .rx_valid  (lane2_rx_valid),
-    .rx_active (lane2_rx_active),
-    .read_pop  (lane_pop[2]),
-    .read_empty(lane_empty[2]),
-    .read_entry(lane_entry[2]),
-    .read_high (lane_high[2]),
-    .overflow  (lane_overflow[2])
+    .byte_clk    (byte_clk[2]),
+    .core_clk    (clk),
+    .lane_rst_n  (lane_rst_n[2]),
+    .scan_mode   (scan_mode),
+    .rx_data     (lane2_rx_data),
+    .rx_valid    (lane2_rx_valid),
+    .rx_active   (lane2_rx_active),
+    .read_pop    (lane_pop[2]),
+    .read_empty  (lane_empty[2]),
+    .read_entry  (lane_entry[2]),
+    .read_high   (lane_high[2]),
+    .read_arrival(lane_arrival[2]),
+    .overflow    (lane_overflow[2])
   );
 
   csirx_lane_rx u_lane_rx3 (
-    .byte_clk  (byte_clk[3]),
-    .core_clk  (clk),
-    .lane_rst_n(lane_rst_n[3]),
-    .scan_mode (scan_mode),
-    .rx_data   (lane3_rx_data),
-    .rx_valid  (lane3_rx_valid),
-    .rx_active (lane3_rx_active),
-    .read_pop  (lane_pop[3]),
-    .read_empty(lane_empty[3]),
-    .read_entry(lane_entry[3]),
-    .read_high (lane_high[3]),
-    .overflow  (lane_overflow[3])
+    .byte_clk    (byte_clk[3]),
+    .core_clk    (clk),
+    .lane_rst_n  (lane_rst_n[3]),
+    .scan_mode   (scan_mode),
+    .rx_data     (lane3_rx_data),
+    .rx_valid    (lane3_rx_valid),
+    .rx_active   (lane3_rx_active),
+    .read_pop    (lane_pop[3]),
+    .read_empty  (lane_empty[3]),
+    .read_entry  (lane_entry[3]),
+    .read_high   (lane_high[3]),
+    .read_arrival(lane_arrival[3]),
+    .overflow    (lane_overflow[3])
   );
 
   // DESKEW AND MERGE
@@ -236,6 +241,7 @@ module csirx_port
     .lane_empty      (lane_empty),
     .lane_entry      (lane_entry),
     .lane_high       (lane_high),
+    .lane_arrival    (lane_arrival),
     .lane_pop        (lane_pop),
     .out_valid       (merge_valid),
     .out_ready       (merge_ready),
