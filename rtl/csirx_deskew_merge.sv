@@ -42,7 +42,6 @@ module csirx_deskew_merge (
   logic [3:0]      head_valid_q;
   logic [3:0][9:0] head_entry_q;
   logic [3:0]      head_start;
-  logic [3:0]      entry_start;
   logic [3:0]      head_end;
   logic [3:0]      head_load;
   logic            running_q;
@@ -55,7 +54,9 @@ module csirx_deskew_merge (
   logic            window_reset;
   logic            window_hit_q;     // wait count at or past window_last_q
   logic [3:0]      spacing_q;        // core cycles since the last arrival, saturating
+  logic [3:0]      spacing;
   logic            spacing_armed_q;
+  logic [3:0]      fresh_load_q;     // head loaded with the entry that arrived in that cycle
   logic            start_arrival;
   logic            lone_arrival;
   logic            window_over;
@@ -113,7 +114,6 @@ module csirx_deskew_merge (
     for (int l = 0; l < 4; l++) begin
       head_start[l]  = head_valid_q[l] && head_entry_q[l][9];
       head_end[l]    = head_valid_q[l] && head_entry_q[l][8];
-      entry_start[l] = lane_entry[l][9];
     end
   end
 
@@ -176,8 +176,11 @@ module csirx_deskew_merge (
   // LONE START WINDOW
   // The spacing counts from the lone start's own arrival when it entered an
   // empty lane, else from the first arrival behind it. Timing the start from
-  // its head load would read short when entries were queued ahead of it.
-  assign start_arrival = |(lane_enable & ~lane_empty & ~head_valid_q & lane_arrival & entry_start);
+  // its head load would read short when entries were queued ahead of it. A
+  // fresh load is judged a cycle later at the head, so that the buffer
+  // storage, which the byte clock writes, feeds only the head register. An
+  // arrival in that cycle is then one cycle behind the start.
+  assign start_arrival = |(fresh_load_q & head_start);
   assign lone_arrival  = !running_q && !measuring_q && all_enabled && lone_start && |(lane_arrival & head_start);
 
   // ABORT BEFORE THE HEADER
@@ -260,7 +263,9 @@ module csirx_deskew_merge (
   // is armed, since only an armed spacing is read.
   assign window_reset     = abort_burst || drop_start || !waiting;
   assign wait_count_next  = wait_count_q == 6'(SKEW_WINDOW - 1) ? wait_count_q : wait_count_q + 1'b1;
-  assign window_last_next = lone_arrival && spacing_armed_q ? 6'({spacing_q, 2'b00} + SKEW_MARGIN - 1) : window_last_q;
+  assign spacing          = start_arrival ? 4'd1 : spacing_q;
+  assign window_last_next = lone_arrival && (spacing_armed_q || start_arrival) ? 6'({spacing, 2'b00} + SKEW_MARGIN - 1)
+                                                                               : window_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,6 +277,7 @@ module csirx_deskew_merge (
       window_hit_q    <= 1'b0;
       spacing_q       <= '0;
       spacing_armed_q <= 1'b0;
+      fresh_load_q    <= 4'b0000;
     end else begin
       running_q <= running_next;
       member_q  <= member_next;
@@ -289,8 +295,11 @@ module csirx_deskew_merge (
         window_last_q <= window_last_next;
         window_hit_q  <= wait_count_next >= window_last_next;
       end
-      if (start_arrival || lone_arrival) begin
+      fresh_load_q <= lane_enable & ~lane_empty & ~head_valid_q & lane_arrival;
+      if (lone_arrival) begin
         spacing_q <= 4'd1;
+      end else if (start_arrival) begin
+        spacing_q <= 4'd2;
       end else if (spacing_q != 4'(SPACING_MAX)) begin
         spacing_q <= spacing_q + 1'b1;
       end
