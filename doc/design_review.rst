@@ -893,3 +893,59 @@ and not the flags; the resets and the reset-open register, which the ECO does
 not touch; the tie nets, whose SRAM BIST inputs are ignored while
 ``A_BIST_EN`` is tied low; and the requirements' clock, Gray-bus, IR and
 TopMetal2 targets, which no changed wire reaches.
+
+Review of the release 1.5 repairs
+---------------------------------
+
+The three repairs of release 1.5 (the AXI slave's readies and write command
+across each reset alone, the lone start's skew window in the deskew merge,
+and the readable term of the packet layer's class decodes) were read against
+the requirements, the plan and the interface specification, worked cycle by
+cycle, and run in simulations of their own, after the RTL was written and
+before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - H1. The plan derives the AXI reset's minimum length from four stages
+       (two synchronizer stages and two of the core reset's view), while the
+       ready outputs also wait for the slave's sampling register, which
+       releases them at the 5th edge.
+     - low
+     - The plan names the sampling register. The AXI reset clears it at
+       once, so it adds a release edge but needs no longer pulse.
+     - The bench's resets and reset_sweep runs at the minimum lengths;
+       ``tests/axi_reset_race.sh``.
+
+The review found the rest to hold. For the AXI slave: a write takes effect
+at the edge at which ``s_axi_bvalid`` rises and its clears last one core
+cycle, although address and data follow the bus again after the accepting
+edge, because every core read of them falls before the next ``axi_clk``
+edge; a core reset that falls before, at or after the accepting edge, or
+between the address and the data, is answered SLVERR with every register at
+its reset value; a read taken at the first edge of a core reset returns the
+reset values, OKAY; an AXI reset can only flip the toggle with address and
+data already consistent; the release times are unchanged. A simulation with a
+master that changes the payload 0.01 ns after each handshake passed. For the
+deskew merge: the window ends at ``4S + 8`` cycles from the start's arrival,
+the spacing reads at least the byte time less one cycle and Gray-bit skew,
+the arrival spread of about 1.45 cycles leaves 2.7 to 7 cycles of margin at
+every rate from 80 to 900 Mb/s with ppm offsets, pointer steps cannot merge,
+lane resets and enables give no spurious arrival, a second start ends the
+lone state, and queued entries, trail bytes, a stopped byte clock, the
+7-entry mark and a port enabled in mid-traffic behave as specified;
+simulations with four byte times of skew at byte clocks of 13.465, 20.13 and
+93.46 ns (60 of 60) and the broken-burst sweep at 13.33, 40 and 100 ns (144 of
+144 each) passed. For the packet layer: the chirp, frame start and frame end
+decodes are equal to before, and only the frame-start branch of stage 3
+changes, which an uncorrectable header no longer takes.
+
+The review read the deskew merge before its start arrival moved to the head
+register (the storage-to-spacing path of the placement), which keeps the
+same spacing by one cycle's shift and was run again in the directed runs and
+``tests/lane_break.sh``, not by the review.

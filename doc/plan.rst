@@ -1279,7 +1279,9 @@ longest release chain in its own clock:
   follow from the lane reset registers and add no core edge to it.
 - AXI reset, 4 ``axi_clk`` edges: the two synchronizer stages and the two
   stages of the core reset's view on ``axi_clk``, which the AXI reset also
-  clears.
+  clears. The slave's register that samples that view releases the readies
+  one edge later (the 5th), but the AXI reset clears it at once, so it needs
+  no longer pulse.
 
 A pulse of that length holds every stage of the chain in reset for at least
 as long as the chain is deep, and a core reset of 4 cycles spans two
@@ -1335,7 +1337,11 @@ Floorplan
   (``make floorplan-check``, ``runs/port_floorplan_1_2.rst``).
 - Timing-driven placement keeps FFT 0's later stages south of the stack.
   Without it the placer drew stages 7 and 8 into the channel towards the
-  result registers.
+  result registers. It did so once more with the netlist of release 1.5
+  (channel 0.927, global routing failed with 789 nets across it), so soft
+  blockages now hold the channel and the north rows to the density that
+  global placement aims at, the netlist's own density plus
+  ``PLACE_DENSITY_LB_ADDON``.
 - The SRAMs obstruct Metal1 to Metal4 over their whole area, so every signal
   that passes the stack uses the two side gaps of about 35 um each, which are
   left free of rows. The ``res0_*`` pins sit on the east half of the north
@@ -1676,6 +1682,11 @@ is checked at the slow and fast corners.
   partition an SRAM gets a buffer in front of its clock pins only where it
   leads the registers' median by over 0.25 ns on the placement's wires,
   since the stack's routed clock nets come out later than that estimate.
+  An SRAM that leads the median by less than 0.05 ns there takes its clock
+  from its leaf buffer's input, one level up, because its read path needs
+  the lead: release 1.4's SRAMs led by 0.02 to 0.11 ns and its partition
+  kept 0.42 ns of setup, while a release 1.5 netlist whose stage-2 RAM came
+  0.02 ns after the median kept 0.11 ns on that RAM's read path.
 - The lag buffers in front of each partition's ``core_clk`` pin bring the
   middle of its inner tree to 0.2 ns ahead of the mean of the top's
   registers on the placement's wires, because routing moved the partitions

@@ -187,6 +187,36 @@ report_worst_slack -min
 # 0.063 ns ahead here, was 0.13 ns behind once routed with a buffer, and 0.119 ns ahead, 0.19 ns
 # behind its read registers, which its read path then lacked. The BIST clocks are tied off and
 # stay so.
+# An SRAM's read path needs its clock ahead of the read registers. Release 1.4's routed
+# partition, whose SRAMs led the median by 0.02 to 0.11 ns here, kept 0.42 ns of setup, and a
+# netlist of release 1.5 whose stage-2 RAM came 0.02 ns after it kept 0.11 ns on that RAM's read
+# path once routed. An SRAM that leads the median by less than 0.05 ns therefore takes its clock
+# from the input net of its leaf buffer, one level up the tree, about 0.15 ns earlier. Its input
+# paths had about 5 ns to spare.
+proc lift_sram_clock {inst clock_pins lead} {
+  set net [[$inst findITerm [lindex [split [lindex $clock_pins 0] /] end]] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    puts [format "cts_repair: %s clocked %.3f ns after the registers' median, from no leaf buffer, kept" [$inst getName] [expr {-$lead}]]
+    return
+  }
+  set upper [[$driver findITerm A] getNet]
+  foreach pin $clock_pins {
+    set iterm [$inst findITerm [lindex [split $pin /] end]]
+    $iterm disconnect
+    $iterm connect $upper
+  }
+  puts [format "cts_repair: %s clocked %.3f ns after the registers' median, moved from %s to %s" \
+    [$inst getName] [expr {-$lead}] [$net getName] [$upper getName]]
+  incr ::sram_lifts
+}
+set ::sram_lifts 0
+
 set register_arrivals {}
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
   if {![get_property [get_cells -of_objects $pin] is_clock_gate] && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
@@ -210,6 +240,10 @@ foreach inst [$block getInsts] {
     }
   }
   set lead [expr {$median - $arrival}]
+  if {$lead < 0.05} {
+    lift_sram_clock $inst $clock_pins $lead
+    continue
+  }
   if {$lead <= 0.25} {
     puts [format "cts_repair: %s clocked %.3f ns after the registers' median, no buffer" [$inst getName] [expr {-$lead}]]
     continue
@@ -222,6 +256,8 @@ foreach inst [$block getInsts] {
 }
 if {$lags > 0} {
   detailed_placement
+}
+if {$lags > 0 || $::sram_lifts > 0} {
   estimate_parasitics -placement
 }
 

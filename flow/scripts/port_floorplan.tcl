@@ -173,6 +173,28 @@ if {$previous_top + $above > $core_y1} {
 # the stack, and they are left to the wires.
 cut_rows_at $block $keep_outs 10.0
 
+# CHANNEL AND NORTH DENSITY
+# FFT 0 runs south of the stack, and only its stage 2 and chirp buffer 1 work in the channel. The
+# channel and the north rows were sized by those parts' register areas, so they are held to the
+# density that global placement aims at everywhere, the netlist's own density and
+# PLACE_DENSITY_LB_ADDON. Without that bound, timing-driven placement drew FFT 0's stage 8
+# through the channel towards the result registers in one netlist of release 1.5: the channel
+# reached 0.927 and global routing failed with 789 nets across it. Soft blockages that take the
+# rest of each area's room bound global placement only, so repair buffers can still stand there.
+if {$delay1 eq ""} {
+  set target_density [expr {[gpl::get_global_placement_uniform_density -pad_left 0 -pad_right 0] +
+    $::env(PLACE_DENSITY_LB_ADDON)}]
+  set channel_y0 [[$delay0 getBBox] yMax]
+  set channel_y1 [[$chirp1 getBBox] yMin]
+  set north_y0 [[$chirp1 getBBox] yMax]
+  foreach {y0 y1} [list $channel_y0 $channel_y1 $north_y0 [ord::microns_to_dbu $core_y1]] {
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $core_x0] $y0 [ord::microns_to_dbu $core_x1] $y1]
+    $blockage setSoft
+    $blockage setMaxDensity [expr {100.0 * $target_density}]
+  }
+  puts [format "port_floorplan: channel and north rows held to a density of %.3f" $target_density]
+}
+
 # PINS
 # South pins run in PHY lane order, lane 0 westmost, each lane centred in its quarter of the
 # edge above its receiver. North pins put scan inputs and the core registers' ports to the west,

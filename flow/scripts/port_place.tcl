@@ -1,3 +1,12 @@
+# DENSITY BOUNDS
+# The floorplan's soft blockages over the channel and the north rows bound global placement only.
+# They go now, since a DEF cannot hold a blockage that is both soft and partial.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 source [file join [file dirname [info script]] macro_registers.tcl]
 
 # PARTITION RESET
