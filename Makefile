@@ -119,8 +119,9 @@ route-top: place-top
 # release 1.4 rule is a patch in eco/, applied here to a copy of tb/, and each level's sign-off
 # reads a design JSON that takes the patched file from the copy. Sign-off takes at most 12 bench
 # runs, which the design JSON has, so the patch's own checks (+error_irq) follow the registers run.
+# A second patch adds lane bursts that break three bytes before their end to the errors run.
 BENCH := build/bench_sources
-TB_PATCH := eco/tb.patch
+TB_PATCHES := eco/tb.patch tests/bench/late_resync.patch
 PATCHED_BENCH_RUN := +test=registers
 PATCHED_BENCH_ARGUMENTS := +error_irq
 BENCH_DESIGN = $(BENCH)/$(1).json
@@ -128,7 +129,7 @@ BENCH_DESIGN = $(BENCH)/$(1).json
 # The copies are written once for each content of their sources, so that steps that read them
 # side by side never see them half written.
 BENCH_SOURCES_STAMP := $(BENCH)/sources.$(call content_hash,Makefile designs/$(PORT).json designs/$(TOP).json \
-	$(wildcard tb/*.sv) $(TB_PATCH) flow/scripts/eco_design.py)
+	$(wildcard tb/*.sv) $(TB_PATCHES) flow/scripts/eco_design.py)
 
 .PHONY: bench-sources
 bench-sources: $(BENCH_SOURCES_STAMP)
@@ -137,9 +138,11 @@ $(BENCH_SOURCES_STAMP):
 	rm -rf $(BENCH)
 	mkdir -p $(BENCH)
 	cp -r tb $(BENCH)/
-	patch -d $(BENCH) -p1 --no-backup-if-mismatch --forward < $(TB_PATCH)
+	for patch in $(TB_PATCHES); do \
+		patch -d $(BENCH) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
 	for design in $(PORT) $(TOP); do \
-		python3 flow/scripts/eco_design.py designs/$$design.json $(BENCH) $(TB_PATCH) \
+		python3 flow/scripts/eco_design.py designs/$$design.json $(BENCH) $(TB_PATCHES) \
 			--extend "$(PATCHED_BENCH_RUN)" "$(PATCHED_BENCH_ARGUMENTS)" > $(BENCH)/$$design.json || exit 1; \
 	done
 	touch $@
