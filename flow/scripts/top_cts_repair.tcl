@@ -180,12 +180,26 @@ foreach entry $::top_sram_clocks {
       if {[top_channel [lindex [$candidate getLocation] 1] $sram_tops] != $pin_channel} {
         continue
       }
+      # The copy is one more load of the candidate's input net, which the fanout limit of 8
+      # binds too: two copies on one net of seven leaves gave a fanout of 9.
+      set parent_loads 0
+      foreach parent_iterm [[[$candidate findITerm A] getNet] getITerms] {
+        if {[$parent_iterm isInputSignal]} {
+          incr parent_loads
+        }
+      }
+      if {$parent_loads >= 8} {
+        continue
+      }
       lassign [$candidate getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$near eq "" || $distance < $near_distance} {
         set near $candidate
         set near_distance $distance
       }
+    }
+    if {$near eq ""} {
+      error "top_cts_repair: no leaf driver in the channel that $name's clock pin faces with room on its input net"
     }
     set leaf_name [regsub -all {[./]} $name _]_clock_leaf
     set copy [odb::dbInst_create $block [$near getMaster] $leaf_name]
