@@ -29,10 +29,7 @@ set_load 0.020 [all_outputs]
 # arrival over the top's own registers, against which the top is signed off. In a flat session
 # the partitions' registers are in the design too, and they take scan_clk at their own pins and
 # come on average 0.6 ns later at the slow corner (runs shift_mode), so the reference is then the
-# top's register nearest that mean at every corner. Once the tree stands the layout flow takes the
-# same register: with the plain mean it repaired the AXI inputs' shift hold against a reference
-# 0.092 ns later at the fast corner than the one sign-off reads (s_axi_wdata to write_data_q,
-# +0.073 ns in the flow and -0.020 ns at sign-off).
+# top's register nearest that mean at every corner.
 proc top_register_reference {clock} {
     # The arrivals are read with the tree propagated, as the sign-off helper reads them once told
     # that the tree stands. On ideal clocks every register had the same arrival, and the first one
@@ -82,7 +79,7 @@ proc top_register_reference {clock} {
 }
 
 set flat [expr {[lsearch [lmap cell [get_cells u_port*] {get_property $cell is_hierarchical}] 1] >= 0}]
-if {$flat || ([info exists ::clock_tree_built] && $::clock_tree_built)} {
+if {$flat} {
     set scan_outside [top_register_reference scan_clk]
 } else {
     set scan_outside [at_mean_arrival scan_clk]

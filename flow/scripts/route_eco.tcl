@@ -30,6 +30,13 @@ if {$shift_mode} {
     proc repair_timing_helper {args} {
       repair_timing_helper_kept {*}$args -hold_missed_only
     }
+    # The shift budgets count from the register nearest the mean scan_clk arrival, which this
+    # session picks with both corners loaded and sign-off at each corner alone. At the fast corner
+    # sign-off's lay 0.092 ns earlier (s_axi_wdata to write_data_q: +0.073 ns here, -0.020 ns at
+    # sign-off), so the tester inputs are repaired against an input 0.1 ns earlier than their
+    # budget.
+    set_input_delay {*}[at_mean_arrival scan_clk] -min -0.1 -add_delay \
+      [delete_from_list [all_inputs] [get_ports scan_clk]]
   }
 } else {
   load_design 5_route.odb 5_route.sdc
