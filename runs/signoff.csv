@@ -1,18 +1,18 @@
 name,figure,value
 csirx_port,bench_port_samples_per_kcycle,500
-csirx_port,cell_area_um2,481462
+csirx_port,cell_area_um2,488638
 csirx_port,core_area_um2,916682
 csirx_port,die_area_um2,927971
-csirx_port,excepted_endpoints,8710
+csirx_port,excepted_endpoints,8770
 csirx_port,exceptions,13
-csirx_port,hold_slack_ns,0.078949
+csirx_port,hold_slack_ns,0.067516
 csirx_port,max_delays_ns,3
 csirx_port,period_ns,6.666
-csirx_port,power_mw,31.7326
-csirx_port,setup_slack_ns,0.423356
-csirx_port,synth_cells,21839
-csirx_port,timed_endpoints,18876
-csirx_port,wire_length_um,1.1329e+06
+csirx_port,power_mw,31.9203
+csirx_port,setup_slack_ns,0.595201
+csirx_port,synth_cells,22187
+csirx_port,timed_endpoints,18992
+csirx_port,wire_length_um,1.12052e+06
 evreux_csirx,bench_port_samples_per_kcycle,500
 evreux_csirx,cell_area_um2,541736
 evreux_csirx,core_area_um2,6.75085e+06
