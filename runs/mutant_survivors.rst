@@ -708,3 +708,45 @@ gave 292 mismatches each.
 
 **Verdict for 28: caught by a project test** at the datapath, not by the
 locked bench, so sign-off's mutant check still lists it.
+
+Release 1.5
+-----------
+
+Sign-off draws a new set of mutants from the release 1.5 RTL, and numbers
+them afresh. The partition's whole run on the main build caught 25 of its 30
+mutants of the all set (83.3%, bar 85%), with two proved equivalent, and its
+control set passed. The survivors::
+
+    survivor 9 (all): rtl/csirx_deskew_merge.sv:298: bit 1 of 'lane_enable & ~lane_empty & ~head_valid_q' stuck at 1, in the logic of u_deskew_merge.fresh_load_q
+    survivor 11 (all): rtl/csirx_sync_cell.sv:14: u_lane_rx0.u_buffer.u_read_gray_sync.meta_q[0] stuck at 1
+    survivor 13 (all): rtl/csirx_fft_array.sv:103: u_fft_array.buffer_ready[1] stuck at 0 in '~buffer_ready[1]', in the logic of u_fft_array.buffer_go
+    survivor 16 (all): rtl/csirx_clock_gate.sv:9: ...u_delay3.g_bank[0].u_clock_gate.test_enable stuck at 0 at pin SCE of ...u_delay6.g_bank[0].u_clock_gate.u_cell
+    survivor 28 (all): rtl/csirx_fft.sv:209: u_fft_array.u_fft0.stage2_address_q is never reset
+    survivor 100 (control): rtl/csirx_unpack.sv:140: '!sample_valid_q' stuck at 1, in the logic of u_unpack.finish
+
+11, 13, 16 and 28 are the survivors of release 1.4 under their new numbers
+(the read pointer's synchronizer, the buffer handshake, a clock gate's test
+enable, the stage-2 address reset), with their records above: 11 and 16
+fail project tests (the elastic buffer test and the scan shift with a gate's
+test enable tied low), 28 fails the FFT reset test, 13 is proved unable to
+change the ports under the packet layer's traffic rules.
+
+9 is new, in the lone start's window. ``fresh_load_q[1]`` then takes every
+arrival of lane 1, also one behind a start that already waits at the head.
+An arrival comes only on an enabled lane with an entry, so only the
+head-valid term matters. For a lone start that waits, the arrival behind it
+sets the spacing to 1 and arms the measurement in the design, and the mutant
+sets the same values a cycle later through ``start_arrival``, so the window
+ends at the same cycle. The one state that differs is the armed bit in a
+cycle where the wait ends with that start still at the head: the mutant keeps
+it set, and the spacing then counts from that cycle. It can shorten a later
+window only for a lone start that comes within 12 cycles, and the design plan
+(rates) has at least 50 cycles of LP between packets. The argument was not
+run as a proof. No bench case of the specification's traffic separates them,
+so this mutant is listed as pending (``signoff/pending``) and the
+partition's sign-off is OPEN on the mutant bar.
+
+The new bench patch (``tests/bench/late_resync.patch``) catches the control
+mutant that inverts the idle test of ``lone_arrival``, which survived the
+bench before it (25 of 30 then as now in the all set, with 94 and 100 of the
+control set left).

@@ -61,3 +61,25 @@ at every cycle from reset, by the miters of ``make rtl-proofs``. The block
 testbench passes unchanged on the RTL (12 of 12 runs of ``make bench``), and
 in the whole sign-off run of the partition its bench, coverage and mutant
 checks pass on the new RTL and netlists.
+
+Release 1.5
+-----------
+
+The RTL is frozen again at commit 73ba55f, after four faults that a fault
+report showed with their cases, each with a test of the project that fails on
+the RTL before its mend (``release_1_5.rst``):
+
+- f83ab8a takes the release 1.4 interrupt rule (IRQ_STATUS bits [7:4] from
+  ERROR_FLAGS bits [11:1]) into ``csirx_port_status``, since both levels are
+  laid out again.
+- fbe890b: the AXI slave's readies change only at ``axi_clk`` edges under a
+  core reset, sampled by one register, and the write command registers load
+  only under the held-channel flags, which the AXI reset clears at an edge.
+- 08cc641: the packet layer's class decodes take the readable term, and the
+  deskew merge's lone start ends its window after four measured byte times
+  and a margin; each elastic buffer gains an arrival output.
+- 73ba55f: the lone start's own arrival is judged at the head register a
+  cycle later, so that the buffer storage feeds only that register.
+
+The design review of the three repairs is in ``doc/design_review.rst``
+(release 1.5).
