@@ -14,19 +14,19 @@ csirx_port,synth_cells,22187
 csirx_port,timed_endpoints,18992
 csirx_port,wire_length_um,1.12052e+06
 evreux_csirx,bench_port_samples_per_kcycle,500
-evreux_csirx,cell_area_um2,541736
+evreux_csirx,cell_area_um2,543215
 evreux_csirx,core_area_um2,6.75085e+06
 evreux_csirx,die_area_um2,6.78637e+06
-evreux_csirx,excepted_endpoints,9568
+evreux_csirx,excepted_endpoints,9573
 evreux_csirx,exceptions,8
-evreux_csirx,hold_slack_ns,0.065061
+evreux_csirx,hold_slack_ns,0.035021
 evreux_csirx,max_delays_ns,3
 evreux_csirx,period_ns,6.666
-evreux_csirx,power_mw,148.694
-evreux_csirx,setup_slack_ns,0.367439
-evreux_csirx,synth_cells,12209
+evreux_csirx,power_mw,149.451
+evreux_csirx,setup_slack_ns,0.185634
+evreux_csirx,synth_cells,12235
 evreux_csirx,timed_endpoints,32442
-evreux_csirx,wire_length_um,3.70385e+06
+evreux_csirx,wire_length_um,3.8987e+06
 evreux_csirx_eco,bench_port_samples_per_kcycle,500
 evreux_csirx_eco,cell_area_um2,541736
 evreux_csirx_eco,core_area_um2,6.75085e+06
