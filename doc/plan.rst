@@ -1332,8 +1332,9 @@ Floorplan
   shared by register area, since synthesis names registers by their module but
   not the gates between them: 195 south, 10 in the channel and 6 north (the
   north keeps at least six rows for the wires to its pins). Placed, the south,
-  channel and north come out at 70.5%, 83.4% and 51.6%, because the placer
-  draws logic from both sides into the channel up to about its target density
+  channel and north come out at 74.7%, 62.3% and 48.1% in release 1.5, with
+  the channel and the north held to the placer's target density during
+  global placement (below); release 1.2 placed them at 70.5%, 83.4% and 51.6%
   (``make floorplan-check``, ``runs/port_floorplan_1_2.rst``).
 - Timing-driven placement keeps FFT 0's later stages south of the stack.
   Without it the placer drew stages 7 and 8 into the channel towards the

@@ -665,3 +665,43 @@ outside the macros and their keep-outs.
      - 0
      - 541,736
      - 0.438
+   * - `port_route_1_5 <port_route_1_5.rst>`_, run B: release 1.5 netlist, release 1.4 flow
+     - partition, 1 datapath
+     - global route, failed (GRT-0232)
+     - +0.137 (placement)
+     - 0
+     - not reported
+     - 11,362
+     - not run
+     - 452,265
+     - 0.734
+   * - same, run E: density bounds over the channel and the north rows
+     - partition, 1 datapath
+     - detailed route, final report
+     - +0.08
+     - 0
+     - not read
+     - 2,673 (before repair)
+     - 0
+     - not read
+     - not read
+   * - same, run G: an SRAM clocked late takes its clock one level up, bounds removed after global placement
+     - partition, 1 datapath
+     - detailed route, whole sign-off run
+     - +0.595
+     - 0
+     - +0.269
+     - 742 (before repair)
+     - 0
+     - 488,638
+     - 0.793
+   * - `release_1_5 <release_1_5.rst>`_, top on run G's partition, shift inputs repaired with 0.1 ns of margin
+     - top, routed views of the release partition
+     - detailed route, whole sign-off run
+     - +0.186
+     - 0
+     - +0.149
+     - not reported
+     - 0
+     - 543,220
+     - not read

@@ -232,3 +232,40 @@ CI stays within the 30-minute aim, 7 min 30 s longer than release 1.3's run.
 The partition's function lane now sets the time. The ECO's function run
 could go to the layout lane, which ends 8 minutes earlier, but there it would
 take five threads beside the layout's four, over the 15 cores.
+
+Release 1.5
+-----------
+
+A clean ``.ci/run`` of commit 9ac5a9c, in a clone of its own with an empty
+build folder and an empty ``HOME``, passed every step::
+
+    27 passed, 0 failed
+    === lanes ended after 1013 s
+    exit 0 after 1016 s
+
+It ran beside the release run of ``make signoff`` (``release_1_5.rst``),
+which took six threads for sign-off in that time, so the figure is an upper
+bound of a run alone.
+
+.. list-table:: Lane times of that run (s, sums of the steps' own times)
+   :header-rows: 1
+
+   * - Lane
+     - Time
+     - Steps
+   * - ``function-port``
+     - 1,012
+     - the partition's function run (838 s), then the simulator bench, lint,
+       the model's and unit tests and the project's scripts (131 s, with the
+       three new tests)
+   * - ``function-top``
+     - 971
+     - the top's function run (862 s), then the RTL proofs (109 s, without
+       the ECO's proof and controls)
+   * - ``layout``
+     - 742
+     - both levels through detailed routing (route-port 164 s, route-top
+       203 s) and the checks that read them
+
+CI took 17 min, within the 30-minute aim and 6 min less than release 1.4's
+run, which had the ECO stage and the ECO's function run.
