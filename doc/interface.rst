@@ -601,8 +601,7 @@ Events and ``irq``:
 - IRQ_STATUS bit ``4 + p`` is the OR of ERROR_FLAGS bits [11:1] of port
   ``p``. ERROR_FLAGS bit 0 (ECC corrected) still sets, reads and clears like
   the other flags and is counted in ECC_CORRECTED, but raises no interrupt.
-  Release 1.3 and earlier took all twelve bits. Release 1.4 makes the change
-  in metal only.
+  Release 1.3 and earlier took all twelve bits.
 - ``irq`` is a register on ``axi_clk`` whose input is the OR over the eight
   bits of IRQ_STATUS AND IRQ_ENABLE. It follows at the first ``axi_clk`` edge
   after a core register changes and stays high until software clears the

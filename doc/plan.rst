@@ -1028,8 +1028,8 @@ Release 1.4 takes ERROR_FLAGS bit 0 out of IRQ_STATUS. A corrected header
 was received normally and is counted in ECC_CORRECTED, so software has
 nothing to do for it, and with the error interrupt enabled every single-bit
 upset on any lane used to wake the DSP's driver. Bit 0 still sets, reads and
-clears as before. The change is made in metal on the routed release 1.3 top
-(Release 1.4 metal ECO, below).
+clears as before. Release 1.4 made the change in metal (Release 1.4 metal
+ECO, below), and since release 1.5 it is in the RTL of ``csirx_port_status``.
 The flags and counters are held on ``core_clk`` in ``csirx_core_regs`` and
 read as levels on ``axi_clk``. The access rules (write strobes, clears, and a
 set meeting a clear) are part of the interface specification.
@@ -1984,81 +1984,10 @@ tie cell holds.
 Release 1.4 metal ECO
 ---------------------
 
-Release 1.4 takes ERROR_FLAGS bit 0 out of IRQ_STATUS bits [7:4] (Register
-map). The RTL change is one line of ``csirx_port_status`` (``any_error =
-|error_q[11:1]``). It is made on the routed release 1.3 top in metal and vias
-alone, so the base layers of release 1.3 stay as they are, and the partition
-is not touched.
-
-In the routed top netlist, each port's ``any_error`` is a two-level tree.
-Three ``sg13g2_nor4_1`` gates take ERROR_FLAGS bits [3:0], [7:4] and [11:8],
-and a ``sg13g2_nand3_1`` joins them. The gate that takes bit 0 takes only
-error flags of its own port, and its output drives only the NAND. Bit 0's
-net (``u_core_regs.u_port_status<p>.error_q[0]``) also drives the ERROR_FLAGS
-read multiplexer (an ``a22oi``), its own next-state gate (an ``o21ai``) and
-the scan data pin of the next flop on its chain. None of these changes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Gate that takes bit 0 (release 1.3)
-     - Its place (um)
-     - Tie-low net taken, and its distance
-   * - 0
-     - ``_09269_``, pin A
-     - 793.9, 1245.5
-     - ``net8207``, 62 um, the nearest
-   * - 1
-     - ``_09306_``, pin A
-     - 1456.3, 1234.2
-     - ``net8335``, 80 um, the nearest
-   * - 2
-     - ``_09364_``, pin A
-     - 1942.1, 1245.5
-     - ``net8451``, 89 um, the third nearest
-   * - 3
-     - ``_09372_``, pin A
-     - 2605.0, 1256.9
-     - ``net8552``, 71 um, the third nearest
-
-The edit for each port moves pin A of that NOR gate from bit 0's net to the
-net of a tie-low cell that drives fewer than eight pins, the fanout limit of
-the kit's Liberty. Low is the input's non-controlling value, so the NOR then
-gives NOT (bit 1 OR bit 2 OR bit 3), and ``any_error`` is the OR of bits
-[11:1]. No gate is shared, so no spare cell is taken. The nearest such tie
-cells are those that hold the bank SRAMs' BIST inputs low, which the SRAMs
-ignore while ``A_BIST_EN`` is tied low. A second load on such a net is a
-constant like the first. The spare groups' own tie cells stand 150 to 280 um
-away. Each port takes its nearest tie, unless the router then takes one of
-its two nets above Metal4. Under the SRAMs, whose BIST ties run up Metal4,
-Metal3 and Metal4 are full, and the router left its guides there for a jog on
-Metal5. A trial run then gives that port its next tie, and the trials go on
-until the eight nets stay on Metal4 and below (``runs/eco_1_4.rst``).
-
-The ECO script (``flow/scripts/eco_error_interrupt.tcl``) finds the gates by
-query and does not take the names above, which only record what it found.
-It stops unless it finds exactly one such gate for each port, a NOR or OR
-whose inputs are all error flags of that port and whose output has one load,
-and unless the router leaves no violation, no antenna fault and no changed
-net above Metal4.
-
-- Cells: none added, removed, moved or resized. Fill, taps and the clock
-  tree are untouched.
-- Nets rerouted: 8. Each port changes two nets, bit 0's net, which loses
-  one pin, and the tie net, which gains one. Their wires are taken off and
-  the router routes them again, incrementally.
-- Layers: the eight nets ran on Metal1 to Metal4, and global routing keeps
-  their new routes on Metal2 and Metal3. Via4, Metal5, TopVia1, TopMetal1,
-  TopVia2 and TopMetal2 are held by sign-off's frozen check. Seven masks
-  change: Metal1 to Metal4 and Via1 to Via3.
-- Timing: the changed paths run from the error flags through the tree to
-  the ``irq`` register and the AXI read data register, both on ``axi_clk``.
-  Bit 0's path to them goes away, and the other flags' paths keep their
-  gates. Bit 0's net loses a load and is rerouted, so the hold of its scan
-  path into the next flop changes a little, which the shift mode's timing
-  shows.
-- The patched RTL is synthesized in the build folder as the reference for
-  the equivalence checks. The routed netlist after the ECO is proved equal to
-  it, and the patched RTL is proved equal to release 1.3's at every port and
-  register except IRQ_STATUS bits [7:4], its read data and ``irq``.
+Release 1.4 made the interrupt rule of the register map as a metal-only ECO
+of the routed release 1.3 top: in each port one NOR input of the
+``any_error`` tree moved from ERROR_FLAGS bit 0 to a tie-low net, and eight
+nets were routed again on Metal2 to Metal4 (``runs/eco_1_4.rst``). Since
+release 1.5 the rule is in the RTL and both levels are laid out again, so the
+ECO is no longer built. Its script and sign-off configuration stay in the
+tree and run at commit 106fdac.
