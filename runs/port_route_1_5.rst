@@ -79,7 +79,7 @@ SRAM that leads by less than 0.05 ns now takes its clock from the input net
 of its leaf buffer (``flow/scripts/cts_repair.tcl``). In run G that moved
 chirp RAM 0, which led by 0.048 ns, and the partition kept +0.60 ns.
 
-Run F: laypnr writes a blockage that is both soft and partial, which DEF does
+Run F: the layout tool writes a blockage that is both soft and partial, which DEF does
 not allow, and the DEF reader refused the placed DEF (DEFPARS-6543). The
 blockages bound global placement only, so the hook after global placement
 removes them (``flow/scripts/port_place.tcl``), and run G's DEFs have none.
