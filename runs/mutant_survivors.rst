@@ -750,3 +750,10 @@ The new bench patch (``tests/bench/late_resync.patch``) catches the control
 mutant that inverts the idle test of ``lone_arrival``, which survived the
 bench before it (25 of 30 then as now in the all set, with 94 and 100 of the
 control set left).
+
+``make mutant-proofs`` ran again on the release 1.5 RTL and passed 8 of 8
+items in about 11 minutes (the proofs for port 13, port 28's harness, port
+109 and the top's 1, the chirp buffer's ports, and their controls), so the
+proofs of the survivors above still hold on the changed partition. Its
+mutants are the project's own variants (``tests/formal/mutate.py``), named as
+in release 1.4, not sign-off's new numbers.

@@ -179,5 +179,6 @@ Project checks of the same run:
 
 CI on commit 9ac5a9c passed 27 of 27 steps in 17 min (``ci_time.rst``).
 
-Not run for release 1.5: the top's extra DRC rules, the release bars, and
-``make mutant-proofs`` on the new mutant numbering.
+``make mutant-proofs`` passed 8 of 8 on the release 1.5 RTL of the main
+checkout (``mutant_survivors.rst``). Not run for release 1.5: the top's extra
+DRC rules and the release bars.
