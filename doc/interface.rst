@@ -579,7 +579,9 @@ Responses and resets:
   SLVERR and changes no register, and a read returns the reset values, OKAY.
 - During a core reset the slave keeps its state (a held channel, a pending
   ``s_axi_bvalid`` or ``s_axi_rvalid``). A read whose data is sampled during a
-  core reset returns the reset values, OKAY.
+  core reset returns the reset values, OKAY. One sampled at the ``axi_clk``
+  edge at which the core reset asserts returns, bit by bit, the old or the
+  reset value.
 - An AXI reset drops every transaction without a response. A write whose
   second channel was accepted before ``axi_rst_n`` fell still takes effect in
   the core registers at the next ``axi_clk`` edge, because its command and
