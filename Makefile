@@ -119,9 +119,13 @@ route-top: place-top
 # release 1.4 rule is a patch in eco/, applied here to a copy of tb/, and each level's sign-off
 # reads a design JSON that takes the patched file from the copy. Sign-off takes at most 12 bench
 # runs, which the design JSON has, so the patch's own checks (+error_irq) follow the registers run.
-# A second patch adds lane bursts that break three bytes before their end to the errors run.
+# A second patch adds lane bursts that break three bytes before their end to the errors run, and a
+# third breaks of 2 to 4 byte clocks of LP 1 or 2 bytes before the end, with the broken lane first.
+# A fourth fills each lane's elastic buffer to exactly 15 and 16 bytes in the lanes run, at a byte
+# clock far above the lane rate so that the core reads nothing while the burst is written.
 BENCH := build/bench_sources
-TB_PATCHES := eco/tb.patch tests/bench/late_resync.patch
+TB_PATCHES := eco/tb.patch tests/bench/late_resync.patch tests/bench/short_break.patch \
+	tests/bench/mutant_checks.patch
 PATCHED_BENCH_RUN := +test=registers
 PATCHED_BENCH_ARGUMENTS := +error_irq
 BENCH_DESIGN = $(BENCH)/$(1).json

@@ -256,11 +256,12 @@ byte clock.
   same way.
 - The merge waits for a missing lane for a skew window of 64 core cycles,
   which ends early when an enabled lane's buffer holds 7 entries as seen from
-  the core. Outside a packet, a start mark that waits alone ends its window
-  after four spacings of its lane's entries plus 8 cycles, at most 64 (design
-  plan, rates), so the rest of a broken lane burst is dropped before the next
-  packet, which comes at least 50 core cycles after the last ``rx_active``
-  fall.
+  the core. A start mark that waits alone outside a packet ends its window
+  four spacings of its lane's entries plus 8 cycles after it reached the
+  head of its lane, at most 64 (design plan, rates), also where the merge is
+  still in the packet then, so the rest of a broken lane burst is dropped
+  before the next packet, which comes at least 50 core cycles after the last
+  ``rx_active`` fall.
 - The merge reads the packet's length from its corrected header (``N = 4 +
   WC + 2`` bytes, 4 for a short packet). Every lane owes a byte of each word
   before the last, and lanes 0 to ``(N mod 4) - 1`` owe one in the last word

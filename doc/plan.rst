@@ -309,11 +309,14 @@ dropped.
 
 Outside a packet a start mark that waits alone is timed in its own lane's
 byte times. Each elastic buffer pulses ``read_arrival`` when its synchronized
-write pointer steps, and the merge takes the spacing ``S`` of two arrivals on
-that lane, counted from the start mark's own arrival when it entered an empty
-buffer, else from the first arrival behind it, so that entries queued behind
-the start cannot shorten it. The window then ends after ``4S + 8`` cycles, at
-most 64:
+write pointer steps, and the merge keeps for each lane the spacing ``S`` of
+its last two arrivals (14 or more reads as 14), whatever the merge is doing.
+A start whose own arrival and the arrivals behind it all came while the merge
+was still in a packet or an abort is therefore timed too. Arrivals are write
+pointer steps, so entries queued in a buffer cannot shorten a spacing. The
+window runs from the load of the first start mark that waits outside the
+packet, also while the merge is still in the packet, and ends after
+``4S + 8`` cycles, at most 64:
 
 - One spacing reads at most one cycle short of a byte time ``B``, so
   ``B <= S + 1``. Four byte times and the 3 cycles of synchronizer spread
@@ -321,10 +324,14 @@ most 64:
   the last start mark is loaded, which is ``4S + 8`` with the load.
 - At 80 Mb/s ``S`` is at least 14 and the window stays at 64 cycles. At
   450 Mb/s it is at most 20 cycles and at 900 Mb/s at most 16.
-- The rest of a lane burst that broke near the end of a packet is therefore
-  dropped within 20 cycles of its start mark, before the next packet's start
-  marks arrive after the LP gap of at least 50 cycles. With the full window
-  they would join it, and the next packet would be lost as well.
+- The rest of a lane burst that broke near the end of a packet reaches its
+  head by about ``F + B + 3``, where ``F`` is the packet's last ``rx_active``
+  fall, and is dropped ``4S + 8`` cycles later, or when the merge leaves the
+  packet if that comes later. The next packet's first start mark reaches its
+  head at about ``F + 50 + 3B + 3``, so the margin is about ``42 + 2B - 4S``
+  cycles, 16 at 80 Mb/s and over 30 from 450 Mb/s up. With the full window
+  counted from the end of the packet the next packet's start marks would
+  join the rest, and the next packet would be lost as well.
 
 Chirp buffer schedule
 ---------------------

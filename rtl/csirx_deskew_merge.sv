@@ -47,19 +47,23 @@ module csirx_deskew_merge (
   logic            running_q;
   logic [3:0]      member_q;
   logic            recovery_q;       // aborted or disabled, no burst received since
-  logic [5:0]      wait_count_q;
-  logic [5:0]      window_last_q;    // wait count at which the window ends
+  logic [5:0]      wait_count_q;     // cycles that a lane of the packet has been missing
   logic [5:0]      wait_count_next;
+  logic            wait_reset;
+  logic            wait_hit_q;       // wait count at the skew window's end
+  logic [5:0]      start_age_q;      // cycles since the first waiting start mark was loaded
+  logic [5:0]      start_age_next;
+  logic [5:0]      window_last_q;    // start age at which the window ends
   logic [5:0]      window_last_next;
-  logic            window_reset;
-  logic            window_hit_q;     // wait count at or past window_last_q
-  logic [3:0]      spacing_q;        // core cycles since the last arrival, saturating
-  logic [3:0]      spacing;
-  logic            spacing_armed_q;
-  logic [3:0]      fresh_load_q;     // head loaded with the entry that arrived in that cycle
-  logic            start_arrival;
-  logic            lone_arrival;
+  logic            start_reset;
+  logic            window_hit_q;     // start age at or past window_last_q
+  logic            outside_start;
+  logic [3:0][3:0] gap_q;            // core cycles since the lane's last arrival, saturating
+  logic [3:0][3:0] spacing_q;        // gap before the lane's last arrival
+  logic [3:0]      lone_spacing;
+  logic            lone_wait;
   logic            window_over;
+  logic            wait_over;
   logic            all_enabled;
   logic            out_free;
   logic            member_ready;
@@ -120,6 +124,7 @@ module csirx_deskew_merge (
   assign all_enabled  = &lane_enable;
   assign out_free     = !out_valid_q || out_ready;
   assign window_over  = window_hit_q || |(lane_high & lane_enable);
+  assign wait_over    = wait_hit_q || |(lane_high & lane_enable);
   assign member_ready = &(head_valid_q | ~member_q);
   assign member_start = |(head_start & member_q);
   assign member_holds = |(head_valid_q & member_q);
@@ -174,14 +179,21 @@ module csirx_deskew_merge (
   end
 
   // LONE START WINDOW
-  // The spacing counts from the lone start's own arrival when it entered an
-  // empty lane, else from the first arrival behind it. Timing the start from
-  // its head load would read short when entries were queued ahead of it. A
-  // fresh load is judged a cycle later at the head, so that the buffer
-  // storage, which the byte clock writes, feeds only the head register. An
-  // arrival in that cycle is then one cycle behind the start.
-  assign start_arrival = |(fresh_load_q & head_start);
-  assign lone_arrival  = !running_q && !measuring_q && all_enabled && lone_start && |(lane_arrival & head_start);
+  // A lone start is timed by the spacing of its lane's last two arrivals,
+  // which each lane measures at all times. Its arrivals can all come while
+  // the merge is still in a packet or an abort, before the start waits at
+  // the head. Arrivals are write pointer steps, so entries queued in the
+  // buffer do not shorten a spacing.
+  always_comb begin
+    lone_spacing = 4'd0;
+    for (int l = 0; l < 4; l++) begin
+      if (head_start[l]) begin
+        lone_spacing = lone_spacing | spacing_q[l];
+      end
+    end
+  end
+
+  assign lone_wait = !measuring_q && all_enabled && lone_start;
 
   // ABORT BEFORE THE HEADER
   // The abort beat waits until the lowest lane that had started reaches its
@@ -207,8 +219,7 @@ module csirx_deskew_merge (
       if (!all_enabled) begin
         pop = head_valid_q;
       end else begin
-        pop     = head_valid_q & ~head_start;
-        waiting = starts_waiting;
+        pop = head_valid_q & ~head_start;
       end
       if (measuring_q) begin
         measure_report = measure_end && out_free;
@@ -247,7 +258,7 @@ module csirx_deskew_merge (
         end
       end else if (member_holds) begin
         waiting = 1'b1;
-        if (window_over && out_free) begin
+        if (wait_over && out_free) begin
           abort_burst  = 1'b1;
           running_next = 1'b0;
         end
@@ -258,14 +269,18 @@ module csirx_deskew_merge (
   assign abort_word = (abort_burst && running_q) || measure_report;
 
   // SKEW WINDOW
-  // The comparison with the window's end is registered, one cycle ahead on the next values, so
-  // that the merge decision starts from a register. The spacing counts on while no measurement
-  // is armed, since only an armed spacing is read.
-  assign window_reset     = abort_burst || drop_start || !waiting;
+  // Each comparison with a window's end is registered, one cycle ahead on the next values, so
+  // that the merge decision starts from a register. In a packet the window runs while a lane of
+  // the packet is missing. The start marks' window runs from the load of the first start mark
+  // outside the packet, also while the merge is still in the packet, so that the rest of a lane
+  // burst that broke near the end is timed from its own start mark and not from the packet's end.
+  assign wait_reset       = abort_burst || !waiting;
   assign wait_count_next  = wait_count_q == 6'(SKEW_WINDOW - 1) ? wait_count_q : wait_count_q + 1'b1;
-  assign spacing          = start_arrival ? 4'd1 : spacing_q;
-  assign window_last_next = lone_arrival && (spacing_armed_q || start_arrival) ? 6'({spacing, 2'b00} + SKEW_MARGIN - 1)
-                                                                               : window_last_q;
+  assign outside_start    = |(head_start & ~(running_q ? member_q : 4'b0000));
+  assign start_reset      = !outside_start || !all_enabled || (abort_burst && !running_q) || drop_start
+                         || (emit && !running_q);
+  assign start_age_next   = start_age_q == 6'(SKEW_WINDOW - 1) ? start_age_q : start_age_q + 1'b1;
+  assign window_last_next = lone_wait ? 6'({lone_spacing, 2'b00} + SKEW_MARGIN - 1) : window_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,11 +288,10 @@ module csirx_deskew_merge (
       member_q        <= 4'b0000;
       recovery_q      <= 1'b0;
       wait_count_q    <= '0;
+      wait_hit_q      <= 1'b0;
+      start_age_q     <= '0;
       window_last_q   <= 6'(SKEW_WINDOW - 1);
       window_hit_q    <= 1'b0;
-      spacing_q       <= '0;
-      spacing_armed_q <= 1'b0;
-      fresh_load_q    <= 4'b0000;
     end else begin
       running_q <= running_next;
       member_q  <= member_next;
@@ -286,29 +300,39 @@ module csirx_deskew_merge (
       end else if (emit && !running_q) begin
         recovery_q <= 1'b0;
       end
-      if (window_reset) begin
-        wait_count_q  <= '0;
+      if (wait_reset) begin
+        wait_count_q <= '0;
+        wait_hit_q   <= 1'b0;
+      end else begin
+        wait_count_q <= wait_count_next;
+        wait_hit_q   <= wait_count_next == 6'(SKEW_WINDOW - 1);
+      end
+      if (start_reset) begin
+        start_age_q   <= '0;
         window_last_q <= 6'(SKEW_WINDOW - 1);
         window_hit_q  <= 1'b0;
       end else begin
-        wait_count_q  <= wait_count_next;
+        start_age_q   <= start_age_next;
         window_last_q <= window_last_next;
-        window_hit_q  <= wait_count_next >= window_last_next;
+        window_hit_q  <= start_age_next >= window_last_next;
       end
-      fresh_load_q <= lane_enable & ~lane_empty & ~head_valid_q & lane_arrival;
-      if (lone_arrival) begin
-        spacing_q <= 4'd1;
-      end else if (start_arrival) begin
-        spacing_q <= 4'd2;
-      end else if (spacing_q != 4'(SPACING_MAX)) begin
-        spacing_q <= spacing_q + 1'b1;
-      end
-      if (start_arrival) begin
-        spacing_armed_q <= 1'b1;
-      end else if (window_reset) begin
-        spacing_armed_q <= 1'b0;
-      end else if (lone_arrival) begin
-        spacing_armed_q <= 1'b1;
+    end
+  end
+
+  // LANE SPACING
+  // A lane with fewer than two arrivals since reset reads the longest spacing, the full window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_q     <= {4{4'(SPACING_MAX)}};
+      spacing_q <= {4{4'(SPACING_MAX)}};
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (lane_arrival[l]) begin
+          gap_q[l]     <= 4'd1;
+          spacing_q[l] <= gap_q[l];
+        end else if (gap_q[l] != 4'(SPACING_MAX)) begin
+          gap_q[l] <= gap_q[l] + 1'b1;
+        end
       end
     end
   end

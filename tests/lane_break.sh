@@ -1,6 +1,7 @@
 #!/bin/bash
-# A lane burst that breaks near the end of a chirp, swept at 900 and 450 Mb/s, and four byte
-# times of skew at 80 Mb/s. Extra arguments go to the bench (+test=, +phase_sets=, +seed=).
+# A lane burst that breaks near the end of a chirp for an LP gap or for 2 to 4 byte clocks, swept
+# at 900 and 450 Mb/s, and four byte times of skew at 80 Mb/s. Extra arguments go to the bench
+# (+test=, +phase_sets=, +seed=).
 #   tests/lane_break.sh [--rtl DIR] [PLUSARGS...]
 set -uo pipefail
 cd "$(dirname "$0")/.."

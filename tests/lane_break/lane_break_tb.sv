@@ -318,13 +318,13 @@ module lane_break_tb;
   // BURSTS
   // The lanes of port P start GAP core cycles after the last fall of rx_active on the port,
   // each at its own first edge. With LATE set, the lanes are moved so that lane LATE starts
-  // just under four byte times after lane (LATE + 2) mod 4 and the others lie in between.
-  // BROKEN and BACK break the burst of lane BROKEN: rx_active falls BACK bytes before the
-  // lane's last byte and rises again with a sync byte GAP core cycles later, and the lane's
-  // last BACK bytes follow.
+  // SPREAD byte times (just under four by default) after lane (LATE + 2) mod 4 and the others
+  // lie in between. BROKEN and BACK break the burst of lane BROKEN: rx_active falls BACK bytes
+  // before the lane's last byte and rises again with a sync byte IDLE byte clocks later (GAP
+  // core cycles when IDLE is negative), and the lane's last BACK bytes follow.
   real port_fall [4];
 
-  task automatic send_packet(int p, int late = -1, int broken = -1, int back = 0);
+  task automatic send_packet(int p, int late = -1, int broken = -1, int back = 0, int idle = -1, real spread = 4.0);
     real start;
     real reference_edge;
     real skew;
@@ -342,7 +342,9 @@ module lane_break_tb;
     reference = (late + 2) % 4;
     if (late >= 0) begin
       reference_edge = next_edge(4 * p + reference, start);
-      skew = 4.0 * lane_period[4 * p + reference] - random_real(0.05, 0.3);
+      skew = spread * lane_period[4 * p + reference] - random_real(0.05, 0.3);
+      if (skew < 0.0)
+        skew = 0.0;
     end
 
     for (int l = 0; l < 4; l++) begin
@@ -352,7 +354,7 @@ module lane_break_tb;
       script[g][n++] = {2'b11, SYNC_BYTE};
       for (int i = 0; i < share; i++) begin
         if (l == broken && i == share - back) begin
-          repeat (int'($ceil(real'(GAP) * CORE_PERIOD / lane_period[g])))
+          repeat (idle < 0 ? int'($ceil(real'(GAP) * CORE_PERIOD / lane_period[g])) : idle)
             script[g][n++] = {2'b00, 8'h00};
           script[g][n++] = {2'b11, SYNC_BYTE};
         end
@@ -389,7 +391,7 @@ module lane_break_tb;
       if (lane_begin[g] > last)
         last = lane_begin[g];
     end
-    if (late < 0 ? last - first > lane_period[4 * p] : last - first > 4.0 * lane_period[4 * p] || last - first < 3.9 * lane_period[4 * p])
+    if (late < 0 ? last - first > lane_period[4 * p] : last - first > 4.0 * lane_period[4 * p] || last - first < skew - 0.01)
       fail($sformatf("bench: port %0d sync bytes %0.3f ns apart", p, last - first));
   endtask
 
@@ -486,6 +488,46 @@ module lane_break_tb;
     send_packet(p);
   endtask
 
+  // The same chirps with a break of IDLE byte clocks of LP, each chirp at a random skew of up to
+  // four byte times. With LEAD set the broken lane starts first and lane (BROKEN + 2) mod 4 just
+  // under four byte times after it. The rest of the broken lane burst then reaches its buffer
+  // while the merge is still in the chirp, and its start must still be dropped before the next
+  // chirp, whose first lane starts GAP core cycles after the rest ends.
+  int case_idle [4];
+  bit case_lead [4];
+
+  task automatic short_break_case(int p);
+    int broken;
+    broken = case_broken[p];
+    expected[p] = '{32'h0000_0112, 32'h0000_0008, 32'd0, 32'd0, 32'd0, 32'd1, 32'd0, 32'd2};
+    if (!out_of_order(broken, case_back[p])) begin
+      expected[p][1] = 32'h0000_000C;
+      expected[p][4] = 32'd1;
+    end
+    build_chirp(p, 2'd0);
+    if (case_lead[p])
+      send_packet(p, (broken + 2) % 4, broken, case_back[p], case_idle[p]);
+    else
+      send_packet(p, random_range(0, 3), broken, case_back[p], case_idle[p], random_real(0.0, 4.0));
+    build_chirp(p, 2'd1);
+    send_packet(p, random_range(0, 3), -1, 0, -1, random_real(0.0, 4.0));
+    build_chirp(p, 2'd0);
+    send_packet(p, random_range(0, 3), -1, 0, -1, random_real(0.0, 4.0));
+  endtask
+
+  // Lane 1 carries 193 of its 194 bytes, drops rx_active for 3 byte clocks and carries its last
+  // byte after a sync byte: a CRC error and one deskew error. The chirp has no skew beyond the lane
+  // phases, or with LEAD set lane 1 starts first and lane 3 just under four byte times later.
+  task automatic lane1_crc_case(int p, bit lead);
+    expected[p] = '{32'h0000_0112, 32'h0000_000C, 32'd0, 32'd0, 32'd1, 32'd1, 32'd0, 32'd2};
+    build_chirp(p, 2'd0);
+    send_packet(p, lead ? 3 : -1, 1, 1, 3);
+    build_chirp(p, 2'd1);
+    send_packet(p);
+    build_chirp(p, 2'd0);
+    send_packet(p);
+  endtask
+
   // Four byte times of skew on a chirp, a frame start and a chirp, with lane P last: slot 0,
   // then a frame at slot 2, and position 0 of that frame in slot 2.
   task automatic skew_case(int p);
@@ -524,6 +566,70 @@ module lane_break_tb;
       end
     end
     $display("%s: %0d of %0d cases failed", rate, cases_failed - failed_before, cases_run - run_before);
+  endtask
+
+  // Each round breaks lane P on port P, with 1 or 2 bytes after the break and 2 to 4 byte clocks of
+  // LP in it. Half the cases of a phase set have the broken lane first.
+  task automatic short_break_sweep(real period, string rate);
+    int failed_before;
+    int run_before;
+    failed_before = cases_failed;
+    run_before = cases_run;
+    for (int set = 0; set < phase_sets; set++) begin
+      set_lanes(period);
+      for (int round = 0; round < 6; round++) begin
+        start_round();
+        for (int p = 0; p < 4; p++) begin
+          case_broken[p] = p;
+          case_back[p] = 1 + round % 2;
+          case_idle[p] = 2 + round / 2;
+          case_lead[p] = (set + round + p) % 2 == 0;
+          case_name[p] = $sformatf("%s, phase set %0d, lane %0d broken %0d bytes before its end for %0d byte clocks, ", rate,
+                                   set, p, case_back[p], case_idle[p]);
+          if (case_lead[p])
+            case_name[p] = {case_name[p], "broken lane first"};
+          else
+            case_name[p] = {case_name[p], "random skew"};
+        end
+        fork
+          short_break_case(0);
+          short_break_case(1);
+          short_break_case(2);
+          short_break_case(3);
+        join
+        finish_round();
+      end
+    end
+    $display("%s with short breaks: %0d of %0d cases failed", rate, cases_failed - failed_before, cases_run - run_before);
+  endtask
+
+  // The lane 1 case on every port, each lane on its own phase, without and with lane 1 first.
+  task automatic lane1_crc_run();
+    int failed_before;
+    int run_before;
+    failed_before = cases_failed;
+    run_before = cases_run;
+    for (int set = 0; set < phase_sets; set++) begin
+      set_lanes(8.888);
+      for (int lead = 0; lead < 2; lead++) begin
+        start_round();
+        for (int p = 0; p < 4; p++) begin
+          case_name[p] = $sformatf("900 Mb/s, phase set %0d, lane 1 one byte short after 3 byte clocks of LP, ", set);
+          if (lead)
+            case_name[p] = {case_name[p], "lane 1 first"};
+          else
+            case_name[p] = {case_name[p], "lane phases only"};
+        end
+        fork
+          lane1_crc_case(0, lead);
+          lane1_crc_case(1, lead);
+          lane1_crc_case(2, lead);
+          lane1_crc_case(3, lead);
+        join
+        finish_round();
+      end
+    end
+    $display("900 Mb/s, lane 1 one byte short: %0d of %0d cases failed", cases_failed - failed_before, cases_run - run_before);
   endtask
 
   task automatic skew_sweep(real period, string rate);
@@ -574,6 +680,12 @@ module lane_break_tb;
       break_sweep(17.776, "450 Mb/s");
     if (test == "all" || test == "skew80")
       skew_sweep(100.0, "80 Mb/s");
+    if (test == "all" || test == "lane1_crc")
+      lane1_crc_run();
+    if (test == "all" || test == "short_break900")
+      short_break_sweep(8.888, "900 Mb/s");
+    if (test == "all" || test == "short_break450")
+      short_break_sweep(17.776, "450 Mb/s");
     if (cases_run == 0)
       fail($sformatf("no case for +test=%s", test));
 
@@ -585,7 +697,7 @@ module lane_break_tb;
   end
 
   initial begin
-    #5000000.0;
+    #9000000.0;
     $error("watchdog expired");
     $display("BENCH FAIL");
     $finish;
