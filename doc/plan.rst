@@ -708,8 +708,8 @@ reset.
   two). The two-word line of stage 7 stays one bank, since two banks would
   save 0.07 mW for about 700 um^2. Synthesis of the banked partition gives
   383,490 um^2, 2,259 um^2 above the same synthesis of release 1.2 (381,231
-  um^2) and 2,150 um^2 above the frozen netlist of e791c3c, so the 211 rows
-  start at 62.3% (``make utilization``, see `Area budget`_). The 250 more
+  um^2) and 2,150 um^2 above the frozen netlist of e791c3c (see `Area
+  budget`_). The 250 more
   scan heads add about 3,600 um^2 after scan, 0.6 points at placement.
 
 
@@ -1337,12 +1337,12 @@ Floorplan
   the pins of its own RAM. Chirp RAM 1's back faces the north edge, where six
   rows hold the result and status registers under their pins. The rows are
   shared by register area, since synthesis names registers by their module but
-  not the gates between them: 195 south, 10 in the channel and 6 north (the
+  not the gates between them: 199 south, 10 in the channel and 6 north (the
   north keeps at least six rows for the wires to its pins). Placed, the south,
-  channel and north come out at 74.7%, 62.3% and 48.1% in release 1.5, with
+  channel and north come out at 73.7%, 69.3% and 51.0% in release 1.6, with
   the channel and the north held to the placer's target density during
-  global placement (below); release 1.2 placed them at 70.5%, 83.4% and 51.6%
-  (``make floorplan-check``, ``runs/port_floorplan_1_2.rst``).
+  global placement (below) (``make floorplan-check``,
+  ``runs/port_floorplan_1_2.rst``).
 - Timing-driven placement keeps FFT 0's later stages south of the stack.
   Without it the placer drew stages 7 and 8 into the channel towards the
   result registers. It did so once more with the netlist of release 1.5
@@ -1392,11 +1392,11 @@ Floorplan
    * - in the partition, ``u_fft_array.u_chirp_buffer0.u_ram.u_sram``
      - R0
      - 36.96
-     - 752.22
+     - 763.56
    * - in the partition, ``u_fft_array.u_fft0.u_stage2_ram.u_sram``
      - MX
      - 36.96
-     - 892.08
+     - 903.42
    * - in the partition, ``u_fft_array.u_chirp_buffer1.u_ram.u_sram``
      - R0
      - 36.96
@@ -1445,7 +1445,9 @@ Floorplan
   (``runs/top_placement_legal.rst``).
 - SRAM keep-outs are 10 um at the pin edges and sides, 2 um at every back
   edge (which has no pins), between the backs of a pair too, and 2 um round
-  the partitions.
+  the partitions. In the partition a chirp RAM's pin edge keeps two rows
+  (7.56 um) and the stage-2 RAM's one row, and the keep-outs reach the core's
+  sides.
 - Partitions route signals on Metal1 to Metal5. The top routes signals up to
   TopMetal1.
 
@@ -1471,18 +1473,16 @@ the SRAMs and their keep-outs, and the keep-outs reach both sides of the
 core, so the rowless side gaps beside the stack are not counted. The
 specification asks for a starting utilization of 62% in the partitions.
 
-A full partition row is 772.32 x 3.78 um (2,919.37 um^2), and the stack with
-its keep-outs takes 103 rows. The synthesized partition (21,366 cells,
-375,408 um^2) at 62% asked for 605,497 um^2, 207.4 rows, and release 1.0
-took 207 rows (``runs/port_outline.rst``). The frozen netlist of e791c3c has
-381,340 um^2 of cells, which at 62% ask for 615,065 um^2, 210.7 rows. We take
-211 rows, so they start at 61.9%, the core holds 314 rows (1,186.92 um) and
-the partition is 777 x 1,194.30 um with 3.78 um below the core and 3.60 um
-above it (``make utilization``, ``runs/port_floorplan_1_1.rst``). The banked
-delay lines of release 1.3 add 2,259 um^2 and start the same 211 rows at
-62.3% (``make utilization`` on f6717c1), inside the specification's 62% as
-a whole percent; at 212 rows they would start at 62.0%, which would take a
-row from the stack's channels.
+A full partition row is 772.32 x 3.78 um (2,919.37 um^2). The core holds
+314 rows (1,186.92 um), and the partition is 777 x 1,194.30 um with 3.78 um
+below the core and 3.60 um above it (``runs/port_floorplan_1_1.rst``). The
+stack with its keep-outs takes 99 rows, since the two chirp RAMs' pin edges
+keep two rows each and the stage-2 RAM's one, and 215 rows are left for the
+cells. The stage-2 RAM has a quarter of a chirp RAM's words and the pins of
+two 32-bit ports. The synthesized partition of release 1.6 (22,317 cells,
+387,937 um^2) starts at 61.8% of them (``make utilization``). With 10 um in
+front of each pin edge the stack took 103 rows, and the same netlist would
+start at 63.0% of 211.
 
 .. list-table::
    :header-rows: 1
@@ -1496,28 +1496,24 @@ row from the stack's channels.
    * - core, 772.32 x 1,186.92 um (314 rows)
      - 0.917
      -
-   * - SRAM stack with keep-outs, 103 rows
-     - 0.301
+   * - SRAM stack with keep-outs, 99 rows
+     - 0.289
      -
-   * - rows for standard cells, 211
-     - 0.616
+   * - rows for standard cells, 215
+     - 0.628
      -
-   * - synthesized cells of e791c3c, before scan
-     - 0.381
-     - 61.9%
-   * - synthesized cells of f6717c1 (banked delay lines), before scan
-     - 0.384
-     - 62.3%
-   * - placed, with scan flops, port and repair buffers (f6717c1)
-     - 0.450
-     - 73.0%
+   * - synthesized cells, before scan
+     - 0.388
+     - 61.8%
+   * - placed, with scan flops, port and repair buffers
+     - 0.457
+     - 72.8%
    * - routed, with the clock trees, the reset tree and hold repair
-       (f6717c1)
-     - 0.485
-     - 78.7%
+     - 0.488
+     - 77.8%
    * - two datapaths (four macros), synthesized before scan
      - 0.620
-     - 103%
+     - 99%
 
 The two-datapath row is the reason for ``FFT_DATAPATHS`` = 1. That partition
 synthesized to 35,550 cells, 84% of the 0.742 mm^2 that the earlier 777 x
@@ -1660,7 +1656,8 @@ is checked at the slow and fast corners.
 
 - The DSP subsystem balances its read port to the ``core_clk`` latency, and
   the top's tree starts from the partitions' latency in their timing views.
-  There is no planned clock lead on the SRAMs.
+  The partition's SRAMs get a small clock lead for their read paths (below),
+  the top's none.
 - The tree builder's skew bound is 0.12 ns in a partition, inside its 0.2 ns
   share, and 0.25 ns at the top. The partition's core clock mux stands inside
   the north pin, and its loads are split by the part of the SRAM stack that
@@ -1676,6 +1673,14 @@ is checked at the slow and fast corners.
   and the partition's insertion comes to about 2.1 ns, over its 2.0 ns share
   and well inside the block's 5.1 ns (review finding E2). There is no clock
   balance after routing (``runs/port_floorplan_1_2.rst``).
+- The builder left the parts' trees up to 0.17 ns apart on the placement's
+  wires, and routing brings the south part's registers 0.063 to 0.078 ns
+  earlier than that estimate (three layouts), the channel's and the north's
+  within 0.01 ns. After the tree, each root tap whose registers' median, with
+  0.07 ns taken off in the south, is earlier than the latest tap's by over
+  half a lag buffer's delay gets up to three ``sg13g2_buf_8`` lag buffers in
+  front of it. Routed, the parts' medians then lie within 0.05 ns and the
+  partition's skew is 0.164 ns (``runs/release_1_6.rst``).
 - IHP's fanout limit of 8 caps a leaf at 8 sinks, and the builder's leaf
   clusters are at most 80 um across in a partition and 120 um at the top.
   At 60 um the partition's leaves held 4.7 sinks on average (1,078 tree
@@ -1690,11 +1695,15 @@ is checked at the slow and fast corners.
   partition an SRAM gets a buffer in front of its clock pins only where it
   leads the registers' median by over 0.25 ns on the placement's wires,
   since the stack's routed clock nets come out later than that estimate.
-  An SRAM that leads the median by less than 0.05 ns there takes its clock
-  from its leaf buffer's input, one level up, because its read path needs
-  the lead: release 1.4's SRAMs led by 0.02 to 0.11 ns and its partition
-  kept 0.42 ns of setup, while a release 1.5 netlist whose stage-2 RAM came
-  0.02 ns after the median kept 0.11 ns on that RAM's read path.
+  An SRAM that leads the median by less than 0.11 ns there takes its clock
+  through a buffer of its own on its leaf buffer's input net, about 0.05 ns
+  earlier, because its read path needs the lead and routing brings the
+  stack's SRAMs about 0.06 ns later than the estimate: release 1.4's SRAMs
+  led by 0.02 to 0.11 ns and its partition kept 0.42 ns of setup, while a
+  release 1.5 netlist whose stage-2 RAM came 0.02 ns after the median kept
+  0.11 ns on that RAM's read path. Taken from that net without the buffer,
+  one level up, an SRAM came 0.17 ns ahead once routed and set the
+  partition's skew.
 - The lag buffers in front of each partition's ``core_clk`` pin bring the
   middle of its inner tree to 0.2 ns ahead of the mean of the top's
   registers on the placement's wires, because routing moved the partitions

@@ -32,13 +32,16 @@ proc box_um {box} {
 # synthesized cells at 62% of the rows. Placement adds scan flops, port and repair buffers, scan
 # enable buffers and lockup latches, about 9 points, so a placed partition outside 0.66 to 0.75
 # means that the outline no longer fits the netlist.
-set halo 10.0                           ;# SRAM pin edge and sides
+set halo 10.0                           ;# SRAM pin edge and sides, top
+set pin_halos {}                        ;# master and halo where a pin edge keeps another
 set back_halo 2.0                       ;# SRAM back edge
 set partition_halo 2.0
 set chain_count 8
 set chain_spread 0.05                   ;# share by which the longest chain may pass the mean
 set min_utilization 0.0
 if {$level eq "csirx_port"} {
+  set halo 7.56
+  set pin_halos {RM_IHPSG13_2P_64x32_c2 3.78}
   set die_size {777.0 1194.30}
   set min_utilization 0.66
   set max_utilization 0.75
@@ -194,13 +197,14 @@ if {$level eq "csirx_port"} {
 # one round a partition. A row may enter a keep-out only under a placement blockage, which keeps
 # cells off it. No macro lies in another's keep-out.
 proc keep_out {inst} {
-  upvar #0 halo halo back_halo back_halo partition_halo partition_halo
+  upvar #0 halo halo back_halo back_halo partition_halo partition_halo pin_halos pin_halos
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   if {[[$inst getMaster] getName] eq "csirx_port"} {
     return [list [expr {$x0 - $partition_halo}] [expr {$y0 - $partition_halo}] [expr {$x1 + $partition_halo}] [expr {$y1 + $partition_halo}]]
   }
-  set below [expr {[$inst getOrient] eq "MX" ? $back_halo : $halo}]
-  set above [expr {[$inst getOrient] eq "MX" ? $halo : $back_halo}]
+  set pin_halo [expr {[dict exists $pin_halos [[$inst getMaster] getName]] ? [dict get $pin_halos [[$inst getMaster] getName]] : $halo}]
+  set below [expr {[$inst getOrient] eq "MX" ? $back_halo : $pin_halo}]
+  set above [expr {[$inst getOrient] eq "MX" ? $pin_halo : $back_halo}]
   return [list [expr {$x0 - $halo}] [expr {$y0 - $below}] [expr {$x1 + $halo}] [expr {$y1 + $above}]]
 }
 

@@ -179,6 +179,110 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# PART BALANCE
+# Each part of the stack (south, channel, north) has a tap of its own, and the builder balances
+# the parts' trees on the placement's wires. Routed, the south part's registers came 0.063 to
+# 0.078 ns earlier than that estimate in three layouts, the channel's and the north's within
+# 0.01 ns, and the builder itself left the parts up to 0.17 ns apart, so the parts set the
+# partition's skew at 0.21 to 0.24 ns. Each tap whose registers' median, with the south's shift,
+# comes earlier than the latest tap's by over half the delay of a lag buffer gets one in front of
+# it, up to three.
+set south_shift -0.07
+set lag_cell sg13g2_buf_8
+
+# A tap is a buffer that the tree's cell script held in its place.
+proc tap_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver getPlacementStatus] eq "FIRM" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc tap_medians {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[get_property $cell is_clock_gate] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set tap [tap_of [sta::sta_to_db_pin $pin]]
+    if {$tap ne ""} {
+      dict lappend arrivals [$tap getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  set medians [dict create]
+  dict for {name values} $arrivals {
+    if {[llength $values] >= 8} {
+      set values [lsort -real $values]
+      dict set medians $name [lindex $values [expr {[llength $values] / 2}]]
+    }
+  }
+  return $medians
+}
+
+proc expected_median {block name median shift} {
+  set y [inst_y [$block findInst $name]]
+  foreach span $::sram_spans {
+    if {[lindex $span 0] <= $y} {
+      return $median
+    }
+  }
+  return [expr {$median + $shift}]
+}
+
+# Only the taps at the root of the tree are balanced. A clock gate's tap hangs below one of them
+# and moves with it.
+set medians [tap_medians]
+set expected [dict create]
+dict for {name median} $medians {
+  if {[tap_of [[$block findInst $name] findITerm A]] eq ""} {
+    dict set expected $name [expected_median $block $name $median $south_shift]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $expected]]
+set balance_lags 0
+dict for {name value} $expected {
+  set early [expr {$latest - $value}]
+  set delay 0.1
+  for {set count 0} {$count < 3 && $early > $delay / 2} {incr count} {
+    set tap [$block findInst $name]
+    lassign [$tap getLocation] x y
+    set lag [sta::sta_to_db_inst [insert_buffer -buffer_cell $lag_cell -load_pins [get_pins $name/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_lag$count -net_name ${name}_lag$count]]
+    estimate_parasitics -placement
+    set delay [expr {[get_property [get_pins $name/A] arrival_max_rise] -
+      [get_property [get_pins [$lag getName]/A] arrival_max_rise]}]
+    puts [format "cts_repair: %s %.3f ns before the latest tap, lag buffer %s of %.3f ns in front" \
+      $name $early [$lag getName] $delay]
+    set early [expr {$early - $delay}]
+    incr balance_lags
+  }
+}
+if {$balance_lags > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {name value} [tap_medians] {
+  puts [format "cts_repair: tap %s registers' median %.3f ns" $name $value]
+}
+
 # SRAM CLOCK PINS
 # The tree builder can clock an SRAM ahead of the registers, and the plan takes no SRAM clock
 # lead. An SRAM whose port clocks lead the registers' median arrival by over 0.25 ns, at the slow
@@ -190,9 +294,11 @@ report_worst_slack -min
 # An SRAM's read path needs its clock ahead of the read registers. Release 1.4's routed
 # partition, whose SRAMs led the median by 0.02 to 0.11 ns here, kept 0.42 ns of setup, and a
 # netlist of release 1.5 whose stage-2 RAM came 0.02 ns after it kept 0.11 ns on that RAM's read
-# path once routed. An SRAM that leads the median by less than 0.05 ns therefore takes its clock
-# from the input net of its leaf buffer, one level up the tree, about 0.15 ns earlier. Its input
-# paths had about 5 ns to spare.
+# path once routed. Routing brings the stack's SRAMs about 0.06 ns later against the median than
+# this estimate. An SRAM that leads the median here by less than 0.11 ns therefore takes its clock
+# through a buffer of its own from the input net of its leaf buffer, about 0.05 ns earlier. Taken
+# from that net alone, one level up, chirp RAM 0 of release 1.5 came 0.17 ns ahead of the median
+# once routed and set the partition's skew at 0.273 ns. Its input paths had about 5 ns to spare.
 proc lift_sram_clock {inst clock_pins lead} {
   set net [[$inst findITerm [lindex [split [lindex $clock_pins 0] /] end]] getNet]
   set driver ""
@@ -211,7 +317,10 @@ proc lift_sram_clock {inst clock_pins lead} {
     $iterm disconnect
     $iterm connect $upper
   }
-  puts [format "cts_repair: %s clocked %.3f ns after the registers' median, moved from %s to %s" \
+  set name [regsub -all {[./]} [$inst getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $clock_pins] \
+    -buffer_name ${name}_clock_lift -net_name ${name}_clock
+  puts [format "cts_repair: %s clocked %.3f ns after the registers' median, moved from %s to a buffer on %s" \
     [$inst getName] [expr {-$lead}] [$net getName] [$upper getName]]
   incr ::sram_lifts
 }
@@ -240,7 +349,7 @@ foreach inst [$block getInsts] {
     }
   }
   set lead [expr {$median - $arrival}]
-  if {$lead < 0.05} {
+  if {$lead < 0.11} {
     lift_sram_clock $inst $clock_pins $lead
     continue
   }
@@ -254,10 +363,8 @@ foreach inst [$block getInsts] {
   incr lags
   puts [format "cts_repair: clock buffer in front of %s, which led the registers' median by %.3f ns" $clock_pins $lead]
 }
-if {$lags > 0} {
-  detailed_placement
-}
 if {$lags > 0 || $::sram_lifts > 0} {
+  detailed_placement
   estimate_parasitics -placement
 }
 

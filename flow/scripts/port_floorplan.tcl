@@ -5,7 +5,11 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set row_height 3.78
-set halo 10.0                           ;# in front of SRAM pins and at the SRAMs' sides
+# Two rows in front of a chirp RAM's pin edge and one in front of the stage-2 RAM's, which has
+# a quarter of the words. A third row at each of the three pin edges cost the synthesized cells
+# 1.9% of their room, and the pins' wires leave on Metal2 and Metal3 to the rows beyond.
+set halo 7.56                           ;# in front of chirp RAM pins and at the SRAMs' sides
+set delay_halo 3.78                     ;# in front of stage-2 RAM pins
 set back_halo 2.0                       ;# at an SRAM's back edge, which has no pins
 # The placer builds the stage-2 butterfly and its counter in the pin channel, at the delay RAM's
 # pins. Five rows left part of them under chirp RAM 0, wired round the stack, so it takes eight.
@@ -90,19 +94,24 @@ set macro_width [ord::dbu_to_microns [[$chirp0 getMaster] getWidth]]
 # The flow sources this script inside a procedure, so the procedures below share the halos as
 # globals.
 set ::stack_halo $halo
+set ::stack_delay_halo $delay_halo
 set ::stack_back_halo $back_halo
+set ::stack_delay_master $delay_master
 set ::stack_row_height $row_height
 proc stack_placement {chirp0 delay0 delay1 chirp1 channel_rows} {
   set channel [expr {$channel_rows * $::stack_row_height}]
   if {$delay1 ne ""} {
-    set front_gap [expr {$::stack_back_halo + $channel + $::stack_halo}]
+    set front_gap [expr {$::stack_back_halo + $channel + $::stack_delay_halo}]
     return [list $chirp0 R0 0 $delay0 R0 $front_gap $delay1 MX $::stack_back_halo $chirp1 MX $front_gap]
   }
-  return [list $chirp0 R0 0 $delay0 MX $::stack_back_halo $chirp1 R0 [expr {2 * $::stack_halo + $channel}]]
+  return [list $chirp0 R0 0 $delay0 MX $::stack_back_halo $chirp1 R0 [expr {$::stack_delay_halo + $::stack_halo + $channel}]]
 }
 # R0 has its pins on the bottom edge, MX on the top edge.
-proc edge_halo {orient side} {
+proc edge_halo {inst orient side} {
   if {($orient eq "R0") == ($side eq "below")} {
+    if {[[$inst getMaster] getName] eq $::stack_delay_master} {
+      return $::stack_delay_halo
+    }
     return $::stack_halo
   }
   return $::stack_back_halo
@@ -115,11 +124,12 @@ proc stack_extent {placement core_y0} {
     if {$previous_top ne ""} {
       set y [snap_up [expr {$previous_top + $gap}] $core_y0 $row_height]
     } else {
+      set first_inst $inst
       set first_orient $orient
     }
     set previous_top [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
   }
-  return [expr {$previous_top + [edge_halo $orient above] + [edge_halo $first_orient below] - $core_y0}]
+  return [expr {$previous_top + [edge_halo $inst $orient above] + [edge_halo $first_inst $first_orient below] - $core_y0}]
 }
 set core_height [expr {$core_y1 - $core_y0}]
 if {$delay1 ne ""} {
@@ -137,8 +147,8 @@ if {$delay1 ne ""} {
   set extent [stack_extent $placement $core_y0]
 }
 set north_rows [expr {max($north_rows, $min_north_rows)}]
-set first_orient [lindex $placement 1]
-set start_rows [expr {int(floor(($core_height - $north_rows * $row_height - $extent + [edge_halo $first_orient below]) / $row_height))}]
+set start_rows [expr {int(floor(($core_height - $north_rows * $row_height - $extent +
+  [edge_halo [lindex $placement 0] [lindex $placement 1] below]) / $row_height))}]
 puts [format "port_floorplan: register area south %.0f um2, channel %.0f um2, north %.0f um2, stack %.2f um over its keep-outs, %d free rows, %d in the channel, %d north" \
   $south_area $channel_area $north_area $extent $free_rows $channel_rows $north_rows]
 
@@ -157,8 +167,8 @@ foreach {inst orient gap} $placement {
   set box [$inst getBBox]
   lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
   set previous_top $y1
-  set below [edge_halo $orient below]
-  set above [edge_halo $orient above]
+  set below [edge_halo $inst $orient below]
+  set above [edge_halo $inst $orient above]
   lappend keep_outs [list $core_x0 [expr {$y0 - $below}] $core_x1 [expr {$y1 + $above}]]
   puts [format "port_floorplan: %s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orient $x0 $y0 $x1 $y1]
 }
