@@ -35,9 +35,10 @@ foreach macro [$block getInsts] {
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {$pins_north ? [$box yMax] + $front : [$box yMin] - $front}]
-    # Timing-driven placement can leave a buffer between the pin and its register, which then
-    # moves with it; release 1.2 first left 6 of the 28 stage-2 read registers south of the stack
-    # that way.
+    # Timing-driven placement can leave a buffer between the pin and its register, and the
+    # floorplan's repair a pair of inverters, which then move with it. Release 1.2 first left 6 of
+    # the 28 stage-2 read registers south of the stack behind buffers, and release 1.6 one behind
+    # an inverter pair, whose read path kept 0.264 ns.
     set queue [list [$iterm getNet]]
     while {[llength $queue] > 0} {
       set net [lindex $queue 0]
@@ -48,14 +49,18 @@ foreach macro [$block getInsts] {
         if {![$load isInputSignal] || [$master isBlock]} {
           continue
         }
-        set buffer [string match sg13g2_buf_* [$master getName]]
+        set buffer [regexp {^sg13g2_(buf|inv)_} [$master getName]]
         if {![$master isSequential] && !$buffer} {
           continue
         }
         $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $cell setPlacementStatus PLACED
         if {$buffer} {
-          lappend queue [[$cell findITerm X] getNet]
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend queue [$output getNet]
+            }
+          }
         } else {
           incr moved
         }
