@@ -258,10 +258,11 @@ byte clock.
   which ends early when an enabled lane's buffer holds 7 entries as seen from
   the core. A start mark that waits alone outside a packet ends its window
   four spacings of its lane's entries plus 8 cycles after it reached the
-  head of its lane, at most 64 (design plan, rates), also where the merge is
-  still in the packet then, so the rest of a broken lane burst is dropped
-  before the next packet, which comes at least 50 core cycles after the last
-  ``rx_active`` fall.
+  head of its lane, at most 64, where the spacing is the least since the
+  lane last stayed idle for 48 cycles (design plan, rates), also where the
+  merge is still in the packet then, so that the rest of a broken lane burst
+  is dropped before the next packet, which comes at least 50 core cycles
+  after the last ``rx_active`` fall.
 - The merge reads the packet's length from its corrected header (``N = 4 +
   WC + 2`` bytes, 4 for a short packet). Every lane owes a byte of each word
   before the last, and lanes 0 to ``(N mod 4) - 1`` owe one in the last word

@@ -309,14 +309,19 @@ dropped.
 
 Outside a packet a start mark that waits alone is timed in its own lane's
 byte times. Each elastic buffer pulses ``read_arrival`` when its synchronized
-write pointer steps, and the merge keeps for each lane the spacing ``S`` of
-its last two arrivals (14 or more reads as 14), whatever the merge is doing.
-A start whose own arrival and the arrivals behind it all came while the merge
-was still in a packet or an abort is therefore timed too. Arrivals are write
+write pointer steps, and the merge keeps for each lane the spacing ``S``,
+the least spacing of its arrivals since the lane last stayed idle for 48
+cycles (14 or more reads as 14), whatever the merge is doing. Every LP gap
+between packets is that long, so a packet's start is timed from its own
+burst, while the rest of a lane burst that broke for a few byte clocks is
+timed from the bytes of the packet before the break. That rest holds only a
+start mark and an end mark, which bytes with ``rx_valid`` low can hold far
+apart. A start whose own arrival and the arrivals behind it all came while
+the merge was still in a packet or an abort is timed too. Arrivals are write
 pointer steps, so entries queued in a buffer cannot shorten a spacing. The
 window runs from the load of the first start mark that waits outside the
-packet, also while the merge is still in the packet, and ends after
-``4S + 8`` cycles, at most 64:
+packet, also while the merge is still in the packet, ends after ``4S + 8``
+cycles, at most 64, and only shrinks while the same start waits:
 
 - One spacing reads at most one cycle short of a byte time ``B``, so
   ``B <= S + 1``. Four byte times and the 3 cycles of synchronizer spread

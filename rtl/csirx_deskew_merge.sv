@@ -35,6 +35,10 @@ module csirx_deskew_merge (
   localparam int SKEW_MARGIN = 8;
   localparam int SPACING_MAX = (SKEW_WINDOW - SKEW_MARGIN) / 4;
 
+  // A lane's spacing is the least of its arrivals since it last stayed idle
+  // this long, which every LP gap between packets does.
+  localparam int IDLE_GAP = 48;
+
   // An unreadable burst of at least this many words is taken for a chirp
   // (194 words) and loses a position. A short packet is one word.
   localparam int CHIRP_WORDS = 128;
@@ -58,8 +62,9 @@ module csirx_deskew_merge (
   logic            start_reset;
   logic            window_hit_q;     // start age at or past window_last_q
   logic            outside_start;
-  logic [3:0][3:0] gap_q;            // core cycles since the lane's last arrival, saturating
-  logic [3:0][3:0] spacing_q;        // gap before the lane's last arrival
+  logic [3:0][5:0] gap_q;            // core cycles since the lane's last arrival, saturating
+  logic [3:0][3:0] spacing_q;        // least gap of the lane's arrivals since an idle gap
+  logic [5:0]      lone_window;
   logic [3:0]      lone_spacing;
   logic            lone_wait;
   logic            window_over;
@@ -179,11 +184,14 @@ module csirx_deskew_merge (
   end
 
   // LONE START WINDOW
-  // A lone start is timed by the spacing of its lane's last two arrivals,
-  // which each lane measures at all times. Its arrivals can all come while
-  // the merge is still in a packet or an abort, before the start waits at
-  // the head. Arrivals are write pointer steps, so entries queued in the
-  // buffer do not shorten a spacing.
+  // A lone start is timed by its lane's spacing, which each lane measures at
+  // all times. Its arrivals can all come while the merge is still in a
+  // packet or an abort, before the start waits at the head, and the rest of
+  // a broken burst holds too few entries to show its byte time, so the
+  // spacing reaches back over the break to the packet's own bytes. Arrivals
+  // are write pointer steps, so entries queued in the buffer do not shorten
+  // a spacing, and no two come closer than a byte time less a cycle. The
+  // window only shrinks while the same start waits.
   always_comb begin
     lone_spacing = 4'd0;
     for (int l = 0; l < 4; l++) begin
@@ -193,7 +201,8 @@ module csirx_deskew_merge (
     end
   end
 
-  assign lone_wait = !measuring_q && all_enabled && lone_start;
+  assign lone_wait   = !measuring_q && all_enabled && lone_start;
+  assign lone_window = 6'({lone_spacing, 2'b00} + SKEW_MARGIN - 1);
 
   // ABORT BEFORE THE HEADER
   // The abort beat waits until the lowest lane that had started reaches its
@@ -280,7 +289,7 @@ module csirx_deskew_merge (
   assign start_reset      = !outside_start || !all_enabled || (abort_burst && !running_q) || drop_start
                          || (emit && !running_q);
   assign start_age_next   = start_age_q == 6'(SKEW_WINDOW - 1) ? start_age_q : start_age_q + 1'b1;
-  assign window_last_next = lone_wait ? 6'({lone_spacing, 2'b00} + SKEW_MARGIN - 1) : window_last_q;
+  assign window_last_next = lone_wait && lone_window < window_last_q ? lone_window : window_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,17 +329,21 @@ module csirx_deskew_merge (
   end
 
   // LANE SPACING
-  // A lane with fewer than two arrivals since reset reads the longest spacing, the full window.
+  // A lane reads the longest spacing, the full window, until two arrivals come within an idle gap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap_q     <= {4{4'(SPACING_MAX)}};
+      gap_q     <= {4{6'(SKEW_WINDOW - 1)}};
       spacing_q <= {4{4'(SPACING_MAX)}};
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (lane_arrival[l]) begin
-          gap_q[l]     <= 4'd1;
-          spacing_q[l] <= gap_q[l];
-        end else if (gap_q[l] != 4'(SPACING_MAX)) begin
+          gap_q[l] <= 6'd1;
+          if (gap_q[l] >= 6'(IDLE_GAP)) begin
+            spacing_q[l] <= 4'(SPACING_MAX);
+          end else if (gap_q[l] < 6'(spacing_q[l])) begin
+            spacing_q[l] <= gap_q[l][3:0];
+          end
+        end else if (gap_q[l] != 6'(SKEW_WINDOW - 1)) begin
           gap_q[l] <= gap_q[l] + 1'b1;
         end
       end

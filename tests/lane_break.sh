@@ -1,6 +1,8 @@
 #!/bin/bash
 # A lane burst that breaks near the end of a chirp for an LP gap or for 2 to 4 byte clocks, swept
-# at 900 and 450 Mb/s, and four byte times of skew at 80 Mb/s. Extra arguments go to the bench
+# at 900 and 450 Mb/s, and four byte times of skew at 80 Mb/s. The rest of a lane burst broken in a
+# chirp's last bytes is also run with the next chirp at the shortest LP gap, at 80 to 95 Mb/s and
+# with rx_valid low before every fall at 900 and 450 Mb/s. Extra arguments go to the bench
 # (+test=, +phase_sets=, +seed=).
 #   tests/lane_break.sh [--rtl DIR] [PLUSARGS...]
 set -uo pipefail

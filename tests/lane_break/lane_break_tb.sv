@@ -7,6 +7,8 @@ module lane_break_tb;
   localparam real CORE_PERIOD = 6.666;
   localparam real DRIVE = 1.0;           // AXI inputs change this long after the clock edge
   localparam int  GAP = 50;              // LP gap, core cycles
+  localparam real PIN_DELAY_MIN = 1.0;   // PPI inputs change this long after the byte clock edge, at the least
+  localparam real PIN_DELAY_MAX = 3.5;
   int phase_sets;
   int errors = 0;
 
@@ -52,6 +54,8 @@ module lane_break_tb;
   bit         script_pending [16];
   real        lane_fall      [16];      // last fall of rx_active at the pin
   real        lane_begin     [16];      // edge of the first entry of the last script
+  real        lane_rise      [16];      // rise of rx_active at the pin for that entry
+  bit         lane_ended     [16];      // script over, rx_active low, LP edges still to come
 
   function automatic real next_edge(int g, real t);
     real n;
@@ -70,6 +74,7 @@ module lane_break_tb;
       int index;
       bit busy;
       bit ending;
+      bit rising;
       int low_edges;
       logic [9:0] next;
       delay_state = 32'h51ED_2705 + 32'd7919 * g;
@@ -83,8 +88,10 @@ module lane_break_tb;
       lane_edges[g] = 0;
       busy = 0;
       ending = 0;
+      rising = 0;
       low_edges = 0;
       index = 0;
+      lane_ended[g] = 0;
       forever begin
         edge_time = lane_origin[g] + real'(lane_edges[g]) * lane_period[g];
         if (edge_time > $realtime)
@@ -93,6 +100,7 @@ module lane_break_tb;
         period = lane_period[g];
         if (!busy && !ending && script_pending[g] && edge_time > script_start[g] - period / 2.0) begin
           busy = 1;
+          rising = 1;
           index = 0;
           lane_begin[g] = edge_time;
         end
@@ -109,17 +117,21 @@ module lane_break_tb;
         end else if (ending) begin
           low_edges++;
         end
-        delay = 1.0 + 2.5 * real'(random_next(delay_state) % 1001) / 1000.0;
+        delay = PIN_DELAY_MIN + (PIN_DELAY_MAX - PIN_DELAY_MIN) * real'(random_next(delay_state) % 1001) / 1000.0;
         #(delay);
         if (lane_active[g] && !next[9])
           lane_fall[g] = $realtime;
         lane_active[g] = next[9];
         lane_valid[g] = next[8];
         lane_data[g] = next[7:0];
+        if (rising)
+          lane_rise[g] = $realtime;
+        rising = 0;
         if (ending && low_edges == 2) begin
           script_pending[g] = 0;
           ending = 0;
         end
+        lane_ended[g] = ending;
         #(period / 2.0 - delay);
         lane_clk[g] = 0;
         lane_edges[g]++;
@@ -321,23 +333,42 @@ module lane_break_tb;
   // SPREAD byte times (just under four by default) after lane (LATE + 2) mod 4 and the others
   // lie in between. BROKEN and BACK break the burst of lane BROKEN: rx_active falls BACK bytes
   // before the lane's last byte and rises again with a sync byte IDLE byte clocks later (GAP
-  // core cycles when IDLE is negative), and the lane's last BACK bytes follow.
+  // core cycles when IDLE is negative), and the lane's last BACK bytes follow. Every lane but
+  // BROKEN carries TRAIL random bytes after its share, and every lane ends with HOLD bytes of
+  // rx_valid low before rx_active falls (also before the break with HOLD_BREAK).
+  //
+  // With NEXT_FIRST set, lane NEXT_FIRST is moved so that the next packet's first sync byte comes
+  // out exactly GAP core cycles after this packet's last fall. The move is made as soon as every
+  // lane has dropped rx_active, because after the LP edges it would come too late at slow rates
+  // and the next packet would start a byte time late.
   real port_fall [4];
+  bit  port_placed [4];                 // next packet at exactly GAP cycles
 
-  task automatic send_packet(int p, int late = -1, int broken = -1, int back = 0, int idle = -1, real spread = 4.0);
+  task automatic send_packet(int p, int late = -1, int broken = -1, int back = 0, int idle = -1, real spread = 4.0,
+                             int trail = 0, int hold = 0, bit hold_break = 0, int next_first = -1);
     real start;
     real reference_edge;
     real skew;
     real first;
     real last;
+    real bound;
+    real previous_fall;
+    real fall;
     int reference;
     int g;
     int n;
     int share;
     bit done;
+    bit ended;
+    bit placed;
+    bit moved;
 
+    previous_fall = port_fall[p];
+    placed = port_placed[p];
     start = port_fall[p] + real'(GAP) * CORE_PERIOD;
-    if (start < $realtime + 2.0 * lane_period[4 * p])
+    if (placed)
+      start -= PIN_DELAY_MIN;
+    else if (start < $realtime + 2.0 * lane_period[4 * p])
       start = $realtime + 2.0 * lane_period[4 * p];
     reference = (late + 2) % 4;
     if (late >= 0) begin
@@ -354,12 +385,20 @@ module lane_break_tb;
       script[g][n++] = {2'b11, SYNC_BYTE};
       for (int i = 0; i < share; i++) begin
         if (l == broken && i == share - back) begin
+          if (hold_break)
+            repeat (hold)
+              script[g][n++] = {2'b10, 8'h00};
           repeat (idle < 0 ? int'($ceil(real'(GAP) * CORE_PERIOD / lane_period[g])) : idle)
             script[g][n++] = {2'b00, 8'h00};
           script[g][n++] = {2'b11, SYNC_BYTE};
         end
         script[g][n++] = {2'b11, packet[p][4 * i + l]};
       end
+      if (l != broken)
+        repeat (trail)
+          script[g][n++] = {2'b11, 8'(random32())};
+      repeat (hold)
+        script[g][n++] = {2'b10, 8'h00};
       script_length[g] = n;
       if (late < 0) begin
         script_start[g] = next_edge(g, start);
@@ -373,15 +412,28 @@ module lane_break_tb;
     for (int l = 0; l < 4; l++)
       script_pending[4 * p + l] = 1;
 
+    moved = 0;
     do begin
       @(posedge core_clk);
       done = 1;
-      for (int l = 0; l < 4; l++)
-        done &= !script_pending[4 * p + l];
+      ended = 1;
+      fall = 0.0;
+      for (int l = 0; l < 4; l++) begin
+        g = 4 * p + l;
+        done &= !script_pending[g];
+        ended &= lane_ended[g] || !script_pending[g];
+        if (lane_fall[g] > fall)
+          fall = lane_fall[g];
+      end
+      if (next_first >= 0 && ended && !moved) begin
+        lane_target[4 * p + next_first] = fall + real'(GAP) * CORE_PERIOD - PIN_DELAY_MIN;
+        moved = 1;
+      end
     end while (!done);
     port_fall[p] = 0.0;
     first = lane_begin[4 * p];
     last = lane_begin[4 * p];
+    bound = 0.0;
     for (int l = 0; l < 4; l++) begin
       g = 4 * p + l;
       if (lane_fall[g] > port_fall[p])
@@ -390,9 +442,26 @@ module lane_break_tb;
         first = lane_begin[g];
       if (lane_begin[g] > last)
         last = lane_begin[g];
+      if (lane_period[g] > bound)
+        bound = lane_period[g];
     end
-    if (late < 0 ? last - first > lane_period[4 * p] : last - first > 4.0 * lane_period[4 * p] || last - first < skew - 0.01)
+    port_placed[p] = moved;
+
+    // Skew check against the period that the skew was built from
+    if (late >= 0)
+      bound = spread * lane_period[4 * p + reference];
+    if (last - first > bound || (late >= 0 && last - first < skew - 0.01))
       fail($sformatf("bench: port %0d sync bytes %0.3f ns apart", p, last - first));
+
+    if (placed) begin
+      first = lane_rise[4 * p];
+      for (int l = 1; l < 4; l++)
+        if (lane_rise[4 * p + l] < first)
+          first = lane_rise[4 * p + l];
+      if (first - previous_fall < real'(GAP) * CORE_PERIOD - 0.002
+          || first - previous_fall > real'(GAP) * CORE_PERIOD + PIN_DELAY_MAX - PIN_DELAY_MIN + 0.002)
+        fail($sformatf("bench: port %0d first sync byte %0.3f ns after the last fall", p, first - previous_fall));
+    end
   endtask
 
   // ROUNDS
@@ -418,8 +487,10 @@ module lane_break_tb;
     for (int g = 0; g < 16; g++)
       if (lane_enable[g] !== 1'b1)
         fail($sformatf("port %0d lane %0d not enabled", g / 4, g % 4));
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       port_fall[p] = $realtime;
+      port_placed[p] = 0;
+    end
   endtask
 
   // The last results leave the FFT well within 3,000 core cycles of the last packet.
@@ -540,6 +611,34 @@ module lane_break_tb;
     send_packet(p, p);
   endtask
 
+  // A chirp on VC 0 in which lane 1 or lane 3 carries its last byte after 3 byte clocks of LP
+  // and a sync byte, a CRC error, then chirps on VC 1 and VC 0 at the shortest LP gap. The other
+  // lanes carry TRAIL bytes after their share, or with LEAD the broken lane starts SPREAD byte
+  // times ahead of lane (BROKEN + 2) mod 4, so the merge is still in the chirp when the rest of
+  // the broken lane burst reaches its head. Every lane ends with HOLD bytes of rx_valid low, the
+  // broken lane also before its break with HOLD_BREAK.
+  int  case_trail [4];
+  int  case_hold [4];
+  bit  case_hold_break [4];
+  real case_spread [4];
+
+  task automatic rest_case(int p);
+    int broken;
+    broken = case_broken[p];
+    expected[p] = '{32'h0000_0112, 32'h0000_0008, 32'd0, 32'd0, 32'd0, 32'd1, 32'd0, 32'd2};
+    if (!out_of_order(broken, 1)) begin
+      expected[p][1] = 32'h0000_000C;
+      expected[p][4] = 32'd1;
+    end
+    build_chirp(p, 2'd0);
+    send_packet(p, case_lead[p] ? (broken + 2) % 4 : -1, broken, 1, 3, case_spread[p], case_trail[p], case_hold[p],
+                case_hold_break[p], random_range(0, 3));
+    build_chirp(p, 2'd1);
+    send_packet(p, -1, -1, 0, -1, 4.0, 0, case_hold[p], 0, random_range(0, 3));
+    build_chirp(p, 2'd0);
+    send_packet(p, -1, -1, 0, -1, 4.0, 0, case_hold[p]);
+  endtask
+
   // Each round breaks one lane on all four ports, at four distances from its end.
   task automatic break_sweep(real period, string rate);
     int failed_before;
@@ -653,7 +752,61 @@ module lane_break_tb;
     $display("%s with skew: %0d of %0d cases failed", rate, cases_failed - failed_before, cases_run - run_before);
   endtask
 
+  // The ports take the four kinds in turn: lane 1 or lane 3 broken, with trail bytes on the other
+  // lanes or with the broken lane first. Every other round has 4 trail bytes or a lead of just
+  // under four byte times, and the rounds in between random amounts up to these. HOLD runs from
+  // HOLD_LOW to HOLD_HIGH over the rounds, and on every other pass also before the break.
+  task automatic rest_sweep(real period, string rate, int rounds, int hold_low, int hold_high);
+    int failed_before;
+    int run_before;
+    int kind;
+    int holds;
+    bit full;
+    failed_before = cases_failed;
+    run_before = cases_run;
+    holds = hold_high - hold_low + 1;
+    for (int set = 0; set < phase_sets; set++) begin
+      set_lanes(period);
+      for (int round = 0; round < rounds; round++) begin
+        start_round();
+        full = (round + set) % 2 == 0;
+        for (int p = 0; p < 4; p++) begin
+          kind = (p + round / 2 + set) % 4;
+          case_broken[p] = kind % 2 == 0 ? 1 : 3;
+          case_lead[p] = kind >= 2;
+          case_trail[p] = case_lead[p] ? 0 : full ? 4 : random_range(0, 4);
+          case_spread[p] = full ? 4.0 : random_real(0.0, 4.0);
+          case_hold[p] = hold_low + round % holds;
+          case_hold_break[p] = case_hold[p] > 0 && (round / holds + p) % 2 == 1;
+          case_name[p] = $sformatf("%s, phase set %0d, lane %0d one byte short after 3 byte clocks of LP, ", rate, set,
+                                   case_broken[p]);
+          if (case_lead[p])
+            case_name[p] = {case_name[p], $sformatf("lane %0d first, lane %0d just under %0.2f byte times later", case_broken[p],
+                                                    (case_broken[p] + 2) % 4, case_spread[p])};
+          else
+            case_name[p] = {case_name[p], $sformatf("%0d trail bytes", case_trail[p])};
+          if (case_hold[p] > 0)
+            case_name[p] = {case_name[p], $sformatf(", %0d bytes of rx_valid low at the end", case_hold[p])};
+          if (case_hold_break[p])
+            case_name[p] = {case_name[p], " and before the break"};
+        end
+        fork
+          rest_case(0);
+          rest_case(1);
+          rest_case(2);
+          rest_case(3);
+        join
+        finish_round();
+      end
+    end
+    $display("%s, rest of a broken lane burst, next chirp %0d cycles after the last fall: %0d of %0d cases failed", rate,
+             GAP, cases_failed - failed_before, cases_run - run_before);
+  endtask
+
   // MAIN
+  // Byte clocks of 95 down to 80 Mb/s
+  localparam real SLOW_PERIODS [5] = '{84.0, 87.0, 91.0, 96.0, 100.0};
+
   initial begin
     string test;
     int unsigned seed;
@@ -686,6 +839,13 @@ module lane_break_tb;
       short_break_sweep(8.888, "900 Mb/s");
     if (test == "all" || test == "short_break450")
       short_break_sweep(17.776, "450 Mb/s");
+    if (test == "all" || test == "rest_slow")
+      foreach (SLOW_PERIODS[i])
+        rest_sweep(SLOW_PERIODS[i], $sformatf("%0.1f Mb/s", 8000.0 / SLOW_PERIODS[i]), 4, 0, 0);
+    if (test == "all" || test == "rest_hold") begin
+      rest_sweep(8.888, "900 Mb/s", 10, 4, 8);
+      rest_sweep(17.776, "450 Mb/s", 10, 4, 8);
+    end
     if (cases_run == 0)
       fail($sformatf("no case for +test=%s", test));
 
@@ -697,7 +857,7 @@ module lane_break_tb;
   end
 
   initial begin
-    #9000000.0;
+    #30000000.0;
     $error("watchdog expired");
     $display("BENCH FAIL");
     $finish;
