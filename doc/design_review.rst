@@ -949,3 +949,102 @@ The review read the deskew merge before its start arrival moved to the head
 register (the storage-to-spacing path of the placement), which keeps the
 same spacing by one cycle's shift and was run again in the directed runs and
 ``tests/lane_break.sh``, not by the review.
+
+Review of the release 1.6 repairs
+---------------------------------
+
+The lone start's window in the deskew merge (each lane's spacing measured at
+all times), the partition's keep-outs of two rows and the SRAM clock lift
+through a buffer of its own were read against the requirements, the plan and
+the interface specification, worked cycle by cycle, and run in simulations of
+their own on the first version of the RTL change, after it was written and
+before the layout of the release. F1, F2 and F6 changed the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1. At byte clocks of 87 to 96 ns, with trail bytes on the other
+       lanes, the merge left the packet up to 31 cycles after the last
+       ``rx_active`` fall, and the rest of a broken lane burst then waited
+       its full 64 cycles (``S`` = 14), so the next packet, 50 cycles after
+       the fall, joined it (1 to 7 of 80 cases at each clock).
+     - medium
+     - The start marks' window runs from the load of the first start mark
+       outside the packet, also while the merge is still in the packet, in a
+       counter of its own beside the wait for a missing lane. The margin is
+       about ``42 + 2B - 4S`` cycles (design plan, rates).
+     - ``tests/lane_break.sh``, rest_slow (80 to 95 Mb/s, the next chirp
+       exactly 50 cycles after the last fall): 72 of 240 fail on release
+       1.5, 48 of 240 on the first version of the change, none after.
+   * - F2. Bytes with ``rx_valid`` low before the fall make the rest's last
+       spacing 13 or 14 cycles, so its window stayed near 64 cycles and the
+       next packet was lost (40 of 40 at 450 Mb/s with 4 such bytes).
+     - medium
+     - The window runs from the rest's load, before those bytes, a lane's
+       spacing is the least of its arrivals since it last stayed idle for 48
+       cycles, which reaches back over the break to the packet's bytes, and a
+       waiting start's window only shrinks. At 160 Mb/s with 8 such bytes
+       (60 cycles) on every lane 7 of 12 of the review's cases still lose
+       the chirps, as in the first version of the change; listed in the
+       README as open.
+     - ``tests/lane_break.sh``, rest_hold (4 to 8 such bytes at 900 and 450
+       Mb/s): 177 of 240 fail on release 1.5, 19 of 240 with the window from
+       the load alone, none on the release's RTL.
+   * - F3. Two lanes that break at once leave two start marks, which are no
+       lone start, so they wait the full window and the next packet can join
+       them (20 of 20 at 900 Mb/s before the F1 fix, 3 of 12 after).
+     - low
+     - None. The specification gives the outcome for one broken lane only.
+     - The review's two-lane cases; listed in the README as open.
+   * - F4. A lane that breaks just after its sync byte restarts during a
+       pre-header abort's measurement, and its lone start ends the
+       measurement at 27 bytes, so the chirp takes no position and the next
+       chirp raises a sequence error. Release 1.5 does the same.
+     - low
+     - None in this release, which mends only the faults it was asked for.
+     - Listed in the README as open.
+   * - F5. A port enabled while a skewed chirp is starting counts a deskew
+       error and a lost position when two or three lanes catch the sync
+       byte (5 of 12 enable times at 100 ns). Release 1.5 does the same.
+     - low
+     - None in this release, as F4.
+     - Listed in the README as open.
+   * - F6. The lift was decided on the placement's wires, and routing moved
+       the stack's SRAMs 0.055 to 0.06 ns later, so two SRAMs led their
+       read registers by 0.003 ns and chirp RAM 1's read path kept 0.325 ns.
+     - medium
+     - SRAMs that lead by under 0.11 ns on the placement's wires are lifted,
+       the parts of the tree are balanced, and every read register stands at
+       its pin, also behind an inverter pair (``runs/port_route_1_6.rst``).
+     - Partition sign-off setup +0.477 ns.
+   * - F7. The plan's clock tree section still described the lift one
+       level up and said that the SRAMs take no clock lead, and the README
+       gave release 1.5's utilization and skew.
+     - low
+     - The plan and the README were written again for the release.
+     - This review's reading.
+   * - F8. The lane-break bench's four-byte-time check at 80 Mb/s compared
+       the sync bytes' spread with lane 0's period, where the spread was
+       built from another lane's period, so some seeds stopped it.
+     - low
+     - The check takes the period the spread was built from.
+     - ``tests/lane_break.sh +test=skew80`` with seeds 1 to 5.
+
+The review found the rest to hold: genuine packets with just under four byte
+times of skew were received in 32 of 32 cases at each of 43 byte clocks from
+8.888 to 100 ns (the same check failed at 4.6 and 5 byte times); the window
+``4S + 8`` leaves 3 to 6 cycles over four byte times and the synchronizers'
+spread; spacings across an LP gap or a reset read 14; queued entries cannot
+shorten a spacing; the 7-entry mark still ends a wait; the floorplan gives
+exactly the stated rows and keep-outs; hold into the SRAMs keeps 0.099 to
+0.120 ns at the fast corner. It did not model metastability or Gray-bit
+skew, ran no netlist simulation, and read core and lane resets in
+mid-traffic without simulating them. The F1 fix was run again in the
+review's simulations (every rate from 84 to 100 ns, genuine skew at twelve
+byte clocks from 8.888 to 100 ns, the two-lane and ``rx_valid`` cases) and in
+the project's tests, not by the review.

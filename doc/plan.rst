@@ -1344,7 +1344,7 @@ Floorplan
   shared by register area, since synthesis names registers by their module but
   not the gates between them: 199 south, 10 in the channel and 6 north (the
   north keeps at least six rows for the wires to its pins). Placed, the south,
-  channel and north come out at 73.7%, 69.3% and 51.0% in release 1.6, with
+  channel and north come out at 73.6%, 67.8% and 48.3% in release 1.6, with
   the channel and the north held to the placer's target density during
   global placement (below) (``make floorplan-check``,
   ``runs/port_floorplan_1_2.rst``).
@@ -1484,10 +1484,10 @@ below the core and 3.60 um above it (``runs/port_floorplan_1_1.rst``). The
 stack with its keep-outs takes 99 rows, since the two chirp RAMs' pin edges
 keep two rows each and the stage-2 RAM's one, and 215 rows are left for the
 cells. The stage-2 RAM has a quarter of a chirp RAM's words and the pins of
-two 32-bit ports. The synthesized partition of release 1.6 (22,317 cells,
-387,937 um^2) starts at 61.8% of them (``make utilization``). With 10 um in
-front of each pin edge the stack took 103 rows, and the same netlist would
-start at 63.0% of 211.
+two 32-bit ports. The synthesized partition of release 1.6 (22,393 cells,
+389,026 um^2) starts at 62.0% of them, 61.98% (``make utilization``). With
+10 um in front of each pin edge the stack took 103 rows, and the same
+netlist would start at 63.2% of 211.
 
 .. list-table::
    :header-rows: 1
@@ -1508,14 +1508,14 @@ start at 63.0% of 211.
      - 0.628
      -
    * - synthesized cells, before scan
-     - 0.388
-     - 61.8%
+     - 0.389
+     - 62.0%
    * - placed, with scan flops, port and repair buffers
-     - 0.457
-     - 72.8%
+     - 0.456
+     - 72.6%
    * - routed, with the clock trees, the reset tree and hold repair
-     - 0.488
-     - 77.8%
+     - 0.493
+     - 78.5%
    * - two datapaths (four macros), synthesized before scan
      - 0.620
      - 99%
@@ -1685,7 +1685,7 @@ is checked at the slow and fast corners.
   0.07 ns taken off in the south, is earlier than the latest tap's by over
   half a lag buffer's delay gets up to three ``sg13g2_buf_8`` lag buffers in
   front of it. Routed, the parts' medians then lie within 0.05 ns and the
-  partition's skew is 0.164 ns (``runs/release_1_6.rst``).
+  partition's skew is 0.172 ns (``runs/release_1_6.rst``).
 - IHP's fanout limit of 8 caps a leaf at 8 sinks, and the builder's leaf
   clusters are at most 80 um across in a partition and 120 um at the top.
   At 60 um the partition's leaves held 4.7 sinks on average (1,078 tree

@@ -757,3 +757,38 @@ items in about 11 minutes (the proofs for port 13, port 28's harness, port
 proofs of the survivors above still hold on the changed partition. Its
 mutants are the project's own variants (``tests/formal/mutate.py``), named as
 in release 1.4, not sign-off's new numbers.
+
+Release 1.6
+-----------
+
+The release 1.6 RTL changes only the deskew merge, and the draw follows each
+expression's text, so sign-off drew the release 1.5 set again outside it.
+The lone start's window lost the term of release 1.5's survivor 9
+(``fresh_load_q``), and none of the mutants drawn in the new spacing and
+window logic survived. The partition's whole run on the main build caught
+27 of its 30 mutants of the all set (90%, bar 85%), with two proved
+equivalent, and 19 of 20 of the control set (95%). The survivors::
+
+    survivor 13 (all): rtl/csirx_fft_array.sv:103: u_fft_array.buffer_ready[1] stuck at 0 in '~buffer_ready[1]', in the logic of u_fft_array.buffer_go
+    survivor 16 (all): rtl/csirx_clock_gate.sv:9: u_fft_array.u_fft0.u_delay3.g_bank[0].u_clock_gate.test_enable stuck at 0 at pin SCE of u_fft_array.u_fft0.u_delay6.g_bank[0].u_clock_gate.u_cell
+    survivor 28 (all): rtl/csirx_fft.sv:209: u_fft_array.u_fft0.stage2_address_q is never reset
+    survivor 100 (control): rtl/csirx_unpack.sv:140: '!sample_valid_q' stuck at 1, in the logic of u_unpack.finish
+
+13, 16 and 28 are the survivors of releases 1.4 and 1.5, with their records
+above, and 100 the control survivor of release 1.5. The read pointer
+synchronizer's mutant (release 1.5's 11, 10 in this draw) is now caught by
+the bench: ``tests/bench/mutant_checks.patch`` fills each lane's buffer with
+a burst at a byte clock of 0.5 ns, far above the lane rate, so that the core
+reads nothing while it is written, and checks that 15 bytes and the end mark
+are all kept and that 16 drop the end mark with an overflow, with the read
+pointer at every position modulo 4. The mutant keeps 15 or 17 entries there
+(``port 0 lane 0: 16 entries while the core reads none, overflow flags 0001,
+expected 0000``). That traffic lies outside the specification's lane rates,
+so the check shows the buffer's depth and full flag, not a case that the
+specification's traffic can reach.
+
+28 still shows only in the outputs between reported bins, which the top
+never takes: with the address forced to a random value from 1 to 63 at every
+reset, all 12 bench runs still pass, so the bench's reset runs cannot catch
+it. 16 shows only when a gate's test pin rises, and the bench holds
+``scan_mode`` at 0. Neither is changed.
