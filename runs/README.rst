@@ -705,3 +705,43 @@ outside the macros and their keep-outs.
      - 0
      - 543,220
      - not read
+   * - `port_route_1_6 <port_route_1_6.rst>`_, run E: keep-outs of two rows (one at the stage-2 RAM), parts of the tree balanced
+     - partition, 1 datapath
+     - detailed route, sign-off timing checks
+     - +0.264
+     - 0
+     - +0.187
+     - 644 (before repair)
+     - 0
+     - 488,250
+     - 0.778
+   * - same, run G: read registers behind inverters at their pins
+     - partition, 1 datapath
+     - detailed route, sign-off timing checks
+     - +0.477
+     - 0
+     - +0.232
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `release_1_6 <release_1_6.rst>`_, partition of the release (run H)
+     - partition, 1 datapath
+     - GDS, whole sign-off run
+     - +0.457
+     - 0
+     - +0.283
+     - 1,093 (before repair)
+     - 0
+     - 492,513
+     - 0.785
+   * - `release_1_6 <release_1_6.rst>`_, top of the release
+     - top, routed views of the release partition
+     - GDS, whole sign-off run
+     - +0.320
+     - 0
+     - +0.236
+     - not reported
+     - 0
+     - 547,619
+     - 0.443

@@ -269,3 +269,18 @@ bound of a run alone.
 
 CI took 17 min, within the 30-minute aim and 6 min less than release 1.4's
 run, which had the ECO stage and the ECO's function run.
+
+Release 1.6
+-----------
+
+CI on commit f525686, a clean clone with an empty build folder and an empty
+``HOME``::
+
+    27 passed, 0 failed
+
+It took 19 min 31 s, beside the release run of ``make signoff``
+(``release_1_6.rst``), so the figure is again an upper bound of a run alone.
+The partition's function run took 882 s and the top's 1,015 s, with the
+two new bench patches in every run, and the project's scripts 238 s, with
+the lane-break test's new runs (about 140 s of its own). Both levels went
+through detailed routing in 167 s and 181 s.

@@ -23,8 +23,8 @@ stack is placed on the row grid, so each of them took three rows, and the
 stack took 103 of the core's 314 rows. Two rows (7.56 um) in front of each
 chirp RAM's pins and one in front of the stage-2 RAM's leave 215 rows. The
 stage-2 RAM has a quarter of a chirp RAM's words. Global routing before its
-repairs left 644 of overflow (release 1.5: 742) and detailed routing no
-violation.
+repairs left 644 of overflow in run E and 1,093 in run H (release 1.5: 742),
+and detailed routing no violation in either.
 
 .. list-table::
    :header-rows: 1

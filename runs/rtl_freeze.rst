@@ -83,3 +83,20 @@ the RTL before its mend (``release_1_5.rst``):
 
 The design review of the three repairs is in ``doc/design_review.rst``
 (release 1.5).
+
+Release 1.6
+-----------
+
+The RTL is frozen again at commit e5c0137, after the lane break fault that
+release 1.5 had mended in part, with tests of the project that fail on the
+RTL before each step (``release_1_6.rst``). Only the deskew merge changes:
+
+- 004bf19: each lane's spacing is measured at all times, and the start
+  marks' window runs from the first waiting start's load in a counter of its
+  own, also while the merge is still in a packet.
+- e5c0137: the spacing is the least of the lane's arrivals since it last
+  stayed idle for 48 cycles, and a waiting start's window only shrinks.
+
+The design review of the repairs is in ``doc/design_review.rst`` (release
+1.6). The delay lines and the core registers do not change, and ``make
+rtl-proofs`` still compares them with release 1.2 at their ports.
