@@ -298,8 +298,9 @@ byte clock.
   lane is disabled and until the first burst received on all four lanes
   after they are enabled, so a port enabled in mid-traffic shows no error
   for a partial burst. A lane whose burst breaks and starts again in
-  mid-packet therefore costs one deskew error and one position, and the
-  next packet is received.
+  mid-packet therefore costs one deskew error and one position (a CRC error
+  and a deskew error where the lanes still end in order without its missing
+  bytes), and the next packet is received.
 - A burst in which two or three lanes show the sync byte is aborted before
   its header and counts one deskew error. It takes a position only when the
   lowest lane that showed its start carries at least 128 bytes (see the
