@@ -122,10 +122,12 @@ route-top: place-top
 # A second patch adds lane bursts that break three bytes before their end to the errors run, and a
 # third breaks of 2 to 4 byte clocks of LP 1 or 2 bytes before the end, with the broken lane first.
 # A fourth fills each lane's elastic buffer to exactly 15 and 16 bytes in the lanes run, at a byte
-# clock far above the lane rate so that the core reads nothing while the burst is written.
+# clock far above the lane rate so that the core reads nothing while the burst is written, and ends
+# the run's trail overflows with a frame start alone. A fifth
+# runs the slow lanes run again with rx_valid low for 20 byte clocks before every fall.
 BENCH := build/bench_sources
 TB_PATCHES := eco/tb.patch tests/bench/late_resync.patch tests/bench/short_break.patch \
-	tests/bench/mutant_checks.patch
+	tests/bench/mutant_checks.patch tests/bench/valid_hold.patch
 PATCHED_BENCH_RUN := +test=registers
 PATCHED_BENCH_ARGUMENTS := +error_irq
 BENCH_DESIGN = $(BENCH)/$(1).json

@@ -1048,3 +1048,80 @@ mid-traffic without simulating them. The F1 fix was run again in the
 review's simulations (every rate from 84 to 100 ns, genuine skew at twelve
 byte clocks from 8.888 to 100 ns, the two-lane and ``rx_valid`` cases) and in
 the project's tests, not by the review.
+
+Review of the release 1.7 change
+--------------------------------
+
+The deskew merge's last word, which now waits only for the lanes that owe a
+byte of it, and its trail, in which every lane now runs on to its end mark on
+its own, were run in a testbench written for the review from the interface
+specification. It drove one port of the top at a time at 80, 160, 300, 450
+and 900 Mb/s with each lane on its own clock and phase, and read the port's
+registers after every burst: 11 kinds of traffic, 10,300 bursts and 8,700
+register checks for each version of the RTL, which it ran on the first two versions of
+the change and on release 1.6. F3 changed the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1. A lane disabled in the trail of a packet that ends as a CRC error
+       by the end-order rules (lane 3 or lane 1 one byte short) loses the
+       CRC error: the packet layer counts a short packet's CRC error only at
+       an end beat without the abort flag, and the abort after the last word
+       counts nothing. The position is still lost (259 of 259 cases, every
+       rate). Release 1.6 does the same.
+     - low
+     - None in this release, which mends only the fault it was asked for.
+     - Listed in the README as open.
+   * - F2. The merge counts an end mark at a lane's head as a lane that
+       holds data, so a packet cut before its last word on every lane, whose
+       lanes fall more than 64 cycles apart, is aborted with a deskew error
+       where a strict reading of the interface specification gives a CRC
+       error, and an uncorrectable header with unequal holds counts a deskew
+       error beside the header error (102 cases, none at 900 Mb/s).
+       Release 1.6 does the same.
+     - low
+     - None. The specification does not say which reading holds.
+     - Listed in the README as open.
+   * - F3. In the second version of the trail, a lane burst that broke right
+       after the lane's share and carried a rest of 20 to 40 bytes overflowed
+       the lane's buffer while another lane still held ``rx_valid`` low,
+       since a start mark waiting outside the burst was dropped only after
+       the merge had left it (60 of 60 cases at 80, 450 and 900 Mb/s).
+     - medium
+     - A lone start that waits outside the burst in the trail is dropped at
+       the end of its window, as outside a packet.
+     - ``tests/lane_break.sh``, trail_break: 72 of 72 fail on the second
+       version and on release 1.6 (which loses the chirp), none after.
+   * - F4. The first version's trail also ended when an enabled lane's
+       buffer held 7 entries. The rest of a broken lane burst then counted a
+       deskew error or none, by its length, since that end is an abort.
+     - low
+     - The second version left that end out, since it also kept the abort
+       at a new start mark on a lane still in the burst from ever acting (a
+       sign-off mutant of it survived). A lane that loses its end mark in
+       the trail ends the burst by its next start mark.
+     - ``tests/bench/mutant_checks.patch``: a short packet whose trail
+       overflows, followed by a frame start alone.
+   * - F5. Checks within 8 cycles of the skew window's end, or 3 cycles of a
+       buffer's seventh entry, were not scored (34 to 37 of each run's
+       checks), so the exact edge of the window is not checked.
+     - low
+     - None.
+     - The review's runs.
+
+The review found the rest to hold: with ``rx_valid`` low for 0 to 40 byte
+clocks before every fall, on every lane or some, after 0 to 4 trail bytes,
+every chirp and long packet of each ``N mod 4`` was received at every rate,
+and the same traffic fails release 1.6 (316 of 1,600 checks at 80 to 450
+Mb/s). Pauses in mid-packet, short packets, lone starts, bursts without a
+sync byte and corrected headers matched the specification. It did not stop
+byte clocks, reset the core, drive more than one port at once or check FFT
+results. The release's RTL, with the F3 fix, was run again in the review's
+testbench (the same 8,700 checks, with F1 its only mismatches, and the F3
+cases) and in the project's tests, not by the review.

@@ -254,15 +254,15 @@ byte clock.
   every byte is discarded without an error or a chirp position. Start marks
   that wait for the other lanes when a lane is disabled are discarded the
   same way.
-- The merge waits for a missing lane for a skew window of 64 core cycles,
-  which ends early when an enabled lane's buffer holds 7 entries as seen from
-  the core. A start mark that waits alone outside a packet ends its window
-  four spacings of its lane's entries plus 8 cycles after it reached the
-  head of its lane, at most 64, where the spacing is the least since the
-  lane last stayed idle for 48 cycles (design plan, rates), also where the
-  merge is still in the packet then, so that the rest of a broken lane burst
-  is dropped before the next packet, which comes at least 50 core cycles
-  after the last ``rx_active`` fall.
+- The merge waits for a missing lane that owes a byte of the next word for a
+  skew window of 64 core cycles, which ends early when an enabled lane's
+  buffer holds 7 entries as seen from the core. A start mark that waits
+  alone outside a packet ends its window four spacings of its lane's entries
+  plus 8 cycles after it reached the head of its lane, at most 64, where the
+  spacing is the least since the lane last stayed idle for 48 cycles (design
+  plan, rates), also where the merge is still in the packet then, so that
+  the rest of a broken lane burst is dropped before the next packet, which
+  comes at least 50 core cycles after the last ``rx_active`` fall.
 - The merge reads the packet's length from its corrected header (``N = 4 +
   WC + 2`` bytes, 4 for a short packet). Every lane owes a byte of each word
   before the last, and lanes 0 to ``(N mod 4) - 1`` owe one in the last word
@@ -277,8 +277,9 @@ byte clock.
   ignored.
 - A packet is aborted when, before its last word:
 
-  - a lane of the burst stays empty past the skew window while another
-    holds data,
+  - a lane that owes a byte of the next word (any lane of the burst where
+    the header is uncorrectable) stays empty past the skew window while
+    another holds data,
   - a lane still in the packet shows a new start,
   - a lane is disabled while the merge is in a packet,
   - the owed lanes end out of order.
@@ -287,9 +288,11 @@ byte clock.
   next start mark. A burst whose header is uncorrectable has no known length,
   so its end order is not checked, and its aborts do count.
 - Once the packet's last word has been merged (by its word count, or the
-  header word of a short packet), every lane runs on to its end mark without
-  a check. An abort after that pulses nothing and counts nothing, and the
-  packet's outcome stands.
+  header word of a short packet), every lane runs on to its end mark on its
+  own and without a check, however long its ``rx_valid`` stays low. Only a
+  lane disabled or a new start on a lane still in the burst ends the burst
+  sooner. Such an abort pulses nothing and counts nothing, and the packet's
+  outcome stands.
 - A start mark that no other lane joins within the skew window is dropped,
   with the bytes that follow it on its lane, and is no burst, so it takes no
   chirp position. It pulses ``sts_deskew_error`` once, except between an

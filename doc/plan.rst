@@ -69,14 +69,14 @@ north edge, are:
        words with byte enables. A lane whose end mark has been popped takes no
        part in later words of the packet. The merge checks and corrects the
        header of the first word, so it knows the packet's length and which
-       lanes still owe a byte. The packet is aborted when a lane stays empty
-       past the skew window while others hold data, a lane is disabled, the
-       lanes that owe bytes end out of order, or a lane still in the packet
-       shows a new start mark. An abort pulses ``sts_deskew_error`` once and
+       lanes still owe a byte. The packet is aborted when a lane that owes a
+       byte stays empty past the skew window while others hold data, a lane
+       is disabled, the lanes that owe bytes end out of order, or a lane
+       still in the packet shows a new start mark. An abort pulses ``sts_deskew_error`` once and
        flushes every lane to its next start mark. After the packet's last
-       word every lane runs on to its end mark without checks, so trail bytes
-       are ignored. The rules are those of the interface specification (PHY
-       interface).
+       word every lane drops its trail bytes and runs on to its end mark on
+       its own, without checks. The rules are those of the interface
+       specification (PHY interface).
    * - ``u_packet`` (``csirx_packet``, ``csirx_crc16``)
      - Virtual channel and data type decode of the corrected header, word
        count, CRC-16 for each of the two channels, and the chirp numbering and
@@ -266,20 +266,28 @@ at these registers.
    * - bound, last-arriving lane
      - 7.1
      - 9.8
-   * - measured worst (``tests/frontend_latency.sh``)
+   * - measured worst, bytes of the last-arriving lane
+       (``tests/frontend_latency.sh``)
      - 6.39
      - 9.10
+   * - measured worst, any word from the latest pin of its own bytes and
+       those of the words before it
+     - 7.17
+     - 9.68
    * - margin of the bound to the limit of 10
      - 2.9
      - 0.2
 
 A first stage that goes metastable and resolves to the old pointer value
 takes the new one at the next edge, which the cycle of phase already covers.
-The last word of a packet waits for the end entries of the lanes that carry
-no byte of it, so its arrival is taken as the fall of the last lane's
-``rx_active``. The measurement ran 24 bursts per rate with four byte times of
-skew and 100 ppm of clock offset, on the partition with zero-delay pointer
-paths and no clock insertion, and it fails when its limit is set to 5.
+The last word of a packet waits only for the lanes that carry a byte of it.
+Words leave in order, so where the last-arriving lane carries no byte of the
+last word, that word leaves at the earliest one cycle after the word with the
+lane's last byte, and the second measured row times it from that byte. The
+measurement ran 24 bursts
+per rate with four byte times of skew and 100 ppm of clock offset, on the
+partition with zero-delay pointer paths and no clock insertion, and it fails
+when its limit is set to 5.
 
 Two byte clocks of the bound scale with the lane rate, so the limit of 10 is
 met from about 430 Mb/s up. It is met at 450 Mb/s, the fastest rate with

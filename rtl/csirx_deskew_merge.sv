@@ -96,6 +96,7 @@ module csirx_deskew_merge (
   logic [3:0]      header_tail;
   logic [14:0]     words_left_q;     // words of the packet after those emitted
   logic [3:0]      owed_q;           // lanes that owe a byte in the next word
+  logic [3:0]      need_q;           // lanes whose entry the next word waits for
   logic [3:0]      tail_q;           // lanes that owe a byte in the last word
   logic            complete_q;       // last word of a readable packet emitted
   logic [7:0]      length_q;         // words of the burst, saturating
@@ -130,7 +131,7 @@ module csirx_deskew_merge (
   assign out_free     = !out_valid_q || out_ready;
   assign window_over  = window_hit_q || |(lane_high & lane_enable);
   assign wait_over    = wait_hit_q || |(lane_high & lane_enable);
-  assign member_ready = &(head_valid_q | ~member_q);
+  assign member_ready = &(head_valid_q | ~(member_q & need_q));
   assign member_start = |(head_start & member_q);
   assign member_holds = |(head_valid_q & member_q);
 
@@ -257,10 +258,30 @@ module csirx_deskew_merge (
           abort_burst  = 1'b1;
           running_next = 1'b0;
         end
+      end else if (complete_q) begin
+        // After the last word each lane drops its trail bytes and leaves at its end mark on its
+        // own, however long it takes, and the last beat goes out once every lane has left.
+        if (member_data == 4'b0000) begin
+          if (out_free) begin
+            emit         = 1'b1;
+            pop          = pop | member_q;
+            member_next  = 4'b0000;
+            running_next = 1'b0;
+          end
+        end else begin
+          pop         = pop | (head_valid_q & ~head_start & member_q);
+          member_next = member_data;
+        end
+        // A lone start that waits outside the burst is dropped at its window's end, as outside a
+        // packet, so that the rest of a lane burst that broke in a long trail cannot fill its buffer.
+        if (lone_start && window_over) begin
+          pop        = pop | (head_start & ~member_q);
+          drop_start = 1'b1;
+        end
       end else if (member_ready) begin
         if (out_free) begin
           emit         = 1'b1;
-          emit_enable  = member_data;
+          emit_enable  = member_data & head_valid_q;
           pop          = pop | member_q;
           member_next  = member_data;
           running_next = |member_data;
@@ -351,10 +372,15 @@ module csirx_deskew_merge (
   end
 
   // PACKET LENGTH
+  // A word waits for the entries of the lanes that owe a byte in it, so a lane that owes none in
+  // the last word runs on to its end mark after it, however long its rx_valid stays low. A burst
+  // whose header is uncorrectable has no known length, and each of its words waits for every lane
+  // still in it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_left_q <= '0;
       owed_q       <= 4'b0000;
+      need_q       <= 4'b1111;
       tail_q       <= 4'b0000;
       complete_q   <= 1'b0;
     end else if (emit && !running_q) begin
@@ -363,20 +389,26 @@ module csirx_deskew_merge (
       complete_q   <= !header_error && header_data[5:4] == 2'b00;
       if (header_error || header_data[5:4] == 2'b00) begin
         owed_q <= 4'b0000;
+        need_q <= 4'b1111;
       end else if (header_data[23:10] == 14'd0 && header_data[9:8] != 2'd3) begin
         owed_q <= header_tail;
+        need_q <= header_tail;
       end else begin
         owed_q <= 4'b1111;
+        need_q <= 4'b1111;
       end
     end else if (emit && owed_q != 4'b0000) begin
       words_left_q <= words_left_q - 1'b1;
       if (words_left_q == 15'd1) begin
         owed_q     <= 4'b0000;
+        need_q     <= 4'b1111;
         complete_q <= 1'b1;
       end else if (words_left_q == 15'd2) begin
         owed_q <= tail_q;
+        need_q <= tail_q;
       end else begin
         owed_q <= 4'b1111;
+        need_q <= 4'b1111;
       end
     end
   end

@@ -2,8 +2,10 @@
 # A lane burst that breaks near the end of a chirp for an LP gap or for 2 to 4 byte clocks, swept
 # at 900 and 450 Mb/s, and four byte times of skew at 80 Mb/s. The rest of a lane burst broken in a
 # chirp's last bytes is also run with the next chirp at the shortest LP gap, at 80 to 95 Mb/s and
-# with rx_valid low before every fall at 900 and 450 Mb/s. Extra arguments go to the bench
-# (+test=, +phase_sets=, +seed=).
+# with rx_valid low before every fall at 900, 450, 160 and 80 Mb/s, and a lane that breaks right
+# after its share with a long rest while another lane holds rx_valid low. Chirps and long packets of
+# every N mod 4 with rx_valid low before every fall, no lane broken, at 160 and 80 Mb/s. Extra
+# arguments go to the bench (+test=, +phase_sets=, +seed=).
 #   tests/lane_break.sh [--rtl DIR] [PLUSARGS...]
 set -uo pipefail
 cd "$(dirname "$0")/.."

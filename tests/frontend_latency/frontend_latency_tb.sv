@@ -37,7 +37,6 @@ module frontend_latency_tb;
   int         lane_length [4];
   bit         lane_pending [4];
   real        pin_time    [4][0:255];  // when byte i of the lane's part of the packet reached the pin
-  real        end_time    [4];         // when rx_active fell at the pin
   bit         running = 0;
 
   function automatic real next_edge(int l, real t);
@@ -85,7 +84,6 @@ module frontend_latency_tb;
           if (position > 0 && position <= lane_length[l])
             pin_time[l][position - 1] = $realtime;
           if (position > lane_length[l]) begin
-            end_time[l] = $realtime;
             busy = 0;
             lane_pending[l] = 0;
           end
@@ -156,9 +154,11 @@ module frontend_latency_tb;
   // A word seen at an edge was loaded into the output register one edge earlier.
   int  word_index;
   int  burst_words;
-  real worst;
+  real worst;                          // bytes of the last-arriving lane
+  real worst_word;                     // every word, in order
   real word_latency;
   real latest_pin;
+  int  late_lane;                      // the lane set to the full skew, the last to arrive
   logic [31:0] expected;
 
   always @(posedge core_clk) begin
@@ -166,8 +166,17 @@ module frontend_latency_tb;
       if (dut.u_deskew_merge.out_first)
         word_index = 0;
       if (!dut.u_deskew_merge.out_abort && dut.u_deskew_merge.out_enable != 4'b0000) begin
-        // The last word of a packet also waits for the end of each lane that leaves with it.
-        latest_pin = 0.0;
+        // The limit holds from each byte of the last-arriving lane to its merged word. Words leave
+        // in order, so every word is also timed from the latest pin of its own bytes and of those
+        // of the words before it in the packet: the last word, which only the lower lanes may
+        // carry, can leave no sooner than the word before it.
+        if (dut.u_deskew_merge.out_enable[late_lane]) begin
+          word_latency = ($realtime - core_period - pin_time[late_lane][word_index]) / core_period;
+          if (word_latency > worst)
+            worst = word_latency;
+        end
+        if (dut.u_deskew_merge.out_first)
+          latest_pin = 0.0;
         for (int l = 0; l < 4; l++)
           if (dut.u_deskew_merge.out_enable[l]) begin
             expected[8 * l +: 8] = lane_bytes[l][word_index];
@@ -175,16 +184,14 @@ module frontend_latency_tb;
               latest_pin = pin_time[l][word_index];
           end else begin
             expected[8 * l +: 8] = dut.u_deskew_merge.out_data[8 * l +: 8];
-            if (lane_length[l] == word_index && end_time[l] > latest_pin)
-              latest_pin = end_time[l];
           end
         if (dut.u_deskew_merge.out_data !== expected) begin
           errors++;
           $error("word %0d: merged %h, expected %h", word_index, dut.u_deskew_merge.out_data, expected);
         end
         word_latency = ($realtime - core_period - latest_pin) / core_period;
-        if (word_latency > worst)
-          worst = word_latency;
+        if (word_latency > worst_word)
+          worst_word = word_latency;
         word_index++;
         burst_words++;
       end
@@ -224,6 +231,7 @@ module frontend_latency_tb;
     end
     reference = $urandom_range(0, 3);
     late = (reference + $urandom_range(1, 3)) % 4;
+    late_lane = late;
     e_ref = next_edge(reference, $realtime + 6.0 * lane_period[reference]);
     skew = 4.0 * lane_period[late] - real'($urandom_range(10, 300)) / 1000.0;
     for (int l = 0; l < 4; l++) begin
@@ -254,6 +262,7 @@ module frontend_latency_tb;
   task automatic run_rate(real byte_period, string name);
     int ppm_tenths;
     worst = 0.0;
+    worst_word = 0.0;
     burst_words = 0;
     for (int l = 0; l < 4; l++) begin
       ppm_tenths = $urandom_range(0, 2000);
@@ -264,11 +273,11 @@ module frontend_latency_tb;
     repeat (10) @(posedge core_clk);
     for (int b = 0; b < bursts; b++)
       send_burst(24 + 4 * $urandom_range(0, 10) + $urandom_range(0, 3), 1);
-    $display("%s: %0d words, worst latency from the last lane's pin to the merged word %0.2f core cycles (limit %0d)",
-             name, burst_words, worst, limit);
-    if (burst_words == 0 || worst > real'(limit)) begin
+    $display("%s: %0d words, worst latency from the last lane's pin to the merged word %0.2f core cycles, of any word in order %0.2f (limit %0d)",
+             name, burst_words, worst, worst_word, limit);
+    if (burst_words == 0 || worst > real'(limit) || worst_word > real'(limit)) begin
       errors++;
-      $error("%s: latency %0.2f core cycles above the limit of %0d", name, worst, limit);
+      $error("%s: latency %0.2f and %0.2f core cycles, limit %0d", name, worst, worst_word, limit);
     end
   endtask
 

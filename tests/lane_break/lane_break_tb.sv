@@ -321,6 +321,22 @@ module lane_break_tb;
     packet_length[p] = CHIRP_BYTES;
   endtask
 
+  task automatic build_long(int p, logic [1:0] vc, int wc);
+    logic [31:0] header;
+    logic [15:0] crc;
+    header = make_header(vc, DT_EMBEDDED, 16'(wc));
+    for (int i = 0; i < 4; i++)
+      packet[p][i] = header[8 * i +: 8];
+    crc = 16'hFFFF;
+    for (int i = 4; i < 4 + wc; i++) begin
+      packet[p][i] = 8'(random32());
+      crc = crc_byte(crc, packet[p][i]);
+    end
+    packet[p][4 + wc] = crc[7:0];
+    packet[p][5 + wc] = crc[15:8];
+    packet_length[p] = wc + 6;
+  endtask
+
   task automatic build_short(int p, logic [31:0] header);
     for (int i = 0; i < 4; i++)
       packet[p][i] = header[8 * i +: 8];
@@ -335,7 +351,10 @@ module lane_break_tb;
   // before the lane's last byte and rises again with a sync byte IDLE byte clocks later (GAP
   // core cycles when IDLE is negative), and the lane's last BACK bytes follow. Every lane but
   // BROKEN carries TRAIL random bytes after its share, and every lane ends with HOLD bytes of
-  // rx_valid low before rx_active falls (also before the break with HOLD_BREAK).
+  // rx_valid low before rx_active falls (also before the break with HOLD_BREAK, there
+  // HOLD_BEFORE bytes when it is not negative). With BACK 0 and REST set, lane BROKEN breaks right
+  // after its share instead and carries REST random bytes after the sync byte, and lane LONG_LANE
+  // ends with LONG_HOLD bytes of rx_valid low in place of HOLD.
   //
   // With NEXT_FIRST set, lane NEXT_FIRST is moved so that the next packet's first sync byte comes
   // out exactly GAP core cycles after this packet's last fall. The move is made as soon as every
@@ -345,7 +364,8 @@ module lane_break_tb;
   bit  port_placed [4];                 // next packet at exactly GAP cycles
 
   task automatic send_packet(int p, int late = -1, int broken = -1, int back = 0, int idle = -1, real spread = 4.0,
-                             int trail = 0, int hold = 0, bit hold_break = 0, int next_first = -1);
+                             int trail = 0, int hold = 0, bit hold_break = 0, int next_first = -1,
+                             int hold_before = -1, int rest = 0, int long_lane = -1, int long_hold = 0);
     real start;
     real reference_edge;
     real skew;
@@ -386,7 +406,7 @@ module lane_break_tb;
       for (int i = 0; i < share; i++) begin
         if (l == broken && i == share - back) begin
           if (hold_break)
-            repeat (hold)
+            repeat (hold_before < 0 ? hold : hold_before)
               script[g][n++] = {2'b10, 8'h00};
           repeat (idle < 0 ? int'($ceil(real'(GAP) * CORE_PERIOD / lane_period[g])) : idle)
             script[g][n++] = {2'b00, 8'h00};
@@ -394,10 +414,17 @@ module lane_break_tb;
         end
         script[g][n++] = {2'b11, packet[p][4 * i + l]};
       end
+      if (l == broken && back == 0 && rest > 0) begin
+        repeat (idle)
+          script[g][n++] = {2'b00, 8'h00};
+        script[g][n++] = {2'b11, SYNC_BYTE};
+        repeat (rest)
+          script[g][n++] = {2'b11, 8'(random32())};
+      end
       if (l != broken)
         repeat (trail)
           script[g][n++] = {2'b11, 8'(random32())};
-      repeat (hold)
+      repeat (l == long_lane ? long_hold : hold)
         script[g][n++] = {2'b10, 8'h00};
       script_length[g] = n;
       if (late < 0) begin
@@ -616,27 +643,131 @@ module lane_break_tb;
   // lanes carry TRAIL bytes after their share, or with LEAD the broken lane starts SPREAD byte
   // times ahead of lane (BROKEN + 2) mod 4, so the merge is still in the chirp when the rest of
   // the broken lane burst reaches its head. Every lane ends with HOLD bytes of rx_valid low, the
-  // broken lane also before its break with HOLD_BREAK.
+  // broken lane also before its break with HOLD_BREAK (BREAK_HOLD bytes there when it is not
+  // negative). With BREAK_ABORTS set that hold outlasts the skew window while the broken lane still
+  // owes a byte, so the chirp is aborted before its last word.
   int  case_trail [4];
   int  case_hold [4];
   bit  case_hold_break [4];
+  int  case_break_hold [4];
+  bit  case_break_aborts [4];
   real case_spread [4];
 
   task automatic rest_case(int p);
     int broken;
     broken = case_broken[p];
     expected[p] = '{32'h0000_0112, 32'h0000_0008, 32'd0, 32'd0, 32'd0, 32'd1, 32'd0, 32'd2};
-    if (!out_of_order(broken, 1)) begin
+    if (!out_of_order(broken, 1) && !(case_hold_break[p] && case_break_aborts[p])) begin
       expected[p][1] = 32'h0000_000C;
       expected[p][4] = 32'd1;
     end
     build_chirp(p, 2'd0);
     send_packet(p, case_lead[p] ? (broken + 2) % 4 : -1, broken, 1, 3, case_spread[p], case_trail[p], case_hold[p],
-                case_hold_break[p], random_range(0, 3));
+                case_hold_break[p], random_range(0, 3), case_break_hold[p]);
     build_chirp(p, 2'd1);
     send_packet(p, -1, -1, 0, -1, 4.0, 0, case_hold[p], 0, random_range(0, 3));
     build_chirp(p, 2'd0);
     send_packet(p, -1, -1, 0, -1, 4.0, 0, case_hold[p]);
+  endtask
+
+  // A chirp on VC 0, a long packet on VC 2 (checked and dropped) of N = WC + 6 bytes with N mod 4
+  // = RESIDUE, and chirps on VC 1 and VC 0, no lane broken. Every lane ends each packet with HOLD
+  // byte clocks of rx_valid low before rx_active falls, so the lanes that owe no byte in a last
+  // word end long after it. With SKEWED the lanes are skewed by up to four byte times, else each
+  // is on its own phase only. All three chirps are received and nothing counts an error.
+  int case_residue [4];
+  bit case_skewed [4];
+
+  task automatic hold_case(int p);
+    int wc;
+    int late;
+    expected[p] = '{32'h0000_0013, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd3};
+    late = case_skewed[p] ? random_range(0, 3) : -1;
+    build_chirp(p, 2'd0);
+    send_packet(p, late, -1, 0, -1, random_real(0.0, 4.0), 0, case_hold[p]);
+    wc = 4 * random_range(0, 48) + (case_residue[p] + 2) % 4;
+    build_long(p, 2'd2, wc);
+    send_packet(p, late, -1, 0, -1, random_real(0.0, 4.0), 0, case_hold[p]);
+    build_chirp(p, 2'd1);
+    send_packet(p, late, -1, 0, -1, random_real(0.0, 4.0), 0, case_hold[p]);
+    build_chirp(p, 2'd0);
+    send_packet(p, late, -1, 0, -1, random_real(0.0, 4.0), 0, case_hold[p]);
+  endtask
+
+  // A good chirp on VC 0 whose lane BROKEN breaks for 3 byte clocks of LP right after its share
+  // and carries REST bytes after a sync byte, while lane (BROKEN + 2) mod 4 holds rx_valid low for
+  // 40 byte clocks before it falls, then chirps on VC 1 and VC 0. The rest's start is dropped at
+  // the end of its window although the chirp's trail still runs, with one deskew error and no
+  // overflow, and all three chirps are received.
+  int case_rest [4];
+
+  task automatic trail_break_case(int p);
+    expected[p] = '{32'h0000_0013, 32'h0000_0008, 32'd0, 32'd0, 32'd0, 32'd1, 32'd0, 32'd3};
+    build_chirp(p, 2'd0);
+    send_packet(p, -1, case_broken[p], 0, 3, 4.0, 0, 0, 0, -1, -1, case_rest[p], (case_broken[p] + 2) % 4, 40);
+    build_chirp(p, 2'd1);
+    send_packet(p, random_range(0, 3), -1, 0, -1, random_real(0.0, 4.0));
+    build_chirp(p, 2'd0);
+    send_packet(p, random_range(0, 3), -1, 0, -1, random_real(0.0, 4.0));
+  endtask
+
+  task automatic trail_break_sweep(real period, string rate);
+    int failed_before;
+    int run_before;
+    failed_before = cases_failed;
+    run_before = cases_run;
+    for (int set = 0; set < phase_sets; set++) begin
+      set_lanes(period);
+      for (int round = 0; round < 2; round++) begin
+        start_round();
+        for (int p = 0; p < 4; p++) begin
+          case_broken[p] = (p + round + set) % 4;
+          case_rest[p] = random_range(20, 40);
+          case_name[p] = $sformatf("%s, phase set %0d, lane %0d breaks after its share with a rest of %0d bytes, lane %0d holds 40",
+                                   rate, set, case_broken[p], case_rest[p], (case_broken[p] + 2) % 4);
+        end
+        fork
+          trail_break_case(0);
+          trail_break_case(1);
+          trail_break_case(2);
+          trail_break_case(3);
+        join
+        finish_round();
+      end
+    end
+    $display("%s, lane break in a long trail: %0d of %0d cases failed", rate, cases_failed - failed_before,
+             cases_run - run_before);
+  endtask
+
+  // Each round runs one HOLD from HOLD_LOW to HOLD_HIGH on all four ports, port P with a long
+  // packet of N mod 4 = P; every other round has skewed lanes.
+  task automatic hold_sweep(real period, string rate, int hold_low, int hold_high);
+    int failed_before;
+    int run_before;
+    failed_before = cases_failed;
+    run_before = cases_run;
+    for (int set = 0; set < phase_sets; set++) begin
+      set_lanes(period);
+      for (int hold = hold_low; hold <= hold_high; hold++) begin
+        start_round();
+        for (int p = 0; p < 4; p++) begin
+          case_hold[p] = hold;
+          case_residue[p] = p;
+          case_skewed[p] = (hold + set + p) % 2 == 1;
+          case_name[p] = $sformatf("%s, phase set %0d, %0d byte clocks of rx_valid low before every fall, long packet of N mod 4 = %0d, %s",
+                                   rate, set, hold, p, case_skewed[p] ? "up to four byte times of skew" : "lane phases only");
+        end
+        fork
+          hold_case(0);
+          hold_case(1);
+          hold_case(2);
+          hold_case(3);
+        join
+        finish_round();
+      end
+    end
+    $display("%s, rx_valid low before the fall, no lane broken: %0d of %0d cases failed", rate,
+             cases_failed - failed_before, cases_run - run_before);
   endtask
 
   // Each round breaks one lane on all four ports, at four distances from its end.
@@ -755,8 +886,10 @@ module lane_break_tb;
   // The ports take the four kinds in turn: lane 1 or lane 3 broken, with trail bytes on the other
   // lanes or with the broken lane first. Every other round has 4 trail bytes or a lead of just
   // under four byte times, and the rounds in between random amounts up to these. HOLD runs from
-  // HOLD_LOW to HOLD_HIGH over the rounds, and on every other pass also before the break.
-  task automatic rest_sweep(real period, string rate, int rounds, int hold_low, int hold_high);
+  // HOLD_LOW to HOLD_HIGH over the rounds, and on every other pass also before the break (there
+  // BREAK_HOLD bytes when it is not negative; see rest_case for BREAK_ABORTS).
+  task automatic rest_sweep(real period, string rate, int rounds, int hold_low, int hold_high, int break_hold = -1,
+                            bit break_aborts = 0);
     int failed_before;
     int run_before;
     int kind;
@@ -778,6 +911,8 @@ module lane_break_tb;
           case_spread[p] = full ? 4.0 : random_real(0.0, 4.0);
           case_hold[p] = hold_low + round % holds;
           case_hold_break[p] = case_hold[p] > 0 && (round / holds + p) % 2 == 1;
+          case_break_hold[p] = break_hold;
+          case_break_aborts[p] = break_aborts;
           case_name[p] = $sformatf("%s, phase set %0d, lane %0d one byte short after 3 byte clocks of LP, ", rate, set,
                                    case_broken[p]);
           if (case_lead[p])
@@ -787,7 +922,9 @@ module lane_break_tb;
             case_name[p] = {case_name[p], $sformatf("%0d trail bytes", case_trail[p])};
           if (case_hold[p] > 0)
             case_name[p] = {case_name[p], $sformatf(", %0d bytes of rx_valid low at the end", case_hold[p])};
-          if (case_hold_break[p])
+          if (case_hold_break[p] && break_hold >= 0)
+            case_name[p] = {case_name[p], $sformatf(" and %0d before the break", break_hold)};
+          else if (case_hold_break[p])
             case_name[p] = {case_name[p], " and before the break"};
         end
         fork
@@ -799,8 +936,9 @@ module lane_break_tb;
         finish_round();
       end
     end
-    $display("%s, rest of a broken lane burst, next chirp %0d cycles after the last fall: %0d of %0d cases failed", rate,
-             GAP, cases_failed - failed_before, cases_run - run_before);
+    $display("%s, rest of a broken lane burst, next chirp %0d cycles after the last fall%s: %0d of %0d cases failed", rate,
+             GAP, break_hold < 0 ? "" : $sformatf(", %0d bytes of rx_valid low before the break", break_hold),
+             cases_failed - failed_before, cases_run - run_before);
   endtask
 
   // MAIN
@@ -845,6 +983,24 @@ module lane_break_tb;
     if (test == "all" || test == "rest_hold") begin
       rest_sweep(8.888, "900 Mb/s", 10, 4, 8);
       rest_sweep(17.776, "450 Mb/s", 10, 4, 8);
+    end
+    // At 80 and 160 Mb/s a hold of 3 or 6 bytes before the break keeps the broken lane inside the
+    // skew window even four byte times ahead of the others, and one of 10 or 16 bytes outlasts it
+    // even four byte times behind.
+    if (test == "all" || test == "rest_hold_slow") begin
+      rest_sweep(100.0, "80 Mb/s", 12, 3, 8, 3, 0);
+      rest_sweep(100.0, "80 Mb/s", 12, 3, 8, 10, 1);
+      rest_sweep(50.0, "160 Mb/s", 14, 6, 12, 6, 0);
+      rest_sweep(50.0, "160 Mb/s", 14, 6, 12, 16, 1);
+    end
+    if (test == "all" || test == "trail_break") begin
+      trail_break_sweep(8.888, "900 Mb/s");
+      trail_break_sweep(17.776, "450 Mb/s");
+      trail_break_sweep(100.0, "80 Mb/s");
+    end
+    if (test == "all" || test == "hold_slow") begin
+      hold_sweep(100.0, "80 Mb/s", 3, 8);
+      hold_sweep(50.0, "160 Mb/s", 6, 12);
     end
     if (cases_run == 0)
       fail($sformatf("no case for +test=%s", test));
