@@ -127,7 +127,9 @@ foreach inst [$block getInsts] {
   set net [output_net $inst]
   set parts [loads_by_part $net $sram_spans $core_box $row_ys]
   if {[dict size $parts] > 1} {
-    set name [regsub -all {[./]} [$inst getName] _]
+    # A name with escaped brackets (a generate index) gives a tap net that the extracted SPEF
+    # writes in a form its readers reject, so every character but a word character goes.
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
     lappend held {*}[split_net $net $name $parts $gate_part $sram_spans $core_box $row_ys]
   }
 }
