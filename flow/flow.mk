@@ -93,6 +93,10 @@ grt-port: $(PORT_RESULTS)/5_1_grt.def
 # pass balance the core tree's leaves on the extraction first (clock_balance.tcl), which release
 # 1.1 needed. Since the tree is split by the parts of the SRAM stack it is off.
 PORT_CLOCK_BALANCE := 0
+# The functional pass repairs setup to the partition's sign-off goal of 0.3 ns, since the
+# incremental routes after the last repair before routing can still detour a net round the SRAM
+# stack's side gaps (release 1.7: chirp RAM 1's read register to its write data, +0.20 ns).
+PORT_SETUP_FLOOR := 0.3
 $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha
 	$(PORT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(PORT_REPORTS)/5_4_eco_drc.rpt $(PORT_REPORTS)/5_4_eco_balance_drc.rpt $(PORT_REPORTS)/5_5_eco_shift_drc.rpt
@@ -100,7 +104,7 @@ $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sh
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) $(ECO_CORNERS) RUN_LOG_NAME_STEM=5_5_eco_shift \
 		ECO_SHIFT_SDC=$(abspath $(PORT_SHIFT_SDC))
 	$(PORT_FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/route_eco.tcl) $(ECO_CORNERS) RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_CLOCK_BALANCE=$(PORT_CLOCK_BALANCE)
+		ECO_CLOCK_BALANCE=$(PORT_CLOCK_BALANCE) ECO_SETUP_FLOOR=$(PORT_SETUP_FLOOR)
 	$(route_drc_check) || { rm $@; exit 1; }
 
 route-port: $(PORT_RESULTS)/5_route.def

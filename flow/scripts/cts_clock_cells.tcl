@@ -44,7 +44,9 @@ puts "cts_clock_cells: [$core_mux getName] at ([ord::dbu_to_microns $x], [ord::d
 # buffer at the centre of its loads, which the builder takes as the root of that part's tree and
 # balances against the others. A clock gate whose registers stand in more than one part, such as
 # FFT 0's step gate with the stage-2 registers in the channel, gets a tap for each part other
-# than its own.
+# than its own. That tap stands beside its gate, so that the gate's weak output drives a short
+# wire and the tap the one round the stack: at the centre of its loads, the tap of FFT 0's
+# delay-8 bank 0 in the channel came 0.09 ns after the channel's other registers once routed.
 set sram_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -90,7 +92,7 @@ proc loads_by_part {net spans core_box row_ys} {
   }
   return $parts
 }
-proc split_net {net name parts keep spans core_box row_ys} {
+proc split_net {net name parts keep spans core_box row_ys {at ""}} {
   set taps {}
   dict for {part iterms} $parts {
     if {$part eq $keep} {
@@ -106,6 +108,9 @@ proc split_net {net name parts keep spans core_box row_ys} {
     }
     set tap_x [expr {$sum_x / [llength $iterms]}]
     set tap_y [expr {max([lindex $part_rows 0], min([lindex $part_rows end], $sum_y / [llength $iterms]))}]
+    if {$at ne ""} {
+      lassign $at tap_x tap_y
+    }
     set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
       -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
@@ -130,7 +135,7 @@ foreach inst [$block getInsts] {
     # A name with escaped brackets (a generate index) gives a tap net that the extracted SPEF
     # writes in a form its readers reject, so every character but a word character goes.
     set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-    lappend held {*}[split_net $net $name $parts $gate_part $sram_spans $core_box $row_ys]
+    lappend held {*}[split_net $net $name $parts $gate_part $sram_spans $core_box $row_ys [list $gate_x $gate_y]]
   }
 }
 

@@ -151,8 +151,11 @@ proc net_signatures {block} {
 # within about 0.02 ns of sign-off's, and the partition's fast-corner hold into chirp RAM 0 had
 # come out at +0.015 ns at sign-off where a zero floor here let it stand.
 set ::hold_floor 0.05
+# Setup counts as missed below ECO_SETUP_FLOOR, 0 where it is not set. The partition's sign-off
+# asks 0.3 ns of setup as a goal, which this extraction reads about 0.08 ns short of sign-off.
+set ::setup_floor [expr {[info exists ::env(ECO_SETUP_FLOOR)] ? $::env(ECO_SETUP_FLOOR) : 0.0}]
 proc misses {stem} {
-  set timing [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < $::hold_floor)}]
+  set timing [expr {([sta::worst_slack -max] < $::setup_floor) + ([sta::worst_slack -min] < $::hold_floor)}]
   electrical_view $stem
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   timing_view $stem
@@ -370,7 +373,7 @@ if {!$shift_mode && [info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_B
 set drc_report $::env(REPORTS_DIR)/[expr {$shift_mode ? "5_5_eco_shift_drc.rpt" : "5_4_eco_drc.rpt"}]
 close [open $drc_report w]
 set ::env(HOLD_SLACK_MARGIN) 0.07
-set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(SETUP_SLACK_MARGIN) [expr {$::setup_floor + 0.05}]
 for {set round 1} {$round <= 5 && [misses $spef_stem] > 0} {incr round} {
   set before [net_signatures $block]
   remove_fillers
