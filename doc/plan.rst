@@ -1492,8 +1492,8 @@ below the core and 3.60 um above it (``runs/port_floorplan_1_1.rst``). The
 stack with its keep-outs takes 99 rows, since the two chirp RAMs' pin edges
 keep two rows each and the stage-2 RAM's one, and 215 rows are left for the
 cells. The stage-2 RAM has a quarter of a chirp RAM's words and the pins of
-two 32-bit ports. The synthesized partition of release 1.6 (22,393 cells,
-389,026 um^2) starts at 62.0% of them, 61.98% (``make utilization``). With
+two 32-bit ports. The synthesized partition of release 1.7 (22,386 cells,
+389,281 um^2) starts at 62.0% of them, 62.02% (``make utilization``). With
 10 um in front of each pin edge the stack took 103 rows, and the same
 netlist would start at 63.2% of 211.
 
@@ -1519,11 +1519,11 @@ netlist would start at 63.2% of 211.
      - 0.389
      - 62.0%
    * - placed, with scan flops, port and repair buffers
-     - 0.456
-     - 72.6%
+     - 0.457
+     - 72.8%
    * - routed, with the clock trees, the reset tree and hold repair
-     - 0.493
-     - 78.5%
+     - 0.494
+     - 78.6%
    * - two datapaths (four macros), synthesized before scan
      - 0.620
      - 99%
@@ -1692,8 +1692,11 @@ is checked at the slow and fast corners.
   within 0.01 ns. After the tree, each root tap whose registers' median, with
   0.07 ns taken off in the south, is earlier than the latest tap's by over
   half a lag buffer's delay gets up to three ``sg13g2_buf_8`` lag buffers in
-  front of it. Routed, the parts' medians then lie within 0.05 ns and the
-  partition's skew is 0.172 ns (``runs/release_1_6.rst``).
+  front of it. A clock gate's tap into another part stands beside its gate,
+  so that the gate's output, of the smallest size, drives a short wire and
+  the tap the one round the stack. Routed, the parts' medians then lie
+  within 0.08 ns and the partition's skew is 0.177 ns, set by the SRAMs'
+  lead (``runs/port_route_1_7.rst``).
 - IHP's fanout limit of 8 caps a leaf at 8 sinks, and the builder's leaf
   clusters are at most 80 um across in a partition and 120 um at the top.
   At 60 um the partition's leaves held 4.7 sinks on average (1,078 tree

@@ -745,3 +745,43 @@ outside the macros and their keep-outs.
      - 0
      - 547,619
      - 0.443
+   * - `port_route_1_7 <port_route_1_7.rst>`_, run A: release 1.6's flow on the release 1.7 netlist
+     - partition, 1 datapath
+     - detailed route, sign-off timing checks
+     - +0.199
+     - 0
+     - not kept
+     - not read
+     - 0
+     - not read
+     - not read
+   * - same, run D: clock gates' taps beside their gates, setup repaired to 0.3 ns on the routed wires
+     - partition, 1 datapath
+     - detailed route, sign-off timing checks
+     - +0.420
+     - 0
+     - +0.295
+     - not read
+     - 0
+     - 493,530
+     - 0.786
+   * - `release_1_7 <release_1_7.rst>`_, partition of the release (run D), main build
+     - partition, 1 datapath
+     - GDS, whole sign-off run
+     - +0.420
+     - 0
+     - +0.295
+     - not read
+     - 0
+     - 493,584
+     - 0.786
+   * - `release_1_7 <release_1_7.rst>`_, top of the release, main build
+     - top, routed views of the release partition
+     - GDS, whole sign-off run
+     - +0.334
+     - 0
+     - +0.263
+     - not read
+     - 0
+     - 546,267
+     - 0.442

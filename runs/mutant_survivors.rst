@@ -792,3 +792,28 @@ never takes: with the address forced to a random value from 1 to 63 at every
 reset, all 12 bench runs still pass, so the bench's reset runs cannot catch
 it. 16 shows only when a gate's test pin rises, and the bench holds
 ``scan_mode`` at 0. Neither is changed.
+
+Release 1.7
+-----------
+
+The release 1.7 RTL again changes only the deskew merge. The partition's
+function run on the release RTL (``make function-port``) caught 27 of its 30
+mutants of the all set (90%) and 19 of 20 of the control set (95%), with the
+survivors of release 1.6 (13, 16, 28 and the control set's 100), and the
+top's run 29 of 30 and 19 of 20, with the top's 1 (proved, above) and the
+control set's 107, as in release 1.6::
+
+    survivor 1 (all): rtl/csirx_chirp_buffer.sv:44: 'count_q[9:8] == 2'd0' stuck at 1, in the logic of u_port2.u_fft_array.u_chirp_buffer0.sum_read
+    survivor 107 (control): rtl/csirx_deskew_merge.sv:333: u_port0.u_deskew_merge.wait_reset stuck at 0 as the condition of 'if (wait_reset) begin', in the logic of u_port0.u_deskew_merge.wait_hit_q
+
+The first version of the change also ended the trail after the last word
+when an enabled lane's buffer held 7 entries. With it, the control set's 97
+survived: ``member_start`` stuck at 0, so that a lane still in the packet
+that shows a new start mark does not end it. The lanes run's trail overflow
+fills the lane's buffer before its start mark can reach the head, so the
+7-entry end always came first and the new start's abort never acted. That
+end was left out of the release, which restored the catch (103 errors in
+the lanes run with the mutant). ``tests/bench/mutant_checks.patch`` now also
+ends that part of the run with one more such overflow followed by a frame
+start alone, whose three entries would never fill the buffer, so that the
+abort at a new start mark is what lets the frame start through.

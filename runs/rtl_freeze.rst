@@ -100,3 +100,18 @@ RTL before each step (``release_1_6.rst``). Only the deskew merge changes:
 The design review of the repairs is in ``doc/design_review.rst`` (release
 1.6). The delay lines and the core registers do not change, and ``make
 rtl-proofs`` still compares them with release 1.2 at their ports.
+
+Release 1.7
+-----------
+
+The RTL is frozen again at commit 04da2fb, after the fault in which a packet
+whose lanes held ``rx_valid`` low for about 60 core cycles before their fall
+was aborted, with tests of the project that fail on the release 1.6 RTL
+(``release_1_7.rst``). Only the deskew merge changes: the last word waits
+for the lanes that owe a byte of it, after it every lane runs on to its end
+mark on its own, and a lone start outside the burst is dropped at its
+window's end there too.
+
+The design review of the change is in ``doc/design_review.rst`` (release
+1.7). The delay lines and the core registers do not change, and ``make
+rtl-proofs`` still compares them with release 1.2 at their ports.
