@@ -284,3 +284,19 @@ The partition's function run took 882 s and the top's 1,015 s, with the
 two new bench patches in every run, and the project's scripts 238 s, with
 the lane-break test's new runs (about 140 s of its own). Both levels went
 through detailed routing in 167 s and 181 s.
+
+Release 1.7
+-----------
+
+CI on commit c04ba86, a clean clone with an empty build folder and an empty
+``HOME``, alone on the machine::
+
+    27 passed, 0 failed
+
+It took 29 min 50 s. The partition's lane, its function run (1,151 s) and
+then the simulator testbench, lint, the model's and unit tests and the
+project's scripts (561 s), set the time: the lane-break test's new runs add
+about 60 s of simulation, and the sign-off bench's slow lanes run with
+``tests/bench/valid_hold.patch`` runs its traffic twice. The top's function
+run took 1,296 s. Both levels went through detailed routing in 229 s and
+195 s.

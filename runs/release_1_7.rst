@@ -150,3 +150,27 @@ and 0.017 ns fast); the clock targets pass (``core_clk`` 3.731 to 4.038 ns,
 skew 0.307 ns block-wide and 0.177 ns in each partition, byte clocks 0.927 to
 1.193 ns and at most 0.022 ns within a lane); the partition starts at 0.620
 (62.02%) of 215 rows.
+
+The release run
+---------------
+
+We cloned commit c04ba86 beside the locked limits into an empty folder with
+an empty build folder and ran ``make signoff SIGNOFF_CORES=14`` once, with an
+empty ``HOME`` and the installed tools only. It built both levels from the
+RTL to GDS, ran the project's checks, the whole sign-off runs of both levels,
+the power tables and the hand-off (47 files, no fault), and ended with exit 0
+after 66 min 48 s, alone on the machine but for one solver of ``make
+mutant-proofs`` (8 of 8) in its first 20 minutes. Its routed DEFs equal the main
+build's byte for byte (partition ``0cba0194747cac3f``, top
+``7f57803f14e5ea9d``, sha256 prefixes), every sign-off figure equals the main
+build's, and its record checks passed against ``signoff.csv``::
+
+    SIGNOFF PASS csirx_port: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS evreux_csirx: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both levels are signed off, and ``signoff/pending`` is empty. The project's
+checks of that run gave the figures of the main build above, and the
+front-end latency test its 6.39 and 9.10 cycles (7.17 and 9.68 for any word
+in order). The integration notes' generated tables and
+``gray_bus_report.rst`` come from its hand-off. Not run on this layout: the
+top's extra DRC rules.
